@@ -1,0 +1,131 @@
+Chimaera-ECC design review
+==========================
+
+The plan was reviewed against the requirements before design work began, and the architecture changes
+that followed were reviewed again. Each row gives a fault that the review showed with a failing case,
+its severity, the fix now in the design or the reason for none, and the test or run that covers it. Runs
+named in the last column are the testbench runs of the document "Chimaera-ECC interface", section
+"Bench runs".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - A BCH word with five errors gives a degree-4 locator with one to three roots in range. A single
+       search flips and pins each root as it finds it and rejects the locator only at the end, leaving
+       more errors than before, some of them pinned.
+     - high
+     - Each locator is searched twice. The count pass writes nothing, and only an accepted locator gets
+       the locate pass that issues corrections.
+     - dr1 run (dr1 set). The model's self-test plants a single-pass search and sees it fail.
+   * - DR-2
+     - Clock muxes switched by scan_en swing from a low core_clk to a shift clock resting high and give
+       half the flops an extra edge while their SE pins change. No STA mode sees it.
+     - high
+     - Group clock muxes select by test_mode alone. Each group clock is the OR of a functional clock gated
+       open while scan_en is low and its shift clock gated open while scan_en is high. The divider rests
+       with every shift clock low while scan_en is low, and scan_en changes only with all clocks stopped.
+     - Gate-level scan simulation of load, capture and unload for two patterns, counting edges at one flop
+       of each group, and the scan shift simulation through every chain.
+   * - DR-3
+     - BIST started while a codeword decodes accesses the banks around the BIST_EN change, which the
+       datasheet forbids. March data leaves under pl_valid, and beats accepted meanwhile are written
+       nowhere.
+     - high
+     - A BIST start first drains the datapath, then holds every MEN and BIST_MEN low for one cycle on
+       each side of each BIST_EN change. The decoder restarts with empty banks.
+     - mbist run, with BIST started mid-load, mid-decode and with pl_ready low, on RTL and on the final
+       netlist. An assertion in the SRAM wrapper checks the guard cycles.
+   * - DR-4
+     - After an odd number of accesses both toggles are 1. A core reset alone clears the acknowledge
+       toggle, and the core then performs an access that nobody requested, with whatever the bus shows.
+     - high
+     - Each reset reaches the other domain through a synchronizer and clears every handshake flop there,
+       so the toggles are equal after either reset. reg_if holds the request fields from issue to
+       acknowledge.
+     - resets run: each reset alone at each phase of the handshake, an access in the first cycle after
+       each reset, both resets together from a random state.
+   * - DR-5
+     - Codeword N pins column 9, lane 40. Codeword N + 1 corrects column 9, lane 77 with a one-hot write,
+       and lane 40 stays pinned although it was never corrected there. After power-up or BIST the first
+       correction in a column pins random lanes.
+     - high
+     - Pin words are cleared in each codeword's first iteration. The array takes the pin word as zero and
+       writes zeros to it at every step.
+     - dr5 run (codewords 0 to 2 of the bch set, and the first codeword after BIST). A bench assertion
+       checks that every pinned lane was corrected in the current codeword.
+   * - DR-6
+     - With update delay 3 and no gap between iterations, column 0 of the next iteration reads and toggles
+       before the decision on the last one is registered. A stall is declared, but column 0 has already
+       flipped a bit, and the BCH round works from stale syndromes.
+     - high
+     - The decision is formed early, from the last step's flip register and the store's next state, and
+       every step issued after the last one is squashed. The model stops at the same point.
+     - dr6 run (dr6 set, whose last flips share two checks with a column-0 bit). An assertion checks that
+       no squashed step changes a bank, the store or the BCH syndromes.
+   * - DR-7
+     - With the clock pin on the north edge and a 2.4 ns tree, ch_ready would leave its flop 0.8 ns too
+       late for the 2.24 ns left by the 4.55 ns output delay.
+     - medium
+     - No change. Port budgets count from the mean clock arrival at the registers, so the insertion delay
+       cancels and only the 5% derate on the launch path remains, about 0.12 ns.
+     - Post-route port budget and slack checks of sign-off in func mode at the slow corner.
+   * - DR-8
+     - The first floorplan put the array in a channel about 400 um tall between macro rows. Its rotators
+       and the load syndrome unit put about 2,100 wires across the channel's midline against about 1,900
+       tracks.
+     - high
+     - The macros stand in two columns along the west and east edges, and the array has a near-square
+       central region about 650 um wide.
+     - Global route of the trial netlist on the designed floorplan with zero overflow, recorded with the
+       congestion map in the run table.
+   * - DR-9
+     - The MBIST broadcast, Chien results, status, configuration, bank addresses and scan lines brought the
+       gap between macro rows to about 610 wires against about 630 tracks.
+     - high
+     - The column floorplan removes the gap. BIST patterns are made and compared beside each macro pair
+       from a short pattern code, and a correction travels as a column and lane index.
+     - The same global route, with no overflow in the macro channels.
+   * - DR-10
+     - With the SRAM clock pins balanced to the registers, the macros' input hold of about 1.0 ns at slow
+       needs two delay cells on each of about 1,100 pins, about 60,000 um2, the whole hold-buffer budget.
+     - medium
+     - The SRAM clock pins are clocked about 1 ns ahead of the registers' mean arrival at slow.
+     - Post-CTS hold on the macro pins at slow and fast, and the hold-buffer area script against 10%.
+   * - R2-1
+     - A BCH word with five errors gives a degree-4 locator with four roots in range. The round writes
+       four wrong bits, the word becomes another BCH codeword, and the codeword was reported as success
+       with a wrong payload because every BCH word counted as corrected.
+     - high
+     - Success after a round also needs the LDPC syndrome to be zero after the correction toggles.
+     - decode run (r2_1 set). The self-test plants the old success rule and sees it fail.
+   * - R2-2
+     - A reset of one domain alone during a write reached the handshake flops and the held request fields
+       asynchronously, so the core could perform the write with an address or data that changed under
+       it.
+     - high
+     - The other domain's reset reaches the handshake as a level through a synchronizer and clears it
+       synchronously. The held request fields have no reset. reg_ack comes from a reg_clk flop and is low
+       while either domain is in reset.
+     - resets run, with each reset at its minimum length in each cycle of a write crossing.
+   * - R2-3
+     - After a false acceptance has pinned wrong bits and the array has removed the other errors, a later
+       round locates exactly those pinned bits. Writing them flips bits that are pinned, against the rule
+       that pinned bits never change, so one round can undo the corrections of an earlier one.
+     - medium
+     - The count pass reads the pin flag of every root, and a pinned root rejects the locator.
+     - bch run (r2_3 set). The self-test plants acceptance of pinned roots and sees it fail.
+   * - R2-4
+     - A threshold or limit written while a codeword decodes took effect in mid-iteration, at a point set
+       by the clock crossing, so no model could predict the result. A threshold of 0 would flip every
+       unpinned lane at every step.
+     - medium
+     - Threshold and limit are copied when a codeword starts decoding and used until it ends. A value of
+       0 acts as 1.
+     - registers run, with writes during decoding and the values 0 and 7.

@@ -1,0 +1,453 @@
+// Register port unit testbench
+`timescale 1ns/1ps
+
+module reg_port_tb;
+
+  localparam real CORE_HALF = 3.5;
+  localparam real REG_HALF = 10.0;
+  localparam int  SWEEP_STEPS = 67;
+  localparam real SWEEP_STEP = 3.0;
+
+  // Minimum reset pulse, shortened with +short_reset to show that the checks catch it
+  real reset_length = 100.0;
+
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n_pin = 1'b0;
+  logic reg_rst_n_pin = 1'b0;
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+
+  // Let reg_clk drift against core_clk so that every phase relation occurs
+  real reg_offset;
+
+  initial begin
+    reg_offset = $urandom_range(0, 19000) / 1000.0;
+    #(reg_offset);
+    forever begin
+      #(REG_HALF + ($urandom_range(0, 400) - 200) / 1000.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Reset synchronizers and the two halves of the port
+  logic        core_rst_n;
+  logic        reg_rst_n;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        request_toggle;
+  logic        request_we;
+  logic [7:0]  request_addr;
+  logic [31:0] request_wdata;
+  logic        ack_toggle;
+  logic [31:0] ack_rdata;
+  logic [2:0]  flip_threshold;
+  logic [5:0]  iteration_limit;
+  logic        status_sent;
+  logic        status_success;
+  logic        bist_request;
+  logic        bist_busy;
+  logic        bist_done;
+  logic        bist_failed;
+  logic [13:0] bist_fail;
+
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n_pin),
+    .test_mode (1'b0),
+    .rst_n_out (core_rst_n)
+  );
+
+  reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n_pin),
+    .test_mode (1'b0),
+    .rst_n_out (reg_rst_n)
+  );
+
+  reg_if u_if (
+    .clk               (reg_clk),
+    .rst_n             (reg_rst_n),
+    .core_domain_rst_n (core_rst_n),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .request_toggle    (request_toggle),
+    .request_we        (request_we),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .ack_toggle        (ack_toggle),
+    .ack_rdata         (ack_rdata)
+  );
+
+  reg_file #(.LANES(128)) u_file (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .reg_domain_rst_n (reg_rst_n),
+    .request_toggle   (request_toggle),
+    .request_we       (request_we),
+    .request_addr     (request_addr),
+    .request_wdata    (request_wdata),
+    .ack_toggle       (ack_toggle),
+    .ack_rdata        (ack_rdata),
+    .flip_threshold   (flip_threshold),
+    .iteration_limit  (iteration_limit),
+    .status_sent      (status_sent),
+    .status_success   (status_success),
+    .bist_request     (bist_request),
+    .bist_busy        (bist_busy),
+    .bist_done        (bist_done),
+    .bist_failed      (bist_failed),
+    .bist_fail        (bist_fail)
+  );
+
+  int errors = 0;
+
+  task automatic error(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endtask
+
+  // Host requests, one record per request
+  localparam int MAX_REQUESTS = 8192;
+
+  logic        request_we_log [MAX_REQUESTS];
+  logic [7:0]  request_addr_log [MAX_REQUESTS];
+  logic [31:0] request_wdata_log [MAX_REQUESTS];
+  int          performed_epoch [MAX_REQUESTS];
+  int          performed_count [MAX_REQUESTS];
+  logic [31:0] performed_rdata [MAX_REQUESTS];
+  bit          acked [MAX_REQUESTS];
+
+  int request_id = 0;
+  int epoch = 0;
+  int acks = 0;
+  int performed = 0;
+  int reissued = 0;
+
+  function automatic logic [7:0] pick_address();
+    int choice;
+    choice = $urandom_range(0, 11);
+    if (choice < 8) begin
+      return 8'(choice * 4);
+    end else if (choice == 8) begin
+      return 8'h20;
+    end else if (choice == 9) begin
+      return 8'hFC;
+    end else if (choice == 10) begin
+      return 8'h05;
+    end
+    return 8'h0C;
+  endfunction
+
+  // Host: four-phase requests with junk on the bus while req is low
+  typedef enum logic [1:0] {
+    HOST_IDLE,
+    HOST_REQUEST,
+    HOST_RELEASE
+  } host_state_t;
+
+  host_state_t host_state;
+  int          host_gap = 0;
+  int          host_wait = 0;
+  bit          host_enable = 1'b1;
+
+  always @(posedge reg_clk or negedge reg_rst_n_pin) begin
+    if (!reg_rst_n_pin) begin
+      host_state <= HOST_IDLE;
+      reg_req <= 1'b0;
+      reg_we <= 1'b0;
+      reg_addr <= 8'h00;
+      reg_wdata <= 32'h0;
+      host_gap = 0;
+    end else begin
+      case (host_state)
+        HOST_IDLE: begin
+          if (host_enable && host_gap == 0) begin
+            request_id = request_id + 1;
+            request_we_log[request_id] = $urandom_range(0, 1) == 1;
+            request_addr_log[request_id] = pick_address();
+            request_wdata_log[request_id] = $urandom;
+            performed_count[request_id] = 0;
+            performed_epoch[request_id] = -1;
+            acked[request_id] = 1'b0;
+            reg_req <= 1'b1;
+            reg_we <= request_we_log[request_id];
+            reg_addr <= request_addr_log[request_id];
+            reg_wdata <= request_wdata_log[request_id];
+            host_wait = 0;
+            host_state <= HOST_REQUEST;
+          end else begin
+            if (host_gap > 0) begin
+              host_gap = host_gap - 1;
+            end
+            reg_we <= 1'($urandom);
+            reg_addr <= 8'($urandom);
+            reg_wdata <= $urandom;
+          end
+          if (reg_ack) begin
+            error("reg_ack high with no request");
+          end
+        end
+        HOST_REQUEST: begin
+          host_wait = host_wait + 1;
+          if (reg_ack) begin
+            acks++;
+            if (acked[request_id]) begin
+              error($sformatf("second acknowledge of request %0d", request_id));
+            end
+            if (performed_count[request_id] == 0) begin
+              error($sformatf("acknowledge of request %0d, never performed", request_id));
+            end else if (reg_rdata !== performed_rdata[request_id]) begin
+              error($sformatf("request %0d read %h, expected %h", request_id, reg_rdata, performed_rdata[request_id]));
+            end
+            acked[request_id] = 1'b1;
+            reg_req <= 1'b0;
+            host_state <= HOST_RELEASE;
+          end else if (host_wait > 400) begin
+            error($sformatf("request %0d never acknowledged", request_id));
+            host_wait = 0;
+          end
+        end
+        default: begin
+          reg_we <= 1'($urandom);
+          reg_addr <= 8'($urandom);
+          reg_wdata <= $urandom;
+          if (!reg_ack) begin
+            host_state <= HOST_IDLE;
+            host_gap = $urandom_range(0, 3);
+          end
+        end
+      endcase
+    end
+  end
+
+  // Register model, updated where the core performs an access
+  logic [2:0]  model_threshold;
+  logic [5:0]  model_limit;
+  logic [31:0] model_codewords;
+  logic [31:0] model_failures;
+  int          bist_pulses_expected = 0;
+  int          bist_pulses = 0;
+  int          pulse_epoch = -1;
+  bit          pulse_due = 1'b0;
+
+  always @(negedge core_rst_n_pin) begin
+    epoch = epoch + 1;
+    model_threshold = 3'd2;
+    model_limit = 6'd16;
+    model_codewords = 32'd0;
+    model_failures = 32'd0;
+    pulse_due = 1'b0;
+  end
+
+  function automatic logic [31:0] model_read(input logic [7:0] address);
+    case (address)
+      8'h00: return {16'd0, 8'd72, 8'd128};
+      8'h04: return {29'd0, model_threshold};
+      8'h08: return {26'd0, model_limit};
+      8'h10: return {29'd0, bist_failed, bist_done, bist_busy};
+      8'h14: return {18'd0, bist_fail};
+      8'h18: return model_codewords;
+      8'h1C: return model_failures;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (flip_threshold !== model_threshold || iteration_limit !== model_limit) begin
+        error("configuration outputs differ from the model");
+      end
+      if (pulse_due && !bist_request) begin
+        error("missing bist_request pulse");
+      end
+      if (!pulse_due && bist_request) begin
+        error("bist_request pulse without a CONTROL write");
+      end
+      if (bist_request) begin
+        bist_pulses++;
+      end
+      pulse_due = 1'b0;
+      if (u_file.access) begin
+        performed++;
+        if (request_id == 0) begin
+          error("access performed before any request");
+        end else if (request_we !== request_we_log[request_id] || request_addr !== request_addr_log[request_id]
+                     || (request_we && request_wdata !== request_wdata_log[request_id])) begin
+          error($sformatf("access %0d %h %h differs from request %0d", request_we, request_addr, request_wdata, request_id));
+        end else if (acked[request_id]) begin
+          error($sformatf("request %0d performed after its acknowledge", request_id));
+        end else if (performed_epoch[request_id] == epoch) begin
+          error($sformatf("request %0d performed twice", request_id));
+        end else begin
+          if (performed_count[request_id] > 0) begin
+            reissued++;
+          end
+          performed_count[request_id] = performed_count[request_id] + 1;
+          performed_epoch[request_id] = epoch;
+          performed_rdata[request_id] = request_we ? 32'd0 : model_read(request_addr);
+          if (request_we && request_addr == 8'h04) begin
+            model_threshold = request_wdata[2:0];
+          end
+          if (request_we && request_addr == 8'h08) begin
+            model_limit = request_wdata[5:0];
+          end
+          if (request_we && request_addr == 8'h0C && request_wdata[0]) begin
+            pulse_due = 1'b1;
+            bist_pulses_expected++;
+          end
+        end
+      end
+      if (status_sent) begin
+        model_codewords = model_codewords + 1;
+        if (!status_success) begin
+          model_failures = model_failures + 1;
+        end
+      end
+    end
+  end
+
+  // Datapath and BIST status stimulus
+  always @(posedge core_clk) begin
+    status_sent <= core_rst_n && ($urandom_range(0, 3) == 0);
+    status_success <= $urandom_range(0, 2) != 0;
+    if ($urandom_range(0, 99) == 0) begin
+      bist_busy <= 1'($urandom);
+      bist_done <= 1'($urandom);
+      bist_failed <= 1'($urandom);
+      bist_fail <= 14'($urandom);
+    end
+  end
+
+  // Acknowledge low while the core has been in reset for the synchronizer latency
+  int core_reset_edges = 0;
+
+  always @(posedge reg_clk) begin
+    if (!core_rst_n_pin) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (core_reset_edges >= 4 && reg_ack) begin
+      error("reg_ack high during a core reset");
+    end
+    if (!reg_rst_n_pin && reg_ack) begin
+      error("reg_ack high during a reg reset");
+    end
+  end
+
+  // Reset stimulus
+  task automatic wait_acks(input int count);
+    int target;
+    int guard;
+    target = acks + count;
+    guard = 0;
+    while (acks < target && guard < 4000) begin
+      @(posedge reg_clk);
+      guard++;
+    end
+    if (acks < target) begin
+      error("no progress after reset");
+    end
+  endtask
+
+  task automatic pulse_reset(input int domain, input real length);
+    if (domain != 1) begin
+      core_rst_n_pin = 1'b0;
+    end
+    if (domain != 0) begin
+      reg_rst_n_pin = 1'b0;
+    end
+    #(length);
+    core_rst_n_pin = 1'b1;
+    reg_rst_n_pin = 1'b1;
+    // Start the next access in the first reg_clk cycle after the reset
+    host_gap = 0;
+  endtask
+
+  int start_id;
+  int resets = 0;
+
+  initial begin
+    if ($test$plusargs("short_reset")) begin
+      reset_length = 25.0;
+    end
+    $display("reg_port_tb: reg_clk offset %0.3f ns, reset length %0.1f ns", reg_offset, reset_length);
+    status_sent = 1'b0;
+    status_success = 1'b0;
+    bist_busy = 1'b0;
+    bist_done = 1'b0;
+    bist_failed = 1'b0;
+    bist_fail = '0;
+
+    // Power up with both resets, released apart
+    #(200.0);
+    reg_rst_n_pin = 1'b1;
+    #(37.25);
+    core_rst_n_pin = 1'b1;
+    wait_acks(50);
+    $display("reg_port_tb: power-up done, %0d accesses", acks);
+
+    // Reset each domain alone, and both, at every point of a handshake
+    for (int domain = 0; domain < 3; domain++) begin
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        start_id = request_id;
+        wait (request_id != start_id);
+        #(step * SWEEP_STEP + 0.25);
+        pulse_reset(domain, reset_length);
+        resets++;
+        wait_acks(3);
+      end
+      $display("reg_port_tb: domain %0d sweep done, %0d accesses, %0d errors", domain, acks, errors);
+    end
+
+    // Both resets from a random start, apart and overlapping
+    for (int trial = 0; trial < 60; trial++) begin
+      #($urandom_range(0, 300000) / 1000.0);
+      if ($urandom_range(0, 1) == 1) begin
+        core_rst_n_pin = 1'b0;
+        #($urandom_range(0, 150000) / 1000.0);
+        reg_rst_n_pin = 1'b0;
+      end else begin
+        reg_rst_n_pin = 1'b0;
+        #($urandom_range(0, 150000) / 1000.0);
+        core_rst_n_pin = 1'b0;
+      end
+      #(reset_length);
+      if ($urandom_range(0, 1) == 1) begin
+        core_rst_n_pin = 1'b1;
+        #($urandom_range(0, 50000) / 1000.0);
+      end
+      reg_rst_n_pin = 1'b1;
+      core_rst_n_pin = 1'b1;
+      host_gap = 0;
+      resets++;
+      wait_acks(3);
+    end
+
+    wait_acks(100);
+    $display("reg_port_tb: %0d requests, %0d performed, %0d reissued after a core reset, %0d acknowledged, %0d resets",
+             request_id, performed, reissued, acks, resets);
+    $display("reg_port_tb: %0d BIST request pulses, %0d expected", bist_pulses, bist_pulses_expected);
+    if (bist_pulses != bist_pulses_expected) begin
+      error("BIST request pulse count");
+    end
+    if (errors == 0) begin
+      $display("reg_port_tb: PASS");
+    end else begin
+      $display("reg_port_tb: FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
