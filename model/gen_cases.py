@@ -432,38 +432,55 @@ def build_r2_1(lanes):
 def build_r2_3(lanes):
     cases = CaseSet("r2_3", lanes, 3, 6)
     rng = cases.rng
-    k = 2
-    others = [c for c in range(INFO_COLUMNS) if c // 8 != k]
-    clean = cases.codeword()
 
-    def propose(_):
-        qs, roots = false_accept(rng)
-        errors = word_positions(k, qs)
-        partners = [partner(c, j, others, rng) for c, j in errors]
-        counts = {}
-        for c, _ in partners:
-            counts[c // 8] = counts.get(c // 8, 0) + 1
-        if max(counts.values()) > bch.CORRECTABLE or len(set(partners)) < len(partners):
-            return None
-        received = flip(clean, errors + partners)
-        outcome = cases.trial(received)
-        located = [
-            w for record in outcome.round_log[1:] for w in record.words if w.word == k and w.pinned and not w.accepted
-        ]
-        if not located or outcome.success:
-            return None
-        faulty = cases.trial(received, reject_pinned=False)
-        if faulty.status == outcome.status:
-            return None
-        return qs, roots, partners, outcome, faulty
+    # Search one word at a time, so that the pinned roots fall in other lanes and steps
+    for k in (2, 5, 6):
+        others = [c for c in range(INFO_COLUMNS) if c // 8 != k]
+        clean = cases.codeword()
 
-    qs, roots, partners, outcome, faulty = search("r2_3", 300, propose)
-    cases.add(
-        flip(clean, word_positions(k, qs) + partners),
-        f"word {k} errors {qs}, false roots {roots}, partners {partners}, "
-        f"status {outcome.status:08x} (without the pin rejection {faulty.status:08x})",
-    )
+        def propose(_):
+            qs, roots = false_accept(rng)
+            errors = word_positions(k, qs)
+            partners = [partner(c, j, others, rng) for c, j in errors]
+            counts = {}
+            for c, _ in partners:
+                counts[c // 8] = counts.get(c // 8, 0) + 1
+            if max(counts.values()) > bch.CORRECTABLE or len(set(partners)) < len(partners):
+                return None
+            received = flip(clean, errors + partners)
+            outcome = cases.trial(received)
+            located = [
+                w for record in outcome.round_log[1:] for w in record.words if w.word == k and w.pinned and not w.accepted
+            ]
+            if not located or outcome.success:
+                return None
+            faulty = cases.trial(received, reject_pinned=False)
+            if faulty.status == outcome.status:
+                return None
+            return qs, roots, partners, outcome, faulty
+
+        qs, roots, partners, outcome, faulty = search("r2_3", 300, propose)
+        cases.add(
+            flip(clean, word_positions(k, qs) + partners),
+            f"word {k} errors {qs}, false roots {roots}, partners {partners}, "
+            f"status {outcome.status:08x} (without the pin rejection {faulty.status:08x})",
+        )
     return cases
+
+
+def build_threshold(name, threshold):
+    """Decoding at a low flip threshold, where one unsatisfied check flips a bit."""
+
+    def build(lanes):
+        cases = CaseSet(name, lanes, threshold, 4)
+        for count in (2, 6, 24):
+            clean = cases.codeword()
+            received = flip(clean, random_positions(cases.rng, count))
+            outcome = cases.trial(received)
+            cases.add(received, f"{count} errors, status {outcome.status:08x}")
+        return cases
+
+    return build
 
 
 def build_frame(lanes):
@@ -500,6 +517,8 @@ BUILDERS = [
     ("r2_1", build_r2_1),
     ("r2_3", build_r2_3),
     ("frame", build_frame),
+    ("threshold1", build_threshold("threshold1", 1)),
+    ("threshold0", build_threshold("threshold0", 0)),
 ]
 
 
