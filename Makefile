@@ -4,13 +4,13 @@ SHELL := /bin/bash
 THREADS ?= 8
 CONFIG := signoff/chimaera_ecc.toml
 export TMPDIR := /tmp
+.DEFAULT_GOAL := help
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
-RESULTS := build/flow/results/ihp-sg13g2/chimaera_ecc/base
+# Flow targets (flow-synth, flow-place, flow-grt, flow-check, flow-early, flow-picture)
+include flow/Makefile
 
-.PHONY: help vectors selftest bench mutants coverage units synth floorplan place grt cts route final \
-	early check-floorplan ci signoff clean
+.PHONY: help vectors selftest bench mutants coverage units synth floorplan place grt early check-floorplan ci \
+	signoff clean
 
 help:
 	@echo "make ci          checks of every landing (model, bench, mutants, flow to placement, early sign-off)"
@@ -40,39 +40,19 @@ units:
 	tb/unit/run_units.sh
 
 # Flow stages
-synth:
-	$(ORFS) synth
-
-floorplan:
-	$(ORFS) floorplan
-
-place:
-	$(ORFS) place
-
-grt:
-	$(ORFS) grt
-
-cts:
-	$(ORFS) cts
-
-route:
-	$(ORFS) route
-
-final:
-	$(ORFS) finish
-
-early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
-
-check-floorplan: place
-	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+synth: flow-synth
+floorplan: flow-floorplan
+place: flow-place
+grt: flow-grt
+early: flow-early
+check-floorplan: flow-check
 
 # Continuous integration
 ci:
-	scripts/ci_checks.sh
+	THREADS=$(THREADS) scripts/ci_checks.sh
 
 # Full sign-off from a clean checkout
-signoff: final
+signoff: flow-final
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/chimaera_ecc
 
 clean:

@@ -16,7 +16,7 @@ module bf_array_unit_tb;
   localparam int EVENT_CORRECTION = 3;
   localparam int EVENT_ROUND_END = 4;
   localparam int STEP_TIMEOUT = 2000;
-  localparam int BCH_LATENCY = 8;
+  localparam int BCH_LATENCY = 9;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -180,6 +180,18 @@ module bf_array_unit_tb;
     end
   endtask
 
+  // Find the next event of a class at or after an index: 1 writes (step or correction), 2 decisions, 4 round ends
+  function automatic int next_event(input int index, input int limit, input int class_code);
+    int kind;
+    for (int position = index; position < limit; position++) begin
+      kind = events[position][1183:1176];
+      if (class_code == 1 && (kind == EVENT_STEP || kind == EVENT_CORRECTION)) return position;
+      if (class_code == 2 && kind == EVENT_DECISION) return position;
+      if (class_code == 4 && kind == EVENT_ROUND_END) return position;
+    end
+    return limit;
+  endfunction
+
   function automatic logic [1023:0] expected_syndrome(input int codeword);
     logic [1023:0] value;
     for (int row = 0; row < 8; row++) begin
@@ -278,6 +290,9 @@ module bf_array_unit_tb;
     logic [127:0] new_column;
     logic first_iteration;
     int correction_event;
+    int write_index;
+    int decision_index;
+    int round_end;
     bit codeword_done;
     bit in_round;
 
@@ -372,7 +387,10 @@ module bf_array_unit_tb;
       in_round = 1'b0;
       first_iteration = 1'b1;
       wait_cycles = 0;
-      correction_event = event_index;
+      write_index = next_event(event_index, last_event, 1);
+      decision_index = next_event(event_index, last_event, 2);
+      correction_event = last_event;
+      round_end = last_event;
       while (!codeword_done) begin
 
         // Drive the next correction of a BCH round
@@ -380,26 +398,21 @@ module bf_array_unit_tb;
         corr_valid = 1'b0;
         corr_col = 'x;
         corr_lane = 'x;
-        if (in_round) begin
-          while (correction_event < last_event && events[correction_event][1183:1176] != EVENT_CORRECTION && events[correction_event][1183:1176] != EVENT_ROUND_END) begin
-            correction_event++;
-          end
-          if (events[correction_event][1183:1176] == EVENT_CORRECTION && $urandom_range(3) != 0) begin
-            corr_valid = 1'b1;
-            corr_col = events[correction_event][1174:1168];
-            corr_lane = events[correction_event][1166:1160];
-          end
+        if (in_round && correction_event < round_end && $urandom_range(3) != 0) begin
+          corr_valid = 1'b1;
+          corr_col = events[correction_event][1174:1168];
+          corr_lane = events[correction_event][1166:1160];
         end
 
         @(negedge clk);
         wait_cycles++;
         if (wait_cycles > STEP_TIMEOUT) begin
-          $display("FAIL: codeword %0d stuck at event %0d", codeword, event_index);
+          $display("FAIL: codeword %0d stuck at write event %0d, decision event %0d", codeword, write_index, decision_index);
           $finish;
         end
         check_known("while decoding");
         if (corr_valid && ready_at_drive) begin
-          correction_event++;
+          correction_event = next_event(correction_event + 1, round_end, 1);
         end
 
         // Feed the latched BCH flags late
@@ -415,23 +428,25 @@ module bf_array_unit_tb;
         // Compare the store one cycle after the toggle
         if (store_pending) begin
           if (store !== expected_store) begin
-            fail($sformatf("codeword %0d: store differs after event %0d", codeword, event_index - 1));
+            fail($sformatf("codeword %0d: store differs after event %0d", codeword, write_index - 1));
           end
           store_pending = 1'b0;
         end
 
-        if (col_valid && !wr_hd_en) begin
-          fail("col_valid without a write");
+        if ((col_valid || wr_pin_en) && !wr_hd_en) begin
+          fail("col_valid or wr_pin_en without a write");
+        end
+        if (idle && ldpc_zero !== (store == '0)) begin
+          fail($sformatf("codeword %0d: ldpc_zero %0b while idle, store zero %0b", codeword, ldpc_zero, store == '0));
         end
 
-        // Check the end of an iteration, which comes with the first write of the next one
+        // Check the end of an iteration against the next decision
         if (iteration_end) begin
-          expected = events[event_index];
-          kind = expected[1183:1176];
+          expected = events[decision_index];
           field_a = expected[1175:1168];
           field_b = expected[1167:1160];
-          if (kind != EVENT_DECISION) begin
-            fail($sformatf("codeword %0d event %0d: iteration end while kind %0d expected", codeword, event_index, kind));
+          if (decision_index >= last_event) begin
+            fail($sformatf("codeword %0d: iteration end without a decision in the model", codeword));
           end else begin
             if (converged !== (field_a == 1) || stalled !== (field_a == 2)) begin
               fail($sformatf("codeword %0d iteration %0d: decision %0d expected, converged %0b stalled %0b", codeword, field_b, field_a, converged, stalled));
@@ -440,15 +455,17 @@ module bf_array_unit_tb;
               fail($sformatf("codeword %0d: iterations %0d, model %0d", codeword, iterations, field_b));
             end
             checked_decisions++;
-            event_index++;
             if (field_a != 0) begin
 
-              // Let the squashed steps drain, then compare the store
+              // Nothing may move after a stop
               for (int cycle = 0; cycle < 4; cycle++) begin
-                @(negedge clk);
                 if (wr_hd_en || wr_pin_en || col_valid || !idle) begin
                   fail($sformatf("codeword %0d: squashed step still active after the stop", codeword));
                 end
+                if (ldpc_zero !== (store == '0)) begin
+                  fail($sformatf("codeword %0d: ldpc_zero %0b after the stop, store zero %0b", codeword, ldpc_zero, store == '0));
+                end
+                @(negedge clk);
               end
               if (store !== last_store) begin
                 fail($sformatf("codeword %0d: store changed after the stop", codeword));
@@ -458,16 +475,18 @@ module bf_array_unit_tb;
                 codeword_done = 1'b1;
               end else begin
                 in_round = 1'b1;
-                correction_event = event_index;
+                round_end = next_event(decision_index + 1, last_event, 4);
+                correction_event = next_event(decision_index + 1, round_end, 1);
               end
             end
+            decision_index = next_event(decision_index + 1, last_event, 2);
           end
         end
 
         // Check a write against the next step or correction
-        if (wr_hd_en) begin
+        if (wr_hd_en && !codeword_done) begin
           wait_cycles = 0;
-          expected = events[event_index];
+          expected = events[write_index];
           kind = expected[1183:1176];
           field_a = expected[1175:1168];
           field_b = expected[1167:1160];
@@ -479,16 +498,19 @@ module bf_array_unit_tb;
               new_column[wr_part*LANES + i] = wr_hd_data[i];
             end
           end
-          if (kind == EVENT_STEP) begin
+          if (write_index >= last_event) begin
+            fail($sformatf("codeword %0d: write %0d.%0d after the model's last step", codeword, wr_col, wr_part));
+          end else if (kind == EVENT_STEP) begin
             if (!col_valid || col_index != 7'(field_a) || col_part != 1'(field_b) || wr_col != 7'(field_a) || wr_part != 1'(field_b)) begin
-              fail($sformatf("codeword %0d event %0d: step %0d.%0d expected, got write %0d.%0d col_valid %0b", codeword, event_index, field_a, field_b, wr_col, wr_part, col_valid));
+              fail($sformatf("codeword %0d event %0d: step %0d.%0d expected, got write %0d.%0d col_valid %0b", codeword, write_index, field_a, field_b, wr_col, wr_part, col_valid));
             end
             if (col_bits !== expected[1024 +: LANES] || wr_hd_mask !== '1) begin
-              fail($sformatf("codeword %0d event %0d: column %0d part %0d bits differ from the model", codeword, event_index, field_a, field_b));
+              fail($sformatf("codeword %0d event %0d: column %0d part %0d bits differ from the model", codeword, write_index, field_a, field_b));
             end
             if (wr_pin_en !== first_iteration || (first_iteration && (wr_pin_mask !== '1 || wr_pin_data !== '0))) begin
-              fail($sformatf("codeword %0d event %0d: pin write wrong in step", codeword, event_index));
+              fail($sformatf("codeword %0d event %0d: pin write wrong in step", codeword, write_index));
             end
+
             // Show the stale flag until the latest update the array allows
             if (flags[0]) begin
               bch_countdown[field_a / 8] = BCH_LATENCY;
@@ -499,34 +521,31 @@ module bf_array_unit_tb;
               first_iteration = 1'b0;
             end
             checked_steps++;
-          end else if (kind == EVENT_CORRECTION) begin
+          end else begin
             if (col_valid || wr_col != 7'(field_a) || wr_part != 1'(field_b / LANES)) begin
-              fail($sformatf("codeword %0d event %0d: correction %0d/%0d expected, got write %0d.%0d", codeword, event_index, field_a, field_b, wr_col, wr_part));
+              fail($sformatf("codeword %0d event %0d: correction %0d/%0d expected, got write %0d.%0d", codeword, write_index, field_a, field_b, wr_col, wr_part));
             end
             if (wr_hd_mask !== LANES'(1) << (field_b % LANES) || new_column !== (old_column ^ (128'(1) << field_b))) begin
-              fail($sformatf("codeword %0d event %0d: correction data or mask wrong", codeword, event_index));
+              fail($sformatf("codeword %0d event %0d: correction data or mask wrong", codeword, write_index));
             end
             if (!wr_pin_en || wr_pin_mask !== wr_hd_mask || (wr_pin_data & wr_pin_mask) !== wr_pin_mask) begin
-              fail($sformatf("codeword %0d event %0d: correction pin write wrong", codeword, event_index));
+              fail($sformatf("codeword %0d event %0d: correction pin write wrong", codeword, write_index));
             end
             checked_corrections++;
-          end else begin
-            fail($sformatf("codeword %0d event %0d: unexpected write %0d.%0d (event kind %0d)", codeword, event_index, wr_col, wr_part, kind));
           end
           expected_store = expected[1023:0];
           last_store = expected_store;
           store_pending = 1'b1;
-          event_index++;
+          write_index = next_event(write_index + 1, last_event, 1);
         end
 
         // Finish a BCH round once every correction has landed
-        if (in_round && events[event_index][1183:1176] == EVENT_ROUND_END && idle && !store_pending && !corr_valid) begin
-          flags = events[event_index][1159:1152];
+        if (in_round && correction_event >= round_end && write_index > round_end && idle && !store_pending && !corr_valid) begin
+          flags = events[round_end][1159:1152];
           repeat ($urandom_range(4, 1)) @(negedge clk);
           if (ldpc_zero !== flags[0]) begin
             fail($sformatf("codeword %0d: ldpc_zero %0b after the round, model %0b", codeword, ldpc_zero, flags[0]));
           end
-          event_index++;
           in_round = 1'b0;
           if (flags[1]) begin
             resume = 1'b1;
@@ -549,9 +568,10 @@ module bf_array_unit_tb;
           fail($sformatf("codeword %0d: pin word %0d differs from the model at the end", codeword, column));
         end
       end
-      if (event_index != last_event) begin
-        fail($sformatf("codeword %0d: ended at event %0d of %0d", codeword, event_index, last_event));
+      if (write_index != last_event || decision_index != last_event) begin
+        fail($sformatf("codeword %0d: ended at write event %0d, decision event %0d of %0d", codeword, write_index, decision_index, last_event));
       end
+      event_index = last_event;
       $display("codeword %0d done at %0t: %0d steps, %0d corrections, %0d decisions checked so far", codeword, $time, checked_steps, checked_corrections, checked_decisions);
     end
 

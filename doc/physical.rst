@@ -1,0 +1,362 @@
+Physical design
+===============
+
+Chimaera-ECC is hardened as one flat block in IHP SG13G2 with OpenROAD-flow-scripts. The fourteen
+RM_IHPSG13_2P_256x32_c2_bm_bist macros stand in two columns along the west and east edges, and the
+standard cells fill a central region between them and a strip along the north edge. The flow's stock
+steps are steered by the project's own Tcl hooks in ``flow/``, which find the macros, pins and supply
+nets by query, so the same scripts serve any outline and either LANES setting.
+
+Floorplan
+---------
+
+Macro columns
+~~~~~~~~~~~~~
+
+Each macro is 702.83 um wide and 136.97 um tall. All of its signal pins lie on one long edge
+(the south edge in R0, on Metal2), and Metal1 to Metal4 are blocked over it. The macros are paired
+across pin channels, so that the two macros of a pair face each other and share one channel for
+their DOUT flops, bank muxes and write registers. Slots are counted from the south. Odd slots are
+placed MX and face north, even slots are placed R0 and face south.
+
+.. list-table:: Macro slots
+   :header-rows: 1
+
+   * - Slot
+     - West column
+     - East column
+     - Facing
+   * - 1, 2
+     - ``u_hd_pair0``: hd0 and hd1 macro 0
+     - ``u_hd_pair2``: hd0 and hd1 macro 2
+     - 1 north, 2 south
+   * - 3, 4
+     - ``u_hd_pair1``: hd0 and hd1 macro 1
+     - ``u_hd_pair3``: hd0 and hd1 macro 3
+     - 3 north, 4 south
+   * - 5, 6
+     - ``u_pin_pair0``: pin macros 0 and 1
+     - ``u_pin_pair1``: pin macros 2 and 3
+     - 5 north, 6 south
+   * - 7
+     - ``u_egress``: payload macro 0
+     - ``u_egress``: payload macro 1
+     - north, into the north strip
+
+A pin channel is 90 um between the two pin edges: a 20 um halo on each side and 50 um of rows for
+the pair's logic. Macros that stand back to back are 20 um apart, which is exactly their two 10 um
+halos. The height of one column is therefore
+
+   7 x 136.97 + 3 x 90 + 3 x 20 = 1,288.79 um.
+
+Both columns stand 60 um from their side of the core: a 50 um margin of rows plus the 10 um halo.
+The west margin holds the channel port registers and skid buffer beside the middle west channel.
+Both margins also carry the wires that run north to south outside the central region, because
+nothing can cross a macro column in that direction: Metal2 to Metal4 are blocked over the macros and
+Metal5 runs east to west. Both columns are flush with the south edge.
+
+Halos
+~~~~~
+
+Every macro is surrounded by a hard placement blockage, 20 um wide on its pin edge and 10 um on the
+other three, clipped to the core. No standard cell may be placed under a blockage. The 20 um on the
+pin edge leaves room for the 372 signal pins to fan out before the first row.
+
+Outline
+~~~~~~~
+
+The outline follows from the standard-cell area after placement, which must fill 52% of the core
+area that macros and halos leave free. The macros and their halos block 1.675 mm2 of any outline
+that holds the two columns. With LANES = 64 the placed standard-cell area is about 0.96 mm2
+(synthesis, removal of the mapping buffers, scan replacement, tie cells and the buffers that
+placement inserts), so the free area must be 0.96 / 0.52 = 1.85 mm2 and the core 3.52 mm2.
+
+The columns fix the minimum height at 1,288.79 um plus the north strip. A core of that height
+would need an aspect ratio near 1.8, over the limit of 1.6, so the north strip grows to 212 um
+(including the payload macros' 20 um halo) and the width takes the rest. The outline is fixed at RTL
+freeze. Until then it stays put while the placed area is within 3 points of 52%.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2,342.40 x 1,500.66 um (4,880 sites x 397 rows), aspect 1.56
+   * - Die
+     - 2,361.60 x 1,523.34 um
+   * - Core origin
+     - (9.60, 11.34) um, on the site and track grids
+   * - Central region
+     - 797 um between the columns' halos
+   * - North strip
+     - 212 um above the payload macros, including their halo
+   * - Free of macros and halos
+     - 1.840 mm2, which 0.96 mm2 of cells fill to 52%
+
+Rows are 3.78 um tall and sites 0.48 um wide. The core origin is a multiple of both, so the cell
+pins land on the Metal1 to Metal5 tracks, which ``flow/tracks.tcl`` lays at 0.48 um in x and
+0.42 um in y.
+
+Pins
+~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+     - Layer
+   * - ``ch_*``
+     - West
+     - the middle west channel, between the macros of ``u_hd_pair1``
+     - Metal3
+   * - ``pl_*``
+     - East
+     - beside the north strip, above the east payload macro
+     - Metal3
+   * - All other signal ports
+     - North
+     - over the central region
+     - Metal2
+   * - VDD and VSS
+     - North and south
+     - five taps per rail, see `Power grid`_
+     - TopMetal2
+
+``flow/pins.tcl`` derives the spans from the placed macros, and the flow's pin placer orders the pins
+within them after a first global placement.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals and clocks route on Metal2 to Metal5, and cells use Metal1. Over the macros only Metal5 is
+free, and it also carries the memory grid, so signals do not cross the macro columns north to south.
+The global router reserves capacity for pin access and detailed routing: 65% of Metal2, 50% of
+Metal3 and 15% of Metal4 and Metal5.
+
+Power grid
+----------
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch for each net
+     - Where
+   * - Metal1
+     - east to west
+     - 0.44 um
+     - cell rails
+     - every row
+   * - Metal5
+     - east to west
+     - 4.0 um
+     - 25 um
+     - over every macro, across its Metal4 supply pins
+   * - TopMetal1
+     - north to south
+     - 10 um
+     - 60 um
+     - whole core
+   * - TopMetal2
+     - east to west
+     - 10 um
+     - 60 um
+     - whole core, 40 um clear of the north and south core edges
+
+The macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are Metal4 stripes across the full
+macro height, ``VDD!`` on the pin side and ``VDDARRAY!`` on the far side. The Metal5 straps at 25 um
+pitch cross each region of each rail at least once in either orientation, and join TopMetal1 above.
+``VDD!`` and ``VDDARRAY!`` both connect to VDD.
+
+The stacks from the cell rails to TopMetal1 are limited to four cuts in width. Each stack blocks
+Metal2 to Metal4 for about 1.5 um under every TopMetal1 strap, against 10 um for a stack across
+the full strap.
+
+Strap size
+~~~~~~~~~~
+
+The static drop may use 2% of 1.2 V, 24 mV on each rail, at 1.25 times the functional peak. The
+peak is about 140 mW at the typical corner, so the grid must carry 1.25 x 140 mW / 1.2 V = 146 mA on
+each rail, about 29 mA through each of the five taps.
+
+A resistive mesh of the two top layers, with the five taps as sources and the current drawn
+evenly, drops 6.5 mV with 10 um straps at 60 um pitch. Drawn only from the central region, where
+the array lies, the drop is 7.1 mV. The via array of a tap adds about 1 mV and the rails and stacks
+below TopMetal1 about 1 mV more, so each rail stays near 9 mV against 24 mV. The stock 2.2 um straps
+at 75.6 um pitch drop 27 mV in the same mesh, over the limit before any local drop.
+
+A 10 um strap carries 150 mA on TopMetal1 and 160 mA on TopMetal2 by the technology's current
+density, against at most 29 mA in the strap under a tap.
+
+Taps
+~~~~
+
+The block's supply pins are ten TopMetal2 taps and nothing else. Each tap is 10 um wide and runs
+from the die edge 30 um into the core over the end of a TopMetal1 strap of its net, joined to it by
+an array of TopVia2 cuts. The taps lie near the fifths of the core width, at the nearest strap of
+their net.
+
+.. list-table:: Taps from west to east
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - North
+     - VDD, VSS, VDD, VSS, VDD
+   * - South
+     - VSS, VDD, VSS, VDD, VSS
+
+TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by side for more than
+50 um. The TopMetal2 straps are 20 um apart, and the taps are 10 um long across the edge and at
+least 10 um from the first strap.
+
+Clock plan
+----------
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - Mode
+     - test_mode, scan_en
+     - Clocks
+   * - ``func``
+     - 0, 0
+     - ``core_clk`` 7.0 ns, ``reg_clk`` 20 ns
+   * - ``shift``
+     - 1, 1
+     - ``scan_clk`` 10 ns, ``shift_clk0`` to ``shift_clk3`` 20 ns rising at 0, 5, 10 and 15 ns,
+       ``core_clk`` 7.0 ns for the macros only
+   * - ``capture``
+     - 1, 0
+     - ``core_clk`` 7.0 ns, ``reg_clk`` 20 ns, through the test side of the group clock muxes
+   * - ``bist``
+     - 0, 0
+     - as ``func``
+
+The shift clocks are generated clocks of ``scan_clk`` declared on the outputs of the shift gates in
+``u_scan_clock``, one gate after each divider flop, because the tree builder must not see a register
+output as a clock root. Phase 3 drives two gates, one for the core group 3 clock and one for the
+register port, and is declared on both. Outside shift mode ``scan_clk`` is declared at 7.0 ns so that
+the divider flops, held in reset by ``scan_en``, are clocked.
+
+The clock tree is built in a later round. It will clock the macro clock pins about 1 ns ahead of
+the registers' mean arrival at the slow corner, which covers the macros' input hold without delay
+cells and gives the read path the same margin, and it will balance the four scan group trees so
+that the 5 ns stagger between shift edges holds.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` and ``bist.sdc`` each set the mode's case
+analysis and source the shared files: ``functional.sdc`` (functional clocks, port budgets and
+crossings) and ``environment.sdc`` (driving cell, load and derates). They are read from the
+project's root. The flow times with ``func.sdc``.
+
+Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), so the tree's
+insertion delay does not come out of the budgets. Every cell and net is derated by 5% early and late.
+
+.. list-table:: Port budgets in the functional modes
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``ch_*``
+     - ``core_clk``
+     - 4.55 ns
+   * - ``pl_*``, ``st_*``, ``mbist_*``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 3.15 ns
+   * - ``reg_*``
+     - ``reg_clk``
+     - 8.0 ns (40%)
+
+In shift mode every port is budgeted at 8.0 ns (40% of the shift period) against the clock of the
+scan group that holds its register: chain k against ``shift_clk``\ (k/4), ``ch_*`` against
+``shift_clk1`` and all other ports against ``shift_clk3``.
+
+The paths between ``reg_clk`` and ``core_clk`` are bounded by ``set_max_delay 7.0
+-ignore_clock_latency`` in both directions, and the hold check is dropped only at the first stage
+of the four synchronizers. The two reset inputs are bounded the same way. In shift mode the paths
+between the macros (``core_clk``, stopped by the tester) and the shifting flops are bounded alike.
+The synchronizers' first stages and the shift clock divider are kept out of scan replacement, so that
+the exception on the first stages survives it and no chain passes through them.
+
+Flow
+----
+
+.. list-table:: Hooks
+   :header-rows: 1
+
+   * - Flow variable
+     - File
+     - Work
+   * - ``SDC_FILE``
+     - ``constraints/func.sdc``
+     - constraints for every stage
+   * - ``MAKE_TRACKS``
+     - ``flow/tracks.tcl``
+     - routing tracks on the cell grid
+   * - ``FASTROUTE_TCL``
+     - ``flow/routing_layers.tcl``
+     - signal layers and global-route capacity
+   * - ``POST_FLOORPLAN_TCL``
+     - ``flow/scan_replace.tcl``
+     - scan flip-flops, before the power grid exists
+   * - ``MACRO_PLACEMENT_TCL``
+     - ``flow/floorplan.tcl``
+     - macro columns and orientation
+   * - ``POST_MACRO_PLACE_TCL``
+     - ``flow/halos.tcl``
+     - placement blockages around the macros
+   * - ``PDN_TCL``
+     - ``flow/pdn.tcl``
+     - power grid
+   * - ``POST_PDN_TCL``
+     - ``flow/supply_pins.tcl``
+     - the ten supply taps
+   * - ``PRE_IO_PLACEMENT_TCL``
+     - ``flow/pins.tcl``
+     - pin edges and spans
+
+Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives
+faster logic than its speed script. The buffers that the mapping inserts are removed before
+placement, and cells are counted without them. Timing is repaired at the slow and fast corners,
+with the macros' Liberty in both.
+
+Run the targets of ``flow/Makefile`` from the project's root:
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``flow-synth``, ``flow-floorplan``, ``flow-place``
+     - the flow's stages up to detailed placement, in ``build/flow``
+   * - ``flow-grt``
+     - global route of the placed design, with timing and congestion reports
+   * - ``flow-check``
+     - fails on an unconstrained endpoint or a constraint that matches nothing in any mode, an
+       illegal placement, an unconnected supply pin or a miss of the floorplan targets
+   * - ``flow-early``
+     - ``signoff run --early`` on the placed database
+   * - ``flow-picture``
+     - ``layout.png`` and ``congestion.png`` in the reports folder
+
+Until the scan chains are stitched, the scan data and scan enable pins of the scan flip-flops are
+open. ``flow/check_constraints.tcl`` sets aside exactly those open pins and counts them, and any other
+unconstrained endpoint fails the check.
+
+A stage is rerun only when its inputs change, and the flow does not track the hooks. After you edit a
+hook, remove the results from that stage on (for example ``2_*`` and ``3_*`` in the results folder)
+before you run the target again.
+
+``scripts/check_floorplan.tcl`` holds the placed design to the targets above: the aspect ratio, 52%
+utilization within 3 points, the slot and facing of every macro and the pairing across each
+channel, a blockage over every halo and no cell under one, the pin edges and layers, the tap order,
+and the signal layers of the flow.

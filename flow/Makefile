@@ -1,0 +1,56 @@
+# Chimaera-ECC flow targets
+#
+# Run from the project's root, for example 'make -f flow/Makefile flow-ci', or include this file
+# from the top-level Makefile.
+
+FLOW_VARIANT ?= base
+NUM_CORES ?= 4
+FLOW_WORK := build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/chimaera_ecc/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/chimaera_ecc/$(FLOW_VARIANT)
+FLOW_MODES = func shift capture bist
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-check flow-early flow-ci flow-picture
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place:
+	$(ORFS) place
+
+# Start the session with -gui (offscreen), which the congestion heat map needs
+flow-grt: flow-place
+	$(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=3_7_global_route \
+	  OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
+
+# Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply or a miss of the floorplan targets
+flow-check: flow-place
+	@set -e; for mode in $(FLOW_MODES); do \
+	  echo "Checking constraints of $$mode mode"; \
+	  CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_MODE=$$mode \
+	    $(ORFS) run RUN_SCRIPT=flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode > /dev/null; \
+	  if grep -i -E "warning|error" $(FLOW_LOGS)/check_$$mode.log; then \
+	    echo "FLOW CHECK FAIL: $$mode constraints, see $(FLOW_LOGS)/check_$$mode.log"; exit 1; \
+	  fi; \
+	done
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  $(ORFS) run RUN_SCRIPT=flow/check_physical.tcl RUN_LOG_NAME_STEM=check_physical
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	@echo "FLOW CHECK PASS"
+
+flow-early: flow-place
+	signoff run signoff/chimaera_ecc.toml --early $(FLOW_RESULTS)/3_place.odb
+
+flow-ci: flow-check flow-early
+
+flow-picture: flow-grt
+	python3 flow/picture.py $(FLOW_RESULTS)/3_7_place.def $(FLOW_REPORTS)/3_7_congestion.csv $(FLOW_REPORTS)

@@ -1,0 +1,53 @@
+# Chimaera-ECC flow settings
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = chimaera_ecc
+export PLATFORM    = ihp-sg13g2
+
+# Sources
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Memory macros
+SRAM     = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners: setup at slow, hold at both
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The area script maps for delay on this kit, and the default one leaves slow logic.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7000
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL ?= 0
+export VERILOG_TOP_PARAMS ?=
+
+# Floorplan
+export DIE_AREA  = 0 0 2361.6 1523.34
+export CORE_AREA = 9.6 11.34 2352.0 1512.0
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/halos.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/supply_pins.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY ?= 0.62
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS ?= 0

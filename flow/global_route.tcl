@@ -1,0 +1,34 @@
+# Global route of the placed design
+
+# Judges the placement before the clock tree exists: overflow, congestion and setup slack on global
+# route parasitics. Run through the flow's 'run' target so that its variables and helpers are set.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FASTROUTE_TCL)
+
+# Route with congestion allowed, so that the overflow is reported rather than stopping the run
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/3_7_congestion.rpt
+write_guides $::env(RESULTS_DIR)/3_7_place.guide
+write_def $::env(RESULTS_DIR)/3_7_place.def
+
+# Dump the routing congestion of each global-route cell for the congestion map (the heat map is
+# only filled in a session started with -gui)
+if {[gui::enabled]} {
+  gui::dump_heatmap Routing $::env(REPORTS_DIR)/3_7_congestion.csv
+} else {
+  utl::warning FLW 942 "No congestion map: the session has no GUI."
+}
+
+estimate_parasitics -global_routing
+
+# Report setup at the slow corner and the worst paths of each clock
+set report $::env(REPORTS_DIR)/3_7_timing.rpt
+report_tns -digits 3 > $report
+report_wns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_checks -path_delay max -corner slow -group_path_count 30 -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
+utl::info FLW 941 [format "Setup at global route: %.3f ns worst, %.3f ns total." \
+  [worst_slack -max] [total_negative_slack -max]]

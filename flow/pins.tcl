@@ -1,0 +1,71 @@
+# Pin sides
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Collect the macro boxes of each column
+set west {}
+set east {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xCenter]} {
+    lappend west $box
+  } else {
+    lappend east $box
+  }
+}
+
+# West: channel input at the middle west channel, between the macros of hd pair 1
+set channel_south [$core yMin]
+set channel_north [$core yMax]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {u_hd_pair1\W+u_hd0_ram\W+u_macro$} $name]} {
+    set channel_south [[$inst getBBox] yMax]
+  }
+  if {[regexp {u_hd_pair1\W+u_hd1_ram\W+u_macro$} $name]} {
+    set channel_north [[$inst getBBox] yMin]
+  }
+}
+set ch_region "left:[expr {$channel_south / double($dbu)}]-[expr {$channel_north / double($dbu)}]"
+
+# East: payload output beside the north strip, above the east payload macro
+set strip_south 0
+foreach box $east {
+  set strip_south [expr {max($strip_south, [$box yMax])}]
+}
+set pl_region "right:[expr {$strip_south / double($dbu)}]-[expr {[$core yMax] / double($dbu)}]"
+
+# North: everything else over the central region
+set central_west 0
+foreach box $west {
+  set central_west [expr {max($central_west, [$box xMax])}]
+}
+set central_east [$core xMax]
+foreach box $east {
+  set central_east [expr {min($central_east, [$box xMin])}]
+}
+set north_region "top:[expr {$central_west / double($dbu)}]-[expr {$central_east / double($dbu)}]"
+
+# Sort the signal pins by prefix
+set ch_pins {}
+set pl_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[string match ch_* $name]} {
+    lappend ch_pins $name
+  } elseif {[string match pl_* $name]} {
+    lappend pl_pins $name
+  } else {
+    lappend north_pins $name
+  }
+}
+
+utl::info FLW 921 "Pin regions: [llength $ch_pins] ch_* $ch_region, [llength $pl_pins] pl_* $pl_region, [llength $north_pins] others $north_region."
+set_io_pin_constraint -pin_names $ch_pins -region $ch_region
+set_io_pin_constraint -pin_names $pl_pins -region $pl_region
+set_io_pin_constraint -pin_names $north_pins -region $north_region

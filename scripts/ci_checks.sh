@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Checks of every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count its result
+check() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Fail a sign-off run unless its verdict line is the expected one
+signoff_verdict() {
+  local expected=$1
+  shift
+  local log
+  log=$(mktemp)
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  tail -1 "$log" | grep -q "^SIGNOFF $expected" && [ "$status" -eq 0 ]
+}
+
+# Compare regenerated files with the committed ones
+generated_unchanged() {
+  (cd model && python3 base_matrix.py && python3 gen_cases.py) || return 1
+  git diff --exit-code --stat -- rtl/ldpc_base_pkg.sv tests/cases
+}
+
+check model_selftest bash -c 'cd model && python3 selftest.py'
+check generated_files generated_unchanged
+check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --only lock,design,bench,mutants \
+  -j "$threads" --out build/signoff/ci_function
+check flow_to_placement make flow-place NUM_CORES="$threads"
+check placed_design make flow-check NUM_CORES="$threads"
+check signoff_early signoff_verdict PARTIAL run signoff/chimaera_ecc.toml \
+  --early build/flow/results/ihp-sg13g2/chimaera_ecc/base/3_place.odb -j "$threads" --out build/signoff/ci_early
+
+echo "failed checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
