@@ -275,8 +275,8 @@ in one such cycle. Exactly one access is performed for each request, except wher
 Registers
 ~~~~~~~~~
 
-Registers live in the core_clk domain. Addresses not listed read 0 and ignore writes. Writes to
-read-only registers and bits are ignored.
+Registers live in the core_clk domain. Addresses not listed, including those that are not a multiple
+of 4, read 0 and ignore writes. Writes to read-only registers and bits are ignored.
 
 .. list-table::
    :header-rows: 1

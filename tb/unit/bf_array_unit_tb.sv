@@ -42,9 +42,9 @@ module bf_array_unit_tb;
   logic [6:0] col_index;
   logic col_part;
   logic [LANES-1:0] col_bits;
-  logic rd_en;
-  logic [6:0] rd_col;
-  logic rd_part;
+  logic rd_en_next;
+  logic [6:0] rd_col_next;
+  logic rd_part_next;
   logic [LANES-1:0] rd_hd;
   logic [LANES-1:0] rd_pin;
   logic wr_hd_en;
@@ -124,9 +124,9 @@ module bf_array_unit_tb;
     .col_index       (col_index),
     .col_part        (col_part),
     .col_bits        (col_bits),
-    .rd_en           (rd_en),
-    .rd_col          (rd_col),
-    .rd_part         (rd_part),
+    .rd_en_next      (rd_en_next),
+    .rd_col_next     (rd_col_next),
+    .rd_part_next    (rd_part_next),
     .rd_hd           (rd_hd),
     .rd_pin          (rd_pin),
     .wr_hd_en        (wr_hd_en),
@@ -153,21 +153,68 @@ module bf_array_unit_tb;
     .syndrome   (syndrome)
   );
 
-  // Model the decoding bank: read data from DOUT flops two cycles after rd_en
+  // Model the pair registers and the decoding bank
+  // The pairs load the next step as the array's step register does and read in t0; the data comes back
+  // from the DOUT flops two cycles later. Writes are registered and reach the bank in t4.
+  logic rd_en_q;
+  logic [6:0] rd_col_q;
+  logic rd_part_q;
+  logic wr_hd_en_q;
+  logic wr_pin_en_q;
+  logic [6:0] wr_col_q;
+  logic wr_part_q;
+  logic [LANES-1:0] wr_hd_data_q;
+  logic [LANES-1:0] wr_hd_mask_q;
+  logic [LANES-1:0] wr_pin_data_q;
+  logic [LANES-1:0] wr_pin_mask_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en_q <= 1'b0;
+      wr_hd_en_q <= 1'b0;
+      wr_pin_en_q <= 1'b0;
+    end else begin
+      rd_en_q <= rd_en_next;
+      wr_hd_en_q <= wr_hd_en;
+      wr_pin_en_q <= wr_pin_en;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rd_en) begin
-      hd_raw <= hd_bank[rd_col][rd_part*LANES +: LANES];
-      pin_raw <= pin_bank[rd_col][rd_part*LANES +: LANES];
+    rd_col_q <= rd_col_next;
+    rd_part_q <= rd_part_next;
+    wr_col_q <= wr_col;
+    wr_part_q <= wr_part;
+    wr_hd_data_q <= wr_hd_data;
+    wr_hd_mask_q <= wr_hd_mask;
+    wr_pin_data_q <= wr_pin_data;
+    wr_pin_mask_q <= wr_pin_mask;
+  end
+
+  always @(posedge clk) begin
+    if (rd_en_q) begin
+      hd_raw <= hd_bank[rd_col_q][rd_part_q*LANES +: LANES];
+      pin_raw <= pin_bank[rd_col_q][rd_part_q*LANES +: LANES];
     end
     rd_hd <= hd_raw;
     rd_pin <= pin_raw;
     for (int i = 0; i < LANES; i++) begin
-      if (wr_hd_en && wr_hd_mask[i]) begin
-        hd_bank[wr_col][wr_part*LANES + i] <= wr_hd_data[i];
+      if (wr_hd_en_q && wr_hd_mask_q[i]) begin
+        hd_bank[wr_col_q][wr_part_q*LANES + i] <= wr_hd_data_q[i];
       end
-      if (wr_pin_en && wr_pin_mask[i]) begin
-        pin_bank[wr_col][wr_part*LANES + i] <= wr_pin_data[i];
+      if (wr_pin_en_q && wr_pin_mask_q[i]) begin
+        pin_bank[wr_col_q][wr_part_q*LANES + i] <= wr_pin_data_q[i];
       end
+    end
+  end
+
+  // The pairs' copy of the step register must follow the array's own, and idle must cover their writes
+  always @(negedge clk) begin
+    if (reset_done && (rd_en_q !== dut.t0_valid || (rd_en_q && (rd_col_q !== dut.t0_column || rd_part_q !== dut.t0_part)))) begin
+      fail("pair copy of the read step differs from the step register");
+    end
+    if (reset_done && idle && (wr_hd_en_q || wr_pin_en_q)) begin
+      fail("idle while a bank write is still in the pair registers");
     end
   end
 
@@ -204,7 +251,7 @@ module bf_array_unit_tb;
   task automatic check_known(input string when);
     if ((^{iteration_end, converged, stalled, iterations, idle, ldpc_zero, corr_ready, col_valid, col_index, col_part}) === 1'bx)
       fail({"unknown control output ", when});
-    if ((^{rd_en, rd_col, rd_part, wr_hd_en, wr_pin_en, wr_col, wr_part, busy}) === 1'bx)
+    if ((^{rd_en_next, rd_col_next, rd_part_next, wr_hd_en, wr_pin_en, wr_col, wr_part, busy}) === 1'bx)
       fail({"unknown memory control output ", when});
     if ((^{col_bits, wr_hd_data, wr_hd_mask, wr_pin_data, wr_pin_mask, syndrome}) === 1'bx)
       fail({"unknown data output ", when});
@@ -354,7 +401,7 @@ module bf_array_unit_tb;
       wait_cycles = 0;
       while (loaded <= codeword || busy || !idle) begin
         @(negedge clk);
-        if (col_valid || wr_hd_en || wr_pin_en) begin
+        if (col_valid || wr_hd_en || wr_pin_en || wr_hd_en_q || wr_pin_en_q) begin
           fail("write while the array should be idle");
         end
         wait_cycles++;
@@ -459,7 +506,7 @@ module bf_array_unit_tb;
 
               // Nothing may move after a stop
               for (int cycle = 0; cycle < 4; cycle++) begin
-                if (wr_hd_en || wr_pin_en || col_valid || !idle) begin
+                if (wr_hd_en || wr_pin_en || col_valid || wr_hd_en_q || wr_pin_en_q || !idle) begin
                   fail($sformatf("codeword %0d: squashed step still active after the stop", codeword));
                 end
                 if (ldpc_zero !== (store == '0)) begin

@@ -12,6 +12,7 @@ module mbist_tb;
   int fault_macro = 5;
   int fault_bit = 17;
   int fault_value = 1;
+  int expect_macro = -1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -264,6 +265,7 @@ module mbist_tb;
     void'($value$plusargs("fault_macro=%d", fault_macro));
     void'($value$plusargs("fault_bit=%d", fault_bit));
     void'($value$plusargs("fault_value=%d", fault_value));
+    void'($value$plusargs("expect_macro=%d", expect_macro));
     $display("mbist_tb: fault %0d macro %0d bit %0d value %0d", fault, fault_macro, fault_bit, fault_value);
     bist_request = 1'b0;
     datapath_idle = 1'b0;
@@ -279,6 +281,10 @@ module mbist_tb;
     run_bist(cycles);
     $display("mbist_tb: request to done %0d cycles, drain %0d, fail flags %h", cycles, drain_delay, bist_fail);
     expected_fail = (fault == 0 || fault == 6) ? 14'd0 : 14'(1 << fault_macro);
+    // Expect another macro with +expect_macro to see the comparison fail
+    if (expect_macro >= 0) begin
+      expected_fail = 14'(1 << expect_macro);
+    end
     check(bist_fail == expected_fail, $sformatf("fail flags %h, expected %h", bist_fail, expected_fail));
     check(bist_failed == (expected_fail != 0), "fail summary");
 

@@ -8,24 +8,29 @@ module reg_port_tb;
   localparam int  SWEEP_STEPS = 67;
   localparam real SWEEP_STEP = 3.0;
 
-  // Minimum reset pulse, shortened with +short_reset to show that the checks catch it
+  // Minimum reset pulse, changed with +reset_ns=N to show that shorter pulses fail
   real reset_length = 100.0;
+  int  reset_ns;
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic core_rst_n_pin = 1'b0;
-  logic reg_rst_n_pin = 1'b0;
+  logic core_rst_n_pin = 1'b1;
+  logic reg_rst_n_pin = 1'b1;
 
   always #(CORE_HALF) core_clk = ~core_clk;
 
   // Let reg_clk drift against core_clk so that every phase relation occurs
   real reg_offset;
+  real jitter;
+  int  jitter_ps;
 
   initial begin
     reg_offset = $urandom_range(0, 19000) / 1000.0;
     #(reg_offset);
     forever begin
-      #(REG_HALF + ($urandom_range(0, 400) - 200) / 1000.0);
+      jitter_ps = $urandom_range(0, 400);
+      jitter = (jitter_ps - 200) / 1000.0;
+      #(REG_HALF + jitter);
       reg_clk = ~reg_clk;
     end
   end
@@ -130,6 +135,7 @@ module reg_port_tb;
 
   int request_id = 0;
   int epoch = 0;
+  int reg_epoch = 0;
   int acks = 0;
   int performed = 0;
   int reissued = 0;
@@ -153,23 +159,32 @@ module reg_port_tb;
   typedef enum logic [1:0] {
     HOST_IDLE,
     HOST_REQUEST,
+    HOST_HOLD,
     HOST_RELEASE
   } host_state_t;
 
-  host_state_t host_state;
+  host_state_t host_state = HOST_IDLE;
   int          host_gap = 0;
   int          host_wait = 0;
   bit          host_enable = 1'b1;
+  bit          host_holds = 1'b0;
+  int          hold_cycles = 0;
+  bit          ack_fell = 1'b0;
 
-  always @(posedge reg_clk or negedge reg_rst_n_pin) begin
-    if (!reg_rst_n_pin) begin
+  // A host reset with the port drops its request, unless it holds it through the reset
+  always @(negedge reg_rst_n_pin) begin
+    if (!host_holds) begin
       host_state <= HOST_IDLE;
       reg_req <= 1'b0;
       reg_we <= 1'b0;
       reg_addr <= 8'h00;
       reg_wdata <= 32'h0;
       host_gap = 0;
-    end else begin
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n_pin || host_holds) begin
       case (host_state)
         HOST_IDLE: begin
           if (host_enable && host_gap == 0) begin
@@ -211,11 +226,30 @@ module reg_port_tb;
               error($sformatf("request %0d read %h, expected %h", request_id, reg_rdata, performed_rdata[request_id]));
             end
             acked[request_id] = 1'b1;
-            reg_req <= 1'b0;
-            host_state <= HOST_RELEASE;
+            // Keep the request a few cycles after the acknowledge now and then
+            hold_cycles = $urandom_range(0, 2) == 0 ? $urandom_range(1, 4) : 0;
+            ack_fell = 1'b0;
+            if (hold_cycles == 0) begin
+              reg_req <= 1'b0;
+              host_state <= HOST_RELEASE;
+            end else begin
+              host_state <= HOST_HOLD;
+            end
           end else if (host_wait > 400) begin
             error($sformatf("request %0d never acknowledged", request_id));
             host_wait = 0;
+          end
+        end
+        HOST_HOLD: begin
+          if (!reg_ack) begin
+            ack_fell = 1'b1;
+          end else if (ack_fell) begin
+            error($sformatf("acknowledge of request %0d rose twice", request_id));
+          end
+          hold_cycles = hold_cycles - 1;
+          if (hold_cycles <= 0) begin
+            reg_req <= 1'b0;
+            host_state <= HOST_RELEASE;
           end
         end
         default: begin
@@ -241,13 +275,30 @@ module reg_port_tb;
   int          pulse_epoch = -1;
   bit          pulse_due = 1'b0;
 
-  always @(negedge core_rst_n_pin) begin
+  task automatic reset_model();
     epoch = epoch + 1;
     model_threshold = 3'd2;
     model_limit = 6'd16;
     model_codewords = 32'd0;
     model_failures = 32'd0;
+    // A reset in the cycle after a CONTROL write removes its pulse
+    if (pulse_due) begin
+      bist_pulses_expected--;
+    end
     pulse_due = 1'b0;
+  endtask
+
+  initial begin
+    reset_model();
+  end
+
+  always @(negedge core_rst_n_pin) begin
+    reset_model();
+  end
+
+  // A request held through a port reset may be performed again after it
+  always @(negedge reg_rst_n_pin) begin
+    reg_epoch = reg_epoch + 1;
   end
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
@@ -287,14 +338,14 @@ module reg_port_tb;
           error($sformatf("access %0d %h %h differs from request %0d", request_we, request_addr, request_wdata, request_id));
         end else if (acked[request_id]) begin
           error($sformatf("request %0d performed after its acknowledge", request_id));
-        end else if (performed_epoch[request_id] == epoch) begin
+        end else if (performed_epoch[request_id] == epoch * 65536 + reg_epoch) begin
           error($sformatf("request %0d performed twice", request_id));
         end else begin
           if (performed_count[request_id] > 0) begin
             reissued++;
           end
           performed_count[request_id] = performed_count[request_id] + 1;
-          performed_epoch[request_id] = epoch;
+          performed_epoch[request_id] = epoch * 65536 + reg_epoch;
           performed_rdata[request_id] = request_we ? 32'd0 : model_read(request_addr);
           if (request_we && request_addr == 8'h04) begin
             model_threshold = request_wdata[2:0];
@@ -329,19 +380,23 @@ module reg_port_tb;
     end
   end
 
-  // Acknowledge low while the core has been in reset for the synchronizer latency
+  // Acknowledge low once the core reset has crossed: two synchronizer edges, one more
+  // for a late resolution, and the clearing edge
   int core_reset_edges = 0;
+  int reg_edges = 0;
 
+  // Skip the first edge, where flops that started without an async reset edge get cleared
   always @(posedge reg_clk) begin
+    reg_edges++;
     if (!core_rst_n_pin) begin
       core_reset_edges++;
     end else begin
       core_reset_edges = 0;
     end
-    if (core_reset_edges >= 4 && reg_ack) begin
+    if (core_reset_edges >= 5 && reg_ack) begin
       error("reg_ack high during a core reset");
     end
-    if (!reg_rst_n_pin && reg_ack) begin
+    if (reg_edges > 1 && !reg_rst_n_pin && reg_ack) begin
       error("reg_ack high during a reg reset");
     end
   end
@@ -362,6 +417,7 @@ module reg_port_tb;
   endtask
 
   task automatic pulse_reset(input int domain, input real length);
+    host_holds = $urandom_range(0, 1) == 1;
     if (domain != 1) begin
       core_rst_n_pin = 1'b0;
     end
@@ -373,14 +429,17 @@ module reg_port_tb;
     reg_rst_n_pin = 1'b1;
     // Start the next access in the first reg_clk cycle after the reset
     host_gap = 0;
+    held_resets += int'(host_holds);
+    host_holds = 1'b0;
   endtask
 
   int start_id;
   int resets = 0;
+  int held_resets = 0;
 
   initial begin
-    if ($test$plusargs("short_reset")) begin
-      reset_length = 25.0;
+    if ($value$plusargs("reset_ns=%d", reset_ns)) begin
+      reset_length = reset_ns;
     end
     $display("reg_port_tb: reg_clk offset %0.3f ns, reset length %0.1f ns", reg_offset, reset_length);
     status_sent = 1'b0;
@@ -390,7 +449,11 @@ module reg_port_tb;
     bist_failed = 1'b0;
     bist_fail = '0;
 
-    // Power up with both resets, released apart
+    // Power up with both resets, released apart. Assert them with an edge, because
+    // flops start from random values and react to the edge only.
+    #(0.75);
+    core_rst_n_pin = 1'b0;
+    reg_rst_n_pin = 1'b0;
     #(200.0);
     reg_rst_n_pin = 1'b1;
     #(37.25);
@@ -414,6 +477,7 @@ module reg_port_tb;
     // Both resets from a random start, apart and overlapping
     for (int trial = 0; trial < 60; trial++) begin
       #($urandom_range(0, 300000) / 1000.0);
+      host_holds = $urandom_range(0, 1) == 1;
       if ($urandom_range(0, 1) == 1) begin
         core_rst_n_pin = 1'b0;
         #($urandom_range(0, 150000) / 1000.0);
@@ -424,6 +488,7 @@ module reg_port_tb;
         core_rst_n_pin = 1'b0;
       end
       #(reset_length);
+      host_holds = 1'b0;
       if ($urandom_range(0, 1) == 1) begin
         core_rst_n_pin = 1'b1;
         #($urandom_range(0, 50000) / 1000.0);
@@ -436,8 +501,8 @@ module reg_port_tb;
     end
 
     wait_acks(100);
-    $display("reg_port_tb: %0d requests, %0d performed, %0d reissued after a core reset, %0d acknowledged, %0d resets",
-             request_id, performed, reissued, acks, resets);
+    $display("reg_port_tb: %0d requests, %0d performed, %0d performed again after a reset, %0d acknowledged, %0d resets (%0d with the request held)",
+             request_id, performed, reissued, acks, resets, held_resets);
     $display("reg_port_tb: %0d BIST request pulses, %0d expected", bist_pulses, bist_pulses_expected);
     if (bist_pulses != bist_pulses_expected) begin
       error("BIST request pulse count");
