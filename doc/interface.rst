@@ -162,7 +162,10 @@ The top module is ``chimaera_ecc`` with the parameter ``LANES`` (128 or 64).
      - core_clk
      - OR of the macro fail flags of the last run
 
-Hold test_mode and scan_en low in functional operation.
+Hold test_mode and scan_en low in functional operation. With test_mode high and scan_en low (capture
+mode) every group runs on core_clk and reg_clk through its open gate, the reset ports act directly, and
+the decoder behaves exactly as in functional operation. Change test_mode only while both resets are
+asserted.
 
 
 Streams

@@ -187,7 +187,7 @@ module mbist_tb;
   int idle_pattern_edges = 0;
 
   always @(posedge gen_pair[3].u_pair.pattern_clk) begin
-    if (!bist_run && !bist_en[3]) begin
+    if (rst_n && !bist_run && !bist_en[3]) begin
       idle_pattern_edges++;
     end
   end
@@ -271,7 +271,7 @@ module mbist_tb;
     datapath_idle = 1'b0;
     traffic = 1'b0;
     repeat (5) @(posedge clk);
-    rst_n = 1'b1;
+    #2 rst_n = 1'b1;
     traffic = 1'b1;
     repeat (30) @(posedge clk);
     check(idle_pattern_edges == 0, "pattern clock stopped outside BIST");
@@ -291,7 +291,34 @@ module mbist_tb;
     $display("mbist_tb: second run");
     run_bist(cycles);
     check(bist_fail == expected_fail, $sformatf("fail flags %h on the second run", bist_fail));
-    check(idle_pattern_edges <= 2, $sformatf("pattern clock edges outside BIST: %0d", idle_pattern_edges));
+    check(idle_pattern_edges == 0, $sformatf("pattern clock edges outside BIST: %0d", idle_pattern_edges));
+
+    // Abort a run with a reset in the march, away from a clock edge
+    $display("mbist_tb: reset in the march");
+    traffic <= 1'b0;
+    datapath_idle <= 1'b1;
+    @(posedge clk);
+    bist_request <= 1'b1;
+    @(posedge clk);
+    bist_request <= 1'b0;
+    repeat (1000 + $urandom_range(0, 2000)) @(posedge clk);
+    check(bist_run && bist_en != 0, "march running before the reset");
+    #1.3;
+    rst_n = 1'b0;
+    repeat (15) @(posedge clk);
+    check(bist_en == 0 && !bist_busy && !bist_done && bist_fail == 0, "reset clears BIST");
+    #2.1;
+    rst_n = 1'b1;
+    datapath_idle <= 1'b0;
+    traffic <= 1'b1;
+    repeat (20) @(posedge clk);
+    idle_pattern_edges = 0;
+    repeat (20) @(posedge clk);
+    check(idle_pattern_edges == 0, "pattern clock stopped after the reset");
+
+    $display("mbist_tb: run after the reset");
+    run_bist(cycles);
+    check(bist_fail == expected_fail, $sformatf("fail flags %h after the reset", bist_fail));
 
     if (errors == 0) begin
       $display("mbist_tb: PASS");

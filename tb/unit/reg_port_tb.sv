@@ -296,8 +296,9 @@ module reg_port_tb;
     reset_model();
   end
 
-  // A request held through a port reset may be performed again after it
-  always @(negedge reg_rst_n_pin) begin
+  // A request held through a port reset may be performed again after it. Count at
+  // the release, because the core may still perform a request just after the assertion.
+  always @(posedge reg_rst_n_pin) begin
     reg_epoch = reg_epoch + 1;
   end
 
@@ -382,8 +383,14 @@ module reg_port_tb;
 
   // Acknowledge low once the core reset has crossed: two synchronizer edges, one more
   // for a late resolution, and the clearing edge
-  int core_reset_edges = 0;
-  int reg_edges = 0;
+  int  core_reset_edges = 0;
+  int  reg_edges = 0;
+  real reg_reset_time = 0.0;
+
+  // Skip a reset that lands on the clock edge itself
+  always @(negedge reg_rst_n_pin) begin
+    reg_reset_time = $realtime;
+  end
 
   // Skip the first edge, where flops that started without an async reset edge get cleared
   always @(posedge reg_clk) begin
@@ -396,12 +403,14 @@ module reg_port_tb;
     if (core_reset_edges >= 5 && reg_ack) begin
       error("reg_ack high during a core reset");
     end
-    if (reg_edges > 1 && !reg_rst_n_pin && reg_ack) begin
+    if (reg_edges > 1 && !reg_rst_n_pin && reg_reset_time < $realtime && reg_ack) begin
       error("reg_ack high during a reg reset");
     end
   end
 
   // Reset stimulus
+  int held_resets = 0;
+
   task automatic wait_acks(input int count);
     int target;
     int guard;
@@ -435,7 +444,6 @@ module reg_port_tb;
 
   int start_id;
   int resets = 0;
-  int held_resets = 0;
 
   initial begin
     if ($value$plusargs("reset_ns=%d", reset_ns)) begin

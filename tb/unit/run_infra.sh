@@ -19,7 +19,7 @@ fail() {
 }
 
 # Check the tools and the kit models
-for tool in verilator yosys; do
+for tool in verilator yosys iverilog vvp; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 [ -n "${PDK_ROOT:-}" ] || { echo "FAIL: PDK_ROOT not set"; exit 1; }
@@ -166,6 +166,31 @@ run pass mbist_tb b_addr_stuck1 +fault=4 +fault_macro=2 +fault_bit=5 +fault_valu
 run pass mbist_tb b_din_stuck0 +fault=5 +fault_macro=11 +fault_bit=9 +fault_value=0
 run fail:bist_switch_guard mbist_tb guard_violation +fault=6
 run fail:'ERROR.*fail flags' mbist_tb wrong_expectation +fault=1 +fault_macro=5 +fault_bit=17 +fault_value=1 +expect_macro=6
+
+# Repeat the port and BIST benches four-state in Icarus. The SRAM wrapper's assertion is
+# skipped there, and the kit cell models print notes on their specify blocks.
+for bench in reg_port_tb mbist_tb; do
+  echo "build four-state: $bench"
+  case $bench in
+    reg_port_tb) files=("$rtl/reg_if.sv" "$rtl/reg_file.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv") ;;
+    mbist_tb) files=("$rtl/mbist.sv" "$rtl/mbist_pair.sv" "$rtl/sram_2p_256x32.sv" "$rtl/clock_gate.sv"
+                     "$lib/sg13g2_stdcell/verilog/sg13g2_udp.v" "$lib/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+                     "${sram[@]}") ;;
+  esac
+  if iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/$bench.vvp" "$here/$bench.sv" "${files[@]}" \
+       > "$out/icarus_$bench.log" 2>&1; then
+    timeout 900 vvp -n "$out/$bench.vvp" > "$out/run_icarus_$bench.log" 2>&1
+    grep -E "PASS|FAIL" "$out/run_icarus_$bench.log" | sed "s/^/  /"
+    if grep -q "^$bench: PASS" "$out/run_icarus_$bench.log"; then
+      echo "case $bench four-state: pass as expected"
+    else
+      fail "$bench four-state (log $out/run_icarus_$bench.log)"
+    fi
+  else
+    grep -v ifnone "$out/icarus_$bench.log" | tail -5
+    fail "build four-state $bench"
+  fi
+done
 
 if [ $failures -eq 0 ]; then
   echo "run_infra: PASS"
