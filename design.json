@@ -77,6 +77,7 @@
       "+test=decode",
       "+test=bch",
       "+test=dr1",
+      "+test=dr5",
       "+test=dr6",
       "+test=frame",
       "+test=backpressure",
