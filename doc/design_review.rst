@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, and the
 that followed were reviewed again. Each row gives a fault that the review showed with a failing case,
 its severity, the fix now in the design or the reason for none, and the test or run that covers it. Runs
 named in the last column are the testbench runs of the document "Chimaera-ECC interface", section
-"Bench runs".
+"Bench runs". Unit benches are those that ``tb/unit/run_units.sh`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -30,18 +30,22 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
      - high
      - Group clock muxes select by test_mode alone. Each group clock is the OR of a functional clock gated
        open while scan_en is low and its shift clock gated open while scan_en is high. The divider rests
-       with every shift clock low while scan_en is low, and scan_en changes only with all clocks stopped.
+       with every shift clock low while scan_en is low, and scan_en changes only while core_clk and
+       reg_clk are stopped low.
      - Gate-level scan simulation of load, capture and unload for two patterns, counting edges at one flop
-       of each group, and the scan shift simulation through every chain.
+       of each group, and the scan shift simulation through every chain. The scan clock unit bench counts
+       the edges of every group clock across scan_en changes, with scan_clk stopped at either level.
    * - DR-3
      - BIST started while a codeword decodes accesses the banks around the BIST_EN change, which the
        datasheet forbids. March data leaves under pl_valid, and beats accepted meanwhile are written
        nowhere.
      - high
      - A BIST start first drains the datapath, then holds every MEN and BIST_MEN low for one cycle on
-       each side of each BIST_EN change. The decoder restarts with empty banks.
+       each side of each BIST_EN change. The decoder restarts with empty banks. A core reset during BIST
+       drops BIST_EN one edge after the enables.
      - mbist run, with BIST started mid-load, mid-decode and with pl_ready low, on RTL and on the final
-       netlist. An assertion in the SRAM wrapper checks the guard cycles.
+       netlist. resets run, with resets of both domains during BIST. An assertion in the SRAM wrapper
+       checks the guard cycles.
    * - DR-4
      - After an odd number of accesses both toggles are 1. A core reset alone clears the acknowledge
        toggle, and the core then performs an access that nobody requested, with whatever the bus shows.
@@ -49,8 +53,8 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
      - Each reset reaches the other domain through a synchronizer and clears every handshake flop there,
        so the toggles are equal after either reset. reg_if holds the request fields from issue to
        acknowledge.
-     - resets run: each reset alone at each phase of the handshake, an access in the first cycle after
-       each reset, both resets together from a random state.
+     - resets run: each reset alone at each phase of the handshake and just after reg_ack rises, an
+       access in the first cycle after each reset, both resets together from a random state.
    * - DR-5
      - Codeword N pins column 9, lane 40. Codeword N + 1 corrects column 9, lane 77 with a one-hot write,
        and lane 40 stays pinned although it was never corrected there. After power-up or BIST the first
@@ -58,17 +62,20 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
      - high
      - Pin words are cleared in each codeword's first iteration. The array takes the pin word as zero and
        writes zeros to it at every step.
-     - dr5 run (codewords 0 to 2 of the bch set, and the first codeword after BIST). A bench assertion
-       checks that every pinned lane was corrected in the current codeword.
+     - bch run (codewords 0 to 2 of the bch set, back to back) and mbist run (bch set traffic decoded
+       after BIST). The array unit bench compares every pin write and the final pin words with the
+       model.
    * - DR-6
      - With update delay 3 and no gap between iterations, column 0 of the next iteration reads and toggles
        before the decision on the last one is registered. A stall is declared, but column 0 has already
        flipped a bit, and the BCH round works from stale syndromes.
      - high
-     - The decision is formed early, from the last step's flip register and the store's next state, and
-       every step issued after the last one is squashed. The model stops at the same point.
-     - dr6 run (dr6 set, whose last flips share two checks with a column-0 bit). An assertion checks that
-       no squashed step changes a bank, the store or the BCH syndromes.
+     - The store's next state after the last step's toggles is zero-checked into flags, the decision is
+       taken from them one cycle later, and the four steps issued after the last one are squashed. The
+       model stops at the same point.
+     - dr6 run (dr6 set, whose last flips share two checks with a column-0 bit). The array unit bench, on
+       the dr6 and dr1 cases at both lane counts, checks that no step after a stop writes a bank, changes
+       the store or feeds the BCH syndromes.
    * - DR-7
      - With the clock pin on the north edge and a 2.4 ns tree, ch_ready would leave its flop 0.8 ns too
        late for the 2.24 ns left by the 4.55 ns output delay.
@@ -82,7 +89,7 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
        tracks.
      - high
      - The macros stand in two columns along the west and east edges, and the array has a near-square
-       central region about 650 um wide.
+       central region between them (document "Physical design", section "Floorplan").
      - Global route of the trial netlist on the designed floorplan with zero overflow, recorded with the
        congestion map in the run table.
    * - DR-9
@@ -111,9 +118,11 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
        it.
      - high
      - The other domain's reset reaches the handshake as a level through a synchronizer and clears it
-       synchronously. The held request fields have no reset. reg_ack comes from a reg_clk flop and is low
-       while either domain is in reset.
-     - resets run, with each reset at its minimum length in each cycle of a write crossing.
+       synchronously. Each toggle passes one more flop after its synchronizer, so that level arrives
+       before a toggle cleared by the same reset. The held request fields have no reset. reg_ack comes
+       from a reg_clk flop, falls soon after either reset asserts and stays low until both are released.
+     - resets run, with each reset at its minimum length in each cycle of a write crossing. The register
+       port unit bench, with a synchronizer model that resolves late.
    * - R2-3
      - After a false acceptance has pinned wrong bits and the array has removed the other errors, a later
        round locates exactly those pinned bits. Writing them flips bits that are pinned, against the rule
@@ -128,4 +137,4 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
      - medium
      - Threshold and limit are copied when a codeword starts decoding and used until it ends. A value of
        0 acts as 1.
-     - registers run, with writes during decoding and the values 0 and 7.
+     - registers run, with writes during decoding, thresholds 0, 1 and 7, and limit 0.

@@ -62,6 +62,24 @@ Every macro is surrounded by a hard placement blockage, 20 um wide on its pin ed
 other three, clipped to the core. No standard cell may be placed under a blockage. The 20 um on the
 pin edge leaves room for the 372 signal pins to fan out before the first row.
 
+Channel mouths
+~~~~~~~~~~~~~~
+
+Every wire between a pair's channel and the central region leaves through the channel's inner end,
+where only the 90 um of the channel carry it east to west: Metal2 to Metal4 are blocked over the
+macros on either side. About 250 to 300 nets cross each mouth (the read and write words of both
+macros, the load and unload words, addresses, controls and the pattern code of the pair's memory
+test), against about 290 horizontal tracks on Metal3 and Metal5 after the router's reserve.
+
+A soft placement blockage therefore covers each mouth, from 60 um inside the channel to 40 um into
+the central region beyond the halo, so that the tracks there serve the crossing wires and not the
+pins of cells. The global placer keeps the area free, and the legalizer may still put a repair
+buffer there. The rest of each channel's rows carries a partial blockage that caps them at 75% of
+the placement density. That holds the pair's own logic, about half of the rows, and keeps out logic
+that has no business in the channel. The partial blockage is marked soft as well, because the
+detailed placer takes a partial blockage that is not soft for a hard one and cannot legalize the
+pair's cells under it.
+
 Outline
 ~~~~~~~
 
@@ -125,6 +143,9 @@ Pins
      - five taps per rail, see `Power grid`_
      - TopMetal2
 
+The north span is divided in three equal parts from west to east: the register port, then the
+clocks, resets and test pins, where the clock tree is rooted, then the status port, beside the egress
+in the north-east. Spread this way, no part of the north edge takes more than about 80 pins in 270 um.
 ``flow/pins.tcl`` derives the spans from the placed macros, and the flow's pin placer orders the pins
 within them after a first global placement.
 
@@ -135,6 +156,12 @@ Signals and clocks route on Metal2 to Metal5, and cells use Metal1. Over the mac
 free, and it also carries the memory grid, so signals do not cross the macro columns north to south.
 The global router reserves capacity for pin access and detailed routing: 65% of Metal2, 50% of
 Metal3 and 15% of Metal4 and Metal5.
+
+The placer reads the same adjustments for its congestion estimate, and they are stored in the
+database from the floorplan on. With the router's reserve it took a third of the core to be over
+capacity, inflated the cells by 62% and packed the rest to a density of 0.9, which raised the
+overflow it was meant to avoid. The placer therefore sees a flat 30% reserve on every layer, and
+the router's reserve is set only before global routing.
 
 Power grid
 ----------
@@ -304,7 +331,7 @@ Flow
      - routing tracks on the cell grid
    * - ``FASTROUTE_TCL``
      - ``flow/routing_layers.tcl``
-     - signal layers and global-route capacity
+     - signal layers and the placer's routing capacity
    * - ``POST_FLOORPLAN_TCL``
      - ``flow/scan_replace.tcl``
      - scan flip-flops, before the power grid exists
@@ -313,7 +340,7 @@ Flow
      - macro columns and orientation
    * - ``POST_MACRO_PLACE_TCL``
      - ``flow/halos.tcl``
-     - placement blockages around the macros
+     - placement blockages around the macros and over the pin channels
    * - ``PDN_TCL``
      - ``flow/pdn.tcl``
      - power grid
@@ -323,6 +350,9 @@ Flow
    * - ``PRE_IO_PLACEMENT_TCL``
      - ``flow/pins.tcl``
      - pin edges and spans
+   * - ``PRE_GLOBAL_ROUTE_TCL``
+     - ``flow/route_capacity.tcl``
+     - the router's capacity reserve
 
 Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives
 faster logic than its speed script. The buffers that the mapping inserts are removed before
@@ -339,7 +369,8 @@ Run the targets of ``flow/Makefile`` from the project's root:
    * - ``flow-synth``, ``flow-floorplan``, ``flow-place``
      - the flow's stages up to detailed placement, in ``build/flow``
    * - ``flow-grt``
-     - global route of the placed design, with timing and congestion reports
+     - global route of the placed design, repair of slew, load and setup on its parasitics, with
+       timing reports before and after the repair and congestion reports
    * - ``flow-check``
      - fails on an unconstrained endpoint or a constraint that matches nothing in any mode, an
        illegal placement, an unconnected supply pin or a miss of the floorplan targets
@@ -358,5 +389,6 @@ before you run the target again.
 
 ``scripts/check_floorplan.tcl`` holds the placed design to the targets above: the aspect ratio, 52%
 utilization within 3 points, the slot and facing of every macro and the pairing across each
-channel, a blockage over every halo and no cell under one, the pin edges and layers, the tap order,
-and the signal layers of the flow.
+channel, a blockage over every halo and no cell under one, a soft blockage over every channel mouth
+and a partial one over the channel's rows, the pin edges and layers, the tap order, and the signal
+layers of the flow.

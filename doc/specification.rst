@@ -4,8 +4,8 @@ Chimaera-ECC specification
 Chimaera-ECC is the hard-decision decoder of the eMMC controller. It takes one 9,216-bit codeword at a time
 from the flash sequencer, corrects it with a bit-flipping LDPC array helped by eight BCH decoders, and
 hands the corrected 7,840-bit payload and one status word to the buffer manager. The block is one flat
-level, ``chimaera_ecc``, in IHP SG13G2. It contains 14 two-port SRAM macros and about 31,000 standard cells
-and runs at 7.0 ns (143 MHz).
+level, ``chimaera_ecc``, in IHP SG13G2. It contains 14 two-port SRAM macros and a 64-lane bit-flip array
+(see `Size and lanes`_) and runs at 7.0 ns (143 MHz).
 
 The reference model in ``model/`` runs the decoding algorithm exactly as this document states it. Where
 the RTL and the model disagree, the model and this document decide. Ports, handshakes and registers are
@@ -106,11 +106,11 @@ stalls.
 Steps and lanes
 ~~~~~~~~~~~~~~~
 
-LANES is a parameter of the RTL, 128 or 64. A block column is handled in P = 128 / LANES parts, and a
-step handles part h of block column c, which is lanes h x LANES to h x LANES + LANES - 1. An iteration
-issues its steps in the order (0, 0), (0, 1) ... (71, P - 1), one a cycle. Iterations follow each other
-with no gap, so the first step of an iteration is issued in the cycle after the last step of the one
-before.
+LANES is a parameter of the RTL, 128 or 64, and the block is built with 64. A block column is handled in
+P = 128 / LANES parts, and a step handles part h of block column c, which is lanes h x LANES to
+h x LANES + LANES - 1. An iteration issues its steps in the order (0, 0), (0, 1) ... (71, P - 1), one
+a cycle. Iterations follow each other with no gap, so the first step of an iteration is issued in the
+cycle after the last step of the one before.
 
 When a codeword starts, the syndrome store takes the 1,024 check syndromes of the received word, which
 the load syndrome unit accumulated while the word was loaded. Iteration 1 starts in the next cycle.
@@ -171,11 +171,10 @@ after the toggles of the iteration's last step.
      - otherwise
      - iteration i + 1
 
-The decision is formed early. The no-flip flag comes from the flip register of the last step and the
-zero flag from the next state of the store in the cycle that forms the last step's toggles. Steps of the
-next iteration are already in the pipeline by then. When the decision is converged or stall, every step
-issued after the last one is squashed. A squashed step writes no bank, toggles no syndrome, feeds no BCH
-syndrome and counts no flip. When the decision is continue, those steps go on as normal steps, and the
+The steps of the next iteration are already in the pipeline when the decision is taken (see `End of an
+iteration in the pipeline`_). When the decision is converged or stall, every step issued after the last
+one is squashed. A squashed step writes no bank, toggles no syndrome, feeds no BCH syndrome and counts no
+flip. When the decision is continue, those steps go on as normal steps, and the
 first steps of the next iteration decide on a store that lacks the last two steps' toggles, as the
 update delay states.
 
@@ -188,8 +187,8 @@ A stall starts a BCH round, and every round counts in the status word, even one 
 a nonzero syndrome. The round works on every BCH word whose latched syndrome is nonzero, one word at a
 time through the solver and two words at a time through the Chien units.
 
-#. The Berlekamp-Massey solver (inversionless) computes the error locator of the word from S1 to S8,
-   where S2, S4, S6 and S8 are squares. It reports the length L and the degree, which is the index of the
+#. The Berlekamp-Massey solver (inversionless) computes the error locator of the word from S1 to S7,
+   where S2, S4 and S6 are squares. It reports the length L and the degree, which is the index of the
    highest nonzero coefficient.
 #. A Chien unit searches the locator twice. One Chien step evaluates 8 positions (q = 8s to 8s + 7 in
    step s), detects the roots and picks the next located position in one cycle, so a pass over the 1,024
@@ -206,19 +205,25 @@ Each correction is a forced single-bit pass of the array. The column sequencer i
 8k + q / 128 with lane q mod 128 forced to flip. The pass writes only that bit to the hard-decision bank
 with a one-hot mask, sets its pin flag in the pin bank the same way, and toggles its three syndrome bits
 through the normal update path. A correction travels as a column and lane index, not as a mask. Two
-corrections in one column need no order between them, because each write lands at least four cycles
-after its own read and the flip is a toggle. The model therefore applies a round's corrections at once.
+corrections in one column need no order between them, because each writes only its own bit and its
+syndrome update is a toggle. The model therefore applies a round's corrections at once.
 
-The two Chien units share one issue slot. The slot goes to the unit that lost it in the previous cycle,
-and otherwise to unit 0. A unit that has located a bit and lost the slot therefore holds it for exactly
-one cycle, does not step meanwhile, and wins in the next cycle. A correction reaches both memories 5
-cycles after the Chien step that located it, or 6 cycles when its unit lost the slot once, inside the
-7-cycle bound of the requirements.
+A Chien step picks one located position. A step that holds several roots is repeated without advancing,
+picking one root a cycle from the lowest lane up, so every located position has its own step. The unit
+offers the position as a correction from flops in the next cycle. The two Chien units share one issue
+slot, which goes to the unit that lost it in the previous cycle, and otherwise to unit 0. A unit that
+lost the slot holds its correction for exactly one cycle without stepping and wins in the next cycle.
 
-The array resumes at column 0 of a new iteration no earlier than 8 cycles after the last Chien step of
-the round, where a cycle in which a unit holds a located bit counts as a step. Every correction is then
-in both memories before the array reads its column again. The resumed iteration starts with every toggle
-applied. Pinned bits never flip afterwards.
+A located position must reach both memories no more than 7 cycles after its step. A correction taken in
+cycle k is written to the hard-decision and pin banks at the end of cycle k + 5 (see `Array pipeline`_),
+so a position reaches them 6 cycles after its step, or 7 when its unit lost the slot.
+
+The round is over when the solver and both Chien units have finished and the array is idle. A Chien unit
+raises done only after its last correction has been taken, so the resume is timed from done rather than
+from the last step. Decode control waits until 8 cycles have passed since the last done, and the array
+then resumes at column 0 of a new iteration, whose first step is issued 11 cycles after that done. Every
+correction is then in both memories and every toggle in the store before the array reads again. Pinned
+bits never flip afterwards.
 
 After a round
 ~~~~~~~~~~~~~
@@ -270,9 +275,12 @@ Throughput
    * - Last step issue to first step of the next codeword, at most
      - 12
      - 12
-   * - Interval between codewords that converge in four iterations
+   * - Interval between codewords that converge in four iterations, at most
      - 300
      - 588
+   * - Interval measured by the workload run
+     - 295
+     - 583
    * - Load of the next codeword (beats)
      - 144
      - 144
@@ -281,13 +289,90 @@ Throughput
      - 123
 
 The 12 cycles between codewords cover the pipeline drain, the zero check, the bank swap and the syndrome
-copy. Loading and unloading run in the other bank during decoding and fit inside the interval. The
-throughput bar is the measured interval in cycles times LANES / 128, at most 300. The sustained workload
-run of the testbench measures it.
+copy, and the block uses 7 of them. Loading and unloading run in the other bank during decoding and fit
+inside the interval. The throughput bar is the measured interval in cycles times LANES / 128, at most
+300. The sustained workload run of the testbench measures it. At LANES = 64 the measured interval
+scales to 291.5. The figure for LANES = 128 comes from the same run on a build of the top with that
+value.
 
-A BCH round adds time. The solver takes about 40 cycles a word, and each Chien unit needs 256 steps for
-a word that is accepted (count and locate pass) and 128 for one that is rejected, plus pin lookups and
-held cycles.
+A BCH round adds the solver's time for every word with a nonzero syndrome, the Chien passes (see
+`Units`_) and the wait before the array resumes (see `BCH round`_).
+
+
+Size and lanes
+--------------
+
+The block was planned at about 31,000 standard cells with 128 lanes, with LANES to be set by a trial
+synthesis to the value that comes nearest that figure. The trial synthesis (OpenROAD-flow-scripts,
+flat, ABC_AREA = 1, mapped with the slow-corner Liberty) counted logic cells as sign-off counts them,
+without the buffers that the mapping inserts, tie cells and macros. It is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - LANES
+     - Logic cells
+     - Flops
+   * - 128
+     - 54,324
+     - 7,204
+   * - 64
+     - 48,099
+     - 6,879
+
+Both counts are above the plan's estimate. LANES = 64 is nearer 31,000, so the block is built with
+LANES = 64, the default of ``chimaera_ecc``, and it meets the throughput bar (see `Throughput`_). The
+RTL still works at LANES = 128. The sign-off limit on the synthesized netlist is 93,000 cells, 1.5 times
+the 62,000 set in ``signoff/chimaera_ecc.limits.toml``.
+
+
+Array pipeline
+--------------
+
+A step passes through five stages, t0 to t4, one a cycle, and every stage holds one step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - t0
+     - The step register holds the step. Its copies in the pair modules, loaded from the same next state,
+       drive port A of the decoding hard-decision bank and of the pin bank. The base matrix gives the
+       column's three (row, shift) entries, and LANES x part is added to each shift.
+   * - t1
+     - The macros read the column into their DOUT flops. Each entry selects its store row, which is
+       rotated right by its shift into the check flops. The lane of a correction is decoded one-hot.
+   * - t2
+     - Each lane counts its unsatisfied checks against the threshold, masks pinned lanes (pins read as
+       zero in the first iteration) and flips. A correction flips only its own lane. The new bits and
+       the write mask go to flops, and the flip vector, rotated left by each shift, to the toggle flops.
+   * - t3
+     - The selected store rows are toggled, and the store's next state is zero-checked into four slice
+       flags, one for each scan group. The write is presented to the pair modules, and the new bits go to
+       the BCH syndrome unit (col_bits).
+   * - t4
+     - The macros write the column and its pin word from the pair registers.
+
+Step n reads the store in cycle n + 1 and toggles it at the end of cycle n + 3, so it sees the toggles
+of exactly the steps up to n - 3 (D = 3). The bank write in t4 does not change D, because the array
+reads a column again only in the next iteration.
+
+End of an iteration in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of an iteration is in t3 in cycle X. At the end of X the slice flags, the iteration's flip
+flag (including the last step's flips) and the comparison of the iteration count with the limit are
+registered. In X + 1 the decision is taken from these flops. Converged and stall stop the array, and the
+four steps issued after the last one, in t0 to t3 in X + 1, are squashed. The one in t3 has its bank
+writes and its BCH feed masked, and the store's clock gate keeps its toggles out. Nothing more is issued
+until start or resume, and decode control sees the decision in X + 2.
+
+The decision is taken one cycle after the last toggle because a 1,024-input zero check followed by the
+fanout of the squash does not fit in one 7.0 ns cycle. The BCH flags are sampled in X + 1, so the BCH
+syndrome unit may take up to 8 cycles from the last step of column 8k + 7 to the flag of word k.
 
 
 Units
@@ -303,42 +388,54 @@ Every unit is one module in one file. The table gives the job and the pipeline o
      - Job
      - Pipeline
    * - ``ingress``
-     - West port flops, 4-entry skid buffer, beat count, frame check, bank write
-     - port flop, skid buffer, bank write register
+     - West port flops, 3-entry skid buffer, beat count, frame check, bank write
+     - port flops, skid buffer, write registers in the pair modules
    * - ``load_syndrome``
      - Syndrome accumulator of the word being loaded (1,024 flops)
      - a beat presented in cycle k is in the syndrome from cycle k + 3
    * - ``bf_array``
-     - Column sequencer, base matrix ROM, syndrome store (8 x 128 flops), read and write rotators, lanes,
-       zero check, early decision and squash
-     - t0 issue, t1 macro and store read, t2 count and flip, t3 write-back and toggle (D = 3)
+     - Step sequencer, base matrix ROM, syndrome store (8 x 128 flops), three read and three write
+       rotators (``circulant_rotator``), lanes, zero check, decision and squash
+     - t0 to t4 (see `Array pipeline`_)
    * - ``bch_syndrome``
      - S1, S3, S5, S7 of eight BCH words from the updated steps, Horner order
-     - latched word flags at most 2 cycles after the word's last step
+     - word k latched 2 cycles after col_valid of the last step of column 8k + 7
    * - ``bch_bm``
-     - One inversionless Berlekamp-Massey solver, two shared multipliers
-     - about 40 cycles a word
+     - One inversionless Berlekamp-Massey solver, two shared multipliers (``bch_gf_multiplier``)
+     - four iterations of two 5-slot passes, done 41 cycles after start
    * - ``bch_chien`` (2)
      - 8 positions a step, root detection and pick, count pass with pin lookups, locate pass
-     - one step a cycle
+     - One step a cycle. A locator rejected by the solver is done 2 cycles after start. The count pass
+       is done 131 cycles after start when it finds no root, and each step with a root adds at least 4
+       cycles for its pin lookup. The locate pass follows at once and ends when its last root is taken
    * - ``decode_ctrl``
-     - Bank roles and swap, iteration and stall control, BCH round, correction slot, status word
-     - correction taken in cycle k, written from flops in cycle k + 4
+     - Bank roles and swap, hand-over to the egress, iteration and stall control, BCH round, correction
+       slot, pin lookup grant, status word
+     - pin word 3 cycles after the lookup grant
    * - ``egress``
-     - Unload reader, payload packer, payload buffer, east skid buffer, status FIFO and port
-     - DOUT flops, packer, skid buffer, port flops
+     - Unload reader, payload packer, payload buffer macros, 5-entry output buffer, east skid register
+       and port flops, 2-entry status FIFO and port
+     - DOUT flops, packer, output buffer, skid register, port flops
    * - ``hd_pair``, ``pin_pair``
-     - Macros of one pair, their DOUT flops, bank muxes and write registers
-     - address flop, macro, DOUT flop
+     - Macros of one pair, their DOUT flops, copies of the bank roles and read step, bank muxes, write
+       and load registers
+     - input flops, macro, DOUT flops
+   * - ``part_select`` (2)
+     - The array's half of a column at LANES = 64, for the hard-decision and pin reads
+     - part of the step delayed to the DOUT flops, one copy per scan group
    * - ``reg_if``, ``reg_file``
      - Register port in reg_clk, registers in core_clk, toggle handshake crossing
-     - two synchronizer stages each way
+     - two synchronizer stages and one more flop each way
    * - ``mbist``, ``mbist_pair``
-     - March sequencer, and a pattern generator and compare beside each pair of macros
-     -
+     - March sequencer, and a pattern generator and compare beside each macro pair and each payload
+       macro
+     - compare two edges after the macro read
    * - wrappers
      - ``sram_2p_256x32``, ``clock_gate``, ``clock_mux``, ``clock_or``, ``sync_2ff``, ``reset_sync``,
        ``scan_clock``
+     -
+   * - packages
+     - ``ldpc_base_pkg`` (generated base matrix), ``bch_gf_pkg`` (field arithmetic at elaboration)
      -
 
 
@@ -365,27 +462,45 @@ port writes an address that the other port reads in the same cycle, the read ret
        b / 2 in macros 2(b mod 2) and 2(b mod 2) + 1
    * - ``pin``
      - 4, same layout
-     - array read, and the count pass pin lookups in cycles the array leaves free
+     - array read, and the count pass pin lookups in cycles in which the array issues no step
      - zeros in the first iteration, one-hot set by corrections
    * - ``payload``
      - 2, bits 31 to 0 in macro 0, bits 63 to 32 in macro 1
      - read for the east port
      - packer write, area 0 at addresses 0 to 122, area 1 at 128 to 250
 
+Every macro input comes from a flop in the pair's channel. Each ``hd_pair`` and ``pin_pair`` keeps its
+own copies of the bank roles and of the array's step register, loaded from the next state of the
+originals so that they change in the same cycle. Array writes, loads and unload reads are registered in
+the pair and reach the macro one cycle after they are presented. The payload macros in ``egress`` have
+their own copies of the read and write registers in the same way.
+
 The hard-decision banks work in ping-pong. One bank is decoded while the other unloads the previous
-codeword and loads the next. The load never writes a column of the other bank before the unload has read
-it. The unload stalls when the payload buffer is full, and the load then stalls behind it, so
-backpressure on the payload port reaches ch_ready.
+codeword and loads the next. A decoded codeword is handed to the egress as soon as the egress is free,
+without waiting for the next load, so the last codeword of a stream leaves without a frame behind it.
+The load never writes a column of the other bank before the unload has read it. The unload stalls when
+the payload buffer is full, and the load then stalls behind it, so backpressure on the payload port
+reaches ch_ready. pl_ready drives only the east port flops and a skid register beside them, and the
+output buffer moves a beat forward whenever the skid register is empty.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Memory BIST is started through the register port. The start first drains the datapath: ch_ready falls
 after the next ch_last, or at once between frames, and every accepted codeword leaves both the payload
-port and the status port. Every MEN and BIST_MEN is then held low for one cycle on each side of each
-BIST_EN change, as the macro datasheet asks. The central sequencer broadcasts a 4-bit pattern code and
-the march address, and each pair's pattern generator and compare returns one sticky fail flag per macro.
-After the run the decoder restarts with empty banks.
+port and the status port. Every MEN and BIST_MEN is then held low for at least one cycle on each side of
+each BIST_EN change, as the macro datasheet asks.
+
+The march is March C- on all 14 macros at once, one operation a cycle, first on a solid background and
+then on a checkerboard. On the solid background the writes go through port A and the reads through
+port B, on the checkerboard the other way round, and the final read element reads both ports. The march
+takes 10 x 256 cycles per background, 5,120 in all, and a run takes about 5,140 cycles (36 us) from the
+drained datapath to done. The central sequencer broadcasts a 4-bit pattern code and the march address,
+and each pattern generator and compare returns one sticky fail flag per macro. After the run the
+decoder restarts with empty banks.
+
+A core reset during BIST aborts the run. Each pair's bist_en has no reset and follows the cleared run
+flag one edge later, so the guard cycle holds across the reset as well.
 
 
 Clocks
@@ -425,9 +540,10 @@ corner. This covers the macros' input hold (about 1.0 ns on DIN and BM at slow) 
 gives the read path the same 1 ns. The write side keeps its slack, because the macros' setup is
 negative.
 
-Clock gates (sg13g2_slgcp_1 behind ``clock_gate``) idle the load syndrome unit between codewords, the
-solver and the Chien units outside BCH rounds, and the BIST pattern logic outside BIST. They are forced
-open in test mode.
+Clock gates (sg13g2_slgcp_1 behind ``clock_gate``) idle the array's syndrome store and write data between
+valid steps, the load syndrome unit between codewords, the solver and the Chien units outside BCH rounds,
+and the BIST pattern logic outside BIST. They are forced open while scan_en is high, so that shift
+clocks every flop, while capture mode keeps the functional enables.
 
 
 Resets
@@ -436,8 +552,11 @@ Resets
 The two resets, ``core_rst_n`` and ``reg_rst_n``, assert asynchronously and release through a two-stage
 ``reset_sync`` in their own domain. Each reset also reaches the other domain's side of the register
 handshake as a level through ``sync_2ff`` and clears the handshake flops there synchronously, so both
-toggles are equal after a reset of either domain. The held request fields of ``reg_if`` and the read
-data of ``reg_file`` have no reset, because the other side may be reading them while this domain resets.
+toggles are equal after a reset of either domain. Each toggle passes one more flop after its own
+``sync_2ff``, so the other domain's reset level always arrives before a toggle that the same reset has
+cleared, and such a toggle is never taken for an access. The held request fields of ``reg_if`` and the
+read data of ``reg_file`` have no reset, because the other side may be reading them while this domain
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -450,16 +569,24 @@ data of ``reg_file`` have no reset, because the other side may be reading them w
      - 100 ns
      - Clears the whole decoder. Codewords in flight are lost, registers and counters return to their
        reset values and a BIST run is aborted. The register port completes no access during the reset.
-       A request still held by the host afterwards is performed once the core is out of reset.
    * - ``reg_rst_n``
      - 100 ns
      - Clears ``reg_if`` and the handshake. The decoder keeps running and the registers keep their
        values.
 
-100 ns is five reg_clk periods, long enough for the synchronized copy of either reset to reach and clear
-the handshake in the other domain. ch_ready, pl_valid, st_valid and reg_ack are low while their own
-domain is in reset, and reg_ack is also low while the other domain is. In test mode the reset
-synchronizers are bypassed and the reset ports act directly.
+The longest path that a reset must cover is a core reset reaching the handshake in reg_clk, about
+80 ns with one late synchronizer resolution. The minimum of 100 ns, five reg_clk periods, leaves one
+reg_clk period of margin.
+
+ch_ready, pl_valid and st_valid are low while core_rst_n is asserted. reg_ack falls with reg_rst_n, and
+within four reg_clk edges after core_rst_n falls (five when a synchronizer resolves late). It stays low
+until both resets have been released and synchronized. In test mode the reset synchronizers are
+bypassed and the reset ports act directly.
+
+A request that the host still holds when a reset of either domain ends is served again after it. The
+exception is a request whose reg_ack had already been high for a whole reg_clk cycle, which the host has
+seen. ``reg_if`` marks it in a flag without reset until reg_req falls. What you see of an interrupted
+access is given in the document "Chimaera-ECC interface", section "Resets".
 
 
 Modes and scan
@@ -493,14 +620,18 @@ exactly a quarter of the shift period, so the four group trees must have equal i
 scan_en never switches a clock. Each group has its own clock muxes for core_clk and reg_clk, selected by
 test_mode alone. In test mode a group clock is the OR of two gated clocks: core_clk (or reg_clk) through
 a gate that is open while scan_en is low, and the group's shift clock through a gate that is open while
-scan_en is high. The tester changes scan_en only with core_clk, reg_clk and scan_clk stopped. The SRAM
-clocks stay on the core_clk root, and the SRAM wrapper holds MEN and BIST_MEN low while scan_en is high.
+scan_en is high. The SRAM clocks stay on the core_clk root, and the SRAM wrapper holds MEN and BIST_MEN
+low while scan_en is high.
 
-Per-lane flops of ``bf_array`` and ``load_syndrome`` (bit i of a 128-bit row or lane vector) are in
-group i x 4 / 128. The ``hd_pair`` and ``pin_pair`` modules of macro pair m are in group m. The other
-units each sit in one group: ``bch_syndrome``, ``bch_bm`` and ``bch_chien`` in groups 0 and 1,
-``ingress`` in group 1, ``decode_ctrl`` in group 2, and ``egress``, ``reg_file``, ``mbist`` and
-``reg_if`` in group 3.
+The tester stops core_clk and reg_clk low before it changes scan_en, and scan_clk may stop at either
+level. A functional clock stopped high would hold its gate's output high, and its group would lose shift
+edges.
+
+Per-lane flops of ``bf_array`` and ``load_syndrome`` are in group 4i / 128 for bit i of a 128-bit row
+and 4i / LANES for bit i of a LANES-wide lane vector. ``hd_pair`` m and the DOUT and write flops of pin
+macro m are in group m. The other units each sit in one group: ``bch_syndrome`` and Chien unit 0 in group 0,
+``bch_bm``, Chien unit 1 and ``ingress`` in group 1, ``decode_ctrl``, ``part_select`` and the array's
+control in group 2, and ``egress``, ``reg_file``, ``mbist`` and ``reg_if`` in group 3.
 
 
 Physical design
