@@ -21,7 +21,7 @@ module bf_array_unit_tb;
   logic clk = 1'b0;
   logic rst_n;
   logic [3:0] group_clk;
-  logic test_mode;
+  logic scan_en;
 
   logic start;
   logic resume;
@@ -104,7 +104,7 @@ module bf_array_unit_tb;
   bf_array #(.LANES(LANES)) dut (
     .group_clk       (group_clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .start           (start),
     .load_syndrome   (syndrome),
     .resume          (resume),
@@ -143,7 +143,7 @@ module bf_array_unit_tb;
   load_syndrome loader (
     .group_clk  (group_clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_col   (beat_col),
     .beat_half  (beat_half),
@@ -355,7 +355,7 @@ module bf_array_unit_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    void'($value$plusargs("test_mode=%d", gates_open));
+    void'($value$plusargs("gates_open=%d", gates_open));
     $readmemh({vectors, "/count.hex"}, counts);
     codewords = counts[0];
     if (codewords < 1 || codewords > MAX_CODEWORDS || counts[1] > MAX_EVENTS) begin
@@ -366,7 +366,7 @@ module bf_array_unit_tb;
     $readmemh({vectors, "/config.hex"}, config_words, 0, codewords - 1);
     $readmemh({vectors, "/events.hex"}, events, 0, counts[1] - 1);
     $readmemh({vectors, "/pins.hex"}, initial_pins);
-    $display("bf_array unit test: LANES %0d, test_mode %0d, %0d codewords, %0d events from %s", LANES, gates_open, codewords, counts[1], vectors);
+    $display("bf_array unit test: LANES %0d, gates open %0d, %0d codewords, %0d events from %s", LANES, gates_open, codewords, counts[1], vectors);
 
     for (int column = 0; column < 72; column++) begin
       pin_bank[column] = initial_pins[column];
@@ -377,7 +377,7 @@ module bf_array_unit_tb;
     rst_n = 1'b1;
     #1;
     rst_n = 1'b0;
-    test_mode = 1'(gates_open);
+    scan_en = 1'(gates_open);
     start = 1'b0;
     resume = 1'b0;
     copy = 1'b0;
@@ -632,7 +632,7 @@ module bf_array_unit_tb;
       fail("vectors did not cover dropped frames, corrections and decisions");
     end
     if (errors == 0) begin
-      $display("PASS: LANES %0d, test_mode %0d, %0d steps, %0d corrections, %0d decisions, %0d dropped frames", LANES, gates_open, checked_steps, checked_corrections, checked_decisions, bad_frames);
+      $display("PASS: LANES %0d, gates open %0d, %0d steps, %0d corrections, %0d decisions, %0d dropped frames", LANES, gates_open, checked_steps, checked_corrections, checked_decisions, bad_frames);
     end else begin
       $display("FAIL: %0d errors", errors);
     end

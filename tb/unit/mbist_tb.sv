@@ -115,7 +115,7 @@ module mbist_tb;
     mbist_pair #(.MACROS(2)) u_pair (
       .clk         (clk),
       .rst_n       (rst_n),
-      .test_mode   (1'b0),
+      .scan_en     (1'b0),
       .bist_run    (bist_run),
       .bist_code   (bist_code),
       .bist_addr   (bist_addr),
