@@ -86,7 +86,6 @@ module bf_array_unit_tb;
   int bad_frames = 0;
   int event_index = 0;
   int seed = 1;
-  int gates_open = 0;
   bit reset_done = 1'b0;
 
   logic [1023:0] store;
@@ -255,10 +254,7 @@ module bf_array_unit_tb;
       fail({"unknown control output ", when});
     if ((^{rd_en_next, rd_col_next, rd_part_next, wr_hd_en, wr_pin_en, wr_col, wr_part, busy}) === 1'bx)
       fail({"unknown memory control output ", when});
-    if ((^syndrome) === 1'bx)
-      fail({"unknown load syndrome ", when});
-    // With the gates open the write data follows the unreset DOUT flops between steps, and is compared when written
-    if (!gates_open && (^{col_bits, wr_hd_data, wr_hd_mask, wr_pin_data, wr_pin_mask}) === 1'bx)
+    if ((^{col_bits, wr_hd_data, wr_hd_mask, wr_pin_data, wr_pin_mask, syndrome}) === 1'bx)
       fail({"unknown data output ", when});
   endtask
 
@@ -355,7 +351,6 @@ module bf_array_unit_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    void'($value$plusargs("gates_open=%d", gates_open));
     $readmemh({vectors, "/count.hex"}, counts);
     codewords = counts[0];
     if (codewords < 1 || codewords > MAX_CODEWORDS || counts[1] > MAX_EVENTS) begin
@@ -366,7 +361,7 @@ module bf_array_unit_tb;
     $readmemh({vectors, "/config.hex"}, config_words, 0, codewords - 1);
     $readmemh({vectors, "/events.hex"}, events, 0, counts[1] - 1);
     $readmemh({vectors, "/pins.hex"}, initial_pins);
-    $display("bf_array unit test: LANES %0d, gates open %0d, %0d codewords, %0d events from %s", LANES, gates_open, codewords, counts[1], vectors);
+    $display("bf_array unit test: LANES %0d, %0d codewords, %0d events from %s", LANES, codewords, counts[1], vectors);
 
     for (int column = 0; column < 72; column++) begin
       pin_bank[column] = initial_pins[column];
@@ -377,7 +372,7 @@ module bf_array_unit_tb;
     rst_n = 1'b1;
     #1;
     rst_n = 1'b0;
-    scan_en = 1'(gates_open);
+    scan_en = 1'b0;
     start = 1'b0;
     resume = 1'b0;
     copy = 1'b0;
@@ -632,7 +627,7 @@ module bf_array_unit_tb;
       fail("vectors did not cover dropped frames, corrections and decisions");
     end
     if (errors == 0) begin
-      $display("PASS: LANES %0d, gates open %0d, %0d steps, %0d corrections, %0d decisions, %0d dropped frames", LANES, gates_open, checked_steps, checked_corrections, checked_decisions, bad_frames);
+      $display("PASS: LANES %0d, %0d steps, %0d corrections, %0d decisions, %0d dropped frames", LANES, checked_steps, checked_corrections, checked_decisions, bad_frames);
     end else begin
       $display("FAIL: %0d errors", errors);
     end

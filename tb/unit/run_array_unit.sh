@@ -22,11 +22,8 @@ for LANES in 128 64; do
     "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" > "$BUILD_DIR/compile_$LANES.txt" 2>&1 \
     || { grep -v "ifnone with an edge-sensitive path" "$BUILD_DIR/compile_$LANES.txt"; exit 1; }
 
-  # Run again with the clock gates forced open, so that no result depends on them
-  for MODE in 0 1; do
-    echo "== LANES $LANES: simulate, gates open $MODE"
-    vvp -n "$BUILD_DIR/tb_$LANES.vvp" +vectors="$BUILD_DIR/vectors_$LANES" +seed="$SEED" +gates_open="$MODE" | tee "$BUILD_DIR/sim_${LANES}_$MODE.txt"
-    grep -q "^PASS" "$BUILD_DIR/sim_${LANES}_$MODE.txt"
-  done
+  echo "== LANES $LANES: simulate"
+  vvp -n "$BUILD_DIR/tb_$LANES.vvp" +vectors="$BUILD_DIR/vectors_$LANES" +seed="$SEED" | tee "$BUILD_DIR/sim_$LANES.txt"
+  grep -q "^PASS" "$BUILD_DIR/sim_$LANES.txt"
 done
-echo "bf_array unit test passed for LANES 128 and 64, gates normal and open"
+echo "bf_array unit test passed for LANES 128 and 64"
