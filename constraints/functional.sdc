@@ -58,9 +58,11 @@ set_output_delay {*}$reg_clock -min 0.0 $register_out
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# The first stage of each synchronizer samples at any phase, so its hold check has no meaning.
-# The held words keep theirs.
-set_false_path -hold -to [get_cells {u_reg_if.u_*.meta* u_reg_file.u_*.meta*}]
+# Neither a synchronizer's first stage, which samples at any phase, nor a held word, which the other
+# side samples only after synchronizing its toggle, has a hold check that means anything. The two
+# clock trees differ by several ns of insertion, so the check would ask for that much delay.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Reset inputs
 # Each reset asserts at any time and is released through its own reset synchronizer, so it is

@@ -77,3 +77,6 @@ set_output_delay {*}$group3 -min 0.0 $other_out
 set shift_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to $shift_clocks
 set_max_delay 7.0 -ignore_clock_latency -from $shift_clocks -to [get_clocks core_clk]
+# With core_clk stopped, the hold checks between the macros and the shifting flops mean nothing
+set_false_path -hold -from [get_clocks core_clk] -to $shift_clocks
+set_false_path -hold -from $shift_clocks -to [get_clocks core_clk]

@@ -43,11 +43,15 @@ placed MX and face north, even slots are placed R0 and face south.
      - ``u_egress``: payload macro 1
      - north, into the north strip
 
-A pin channel is 90 um between the two pin edges: a 20 um halo on each side and 50 um of rows for
-the pair's logic. Macros that stand back to back are 20 um apart, which is exactly their two 10 um
-halos. The height of one column is therefore
+The pin channels are 120 um between the two pin edges for slots 1 and 2 and 110 um for slots 3
+and 4 and slots 5 and 6: a 20 um halo on each side and 80 or 70 um of rows for the pair's logic.
+Macros that stand back to back are 20 um apart, which is exactly their two 10 um halos. The height
+of one column is therefore
 
-   7 x 136.97 + 3 x 90 + 3 x 20 = 1,288.79 um.
+   7 x 136.97 + 120 + 2 x 110 + 3 x 20 = 1,358.79 um.
+
+The channels were first planned at 90 um, which global routing could not serve (see `Channel
+mouths`_).
 
 Both columns stand 60 um from their side of the core: a 50 um margin of rows plus the 10 um halo.
 The west margin holds the channel port registers and skid buffer beside the middle west channel.
@@ -66,19 +70,23 @@ Channel mouths
 ~~~~~~~~~~~~~~
 
 Every wire between a pair's channel and the central region leaves through the channel's inner end,
-where only the 90 um of the channel carry it east to west: Metal2 to Metal4 are blocked over the
-macros on either side. About 250 to 300 nets cross each mouth (the read and write words of both
+where only the height of the channel carries it east to west: Metal2 to Metal4 are blocked over the
+macros on either side. About 250 to 310 nets cross each mouth (the read and write words of both
 macros, the load and unload words, addresses, controls and the pattern code of the pair's memory
-test), against about 290 horizontal tracks on Metal3 and Metal5 after the router's reserve.
+test, and whatever of the pair's own logic the placer puts outside the channel). After the router's
+reserve, Metal3 and Metal5 give about 290 horizontal tracks across a 90 um channel, 354 across
+110 um and 386 across 120 um. At 90 um the global route overflowed at every mouth and detoured over
+the macros' inner ends, which have no capacity below Metal5. The southern channels, of hd pairs 0
+and 2, carry the most and still overflowed at 110 um, so they are 120 um. Taking 120 um for all
+three left the north strip 122 um tall and crowded its west end above payload macro 0.
 
-A soft placement blockage therefore covers each mouth, from 60 um inside the channel to 40 um into
-the central region beyond the halo, so that the tracks there serve the crossing wires and not the
-pins of cells. The global placer keeps the area free, and the legalizer may still put a repair
-buffer there. The rest of each channel's rows carries a partial blockage that caps them at 75% of
-the placement density. That holds the pair's own logic, about half of the rows, and keeps out logic
-that has no business in the channel. The partial blockage is marked soft as well, because the
-detailed placer takes a partial blockage that is not soft for a hard one and cannot legalize the
-pair's cells under it.
+A soft placement blockage covers each mouth, from 60 um inside the channel to 40 um into the central
+region beyond the halo, so that the tracks there serve the crossing wires and not the pins of
+cells. The global placer keeps the area free, and the legalizer may still put a repair buffer
+there. The rest of each channel's rows carries a partial blockage that caps them at 85% of the
+placement density. That holds the pair's own logic and little else. The partial blockage is marked
+soft as well, because the detailed placer takes a partial blockage that is not soft for a hard one
+and cannot legalize the pair's cells under it.
 
 Outline
 ~~~~~~~
@@ -89,10 +97,11 @@ that holds the two columns. With LANES = 64 the placed standard-cell area is abo
 (synthesis, removal of the mapping buffers, scan replacement, tie cells and the buffers that
 placement inserts), so the free area must be 0.96 / 0.52 = 1.85 mm2 and the core 3.52 mm2.
 
-The columns fix the minimum height at 1,288.79 um plus the north strip. A core of that height
-would need an aspect ratio near 1.8, over the limit of 1.6, so the north strip grows to 212 um
-(including the payload macros' 20 um halo) and the width takes the rest. The outline is fixed at RTL
-freeze. Until then it stays put while the placed area is within 3 points of 52%.
+The outline was sized when the columns were 1,288.79 um tall, with 90 um channels. A core of that
+height would have needed an aspect ratio near 1.8, over the limit of 1.6, so the core was made
+1,500.66 um tall and the width took the rest. The wider channels have since taken 70 um of the
+north strip, which keeps 142 um, including the payload macros' 20 um halo. The outline is fixed at
+RTL freeze. Until then it stays put while the placed area is within 3 points of 52%.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -108,7 +117,7 @@ freeze. Until then it stays put while the placed area is within 3 points of 52%.
    * - Central region
      - 797 um between the columns' halos
    * - North strip
-     - 212 um above the payload macros, including their halo
+     - 142 um above the payload macros, including their halo
    * - Free of macros and halos
      - 1.840 mm2, which 0.96 mm2 of cells fill to 52%
 
@@ -143,9 +152,10 @@ Pins
      - five taps per rail, see `Power grid`_
      - TopMetal2
 
-The north span is divided in three equal parts from west to east: the register port, then the
-clocks, resets and test pins, where the clock tree is rooted, then the status port, beside the egress
-in the north-east. Spread this way, no part of the north edge takes more than about 80 pins in 270 um.
+The north span leaves the first 50 um beside each column free, where the wires between the channels
+and the north strip run, and the rest is divided in three equal parts from west to east: the
+register port, then the clocks, resets and test pins, where the clock tree is rooted, then the
+status port, beside the egress in the north-east.
 ``flow/pins.tcl`` derives the spans from the placed macros, and the flow's pin placer orders the pins
 within them after a first global placement.
 
@@ -271,10 +281,18 @@ output as a clock root. Phase 3 drives two gates, one for the core group 3 clock
 register port, and is declared on both. Outside shift mode ``scan_clk`` is declared at 7.0 ns so that
 the divider flops, held in reset by ``scan_en``, are clocked.
 
-The clock tree is built in a later round. It will clock the macro clock pins about 1 ns ahead of
-the registers' mean arrival at the slow corner, which covers the macros' input hold without delay
-cells and gives the read path the same margin, and it will balance the four scan group trees so
-that the 5 ns stagger between shift edges holds.
+The clock tree clocks the macro clock pins about 1 ns ahead of the registers' mean arrival at the
+slow corner, which covers the macros' input hold without delay cells and gives the read path the
+same margin. The tree builder leaves at most 8 sinks on a leaf buffer, the kit's fanout limit, and
+puts a buffer every 100 um along the trunks.
+
+The macros' clock pins hang on the ``core_clk`` root, while the registers sit behind the scan clock
+muxes and the clock gates, so the tree builder balances the macros against the registers with chains
+of delay buffers. ``flow/clock_advance.tcl`` then shortens every chain that clocks macros alone until
+its earliest macro is 1 ns ahead of the registers' mean, and moves a macro clock pin that shares a
+chain with registers to the nearest clock net that is early enough. It reports the advance before
+and after. After that the constraints are read again with the tree built, and timing is repaired at
+both corners. The balance of the four scan group trees in shift mode is not yet measured.
 
 Constraints
 ~~~~~~~~~~~
@@ -308,11 +326,14 @@ scan group that holds its register: chain k against ``shift_clk``\ (k/4), ``ch_*
 ``shift_clk1`` and all other ports against ``shift_clk3``.
 
 The paths between ``reg_clk`` and ``core_clk`` are bounded by ``set_max_delay 7.0
--ignore_clock_latency`` in both directions, and the hold check is dropped only at the first stage
-of the four synchronizers. The two reset inputs are bounded the same way. In shift mode the paths
-between the macros (``core_clk``, stopped by the tester) and the shifting flops are bounded alike.
-The synchronizers' first stages and the shift clock divider are kept out of scan replacement, so that
-the exception on the first stages survives it and no chain passes through them.
+-ignore_clock_latency`` in both directions and have no hold check. They end either at the first
+stage of one of the four synchronizers, which samples at any phase, or at a register that takes a
+held request or read word only after the toggle that announces it has been synchronized. With the
+tree built, the two clocks differ by several ns of insertion delay, and a hold check across them
+would ask for that much delay in every held word. The two reset inputs are bounded the same way. In
+shift mode the paths between the macros (``core_clk``, stopped by the tester) and the shifting
+flops are bounded alike. The synchronizers' first stages and the shift clock divider are kept out
+of scan replacement, so that no chain passes through them.
 
 Flow
 ----
@@ -353,11 +374,17 @@ Flow
    * - ``PRE_GLOBAL_ROUTE_TCL``
      - ``flow/route_capacity.tcl``
      - the router's capacity reserve
+   * - ``POST_CTS_TCL``
+     - ``flow/post_cts.tcl``, ``flow/clock_advance.tcl``
+     - macro clock advance, constraints with the tree built, timing repair at both corners
 
 Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives
 faster logic than its speed script. The buffers that the mapping inserts are removed before
 placement, and cells are counted without them. Timing is repaired at the slow and fast corners,
-with the macros' Liberty in both.
+with the macros' Liberty in both. The platform lets the repairs swap a cell only for one of the
+same footprint, and the kit's Liberty gives nearly every drive strength a footprint of its own, so
+that almost nothing could be upsized. The flow lifts that limit, since no cell is routed while the
+flow sizes it.
 
 Run the targets of ``flow/Makefile`` from the project's root:
 
@@ -371,6 +398,8 @@ Run the targets of ``flow/Makefile`` from the project's root:
    * - ``flow-grt``
      - global route of the placed design, repair of slew, load and setup on its parasitics, with
        timing reports before and after the repair and congestion reports
+   * - ``flow-cts``
+     - the clock tree and the repair after it
    * - ``flow-check``
      - fails on an unconstrained endpoint or a constraint that matches nothing in any mode, an
        illegal placement, an unconnected supply pin or a miss of the floorplan targets

@@ -14,7 +14,7 @@ FLOW_MODES = func shift capture bist
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-check flow-early flow-ci flow-picture
+.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-check flow-early flow-ci flow-picture
 
 flow-synth:
 	$(ORFS) synth
@@ -29,6 +29,9 @@ flow-place:
 flow-grt: flow-place
 	$(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=3_7_global_route \
 	  OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
+
+flow-cts: flow-place
+	$(ORFS) cts
 
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply or a miss of the floorplan targets

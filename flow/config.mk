@@ -25,6 +25,11 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Sizing
+# The kit gives nearly every drive strength a footprint of its own, so the platform's footprint
+# matching forbids almost all upsizing. Nothing is routed while the flow sizes cells.
+override export MATCH_CELL_FOOTPRINT = 0
+
 # Synthesis
 # The area script maps for delay on this kit, and the default one leaves slow logic.
 export ABC_AREA = 1
@@ -51,3 +56,16 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY ?= 0.62
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too. Timing is repaired in POST_CTS_TCL, after
+# the constraints are read again with the tree built, because the port budgets follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc

@@ -9,9 +9,12 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Spacing between macros and to the core edge, in microns. The side margins are the only north to
-# south routes besides the central region, since nothing crosses a macro column that way.
+# south routes besides the central region, since nothing crosses a macro column that way. Every
+# wire between a pair and the central region leaves through the inner end of its pin channel, so
+# the channels are wider than the 90 um first planned, which overflowed there. The southern channel
+# carries the most wires and gets 120 um. Any more taken from the north strip crowds its west end.
 set side_margin 60.0
-set pin_channel 90.0
+set pin_channels {120.0 110.0 110.0}
 set back_gap 20.0
 
 # Find the memory macros
@@ -51,9 +54,12 @@ foreach inst $macros {
   set height [expr {[$master getHeight] / double($dbu)}]
 
   # Stack the slots: pin channels join 1-2, 3-4 and 5-6, backs meet at 2-3, 4-5 and 6-7
-  set channels [expr {$slot / 2}]
+  set channels 0.0
+  foreach channel [lrange $pin_channels 0 [expr {$slot / 2 - 1}]] {
+    set channels [expr {$channels + $channel}]
+  }
   set gaps [expr {($slot - 1) / 2}]
-  set y [expr {$core_y0 + ($slot - 1) * $height + $channels * $pin_channel + $gaps * $back_gap}]
+  set y [expr {$core_y0 + ($slot - 1) * $height + $channels + $gaps * $back_gap}]
   set x [expr {$column eq "west" ? $core_x0 + $side_margin : $core_x1 - $side_margin - $width}]
 
   # Face odd slots north and even slots south (the pins lie on the south edge in R0)

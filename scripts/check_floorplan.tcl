@@ -106,8 +106,16 @@ dict for {column entries} $columns {
 
 puts "Checking keep-outs"
 set blockages {}
+set mouths {}
+set channel_rows {}
 foreach blockage [$block getBlockages] {
-  lappend blockages [$blockage getBBox]
+  if {[$blockage getMaxDensity] > 0} {
+    lappend channel_rows [$blockage getBBox]
+  } elseif {[$blockage isSoft]} {
+    lappend mouths [$blockage getBBox]
+  } else {
+    lappend blockages [$blockage getBBox]
+  }
 }
 foreach inst $macros {
   set box [$inst getBBox]
@@ -153,6 +161,39 @@ foreach inst [$block getInsts] {
   }
 }
 puts "  $intruders cells under keep-outs"
+
+# Each pin channel keeps its inner end free and has its rows capped
+puts "Checking pin channels"
+set channels 0
+dict for {column entries} $columns {
+  set sorted [lsort -integer -index 0 $entries]
+  for {set slot 1} {$slot < 7} {incr slot 2} {
+    set lower [[lindex $sorted [expr {$slot - 1}] 1] getBBox]
+    set upper [[lindex $sorted $slot 1] getBBox]
+    set inner [expr {$column eq "west" ? [$lower xMax] : [$lower xMin]}]
+    set y_mid [expr {([$lower yMax] + [$upper yMin]) / 2}]
+    set mouth_found 0
+    foreach mouth $mouths {
+      if {[$mouth xMin] < $inner && [$mouth xMax] > $inner && [$mouth yMin] <= [$lower yMax] && [$mouth yMax] >= [$upper yMin]} {
+        set mouth_found 1
+      }
+    }
+    set rows_found 0
+    foreach rows $channel_rows {
+      if {[$rows yMin] < $y_mid && [$rows yMax] > $y_mid && [$rows xMin] < [$lower xMax] && [$rows xMax] > [$lower xMin]} {
+        set rows_found 1
+      }
+    }
+    if {!$mouth_found} {
+      fail "no soft blockage over the inner end of the $column channel above slot $slot"
+    }
+    if {!$rows_found} {
+      fail "no partial blockage over the rows of the $column channel above slot $slot"
+    }
+    incr channels [expr {$mouth_found && $rows_found}]
+  }
+}
+puts "  $channels of 6 channels with a free mouth and capped rows"
 
 puts "Checking utilization"
 set blocked_area 0.0

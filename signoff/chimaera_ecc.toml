@@ -28,3 +28,100 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# status, memory test result and scan data, north
+[[timing.port]]
+name = ["st_*", "mbist_*", "scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 3.15]
+output_ns = [0.0, 3.15]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# functional ports in capture and memory test, as in func
+[[timing.port]]
+name = "ch_*"
+modes = ["capture", "bist"]
+input_ns = [0.0, 4.55]
+output_ns = [0.0, 4.55]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pl_*"
+modes = ["capture", "bist"]
+input_ns = [0.0, 3.15]
+output_ns = [0.0, 3.15]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["capture", "bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# every signal port in scan shift, 40% of the shift period
+[[timing.port]]
+name = ["ch_*", "pl_*", "st_*", "mbist_*", "scan_in*", "scan_out*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clocks, resets and test controls
+[[timing.port]]
+name = ["core_clk", "reg_clk", "scan_clk", "core_rst_n", "reg_rst_n", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request_toggle", "u_reg_file.ack_toggle"]
+reason = "request and acknowledge toggles, each through sync_2ff in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_reg_reset_sync.stage2"]
+reason = "each domain's synchronized reset reaches the other domain's handshake as a level through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.request_we", "u_reg_if.request_addr", "u_reg_if.request_wdata"]
+reason = "request word held from the request toggle until the acknowledge; the core samples it only on an access, which follows from u_reg_file.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ack_rdata"]
+reason = "read word held from the acknowledge toggle until the next request; reg_rdata loads it only when the access is done, which follows from u_reg_if.u_ack_sync"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset asserts at any time and is released through reset_sync in its own domain; test modes hold both released"
+
+# macros while shifting
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["*_ram*.u_macro.*"]
+modes = ["shift"]
+reason = "core_clk is stopped while scan_clk runs and scan_en holds every MEN and BIST_MEN low, so no macro takes an input from a shifting flop"
+
+[[crossing]]
+scheme = "other"
+from = ["*_ram*.u_macro.*"]
+modes = ["shift"]
+reason = "core_clk is stopped while scan_clk runs, so every macro output holds while the flops behind it shift"
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and stitched into chains by the flow, and scan_out is tied low in the RTL"

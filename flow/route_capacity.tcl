@@ -1,0 +1,7 @@
+# Global-route capacity
+
+# Reserve more of the lower layers for pin access and detailed routing
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,17 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,note
+r2,2026-12-24,7e4967e+,place,-0.55,-30.1,,,,,,RTL of 23:56 (46916 logic cells); 90 um channels; placer and router on the router's layer reserve
+r2,2026-12-24,7e4967e+,global route,-1.12,-42.5,,1712,,,,no repair at global route
+r3,2026-12-25,7e4967e+,place,-1.56,-30.1,,,,,50.8,RTL of 00:17; 60 um east margin added
+r3,2026-12-25,7e4967e+,global route,-3.77,-458,,186,,,,no repair at global route
+r5,2026-12-25,7e4967e+,place,-0.67,-31.5,-0.65,,,979950,53.3,RTL of 00:40 (50697 logic cells); placer inflated cells by 62% and packed to 0.90
+r5,2026-12-25,7e4967e+,global route,-3.80,-496,,916,,,,no repair at global route; two thirds of the overflow in zero-capacity cells over the macros' inner ends
+r6,2026-12-25,7e4967e+,place,-0.02,-0.02,,,,961563,52.3,same synthesis as r5; placer reserve 0.3; soft blockages over the channel mouths; channel rows capped; north pins in three spans
+r6,2026-12-25,7e4967e+,global route,0.020,0.000,-0.586,902,,,,repaired at global route (unrepaired -2.44/-153); 893 after the repair's reroute
+r7,2026-12-25,7e4967e+,place,-0.94,-2.93,,,,962706,52.3,pin channels 110 um
+r7,2026-12-25,7e4967e+,global route,-0.585,-1.391,-0.578,100,,,,repaired (unrepaired -1.94/-37.5); 119 after the repair's reroute; left at the two southern mouths
+r8,2026-12-25,7e4967e+,place,0.00,0.00,,,,967543,52.6,pin channels 120 um; footprint matching off
+r8,2026-12-25,7e4967e+,global route,-0.250,-0.444,-0.605,736,,,,repaired (unrepaired -2.76/-150); 776 after the repair's reroute; north strip of 122 um crowded at its west end
+r9,2026-12-25,7e4967e+,place,-0.18,-0.18,,,,962292,52.3,pin channels 120/110/110 um; footprint matching off
+r9,2026-12-25,7e4967e+,global route,0.017,0.000,-0.558,0,,,,repaired (unrepaired -3.14/-138); 3 after the repair's reroute; hold with ideal clocks
+r9,2026-12-25,7e4967e+,clock tree,-0.944,-179.7,-0.455,,,,,tree as built: macros 0.37 to 0.50 ns behind the registers
+r9,2026-12-25,7e4967e+,clock tree,-0.025,-0.025,0.011,,,1078666,58.6,macros 0.90 to 1.01 ns ahead; no hold check across reg_clk and core_clk; 539 hold buffers (0.82% of cell area); placement parasitics
