@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 # Flow targets (flow-synth, flow-place, flow-grt, flow-check, flow-early, flow-picture)
 include flow/Makefile
 
-.PHONY: help vectors selftest bench mutants coverage units synth floorplan place grt early check-floorplan ci \
+.PHONY: help vectors selftest bench mutants coverage units synth floorplan place grt cts early check-floorplan ci \
 	signoff clean
 
 help:
@@ -44,6 +44,7 @@ synth: flow-synth
 floorplan: flow-floorplan
 place: flow-place
 grt: flow-grt
+cts: flow-cts
 early: flow-early
 check-floorplan: flow-check
 
@@ -51,9 +52,11 @@ check-floorplan: flow-check
 ci:
 	THREADS=$(THREADS) scripts/ci_checks.sh
 
-# Full sign-off from a clean checkout
-signoff: flow-final
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/chimaera_ecc
+# Full sign-off from a clean checkout. The flow is scripted through the clock tree; detailed
+# routing, fill and GDS are not, so this target stops there and fails.
+signoff: flow-cts
+	@echo "make signoff: detailed routing, fill and GDS are not scripted yet; no full sign-off run"
+	@exit 1
 
 clean:
 	rm -rf build/flow build/signoff build/bench

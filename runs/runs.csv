@@ -15,3 +15,4 @@ r9,2026-12-25,7e4967e+,place,-0.18,-0.18,,,,962292,52.3,pin channels 120/110/110
 r9,2026-12-25,7e4967e+,global route,0.017,0.000,-0.558,0,,,,repaired (unrepaired -3.14/-138); 3 after the repair's reroute; hold with ideal clocks
 r9,2026-12-25,7e4967e+,clock tree,-0.944,-179.7,-0.455,,,,,tree as built: macros 0.37 to 0.50 ns behind the registers
 r9,2026-12-25,7e4967e+,clock tree,-0.025,-0.025,0.011,,,1078666,58.6,macros 0.90 to 1.01 ns ahead; no hold check across reg_clk and core_clk; 539 hold buffers (0.82% of cell area); placement parasitics
+trial,2026-12-24,7b36d60,synthesis,,,,,,,,LANES 128: 54324 logic cells; LANES 64: 48099 (chosen); see r00_trial_synthesis.rst
