@@ -16,3 +16,5 @@ r9,2026-12-25,7e4967e+,global route,0.017,0.000,-0.558,0,,,,repaired (unrepaired
 r9,2026-12-25,7e4967e+,clock tree,-0.944,-179.7,-0.455,,,,,tree as built: macros 0.37 to 0.50 ns behind the registers
 r9,2026-12-25,7e4967e+,clock tree,-0.025,-0.025,0.011,,,1078666,58.6,macros 0.90 to 1.01 ns ahead; no hold check across reg_clk and core_clk; 539 hold buffers (0.82% of cell area); placement parasitics
 trial,2026-12-24,7b36d60,synthesis,,,,,,,,LANES 128: 54324 logic cells; LANES 64: 48099 (chosen); see r00_trial_synthesis.rst
+r10,2026-12-25,e91c280,place,0.00,0.00,,,,988082,53.7,final RTL (register copies at the pairs, BM and BIST compare registered); flow of r9; worst setup +0.22 ns
+r10,2026-12-25,e91c280,global route,0.070,0.000,-0.683,0,,,,repaired (unrepaired +0.071); hold with ideal clocks at the macro inputs, for the tree's clock advance

@@ -21,31 +21,29 @@ routed layout.
 
 | target | required | measured | source |
 |---|---|---|---|
-| Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run, commit a3341fb |
-| Bench runs on the RTL | all pass | 11 of 11 pass | `signoff --only lock,design,bench`, a3341fb |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 90% | `signoff --only mutants`, a3341fb |
+| Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run, commit e91c280 |
+| Bench runs on the RTL | all pass | 11 of 11 pass | `signoff --only lock,design,bench`, e91c280 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 90% | `signoff --only mutants`, e91c280 |
 | Coverage, lines / branches | 90% / 90% | 97.3% / 96.2% | `signoff --only coverage`, a3341fb |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 48,099 in the trial synthesis | run trial (`runs/r00_trial_synthesis.rst`) |
-| Setup, func, slow corner | WNS >= 0 | +0.017 ns at global route after repair; -0.025 ns after the first clock tree (placement parasitics) | run r9 |
-| Hold, func | WNS >= 0 | +0.011 ns after the first clock tree (placement parasitics) | run r9 |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 48,099 in the trial synthesis at LANES = 64 (54,324 at 128) | run trial (`runs/r00_trial_synthesis.rst`) |
+| Setup, func, slow corner | WNS >= 0 | placed 0.00 ns (worst slack +0.22), +0.070 ns at global route (run r10, e91c280); -0.025 ns after the first clock tree on an earlier netlist (run r9) | r10, r9 |
+| Hold, func | WNS >= 0 | -0.683 ns with ideal clocks at the macro inputs (r10); +0.011 ns after the first clock tree with the macro clock advance (r9, placement parasitics) | r10, r9 |
 | Setup and hold in shift, capture and bist, both corners | met | not run | |
-| Global-route overflow | 0 | 0 (3 after the repair's incremental reroute) | run r9 |
-| Utilization of the area free of macros and halos | 52% | 52.3% | run r9 |
+| Global-route overflow | 0 | 0 | run r10 |
+| Utilization of the area free of macros and halos | 52% | 53.7% (the outline was sized on an earlier netlist) | run r10 |
 | Aspect ratio | at most 1.6 | 1.56 (core 2342.40 x 1500.66 um) | `doc/physical.rst` |
 | Hold buffers | under 10% of cell area | 0.82% (539 buffers, first clock tree) | run r9 |
 | Static IR drop, 1.25 x functional peak and 1.25 x shift power | at most 2% a rail | not measured; the hand estimate in `doc/physical.rst` is about 9 mV (0.75%) | |
 | Memory BIST on the final netlist | passes | passes on the RTL only (mbist run) | |
 | DRC, LVS, antennas | clean | not run (no detailed route yet) | |
-| `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | run r9 |
+| `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI run of 8234e5f |
 
 ## Open items
 
 - The clock tree, detailed routing, antenna repair, fill, GDS and the full `signoff run` in all four
   modes at both corners have not been run. Until they have, no timing, power, IR drop, DRC or LVS
   figure is signed off.
-- The runs r6 to r9 placed the synthesis of an earlier RTL (50,697 logic cells). The final RTL fixes
-  the long paths those runs showed; placed with an earlier version of the flow settings it gave +0.32 ns func setup
-  at slow with ideal clocks, but it has not been placed on the final floorplan except by CI.
+- The first clock tree ran only on run r9's earlier netlist, not on the final RTL (run r10).
 - The project's own checks for IR drop, hold-buffer area, TopMetal2 spacing, clock-tree slew, the
   four-state reset simulation and the scan shift simulation through every chain are not written yet.
   Scan chains are not stitched.
