@@ -284,7 +284,11 @@ the divider flops, held in reset by ``scan_en``, are clocked.
 The clock tree clocks the macro clock pins about 1 ns ahead of the registers' mean arrival at the
 slow corner, which covers the macros' input hold without delay cells and gives the read path the
 same margin. The tree builder leaves at most 8 sinks on a leaf buffer, the kit's fanout limit, and
-puts a buffer every 100 um along the trunks.
+puts a buffer every 200 um along the trunks. At 100 um the trunks across the 2.3 mm core took four
+buffers a level, and the registers' mean insertion delay at the slow corner was 4.8 ns against
+3.8 ns at 200 um. The tree's wires keep the default width and spacing, because the global route of
+a tree with doubled spacing on its upper levels did not converge (two overflows left at the east
+column's middle channel after three rounds of 30 iterations).
 
 The macros' clock pins hang on the ``core_clk`` root, while the registers sit behind the scan clock
 muxes and the clock gates, so the tree builder balances the macros against the registers with chains
@@ -292,7 +296,8 @@ of delay buffers. ``flow/clock_advance.tcl`` then shortens every chain that cloc
 its earliest macro is 1 ns ahead of the registers' mean, and moves a macro clock pin that shares a
 chain with registers to the nearest clock net that is early enough. It reports the advance before
 and after. After that the constraints are read again with the tree built, and timing is repaired at
-both corners. The balance of the four scan group trees in shift mode is not yet measured.
+both corners. ``flow/post_cts.tcl`` last reports the mean, earliest and latest clock arrival at the
+flops of each scan group at the slow corner, and the spread of the four means.
 
 Constraints
 ~~~~~~~~~~~
@@ -300,7 +305,7 @@ Constraints
 ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` and ``bist.sdc`` each set the mode's case
 analysis and source the shared files: ``functional.sdc`` (functional clocks, port budgets and
 crossings) and ``environment.sdc`` (driving cell, load and derates). They are read from the
-project's root. The flow times with ``func.sdc``.
+project's root. The flow times with ``flow.sdc`` (see `Flow`_).
 
 Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), so the tree's
 insertion delay does not come out of the budgets. Every cell and net is derated by 5% early and late.
@@ -345,7 +350,7 @@ Flow
      - File
      - Work
    * - ``SDC_FILE``
-     - ``constraints/func.sdc``
+     - ``constraints/flow.sdc``
      - constraints for every stage
    * - ``MAKE_TRACKS``
      - ``flow/tracks.tcl``
@@ -371,6 +376,9 @@ Flow
    * - ``PRE_IO_PLACEMENT_TCL``
      - ``flow/pins.tcl``
      - pin edges and spans
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - ``flow/scan_stitch.tcl``, ``flow/scan_groups.tcl``
+     - scan chains, stitched by location within each scan group
    * - ``PRE_GLOBAL_ROUTE_TCL``
      - ``flow/route_capacity.tcl``
      - the router's capacity reserve
@@ -400,17 +408,41 @@ Run the targets of ``flow/Makefile`` from the project's root:
        timing reports before and after the repair and congestion reports
    * - ``flow-cts``
      - the clock tree and the repair after it
+   * - ``flow-route``
+     - global route with repair at both corners, detailed route and antenna repair
+   * - ``flow-final``
+     - fill cells, the GDS, the final netlist, parasitics and the flow's own report
    * - ``flow-check``
      - fails on an unconstrained endpoint or a constraint that matches nothing in any mode, an
-       illegal placement, an unconnected supply pin or a miss of the floorplan targets
+       illegal placement, an unconnected supply pin, a miss of the floorplan targets or a broken or
+       unbalanced scan chain
    * - ``flow-early``
      - ``signoff run --early`` on the placed database
    * - ``flow-picture``
      - ``layout.png`` and ``congestion.png`` in the reports folder
 
-Until the scan chains are stitched, the scan data and scan enable pins of the scan flip-flops are
-open. ``flow/check_constraints.tcl`` sets aside exactly those open pins and counts them, and any other
-unconstrained endpoint fails the check.
+The flow times with ``constraints/flow.sdc``, which is the functional mode with ``scan_en`` left free
+and ``test_mode`` held at 0. The scan paths from each flop's output to the next flop's scan input are
+then timed on the functional clocks, so that placement, the tree and routing repair their hold. No
+chain crosses between scan groups, so every such path stays within one group's tree.
+
+``flow/scan_stitch.tcl`` stitches the chains after global placement, when every flop has its
+position. It finds the scan group of each scan flop from the group clock mux that its clock tree
+starts at, orders the flops of each group along a Hilbert curve over the die and cuts that order
+into four chains of equal length. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in group k / 4,
+and the tie cell that held ``scan_out[k]`` low is replaced by a buffer from the last flop. Group 3
+puts the flops of the ``reg_clk`` branch first, so that each of its chains crosses from the
+``reg_clk`` branch of ``shift_clk3`` to the ``core_clk`` branch only once. That crossing has no hold
+repair in the flow, because the functional constraints have no hold check between ``reg_clk`` and
+``core_clk``, and sign-off's shift mode judges it. The chain order is written to
+``scan_chains.txt`` in the results folder, and the lengths and bounding boxes to
+``scan_chains.rpt`` in the reports folder.
+
+``scripts/check_scan_chains.tcl`` walks every chain from its scan input to its scan output through
+buffers. It fails on a broken chain, a flop of another group, a flop in two chains, a scan flop in
+no chain, a chain that ends on a synchronizer's first stage, or chains that differ by more than one
+flop. ``scripts/scan_groups.tcl`` gives the group sizes of any database, also before scan
+replacement.
 
 A stage is rerun only when its inputs change, and the flow does not track the hooks. After you edit a
 hook, remove the results from that stage on (for example ``2_*`` and ``3_*`` in the results folder)

@@ -4,7 +4,7 @@
 # from the top-level Makefile.
 
 FLOW_VARIANT ?= base
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_WORK := build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/chimaera_ecc/$(FLOW_VARIANT)
@@ -14,7 +14,8 @@ FLOW_MODES = func shift capture bist
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-check flow-early flow-ci flow-picture
+.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-check flow-early flow-ci \
+  flow-picture
 
 flow-synth:
 	$(ORFS) synth
@@ -33,8 +34,15 @@ flow-grt: flow-place
 flow-cts: flow-place
 	$(ORFS) cts
 
+flow-route: flow-cts
+	$(ORFS) route
+
+# Fill, GDS, final netlist, parasitics and the flow's own report
+flow-final: flow-route
+	$(ORFS) finish
+
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
-# unconnected supply or a miss of the floorplan targets
+# unconnected supply, a miss of the floorplan targets or a broken or unbalanced scan chain
 flow-check: flow-place
 	@set -e; for mode in $(FLOW_MODES); do \
 	  echo "Checking constraints of $$mode mode"; \
@@ -48,6 +56,8 @@ flow-check: flow-place
 	  $(ORFS) run RUN_SCRIPT=flow/check_physical.tcl RUN_LOG_NAME_STEM=check_physical
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_scan_chains.tcl RUN_LOG_NAME_STEM=check_scan_chains
 	@echo "FLOW CHECK PASS"
 
 flow-early: flow-place

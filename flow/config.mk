@@ -10,7 +10,7 @@ export PLATFORM    = ihp-sg13g2
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Memory macros
 SRAM     = RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -54,6 +54,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0
 
@@ -63,9 +64,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. Timing is repaired in POST_CTS_TCL, after
 # the constraints are read again with the tree built, because the port budgets follow the tree.
+# The tree's wires keep the default width and spacing: with the doubled rule the global route of
+# the built tree did not converge at the pin channels' mouths. CTS_ARGS replaces the flow's own
+# arguments, so the cluster size, diameter and buffer distance are repeated here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Detailed route and fill
+# Decap cells stay out of the fill, because the static IR analysis and the supply budget count no decap.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

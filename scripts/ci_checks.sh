@@ -43,7 +43,7 @@ generated_unchanged() {
 
 check model_selftest bash -c 'cd model && python3 selftest.py'
 check generated_files generated_unchanged
-check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --only lock,design,bench,mutants \
+check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --only lock,design,bench,mutants,coverage \
   -j "$threads" --out build/signoff/ci_function
 check flow_to_placement make flow-place NUM_CORES="$threads"
 check placed_design make flow-check NUM_CORES="$threads"

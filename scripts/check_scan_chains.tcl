@@ -1,0 +1,142 @@
+# Scan chain check
+
+# Usage: openroad -no_init -exit scripts/check_scan_chains.tcl from the project's root, with
+# CHECK_ODB set to a database after scan stitching. Walks every chain from scan_in[k] to scan_out[k]
+# through buffers and fails on a broken chain, a flop outside chain k's group k / 4, a flop in two
+# chains, a scan flop in no chain, a chain ending on a synchronizer's first stage, or chains that
+# differ by more than one flop.
+source [file join [file dirname [info script]] .. flow scan_groups.tcl]
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# Return the loads of a net and the scan outputs that it reaches, seen through buffers and delay cells
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[loads_through_buffers [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# Collect the scan flops and their groups
+set group_of [dict create]
+set flop_count 0
+dict for {group flops} [scan_flops_by_group $block] {
+  foreach inst $flops {
+    dict set group_of [$inst getName] $group
+    incr flop_count
+  }
+}
+puts "Scan flip-flops: $flop_count"
+if {$flop_count == 0} {
+  fail "no scan flip-flops"
+}
+
+# Walk every chain
+set seen [dict create]
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set group [expr {$chain / 4}]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "chain $chain: no scan_in port or net"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set ended 0
+  while {!$ended} {
+    set next {}
+    set out {}
+    foreach load [loads_through_buffers $net] {
+      if {[string match *dbBTerm* $load]} {
+        lappend out [$load getName]
+      } elseif {[[$load getMTerm] getName] eq "SCD"} {
+        lappend next [$load getInst]
+      }
+    }
+    if {[llength $next] + [llength $out] != 1} {
+      fail "chain $chain: after $length flops, [llength $next] scan inputs and [llength $out] ports follow ([$net getName])"
+      break
+    }
+    if {[llength $out]} {
+      if {[lindex $out 0] ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at [lindex $out 0]"
+      }
+      set ended 1
+      break
+    }
+    set inst [lindex $next 0]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      fail "chain $chain: $name is also in chain [dict get $seen $name]"
+      break
+    }
+    dict set seen $name $chain
+    if {![dict exists $group_of $name]} {
+      fail "chain $chain: $name is not a scan flop of any group"
+    } elseif {[dict get $group_of $name] != $group} {
+      fail "chain $chain: $name belongs to group [dict get $group_of $name], not $group"
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL"} {
+      fail "chain $chain: $name has no scan enable"
+    }
+    incr length
+    set last $name
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $chain: $name has no output net"
+      break
+    }
+  }
+  if {[string match *.meta* $last]} {
+    fail "chain $chain ends on the synchronizer stage $last"
+  }
+  puts [format "chain %2d group %d: %d flops, last %s" $chain $group $length $last]
+  lappend lengths $length
+}
+
+# Check that every scan flop is in a chain and that the chains are balanced
+set missing [expr {$flop_count - [dict size $seen]}]
+if {$missing > 0} {
+  fail "$missing scan flops are in no chain"
+}
+if {[llength $lengths] == 16} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "Chain lengths $shortest to $longest"
+  if {$longest - $shortest > 1} {
+    fail "chain lengths differ by [expr {$longest - $shortest}] flops"
+  }
+}
+
+if {$failures} {
+  puts "SCAN CHAINS FAIL: $failures failures"
+  exit 1
+}
+puts "SCAN CHAINS PASS: 16 chains, [dict size $seen] flops"
