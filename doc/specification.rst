@@ -629,9 +629,19 @@ edges.
 
 Per-lane flops of ``bf_array`` and ``load_syndrome`` are in group 4i / 128 for bit i of a 128-bit row
 and 4i / LANES for bit i of a LANES-wide lane vector. ``hd_pair`` m and the DOUT and write flops of pin
-macro m are in group m. The other units each sit in one group: ``bch_syndrome`` and Chien unit 0 in group 0,
-``bch_bm``, Chien unit 1 and ``ingress`` in group 1, ``decode_ctrl``, ``part_select`` and the array's
-control in group 2, and ``egress``, ``reg_file``, ``mbist`` and ``reg_if`` in group 3.
+macro m are in group m. Most other units sit in one group. ``bch_syndrome``, Chien unit 0 and the core_clk
+reset synchronizer are in group 0. ``bch_bm``, Chien unit 1 and ``ingress`` are in group 1. ``decode_ctrl``,
+``part_select`` and the array's control are in group 2, and ``reg_file``, ``mbist`` and ``reg_if`` are in
+group 3.
+
+``egress`` is spread over all four groups, because no single group has room for its 1,006 flops. The port
+A DOUT flops of the payload macros are in group 0, and the port B DOUT flops and the control flops of the
+status FIFO (pointers, count, st_valid and the counter events) in group 1. The east reader, the payload
+buffer and the low 10 bits of the skid register are in group 2. The rest of the skid register, the unload
+sequencer, the packer, the status entries, the east port flops, st_word and the BIST pattern logic of the
+payload macros are in group 3. This gives 1,868, 1,867, 1,868 and 1,867 scan flops in groups 0 to 3 at
+synthesis, so every chain holds 466 or 467 flops. If you move a register between groups, check the counts
+again on the synthesized netlist, because synthesis merges equal flops only within one group clock.
 
 
 Physical design

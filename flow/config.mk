@@ -60,6 +60,7 @@ export SKIP_REPORT_METRICS ?= 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. Timing is repaired in POST_CTS_TCL, after

@@ -4,10 +4,14 @@ include = "signoff/chimaera_ecc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results folder; another with -D flow_variant=NAME
+[vars]
+flow_variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/chimaera_ecc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/chimaera_ecc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/chimaera_ecc/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
