@@ -6,15 +6,7 @@
 # shorten each chain that leads to macros alone until they are.
 set advance 1.0
 
-proc clock_arrival {pin} {
-  # Bring the arrivals up to date after an edit of the tree
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
-  if {![dict exists $times core_clk slow]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times core_clk slow]]
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc macro_clock_pins {} {
   set pins {}

@@ -55,12 +55,14 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. Timing is repaired in POST_CTS_TCL, after

@@ -18,3 +18,6 @@ r9,2026-12-25,7e4967e+,clock tree,-0.025,-0.025,0.011,,,1078666,58.6,macros 0.90
 trial,2026-12-24,7b36d60,synthesis,,,,,,,,LANES 128: 54324 logic cells; LANES 64: 48099 (chosen); see r00_trial_synthesis.rst
 r10,2026-12-25,e91c280,place,0.00,0.00,,,,988082,53.7,final RTL (register copies at the pairs, BM and BIST compare registered); flow of r9; worst setup +0.22 ns
 r10,2026-12-25,e91c280,global route,0.070,0.000,-0.683,0,,,,repaired (unrepaired +0.071); hold with ideal clocks at the macro inputs, for the tree's clock advance
+r10,2026-12-25,e91c280,clock tree,-0.004,-0.006,-0.188,,,,,tree buffered every 100 um with doubled spacing on its upper levels: registers' mean insertion 4.78 ns at slow; macros 0.95 to 1.04 ns ahead; hold repair stopped (RSZ-0064) at input ports after 38 buffers; placement parasitics
+r10,2026-12-25,e91c280,global route,,,,2,,,,first route of the built tree: 2 overflows (Metal3 and Metal5) at the east column's middle channel after three rounds of 30 iterations (22 min); stopped by GRT-0116
+r10b,2026-12-25,96fe4a7,clock tree,-1.333,-1.754,0.050,,,,,scan chains stitched (377 to 591 flops); scan_en free in the flow SDC; buffer every 200 um: mean insertion 3.84 ns; 556 hold buffers; worst setup from scan_in[12] to a reg_clk flop (flow SDC only); scan group means spread 0.467 ns

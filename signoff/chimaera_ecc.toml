@@ -16,6 +16,10 @@ gds = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the kit's main rules; the extra rules are left out, as a release of this size does
+[decks]
+extra_rules = false
+
 # modes, func first
 [[mode]]
 name = "func"
