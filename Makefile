@@ -10,11 +10,12 @@ export TMPDIR := /tmp
 include flow/Makefile
 
 .PHONY: help vectors selftest bench mutants coverage units synth floorplan place grt cts early check-floorplan ci \
-	signoff clean
+	signoff own-checks clean
 
 help:
 	@echo "make ci          checks of every landing (model, bench, mutants, flow to placement, early sign-off)"
 	@echo "make signoff     rebuild everything to GDS and run the full sign-off and the own checks"
+	@echo "make own-checks  scan chains and shift, four-state reset, hold buffers, TopMetal2 spacing, IR drop"
 	@echo "make vectors     regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off lock, design and bench checks on the RTL"
 	@echo "make place       flow through global and detailed placement"
@@ -52,11 +53,17 @@ check-floorplan: flow-check
 ci:
 	THREADS=$(THREADS) scripts/ci_checks.sh
 
-# Full sign-off from a clean checkout. The flow is scripted through the clock tree; detailed
-# routing, fill and GDS are not, so this target stops there and fails.
-signoff: flow-cts
-	@echo "make signoff: detailed routing, fill and GDS are not scripted yet; no full sign-off run"
-	@exit 1
+# Full sign-off from a clean checkout: the flow to GDS, the placed-design checks, the sign-off
+# command in every mode and corner, and the own checks of the final layout. Both verdicts are
+# printed before the target fails on either.
+signoff: flow-final flow-check
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
+
+own-checks: flow-final
+	scripts/own_checks.sh
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -55,6 +55,31 @@ proc scan_output_net {inst pin} {
   return $net
 }
 
+# Return true if a flop's reset pin is driven by logic and not tied off
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move the reset flop nearest the end of a chain to its end, so that scan_out is known after reset
+proc end_on_reset_flop {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $flops $index]
+    if {[has_reset $inst]} {
+      return [concat [lreplace $flops $index $index] [list $inst]]
+    }
+  }
+  utl::error FLW 948 "A scan chain has no flop with a reset."
+}
+
 # Find the enable net past its port buffer
 set enable_port [$block findBTerm scan_en]
 if {$enable_port eq "NULL"} {
@@ -100,7 +125,7 @@ dict for {group flops} [scan_flops_by_group $block] {
   set start 0
   for {set part 0} {$part < 4} {incr part} {
     set length [expr {$count / 4 + ($part < $count % 4)}]
-    lappend chains $group [lrange $ordered $start [expr {$start + $length - 1}]]
+    lappend chains $group [end_on_reset_flop [lrange $ordered $start [expr {$start + $length - 1}]]]
     incr start $length
   }
 }

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Own checks of the final layout
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/chimaera_ecc/base}
+log_dir=build/own_checks
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Run one named check, keep its log and count its result
+check() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s: $(tail -1 "$log_dir/$name.log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s: $(tail -1 "$log_dir/$name.log")"
+  fi
+}
+
+for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do
+  if [ ! -f "$results/$file" ]; then
+    echo "missing $results/$file"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+check scan_chains env CHECK_ODB="$results/6_final.odb" openroad -no_init -exit scripts/check_scan_chains.tcl
+check scan_shift scripts/run_scan_shift.sh "$results/6_final.v" "$results/scan_chains.txt"
+check four_state scripts/run_four_state.sh "$results/6_final.v"
+check hold_buffers env CHECK_ODB="$results/6_final.odb" openroad -no_init -exit scripts/check_hold_buffers.tcl
+check tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$results/6_final.gds"
+check ir_drop env CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
+  openroad -no_init -exit scripts/check_ir.tcl
+
+echo "failed checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
