@@ -54,13 +54,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY ?= 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_capacity.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 

@@ -6,7 +6,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source flow/route_capacity.tcl
 
 proc report_setup {stage} {
   set report $::env(REPORTS_DIR)/3_7_timing_$stage.rpt

@@ -1,0 +1,101 @@
+# Port flops beside their pins
+
+# The port registers belong at their pins, so that a port's budget covers only the pin and the
+# flop. The global placer pulls them toward their loads and spread the channel input's 64 data flops
+# over 800 um of the narrow west margin, with up to 0.36 pF between a pin and its flop. Move each
+# flop that a port reaches directly, and the port buffer between them, next to the pin before
+# legalization.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set skip {^(core_clk|reg_clk|scan_clk|core_rst_n|reg_rst_n|test_mode|scan_en|scan_in|scan_out)}
+set moved 0
+set ports 0
+
+# Return the single buffer on a port's net and the net beyond it, or nothing and the net itself
+proc past_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && $other ne $net && ![$other isSpecial]} {
+          return [list $inst $other]
+        }
+      }
+    }
+  }
+  return [list {} $net]
+}
+
+# Return the flops that a port reaches directly, after its buffer: the flops whose D is an input
+# port's only load, or the flop whose Q drives an output port
+proc port_flops {bterm} {
+  lassign [past_buffer [$bterm getNet]] buffer net
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set is_flop [string match sg13g2_*df* [[$inst getMaster] getName]]
+    set pin [[$iterm getMTerm] getName]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {$inst eq $buffer} continue
+      if {!$is_flop || $pin ne "D"} {
+        return {}
+      }
+      lappend flops $inst
+    } elseif {[$iterm isOutputSignal]} {
+      if {!$is_flop} {
+        return {}
+      }
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] > 4} {
+    return {}
+  }
+  return [concat $buffer $flops]
+}
+
+# Place an instance at a point, inside the core
+proc move_near {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp $skip $name] || [$bterm getNet] eq "NULL" || [[$bterm getNet] isSpecial]} continue
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set cells [port_flops $bterm]
+  if {![llength $cells]} continue
+
+  # Step inward from the pin's edge, 10 um a cell
+  set step [expr {10 * [$block getDbUnitsPerMicron]}]
+  set dx 0
+  set dy 0
+  if {$pin_x <= [$core xMin]} {
+    set dx $step
+  } elseif {$pin_x >= [$core xMax]} {
+    set dx -$step
+  } elseif {$pin_y >= [$core yMax]} {
+    set dy -$step
+  } else {
+    set dy $step
+  }
+  set depth 1
+  foreach inst $cells {
+    move_near $inst [expr {$pin_x + $depth * $dx}] [expr {$pin_y + $depth * $dy}]
+    incr depth
+    incr moved
+  }
+  incr ports
+}
+utl::info FLW 951 "Moved $moved port flops and buffers of $ports ports beside their pins."
