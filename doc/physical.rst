@@ -164,8 +164,11 @@ Routing layers
 
 Signals and clocks route on Metal2 to Metal5, and cells use Metal1. Over the macros only Metal5 is
 free, and it also carries the memory grid, so signals do not cross the macro columns north to south.
-The global router reserves capacity for pin access and detailed routing: 65% of Metal2, 50% of
-Metal3 and 15% of Metal4 and Metal5.
+The global router reserves capacity for pin access and detailed routing: 65% of Metal2, 40% of
+Metal3 and 15% of Metal4 and Metal5. With 50% of Metal3, the placement routed without overflow
+(run r10), but once the clock tree was built the horizontal tracks through the channel mouths were
+the scarcest, and two overflows were left after 90 iterations. With 40% the built tree of run r12
+routed without overflow.
 
 The placer reads the same adjustments for its congestion estimate, and they are stored in the
 database from the floorplan on. With the router's reserve it took a third of the core to be over
@@ -196,47 +199,87 @@ Power grid
      - over every macro, across its Metal4 supply pins
    * - TopMetal1
      - north to south
-     - 10 um
-     - 60 um
-     - whole core
+     - 8 um
+     - 24 um
+     - whole core, with an extra VSS and VDD pair at the east core edge
    * - TopMetal2
      - east to west
-     - 10 um
+     - 20 um
      - 60 um
-     - whole core, 40 um clear of the north and south core edges
+     - whole core, at least 40 um clear of the north and south core edges
 
 The macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are Metal4 stripes across the full
 macro height, ``VDD!`` on the pin side and ``VDDARRAY!`` on the far side. The Metal5 straps at 25 um
 pitch cross each region of each rail at least once in either orientation, and join TopMetal1 above.
 ``VDD!`` and ``VDDARRAY!`` both connect to VDD.
 
-The stacks from the cell rails to TopMetal1 are limited to four cuts in width. Each stack blocks
-Metal2 to Metal4 for about 1.5 um under every TopMetal1 strap, against 10 um for a stack across
-the full strap.
+The stacks from the cell rails to TopMetal1 are limited to two cuts in width. Each stack blocks
+Metal2 to Metal4 for about 0.8 um under every TopMetal1 strap, against 8 um for a stack across the
+full strap. With a strap of either net every 12 um, about 7% of the vertical tracks are blocked.
 
 Strap size
 ~~~~~~~~~~
 
 The static drop may use 2% of 1.2 V, 24 mV on each rail, at 1.25 times the functional peak. The
-peak is about 140 mW at the typical corner, so the grid must carry 1.25 x 140 mW / 1.2 V = 146 mA on
-each rail, about 29 mA through each of the five taps.
+peak is 490 mW at the typical corner with every lane switching in every cycle, so the grid carries
+1.25 x 490 mW / 1.2 V = 510 mA on each rail, about 100 mA through each of the five taps. Use
+``scripts/check_ir.tcl`` to measure the drop on a placed database.
 
-A resistive mesh of the two top layers, with the five taps as sources and the current drawn
-evenly, drops 6.5 mV with 10 um straps at 60 um pitch. Drawn only from the central region, where
-the array lies, the drop is 7.1 mV. The via array of a tap adds about 1 mV and the rails and stacks
-below TopMetal1 about 1 mV more, so each rail stays near 9 mV against 24 mV. The stock 2.2 um straps
-at 75.6 um pitch drop 27 mV in the same mesh, over the limit before any local drop.
+Two kinds of drop set the strap sizes. The mesh of the two top layers spreads the current of each
+tap, and it is eased by wider straps and wider taps. The cell rails lose most near their ends
+beside the macro columns and the east core edge, where a rail is fed by one stack only and the
+cells in the narrow strips draw a lot. The TopMetal1 straps are therefore close together, 12 um
+from one net to the other, and the east core edge has a pair of its own, so that a stack of each
+net lies within 20 um of both core edges.
 
-A 10 um strap carries 150 mA on TopMetal1 and 160 mA on TopMetal2 by the technology's current
-density, against at most 29 mA in the strap under a tap.
+The widths are bound by the kit's global density limit of 70% on TopMetal1 and TopMetal2 (TM1.d,
+TM2.d). Both layers are drawn at two thirds of their pitch, which gives 64% of the die on TopMetal1
+and 61% on TopMetal2. TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
+side for more than 50 um (TM2.bR), so the TopMetal2 straps are 20 um wide with 10 um gaps. TopMetal1
+has no such rule, and its 4 um gaps keep well above the 1.64 um minimum (TM1.b). Every strap stays
+under 30 um wide, so none needs slits.
+
+.. list-table:: Worst static drop on the r10 placement (``r10_3_place.odb``, placement parasitics)
+   :header-rows: 1
+
+   * - Grid
+     - Scenario
+     - Power x 1.25
+     - VDD
+     - VSS
+   * - 10 um straps at 60 um pitch, single taps
+     - functional
+     - 612 mW
+     - 63.1 mV
+     - 54.9 mV
+   * - 10 um straps at 60 um pitch, single taps
+     - shift
+     - 131 mW
+     - 15.5 mV
+     - 12.9 mV
+   * - this grid
+     - functional
+     - 612 mW
+     - 16.5 mV
+     - 19.2 mV
+   * - this grid
+     - shift
+     - 131 mW
+     - 4.5 mV
+     - 5.3 mV
+
+Wider straps alone do not reach the limit. With 20 um TopMetal1 and TopMetal2 straps at 60 um pitch
+and three-strap taps the functional drop is still 40 mV on VDD, all of it in one cell row at the
+east core edge beyond the last VDD stack.
 
 Taps
 ~~~~
 
-The block's supply pins are ten TopMetal2 taps and nothing else. Each tap is 10 um wide and runs
-from the die edge 30 um into the core over the end of a TopMetal1 strap of its net, joined to it by
-an array of TopVia2 cuts. The taps lie near the fifths of the core width, at the nearest strap of
-their net.
+The block's supply pins are ten TopMetal2 taps and nothing else. Each tap is a bar that runs from
+the die edge 30 um into the core across the ends of five TopMetal1 straps of its net, about 104 um
+along the edge, and it is joined to each of the five by an array of TopVia2 cuts. It crosses the
+straps of the other net without a via. The taps lie near the fifths of the core width, centred on
+the nearest strap of their net.
 
 .. list-table:: Taps from west to east
    :header-rows: 1
@@ -248,9 +291,9 @@ their net.
    * - South
      - VSS, VDD, VSS, VDD, VSS
 
-TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by side for more than
-50 um. The TopMetal2 straps are 20 um apart, and the taps are 10 um long across the edge and at
-least 10 um from the first strap.
+The outermost TopMetal2 straps lie at least 40 um from the north and south core edges, so each tap
+keeps at least 10 um from the nearest strap. ``flow/supply_pins.tcl`` stops with an error if a tap
+comes closer than 5 um to any TopMetal2 shape it runs beside for more than 50 um.
 
 Clock plan
 ----------
@@ -290,14 +333,24 @@ buffers a level, and the registers' mean insertion delay at the slow corner was 
 a tree with doubled spacing on its upper levels did not converge (two overflows left at the east
 column's middle channel after three rounds of 30 iterations).
 
+The tree builder balances each scan group's branch below its clock mux on its own. On the first tree
+of the balanced RTL (run r12) the groups' mean arrivals at the slow corner were 3.973, 4.368, 3.664
+and 3.860 ns, 0.704 ns apart. Because the shift clocks are exactly a quarter period apart, the
+groups need equal insertion delay, so ``flow/group_balance.tcl`` adds ``sg13g2_buf_16`` stages after
+the clock mux of every group that is more than 60 ps behind the latest one, a stage at a time, and
+measures again. On that tree it took 8, 0, 13 and 7 stages and left the means 45 ps apart.
+
 The macros' clock pins hang on the ``core_clk`` root, while the registers sit behind the scan clock
 muxes and the clock gates, so the tree builder balances the macros against the registers with chains
 of delay buffers. ``flow/clock_advance.tcl`` then shortens every chain that clocks macros alone until
 its earliest macro is 1 ns ahead of the registers' mean, and moves a macro clock pin that shares a
 chain with registers to the nearest clock net that is early enough. It reports the advance before
-and after. After that the constraints are read again with the tree built, and timing is repaired at
-both corners. ``flow/post_cts.tcl`` last reports the mean, earliest and latest clock arrival at the
-flops of each scan group at the slow corner, and the spread of the four means.
+and after. The advance is set after the group balance, since that moves the registers' mean. After
+that the constraints are read again with the tree built, timing is repaired at both corners, and
+``flow/post_cts.tcl`` reports the group means again. Every stage that adds cells (detailed
+placement, the tree, global route) ends with ``global_connect``, so that no supply pin is left on no
+net. The copy of the constraints that the flow writes after the tree leaves out the disabled gating
+checks, so ``flow/pre_global_route.tcl`` reads ``constraints/flow.sdc`` again before global route.
 
 Constraints
 ~~~~~~~~~~~
@@ -377,14 +430,19 @@ Flow
      - ``flow/pins.tcl``
      - pin edges and spans
    * - ``POST_GLOBAL_PLACE_TCL``
-     - ``flow/scan_stitch.tcl``, ``flow/scan_groups.tcl``
-     - scan chains, stitched by location within each scan group
+     - ``flow/post_global_place.tcl``, ``flow/port_flops.tcl``, ``flow/scan_stitch.tcl``,
+       ``flow/scan_groups.tcl``
+     - port flops at their pins, scan chains stitched by location within each scan group
+   * - ``POST_DETAIL_PLACE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
+     - ``flow/connect_supplies.tcl``
+     - supply pins of the cells added by repairs
    * - ``PRE_GLOBAL_ROUTE_TCL``
-     - ``flow/route_capacity.tcl``
-     - the router's capacity reserve
+     - ``flow/pre_global_route.tcl``, ``flow/route_capacity.tcl``
+     - the constraints again, and the router's capacity reserve
    * - ``POST_CTS_TCL``
-     - ``flow/post_cts.tcl``, ``flow/clock_advance.tcl``
-     - macro clock advance, constraints with the tree built, timing repair at both corners
+     - ``flow/post_cts.tcl``, ``flow/group_balance.tcl``, ``flow/clock_advance.tcl``
+     - scan group balance, macro clock advance, constraints with the tree built, timing repair at
+       both corners
 
 Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives
 faster logic than its speed script. The buffers that the mapping inserts are removed before
@@ -426,11 +484,17 @@ and ``test_mode`` held at 0. The scan paths from each flop's output to the next 
 then timed on the functional clocks, so that placement, the tree and routing repair their hold. No
 chain crosses between scan groups, so every such path stays within one group's tree.
 
-``flow/scan_stitch.tcl`` stitches the chains after global placement, when every flop has its
-position. It finds the scan group of each scan flop from the group clock mux that its clock tree
+After global placement ``flow/port_flops.tcl`` moves every flop that a port reaches directly (the
+only loads of an input, or the driver of an output), with its port buffer, next to the pin, where
+legalization places it. The placer had spread the 64 data flops of the channel input over 800 um of
+the west margin, and the worst of them missed setup by 0.875 ns at global route (run r12).
+
+``flow/scan_stitch.tcl`` then stitches the chains, when every flop has its position. It finds the scan group of each scan flop from the group clock mux that its clock tree
 starts at, orders the flops of each group along a Hilbert curve over the die and cuts that order
 into four chains of equal length. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in group k / 4,
-and the tie cell that held ``scan_out[k]`` low is replaced by a buffer from the last flop. Group 3
+and the tie cell that held ``scan_out[k]`` low is replaced by a buffer from the last flop. Each chain
+ends on a flop with a reset, moved there from nearer the end of the chain if needed, so that
+``scan_out`` is known after reset. Group 3
 puts the flops of the ``reg_clk`` branch first, so that each of its chains crosses from the
 ``reg_clk`` branch of ``shift_clk3`` to the ``core_clk`` branch only once. That crossing has no hold
 repair in the flow, because the functional constraints have no hold check between ``reg_clk`` and

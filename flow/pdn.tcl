@@ -10,34 +10,48 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap sizes: 10 um wide at 60 um pitch for each net on both top layers
-set strap_width 10.0
-set strap_pitch 60.0
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
-
-# Centre the top straps in the core and keep the TopMetal2 straps 40 um clear of its north and south
-# edges, where the taps reach 30 um in
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
-set half_pitch [expr {$strap_pitch / 2}]
-set columns [expr {int(($core_width - $strap_width) / $half_pitch)}]
-set x_offset [expr {($core_width - $strap_width - $columns * $half_pitch) / 2}]
-set rows [expr {int(($core_height - 80.0 - $strap_width) / $half_pitch)}]
-set y_offset [expr {($core_height - $strap_width - $rows * $half_pitch) / 2}]
+
+# TopMetal1 straps, 8 um at 24 um pitch for each net, from the west core edge. A last VSS and VDD
+# pair is placed at the east core edge, so that both ends of every full-width rail have a stack of
+# each net within 20 um. Note that pdngen places a strap's centre line at the offset but checks the
+# offset plus the whole pair against the core width, so the east pair ends half a strap short of
+# the edge.
+set tm1_width 8.0
+set tm1_pitch 24.0
+set tm1_gap 4.0
+set tm1_half [expr {$tm1_pitch / 2}]
+set edge_pair [expr {2 * $tm1_width + $tm1_gap}]
+set tm1_columns [expr {int(($core_width - $edge_pair - $tm1_gap - $tm1_width) / $tm1_half) + 1}]
+set edge_offset [expr {$core_width - $edge_pair}]
+
+# TopMetal2 straps, 20 um at 60 um pitch for each net, centred and at least 40 um clear of the
+# north and south core edges, where the taps reach 30 um in. The count is given, because pdngen
+# would otherwise fill the core up to its edge.
+set tm2_width 20.0
+set tm2_pitch 60.0
+set tm2_half [expr {$tm2_pitch / 2}]
+set tm2_pairs [expr {(int(($core_height - 80.0 - $tm2_width) / $tm2_half) + 1) / 2}]
+set tm2_slack [expr {$core_height - 80.0 - $tm2_width - (2 * $tm2_pairs - 1) * $tm2_half}]
+set tm2_offset [expr {40.0 + $tm2_slack / 2 + $tm2_width / 2}]
 
 # Core grid: Metal1 rails, TopMetal1 north to south, TopMetal2 east to west
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $x_offset -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $y_offset -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing [expr {$tm1_half - $tm1_width}] \
+  -pitch $tm1_pitch -offset [expr {$tm1_width / 2}] -number_of_straps [expr {$tm1_columns / 2}] \
+  -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_gap \
+  -pitch $tm1_pitch -offset $edge_offset -number_of_straps 1 -starts_with GROUND
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing [expr {$tm2_half - $tm2_width}] \
+  -pitch $tm2_pitch -offset $tm2_offset -number_of_straps $tm2_pairs -starts_with POWER
 
-# Keep the rail stacks narrow, because each one blocks Metal2 to Metal5 tracks under the strap
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
+# Keep the rail stacks two cuts wide, because each one blocks Metal2 to Metal4 tracks under the strap
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Memory grid: Metal5 across the Metal4 supply pins of each macro, tied to TopMetal1 above

@@ -15,9 +15,10 @@ set taps {
   south {VSS VDD VSS VDD VSS}
 }
 
-# Each tap runs from the die edge 30 um into the core over the end of a TopMetal1 strap, 10 um clear
-# of the first TopMetal2 strap
+# Each tap is a bar from the die edge 30 um into the core across the ends of five TopMetal1 straps
+# of its net, 10 um clear of the first TopMetal2 strap
 set reach [expr {round(30.0 * $dbu)}]
+set straps_per_tap 5
 set via_pitch [expr {round(1.96 * $dbu)}]
 set via_margin [expr {round(0.95 * $dbu)}]
 
@@ -36,9 +37,9 @@ dict for {edge nets} $taps {
     set target [expr {[$core xMin] + ($index + 0.5) * [$core dx] / [llength $nets]}]
     incr index
 
-    # Pick the net's TopMetal1 strap nearest the even spacing along the edge that ends at least
-    # 10 um under the tap (the straps stop at their net's last rail)
-    set best {}
+    # Collect the net's TopMetal1 straps that end at least 10 um under the tap (the straps stop at
+    # their net's last rail), nearest to the even spacing along the edge first
+    set straps {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $strap_layer} continue
@@ -46,22 +47,40 @@ dict for {edge nets} $taps {
         set overlap_y1 [expr {min($y1, [$box yMax])}]
         if {$overlap_y1 - $overlap_y0 < 10 * $dbu} continue
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $target)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [$box xMin] [$box xMax] $overlap_y0 $overlap_y1]
+        lappend straps [list $distance [$box xMin] [$box xMax] $overlap_y0 $overlap_y1]
+      }
+    }
+    if {[llength $straps] < $straps_per_tap} {
+      utl::error FLW 911 "Fewer than $straps_per_tap TopMetal1 straps of $net_name reach the $edge edge."
+    }
+    set straps [lrange [lsort -real -index 0 $straps] 0 [expr {$straps_per_tap - 1}]]
+    set x0 [tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 2}]]
+
+    # Stop on a TopMetal2 strap closer than 5 um to the bar where both run side by side for over
+    # 50 um, which rule TM2.bR forbids for lines wider than 5 um
+    foreach other_name {VDD VSS} {
+      foreach swire [[$block findNet $other_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $tap_layer} continue
+          set run [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+          set gap [expr {max([$box yMin] - $y1, $y0 - [$box yMax])}]
+          if {$run > 50 * $dbu && $gap < 5 * $dbu} {
+            utl::error FLW 913 "The $net_name tap on the $edge edge is [expr {$gap / double($dbu)}] um from a TopMetal2 strap of $other_name."
+          }
         }
       }
     }
-    if {$best eq ""} {
-      utl::error FLW 911 "No TopMetal1 strap of $net_name reaches the $edge edge."
-    }
-    lassign $best distance x0 x1 overlap_y0 overlap_y1
 
-    # Draw the tap on TopMetal2 and join it to the strap end with a via array
+    # Draw the bar on TopMetal2 and join it to each strap end with a via array
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $tap_layer $x0 $y0 $x1 $y1 STRIPE
-    for {set y [expr {$overlap_y0 + $via_margin}]} {$y <= $overlap_y1 - $via_margin} {incr y $via_pitch} {
-      for {set x [expr {$x0 + $via_margin}]} {$x <= $x1 - $via_margin} {incr x $via_pitch} {
-        odb::dbSBox_create $swire $tap_via $x $y STRIPE
+    foreach strap $straps {
+      lassign $strap distance strap_x0 strap_x1 overlap_y0 overlap_y1
+      for {set y [expr {$overlap_y0 + $via_margin}]} {$y <= $overlap_y1 - $via_margin} {incr y $via_pitch} {
+        for {set x [expr {$strap_x0 + $via_margin}]} {$x <= $strap_x1 - $via_margin} {incr x $via_pitch} {
+          odb::dbSBox_create $swire $tap_via $x $y STRIPE
+        }
       }
     }
 
