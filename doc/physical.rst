@@ -485,9 +485,12 @@ then timed on the functional clocks, so that placement, the tree and routing rep
 chain crosses between scan groups, so every such path stays within one group's tree.
 
 After global placement ``flow/port_flops.tcl`` moves every flop that a port reaches directly (the
-only loads of an input, or the driver of an output), with its port buffer, next to the pin, where
-legalization places it. The placer had spread the 64 data flops of the channel input over 800 um of
-the west margin, and the worst of them missed setup by 0.875 ns at global route (run r12).
+only loads of an input, or the driver of an output), with its port buffer, next to the pin. The
+placer then runs again from the positions it had, with those flops held, so that the logic between
+a pin and its flop follows the flop. The placer had spread the 64 data flops of the channel input over 800 um of
+the west margin, and the worst of them missed setup by 0.875 ns at global route (run r12). With the
+flops moved but the logic left where it was, the flow from ``ch_valid`` through the ready logic to
+the ``ch_ready`` flop missed by 0.59 ns after the tree (run r13).
 
 ``flow/scan_stitch.tcl`` then stitches the chains, when every flop has its position. It finds the scan group of each scan flop from the group clock mux that its clock tree
 starts at, orders the flops of each group along a Hilbert curve over the die and cuts that order

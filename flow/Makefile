@@ -14,8 +14,8 @@ FLOW_MODES = func shift capture bist
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-check flow-early flow-ci \
-  flow-picture
+.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-eco flow-check flow-early \
+  flow-ci flow-picture flow-final-picture
 
 flow-synth:
 	$(ORFS) synth
@@ -40,6 +40,22 @@ flow-route: flow-cts
 # Fill, GDS, final netlist, parasitics and the flow's own report
 flow-final: flow-route
 	$(ORFS) finish
+
+# Timing ECO on the routed database, in a variant of its own, on sign-off's extracted parasitics of
+# the routed layout (slow.spef and fast.spef in ECO_SPEF_DIR)
+ECO_VARIANT ?= eco
+ECO_SPEF_DIR ?= build/signoff/chimaera_ecc/parasitics
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+flow-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ORFS_ECO) do-6_report do-gds
 
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply, a miss of the floorplan targets or a broken or unbalanced scan chain
@@ -66,4 +82,8 @@ flow-early: flow-place
 flow-ci: flow-check flow-early
 
 flow-picture: flow-grt
-	python3 flow/picture.py $(FLOW_RESULTS)/3_7_place.def $(FLOW_REPORTS)/3_7_congestion.csv $(FLOW_REPORTS)
+	python3 flow/picture.py $(FLOW_RESULTS)/3_7_place.def $(FLOW_REPORTS) $(FLOW_REPORTS)/3_7_congestion.csv
+
+# Picture of the final layout: cells, macros, pins and the top supply straps
+flow-final-picture: flow-final
+	python3 flow/picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)

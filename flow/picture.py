@@ -68,7 +68,7 @@ def layout_picture(def_path, png):
     source = load_def(def_path)
     top = source.top_cell()
 
-    # Redraw the placement as boxes: standard cells, macros, keep-outs and pins
+    # Redraw the layout as boxes: standard cells, macros, keep-outs, pins and the top supply straps
     layout = db.Layout()
     layout.dbu = 0.001
     picture = layout.create_cell("placement")
@@ -77,6 +77,7 @@ def layout_picture(def_path, png):
     keepouts = layout.layer(3, 0)
     pins = layout.layer(4, 0)
     outline = layout.layer(5, 0)
+    straps = {"TopMetal1": layout.layer(6, 0), "TopMetal2": layout.layer(7, 0)}
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("RM_IHPSG13"):
@@ -89,6 +90,8 @@ def layout_picture(def_path, png):
             target = keepouts
         elif name.endswith(".PIN"):
             target = pins
+        elif name in straps:
+            target = straps[name]
         else:
             continue
         for shape in top.shapes(source.layer(info)).each():
@@ -102,6 +105,8 @@ def layout_picture(def_path, png):
     show(view, index, db.LayerInfo(3, 0), "#f0e0c0")
     show(view, index, db.LayerInfo(2, 0), "#9a9a9a")
     show(view, index, db.LayerInfo(1, 0), "#1f4e79")
+    show(view, index, db.LayerInfo(6, 0), "#e6a100", fill=False)
+    show(view, index, db.LayerInfo(7, 0), "#2ca02c", fill=False)
     show(view, index, db.LayerInfo(4, 0), "#d62728")
     show(view, index, db.LayerInfo(5, 0), "#000000", fill=False)
     save(view, layout, png)
@@ -139,14 +144,16 @@ def congestion_picture(def_path, csv_path, png):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: picture.py PLACED.def CONGESTION.csv OUT_DIR")
-    def_path, csv_path, out_dir = sys.argv[1:]
-    for path in (def_path, csv_path):
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: picture.py DEF OUT_DIR [CONGESTION.csv]")
+    def_path, out_dir = sys.argv[1:3]
+    paths = [def_path] + sys.argv[3:]
+    for path in paths:
         if not os.path.exists(path):
             sys.exit(f"picture.py: {path} does not exist")
     layout_picture(def_path, os.path.join(out_dir, "layout.png"))
-    congestion_picture(def_path, csv_path, os.path.join(out_dir, "congestion.png"))
+    if len(sys.argv) == 4:
+        congestion_picture(def_path, sys.argv[3], os.path.join(out_dir, "congestion.png"))
 
 
 if __name__ == "__main__":

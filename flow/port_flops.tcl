@@ -10,6 +10,7 @@ set core [$block getCoreArea]
 set skip {^(core_clk|reg_clk|scan_clk|core_rst_n|reg_rst_n|test_mode|scan_en|scan_in|scan_out)}
 set moved 0
 set ports 0
+set ::port_cells {}
 
 # Return the single buffer on a port's net and the net beyond it, or nothing and the net itself
 proc past_buffer {net} {
@@ -93,6 +94,7 @@ foreach bterm [$block getBTerms] {
   set depth 1
   foreach inst $cells {
     move_near $inst [expr {$pin_x + $depth * $dx}] [expr {$pin_y + $depth * $dy}]
+    lappend ::port_cells $inst
     incr depth
     incr moved
   }

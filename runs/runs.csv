@@ -21,3 +21,9 @@ r10,2026-12-25,e91c280,global route,0.070,0.000,-0.683,0,,,,repaired (unrepaired
 r10,2026-12-25,e91c280,clock tree,-0.004,-0.006,-0.188,,,,,tree buffered every 100 um with doubled spacing on its upper levels: registers' mean insertion 4.78 ns at slow; macros 0.95 to 1.04 ns ahead; hold repair stopped (RSZ-0064) at input ports after 38 buffers; placement parasitics
 r10,2026-12-25,e91c280,global route,,,,2,,,,first route of the built tree: 2 overflows (Metal3 and Metal5) at the east column's middle channel after three rounds of 30 iterations (22 min); stopped by GRT-0116
 r10b,2026-12-25,96fe4a7,clock tree,-1.333,-1.754,0.050,,,,,scan chains stitched (377 to 591 flops); scan_en free in the flow SDC; buffer every 200 um: mean insertion 3.84 ns; 556 hold buffers; worst setup from scan_in[12] to a reg_clk flop (flow SDC only); scan group means spread 0.467 ns
+r12,2026-12-25,83ebc29+,clock tree,-0.039,-0.049,0.049,,,,,balanced scan groups (chains 466 to 467); buffer every 200 um without the doubled rule; macros 0.95 to 1.06 ns ahead; 243 hold buffers; scan group means 0.705 ns apart (no balancing yet)
+r12,2026-12-25,83ebc29+,global route,-0.875,-23.18,-0.136,0,,1123010,,Metal3 reserve 40%: no overflow after 16 iterations; repaired; worst setup ch_data[0] to a flop 543 um from its pin through a buf_1 on 0.36 pF after a hold buffer; later found a VDD TopMetal2 strap over both north VSS taps
+r12,2026-12-25,83ebc29+,detailed route,,,,,,,,converged to 1 violation in 10 min; then three antenna rounds (51 then 5 then 1 violations; 127 diodes); stopped during the next round for lack of cores
+r13,2026-12-25,cfc947b,clock tree,-0.394,-0.394,0.007,,,,,new grid (8 um TopMetal1 at 24 um pitch; bar taps); port flops moved to their pins; group balance 0.625 to 0.048 ns with 7/5/12/6 buffers; 660 hold buffers; worst paths from the ports through logic left far from the moved flops
+r13,2026-12-25,cfc947b,global route,,,,1587,,,,failed (GRT-0116) after 51 iterations: Metal4 891 and Metal5 375 in the west margin beside the channel input pins; wirelength 8.54 M um against 7.40 M in r12
+r14,2026-12-25,cfc947b+,clock tree,0.030,0.000,0.036,,,,,as r13 but placed again around the held port flops; group means 3.493 to 4.012 ns balanced to a 0.038 ns spread (0.045 after repair); macros 0.92 to 1.05 ns ahead; 135 hold buffers; placement parasitics
