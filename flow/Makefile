@@ -41,10 +41,10 @@ flow-route: flow-cts
 flow-final: flow-route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, in a variant of its own, on sign-off's extracted parasitics of
-# the routed layout (slow.spef and fast.spef in ECO_SPEF_DIR)
+# Timing ECO on the routed database, in a variant of its own, on parasitics extracted from the
+# routed layout (ECO_SPEF_DIR with slow.spef and fast.spef, or else the kit's extraction rules)
 ECO_VARIANT ?= eco
-ECO_SPEF_DIR ?= build/signoff/chimaera_ecc/parasitics
+ECO_SPEF_DIR ?=
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -54,7 +54,8 @@ flow-eco:
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_eco
 	$(ORFS_ECO) do-6_report do-gds
 
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an

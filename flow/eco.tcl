@@ -2,16 +2,26 @@
 
 # Repairs the setup and hold misses that remain on the extracted layout, on the routed database,
 # and routes again only the nets that the repair changed. Run through the flow's 'run' target in
-# the ECO variant, whose results folder holds the routed database as 5_eco_in.odb. ECO_SPEF_DIR
-# names a folder with slow.spef and fast.spef, extracted from that database.
+# the ECO variant, whose results folder holds the routed database as 5_eco_in.odb. ECO_SPEF_DIR may
+# name a folder with slow.spef and fast.spef extracted from that database, such as sign-off's;
+# without it the kit's extraction rules give one set of parasitics for both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_in.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
+  }
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -37,7 +47,10 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.02 -verbose
-repair_timing -setup -setup_margin 0.0 -verbose
+
+# The unbuffering move crashed the resizer on this database (signal 11 in stitchTrees), so setup is
+# repaired by sizing, pin swaps and buffering alone
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -verbose
 detailed_placement
 check_placement -verbose
 
@@ -56,8 +69,15 @@ dict for {name pins} $after {
 utl::info FLW 991 "ECO changed $changed nets."
 global_route -end_incremental
 
-# Route, fill and connect
+# Route, then repair the antennas that remain and route again, up to three times
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# Fill and connect
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

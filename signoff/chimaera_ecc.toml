@@ -119,13 +119,7 @@ scheme = "other"
 from = ["*"]
 to = ["*_ram*.u_macro.*"]
 modes = ["shift"]
-reason = "core_clk is stopped while scan_clk runs and scan_en holds every MEN and BIST_MEN low, so no macro takes an input from a shifting flop"
-
-[[crossing]]
-scheme = "other"
-from = ["*_ram*.u_macro.*"]
-modes = ["shift"]
-reason = "core_clk is stopped while scan_clk runs, so every macro output holds while the flops behind it shift"
+reason = "core_clk is stopped while scan_clk runs and scan_en holds every MEN and BIST_MEN low, so no macro takes an input from a shifting flop, and every macro output holds while the flops behind it shift"
 
 # scan chains
 [[inserted]]
@@ -133,3 +127,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched into chains by the flow, and scan_out is tied low in the RTL"
+
+# ports that the interface fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = ["st_word[8]", "st_word[9]", "st_word[10]", "st_word[11]"]
+reason = "bits 11:8 of the status word are zero in every status word, as the interface specification's status table gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a bit above bit 5 (threshold 2:0, limit 5:0, CONTROL bit 0), and writes to unimplemented bits are ignored, as the interface specification's register map says"
