@@ -55,15 +55,16 @@ ci:
 
 # Full sign-off from a clean checkout: the flow to GDS, the placed-design checks, the sign-off
 # command in every mode and corner, and the own checks of the final layout. Both verdicts are
-# printed before the target fails on either.
+# printed before the target fails on either. The ECO on the routed layout (flow-eco) is not part of
+# it yet, because its router stops on the routed database's wires (DRT-1010).
 signoff: flow-final flow-check
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	scripts/own_checks.sh || status=1; \
+	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh || status=1; \
 	exit $$status
 
-own-checks: flow-final
-	scripts/own_checks.sh
+own-checks:
+	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh
 
 clean:
 	rm -rf build/flow build/signoff build/bench

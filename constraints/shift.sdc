@@ -72,11 +72,10 @@ set_output_delay {*}$group3 -max 8.0 $other_out
 set_output_delay {*}$group3 -min 0.0 $other_out
 
 # Macro crossings
-# core_clk is stopped while shifting and scan_en holds every macro enable low, so the paths between
-# the macros and the shifting flops carry nothing. They are bounded like a crossing.
+# core_clk is stopped while shifting, so the paths from the macros' outputs to the shifting flops
+# carry nothing. They are bounded like a crossing. No path runs the other way in this mode, since
+# scan_en holds every macro enable low.
 set shift_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to $shift_clocks
-set_max_delay 7.0 -ignore_clock_latency -from $shift_clocks -to [get_clocks core_clk]
-# With core_clk stopped, the hold checks between the macros and the shifting flops mean nothing
+# With core_clk stopped, the hold checks from the macros to the shifting flops mean nothing
 set_false_path -hold -from [get_clocks core_clk] -to $shift_clocks
-set_false_path -hold -from $shift_clocks -to [get_clocks core_clk]

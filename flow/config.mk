@@ -63,6 +63,9 @@ export SKIP_REPORT_METRICS ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+# The incremental reroute after the repairs at global route did not converge with this grid, so
+# slew, load, setup and hold are repaired on the routed layout by flow/eco.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. Timing is repaired in POST_CTS_TCL, after

@@ -26,7 +26,8 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Record every net's pins and their places, to find what the repair changes
+# Record every net's pins, their cells and places, to find what the repair changes. A resized cell
+# keeps its place but moves its pins, which leaves a slanted segment in the old wire.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -34,7 +35,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -43,14 +44,14 @@ proc net_signatures {} {
 
 set before [net_signatures]
 
-# Repair on the extracted parasitics, hold first, then setup
+# Repair slew, load and fanout on the extracted parasitics, then setup, then hold. The unbuffering
+# move crashed the resizer on this database (signal 11 in stitchTrees), so setup is repaired by
+# sizing, pin swaps and buffering alone.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.02 -verbose
-
-# The unbuffering move crashed the resizer on this database (signal 11 in stitchTrees), so setup is
-# repaired by sizing, pin swaps and buffering alone
+repair_design -verbose
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -68,6 +69,40 @@ dict for {name pins} $after {
 }
 utl::info FLW 991 "ECO changed $changed nets."
 global_route -end_incremental
+
+# Take up every wire with a slanted segment as well. The repair left some on nets whose pins it did
+# not change, and the router stops on them (DRT-1010).
+proc slanted {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        return 1
+      }
+      set last $point
+    }
+  }
+}
+
+set slanted_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[slanted [$net getWire]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr slanted_nets
+  }
+}
+utl::info FLW 992 "Took up the wires of $slanted_nets nets with slanted segments."
 
 # Route, then repair the antennas that remain and route again, up to three times
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
