@@ -497,11 +497,11 @@ starts at, orders the flops of each group along a Hilbert curve over the die and
 into four chains of equal length. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in group k / 4,
 and the tie cell that held ``scan_out[k]`` low is replaced by a buffer from the last flop. Each chain
 ends on a flop with a reset, moved there from nearer the end of the chain if needed, so that
-``scan_out`` is known after reset. Group 3
-puts the flops of the ``reg_clk`` branch first, so that each of its chains crosses from the
-``reg_clk`` branch of ``shift_clk3`` to the ``core_clk`` branch only once. That crossing has no hold
-repair in the flow, because the functional constraints have no hold check between ``reg_clk`` and
-``core_clk``, and sign-off's shift mode judges it. The chain order is written to
+``scan_out`` is known after reset. Group 3 keeps the flops of the ``reg_clk`` branch together where
+the first of them falls in the curve's order, so that a chain enters the ``reg_clk`` branch of
+``shift_clk3`` once and leaves it once, between two flops and away from the ports. Those two steps
+have no hold repair in the flow, because the functional constraints have no hold check between
+``reg_clk`` and ``core_clk``, and sign-off's shift mode judges them. The chain order is written to
 ``scan_chains.txt`` in the results folder, and the lengths and bounding boxes to
 ``scan_chains.rpt`` in the reports folder.
 
@@ -520,3 +520,22 @@ utilization within 3 points, the slot and facing of every macro and the pairing 
 channel, a blockage over every halo and no cell under one, a soft blockage over every channel mouth
 and a partial one over the channel's rows, the pin edges and layers, the tap order, and the signal
 layers of the flow.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Global route runs 50 congestion iterations. Its incremental reroute after the repairs of slew, load
+and setup did not finish in 24 minutes on run r14 and failed on run r15 (GRT-0232), so the flow is
+run with ``SKIP_INCREMENTAL_REPAIR=1`` and repairs on the routed layout instead. Detailed route
+repairs antennas up to five times, then fill cells without decap are placed, and the flow writes
+the GDS, the final netlist and its parasitics.
+
+``flow/eco.tcl`` (``make flow-eco``) is the repair on the routed layout. It reads the routed database
+in a flow variant of its own (``eco``), takes parasitics extracted from it (sign-off's, or the kit's
+extraction rules for both corners), repairs slew, load and fanout, then setup and then hold, takes
+up the wires of every net whose pins changed or moved, routes them again, repairs antennas and
+places the fill again. The ECO's results folder then gets the flow's final report and GDS. On run
+r16 the repairs took setup from -2.773 to -0.864 ns and hold from -1.035 to +0.021 ns, with 46
+buffers, 165 upsized cells and 670 hold buffers, and 4,059 nets lost their wires. The router then
+stopped on slanted wire segments at the macro pins of other nets (DRT-1010), which a search of the
+decoded wires before the route does not find, so the stage is not yet part of ``make signoff``.

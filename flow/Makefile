@@ -85,6 +85,6 @@ flow-ci: flow-check flow-early
 flow-picture: flow-grt
 	python3 flow/picture.py $(FLOW_RESULTS)/3_7_place.def $(FLOW_REPORTS) $(FLOW_REPORTS)/3_7_congestion.csv
 
-# Picture of the final layout: cells, macros, pins and the top supply straps
+# Picture of the final layout: cells, macros and pins
 flow-final-picture: flow-final
 	python3 flow/picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)

@@ -68,7 +68,7 @@ def layout_picture(def_path, png):
     source = load_def(def_path)
     top = source.top_cell()
 
-    # Redraw the layout as boxes: standard cells, macros, keep-outs, pins and the top supply straps
+    # Redraw the layout as boxes: standard cells but fill, macros, keep-outs and pins
     layout = db.Layout()
     layout.dbu = 0.001
     picture = layout.create_cell("placement")
@@ -77,12 +77,11 @@ def layout_picture(def_path, png):
     keepouts = layout.layer(3, 0)
     pins = layout.layer(4, 0)
     outline = layout.layer(5, 0)
-    straps = {"TopMetal1": layout.layer(6, 0), "TopMetal2": layout.layer(7, 0)}
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("RM_IHPSG13"):
             picture.shapes(macros).insert(instance.dbbox())
-        elif name.startswith("sg13g2_"):
+        elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
             picture.shapes(cells).insert(instance.dbbox())
     for info in source.layer_infos():
         name = info.name or ""
@@ -90,8 +89,6 @@ def layout_picture(def_path, png):
             target = keepouts
         elif name.endswith(".PIN"):
             target = pins
-        elif name in straps:
-            target = straps[name]
         else:
             continue
         for shape in top.shapes(source.layer(info)).each():
@@ -105,8 +102,6 @@ def layout_picture(def_path, png):
     show(view, index, db.LayerInfo(3, 0), "#f0e0c0")
     show(view, index, db.LayerInfo(2, 0), "#9a9a9a")
     show(view, index, db.LayerInfo(1, 0), "#1f4e79")
-    show(view, index, db.LayerInfo(6, 0), "#e6a100", fill=False)
-    show(view, index, db.LayerInfo(7, 0), "#2ca02c", fill=False)
     show(view, index, db.LayerInfo(4, 0), "#d62728")
     show(view, index, db.LayerInfo(5, 0), "#000000", fill=False)
     save(view, layout, png)

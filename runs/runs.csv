@@ -27,3 +27,12 @@ r12,2026-12-25,83ebc29+,detailed route,,,,,,,,converged to 1 violation in 10 min
 r13,2026-12-25,cfc947b,clock tree,-0.394,-0.394,0.007,,,,,new grid (8 um TopMetal1 at 24 um pitch; bar taps); port flops moved to their pins; group balance 0.625 to 0.048 ns with 7/5/12/6 buffers; 660 hold buffers; worst paths from the ports through logic left far from the moved flops
 r13,2026-12-25,cfc947b,global route,,,,1587,,,,failed (GRT-0116) after 51 iterations: Metal4 891 and Metal5 375 in the west margin beside the channel input pins; wirelength 8.54 M um against 7.40 M in r12
 r14,2026-12-25,cfc947b+,clock tree,0.030,0.000,0.036,,,,,as r13 but placed again around the held port flops; group means 3.493 to 4.012 ns balanced to a 0.038 ns spread (0.045 after repair); macros 0.92 to 1.05 ns ahead; 135 hold buffers; placement parasitics
+r14,2026-12-25,7ea9dbc,global route,,,,0,,,,no overflow after 48 iterations (12.6 min); the incremental reroute after the repair of slew and load had not finished after 24 min and was stopped
+r15,2026-12-25,7ea9dbc,clock tree,0.001,0.000,0.038,,,,,as r14 without the port flop move; 256 hold buffers
+r15,2026-12-25,7ea9dbc,global route,,,,,,,,failed in the incremental reroute after the repair of slew and load (GRT-0232)
+r16,2026-12-25,7ea9dbc+,global route,,,,0,,1116090,,tree of r14; SKIP_INCREMENTAL_REPAIR=1: no repair at global route; 376 antenna diodes
+r16,2026-12-25,7ea9dbc+,detailed route,,,,,0,,,35 min; 0 router violations; antenna repair left 1 net
+r16,2026-12-25,a5bc22f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,signoff FAIL: structure crossings antenna drc slack clocks electrical exceptions record; lvs routing grid ir power gatesim passed; 418 slew and 215 load misses from no repair after the tree; drc at the east grid edge (TV1.a 74 TV1.b 244 M5.b 4); utilisation is sign-off's (cells and macros over the core)
+r16eco,2026-12-25,a6dc81f,ECO repair,-0.864,-244.4,0.021,,,,,repair on r16's routed database with the kit's extraction for both corners: 114 slew and 116 load misses repaired (46 buffers in 219 nets, 59 resized); setup -2.773 to -0.864 (165 upsized); hold -1.035 to +0.021 (670 hold buffers); 4059 nets rerouted
+r16eco,2026-12-25,a6dc81f,detailed route,,,,,,,,stopped twice on slanted wires at macro pins of unchanged nets (DRT-1010: 41 then 31 nets); first try crashed in repair_timing's unbuffering move (signal 11)
+r16,2026-12-25,a6dc81f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,second run on the same layout with the configuration corrected and the misses pending: SIGNOFF OPEN (24 passed; open antenna drc slack clocks electrical); runs/signoff.csv recorded
