@@ -165,6 +165,8 @@ repair had not touched::
     layer Metal2 on net net38075
 
 A search of the decoded wires for slanted segments before the route found none, so the segments
-appear only where the router reads the wires back. No layout with the ECO exists.
+appear only where the router reads the wires back. A last try also took up the wires of every net
+at a macro pin or a port (8,135 nets in all); its incremental global route had not finished after
+20 minutes and was stopped, and that change was not kept. No layout with the ECO exists.
 
 Not run: the kit's stricter antenna deck on the GDS, and any sign-off run on a layout with the ECO.

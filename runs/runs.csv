@@ -36,3 +36,4 @@ r16,2026-12-25,a5bc22f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,signoff FA
 r16eco,2026-12-25,a6dc81f,ECO repair,-0.864,-244.4,0.021,,,,,repair on r16's routed database with the kit's extraction for both corners: 114 slew and 116 load misses repaired (46 buffers in 219 nets, 59 resized); setup -2.773 to -0.864 (165 upsized); hold -1.035 to +0.021 (670 hold buffers); 4059 nets rerouted
 r16eco,2026-12-25,a6dc81f,detailed route,,,,,,,,stopped twice on slanted wires at macro pins of unchanged nets (DRT-1010: 41 then 31 nets); first try crashed in repair_timing's unbuffering move (signal 11)
 r16,2026-12-25,a6dc81f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,second run on the same layout with the configuration corrected and the misses pending: SIGNOFF OPEN (24 passed; open antenna drc slack clocks electrical); runs/signoff.csv recorded
+r16eco,2026-12-25,b5a7924+,detailed route,,,,,,,,third try also rerouting every net at a macro pin or port (8135 nets): incremental global route unfinished after 20 min; stopped; change not kept
