@@ -68,6 +68,9 @@ Every miss of the last full run stands in `signoff/pending` with its figure and 
 - One antenna net (ratio 1,221 against 200) that the router's five rounds left.
 - Twelve `scan_in` ports reach their first flop with no buffer, because the stitch connects the
   port directly.
+- `make signoff` has not been run end to end in one go. Run r16 was built in stages with the
+  committed settings at 8 threads: the floorplan of run r13, the placement and tree of run r14, and
+  the route of r16.
 - Macro pins have no antenna diodes of their own (their LEF carries no antenna data, so the checks
   cannot see them), and the kit's stricter antenna deck has not been run on the GDS.
 - Mutants that survive (4 of 30 and 2 of 20, within the bars): the correction-slot priority in
