@@ -83,7 +83,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

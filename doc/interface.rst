@@ -217,8 +217,13 @@ Status output
 ~~~~~~~~~~~~~
 
 Every frame gives exactly one status word, decoded or frame error, in codeword order. The status port and
-the payload port are independent. A codeword's status word can leave before, during or after its payload
-beats, and you should match them by their order in each stream.
+the payload port have their own ready inputs. A codeword's status word can leave before, during or after
+its payload beats, and you should match them by their order in each stream.
+
+Up to three status words can wait for st_ready inside the block, one at the port and two in a queue. A
+codeword's payload is sent only after its status word has joined them. While st_ready is held low, the
+payload port therefore stops once three status words are waiting, and the payload of a codeword never
+leaves while more than two status words ahead of it are unsent.
 
 Status word
 ~~~~~~~~~~~
@@ -424,17 +429,30 @@ Where requests meet
        `Registers`_)
    * - Counter read in the cycle a status word is sent
      - The read returns the count before that transfer
+   * - BIST_STATUS read in the cycle a run starts or ends
+     - The read returns the value before the change. During a run every read returns busy (0x1) until the
+       first read that returns done, and no read returns busy and done together
    * - CONTROL write during traffic
      - Drain, then BIST, then a restart with empty banks (see `Memory BIST`_). No accepted codeword is
        lost or changed, and no beat is accepted during BIST
+   * - CONTROL write while pl_ready or st_ready is held low
+     - The drain waits for the held port, and the march starts once every accepted codeword has left (see
+       `Memory BIST`_)
    * - CONTROL write while BIST is busy
      - Ignored
+   * - FLIP_THRESHOLD or ITER_LIMIT write while BIST is busy
+     - Performed at once. The first codeword after the run decodes with the new value
    * - Load and unload on one bank
      - The load never writes a column of the bank before the unload has read it. The load stalls instead,
        and ch_ready falls when the skid buffer fills
    * - pl_ready or st_ready held low
      - The unload or the status FIFO stops, then the decoder, then the load, and ch_ready falls. Nothing is
-       lost or reordered
+       lost or reordered. A held st_ready also stops the payload port once three status words wait (see
+       `Status output`_)
+   * - pl_ready and st_ready held low together
+     - Both ports keep pl_valid and st_valid high with their data stable, the decoder and the load stop,
+       and ch_ready falls. Each port resumes when its own ready rises, in either order, and nothing is lost
+       or reordered
    * - Two BCH corrections in one column
      - Order-free. Both bits are corrected and pinned
    * - Both Chien units locate a bit in one cycle
@@ -444,8 +462,14 @@ Where requests meet
    * - A frame error between good codewords
      - Its status word takes its place in codeword order with no payload. The good codewords' payloads
        and status words are not affected
-   * - A reset of one domain during an access or during traffic
+   * - A reset of one domain during an access, during traffic or while pl_ready and st_ready are held low
      - See `Resets`_
+   * - reg_rst_n during memory BIST
+     - The run goes on and ends as it would without the reset. A CONTROL write that is issued again after
+       the reset is ignored, because busy is still high
+   * - core_rst_n during memory BIST
+     - The run is aborted. BIST_STATUS and BIST_FAIL read 0, mbist_done and mbist_fail stay low, and no run
+       starts until CONTROL is written again
 
 
 Verification
@@ -539,6 +563,23 @@ not depend on the timing of ch_valid, pl_ready or st_ready.
      - 2, 16
      - good codewords with a short frame (100 beats), a long frame (150 beats), a 1-beat frame, a
        143-beat frame and a 145-beat frame between them
+   * - locate
+     - 2
+     - 4, 1
+     - one error in BCH word 0, at position 19 (Chien step 2) and at position 978 (Chien step 122). Each
+       codeword needs one round with one correction by Chien unit 0
+   * - slot
+     - 2
+     - 4, 1
+     - four errors in Chien step 60 of word 0 (unit 0) and two in word 1 (unit 1), at steps 12 and 120 in
+       codeword 0 and at steps 20 and 120 in codeword 1. In codeword 0 the first correction of unit 1
+       meets the first of the four corrections of unit 0
+   * - pins
+     - 6
+     - 3, 6
+     - false acceptances as in r2_3, one word in each codeword among words 1 to 7, with their stuck
+       partners in other words, so that round 1 has three to six words and every later round locates
+       the pinned bits again and must reject them
 
 Bench runs
 ~~~~~~~~~~
@@ -556,7 +597,12 @@ Bench runs
    * - decode
      - the clean, ldpc, fail and r2_1 sets
    * - bch
-     - the bch and r2_3 sets
+     - the bch, r2_3 and pins sets, then each codeword of the locate and slot sets alone from an idle
+       block, with the cycles from its last beat to its status word. The status word of locate codeword 1
+       must come exactly 120 cycles after that of codeword 0, one cycle for each Chien step between the
+       two corrections, because the locate pass ends with its last correction. The status word of slot
+       codeword 0 must come exactly one cycle after that of codeword 1, because unit 1 loses the issue
+       slot once and wins it in the next cycle
    * - dr1
      - the dr1 set
    * - dr5
@@ -575,3 +621,44 @@ Bench runs
        length
    * - mbist
      - BIST started mid-load, mid-decode and with pl_ready low, on RTL and on the final netlist
+   * - contention
+     - the workload set with pl_ready and st_ready held low together from the first beat and in
+       mid-stream, released in both orders, a register port reset and then a core reset while both are
+       held. BIST started with st_ready low and with both held, a register port reset with a CONTROL write
+       held through it during a run, writes of FLIP_THRESHOLD and ITER_LIMIT during the run checked with
+       the dr1 set after it, BIST_STATUS read throughout the run, and a core reset during a run
+
+Every run also checks that no payload beat leaves while more than two status words ahead of its codeword
+are unsent (see `Status output`_). The alignment of the slot set was found by simulation of the block as
+built (LANES = 64). At LANES = 128 its vectors decode the same, but the two corrections may not meet.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check draws its mutants from the RTL with a fixed seed. The pins, locate and slot
+cases of the bch run catch three mutants of that draw which the other runs let through: the lane group of
+a pin lookup in Chien unit 0 taken in the wrong state, the taken term of unit 0 stuck at 0 (its locate
+pass then runs to the end), and the lost-slot flag of the issue slot stuck at 0 (unit 0 then keeps the
+slot for all its corrections of one step). Three more survivors are accounted for here.
+
+The inverted clock at the latch gate of BCH word 3 in ``bch_syndrome`` cannot change any port. The gate
+then opens on the falling edge of core_clk, so the latch takes the value that it would take at the next
+rising edge, half a cycle early. The latched syndrome and zero flag are read only in the cycle after the
+last step of an iteration, which comes at least 40 steps after the latch of word 3 (2 cycles after the
+last step of block column 31), and by the solver during a BCH round, when the array issues no step and no
+word is latched. No reader samples the latch in the half cycle in which the two differ.
+
+The inverted flush condition of ``pending_bits`` in ``egress`` cannot change any port. The mutant clears
+``pending_bits`` in cycles with neither a unit nor the flush, and holds it in the flush cycle. The
+unload passes the 128 units of a codeword to the packer in 128 consecutive cycles, so there is no cycle
+without a unit inside a codeword. After the flush the packer must be idle before the next unload begins,
+which takes at least five cycles without a unit, and the mutant clears ``pending_bits`` in the first of
+them. The next codeword therefore starts from zero as in the design.
+
+Bit 0 of ``pin_col`` of Chien unit 1 stuck at 1 while the unit waits for its pin lookup is still a
+survivor. It reads the pin word of the odd block column next to an even one, but only for a lookup that
+is not granted in its first cycle (unit 0 requests in the same cycle, or a correction holds pin port A).
+It changes a result only when the two columns differ in pin flags at the located lanes and no other root
+of the word decides the outcome, which needs pins left in the same BCH word by an earlier round of the
+same codeword. None of the sets above, and none of the cases tried while building the pins set, meets
+all of these conditions.

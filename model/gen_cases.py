@@ -468,6 +468,76 @@ def build_r2_3(lanes):
     return cases
 
 
+def build_locate(lanes):
+    """Single corrections early and late in the locate pass of Chien unit 0."""
+    cases = CaseSet("locate", lanes, 4, 1)
+    for step, offset in ((2, 3), (122, 2)):
+        q = 8 * step + offset
+        clean = cases.codeword()
+        received = flip(clean, word_positions(0, [q]))
+        outcome = cases.trial(received)
+        if not outcome.success or outcome.rounds != 1 or corrections_of(outcome) != word_positions(0, [q]):
+            raise NotFound(f"locate: word 0 position {q} gave status {outcome.status:08x}")
+        cases.add(received, f"word 0 position {q} (Chien step {step}), status {outcome.status:08x}")
+    return cases
+
+
+def build_slot(lanes):
+    """Unit 1 meets the first of unit 0's four corrections in one Chien step, or does not."""
+    cases = CaseSet("slot", lanes, 4, 1)
+    burst = [8 * 60 + offset for offset in (0, 2, 4, 6)]
+    for step in (12, 20):
+        clean = cases.codeword()
+        errors = word_positions(0, burst) + word_positions(1, [8 * step + 1, 8 * 120 + 3])
+        received = flip(clean, errors)
+        outcome = cases.trial(received)
+        if not outcome.success or outcome.corrections != 6:
+            raise NotFound(f"slot: word 1 step {step} gave status {outcome.status:08x}")
+        cases.add(received, f"word 0 steps 60 (four), word 1 steps {step} and 120, status {outcome.status:08x}")
+    return cases
+
+
+def build_pins(lanes):
+    """False acceptances whose pinned bits a later round locates again, in words 1 to 7."""
+    cases = CaseSet("pins", lanes, 3, 6)
+    rng = cases.rng
+    while len(cases.frames) < 6:
+        k = rng.randrange(1, ldpc.WORDS)
+        others = [c for c in range(INFO_COLUMNS) if c // 8 != k]
+        clean = cases.codeword()
+
+        def propose(_):
+            qs, roots = false_accept(rng)
+            errors = word_positions(k, qs)
+            partners = [partner(c, j, others, rng) for c, j in errors]
+            counts = {}
+            for c, _ in partners:
+                counts[c // 8] = counts.get(c // 8, 0) + 1
+            if max(counts.values()) > bch.CORRECTABLE or len(set(partners)) < len(partners):
+                return None
+            received = flip(clean, errors + partners)
+            outcome = cases.trial(received)
+            located = [
+                w for record in outcome.round_log[1:] for w in record.words if w.word == k and w.pinned and not w.accepted
+            ]
+            if not located or outcome.success:
+                return None
+            if cases.trial(received, reject_pinned=False).status == outcome.status:
+                return None
+            return qs, roots, partners, outcome
+
+        try:
+            qs, roots, partners, outcome = search("pins", 100, propose)
+        except NotFound:
+            continue
+        first = [w.word for w in outcome.round_log[0].words]
+        cases.add(
+            flip(clean, word_positions(k, qs) + partners),
+            f"word {k} errors {qs}, false roots {roots}, round 1 words {first}, status {outcome.status:08x}",
+        )
+    return cases
+
+
 def build_threshold(name, threshold):
     """Decoding at a low flip threshold, where one unsatisfied check flips a bit."""
 
@@ -517,6 +587,9 @@ BUILDERS = [
     ("r2_1", build_r2_1),
     ("r2_3", build_r2_3),
     ("frame", build_frame),
+    ("locate", build_locate),
+    ("slot", build_slot),
+    ("pins", build_pins),
     ("threshold1", build_threshold("threshold1", 1)),
     ("threshold0", build_threshold("threshold0", 0)),
 ]
