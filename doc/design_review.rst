@@ -1,11 +1,11 @@
 Chimaera-ECC design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and the architecture changes
-that followed were reviewed again. Each row gives a fault that the review showed with a failing case,
-its severity, the fix now in the design or the reason for none, and the test or run that covers it. Runs
-named in the last column are the testbench runs of the document "Chimaera-ECC interface", section
-"Bench runs". Unit benches are those that ``tb/unit/run_units.sh`` runs.
+The plan was reviewed against the requirements before design work began (DR-1 to DR-10). A second
+review of the decoding rules and the register crossing (R2-1 to R2-4) led to changes in the RTL. The
+architecture changes made after the first review were reviewed once the first routed layout, run r16,
+existed (DR-11 and DR-12). Runs named in the last column are the testbench runs of the document "Chimaera-ECC
+interface", section "Bench runs". Unit benches are those that ``tb/unit/run_units.sh`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,27 @@ named in the last column are the testbench runs of the document "Chimaera-ECC in
      - Threshold and limit are copied when a codeword starts decoding and used until it ends. A value of
        0 acts as 1.
      - registers run, with writes during decoding, thresholds 0, 1 and 7, and limit 0.
+   * - DR-11
+     - In shift mode the register port's flops take shift_clk3 through their own clock mux, whose branch
+       reached them near 1.4 ns at slow against about 4.4 ns for group 3's core flops. The last register
+       port flop of a group 3 chain changed before the next core flop sampled, so those chains lost a bit
+       (r16: shift hold -2.884 ns), reg_ack and reg_rdata missed output hold by about 2.9 ns, and the
+       branch's edges fell about 2 ns after group 2's, inside the 5 ns spacing. The flow's constraints
+       cut hold between reg_clk and core_clk, so no repair step saw these paths.
+     - high
+     - The group balance step delays the register port's branch below its mux until its insertion is
+       within 60 ps of group 3's core branch. The register port budgets count from reg_clk's own mean,
+       so func mode loses nothing.
+     - Shift hold and port skew in sign-off at slow and fast, and the flow's report of each branch's
+       insertion below its mux (group balance step of the clock tree stage).
+   * - DR-12
+     - The TopMetal1 pattern ended with VDD at 2,284 um and VSS at 2,296 um, and a separate edge pair put
+       VSS at 2,322.4 um and VDD at 2,334.4 um, so the east margin's VDD stacks were 50.4 um apart
+       instead of 24 um (r16: 35.04 mV at 1.25 times the functional peak against 24 mV). The edge pair
+       also ended 4 um short of the core edge and caused all TopVia1 and three of the four Metal5 markers
+       of r16's DRC.
+     - high
+     - The grid lays a whole number of regular VDD and VSS pairs centred on the core (97 pairs, 9.2 um
+       from each core edge) and no edge pair.
+     - The own IR check at 1.25 times the functional peak and at shift power on the final layout, and
+       DRC with no TopVia1 marker.
