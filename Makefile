@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 # Flow targets (flow-synth, flow-place, flow-grt, flow-check, flow-early, flow-picture)
 include flow/Makefile
+include flow/handoff.mk
 
 .PHONY: help vectors selftest bench mutants coverage units synth floorplan place grt cts early check-floorplan ci \
 	signoff own-checks clean
