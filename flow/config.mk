@@ -61,10 +61,12 @@ export SKIP_REPORT_METRICS ?= 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
-# The incremental reroute after the repairs at global route did not converge with this grid, so
-# slew, load, setup and hold are repaired on the routed layout by flow/eco.tcl
+# The incremental reroute after the repairs at global route did not converge with this grid. The
+# clock tree stage therefore routes globally and repairs on those parasitics (flow/post_cts.tcl),
+# this stage routes the repaired design from scratch, and flow/eco.tcl repairs what is left on the
+# routed layout.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree

@@ -16,18 +16,16 @@ set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
-# TopMetal1 straps, 8 um at 24 um pitch for each net, from the west core edge. A last VSS and VDD
-# pair is placed at the east core edge, so that both ends of every full-width rail have a stack of
-# each net within 20 um. Note that pdngen places a strap's centre line at the offset but checks the
-# offset plus the whole pair against the core width, so the east pair ends half a strap short of
-# the edge.
+# TopMetal1 straps, 8 um at 24 um pitch for each net, as a whole number of VDD and VSS pairs centred
+# on the core, so that both ends of every rail have a stack of each net within one pitch. pdngen
+# places a strap's centre line at the offset.
 set tm1_width 8.0
 set tm1_pitch 24.0
 set tm1_gap 4.0
 set tm1_half [expr {$tm1_pitch / 2}]
-set edge_pair [expr {2 * $tm1_width + $tm1_gap}]
-set tm1_columns [expr {int(($core_width - $edge_pair - $tm1_gap - $tm1_width) / $tm1_half) + 1}]
-set edge_offset [expr {$core_width - $edge_pair}]
+set tm1_pairs [expr {int(($core_width + $tm1_gap) / $tm1_pitch)}]
+set tm1_span [expr {$tm1_pairs * $tm1_pitch - $tm1_gap}]
+set tm1_offset [expr {($core_width - $tm1_span) / 2 + $tm1_width / 2}]
 
 # TopMetal2 straps, 20 um at 60 um pitch for each net, centred and at least 40 um clear of the
 # north and south core edges, where the taps reach 30 um in. The count is given, because pdngen
@@ -43,10 +41,7 @@ set tm2_offset [expr {40.0 + $tm2_slack / 2 + $tm2_width / 2}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing [expr {$tm1_half - $tm1_width}] \
-  -pitch $tm1_pitch -offset [expr {$tm1_width / 2}] -number_of_straps [expr {$tm1_columns / 2}] \
-  -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_gap \
-  -pitch $tm1_pitch -offset $edge_offset -number_of_straps 1 -starts_with GROUND
+  -pitch $tm1_pitch -offset $tm1_offset -number_of_straps $tm1_pairs -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing [expr {$tm2_half - $tm2_width}] \
   -pitch $tm2_pitch -offset $tm2_offset -number_of_straps $tm2_pairs -starts_with POWER
 

@@ -5,3 +5,30 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] route_capacity.tcl]
+
+# Take out delay buffers of the tree that drive nothing, until none is left. The macro clock advance
+# moves pins off delay chains and can leave a chain's last buffers without a load. The tree's dummy
+# loads stay, because they balance their nets.
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+utl::info FLW 979 "Removed $removed clock delay buffers without a load."

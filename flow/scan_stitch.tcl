@@ -143,6 +143,17 @@ foreach {group flops} $chains {
     utl::error FLW 944 "No scan_in or scan_out port for chain $chain."
   }
   set previous [inner_net [$in_port getNet] in]
+
+  # Buffer the port when no port buffer stands between it and the chain
+  if {$previous eq [$in_port getNet]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    set pin_box [$in_port getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect [$in_port getNet]
+    [$buffer findITerm X] connect $previous
+  }
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $enable_net
