@@ -54,14 +54,17 @@ check-floorplan: flow-check
 ci:
 	THREADS=$(THREADS) scripts/ci_checks.sh
 
-# Full sign-off from a clean checkout: the flow to GDS, the placed-design checks, the sign-off
-# command in every mode and corner, and the own checks of the final layout. Both verdicts are
-# printed before the target fails on either. The ECO on the routed layout (flow-eco) is not part of
-# it yet, because its router stops on the routed database's wires (DRT-1010).
+# Full sign-off from a clean checkout: the flow to GDS, the placed-design checks, the timing ECO on
+# the routed layout (variant eco), the sign-off command in every mode and corner on the ECO's
+# layout, and the own checks of that layout. Both verdicts are printed before the target fails on
+# either.
+SIGNOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
+
 signoff: flow-final flow-check
+	$(MAKE) --no-print-directory flow-eco
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh || status=1; \
+	signoff run $(CONFIG) -D flow_variant=$(ECO_VARIANT) -j $(THREADS) --record || status=1; \
+	FLOW_RESULTS=$(SIGNOFF_RESULTS) scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:

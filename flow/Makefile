@@ -41,21 +41,33 @@ flow-route: flow-cts
 flow-final: flow-route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, in a variant of its own, on parasitics extracted from the
-# routed layout (ECO_SPEF_DIR with slow.spef and fast.spef, or else the kit's extraction rules)
+# Timing ECO on the routed layout, in a variant of its own. It starts from the route stage's
+# database (ECO_START) of the run in ECO_SOURCE, on parasitics extracted from it for each corner
+# (or slow.spef and fast.spef in ECO_SPEF_DIR), and ends with the final report and the GDS.
 ECO_VARIANT ?= eco
+ECO_SOURCE ?= $(FLOW_RESULTS)
+ECO_START ?= 5_route
+ECO_WORK ?= $(FLOW_WORK)
 ECO_SPEF_DIR ?=
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+ECO_HOLD_MARGIN ?= 0.02
+# Sign-off scales the extracted capacitance by these factors at its slow and fast corners
+ECO_CAP_SCALE ?= slow 1.12 fast 0.88
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
+ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
 flow-eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	cp $(ECO_SOURCE)/$(ECO_START).odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(ECO_SOURCE)/$(ECO_START).sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/
+	$(if $(ECO_SPEF_DIR),,ECO_LAYOUT=5_eco_in $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_extract_in)
 	ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_eco
+	ECO_LAYOUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_out
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an

@@ -1,33 +1,24 @@
 # Timing ECO on the routed layout
 
-# Repairs the setup and hold misses that remain on the extracted layout, on the routed database,
-# and routes again only the nets that the repair changed. Run through the flow's 'run' target in
-# the ECO variant, whose results folder holds the routed database as 5_eco_in.odb. ECO_SPEF_DIR may
-# name a folder with slow.spef and fast.spef extracted from that database, such as sign-off's;
-# without it the kit's extraction rules give one set of parasitics for both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-  }
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco_in.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
-  }
+proc step_done {name} {
+  utl::info FLW 990 [format "%s took %.1f min." $name [expr {([clock seconds] - $::step_start) / 60.0}]]
+  set ::step_start [clock seconds]
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
-# Record every net's pins, their cells and places, to find what the repair changes. A resized cell
-# keeps its place but moves its pins, which leaves a slanted segment in the old wire.
+proc report_slack {stage} {
+  utl::info FLW 991 [format "%s: setup %.3f ns (total %.3f ns) at slow, hold %.3f ns at slow and %.3f ns at fast, %d slew and %d load misses." \
+    $stage [worst_slack -max -corner slow] [total_negative_slack -max] [worst_slack -min -corner slow] \
+    [worst_slack -min -corner fast] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Record each net's pins with their cells and places, and each cell's master
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -42,48 +33,91 @@ proc net_signatures {} {
   return $signatures
 }
 
-set before [net_signatures]
-
-# Repair slew, load and fanout on the extracted parasitics, then setup, then hold. The unbuffering
-# move crashed the resizer on this database (signal 11 in stitchTrees), so setup is repaired by
-# sizing, pin swaps and buffering alone.
+set ::step_start [clock seconds]
 remove_fillers
+set before [net_signatures]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Estimate every net on its global route, then annotate the extracted parasitics over the
+# estimate. The repair then estimates again only the nets that it changes, and its buffering
+# works along the global routes (without an estimate it fails with RSZ-0075). Extraction runs in a
+# session of its own, because it rewrites the wires that it reads and the router then stops on
+# them (DRT-1010).
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  } else {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+  }
+}
+report_slack "Before the ECO"
+step_done "Reading the parasitics"
+
+# Repair slew, load and fanout, then setup, then hold. The unbuffering move crashed the resizer on
+# this layout (signal 11 in stitchTrees), so setup is repaired by sizing, pin swaps and buffering.
 repair_design -verbose
+report_slack "After repair_design"
+step_done "repair_design"
+
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+report_slack "After setup repair"
+step_done "Setup repair"
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3 -verbose
+report_slack "After hold repair"
+step_done "Hold repair"
+
+# Legalize with the untouched cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take up the wires of every new or changed net, so that the router lays them again
 set changed 0
-set after [net_signatures]
-dict for {name pins} $after {
+dict for {name pins} [net_signatures] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [[ord::get_db_block] findNet $name]
-  set wire [$net getWire]
+  set wire [[[ord::get_db_block] findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr changed
 }
-utl::info FLW 991 "ECO changed $changed nets."
+utl::info FLW 992 "The ECO changed $changed nets."
 global_route -end_incremental
+step_done "Placement and incremental global route"
 
-# Take up every wire with a slanted segment as well. The repair left some on nets whose pins it did
-# not change, and the router stops on them (DRT-1010).
+# Check that every wire is rectilinear as the router reads it, a branch starting at its junction
 proc slanted {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set points [dict create]
   set last {}
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} {
       return 0
     }
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-          $odb::dbWireDecoder_VWIRE]} {
+    if {$op == $odb::dbWireDecoder_PATH} {
       set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set junction [$decoder getJunctionValue]
+      set last [expr {[dict exists $points $junction] ? [dict get $points $junction] : {}}]
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [$decoder getPoint] 0 1]
       if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
@@ -91,26 +125,53 @@ proc slanted {wire} {
       }
       set last $point
     }
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
+          $odb::dbWireDecoder_TECH_VIA]} {
+      dict set points [$decoder getJunctionId] $last
+    }
   }
 }
 
-set slanted_nets 0
+set slanted_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[slanted [$net getWire]]} {
-    odb::dbWire_destroy [$net getWire]
-    incr slanted_nets
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [slanted [$net getWire]]} {
+    lappend slanted_nets [$net getName]
   }
 }
-utl::info FLW 992 "Took up the wires of $slanted_nets nets with slanted segments."
-
-# Route, then repair the antennas that remain and route again, up to three times
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+if {[llength $slanted_nets]} {
+  utl::error FLW 993 "[llength $slanted_nets] nets have slanted wires, such as [lrange $slanted_nets 0 4]."
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# Route, and fail on any violation that the router leaves
+proc route {report} {
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  if {![file exists $report]} {
+    utl::error FLW 994 "The router wrote no violation report."
+  }
+  set file [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$markers} {
+    utl::error FLW 995 "detailed_route left $markers violations, see $report."
+  }
+}
+
+route $::env(REPORTS_DIR)/5_eco_drc.rpt
+step_done "Detailed route"
+
+# Repair the antennas that remain and route again, up to three times
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  route $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
+  step_done "Antenna repair and route, round $round"
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+if {$antenna_nets} {
+  utl::warn FLW 997 "$antenna_nets nets still break the antenna rule, see 5_eco_antennas.log."
+}
+if {![design_is_routed]} {
+  utl::error FLW 996 "The ECO left unrouted nets."
+}
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
@@ -119,3 +180,4 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+step_done "Fill and writing"

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] route_capacity.tcl]
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Take out delay buffers of the tree that drive nothing, until none is left. The macro clock advance
 # moves pins off delay chains and can leave a chain's last buffers without a load. The tree's dummy
