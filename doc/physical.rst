@@ -164,17 +164,21 @@ Routing layers
 
 Signals and clocks route on Metal2 to Metal5, and cells use Metal1. Over the macros only Metal5 is
 free, and it also carries the memory grid, so signals do not cross the macro columns north to south.
-The global router reserves capacity for pin access and detailed routing: 65% of Metal2, 40% of
-Metal3 and 15% of Metal4 and Metal5. With 50% of Metal3, the placement routed without overflow
-(run r10), but once the clock tree was built the horizontal tracks through the channel mouths were
-the scarcest, and two overflows were left after 90 iterations. With 40% the built tree of run r12
-routed without overflow.
+The global router reserves capacity for pin access and detailed routing: 60% of Metal2, 35% of
+Metal3 and 10% of Metal4 and Metal5 (``flow/route_capacity.tcl``). With 50% of Metal3, the
+placement routed without overflow (run r10), but once the clock tree was built the horizontal
+tracks through the channel mouths were the scarcest, and two overflows were left after 90
+iterations. With 40% the built tree of run r12 routed without overflow. The repair on the clock
+tree stage's own global route (see `Routing`_) adds buffers near the mouths, and with 40% of Metal3
+and 15% of Metal4 and Metal5 the global route of run r17 kept about 100 gcells one track over at
+the west mouths of the east column's pin channels after 100 iterations. With every reserve 5 points
+lower, the global-route stage of r17 routed without overflow in 7.8 minutes.
 
 The placer reads the same adjustments for its congestion estimate, and they are stored in the
 database from the floorplan on. With the router's reserve it took a third of the core to be over
 capacity, inflated the cells by 62% and packed the rest to a density of 0.9, which raised the
 overflow it was meant to avoid. The placer therefore sees a flat 30% reserve on every layer, and
-the router's reserve is set only before global routing.
+the router's reserve is set only where the flow routes globally.
 
 Power grid
 ----------
@@ -201,7 +205,7 @@ Power grid
      - north to south
      - 8 um
      - 24 um
-     - whole core, with an extra VSS and VDD pair at the east core edge
+     - whole core, 97 pairs centred 9.2 um from the east and west core edges
    * - TopMetal2
      - east to west
      - 20 um
@@ -220,17 +224,26 @@ full strap. With a strap of either net every 12 um, about 7% of the vertical tra
 Strap size
 ~~~~~~~~~~
 
-The static drop may use 2% of 1.2 V, 24 mV on each rail, at 1.25 times the functional peak. The
-peak is 490 mW at the typical corner with every lane switching in every cycle, so the grid carries
-1.25 x 490 mW / 1.2 V = 510 mA on each rail, about 100 mA through each of the five taps. Use
-``scripts/check_ir.tcl`` to measure the drop on a placed database.
+The static drop may use 2% of 1.2 V, 24 mV on each rail, at 1.25 times the functional peak. On
+the r10 placement the peak is 490 mW at the typical corner with every lane switching in every
+cycle, so the grid carries 1.25 x 490 mW / 1.2 V = 510 mA on each rail, about 100 mA through each
+of the five taps. Use ``scripts/check_ir.tcl`` to measure the drop on a placed database.
 
 Two kinds of drop set the strap sizes. The mesh of the two top layers spreads the current of each
 tap, and it is eased by wider straps and wider taps. The cell rails lose most near their ends
-beside the macro columns and the east core edge, where a rail is fed by one stack only and the
-cells in the narrow strips draw a lot. The TopMetal1 straps are therefore close together, 12 um
-from one net to the other, and the east core edge has a pair of its own, so that a stack of each
-net lies within 20 um of both core edges.
+beside the macro columns and the core edges, where a rail is fed by one stack only and the cells in
+the narrow strips draw a lot. The TopMetal1 straps are therefore close together, 12 um from one net
+to the other, and ``flow/pdn.tcl`` lays as many whole VDD and VSS pairs as the core width holds,
+centred on the core. A pair spans 24 um less the 4 um gap after its last strap, so the 2,342.40 um
+core holds 97 pairs over 97 x 24 - 4 = 2,324 um, and the outermost straps stand
+(2,342.40 - 2,324) / 2 = 9.2 um from each core edge, VDD in the west and VSS in the east. Both ends
+of every rail therefore have a stack of each net within one pitch.
+
+The grid of run r16 still ran its pattern from the west core edge and added a VSS and VDD pair at
+the east core edge. The VDD stacks of the east margin were then 50.4 um apart instead of 24 um, and
+the edge pair ended 4 um short of the core edge, where it caused all TopVia1 markers and three of
+the four Metal5 markers of r16's DRC (DR-12 in the Chimaera-ECC design review). The centred grid
+has no edge pair.
 
 The widths are bound by the kit's global density limit of 70% on TopMetal1 and TopMetal2 (TM1.d,
 TM2.d). Both layers are drawn at two thirds of their pitch, which gives 64% of the die on TopMetal1
@@ -257,20 +270,43 @@ under 30 um wide, so none needs slits.
      - 131 mW
      - 15.5 mV
      - 12.9 mV
-   * - this grid
+   * - 8 um TopMetal1 at 24 um pitch with the east edge pair, five-strap taps
      - functional
      - 612 mW
      - 16.5 mV
      - 19.2 mV
-   * - this grid
+   * - 8 um TopMetal1 at 24 um pitch with the east edge pair, five-strap taps
      - shift
      - 131 mW
      - 4.5 mV
      - 5.3 mV
 
 Wider straps alone do not reach the limit. With 20 um TopMetal1 and TopMetal2 straps at 60 um pitch
-and three-strap taps the functional drop is still 40 mV on VDD, all of it in one cell row at the
+and three-strap taps the functional drop on r10 is still 40 mV on VDD, all of it in one cell row at the
 east core edge beyond the last VDD stack.
+
+The r10 figures were measured with the first form of ``scripts/check_ir.tcl``. Its grid analysis
+added the power that it computed itself to the power set on each instance, and so carried 2.25
+times the peak where it stated 1.25 times. On run r16 that form gave 35.04 mV on VDD against 19.50
+mV from the corrected check, and the r10 figures have not been measured again. The corrected check
+gives the drop below on the final layout of r16, whose grid still has the east edge pair. The
+centred grid has not been measured yet.
+
+.. list-table:: Worst static drop on the r16 final layout, corrected check
+   :header-rows: 1
+
+   * - Scenario
+     - Power x 1.25
+     - VDD
+     - VSS
+   * - functional
+     - 734.3 mW
+     - 19.50 mV
+     - 10.90 mV
+   * - shift
+     - 154.6 mW
+     - 3.66 mV
+     - 2.98 mV
 
 Taps
 ~~~~
@@ -333,6 +369,37 @@ buffers a level, and the registers' mean insertion delay at the slow corner was 
 a tree with doubled spacing on its upper levels did not converge (two overflows left at the east
 column's middle channel after three rounds of 30 iterations).
 
+Clock net split
+~~~~~~~~~~~~~~~
+
+The tree builder stops dividing a region once it holds eight sinks, however far apart they are. On
+run r16 some leaf nets of the sparse gated clocks were 500 to 1,000 um across, and their far pins
+missed the clock slew limit, while one gated root (``clknet_0_u_bch_bm.datapath_clk``) kept 32
+loads. ``flow/clock_leaves.tcl`` therefore splits the clock nets by location after the tree. It
+groups a net's loads by halving them across the longer side of their box, and it measures sizes and
+distances as x plus y.
+
+.. list-table:: Clock net split
+   :header-rows: 1
+
+   * - Net
+     - Split
+   * - More than 8 loads
+     - Groups of at most 8 loads. If the driver is a buffer and its parent net stays within 8 loads,
+       the buffer moves to the first group and a copy of it on the parent net drives each other
+       group. Otherwise each group gets a new ``sg13g2_buf_8`` below the driver.
+   * - Wider than 200 um, driver included
+     - Groups of at most 8 loads and 120 um. A group gets a new ``sg13g2_buf_8`` at its centre if the
+       centre lies more than 120 um from the driver, or more than 300 um if the group holds only tree
+       buffers.
+
+The larger limit for tree buffers is there for branches that the tree left unbuffered around a
+macro. The split runs once before the group balance and again after the macro clock advance, which
+lengthens some nets. A clock net that still has more than 8 loads is reported as a warning.
+
+Scan group balance
+~~~~~~~~~~~~~~~~~~
+
 The tree builder balances each scan group's branch below its clock mux on its own. On the first tree
 of the balanced RTL (run r12) the groups' mean arrivals at the slow corner were 3.973, 4.368, 3.664
 and 3.860 ns, 0.704 ns apart. Because the shift clocks are exactly a quarter period apart, the
@@ -340,17 +407,52 @@ groups need equal insertion delay, so ``flow/group_balance.tcl`` adds ``sg13g2_b
 the clock mux of every group that is more than 60 ps behind the latest one, a stage at a time, and
 measures again. On that tree it took 8, 0, 13 and 7 stages and left the means 45 ps apart.
 
+In shift mode the register port's flops take ``shift_clk3`` through a clock mux of their own,
+``u_scan_clock.u_reg_select``, whose branch is far shorter than group 3's core branch. On run r16
+the branch reached them near 1.4 ns at slow against about 4.4 ns for group 3's core flops. The last
+register port flop of a group 3 chain then changed before the next core flop sampled (shift hold
+-2.884 ns), and ``reg_ack`` and ``reg_rdata`` missed output hold by about 2.9 ns (DR-11 in the
+Chimaera-ECC design review). The group balance therefore also delays the register port branch below
+its mux until its insertion from the mux output is within 60 ps of group 3's core branch. It adds
+``sg13g2_dlygate4sd3_1`` cells while more than 0.6 ns is missing, ``sg13g2_dlygate4sd1_1`` cells
+while more than 0.2 ns is missing, and ``sg13g2_buf_16`` stages for the rest. The register port's
+budgets count from the mean arrival of ``reg_clk`` itself, so func mode loses nothing. On run r17
+five stages took the branch from 0.462 to 2.136 ns against group 3's 2.169 ns.
+
+Clock tree stage
+~~~~~~~~~~~~~~~~
+
 The macros' clock pins hang on the ``core_clk`` root, while the registers sit behind the scan clock
 muxes and the clock gates, so the tree builder balances the macros against the registers with chains
 of delay buffers. ``flow/clock_advance.tcl`` then shortens every chain that clocks macros alone until
 its earliest macro is 1 ns ahead of the registers' mean, and moves a macro clock pin that shares a
 chain with registers to the nearest clock net that is early enough. It reports the advance before
-and after. The advance is set after the group balance, since that moves the registers' mean. After
-that the constraints are read again with the tree built, timing is repaired at both corners, and
-``flow/post_cts.tcl`` reports the group means again. Every stage that adds cells (detailed
-placement, the tree, global route) ends with ``global_connect``, so that no supply pin is left on no
-net. The copy of the constraints that the flow writes after the tree leaves out the disabled gating
+and after.
+
+After the tree, ``flow/post_cts.tcl`` takes these steps:
+
+#. Read the constraints again with the tree built, so that the clocks are propagated and the port
+   budgets count from the registers' mean arrival.
+#. Split the clock nets.
+#. Balance the scan groups and the register port branch.
+#. Advance the macro clock. This comes after the balance, because the balance moves the registers'
+   mean.
+#. Split the clock nets again, and legalize.
+#. Repair setup at the slow corner and hold at both corners on placement parasitics, and legalize.
+#. Route globally with the router's reserve and the corrected Metal5 capacitance, with congestion
+   allowed and up to 100 iterations.
+#. Repair slew, load and fanout, then setup and hold, on the global-route parasitics, and legalize.
+#. Report the scan group means again.
+
+Every stage that adds cells (detailed placement, the tree, global route) ends with
+``global_connect``, so that no supply pin is left on no net.
+
+The copy of the constraints that the flow writes after the tree leaves out the disabled gating
 checks, so ``flow/pre_global_route.tcl`` reads ``constraints/flow.sdc`` again before global route.
+It also takes out the tree's delay buffers that drive nothing, until none is left, because the
+macro clock advance moves pins off delay chains and can leave a chain's last buffers without a load.
+The tree's dummy loads stay, because they balance their nets. Run r16 had 63 such buffers, and the
+step took out 7 on run r17.
 
 Constraints
 ~~~~~~~~~~~
@@ -432,17 +534,20 @@ Flow
    * - ``POST_GLOBAL_PLACE_TCL``
      - ``flow/post_global_place.tcl``, ``flow/port_flops.tcl``, ``flow/scan_stitch.tcl``,
        ``flow/scan_groups.tcl``
-     - port flops at their pins, scan chains stitched by location within each scan group
+     - port flops at their pins, scan chains stitched by location within each scan group, a buffer
+       at every ``scan_in`` port that has none
    * - ``POST_DETAIL_PLACE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - ``flow/connect_supplies.tcl``
      - supply pins of the cells added by repairs
    * - ``PRE_GLOBAL_ROUTE_TCL``
-     - ``flow/pre_global_route.tcl``, ``flow/route_capacity.tcl``
-     - the constraints again, and the router's capacity reserve
+     - ``flow/pre_global_route.tcl``, ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
+     - the constraints again, the router's capacity reserve, the corrected Metal5 capacitance,
+       removal of delay buffers without a load
    * - ``POST_CTS_TCL``
-     - ``flow/post_cts.tcl``, ``flow/group_balance.tcl``, ``flow/clock_advance.tcl``
-     - scan group balance, macro clock advance, constraints with the tree built, timing repair at
-       both corners
+     - ``flow/post_cts.tcl``, ``flow/clock_leaves.tcl``, ``flow/group_balance.tcl``,
+       ``flow/clock_advance.tcl``, ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
+     - constraints with the tree built, clock net split, scan group and register port balance, macro
+       clock advance, timing repair at both corners, global route and repair on its parasitics
 
 Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives
 faster logic than its speed script. The buffers that the mapping inserts are removed before
@@ -465,11 +570,13 @@ Run the targets of ``flow/Makefile`` from the project's root:
      - global route of the placed design, repair of slew, load and setup on its parasitics, with
        timing reports before and after the repair and congestion reports
    * - ``flow-cts``
-     - the clock tree and the repair after it
+     - the clock tree and the steps of ``flow/post_cts.tcl`` (see `Clock tree stage`_)
    * - ``flow-route``
-     - global route with repair at both corners, detailed route and antenna repair
+     - global route from scratch without repair, detailed route with antenna repair, and fill cells
    * - ``flow-final``
-     - fill cells, the GDS, the final netlist, parasitics and the flow's own report
+     - the GDS, the final netlist, parasitics and the flow's own report
+   * - ``flow-eco``
+     - the timing ECO on the routed layout, in the ``eco`` variant (see `ECO on the routed layout`_)
    * - ``flow-check``
      - fails on an unconstrained endpoint or a constraint that matches nothing in any mode, an
        illegal placement, an unconnected supply pin, a miss of the floorplan targets or a broken or
@@ -492,18 +599,22 @@ the west margin, and the worst of them missed setup by 0.875 ns at global route 
 flops moved but the logic left where it was, the flow from ``ch_valid`` through the ready logic to
 the ``ch_ready`` flop missed by 0.59 ns after the tree (run r13).
 
-``flow/scan_stitch.tcl`` then stitches the chains, when every flop has its position. It finds the scan group of each scan flop from the group clock mux that its clock tree
-starts at, orders the flops of each group along a Hilbert curve over the die and cuts that order
-into four chains of equal length. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in group k / 4,
-and the tie cell that held ``scan_out[k]`` low is replaced by a buffer from the last flop. Each chain
-ends on a flop with a reset, moved there from nearer the end of the chain if needed, so that
-``scan_out`` is known after reset. Group 3 keeps the flops of the ``reg_clk`` branch together where
-the first of them falls in the curve's order, so that a chain enters the ``reg_clk`` branch of
-``shift_clk3`` once and leaves it once, between two flops and away from the ports. Those two steps
-have no hold repair in the flow, because the functional constraints have no hold check between
-``reg_clk`` and ``core_clk``, and sign-off's shift mode judges them. The chain order is written to
-``scan_chains.txt`` in the results folder, and the lengths and bounding boxes to
-``scan_chains.rpt`` in the reports folder.
+``flow/scan_stitch.tcl`` then stitches the chains, when every flop has its position. It finds the
+scan group of each scan flop from the group clock mux that its clock tree starts at, orders the
+flops of each group along a Hilbert curve over the die and cuts that order into four chains of equal
+length. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in group k / 4, and the tie cell that
+held ``scan_out[k]`` low is replaced by a buffer from the last flop. A ``scan_in`` port that reaches
+its first flop with no port buffer between gets an ``sg13g2_buf_2`` at its pin, because sign-off's
+electrical check asks for a buffer between every input port and the logic. On run r16 twelve
+``scan_in`` ports had none. Each chain ends on a flop with a reset, moved there from nearer the end
+of the chain if needed, so that ``scan_out`` is known after reset. Group 3 keeps the flops of the
+``reg_clk`` branch together where the first of them falls in the curve's order, so that a chain
+enters the ``reg_clk`` branch of ``shift_clk3`` once and leaves it once, between two flops and away
+from the ports. Those two steps have no hold repair in the flow, because the functional constraints
+have no hold check between ``reg_clk`` and ``core_clk``. The group balance delays the ``reg_clk``
+branch to group 3's insertion instead (see `Scan group balance`_), and sign-off's shift mode judges
+the two steps. The chain order is written to ``scan_chains.txt`` in the results folder, and the
+lengths and bounding boxes to ``scan_chains.rpt`` in the reports folder.
 
 ``scripts/check_scan_chains.tcl`` walks every chain from its scan input to its scan output through
 buffers. It fails on a broken chain, a flop of another group, a flop in two chains, a scan flop in
@@ -521,21 +632,107 @@ channel, a blockage over every halo and no cell under one, a soft blockage over 
 and a partial one over the channel's rows, the pin edges and layers, the tap order, and the signal
 layers of the flow.
 
-Routing and ECO
-~~~~~~~~~~~~~~~
+Routing
+~~~~~~~
 
-Global route runs 50 congestion iterations. Its incremental reroute after the repairs of slew, load
-and setup did not finish in 24 minutes on run r14 and failed on run r15 (GRT-0232), so the flow is
-run with ``SKIP_INCREMENTAL_REPAIR=1`` and repairs on the routed layout instead. Detailed route
-repairs antennas up to five times, then fill cells without decap are placed, and the flow writes
-the GDS, the final netlist and its parasitics.
+The global-route stage repairs nothing. Its incremental reroute after the repairs of slew, load and
+setup did not finish in 24 minutes on run r14 and failed on run r15 (GRT-0232), so
+``SKIP_INCREMENTAL_REPAIR`` stays 1. The clock tree stage takes over that repair. It routes
+globally after its own timing repair and repairs slew, load, fanout, setup and hold on those
+parasitics (see `Clock tree stage`_). On run r17 this took setup from -2.540 to +0.001 ns and hold
+from -1.303 to -1.150 ns, with one endpoint left. The global-route stage then routes the repaired
+design from scratch with up to 100 congestion iterations, because the first global route of r17
+kept 315 overflows after 50.
 
-``flow/eco.tcl`` (``make flow-eco``) is the repair on the routed layout. It reads the routed database
-in a flow variant of its own (``eco``), takes parasitics extracted from it (sign-off's, or the kit's
-extraction rules for both corners), repairs slew, load and fanout, then setup and then hold, takes
-up the wires of every net whose pins changed or moved, routes them again, repairs antennas and
-places the fill again. The ECO's results folder then gets the flow's final report and GDS. On run
-r16 the repairs took setup from -2.773 to -0.864 ns and hold from -1.035 to +0.021 ns, with 46
-buffers, 165 upsized cells and 670 hold buffers, and 4,059 nets lost their wires. The router then
-stopped on slanted wire segments at the macro pins of other nets (DRT-1010), which a search of the
-decoded wires before the route does not find, so the stage is not yet part of ``make signoff``.
+Both global routes and the ECO estimate with a corrected Metal5 capacitance
+(``flow/layer_rc.tcl``). On the 281 nets of run r16's slew and load misses, the kit's extraction
+gave 0.214 fF/um on Metal5 against the platform's 0.086 fF/um, and 46% of their routed length lay on
+Metal5. The other layers were within about 20% and keep the platform's figures. The same nets were
+routed at 2.42 times their Steiner length because of detours around the macro columns, which no
+layer figure corrects (run record "ECO on the routed layout and parasitic correlation (r16)",
+section "Estimates against extraction").
+
+Detailed route repairs antennas up to five times, then fill cells without decap are placed, and the
+flow writes the GDS, the final netlist and its parasitics.
+
+ECO on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flow-eco`` repairs the timing that is left on the routed layout, in a flow variant of its own
+(``ECO_VARIANT``, by default ``eco``). It copies the route stage's ``5_route.odb`` and its
+constraints from the run (``ECO_SOURCE`` and ``ECO_START``) into the variant and runs three
+sessions:
+
+#. ``flow/eco_extract.tcl`` extracts the copy with the kit's rules and sign-off's cut resistances,
+   writes one SPEF per corner with the capacitance scaled by 1.12 at slow and 0.88 at fast, as
+   sign-off scales it, and reports the slack.
+#. ``flow/eco.tcl`` removes the fill cells, estimates every net on its global route and reads the
+   SPEF over that estimate. It repairs slew, load and fanout, then setup by sizing, pin swaps and
+   buffering, then hold with a margin of 0.02 ns. The untouched cells are locked while the new and
+   resized cells are legalized, the wires of every changed net are taken up, and the router and up
+   to three rounds of antenna repair run. Fill cells follow, and ``6_1_fill.odb`` is written.
+#. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
+   report and GDS follow.
+
+If you set ``ECO_SPEF_DIR`` to a folder with ``slow.spef`` and ``fast.spef``, the first session is
+skipped and those files are read instead.
+
+Extraction runs in a session of its own, because ``extract_parasitics`` rewrites every wire that it
+reads as one tree whose branches start at junctions. At off-grid macro and port pins a branch then
+leaves its junction on a slant, and a router in the same session stopped on those segments
+(DRT-1010). The final layout of run r16 had 758 such nets after extraction and none before. The
+estimate under the SPEF is needed by the repair's buffering, which fails without one (RSZ-0075).
+Setup repair leaves out the unbuffering move, because it crashed the resizer on this layout.
+
+The ECO stops with an error before routing if any wire is slanted as the router would read it
+(FLW-0993). After each route it stops on a router violation or a missing violation report, and at
+the end on an unrouted net. A net that still breaks the antenna rule after three rounds gives only
+a warning.
+
+``make signoff`` runs ``flow-eco`` after ``flow-final`` and ``flow-check``, then the sign-off command
+on the ECO's layout (``-D flow_variant=eco``, with ``--record``) and the own checks of that layout.
+Both verdicts are printed before the target fails on either.
+
+On run r16 the ECO ran as variant r16eco_b, from r16's ``5_route.odb``. Its extraction of the input
+gave sign-off's figures exactly. The figures after the ECO come from ``flow/eco_extract.tcl`` on
+r16eco_b's ``6_1_fill.odb``, on the flow's constraints, and the miss counts cover both corners.
+
+.. list-table:: ECO on run r16 (flow constraints, extracted parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - r16, ECO input
+     - r16eco_b
+   * - Worst setup at slow (ns)
+     - -3.567
+     - -0.989
+   * - Total negative setup slack (ns)
+     - -1156.6
+     - -41.8
+   * - Worst hold at slow / fast (ns)
+     - -1.185 / -0.822
+     - +0.059 / -0.175
+   * - Slew / load misses (pins, both corners)
+     - 418 / 225
+     - 59 / 113
+   * - Router violations / antenna nets
+     - 0 / 1
+     - 0 / 0
+
+The ECO added 198 buffers in the repairs of slew, load and setup and 563 hold buffers, resized 202
+cells, and rerouted 3,426 nets with 153 antenna diodes. On 4 threads the target took 58 minutes up
+to the extraction of its result, 51 of them in detailed route and the three antenna rounds.
+r16eco_b ran before the Metal5 correction. Setup met on the estimate and missed by 0.989 ns once
+routed and extracted, and hold repair stopped at -0.093 ns at fast (RSZ-0064), so one round of the
+ECO does not close r16.
+
+The following was not run or not checked:
+
+* No sign-off run was made on r16eco_b. Shift-mode hold, DRC, LVS and the kit's stricter antenna
+  deck were not checked on it.
+* ``make flow-eco`` has not run end to end in its committed form. r16eco_b's target stopped before
+  the final report, which the target now prepares for, and its final report and GDS were run by
+  hand. No result of ``make signoff`` with the ECO is given here.
+* A second ECO round on r16eco_b was not run.
+* The figures of r17 come from its clock tree and global-route stages. No routed layout or sign-off
+  of the flow as committed is given here.

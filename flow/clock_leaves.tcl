@@ -66,7 +66,7 @@ proc clock_split_buffer {master input cluster} {
   }
   set buffer [odb::dbInst_create $block $master $name]
   if {$buffer eq "NULL"} {
-    utl::error FLW 973 "Cannot create clock buffer $name."
+    utl::error FLW 957 "Cannot create clock buffer $name."
   }
   $buffer setLocation {*}[clock_split_centre $cluster]
   $buffer setPlacementStatus PLACED
@@ -165,13 +165,13 @@ foreach net [[ord::get_db_block] getNets] {
 foreach net $clock_nets {
   clock_split_net $net
 }
-utl::info FLW 971 "Clock nets split: $::clock_split_nets, with $::clock_split_buffers added buffers."
+utl::info FLW 955 "Clock nets split: $::clock_split_nets, with $::clock_split_buffers added buffers."
 
 # Report a clock net still over the fanout limit
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads > $::clock_split_fanout && [clock_split_driver $net] ne ""} {
-    utl::warn FLW 972 "Clock net [$net getName] keeps $loads loads."
+    utl::warn FLW 956 "Clock net [$net getName] keeps $loads loads."
   }
 }
