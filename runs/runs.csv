@@ -37,3 +37,13 @@ r16eco,2026-12-25,a6dc81f,ECO repair,-0.864,-244.4,0.021,,,,,repair on r16's rou
 r16eco,2026-12-25,a6dc81f,detailed route,,,,,,,,stopped twice on slanted wires at macro pins of unchanged nets (DRT-1010: 41 then 31 nets); first try crashed in repair_timing's unbuffering move (signal 11)
 r16,2026-12-25,a6dc81f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,second run on the same layout with the configuration corrected and the misses pending: SIGNOFF OPEN (24 passed; open antenna drc slack clocks electrical); runs/signoff.csv recorded
 r16eco,2026-12-25,b5a7924+,detailed route,,,,,,,,third try also rerouting every net at a macro pin or port (8135 nets): incremental global route unfinished after 20 min; stopped; change not kept
+r16eco_b,2026-12-25,f8c7d0c,ECO,-0.989,-41.8,-0.175,,0,,,ECO from r16's 5_route with extraction in its own session (sign-off's -3.567 reproduced): 0 router violations and 0 antenna nets; hold +0.059 slow / -0.175 fast; 59 slew and 113 load misses left; 563 hold buffers; see r16_eco_and_correlation.rst
+r17,2026-12-25,62d71fb,clock tree,-0.006,,0.049,,,,,centred TopMetal1 pairs; scan_in buffers; clock net split (77 nets 138 buffers); register port branch 0.462 -> 2.136 ns against group 3's 2.169 ns; placement parasitics
+r17,2026-12-25,62d71fb,clock tree global route,0.001,0.000,-1.150,315,,,,repair on global-route parasitics in the clock tree stage (before: -2.540 / -1.303); hold left at u_hd_pair3.unload_col_q[0] (RSZ-0064); the route there kept 315 overflows after 50 iterations
+r17,2026-12-25,f8c7d0c,global route,-1.80,-38.50,-0.38,0,,,,reserves 0.60/0.35/0.10/0.10: no overflow in 7.8 min (0.65/0.40/0.15 kept about 100 overflowing gcells after 100 iterations); 0 antenna violations after GRT antenna repair
+r17,2026-12-25,f8c7d0c,detailed route,,,,,0,,,0 router violations and 0 antenna nets after about 37 min at 8 threads
+r17,2026-12-25,34cb960,sign-off,-2.887,-297,-0.146,,0,,,SIGNOFF FAIL only on pending rows that no longer fail (drc antenna) and slack; DRC clean (TV1 and M5 markers gone with the centred grid); IR passes; clocks: clock pin slew 1533.5 ps at typ on 47 pins; shift_clk3 port skew 0.968 ns (register port about 1 ns early in shift: group 3's sg13g2_or2_1 merge gate takes 1.04 ns into 219 fF); electrical 118 slew and 123 load misses at slow
+r17eco,2026-12-25,34cb960,ECO,-0.336,-2.303,-0.005,,0,,,one ECO round from r17's 5_route: setup -2.887 -> -0.336 ns; hold -0.053/-0.146 -> +0.051/-0.005 ns; 27 slew and 30 load misses left (macro input pins and DOUT loads); 0 router violations; antenna round 6.7 min
+r17eco2,2026-12-25,34cb960,ECO,,,,,,,,second ECO round from r17eco's 6_1_fill stopped in repair_design (RSZ-0074: no tree from the global routes for net35365)
+r18,2026-12-25,f8c7d0c,clock tree,0.001,0.000,-0.262,3,,,,clock net split 195 nets with 407 buffers then 126 with 260; register port 0.478 -> 2.246 ns against 2.220; setup -4.802 before repair on global-route parasitics with the Metal5 correction
+r18,2026-12-25,f8c7d0c,detailed route,,,,,,,,stopped at the start (DRT-0222: clock_split_49/X visited by no guide; a split buffer left without load by the macro clock advance)

@@ -1,0 +1,63 @@
+# Register port clock branch
+
+# In shift mode the register port's flops take shift_clk3 through their own clock mux. Its branch
+# is far shorter than group 3's core branch, and the port registers of group 3, which sign-off's
+# port skew compares with the register port's, sit at the ends of that branch, about 0.7 ns later
+# than the group's mean (run r17). Delay the branch below its mux by the difference between the
+# insertion of group 3's port registers and the register port's, measured once, with delay cells
+# for the bulk and buffers for the rest. The stages' own delay is measured as they are added, so
+# the step needs no new parasitics for the nets it makes.
+source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] scan_groups.tcl]
+source [file join [file dirname [info script]] clock_branches.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
+
+# Find group 3's port registers on its core branch
+set skip {^(core_clk|reg_clk|scan_clk|core_rst_n|reg_rst_n|test_mode|scan_en|scan_in|scan_out)}
+set group3_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp $skip [$bterm getName]] || [$bterm getNet] eq "NULL" || [[$bterm getNet] isSpecial]} continue
+  foreach inst [port_flops $bterm] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[scan_group_of_net $net] == 3 && [scan_root_of_net $net] eq "core"} {
+      lappend group3_ports $inst
+    }
+  }
+}
+set reg_flops [reg_branch_flops]
+if {![llength $group3_ports] || ![llength $reg_flops]} {
+  utl::error FLW 988 "Found [llength $group3_ports] port registers of group 3 and [llength $reg_flops] register port flops."
+}
+
+# Measure the gap below the two muxes
+set group3_mux "u_scan_clock.gen_group\\\[3\\\].u_select.u_cell/X"
+set reg_mux "u_scan_clock.u_reg_select.u_cell/X"
+set group3_insertion [branch_insertion $group3_ports core_clk $group3_mux]
+set reg_insertion [branch_insertion $reg_flops reg_clk $reg_mux]
+set gap [expr {$group3_insertion - $reg_insertion}]
+utl::info FLW 986 [format "Insertion below the mux at slow: group 3's %d port registers %.3f ns, register port's %d flops %.3f ns." \
+  [llength $group3_ports] $group3_insertion [llength $reg_flops] $reg_insertion]
+
+# Extend the branch's delay chain, if any, from its end
+set start [clock_mux u_scan_clock.u_reg_select.u_cell]
+while {1} {
+  set loads [lsearch -all -inline -not -exact [[[$start findITerm X] getNet] getITerms] [$start findITerm X]]
+  if {[llength $loads] != 1} break
+  set next [[lindex $loads 0] getInst]
+  if {![string match clk_reg_port_delay_* [$next getName]]} break
+  set start $next
+}
+set start_pin "[$start getName]/X"
+set end $start
+set added 0.0
+set stages 0
+foreach {master step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_16 0.06} {
+  while {$gap - $added > $step && $stages < 60} {
+    set end [delay_clock_branch $end clk_reg_port $master]
+    incr stages
+    set added [expr {[clock_arrival [$end getName]/X reg_clk] - [clock_arrival $start_pin reg_clk]}]
+  }
+}
+utl::info FLW 987 [format "Register port branch: %d stages added, %.3f ns against a gap of %.3f ns." \
+  $stages $added $gap]
