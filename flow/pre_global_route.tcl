@@ -7,19 +7,19 @@ source $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] route_capacity.tcl]
 source [file join [file dirname [info script]] layer_rc.tcl]
 
-# Take out delay buffers and split buffers of the tree that drive nothing, until none is left. The
-# macro clock advance moves pins off delay chains and split nets and can leave their buffers without
-# a load, which the router stops on (DRT-0222). The tree's dummy loads stay, because they balance
-# their nets.
+# Take out clock buffers that drive nothing, until none is left. The macro clock advance moves pins
+# off delay chains, tree nets and split nets and can leave their buffers without a load, which the
+# router stops on (DRT-0222). The tree's dummy loads have no output net and stay, because they
+# balance their nets.
 set removed 0
 while {1} {
   set idle {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match delaybuf_* [$inst getName]] && ![string match clock_split_* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
     set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
       lappend idle $inst
     }
   }
@@ -33,4 +33,4 @@ while {1} {
     incr removed
   }
 }
-utl::info FLW 979 "Removed $removed clock delay and split buffers without a load."
+utl::info FLW 979 "Removed $removed clock buffers without a load."

@@ -47,3 +47,5 @@ r17eco,2026-12-25,34cb960,ECO,-0.336,-2.303,-0.005,,0,,,one ECO round from r17's
 r17eco2,2026-12-25,34cb960,ECO,,,,,,,,second ECO round from r17eco's 6_1_fill stopped in repair_design (RSZ-0074: no tree from the global routes for net35365)
 r18,2026-12-25,f8c7d0c,clock tree,0.001,0.000,-0.262,3,,,,clock net split 195 nets with 407 buffers then 126 with 260; register port 0.478 -> 2.246 ns against 2.220; setup -4.802 before repair on global-route parasitics with the Metal5 correction
 r18,2026-12-25,f8c7d0c,detailed route,,,,,,,,stopped at the start (DRT-0222: clock_split_49/X visited by no guide; a split buffer left without load by the macro clock advance)
+r17eco,2026-12-25,34cb960,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,SIGNOFF FAIL on pending rows that no longer fail (drc antenna) and record only; open: slack (shift setup -2.478 and hold -0.417; capture -1.453 / -0.129) clocks (slew 1536.9 ps typ on 46 pins; shift_clk3 port skew 0.826) electrical (23 slew 30 load at SRAM pins); DRC LVS antenna IR clean; own checks 6 of 6 (IR func 14.90 / 14.90 mV; hold buffers 2.46%)
+r18,2026-12-25,e224098,detailed route,,,,,,,,stopped again at the start (DRT-0222 on clkbuf_4_1_0_core_clk, a tree buffer left without load by the macro clock advance); the removal before global route now takes every clock buffer whose output net has no load

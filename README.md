@@ -9,78 +9,80 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The full flow has run to a routed GDS, and a complete `signoff run`
-has judged it in all four modes at the slow, typical and fast corners (run r16). It is not clean:
-setup and hold, electrical limits, clock slew and port skew, 322 DRC markers at the east edge of the
-power grid and one antenna net are open, each listed with its figure and cause in
-`signoff/pending`. Function, equivalence, LVS, routing, the grid, power and static IR in sign-off
-pass, and so do the own checks, except the IR drop at 1.25 times the functional peak.
+**Status: not signed off.** The last layout, run r17eco (run r17 with one timing ECO on its routed
+database), has been judged by a complete `signoff run` in all four modes at the slow, typical and
+fast corners, and the verdict is SIGNOFF OPEN: every miss is listed with its figure and cause in
+`signoff/pending`. DRC, LVS, antennas, routing, the grid, IR, power, function, equivalence and
+crossings pass, and so do all six own checks. Open are setup and hold (func setup -0.336 ns on 57
+endpoints, shift and capture larger), 23 slew and 30 load misses on SRAM pins, the clock pin slew
+limit at the typical corner on 46 pins, and port skew. `make signoff` has not yet been run end to
+end from a clean checkout, so no figure here comes from one uninterrupted run (see "Open items").
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`).
+Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
+in `runs/signoff.csv`). Run r17eco is the layout of commit 34cb960's flow with one ECO round; the
+flow changes of commit e224098 (merge gate buffers, register port target) have not run yet.
 
 | target | required | measured | source |
 |---|---|---|---|
 | Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run |
-| Bench runs on the RTL | all pass | 11 of 11 pass | `signoff --only lock,design,bench` |
-| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass from three random starts and all ones | sign-off gatesim, run r16 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 90% | `signoff --only mutants` |
-| Coverage, lines / branches | 90% / 90% | 97.3% / 96.3% | `signoff --only coverage` |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r16 |
-| Setup, func, slow corner | WNS >= 0 | -3.567 ns, 1,245 endpoints | sign-off slack, run r16 |
-| Hold, func | WNS >= 0 | -1.185 ns at slow, -0.822 ns at fast | sign-off slack, run r16 |
-| Setup and hold in shift, capture and bist | met | shift -5.092 / -2.884 ns, capture -3.859 / -1.185 ns, bist as func | sign-off slack, run r16 |
-| Slew, load, fanout | Liberty's limits | 418 slew and 215 load misses, one clock buffer at fanout 32 | sign-off electrical, run r16 |
-| Global-route overflow | 0 | 0 | run r16 |
-| DRC / LVS / antennas | clean | 322 markers (TopVia1 and Metal5 at the grid's east edge) / clean / 1 net | sign-off, run r16 |
-| Utilization of the area free of macros and halos | 52% | 54.4% placed (run r14), 60.7% routed with the tree, hold buffers and diodes (run r16) | `scripts/check_floorplan.tcl` |
-| Aspect ratio | at most 1.6 | 1.56 (core 2342.40 x 1500.66 um) | `doc/physical.rst` |
-| Hold buffers | under 10% of cell area | 0.78% (531 buffers) | `scripts/check_hold_buffers.tcl`, run r16 |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 35.04 mV (2.92%), VSS 19.60 mV (1.63%) at 734 mW | `scripts/check_ir.tcl`, run r16 |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 6.58 mV, VSS 5.36 mV at 155 mW | `scripts/check_ir.tcl`, run r16 |
-| Static IR drop at the workload's power | 1.6% | 0.33% (3.98 mV at 121.4 mW) | sign-off ir, run r16 |
-| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r16 |
-| Scan group clock balance | equal insertion | means within 0.045 ns at slow | `flow/post_cts.tcl`, run r14 |
-| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r16 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r16 |
+| Bench runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
+| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r17eco |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off mutants, run r17eco |
+| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r17eco |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r17eco |
+| Setup, func, slow corner | WNS >= 0 | -0.336 ns, 57 endpoints | sign-off slack, run r17eco |
+| Hold, func | WNS >= 0 | +0.051 ns at slow, -0.005 ns at fast (1 endpoint) | sign-off slack, run r17eco |
+| Setup and hold in shift, capture and bist | met | shift -2.478 / -0.417 ns, capture -1.453 / -0.129 ns, bist as func | sign-off slack, run r17eco |
+| Slew, load, fanout | Liberty's limits | 23 slew and 30 load misses at slow, all on SRAM pins; fanout met | sign-off electrical, run r17eco |
+| Clock pin slew at typical | 150 ps | 1,536.9 ps on 46 of 7,478 pins | sign-off clocks, run r17eco |
+| Port skew | 0.5 ns func, 0.6 ns shift | 0.503 ns func, 0.826 ns at shift_clk3 | sign-off clocks, run r17eco |
+| Global-route overflow | 0 | 0 | run r17 |
+| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r17eco |
+| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r17 |
+| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r17eco |
+| Hold buffers | under 10% of cell area | 2.46% (1,730 buffers) | `scripts/check_hold_buffers.tcl`, run r17eco |
+| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 14.90 mV, VSS 14.90 mV | `scripts/check_ir.tcl`, run r17eco |
+| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.20 mV, VSS 5.19 mV | `scripts/check_ir.tcl`, run r17eco |
+| Static IR drop at the workload's power | 1.6% | 0.33% (3.98 mV at 118.3 mW) | sign-off ir, run r17eco |
+| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r17eco |
+| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r17eco |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r17eco |
 | `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI |
 
 ## Open items
 
-Every miss of the last full run stands in `signoff/pending` with its figure and cause. In short:
+Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause. In short:
 
-- Timing and electrical limits are not met on the routed layout. The global route's incremental
-  reroute after its repairs did not converge with the present grid (runs r14 and r15), so run r16
-  skipped those repairs, and slew, load, setup and hold are left to the repair on the routed layout
-  (`flow/eco.tcl`, `make flow-eco`). On r16's database that stage repaired every slew and load
-  miss, took setup from -2.773 to -0.864 ns and hold to +0.021 ns (the kit's extraction for both
-  corners), but its detailed route stopped twice on slanted wires at the macro pins that the
-  routed database gives it (DRT-1010, 41 and 31 nets), so no layout with the ECO exists and
-  `make signoff` runs without it.
-- In shift mode the register port's flops sit on the `reg_clk` branch of `shift_clk3`, which is
-  about 3 ns ahead of scan group 3's core branch: hold misses of up to 2.9 ns at the two steps of
-  chain 12 and the synchronizers' first stages, and port skew of 3.1 ns. `flow/group_balance.tcl`
-  balances the four core branches only.
-- The grid's east edge: the added TopMetal1 pair ends 4 um short of the core edge, and its TopVia1
-  arrays and a few Metal5 shapes break TV1.a, TV1.b and M5.b (322 markers). The same edge leaves VDD
-  stacks about 50 um apart east of the east macro column, where the functional peak drops 35 mV.
-- One antenna net (ratio 1,221 against 200) that the router's five rounds left.
-- Twelve `scan_in` ports reach their first flop with no buffer, because the stitch connects the
-  port directly.
-- `make signoff` has not been run end to end in one go. Run r16 was built in stages with the
-  committed settings at 8 threads: the floorplan of run r13, the placement and tree of run r14, and
-  the route of r16.
-- Macro pins have no antenna diodes of their own (their LEF carries no antenna data, so the checks
-  cannot see them), and the kit's stricter antenna deck has not been run on the GDS.
-- Mutants that survive (4 of 30 and 2 of 20, within the bars): the correction-slot priority in
-  `decode_ctrl`, two faults in the Chien units' pin lookup while they wait, an inverted clock at one
-  BCH syndrome clock gate, and in control logic the egress flush condition and the Chien `taken`
-  term.
+- Setup and hold are not met. One ECO round on r17's routed layout took func setup from -2.887 to
+  -0.336 ns, and a second round stopped in `repair_design` (RSZ-0074, no tree from the global
+  routes for one net). Shift-mode setup counts the D pins of scan flops between shift groups, which
+  capture nothing while `scan_en` is high; no constraint says so yet.
+- The register port's branch of `shift_clk3` (design review DR-11) is still about 0.8 ns early in
+  shift mode: shift hold -0.417 ns, output hold on `reg_rdata` -0.313 ns, port skew 0.826 ns. The
+  group balance now delays that branch, which took the offset from about 3 ns (r16) to 0.8 ns. The
+  rest comes before the clock muxes, where group 3's merge gate (an `sg13g2_or2_1`) drives 219 fF in
+  1.04 ns. The flow now buffers every merge gate and sizes the branch against group 3's port
+  registers (commit e224098), but no run has used it.
+- Clock pin slew at the typical corner is 1,536.9 ps on 46 pins, on tree nets that mix sinks and
+  leaf buffers about 1 mm from their driver, which the first form of the clock net split (run r17)
+  skipped. Its later form split 195 nets in run r18, which was routing when this was written and has
+  no sign-off run.
+- 23 slew and 30 load misses remain, all at SRAM pins (shared enables of a macro pair and DOUT
+  loads over 64 fF).
+- `make signoff` (flow, checks, ECO, sign-off with `--record`, own checks) has not been run end to
+  end from a clean checkout. Run r17eco was built in stages with the committed settings at 8 threads:
+  synthesis, floorplan, placement and tree of r17 (commit 62d71fb), its global route and detailed
+  route after the reserves of commit f8c7d0c, and the ECO of commit 34cb960.
+- The macros' LEF carries antenna data on every pin (gate area on all 308 inputs, diffusion area on
+  all 64 outputs), so the router's antenna repair and sign-off's antenna check cover the macro pins.
+  The kit's stricter antenna deck has not been run on the GDS.
+- One mutant survives with no test and no proof (Chien unit 1's pin column bit while it waits); two
+  others have a written reason in the document "Chimaera-ECC interface", section "Mutants".
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
-- The architecture's departures since the design review (outline, pin channels, clock gate enable,
-  correction slot, egress scan groups) have had no second review.
+- Release 1.0 is not marked, because the design is not signed off.
 
 ## RTL freeze
 
@@ -109,10 +111,11 @@ database. It ends with a line `N passed, N failed`.
 | `make selftest`, `make vectors` | reference model self-test, and regeneration of `tests/cases/` |
 | `make place`, `make cts` | flow through placement, and through the clock tree with its repair |
 | `make flow-final` | flow to the GDS, the final netlist and its parasitics |
-| `make flow-eco` | timing ECO on the routed database, in the flow variant `eco`; its router stops at present (see "Open items") |
+| `make flow-eco` | timing ECO on the routed database, in the flow variant `eco` |
+| `make handoff` | hand-off views (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC) into `build/handoff/` |
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
-| `make signoff` | the whole flow from a clean checkout, the placed-design checks, the full `signoff run` and the own checks |
+| `make signoff` | the whole flow from a clean checkout, the placed-design checks, the ECO, the full `signoff run --record` on the ECO's layout and the own checks |
 
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
 `build/` holds every result and is never committed; link it to a scratch disk if you like. Give a
@@ -128,7 +131,7 @@ does not measure, and each has been seen to fail on a bad input:
 | scan chains: 16 chains, each in its group, within one flop of each other, ending on a flop with reset | `scripts/check_scan_chains.tcl` | structure |
 | scan shift through every chain, with one shift clock edge a cycle at every chain flop and none at a `scan_en` change | `scripts/run_scan_shift.sh` (Icarus) | all chains flush |
 | four-state reset: no control output unknown after reset | `scripts/run_four_state.sh` (Icarus) | none unknown |
-| static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
+| static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps, with the tap currents checked against the power | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
 | hold-buffer area | `scripts/check_hold_buffers.tcl` | under 10% of cell area |
 | TopMetal2 spacing of wide lines (TM2.bR) | `scripts/check_tm2_spacing.py` | 5 um over runs of 50 um |
 | floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points |
