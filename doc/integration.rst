@@ -9,15 +9,15 @@ test it and start its memory test. The ports, registers and handshakes themselve
 the document "Chimaera-ECC interface".
 
 The block is not signed off (see `Open items`_). Every figure here names the run that made it. The
-figures come from run r16, the latest routed layout, and its sign-off run, and they will be taken
-again from the final run. Where a figure comes from a session of its own rather than from a report
-of the flow or of sign-off, the text says how it was measured.
+figures come from run r17eco, the final layout, from its sign-off run and from the project's own
+checks on it. Where a figure comes from a session of its own rather than from a report of the flow
+or of sign-off, the text says how it was measured.
 
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run r16
+.. list-table:: Outline, run r17eco
    :header-rows: 1
 
    * - Item
@@ -36,10 +36,10 @@ whole core on TopMetal1 and TopMetal2.
 
 Every signal pin is a rectangle at the die edge, 0.72 um deep into the die and 0.20 um wide. The
 table gives the span of each group along its edge, as x for the north edge and y for the west and
-east edges, read from the final database of run r16. The pin placer orders the pins within each
+east edges, read from the final DEF of run r17eco. The pin placer orders the pins within each
 span, so the order can change from run to run.
 
-.. list-table:: Signal pins by edge, run r16
+.. list-table:: Signal pins by edge, run r17eco
    :header-rows: 1
 
    * - Ports
@@ -89,74 +89,75 @@ runs 41.34 um from the die edge into the block, where it joins the ends of five 
 its net. Land the chip's straps on the taps. The taps are wider than 5 um, so a chip TopMetal2 line
 must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR).
 
-The tap currents come from the grid analysis of ``scripts/check_ir.tcl``'s functional scenario on
-the final database of run r16 (every lane flipping, both Chien units running, the next codeword
-loading and the previous one unloading, typical corner). Each is the sum of the currents in the grid
-resistors at the tap's sources, read from the analysis's current report. The VDD figures come from a
-run at the peak itself and the VSS figures from the check's own run, scaled to the peak (see `Supply
-drop`_). The peak is 587.4 mW, and the grid is specified at 1.25 times that, 734.3 mW or 612 mA a
-rail.
+The tap currents come from the grid analysis of ``scripts/check_ir.tcl`` on the final database of
+run r17eco. Its functional scenario has every lane flipping, both Chien units running, the next
+codeword loading and the previous one unloading, at the typical corner. Its shift scenario toggles
+every scan flop at 50 MHz with the macros idle. Each current is the sum of the currents in the grid
+resistors at the tap's sources. The functional peak is 586.4 mW, and the grid is specified at 1.25
+times that, 733.1 mW or 610.9 mA a rail.
 
-.. list-table:: Taps from west to east, run r16
+.. list-table:: Taps from west to east, run r17eco
    :header-rows: 1
 
    * - Net
      - Edge
      - x (um)
-     - Functional peak (mA)
-     - 1.25 x peak (mA)
-   * - VSS
-     - South
-     - 189.6 to 293.6
-     - 108
-     - 135
+     - 1.25 x functional peak (mA)
+     - 1.25 x shift (mA)
    * - VDD
      - North
-     - 201.6 to 305.6
-     - 74
-     - 92
-   * - VDD
-     - South
-     - 657.6 to 761.6
-     - 135
-     - 168
-   * - VSS
-     - North
-     - 669.6 to 773.6
-     - 98
-     - 123
+     - 186.8 to 290.8
+     - 91.0
+     - 19.9
    * - VSS
      - South
-     - 1,125.6 to 1,229.6
-     - 80
-     - 100
-   * - VDD
-     - North
-     - 1,137.6 to 1,241.6
-     - 75
-     - 94
-   * - VDD
-     - South
-     - 1,593.6 to 1,697.6
-     - 135
-     - 169
+     - 198.8 to 302.8
+     - 134.4
+     - 27.3
    * - VSS
      - North
-     - 1,605.6 to 1,709.6
-     - 96
-     - 120
-   * - VSS
+     - 654.8 to 758.8
+     - 122.3
+     - 26.6
+   * - VDD
      - South
-     - 2,061.6 to 2,165.6
-     - 108
-     - 135
+     - 666.8 to 770.8
+     - 168.1
+     - 34.8
    * - VDD
      - North
-     - 2,073.6 to 2,177.6
-     - 71
-     - 89
+     - 1,122.8 to 1,226.8
+     - 93.4
+     - 20.4
+   * - VSS
+     - South
+     - 1,134.8 to 1,238.8
+     - 99.2
+     - 22.1
+   * - VSS
+     - North
+     - 1,590.8 to 1,694.8
+     - 120.3
+     - 25.6
+   * - VDD
+     - South
+     - 1,602.8 to 1,706.8
+     - 169.1
+     - 35.6
+   * - VDD
+     - North
+     - 2,058.8 to 2,162.8
+     - 89.2
+     - 18.6
+   * - VSS
+     - South
+     - 2,070.8 to 2,174.8
+     - 134.7
+     - 27.8
 
-Each south VDD tap carries about 28% of the VDD current and each north one about 15%.
+Each south VDD tap carries about 28% of the VDD current and each north one about 15%. On VSS the
+two outer south taps carry 22% each, the middle south tap 16% and each north tap 20%. The currents
+at the functional peak itself are the table's figures divided by 1.25, because the grid is linear.
 
 Supply drop
 ~~~~~~~~~~~
@@ -166,7 +167,7 @@ Static drops of the chip and the block add. The block takes 2% of 1.2 V (24 mV) 
 1.6% at the workload follows from it. The chip's grid and package must hold the taps within the rest
 of the chip's budget while they carry the currents above.
 
-.. list-table:: Static drop inside the block, run r16
+.. list-table:: Static drop inside the block, run r17eco
    :header-rows: 1
 
    * - Scenario
@@ -176,36 +177,31 @@ of the chip's budget while they carry the currents above.
      - Limit
      - Source
    * - Workload (bench run workload)
-     - 121.4 mW
+     - 118.3 mW
+     - 3.78 mV (0.31%)
      - 3.98 mV (0.33%)
-     - 3.84 mV (0.32%)
      - 1.6% (19.2 mV)
      - sign-off ir
    * - 1.25 x functional peak
-     - 734.3 mW
-     - 19.5 mV (1.62%)
-     - 10.9 mV (0.91%)
+     - 733.1 mW
+     - 14.90 mV (1.24%)
+     - 14.90 mV (1.24%)
      - 24 mV
-     - own check, scaled (see below)
+     - own check
    * - 1.25 x shift power
-     - 154.6 mW
-     - 3.7 mV
-     - 3.0 mV
+     - 155.1 mW
+     - 4.20 mV (0.35%)
+     - 5.19 mV (0.43%)
      - 24 mV
-     - own check, scaled (see below)
+     - own check
 
-The own check, ``scripts/check_ir.tcl``, reports VDD 35.04 mV and VSS 19.60 mV at 1.25 times the
-functional peak on run r16, and 6.58 mV and 5.36 mV in shift. Its analysis carried more power than
-it states. The power engine adds the power that the check sets on each instance to the power that it
-computes itself from the same activities, so the sources delivered 1,101 mA a rail (1,322 mW) in the
-functional scenario and 232 mA in shift, which is 2.25 times the peak. The same analysis run without
-the set powers drew 489.5 mA from the VDD taps (587 mW) and dropped 15.6 mV on VDD. The grid is
-linear, so the table gives the check's drops times 1.25 / 2.25. The VSS and shift figures rest on
-that scaling alone and were not measured at 1.25 times.
+The own check sets 1.25 times the computed power on every instance. On run r17eco the taps delivered
+the expected current to within 0.1 mA, 610.9 mA a rail in the functional scenario and 129.3 mA in
+shift, so the drops in the table were measured at 1.25 times the power and not scaled.
 
-The worst cells lie in the east margin at x 2,303 to 2,338 um, y 1,164 um (the DOUT flops of
-``u_pin_pair1`` and the clock buffers beside them), where VDD stacks stand about 50 um apart. The
-worst VSS cells lie near (1,281, 306) um.
+The worst VDD cell is a single sg13g2_buf_8 (``wire46089``) at the east edge, at x 2,347 um,
+y 1,074 um. The next worst VDD cells drop 12.9 mV near x 845 um, y 438 um. The worst VSS cells lie
+at the west edge near x 15 to 30 um, y 1,410 um, all within 0.1 mV of the worst.
 
 
 Clocks
@@ -213,12 +209,13 @@ Clocks
 
 The port delays of the block count from the mean clock arrival at its registers, so a chip-level
 tree must deliver ``core_clk`` to the block one insertion delay ahead of the neighbours' registers.
-The table gives the registers' mean arrival from the clock pin in func mode at the slow and fast
-corners, from the sign-off run of r16. The range at the slow corner and the macro clock advance
-below were measured in an OpenSTA session on the final database of r16 with sign-off's extracted
-parasitics and ``constraints/func.sdc``.
+The table gives the registers' mean arrival from the clock pin at the slow and fast corners and their
+range at slow, in func mode. All come from the registers' clock arrivals that the sign-off run of
+r17eco reports. The macro clock advance below was measured in an OpenROAD timing session on the
+final database of r17eco with sign-off's extracted parasitics and ``constraints/func.sdc``, one
+session for each corner.
 
-.. list-table:: Clock insertion delay, func mode, run r16
+.. list-table:: Clock insertion delay, func mode, run r17eco
    :header-rows: 1
 
    * - Clock
@@ -230,48 +227,50 @@ parasitics and ``constraints/func.sdc``.
    * - ``core_clk``
      - 7.0 ns
      - 7,416
-     - 4.311 ns
-     - 1.895 ns
-     - 3.811 to 5.416 ns
+     - 4.013 ns
+     - 1.740 ns
+     - 3.506 to 5.051 ns
    * - ``reg_clk``
      - 20.0 ns
      - 58
-     - 1.167 ns
-     - 0.492 ns
-     - 1.152 to 1.194 ns
+     - 2.740 ns
+     - 1.151 ns
+     - 2.725 to 2.882 ns
    * - ``scan_clk``
      - 10.0 ns, test only
      - 4 (the divider)
-     - 0.390 ns
-     - 0.161 ns
-     - 0.370 to 0.411 ns
+     - 0.395 ns
+     - 0.160 ns
+     - 0.379 to 0.413 ns
 
 In capture mode the group clocks pass the test side of the group clock muxes, and the mean
-``core_clk`` arrival is 5.918 ns at slow and 2.486 ns at fast. In shift mode sign-off gives the
-registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 4.980, 4.457, 4.987 and 5.104 ns at
-slow, and 2.040, 1.856, 2.080 and 2.070 ns at fast.
+``core_clk`` arrival is 5.524 ns at slow and 2.258 ns at fast. In shift mode sign-off gives the
+registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 4.635, 4.610, 4.808 and 4.549 ns at
+slow, and 1.834, 1.858, 1.952 and 1.864 ns at fast.
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.
 
-.. list-table:: Macro clock advance, func mode, run r16
+.. list-table:: Macro clock advance, func mode, run r17eco
    :header-rows: 1
 
    * - Corner
      - Registers' mean
-     - A_CLK arrival (14 macros)
+     - A_CLK and B_CLK arrival (28 pins)
      - Advance
    * - slow
-     - 4.311 ns
-     - 3.074 to 3.605 ns, mean 3.203 ns
-     - 0.71 to 1.24 ns, mean 1.11 ns
+     - 4.013 ns
+     - 2.881 to 3.286 ns, mean 3.015 ns
+     - 0.73 to 1.13 ns, mean 1.00 ns
    * - fast
-     - 1.895 ns
-     - 1.353 to 1.709 ns, mean 1.433 ns
-     - 0.19 to 0.54 ns, mean 0.46 ns
+     - 1.740 ns
+     - 1.256 to 1.455 ns, mean 1.325 ns
+     - 0.29 to 0.48 ns, mean 0.42 ns
 
-The two macros of ``u_hd_pair2`` are the latest (3.604 and 3.605 ns at slow). The others lie
-between 3.074 and 3.186 ns.
+The latest macro is ``u_egress.u_payload_ram0`` (3.286 ns at slow), followed by the two macros of
+``u_hd_pair0`` (3.133 ns on A_CLK). The other A_CLK pins lie between 2.881 and 3.056 ns. B_CLK
+follows A_CLK within 10 ps on every macro except the two of ``u_hd_pair0``, where the two clocks
+differ by up to 0.10 ns.
 
 
 Port timing
@@ -308,51 +307,52 @@ group that holds its register: ``scan_in[k]`` and ``scan_out[k]`` against the cl
 bounded by 7.0 ns to their synchronizers and may switch at any time.
 
 Seen from the clock pin, an input with the full budget arrives at the block's pin 4.55 ns plus the
-insertion delay after the ``core_clk`` edge at that pin, 8.86 ns at slow. The same OpenSTA sessions,
-one for each corner, gave the worst slack at the ports of run r16.
+insertion delay after the ``core_clk`` edge at that pin, 8.56 ns at slow. The same timing sessions,
+one for each corner, gave the worst slack at the ports of run r17eco.
 
-.. list-table:: Worst slack at the ports, func mode, run r16
+.. list-table:: Worst slack at the ports, func mode, run r17eco
    :header-rows: 1
 
    * - Ports
      - Setup, slow
      - Hold, fast
    * - ``ch_data``, ``ch_valid``, ``ch_last``
-     - 0.143 ns
-     - 0.175 ns
-   * - ``ch_ready``
-     - 1.293 ns
-     - 0.184 ns
-   * - ``pl_ready``
-     - -0.076 ns
-     - 0.313 ns
-   * - ``pl_data``, ``pl_valid``, ``pl_last``
-     - 2.528 ns
-     - 0.005 ns
-   * - ``st_ready``
-     - 0.305 ns
-     - 0.155 ns
-   * - ``st_word``, ``st_valid``
-     - 2.051 ns
-     - 0.015 ns
-   * - ``mbist_done``, ``mbist_fail``
-     - 2.735 ns
-     - 0.149 ns
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - 8.282 ns
      - 0.096 ns
+     - 0.162 ns
+   * - ``ch_ready``
+     - 1.402 ns
+     - 0.178 ns
+   * - ``pl_ready``
+     - -0.052 ns
+     - 0.322 ns
+   * - ``pl_data``, ``pl_valid``, ``pl_last``
+     - 2.391 ns
+     - 0.086 ns
+   * - ``st_ready``
+     - -0.056 ns
+     - 0.431 ns
+   * - ``st_word``, ``st_valid``
+     - 2.312 ns
+     - 0.080 ns
+   * - ``mbist_done``, ``mbist_fail``
+     - 2.287 ns
+     - 0.082 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 7.543 ns
+     - 0.048 ns
    * - ``reg_ack``, ``reg_rdata``
-     - 10.989 ns
-     - 0.174 ns
+     - 10.123 ns
+     - 0.168 ns
    * - ``scan_in``
-     - 1.425 ns
-     - -0.011 ns
+     - 0.075 ns
+     - 0.090 ns
    * - ``scan_out``
-     - 0.156 ns
-     - 0.135 ns
+     - 0.439 ns
+     - 0.103 ns
 
-``pl_ready`` misses setup into the payload port flops by 76 ps, and ``scan_in[11]`` misses hold by
-11 ps into the scan input of its first flop.
+``pl_ready`` misses setup into the payload port flops by 52 ps, and ``st_ready`` misses setup into
+the ``st_word`` flops by 56 ps. Every port meets hold. ``reg_wdata[31:6]`` and ``st_word[11:8]``
+have no timing path in run r17eco, so they have no slack.
 
 
 Resets
@@ -379,9 +379,10 @@ handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution.
 Change ``test_mode`` only while both resets are asserted. In test mode the reset synchronizers are
 bypassed and the reset ports act directly, and the tester holds both released while it shifts and
 captures. What each port shows during and after a reset is given in the document "Chimaera-ECC
-interface", section "Resets". On run r16 recovery at the register flops met with 0.381 ns at slow
-and removal with 0.318 ns at fast, and the four-state simulation of the final netlist
-(``scripts/run_four_state.sh``) found no control output unknown after reset.
+interface", section "Resets". On run r17eco recovery at the register flops met with 0.123 ns at
+slow and removal with 0.165 ns at fast in the sign-off run. The four-state simulation of the final
+netlist of r17eco (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
+after reset.
 
 
 Test
@@ -419,11 +420,12 @@ Chains
 ~~~~~~
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in scan group k / 4 and never leaves its group.
-The chains of run r16 hold 7,470 flops. ``scripts/check_scan_chains.tcl`` found every chain whole
-and in its group, and ``scripts/run_scan_shift.sh`` flushed every chain through the final netlist,
-with each group clocked once a cycle at 0.01, 5.01, 10.01 and 15.01 ns into the cycle.
+The chains of run r17eco hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
+every chain whole and in its group, and ``scripts/run_scan_shift.sh`` flushed every chain through
+the final netlist with no mismatch, with each group clocked once a cycle at 0.01, 5.01, 10.01 and
+15.01 ns into the cycle.
 
-.. list-table:: Scan chains, run r16
+.. list-table:: Scan chains, run r17eco
    :header-rows: 1
 
    * - Chain
@@ -433,11 +435,11 @@ with each group clocked once a cycle at 0.01, 5.01, 10.01 and 15.01 ns into the 
    * - 0
      - 0
      - 467
-     - ``u_load_syndrome.syndrome[516]``
+     - ``u_load_syndrome.syndrome[10]``
    * - 1
      - 0
      - 467
-     - ``u_hd_pair0.u_mbist_pair.fail[0]``
+     - ``u_pin_pair0.u_mbist_pair.fail[0]``
    * - 2
      - 0
      - 467
@@ -449,7 +451,7 @@ with each group clocked once a cycle at 0.01, 5.01, 10.01 and 15.01 ns into the 
    * - 4
      - 1
      - 467
-     - ``u_hd_pair1.a_men[0]``
+     - ``u_hd_pair1.u_mbist_pair.b_men_q``
    * - 5
      - 1
      - 467
@@ -457,23 +459,23 @@ with each group clocked once a cycle at 0.01, 5.01, 10.01 and 15.01 ns into the 
    * - 6
      - 1
      - 467
-     - ``u_bf_array.store_group[1].row_q[219]``
+     - ``u_load_syndrome.syndrome[290]``
    * - 7
      - 1
      - 466
-     - ``u_bf_array.lane_group[1].hd_q[1]``
+     - ``u_bf_array.lane_group[1].hd_q[3]``
    * - 8
      - 2
      - 467
-     - ``u_bf_array.t1_row[8]``
+     - ``u_bf_array.t1_row[6]``
    * - 9
      - 2
      - 467
-     - ``u_egress.read_last_d2``
+     - ``u_egress.payload_head[2]``
    * - 10
      - 2
      - 467
-     - ``u_load_syndrome.syndrome[222]``
+     - ``u_bf_array.store_group[2].row_q[54]``
    * - 11
      - 2
      - 467
@@ -481,24 +483,26 @@ with each group clocked once a cycle at 0.01, 5.01, 10.01 and 15.01 ns into the 
    * - 12
      - 3
      - 467
-     - ``u_mbist.bist_failed``
+     - ``u_bf_array.store_group[3].row_q[76]``
    * - 13
      - 3
      - 467
-     - ``u_bf_array.lane_group[3].mask_q[11]``
+     - ``u_bf_array.lane_group[3].mask_q[12]``
    * - 14
      - 3
      - 467
-     - ``u_egress.pl_data[2]``
+     - ``u_egress.pl_data[17]``
    * - 15
      - 3
      - 466
-     - ``u_bf_array.lane_group[3].hd_q[1]``
+     - ``u_bf_array.lane_group[3].hd_q[3]``
 
 Each chain ends on a flop with a reset, so ``scan_out`` is known after reset. The flow writes the
 full order of each chain to ``scan_chains.txt`` in the results folder of its run. The register
-port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3`` that runs about 3 ns ahead of
-the group's core branch, and chain 12 enters and leaves that branch once.
+port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``. On run r17eco that branch
+reaches its flops at 3.72 to 3.88 ns at slow in shift mode, about 0.8 ns ahead of the group's mean
+of 4.549 ns. Chain 12 enters and leaves that branch once, at its flops 203 to 258 counted from
+``scan_in[12]``.
 
 
 Memory test
@@ -543,13 +547,13 @@ during the test aborts it.
 Memory test on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The memory test passes on all 14 macros in simulation of the final netlist of run r16. The sign-off
-run of r16 (``build/signoff/final``, verdict OPEN) simulated the bench run ``mbist`` on that netlist
-in its gatesim check, item ``final/test=mbist``, from three random initial states and from all ones,
-and all four passed. The netlist is the one that sign-off writes from the final database of r16
-(``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator 5.046 with
-zero delays, with the kit's behavioral model of the macro. The simulation checks function only and
-none of the macros' timing.
+The memory test passes on all 14 macros in simulation of the final netlist of run r17eco. The
+sign-off run of r17eco (verdict FAIL, see `Open items`_) simulated the bench run ``mbist`` on that
+netlist in its gatesim check, item ``final/test=mbist``, from three random initial states and from
+all ones, and all four passed. The netlist is the one that sign-off writes from the final database
+of r17eco (``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator
+5.046 with zero delays, with the kit's behavioral model of the macro. The simulation checks function
+only and none of the macros' timing.
 
 In that sign-off run the bench started six runs in ``mbist``: on an idle block, with a second start
 while busy, in mid-load, in mid-decode, with ``pl_ready`` held low for 3,000 cycles and in a long
@@ -566,8 +570,8 @@ that:
 A run on an idle block must take 5,080 to 5,280 cycles. The bench also checks that the registers
 keep their values across a run and that the traffic after each run decodes correctly.
 
-On the final netlist the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and the run
-with ``pl_ready`` held low took 8,307 to 8,322.
+On the final netlist of r17eco the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and
+the run with ``pl_ready`` held low took 8,307 to 8,322.
 
 .. list-table:: Macros and their fail flags
    :header-rows: 1
@@ -657,7 +661,7 @@ guard faults. It was not run again for this document.
 Power
 -----
 
-.. list-table:: Power, run r16
+.. list-table:: Power, run r17eco
    :header-rows: 1
 
    * - Scenario
@@ -665,40 +669,52 @@ Power
      - Source
    * - Workload: the bench run workload, 24 codewords back to back, with the activities that
        sign-off simulated, typical corner
-     - 121.4 mW (clock 60.1, registers 37.7, logic 12.2, macros 11.4 mW)
+     - 118.3 mW (clock 56.6, registers 37.3, logic 13.0, macros 11.4 mW)
      - sign-off power
    * - Functional peak: every lane flipping, both Chien units, load and unload, every macro reading
        and writing every cycle, typical corner
-     - 587.4 mW, 734.3 mW at 1.25 times
+     - 586.4 mW, 733.1 mW at 1.25 times
      - ``scripts/check_ir.tcl``
    * - Shift: every scan flop toggling at 50 MHz, macros idle, typical corner
-     - 123.7 mW, 154.6 mW at 1.25 times
+     - 124.1 mW, 155.1 mW at 1.25 times
      - ``scripts/check_ir.tcl``
 
-The workload decodes 24 codewords in 103.7 us with 12.6 uJ.
+The workload decodes 24 codewords in 103.7 us with 12.3 uJ.
 
 
 Open items
 ----------
 
-Run r16 is not signed off. ``signoff/pending`` lists every miss of its sign-off run with its figure
-and cause. In short:
+Run r17eco is not signed off. Its sign-off run ended with the verdict FAIL. Every timing, clock and
+electrical miss of that run is on the pending list (``signoff/pending``), which gives each one with
+its figure and cause. The run failed on items of two kinds outside that list:
 
-* Setup and hold are not met. At slow, setup in func misses by up to 3.567 ns at 1,245 endpoints,
-  and hold by 1.185 ns. At fast, hold in func misses by 0.822 ns at 321 endpoints. In shift, setup
-  misses by 5.092 ns at slow and hold by 2.884 ns, the worst hold between the register port's
-  ``reg_clk`` branch and group 3. No repair ran on the routed layout of r16.
-* Slew and load exceed the Liberty limits on 418 and 215 pins, and one clock buffer drives 32 loads.
-* Clock pin slew is up to 983.8 ps at typical against 150 ps. Port register skew is 0.880 ns at
-  slow in func against 0.5 ns, and 3.133 ns at the register port in shift against 0.6 ns.
-* DRC has 322 markers (TopVia1 and Metal5 at the grid's east edge), and one net breaks the antenna
-  rule. LVS is clean.
-* The IR drop at 1.25 times the functional peak stands in the pending list at 35.04 mV on VDD, the
-  own check's figure, against 24 mV. Scaled to the power that the analysis should have carried, it
-  is 19.5 mV (see `Supply drop`_).
-* Twelve ``scan_in`` ports meet their first flop with no buffer.
+* The pending list that the run read still held rows for DRC (rules TV1.a, TV1.b and M5.b) and for
+  antennas, and nothing failed under them, because DRC and the antenna check are clean on r17eco.
+  Those rows have since been removed from the pending list.
+* The record check found that ``runs/signoff.csv`` still holds the figures of run r16 and lacks
+  ``core_aspect_ratio``. Cell area, worst setup and hold slack, power and wire length of r17eco
+  differ from the recorded figures by more than their tolerance.
 
-Function, equivalence of the final netlist with the RTL, LVS, routing, the grid, power and static IR
-drop at the workload pass in the same sign-off run. Beyond it, the macros' pins have no antenna data
-in their LEF, so no check sees their antenna ratio, and the kit's stricter antenna deck has not been
-run on the GDS.
+The misses on the pending list are, in short:
+
+* Setup in func misses by 0.336 ns at slow at 57 of 17,276 endpoints, and in bist mode by the same.
+  Capture misses by 1.453 ns at slow at 494 endpoints, and shift by 2.478 ns at 1,828 endpoints.
+  ``pl_ready`` and ``st_ready`` are among the func misses (see `Port timing`_).
+* Hold in func misses by 5 ps at fast at one macro address pin of ``u_pin_pair0``. In shift the
+  register port's ``reg_clk`` branch, about 0.8 ns ahead of group 3, misses hold by 0.417 ns at
+  slow at 15 endpoints, and ``reg_rdata`` misses output hold by 0.313 ns at 32 of 147 endpoints.
+  Capture misses hold by 0.129 ns at slow at 18 endpoints.
+* Slew exceeds the Liberty limit on 23 macro input pins at slow (worst 0.886 ns against 0.595 ns on
+  B_BIST_MEN of the ``u_hd_pair0`` macros), and load on 30 macro DOUT pins (worst 91.3 fF against
+  64 fF).
+* Clock pin slew is up to 1,536.9 ps at typical against 150 ps on 46 of 7,478 pins. Port register
+  skew is 0.503 ns at slow in func against 0.5 ns, 0.596 ns in capture, and 0.826 ns on
+  ``shift_clk3`` in shift against 0.6 ns.
+
+Function, equivalence of the final netlist with the RTL, LVS, DRC, antennas, routing, the grid,
+power and static IR drop at the workload pass in the same sign-off run. The project's own checks on
+r17eco pass as well (scan chains, scan shift, four-state reset, hold buffer area, TopMetal2 spacing
+and the IR drop at 1.25 times the functional and shift power). The macros' LEF carries antenna data
+on its pins, so the router's antenna repair and sign-off's antenna check cover them. The kit's
+stricter antenna deck has not been run on the GDS.

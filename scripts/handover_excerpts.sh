@@ -3,7 +3,7 @@
 #
 # Usage: scripts/handover_excerpts.sh SIGNOFF_DIR OWN_CHECKS_DIR IR_DIR RUN COMMIT [OUTPUT_DIR]
 # for example build/signoff/final build/own_checks build/ir r16 c12a52e, from the project's root.
-# OUTPUT_DIR is runs/handover by default, and PATHS sets the paths shown for each check (3).
+# OUTPUT_DIR is runs/handover by default, and PATHS sets the paths shown for each check (1).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -24,7 +24,7 @@ ir_dir=$3
 run=$4
 commit=$5
 out=${6:-runs/handover}
-paths=${PATHS:-3}
+paths=${PATHS:-1}
 [ -n "$run" ] || fail "the run name is empty"
 [ -n "$commit" ] || fail "the commit is empty"
 [[ $paths =~ ^[1-9][0-9]*$ ]] || fail "PATHS must be a positive count, not '$paths'"
@@ -202,11 +202,12 @@ for scenario in func shift; do
 
     # Figures of the scenario, the summary table and the verdict
     awk -v scenario="$scenario" '
-      /^Running scenario / { inside = ($3 == scenario); next }
+      /^Running the .* stage of scenario / { inside = ($NF == scenario); next }
+      /^Running the sources stage/ { inside = 0; next }
       /^scenario +power mW/ { header = $0; inside = 0; next }
-      $1 == scenario && NF == 7 && !inside { row = $0; next }
+      $1 == scenario && NF == 10 && !inside { row = $0; next }
       /^IR (PASS|FAIL) / { verdict = $0; next }
-      inside && /Total power of|Power scaled by|^  Net  |IR drop|Percentage drop|worst drop|^  RESULT / {
+      inside && /Total power of|Set 1\.25 times|^  Net  |IR drop|Percentage drop|worst drop|^  TAP |sources deliver/ {
         line = $0; sub(/^  /, "", line); print line; found++
       }
       END {
