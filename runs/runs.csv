@@ -49,3 +49,4 @@ r18,2026-12-25,f8c7d0c,clock tree,0.001,0.000,-0.262,3,,,,clock net split 195 ne
 r18,2026-12-25,f8c7d0c,detailed route,,,,,,,,stopped at the start (DRT-0222: clock_split_49/X visited by no guide; a split buffer left without load by the macro clock advance)
 r17eco,2026-12-25,34cb960,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,SIGNOFF FAIL on pending rows that no longer fail (drc antenna) and record only; open: slack (shift setup -2.478 and hold -0.417; capture -1.453 / -0.129) clocks (slew 1536.9 ps typ on 46 pins; shift_clk3 port skew 0.826) electrical (23 slew 30 load at SRAM pins); DRC LVS antenna IR clean; own checks 6 of 6 (IR func 14.90 / 14.90 mV; hold buffers 2.46%)
 r18,2026-12-25,e224098,detailed route,,,,,,,,stopped again at the start (DRT-0222 on clkbuf_4_1_0_core_clk, a tree buffer left without load by the macro clock advance); the removal before global route now takes every clock buffer whose output net has no load
+r17eco,2026-12-25,d46a9f6,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,signoff run --record with the pending rows of ca8577f: SIGNOFF OPEN (26 passed; open slack clocks electrical); runs/signoff.csv recorded; hand-over excerpts in runs/handover; make handoff built 22 views in 454 s

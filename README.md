@@ -10,9 +10,9 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Routed layout](runs/layout.png)
 
 **Status: not signed off.** The last layout, run r17eco (run r17 with one timing ECO on its routed
-database), has been judged by a complete `signoff run` in all four modes at the slow, typical and
-fast corners, and the verdict is SIGNOFF OPEN: every miss is listed with its figure and cause in
-`signoff/pending`. DRC, LVS, antennas, routing, the grid, IR, power, function, equivalence and
+database), has been judged by a complete `signoff run --record` in all four modes at the slow,
+typical and fast corners (commit d46a9f6, 1,304 s at 8 jobs), and the verdict is SIGNOFF OPEN, 26
+checks passed: every miss is listed with its figure and cause in `signoff/pending`. DRC, LVS, antennas, routing, the grid, IR, power, function, equivalence and
 crossings pass, and so do all six own checks. Open are setup and hold (func setup -0.336 ns on 57
 endpoints, shift and capture larger), 23 slew and 30 load misses on SRAM pins, the clock pin slew
 limit at the typical corner on 46 pins, and port skew. `make signoff` has not yet been run end to
@@ -83,6 +83,19 @@ Every miss of the last sign-off run stands in `signoff/pending` with its figure 
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - Release 1.0 is not marked, because the design is not signed off.
+
+## Hand-off views
+
+`make handoff` builds the views for chip integration from a flow variant's final database into
+`build/handoff/` (none of them is committed): the GDS as signed off, an abstract LEF with the ten
+TopMetal2 taps as supply pins, Liberty models of func mode and SPEF at the slow, typical and fast
+corners, the netlist with and without supply pins, and each mode's SDC at each corner, listed with
+their sources and checksums in `MANIFEST.txt`. The kit gives one extraction rule set, so the slow
+and fast SPEF are the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
+scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On run r17eco,
+`make handoff FLOW_RESULTS=build/flow/results/ihp-sg13g2/chimaera_ecc/r17eco` built all 22 views in
+454 s. How to integrate the block is in `doc/integration.rst`, and the hand-over excerpts of the
+timing and IR reports of run r17eco are in `runs/handover/`.
 
 ## RTL freeze
 
