@@ -419,6 +419,16 @@ while more than 0.2 ns is missing, and ``sg13g2_buf_16`` stages for the rest. Th
 budgets count from the mean arrival of ``reg_clk`` itself, so func mode loses nothing. On run r17
 five stages took the branch from 0.462 to 2.136 ns against group 3's 2.169 ns.
 
+That left the register port about 0.8 ns early in shift mode (run r17eco: shift hold -0.417 ns,
+shift_clk3 port skew 0.826 ns). Two causes lie outside what func-mode timing measures. Group 3's
+merge gate, an ``sg13g2_or2_1`` placed near the shift clock divider, drives 219 fF to its clock mux
+in 1.04 ns, against 0.33 ns for the register port's, and group 3's port registers, which sign-off's
+port skew compares with the register port's, sit about 0.7 ns after the group's mean. The flow
+therefore puts an ``sg13g2_buf_16`` after each of the five merge gates before the balance, and
+``flow/reg_branch.tcl`` sizes the register port's chain once against the insertion of group 3's port
+registers below their mux, measuring the chain's own delay as it grows. Both were checked on run
+r17's databases outside the flow; no full run has used them yet.
+
 Clock tree stage
 ~~~~~~~~~~~~~~~~
 
@@ -433,6 +443,7 @@ After the tree, ``flow/post_cts.tcl`` takes these steps:
 
 #. Read the constraints again with the tree built, so that the clocks are propagated and the port
    budgets count from the registers' mean arrival.
+#. Buffer the five scan clock merge gates.
 #. Split the clock nets.
 #. Balance the scan groups and the register port branch.
 #. Advance the macro clock. This comes after the balance, because the balance moves the registers'
@@ -449,10 +460,11 @@ Every stage that adds cells (detailed placement, the tree, global route) ends wi
 
 The copy of the constraints that the flow writes after the tree leaves out the disabled gating
 checks, so ``flow/pre_global_route.tcl`` reads ``constraints/flow.sdc`` again before global route.
-It also takes out the tree's delay buffers that drive nothing, until none is left, because the
-macro clock advance moves pins off delay chains and can leave a chain's last buffers without a load.
-The tree's dummy loads stay, because they balance their nets. Run r16 had 63 such buffers, and the
-step took out 7 on run r17.
+It also takes out every clock buffer whose output net has no other pin, until none is left, because
+the macro clock advance moves pins off delay chains, tree nets and split nets and can leave their
+buffers without a load, which the detailed router stops on (DRT-0222, twice on run r18). The tree's
+dummy loads have no output net and stay, because they balance their nets. Run r16 had 63 such
+delay buffers, the step took out 7 on run r17 and 21 on run r18.
 
 Constraints
 ~~~~~~~~~~~
@@ -542,11 +554,13 @@ Flow
    * - ``PRE_GLOBAL_ROUTE_TCL``
      - ``flow/pre_global_route.tcl``, ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
      - the constraints again, the router's capacity reserve, the corrected Metal5 capacitance,
-       removal of delay buffers without a load
+       removal of clock buffers without a load
    * - ``POST_CTS_TCL``
-     - ``flow/post_cts.tcl``, ``flow/clock_leaves.tcl``, ``flow/group_balance.tcl``,
-       ``flow/clock_advance.tcl``, ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
-     - constraints with the tree built, clock net split, scan group and register port balance, macro
+     - ``flow/post_cts.tcl``, ``flow/clock_branches.tcl``, ``flow/clock_leaves.tcl``,
+       ``flow/group_balance.tcl``, ``flow/reg_branch.tcl``, ``flow/clock_advance.tcl``,
+       ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
+     - constraints with the tree built, merge gate buffers, clock net split, scan group and register
+       port balance, macro
        clock advance, timing repair at both corners, global route and repair on its parasitics
 
 Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives

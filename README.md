@@ -11,12 +11,13 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 **Status: not signed off.** The last layout, run r17eco (run r17 with one timing ECO on its routed
 database), has been judged by a complete `signoff run --record` in all four modes at the slow,
-typical and fast corners (commit d46a9f6, 1,304 s at 8 jobs), and the verdict is SIGNOFF OPEN, 26
-checks passed: every miss is listed with its figure and cause in `signoff/pending`. DRC, LVS, antennas, routing, the grid, IR, power, function, equivalence and
-crossings pass, and so do all six own checks. Open are setup and hold (func setup -0.336 ns on 57
-endpoints, shift and capture larger), 23 slew and 30 load misses on SRAM pins, the clock pin slew
-limit at the typical corner on 46 pins, and port skew. `make signoff` has not yet been run end to
-end from a clean checkout, so no figure here comes from one uninterrupted run (see "Open items").
+typical and fast corners (commit d46a9f6, 1,304 s at 8 jobs). The verdict is SIGNOFF OPEN with 26
+checks passed, and every miss is listed with its figure and cause in `signoff/pending`. DRC, LVS,
+antennas, routing, the grid, IR, power, function, equivalence and crossings pass, and so do all six
+own checks. Open are setup and hold (func setup -0.336 ns on 57 endpoints, shift and capture
+larger), 23 slew and 30 load misses on SRAM pins, the clock pin slew limit at the typical corner on
+46 pins, and port skew. `make signoff` has not yet been run end to end from a clean checkout, so no
+figure here comes from one uninterrupted run (see "Open items").
 
 ## Targets and results
 
@@ -150,7 +151,8 @@ does not measure, and each has been seen to fail on a bad input:
 | floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points |
 
 No SDC of this design limits clock slew (`set_max_transition -clock_path`), so there is no own
-check of clock-tree slew; sign-off's electrical check holds every pin, clock pins too, to Liberty.
+check of clock-tree slew. Sign-off's clocks check holds every clock pin to 150 ps at the typical
+corner, and its electrical check holds every pin to Liberty.
 
 ## Tools
 
@@ -172,6 +174,6 @@ fails if a tool is not found.
 | `constraints/` | SDC for the modes func, shift, capture and bist, and `flow.sdc` for the flow |
 | `flow/` | ORFS configuration and hooks (floorplan, pins, power grid, scan, clock tree, routing, ECO) |
 | `signoff/` | sign-off configuration and pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
-| `doc/` | specification, interface, physical design and design review |
-| `runs/` | run table, run records, layout picture and report excerpts |
+| `doc/` | specification, interface, integration notes, physical design and design review |
+| `runs/` | run table, run records, layout picture, sign-off figures and the hand-over excerpts (`runs/handover/`) |
 | `scripts/` | CI checks, the placed-design checks and the own checks |
