@@ -102,3 +102,8 @@ What failed or was not run
 - The merge gate buffers and the register port target of commit e224098 were checked on r17's
   databases outside the flow; no full run has used them.
 - ``make signoff`` was not run end to end from a clean checkout.
+- The stricter copy of the kit's antenna deck (the deck of the kit with protection diodes not
+  counted, run with klayout on r17eco's 6_final.gds in 24 minutes) gave 64 Ant.b markers at 7 gate
+  locations, at (1120, 1384), (1726, 216), (1917, 320), (1964, 320), (1966, 1316) and (2176, 278) um,
+  with the largest per-layer ratio 196.5. Sign-off's antenna check, with diodes counted, passes.
+  These markers were not traced further.

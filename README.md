@@ -78,7 +78,9 @@ Every miss of the last sign-off run stands in `signoff/pending` with its figure 
   route after the reserves of commit f8c7d0c, and the ECO of commit 34cb960.
 - The macros' LEF carries antenna data on every pin (gate area on all 308 inputs, diffusion area on
   all 64 outputs), so the router's antenna repair and sign-off's antenna check cover the macro pins.
-  The kit's stricter antenna deck has not been run on the GDS.
+  The stricter copy of the kit's antenna deck (diodes not counted) was run once on r17eco's GDS
+  (klayout, 24 minutes): 64 Ant.b markers at 7 gates, the largest per-layer ratio 196.5. They are
+  not judged further and not in sign-off.
 - One mutant survives with no test and no proof (Chien unit 1's pin column bit while it waits); two
   others have a written reason in the document "Chimaera-ECC interface", section "Mutants".
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
