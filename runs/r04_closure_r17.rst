@@ -96,9 +96,13 @@ What failed or was not run
   from the global routes for net35365). It was not tried again.
 - Run r18 (clock net split taking every load and the driver into account: 195 nets and 407 buffers,
   then 126 and 260) stopped twice at the start of detailed route with DRT-0222, first on an idle
-  split buffer and then on an idle tree buffer left by the macro clock advance. The removal of idle
-  clock buffers before global route was widened each time; r18's third route was running when this
-  record was written.
+  split buffer and then on an idle tree buffer left by the macro clock advance. With the removal of
+  every idle clock buffer before global route (21 on r18) it routed to 0 violations and 0 antenna
+  nets. Sign-off's clocks, electrical and slack checks on it, with no ECO, gave clock pin slew
+  77.5 ps at typical (met, against 1,536.9 ps on r17eco), but port skew 0.812 ns in func
+  (u_bf_array.lane_group[1].hd_q[3], one split level later than the mean) and 0.866 ns in capture,
+  setup -4.708 ns and 268 slew and 190 load misses before any ECO. No ECO or full sign-off run was
+  made on r18.
 - The merge gate buffers and the register port target of commit e224098 were checked on r17's
   databases outside the flow; no full run has used them.
 - ``make signoff`` was not run end to end from a clean checkout.

@@ -50,3 +50,5 @@ r18,2026-12-25,f8c7d0c,detailed route,,,,,,,,stopped at the start (DRT-0222: clo
 r17eco,2026-12-25,34cb960,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,SIGNOFF FAIL on pending rows that no longer fail (drc antenna) and record only; open: slack (shift setup -2.478 and hold -0.417; capture -1.453 / -0.129) clocks (slew 1536.9 ps typ on 46 pins; shift_clk3 port skew 0.826) electrical (23 slew 30 load at SRAM pins); DRC LVS antenna IR clean; own checks 6 of 6 (IR func 14.90 / 14.90 mV; hold buffers 2.46%)
 r18,2026-12-25,e224098,detailed route,,,,,,,,stopped again at the start (DRT-0222 on clkbuf_4_1_0_core_clk, a tree buffer left without load by the macro clock advance); the removal before global route now takes every clock buffer whose output net has no load
 r17eco,2026-12-25,d46a9f6,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,signoff run --record with the pending rows of ca8577f: SIGNOFF OPEN (26 passed; open slack clocks electrical); runs/signoff.csv recorded; hand-over excerpts in runs/handover; make handoff built 22 views in 454 s
+r18,2026-12-25,552a2a0,detailed route,,,,,0,,,third route after the widened idle clock buffer removal (21 taken out): 0 router violations and 0 antenna nets
+r18,2026-12-25,a44c760,sign-off clocks electrical slack,-4.708,,-0.203,,,,,signoff --only clocks,electrical,slack without an ECO: clock pin slew met (77.5 ps at typ, limit 150; r17eco 1536.9 ps on 46 pins); port skew worse (func 0.812 ns at lane_group[1].hd_q[3]; capture 0.866 ns on 36 of 199); shift_clk3 0.820 ns; 268 slew and 190 load misses and setup -4.708 ns before any ECO

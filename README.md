@@ -66,10 +66,12 @@ Every miss of the last sign-off run stands in `signoff/pending` with its figure 
   rest comes before the clock muxes, where group 3's merge gate (an `sg13g2_or2_1`) drives 219 fF in
   1.04 ns. The flow now buffers every merge gate and sizes the branch against group 3's port
   registers (commit e224098), but no run has used it.
-- Clock pin slew at the typical corner is 1,536.9 ps on 46 pins, on tree nets that mix sinks and
-  leaf buffers about 1 mm from their driver, which the first form of the clock net split (run r17)
-  skipped. Its later form split 195 nets in run r18, which was routing when this was written and has
-  no sign-off run.
+- Clock pin slew at the typical corner is 1,536.9 ps on 46 pins of r17eco, on tree nets that mix
+  sinks and leaf buffers about 1 mm from their driver, which the first form of the clock net split
+  (run r17) skipped. Its later form split 195 nets in run r18, whose routed layout meets the limit
+  (77.5 ps at typical, sign-off's clocks check on r18 without an ECO), but there the added level put
+  some port registers later: port skew 0.812 ns in func and 0.866 ns in capture. r18 has had no ECO
+  and no full sign-off run.
 - 23 slew and 30 load misses remain, all at SRAM pins (shared enables of a macro pair and DOUT
   loads over 64 fF).
 - `make signoff` (flow, checks, ECO, sign-off with `--record`, own checks) has not been run end to
