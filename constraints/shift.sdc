@@ -79,3 +79,21 @@ set shift_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to $shift_clocks
 # With core_clk stopped, the hold checks from the macros to the shifting flops mean nothing
 set_false_path -hold -from [get_clocks core_clk] -to $shift_clocks
+
+# Functional data into the scan flops and the data clock gates
+# While shifting, every scan flop captures its scan input SCD and never D, and every clock gate
+# outside the scan clock unit is open whatever its GATE input: scan_en, held at 1 above, drives the
+# SCE pin of each scan flop and of each of those gates through buffers only (the own scan chain
+# check walks every such enable back to the port and fails otherwise), and the gate-level shift run
+# moves every chain through unchanged while the functional logic toggles. The paths into the D and
+# GATE pins therefore carry nothing in this mode; between shift groups they would have only the
+# 5 ns between two phases. Their setup checks from the shift clocks are removed; the bound on the
+# macro paths above and every hold check stay.
+set shift_unused_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] \
+  -filter "lib_pin_name == D"]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {
+  if {![string match u_scan_clock.* [get_full_name $cell]]} {
+    lappend shift_unused_pins [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+  }
+}
+set_false_path -setup -from $shift_clocks -to $shift_unused_pins

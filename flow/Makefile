@@ -49,11 +49,17 @@ ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_START ?= 5_route
 ECO_WORK ?= $(FLOW_WORK)
 ECO_SPEF_DIR ?=
-ECO_HOLD_MARGIN ?= 0.02
+ECO_HOLD_MARGIN ?= 0.05
+# The ECO estimates the nets that it changes on their global routes: run r17eco met setup by
+# 0.000 ns in that estimate and missed by 0.336 ns at sign-off, so it repairs to a margin
+ECO_SETUP_MARGIN ?= 0.3
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
+ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 

@@ -58,13 +58,26 @@ foreach corner {slow fast} {
 report_slack "Before the ECO"
 step_done "Reading the parasitics"
 
+# Bring the registers on port paths near their clock's mean arrival, in two passes
+source [file join [file dirname [info script]] port_skew.tcl]
+set moved [port_skew_repair]
+incr moved [port_skew_repair]
+utl::info FLW 964 "Moved $moved port registers' clock pins."
+report_slack "After the port register moves"
+step_done "Port register skew"
+
 # Repair slew, load and fanout, then setup, then hold. The unbuffering move crashed the resizer on
 # this layout (signal 11 in stitchTrees), so setup is repaired by sizing, pin swaps and buffering.
-repair_design -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 report_slack "After repair_design"
 step_done "repair_design"
 
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer" -verbose
+# Give each SRAM pin that is still over its slew or load limit a buffer of its own
+source [file join [file dirname [info script]] macro_pins.tcl]
+utl::info FLW 965 "Buffered [macro_pin_buffers] SRAM pins."
+report_slack "After the SRAM pin buffers"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
 report_slack "After setup repair"
 step_done "Setup repair"
 

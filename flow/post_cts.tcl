@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 foreach merge {gen_group\\\[0\\\].u_merge gen_group\\\[1\\\].u_merge gen_group\\\[2\\\].u_merge gen_group\\\[3\\\].u_merge u_reg_merge} {
   delay_clock_branch [clock_mux "u_scan_clock.$merge.u_cell"] clk_merge sg13g2_buf_16
 }
+estimate_parasitics -placement
 
 # Split the sparse leaves, balance the scan groups and the register port branch, clock the macros
 # ahead of the registers' new mean, then split the nets that the macro advance lengthened

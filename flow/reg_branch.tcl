@@ -61,3 +61,7 @@ foreach {master step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.2 sg13g2_
 }
 utl::info FLW 987 [format "Register port branch: %d stages added, %.3f ns against a gap of %.3f ns." \
   $stages $added $gap]
+
+# Estimate the new nets before any later step edits the tree: remove_buffers stops on nets that
+# carry no estimate (EST-0104)
+estimate_parasitics -placement

@@ -4,7 +4,11 @@
 # CHECK_ODB set to a database after scan stitching. Walks every chain from scan_in[k] to scan_out[k]
 # through buffers and fails on a broken chain, a flop outside chain k's group k / 4, a flop in two
 # chains, a scan flop in no chain, a chain ending on a synchronizer's first stage, or chains that
-# differ by more than one flop.
+# differ by more than one flop, or a scan enable that is not the scan_en port seen through buffers.
+# It also fails on a clock gate outside the scan clock unit whose SCE is not scan_en. These are the
+# proof behind the shift mode's setup exception on the scan flops' D pins and those gates' GATE
+# pins: with scan_en held at 1, every chained flop captures SCD and never D, and every such gate is
+# open.
 source [file join [file dirname [info script]] .. flow scan_groups.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -41,6 +45,33 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# Return the port that drives a net through buffers and delay cells, or the driving pin's name
+proc driver_through_buffers {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "no driver on [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "[$inst getName]/A unconnected"
+    }
+  }
+  return "a buffer chain deeper than 64"
+}
+
 # Collect the scan flops and their groups
 set group_of [dict create]
 set flop_count 0
@@ -58,6 +89,7 @@ if {$flop_count == 0} {
 # Walk every chain
 set seen [dict create]
 set lengths {}
+set enabled 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set group [expr {$chain / 4}]
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -105,6 +137,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set enable [[$inst findITerm SCE] getNet]
     if {$enable eq "NULL"} {
       fail "chain $chain: $name has no scan enable"
+    } else {
+      set source [driver_through_buffers $enable]
+      if {$source ne "scan_en"} {
+        fail "chain $chain: the scan enable of $name comes from $source, not scan_en"
+      } else {
+        incr enabled
+      }
     }
     incr length
     set last $name
@@ -119,6 +158,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   puts [format "chain %2d group %d: %d flops, last %s" $chain $group $length $last]
   lappend lengths $length
+}
+
+# Check that scan_en opens every clock gate outside the scan clock unit
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  if {[string match u_scan_clock.* [$inst getName]]} continue
+  set enable [[$inst findITerm SCE] getNet]
+  set source [expr {$enable eq "NULL" ? "nothing" : [driver_through_buffers $enable]}]
+  if {$source ne "scan_en"} {
+    fail "the scan enable of clock gate [$inst getName] comes from $source, not scan_en"
+  }
+  incr gates
+}
+puts "Clock gates outside the scan clock unit: $gates"
+if {$gates == 0} {
+  fail "no clock gates outside the scan clock unit"
 }
 
 # Check that every scan flop is in a chain and that the chains are balanced
@@ -139,4 +195,4 @@ if {$failures} {
   puts "SCAN CHAINS FAIL: $failures failures"
   exit 1
 }
-puts "SCAN CHAINS PASS: 16 chains, [dict size $seen] flops"
+puts "SCAN CHAINS PASS: 16 chains, [dict size $seen] flops, $enabled scan enables and $gates clock gate enables from scan_en"

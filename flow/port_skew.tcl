@@ -1,0 +1,201 @@
+# Port register skew on the routed layout
+#
+# Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival at them.
+# The clock net split leaves a few of them behind a split buffer at the end of a long wire (run r18:
+# u_bf_array.lane_group[1].hd_q[3] 0.81 ns late, its split buffer 0.51 ns behind a 0.35 pF wire).
+# Move each register that is more than 0.3 ns from the mean onto a clock net of the same clock
+# branch (the same gate, mux or port above it through buffers only, so that the register keeps its
+# clock and its gating) within 300 um that has room for one more load and brings it at least
+# 0.15 ns nearer to the mean, weighing 100 um of new wire as 0.1 ns. Sourced by eco.tcl with the
+# extracted parasitics read; the moved pins' nets are then rerouted with every other changed net.
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+set ::port_skew_limit 0.30
+set ::port_skew_gain 0.15
+set ::port_skew_reach 300.0
+set ::port_skew_fanout 8
+
+# Return the cell, port or pin above a clock net through buffers only
+proc port_skew_branch {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return "cell [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Return the registers on paths from the input ports and to the output ports, scan ports included
+# (a chain's last flop drives its scan_out), the clock, test mode, scan enable and reset ports left
+# out
+proc port_skew_registers {} {
+  set skip {core_clk reg_clk scan_clk scan_en test_mode core_rst_n reg_rst_n}
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $skip $name] < 0} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    lappend outputs $port
+  }
+  set names [dict create]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ni {D SCD}} continue
+    dict set names [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
+    dict set names [sta::sta_to_db_inst $cell] 1
+  }
+  return [dict keys $names]
+}
+
+proc port_skew_mean {registers clock} {
+  set sum 0.0
+  set count 0
+  foreach inst $registers {
+    set time [clock_arrival [$inst getName]/CLK $clock]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Return the clock nets of a clock, each with its branch, its load count and its loads' pins and
+# places: every net driven by a buffer that the clock reaches, macro clock nets left out
+proc port_skew_nets {clock} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set macro 1
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [$inst getLocation] x y
+      }
+      lappend loads [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    if {$driver eq "" || $macro || ![llength $loads]} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[clock_arrival [lindex $loads 0 0] $clock] eq ""} continue
+    lappend nets [list $net [port_skew_branch $net] [llength $loads] $loads]
+  }
+  return $nets
+}
+
+# Return the clock's arrival at the load of a net nearest to a place, and the distance in um
+proc port_skew_nearest {loads x y clock} {
+  set best ""
+  set best_distance 1e12
+  foreach load $loads {
+    lassign $load pin load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $pin
+      set best_distance $distance
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [clock_arrival $best $clock] [expr {$best_distance / double($dbu)}]]
+}
+
+proc port_skew_repair {} {
+  set registers [port_skew_registers]
+  set moved 0
+  foreach clock {core_clk reg_clk} {
+    set mine {}
+    foreach inst $registers {
+      if {[clock_arrival [$inst getName]/CLK $clock] ne ""} {
+        lappend mine $inst
+      }
+    }
+    set mean [port_skew_mean $mine $clock]
+    if {$mean eq ""} continue
+    set nets ""
+    foreach inst $mine {
+      set iterm [$inst findITerm CLK]
+      set time [clock_arrival [$inst getName]/CLK $clock]
+      if {abs($time - $mean) <= $::port_skew_limit} continue
+      if {$nets eq ""} {
+        set nets [port_skew_nets $clock]
+      }
+      set branch [port_skew_branch [$iterm getNet]]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_cost 1e9
+      foreach entry $nets {
+        lassign $entry net net_branch count loads
+        if {$net_branch ne $branch || $net eq [$iterm getNet] || $count >= $::port_skew_fanout} continue
+        lassign [port_skew_nearest $loads $x $y $clock] net_time distance
+        if {$net_time eq "" || $distance > $::port_skew_reach} continue
+        if {abs($net_time - $mean) > abs($time - $mean) - $::port_skew_gain} continue
+        set cost [expr {$distance / 1000.0 + abs($net_time - $mean)}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 962 [format "Port register %s arrives %.3f ns from the %s mean, and no clock net of its branch within %.0f um can take it." \
+          [$inst getName] [expr {$time - $mean}] $clock $::port_skew_reach]
+        continue
+      }
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $best
+      set after [clock_arrival [$inst getName]/CLK $clock]
+      utl::info FLW 961 [format "Port register %s moved from %s to %s: %.3f -> %.3f ns from the %s mean." \
+        [$inst getName] [$old getName] [$best getName] [expr {$time - $mean}] [expr {$after - $mean}] $clock]
+      # Count the new load, so that no net takes more than the fanout limit
+      set index 0
+      foreach entry $nets {
+        if {[lindex $entry 0] eq $best} {
+          lset nets $index 2 [expr {[lindex $entry 2] + 1}]
+        }
+        incr index
+      }
+      incr moved
+    }
+    utl::info FLW 960 [format "Port registers of %s: %d, mean %.3f ns at slow, spread now %.3f to %.3f ns from the mean." \
+      $clock [llength $mine] [port_skew_mean $mine $clock] \
+      [expr {[tcl::mathfunc::min {*}[lmap inst $mine {clock_arrival [$inst getName]/CLK $clock}]] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}[lmap inst $mine {clock_arrival [$inst getName]/CLK $clock}]] - $mean}]]
+  }
+  return $moved
+}
