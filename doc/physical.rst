@@ -507,6 +507,20 @@ shift mode the paths between the macros (``core_clk``, stopped by the tester) an
 flops are bounded alike. The synchronizers' first stages and the shift clock divider are kept out
 of scan replacement, so that no chain passes through them.
 
+In shift mode the setup checks from the shift clocks into the D pins of the scan flops and into the
+GATE pins of the clock gates outside the scan clock unit are removed (``set_false_path -setup``);
+their hold checks and the macro bound stay. While shifting, ``scan_en`` is 1, every scan flop
+captures its SCD input and every such clock gate is open whatever its GATE input, so those pins
+carry nothing that is captured; between shift groups those paths would have only the 5 ns between
+two phases. The proof is structural: ``scripts/check_scan_chains.tcl`` walks the SCE pin of every
+chained flop and of every such clock gate back through buffers to the ``scan_en`` port and fails
+otherwise (it failed on a copy of run r17eco's database with one flop's and, separately, one gate's
+SCE moved to ``test_mode``). The gate-level shift run (``scripts/run_scan_shift.sh``) shifts every
+chain through unchanged with the functional logic running. On run r17eco's layout the exception
+took shift-mode setup at slow from -2.478 ns on 1,828 endpoints to -1.712 ns on 7 endpoints, all
+GATE pins, which the exception now covers too; with the first form it also removed the macro bound,
+which sign-off's check ``constrained`` reported, and it now starts only from the shift clocks.
+
 Flow
 ----
 
@@ -681,10 +695,20 @@ sessions:
    writes one SPEF per corner with the capacitance scaled by 1.12 at slow and 0.88 at fast, as
    sign-off scales it, and reports the slack.
 #. ``flow/eco.tcl`` removes the fill cells, estimates every net on its global route and reads the
-   SPEF over that estimate. It repairs slew, load and fanout, then setup by sizing, pin swaps and
-   buffering, then hold with a margin of 0.02 ns. The untouched cells are locked while the new and
-   resized cells are legalized, the wires of every changed net are taken up, and the router and up
-   to three rounds of antenna repair run. Fill cells follow, and ``6_1_fill.odb`` is written.
+   SPEF over that estimate. In two passes ``flow/port_skew.tcl`` moves each register on a port path
+   (the registers that a path from an input port reaches, and those that start a path to an output
+   port, scan ports included) that is more than 0.3 ns from its clock's mean arrival onto another
+   clock net of the same branch: a net below the same clock gate, mux or port through buffers only,
+   so that the register keeps its clock and gating, within 300 um, with fewer than 8 loads, and at
+   least 0.15 ns nearer to the mean. It then repairs slew, load and fanout with 20% margins
+   (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), and ``flow/macro_pins.tcl`` gives each SRAM pin that
+   is still over its slew or load limit a buffer beside it (an input pin one that drives it alone,
+   a DOUT pin one that drives its whole net). Setup follows by sizing, pin swaps and buffering to a
+   margin of 0.3 ns (``ECO_SETUP_MARGIN``; the estimate of run r17eco's ECO met setup by 0.000 ns
+   and sign-off measured -0.336 ns), then hold to 0.05 ns (``ECO_HOLD_MARGIN``). The untouched cells
+   are locked while the new and resized cells are legalized, the wires of every changed net are
+   taken up, and the router and up to three rounds of antenna repair run. Fill cells follow, and
+   ``6_1_fill.odb`` is written.
 #. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
    report and GDS follow.
 

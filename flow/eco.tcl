@@ -48,13 +48,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # them (DRT-1010).
 global_route -start_incremental
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-  } else {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+proc read_eco_spef {} {
+  foreach corner {slow fast} {
+    if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    } else {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in_$corner.spef
+    }
   }
 }
+read_eco_spef
 report_slack "Before the ECO"
 step_done "Reading the parasitics"
 
@@ -63,6 +66,23 @@ source [file join [file dirname [info script]] port_skew.tcl]
 set moved [port_skew_repair]
 incr moved [port_skew_repair]
 utl::info FLW 964 "Moved $moved port registers' clock pins."
+
+# The moves leave the parasitics of the nets they touched invalid, and the resizer then stops
+# (EST-0104) unless every net is estimated again, first on placement and then on the global
+# routes. Annotate the extracted parasitics again, and estimate the touched nets, whose extracted
+# networks lack or keep a moved pin, on their global routes.
+if {$moved} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  read_eco_spef
+  foreach name [lsort -unique $::port_skew_changed] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 966 "No timing net $name to estimate after the port register moves."
+    }
+    est::estimate_parasitic_net $net
+  }
+}
 report_slack "After the port register moves"
 step_done "Port register skew"
 

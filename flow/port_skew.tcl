@@ -14,6 +14,8 @@ set ::port_skew_limit 0.30
 set ::port_skew_gain 0.15
 set ::port_skew_reach 300.0
 set ::port_skew_fanout 8
+# Names of the nets that lost or gained a register
+set ::port_skew_changed {}
 
 # Return the cell, port or pin above a clock net through buffers only
 proc port_skew_branch {net} {
@@ -179,6 +181,7 @@ proc port_skew_repair {} {
       set old [$iterm getNet]
       $iterm disconnect
       $iterm connect $best
+      lappend ::port_skew_changed [$old getName] [$best getName]
       set after [clock_arrival [$inst getName]/CLK $clock]
       utl::info FLW 961 [format "Port register %s moved from %s to %s: %.3f -> %.3f ns from the %s mean." \
         [$inst getName] [$old getName] [$best getName] [expr {$time - $mean}] [expr {$after - $mean}] $clock]
