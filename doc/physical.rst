@@ -699,13 +699,14 @@ sessions:
    (the registers that a path from an input port reaches, and those that start a path to an output
    port, scan ports included) that is more than 0.3 ns from its clock's mean arrival onto another
    clock net of the same branch: a net below the same clock gate, mux or port through buffers only,
-   so that the register keeps its clock and gating, within 300 um, with fewer than 8 loads, and at
-   least 0.15 ns nearer to the mean. It then repairs slew, load and fanout with 20% margins
+   so that the register keeps its clock and gating, within 300 um, with fewer than 8 loads, a slew
+   under 0.12 ns at slow at the load nearest the register, and at least 0.15 ns nearer to the mean. It then repairs slew, load and fanout with 20% margins
    (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), and ``flow/macro_pins.tcl`` gives each SRAM pin that
-   is still over its slew or load limit a buffer beside it (an input pin one that drives it alone,
+   is still within 10% of its slew or load limit a buffer beside it (an input pin one that drives it alone,
    a DOUT pin one that drives its whole net). Setup follows by sizing, pin swaps and buffering to a
    margin of 0.3 ns (``ECO_SETUP_MARGIN``; the estimate of run r17eco's ECO met setup by 0.000 ns
-   and sign-off measured -0.336 ns), then hold to 0.05 ns (``ECO_HOLD_MARGIN``). The untouched cells
+   and sign-off measured -0.336 ns), then hold to 0.12 ns (``ECO_HOLD_MARGIN``; run r18eco3 repaired
+   to 0.05 ns and came out at -0.062 ns at fast). The untouched cells
    are locked while the new and resized cells are legalized, the wires of every changed net are
    taken up, and the router and up to three rounds of antenna repair run. Fill cells follow, and
    ``6_1_fill.odb`` is written.

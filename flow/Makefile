@@ -49,7 +49,7 @@ ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_START ?= 5_route
 ECO_WORK ?= $(FLOW_WORK)
 ECO_SPEF_DIR ?=
-ECO_HOLD_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.12
 # The ECO estimates the nets that it changes on their global routes: run r17eco met setup by
 # 0.000 ns in that estimate and missed by 0.336 ns at sign-off, so it repairs to a margin
 ECO_SETUP_MARGIN ?= 0.3

@@ -5,8 +5,8 @@
 # u_bf_array.lane_group[1].hd_q[3] 0.81 ns late, its split buffer 0.51 ns behind a 0.35 pF wire).
 # Move each register that is more than 0.3 ns from the mean onto a clock net of the same clock
 # branch (the same gate, mux or port above it through buffers only, so that the register keeps its
-# clock and its gating) within 300 um that has room for one more load and brings it at least
-# 0.15 ns nearer to the mean, weighing 100 um of new wire as 0.1 ns. Sourced by eco.tcl with the
+# clock and its gating) within 300 um that has room for one more load, a sharp edge at its load
+# nearest the register, and that brings the register at least 0.15 ns nearer to the mean, weighing 100 um of new wire as 0.1 ns. Sourced by eco.tcl with the
 # extracted parasitics read; the moved pins' nets are then rerouted with every other changed net.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
@@ -14,6 +14,8 @@ set ::port_skew_limit 0.30
 set ::port_skew_gain 0.15
 set ::port_skew_reach 300.0
 set ::port_skew_fanout 8
+# Slew at slow at the candidate's nearest load, well inside sign-off's 150 ps at typical
+set ::port_skew_slew 0.12
 # Names of the nets that lost or gained a register
 set ::port_skew_changed {}
 
@@ -134,7 +136,8 @@ proc port_skew_nearest {loads x y clock} {
     }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [clock_arrival $best $clock] [expr {$best_distance / double($dbu)}]]
+  return [list [clock_arrival $best $clock] [expr {$best_distance / double($dbu)}] \
+    [get_property [get_pins $best] slew_max]]
 }
 
 proc port_skew_repair {} {
@@ -164,8 +167,8 @@ proc port_skew_repair {} {
       foreach entry $nets {
         lassign $entry net net_branch count loads
         if {$net_branch ne $branch || $net eq [$iterm getNet] || $count >= $::port_skew_fanout} continue
-        lassign [port_skew_nearest $loads $x $y $clock] net_time distance
-        if {$net_time eq "" || $distance > $::port_skew_reach} continue
+        lassign [port_skew_nearest $loads $x $y $clock] net_time distance slew
+        if {$net_time eq "" || $distance > $::port_skew_reach || $slew > $::port_skew_slew} continue
         if {abs($net_time - $mean) > abs($time - $mean) - $::port_skew_gain} continue
         set cost [expr {$distance / 1000.0 + abs($net_time - $mean)}]
         if {$cost < $best_cost} {
