@@ -597,7 +597,7 @@ Bench runs
    * - decode
      - the clean, ldpc, fail and r2_1 sets
    * - bch
-     - the bch, r2_3 and pins sets, then each codeword of the locate and slot sets alone from an idle
+     - the bch, r2_3, pins and lookup sets, then each codeword of the locate and slot sets alone from an idle
        block, with the cycles from its last beat to its status word. The status word of locate codeword 1
        must come exactly 120 cycles after that of codeword 0, one cycle for each Chien step between the
        two corrections, because the locate pass ends with its last correction. The status word of slot
@@ -639,7 +639,7 @@ The sign-off mutant check draws its mutants from the RTL with a fixed seed. The 
 cases of the bch run catch three mutants of that draw which the other runs let through: the lane group of
 a pin lookup in Chien unit 0 taken in the wrong state, the taken term of unit 0 stuck at 0 (its locate
 pass then runs to the end), and the lost-slot flag of the issue slot stuck at 0 (unit 0 then keeps the
-slot for all its corrections of one step). Three more survivors are accounted for here.
+slot for all its corrections of one step). Two more survivors are accounted for here.
 
 The inverted clock at the latch gate of BCH word 3 in ``bch_syndrome`` cannot change any port. The gate
 then opens on the falling edge of core_clk, so the latch takes the value that it would take at the next
@@ -655,10 +655,12 @@ without a unit inside a codeword. After the flush the packer must be idle before
 which takes at least five cycles without a unit, and the mutant clears ``pending_bits`` in the first of
 them. The next codeword therefore starts from zero as in the design.
 
-Bit 0 of ``pin_col`` of Chien unit 1 stuck at 1 while the unit waits for its pin lookup is still a
-survivor. It reads the pin word of the odd block column next to an even one, but only for a lookup that
-is not granted in its first cycle (unit 0 requests in the same cycle, or a correction holds pin port A).
-It changes a result only when the two columns differ in pin flags at the located lanes and no other root
-of the word decides the outcome, which needs pins left in the same BCH word by an earlier round of the
-same codeword. None of the sets above, and none of the cases tried while building the pins set, meets
-all of these conditions.
+The lookup set of the bch run catches bit 0 of ``pin_col`` of Chien unit 1 stuck at 1 while the unit
+waits for its pin lookup. With that fault the unit reads the pin word of the odd block column next to
+an even one, but only for a lookup that is not granted in its first cycle. In both codewords of the set,
+two words take four false roots in one Chien step in round 1, and round 2 finds the same roots pinned
+and rejects both words. Unit 1 starts its word 44 cycles after unit 0, and the roots of unit 0's word lie
+44 steps after those of unit 1's, so both units ask for pin port A in the same cycle and unit 1 is
+granted a cycle late. Under the fault it then reads the odd column, which holds no pins at those lanes,
+accepts its word and changes the status word (codeword 0: corrections 23 and uncorrectable 0x04
+instead of 19 and 0x24). The other way to a late grant, a correction holding pin port A, has no case.

@@ -538,6 +538,92 @@ def build_pins(lanes):
     return cases
 
 
+def hidden_errors(rng, k, fakes):
+    """Five positions in word k that the solver takes for the four given ones, or None."""
+    fake_word = sum(1 << q for q in fakes)
+    order = list(range(bch.LENGTH))
+    rng.shuffle(order)
+    for first in order:
+        if first in fakes:
+            continue
+        _, length, degree, roots = bch.analyse(bch.syndromes(fake_word | 1 << first))
+        if length == 4 and degree == 4 and len(roots) == 4:
+            return sorted([first] + roots)
+    return None
+
+
+def build_lookup(lanes):
+    """Pin lookups of Chien unit 1 granted one cycle late, on an even block column."""
+    cases = CaseSet("lookup", lanes, 3, 3)
+    rng = cases.rng
+
+    # Unit 1 starts word b one solver run (44 cycles) after unit 0 starts word a. A root of word a
+    # 44 steps after that of word b then asks for pin port A in the same cycle as unit 1, so unit 1
+    # waits a cycle. The step of word b must lie in an even block column.
+    unit_offset = 44
+
+    for word_a, word_b, step_b in ((2, 5, 10), (1, 6, 36)):
+        step_a = step_b + unit_offset
+        column_b, _ = ldpc.position_of(word_b, 8 * step_b)
+        neighbour = column_b + 1
+        others = [c for c in range(INFO_COLUMNS) if c // 8 not in (word_a, word_b)]
+        clean = cases.codeword()
+
+        def false_roots(k, step):
+            """Four false roots in one step of word k, and five errors that decode to them."""
+            fakes = [8 * step + p for p in sorted(rng.sample(range(8), 4))]
+            hidden = hidden_errors(rng, k, fakes)
+            if hidden is None:
+                return None
+            fake_checks = {check for c, j in word_positions(k, fakes) for check in ldpc.bit_checks(c, j)}
+            if any(set(ldpc.bit_checks(c, j)) & fake_checks for c, j in word_positions(k, hidden)):
+                return None
+            return fakes, hidden
+
+        def propose(_):
+            plan = {k: false_roots(k, step) for k, step in ((word_a, step_a), (word_b, step_b))}
+            if None in plan.values():
+                return None
+            fakes = {k: plan[k][0] for k in plan}
+            errors = [p for k in plan for p in word_positions(k, plan[k][1])]
+            partners = [partner(c, j, others, rng) for c, j in errors]
+            counts = {}
+            for c, _ in partners:
+                counts[c // 8] = counts.get(c // 8, 0) + 1
+            if max(counts.values()) > bch.CORRECTABLE or len(set(partners)) < len(partners):
+                return None
+            received = flip(clean, errors + partners)
+            outcome = cases.trial(received)
+            if outcome.rounds < 2 or outcome.success:
+                return None
+
+            # Round 1 takes both words for the false roots, round 2 finds them pinned
+            first, second = outcome.round_log[0], outcome.round_log[1]
+            taken = {w.word: w.roots for w in first.words if w.accepted}
+            if any(taken.get(k) != fakes[k] for k in fakes):
+                return None
+            if [(w.word, w.roots, w.pinned, w.accepted) for w in second.words] != [
+                (k, fakes[k], fakes[k], False) for k in (word_a, word_b)
+            ]:
+                return None
+
+            # The odd neighbour holds no pin at the lanes of word b
+            lanes_b = {j for _, j in word_positions(word_b, fakes[word_b])}
+            if any(c == neighbour and j in lanes_b for c, j in corrections_of(outcome)):
+                return None
+            if cases.trial(received, reject_pinned=False).status == outcome.status:
+                return None
+            return received, fakes, outcome
+
+        received, fakes, outcome = search("lookup", 100, propose)
+        cases.add(
+            received,
+            f"words {word_a} and {word_b}, false roots {fakes[word_a]} and {fakes[word_b]} "
+            f"(steps {step_a} and {step_b}, column {column_b}), status {outcome.status:08x}",
+        )
+    return cases
+
+
 def build_threshold(name, threshold):
     """Decoding at a low flip threshold, where one unsatisfied check flips a bit."""
 
@@ -590,6 +676,7 @@ BUILDERS = [
     ("locate", build_locate),
     ("slot", build_slot),
     ("pins", build_pins),
+    ("lookup", build_lookup),
     ("threshold1", build_threshold("threshold1", 1)),
     ("threshold0", build_threshold("threshold0", 0)),
 ]

@@ -14,7 +14,8 @@ import ldpc
 from decoder import Chimaera, Decoder, Options, effective_limit, effective_threshold
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-SETS = ["workload", "clean", "ldpc", "bch", "fail", "dr1", "dr6", "r2_1", "r2_3", "frame", "locate", "slot", "pins"]
+SETS = ["workload", "clean", "ldpc", "bch", "fail", "dr1", "dr6", "r2_1", "r2_3", "frame", "locate", "slot", "pins",
+        "lookup"]
 
 FAULTS = {
     "delay 2": {"delay": 2},
