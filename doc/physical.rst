@@ -426,8 +426,18 @@ in 1.04 ns, against 0.33 ns for the register port's, and group 3's port register
 port skew compares with the register port's, sit about 0.7 ns after the group's mean. The flow
 therefore puts an ``sg13g2_buf_16`` after each of the five merge gates before the balance, and
 ``flow/reg_branch.tcl`` sizes the register port's chain once against the insertion of group 3's port
-registers below their mux, measuring the chain's own delay as it grows. Both were checked on run
-r17's databases outside the flow; no full run has used them yet.
+registers below their mux, measuring the chain's own delay as it grows. Run r19 was the first full
+run with both: shift-mode hold at slow met, and 0.062 ns of hold was left at fast.
+
+In test mode every group clock comes through its clock gate, merge gate and merge buffer into input
+A1 of its clock mux, and in functional mode through input A0 straight from the root branch. The tree
+builder balances only the A0 path, so in run r19 the registers were clocked about 0.8 ns later in
+capture mode than in func mode, while the macros kept their functional arrival on the root, and
+capture setup into the macros missed by 0.792 ns. ``flow/capture_balance.tcl`` therefore removes any
+delay buffers that drive a clock gate alone and then adds ``sg13g2_buf_16`` stages ahead of each mux's
+A0 until A1 is within 60 ps of A0 at the slow corner. On r19's placement it added 8, 8, 7 and 8
+stages for the four groups (A1 was 0.735 to 0.781 ns behind) and 5 for the register port (0.461 ns);
+the macro advance that follows then clocks the macros 1 ns ahead of the later mean.
 
 Clock tree stage
 ~~~~~~~~~~~~~~~~
@@ -444,6 +454,7 @@ After the tree, ``flow/post_cts.tcl`` takes these steps:
 #. Read the constraints again with the tree built, so that the clocks are propagated and the port
    budgets count from the registers' mean arrival.
 #. Buffer the five scan clock merge gates.
+#. Delay each clock mux's A0 input to the arrival at its A1 input.
 #. Split the clock nets.
 #. Balance the scan groups and the register port branch.
 #. Advance the macro clock. This comes after the balance, because the balance moves the registers'

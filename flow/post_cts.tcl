@@ -16,6 +16,9 @@ foreach merge {gen_group\\\[0\\\].u_merge gen_group\\\[1\\\].u_merge gen_group\\
 }
 estimate_parasitics -placement
 
+# Clock the registers equally in capture and func mode
+source [file join [file dirname [info script]] capture_balance.tcl]
+
 # Split the sparse leaves, balance the scan groups and the register port branch, clock the macros
 # ahead of the registers' new mean, then split the nets that the macro advance lengthened
 source [file join [file dirname [info script]] clock_leaves.tcl]
