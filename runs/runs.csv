@@ -52,3 +52,7 @@ r18,2026-12-25,e224098,detailed route,,,,,,,,stopped again at the start (DRT-022
 r17eco,2026-12-25,d46a9f6,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,signoff run --record with the pending rows of ca8577f: SIGNOFF OPEN (26 passed; open slack clocks electrical); runs/signoff.csv recorded; hand-over excerpts in runs/handover; make handoff built 22 views in 454 s
 r18,2026-12-25,552a2a0,detailed route,,,,,0,,,third route after the widened idle clock buffer removal (21 taken out): 0 router violations and 0 antenna nets
 r18,2026-12-25,a44c760,sign-off clocks electrical slack,-4.708,,-0.203,,,,,signoff --only clocks,electrical,slack without an ECO: clock pin slew met (77.5 ps at typ, limit 150; r17eco 1536.9 ps on 46 pins); port skew worse (func 0.812 ns at lane_group[1].hd_q[3]; capture 0.866 ns on 36 of 199); shift_clk3 0.820 ns; 268 slew and 190 load misses and setup -4.708 ns before any ECO
+r19a,2026-12-25,1782c3d,clock tree,,,,,,,,first clean-clone make signoff stopped in the clock tree stage (EST-0104 in remove_buffers: the register port branch's new nets had no estimate); fixed by estimating after both branch edits
+r18eco2,2026-12-25,a3cdd6a,eco,,,,,,,,ECO with port register moves on r18's routed database stopped in repair_design (EST-0104 after the odb reconnections)
+r18eco3,2026-12-25,dad1d7c,sign-off slack clocks electrical,-0.128,-0.428,-0.062,,0,,,ECO on r18 (9 port registers moved, 7 SRAM pins buffered): func setup -0.128 / hold -0.062 fast; 1 slew and 2 load misses; func port skew met; clock pin slew 356.9 ps on 3 pins; shift setup met under the D/GATE exception; shift hold -0.499 and capture setup -1.544 (r18 has no merge gate buffers)
+r19,2026-12-25,a3cdd6a+dad1d7c,sign-off,-0.023,-0.026,-0.062,0,0,1155308,71.2,make signoff in a clean clone (flow of a3cdd6a in 61 min; ECO and sign-off after pulling dad1d7c, flow inputs unchanged): SIGNOFF OPEN 25 passed; open: capture setup -0.792 (120) and port skew 0.534; shift hold -0.062 fast; output hold capture -0.047 fast; clock pin slew 346.0 ps on 3 pins; 1 load miss (65.65 fF); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.06%)

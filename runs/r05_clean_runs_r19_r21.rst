@@ -1,0 +1,77 @@
+Clean runs r19 to r21
+=====================
+
+Runs r19, r20 and r21 are ``make signoff`` in fresh clones of the repository with an empty build
+folder, at 8 threads. r18eco2 and r18eco3 tried the new ECO steps on run r18's routed database first.
+
+What changed
+------------
+
+The shift-mode constraints remove the setup checks from the shift clocks into the D pins of the scan
+flops and the GATE pins of the data clock gates, which capture nothing while ``scan_en`` is high. The
+scan chain check now walks every such SCE pin back to ``scan_en``, which is the proof. On r17eco's
+layout shift setup went from -2.478 ns on 1,828 endpoints to -1.712 ns on 7 GATE pins with the D pins
+alone, and met on r18eco3 with both.
+
+The ECO gained three steps. Port registers more than 0.3 ns from their clock's mean are moved to a
+nearby clock net of the same branch, SRAM pins near their slew or load limit get a buffer of their
+own, and setup and hold are repaired to margins (0.3 ns and 0.12 ns) that cover the gap between the
+ECO's estimate and extraction. The first form stopped in ``repair_design`` (EST-0104) after the
+moves, because the reconnected nets' parasitics were invalid; the ECO now estimates every net again
+and reads the extracted SPEF once more.
+
+The first clean clone (r19a, commit 1782c3d) stopped in the clock tree stage with the same message in
+``remove_buffers``: the register port branch's new delay stages had no estimate. Both branch edits now
+estimate afterwards.
+
+r18eco3 and r19
+---------------
+
+r18eco3 is r18's routed database with the ECO of commit dad1d7c (``signoff --only slack,clocks,
+electrical,constrained,exceptions``). r19 is the flow of commit a3cdd6a, built in a clean clone in
+61 minutes; its ECO stage stopped with EST-0104 and ran again after the clone was brought to
+dad1d7c, which changed only the ECO's scripts, so make rebuilt none of the flow stages.
+
+.. list-table:: Sign-off figures (ns unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - r17eco
+     - r18eco3
+     - r19
+   * - Func setup at slow (endpoints)
+     - -0.336 (57)
+     - -0.128 (7)
+     - -0.023 (2)
+   * - Func hold at fast
+     - -0.005
+     - -0.062
+     - met
+   * - Shift setup / hold at slow
+     - -2.478 / -0.417
+     - met / -0.499
+     - met / met (-0.062 at fast)
+   * - Capture setup at slow (endpoints)
+     - -1.453 (494)
+     - -1.544 (717)
+     - -0.792 (120)
+   * - Clock pin slew at typical (pins)
+     - 1,536.9 ps (46)
+     - 356.9 ps (3)
+     - 346.0 ps (3)
+   * - Port skew func / capture / shift_clk3
+     - 0.503 / 0.596 / 0.826
+     - met / 0.673 / 0.816
+     - met / 0.534 / met
+   * - Slew / load misses at slow
+     - 23 / 30
+     - 1 / 2
+     - 0 / 1
+
+In r19 the scan clock merge buffers and the register port target closed shift-mode hold at slow and
+shift_clk3 port skew. Capture setup missed into the macros: in test mode every group clock runs
+through its clock gate, merge gate and merge buffer, which reached the muxes 0.46 to 0.78 ns after the
+functional path, while the macros keep their functional arrival. Commit 4fa454e delays each mux's A0
+input to its A1 arrival (run r21). The three clock pins over the slew limit sit on a net that a port
+register had been moved to, driven across a long wire; the moves now skip clock nets with a slew over
+0.12 ns at slow at their nearest load (run r20).
