@@ -39,34 +39,42 @@ dad1d7c, which changed only the ECO's scripts, so make rebuilt none of the flow 
      - r17eco
      - r18eco3
      - r19
+     - r20
    * - Func setup at slow (endpoints)
      - -0.336 (57)
      - -0.128 (7)
      - -0.023 (2)
+     - -0.233 (3)
    * - Func hold at fast
      - -0.005
      - -0.062
+     - met
      - met
    * - Shift setup / hold at slow
      - -2.478 / -0.417
      - met / -0.499
      - met / met (-0.062 at fast)
+     - met / met (-0.064 at fast)
    * - Capture setup at slow (endpoints)
      - -1.453 (494)
      - -1.544 (717)
      - -0.792 (120)
+     - -0.846 (143)
    * - Clock pin slew at typical (pins)
      - 1,536.9 ps (46)
      - 356.9 ps (3)
      - 346.0 ps (3)
+     - met (81.2 ps)
    * - Port skew func / capture / shift_clk3
      - 0.503 / 0.596 / 0.826
      - met / 0.673 / 0.816
      - met / 0.534 / met
+     - 0.545 / 0.573 / met
    * - Slew / load misses at slow
      - 23 / 30
      - 1 / 2
      - 0 / 1
+     - 1 / 2
 
 In r19 the scan clock merge buffers and the register port target closed shift-mode hold at slow and
 shift_clk3 port skew. Capture setup missed into the macros: in test mode every group clock runs
@@ -75,3 +83,14 @@ functional path, while the macros keep their functional arrival. Commit 4fa454e 
 input to its A1 arrival (run r21). The three clock pins over the slew limit sit on a net that a port
 register had been moved to, driven across a long wire; the moves now skip clock nets with a slew over
 0.12 ns at slow at their nearest load (run r20).
+
+r20
+---
+
+r20 is commit 05db6af, ``make signoff`` from start to end in a clean clone in 1 h 54 min (flow and checks 55 min,
+ECO 29 min, sign-off 19 min, own checks 12 min): SIGNOFF OPEN with 25 checks passed, and all six own
+checks pass. The skipped clock nets closed the clock pin slew (81.2 ps at typical), but
+``lane_group[1].hd_q[3]`` then found no net to move to and set func port skew at 0.545 ns. The ECO's
+setup repair stopped at -0.093 ns on its estimate (RSZ-0062), and sign-off measured -0.233 ns on three
+endpoints. The SRAM pin buffers left one slew miss (0.598 ns against 0.595 ns) and one DOUT load of
+71.4 fF.

@@ -9,84 +9,75 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The last layout, run r17eco (run r17 with one timing ECO on its routed
-database), has been judged by a complete `signoff run --record` in all four modes at the slow,
-typical and fast corners (commit d46a9f6, 1,304 s at 8 jobs). The verdict is SIGNOFF OPEN with 26
+**Status: not signed off.** `make signoff` ran from start to end in a clean clone with an empty build
+folder at commit 05db6af (run r20, 1 h 54 min at 8 threads). The verdict is SIGNOFF OPEN with 25
 checks passed, and every miss is listed with its figure and cause in `signoff/pending`. DRC, LVS,
-antennas, routing, the grid, IR, power, function, equivalence and crossings pass, and so do all six
-own checks. Open are setup and hold (func setup -0.336 ns on 57 endpoints, shift and capture
-larger), 23 slew and 30 load misses on SRAM pins, the clock pin slew limit at the typical corner on
-46 pins, and port skew. `make signoff` has not yet been run end to end from a clean checkout, so no
-figure here comes from one uninterrupted run (see "Open items").
+antennas, routing, the grid, IR, power, function (bench, gate-level simulation with memory BIST,
+mutants, coverage), equivalence and crossings pass, and so do all six own checks. Open are capture
+setup into the macros (-0.846 ns), func setup (-0.233 ns on 3 endpoints), shift hold at the fast
+corner (-0.064 ns), port skew (0.545 ns func, 0.573 ns capture) and 1 slew and 2 load misses.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). Run r17eco is the layout of commit 34cb960's flow with one ECO round; the
-flow changes of commit e224098 (merge gate buffers, register port target) have not run yet.
+in `runs/signoff.csv`). Run r20 is `make signoff` at commit 05db6af in a clean clone. The bench's
+lookup set (commit fa882ee) came later, and the sign-off mutant check has not run with it.
 
 | target | required | measured | source |
 |---|---|---|---|
 | Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run |
 | Bench runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r17eco |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off mutants, run r17eco |
-| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r17eco |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r17eco |
-| Setup, func, slow corner | WNS >= 0 | -0.336 ns, 57 endpoints | sign-off slack, run r17eco |
-| Hold, func | WNS >= 0 | +0.051 ns at slow, -0.005 ns at fast (1 endpoint) | sign-off slack, run r17eco |
-| Setup and hold in shift, capture and bist | met | shift -2.478 / -0.417 ns, capture -1.453 / -0.129 ns, bist as func | sign-off slack, run r17eco |
-| Slew, load, fanout | Liberty's limits | 23 slew and 30 load misses at slow, all on SRAM pins; fanout met | sign-off electrical, run r17eco |
-| Clock pin slew at typical | 150 ps | 1,536.9 ps on 46 of 7,478 pins | sign-off clocks, run r17eco |
-| Port skew | 0.5 ns func, 0.6 ns shift | 0.503 ns func, 0.826 ns at shift_clk3 | sign-off clocks, run r17eco |
-| Global-route overflow | 0 | 0 | run r17 |
-| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r17eco |
-| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r17 |
-| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r17eco |
-| Hold buffers | under 10% of cell area | 2.46% (1,730 buffers) | `scripts/check_hold_buffers.tcl`, run r17eco |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 14.90 mV, VSS 14.90 mV | `scripts/check_ir.tcl`, run r17eco |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.20 mV, VSS 5.19 mV | `scripts/check_ir.tcl`, run r17eco |
-| Static IR drop at the workload's power | 1.6% | 0.33% (3.98 mV at 118.3 mW) | sign-off ir, run r17eco |
-| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r17eco |
-| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r17eco |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r17eco |
+| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r20 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off mutants, run r20 |
+| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r20 |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r20 |
+| Setup, func, slow corner | WNS >= 0 | -0.233 ns, 3 endpoints | sign-off slack, run r20 |
+| Hold, func | WNS >= 0 | +0.126 ns at slow, +0.082 ns at fast | sign-off slack, run r20 |
+| Setup and hold in shift, capture and bist | met | shift met / -0.064 ns at fast, capture -0.846 / +0.029 ns, bist as func | sign-off slack, run r20 |
+| Slew, load, fanout | Liberty's limits | 1 slew miss (SRAM B_DIN, 0.598 ns against 0.595 ns) and 2 load misses (a flop output at 334.5 fF, an SRAM DOUT at 71.4 fF) at slow; fanout met | sign-off electrical, run r20 |
+| Clock pin slew at typical | 150 ps | 81.2 ps | sign-off clocks, run r20 |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.545 ns func, 0.573 ns capture, shift met | sign-off clocks, run r20 |
+| Global-route overflow | 0 | 0 | run r20 |
+| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r20 |
+| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r20 |
+| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r20 |
+| Hold buffers | under 10% of cell area | 2.75% (1,958 buffers) | `scripts/check_hold_buffers.tcl`, run r20 |
+| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 19.60 mV, VSS 15.00 mV | `scripts/check_ir.tcl`, run r20 |
+| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.13 mV, VSS 5.20 mV | `scripts/check_ir.tcl`, run r20 |
+| Static IR drop at the workload's power | 1.6% | 0.34% (4.07 mV at 124.7 mW) | sign-off ir, run r20 |
+| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r20 |
+| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r20 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r20 |
 | `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI |
 
 ## Open items
 
 Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause. In short:
 
-- Setup and hold are not met. One ECO round on r17's routed layout took func setup from -2.887 to
-  -0.336 ns, and a second round stopped in `repair_design` (RSZ-0074, no tree from the global
-  routes for one net). Shift-mode setup counts the D pins of scan flops between shift groups, which
-  capture nothing while `scan_en` is high; no constraint says so yet.
-- The register port's branch of `shift_clk3` (design review DR-11) is still about 0.8 ns early in
-  shift mode: shift hold -0.417 ns, output hold on `reg_rdata` -0.313 ns, port skew 0.826 ns. The
-  group balance now delays that branch, which took the offset from about 3 ns (r16) to 0.8 ns. The
-  rest comes before the clock muxes, where group 3's merge gate (an `sg13g2_or2_1`) drives 219 fF in
-  1.04 ns. The flow now buffers every merge gate and sizes the branch against group 3's port
-  registers (commit e224098), but no run has used it.
-- Clock pin slew at the typical corner is 1,536.9 ps on 46 pins of r17eco, on tree nets that mix
-  sinks and leaf buffers about 1 mm from their driver, which the first form of the clock net split
-  (run r17) skipped. Its later form split 195 nets in run r18, whose routed layout meets the limit
-  (77.5 ps at typical, sign-off's clocks check on r18 without an ECO), but there the added level put
-  some port registers later: port skew 0.812 ns in func and 0.866 ns in capture. r18 has had no ECO
-  and no full sign-off run.
-- 23 slew and 30 load misses remain, all at SRAM pins (shared enables of a macro pair and DOUT
-  loads over 64 fF).
-- `make signoff` (flow, checks, ECO, sign-off with `--record`, own checks) has not been run end to
-  end from a clean checkout. Run r17eco was built in stages with the committed settings at 8 threads:
-  synthesis, floorplan, placement and tree of r17 (commit 62d71fb), its global route and detailed
-  route after the reserves of commit f8c7d0c, and the ECO of commit 34cb960.
-- The macros' LEF carries antenna data on every pin (gate area on all 308 inputs, diffusion area on
-  all 64 outputs), so the router's antenna repair and sign-off's antenna check cover the macro pins.
-  The stricter copy of the kit's antenna deck (diodes not counted) was run once on r17eco's GDS
-  (klayout, 24 minutes): 64 Ant.b markers at 7 gates, the largest per-layer ratio 196.5. They are
-  not judged further and not in sign-off.
-- One mutant survives with no test and no proof (Chien unit 1's pin column bit while it waits); two
-  others have a written reason in the document "Chimaera-ECC interface", section "Mutants".
+- Capture setup misses into the macros by 0.846 ns (run r20). In test mode the group clocks run
+  through the clock gates, merge gates and merge buffers, which reached the clock muxes 0.46 to
+  0.78 ns after the functional path, while the macros keep their functional arrival. Commit 4fa454e
+  delays each mux's functional input to its test-mode arrival (run r21, see below).
+- Func setup misses by 0.233 ns on 3 endpoints. The ECO's setup repair stopped at -0.093 ns on its own
+  estimate (RSZ-0062), and a second ECO round on an ECO's output stops in `repair_design` (RSZ-0074).
+- Shift hold misses by 0.064 ns at the fast corner on the register port (design review DR-11); at
+  slow it is met since the scan clock merge gates are buffered.
+- Port skew: `u_bf_array.lane_group[1].hd_q[3]` is clocked 0.545 ns after the func mean (0.573 ns in
+  capture). In run r18 the same register sat behind a clock split buffer at the end of a 0.35 pF wire.
+  The ECO's port register moves now skip nets with soft edges, and found no other net of its branch.
+- One slew miss (0.598 ns against 0.595 ns at an SRAM B_DIN) and two load misses remain. The ECO
+  buffers SRAM pins within 10% of their limits on its estimate, and these came out over once routed.
+- The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
+  removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
+  walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
+- The macros' LEF carries antenna data on every pin, so the router's antenna repair and sign-off's
+  antenna check cover the macro pins. The stricter copy of the kit's antenna deck (diodes not
+  counted) was run once, on r17eco's GDS: 64 Ant.b markers at 7 gates, the largest per-layer ratio
+  196.5. It has not run on r20, and its markers are not judged further.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
+- `signoff` compares the lock only from the working copy beside the specification's folder, so in the
+  clean clones of r19 to r21 its lock check was not applicable; it passes in the working copy.
 - Release 1.0 is not marked, because the design is not signed off.
 
 ## Hand-off views
@@ -100,7 +91,7 @@ and fast SPEF are the nominal extraction with the capacitance scaled by 1.12 and
 scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On run r17eco,
 `make handoff FLOW_RESULTS=build/flow/results/ihp-sg13g2/chimaera_ecc/r17eco` built all 22 views in
 454 s. How to integrate the block is in `doc/integration.rst`, and the hand-over excerpts of the
-timing and IR reports of run r17eco are in `runs/handover/`.
+timing and IR reports of run r20 are in `runs/handover/`. `make handoff` has not run on r20.
 
 ## RTL freeze
 
@@ -146,7 +137,7 @@ does not measure, and each has been seen to fail on a bad input:
 
 | check | script | bar |
 |---|---|---|
-| scan chains: 16 chains, each in its group, within one flop of each other, ending on a flop with reset | `scripts/check_scan_chains.tcl` | structure |
+| scan chains: 16 chains, each in its group, within one flop of each other, ending on a flop with reset; every scan flop's and data clock gate's scan enable driven from `scan_en` through buffers only (the proof of the shift-mode exception) | `scripts/check_scan_chains.tcl` | structure |
 | scan shift through every chain, with one shift clock edge a cycle at every chain flop and none at a `scan_en` change | `scripts/run_scan_shift.sh` (Icarus) | all chains flush |
 | four-state reset: no control output unknown after reset | `scripts/run_four_state.sh` (Icarus) | none unknown |
 | static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps, with the tap currents checked against the power | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
