@@ -88,10 +88,11 @@ TopMetal2 taps as supply pins, Liberty models of func mode and SPEF at the slow,
 corners, the netlist with and without supply pins, and each mode's SDC at each corner, listed with
 their sources and checksums in `MANIFEST.txt`. The kit gives one extraction rule set, so the slow
 and fast SPEF are the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
-scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On run r17eco,
-`make handoff FLOW_RESULTS=build/flow/results/ihp-sg13g2/chimaera_ecc/r17eco` built all 22 views in
-454 s. How to integrate the block is in `doc/integration.rst`, and the hand-over excerpts of the
-timing and IR reports of run r20 are in `runs/handover/`. `make handoff` has not run on r20.
+scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On run r20,
+`make handoff` on the clean clone's ECO results built all 22 views in 132 s (HANDOFF PASS); the
+models' slacks were not compared with sign-off's on r20. How to integrate the block is in
+`doc/integration.rst`, whose figures still come from run r17eco, and the hand-over excerpts of the
+timing and IR reports of run r20 are in `runs/handover/`.
 
 ## RTL freeze
 
