@@ -40,39 +40,47 @@ dad1d7c, which changed only the ECO's scripts, so make rebuilt none of the flow 
      - r18eco3
      - r19
      - r20
+     - r21
    * - Func setup at slow (endpoints)
      - -0.336 (57)
      - -0.128 (7)
      - -0.023 (2)
      - -0.233 (3)
+     - -0.028 (3)
    * - Func hold at fast
      - -0.005
      - -0.062
      - met
      - met
+     - -0.020
    * - Shift setup / hold at slow
      - -2.478 / -0.417
      - met / -0.499
      - met / met (-0.062 at fast)
      - met / met (-0.064 at fast)
+     - met / met (-0.080 at fast)
    * - Capture setup at slow (endpoints)
      - -1.453 (494)
      - -1.544 (717)
      - -0.792 (120)
      - -0.846 (143)
+     - -0.153 (35)
    * - Clock pin slew at typical (pins)
      - 1,536.9 ps (46)
      - 356.9 ps (3)
      - 346.0 ps (3)
      - met (81.2 ps)
+     - met (76.0 ps)
    * - Port skew func / capture / shift_clk3
      - 0.503 / 0.596 / 0.826
      - met / 0.673 / 0.816
      - met / 0.534 / met
      - 0.545 / 0.573 / met
+     - 0.585 / 0.563 / met
    * - Slew / load misses at slow
      - 23 / 30
      - 1 / 2
+     - 0 / 1
      - 0 / 1
      - 1 / 2
 
@@ -94,3 +102,20 @@ checks pass. The skipped clock nets closed the clock pin slew (81.2 ps at typica
 setup repair stopped at -0.093 ns on its estimate (RSZ-0062), and sign-off measured -0.233 ns on three
 endpoints. The SRAM pin buffers left one slew miss (0.598 ns against 0.595 ns) and one DOUT load of
 71.4 fF.
+
+r21
+---
+
+r21 is commit 4fa454e, ``make signoff`` from start to end in a clean clone, run next to r20's
+sign-off and a CI dry run. The capture balance added 8, 8, 7, 8 and 5 buffer stages ahead of the
+muxes' functional inputs, and the macro advance then removed 15 delay buffers instead of 50, so that
+the macros stay 0.78 to 1.01 ns ahead of the later mean::
+
+    [INFO FLW-0951] u_scan_clock.gen_group\[0\].u_select.u_cell: A1 0.781 ns behind A0 at slow, now 0.012 ns after 0 gate delay buffers removed and 8 A0 buffers added.
+    [INFO FLW-0971] Clock at slow, advanced: registers 4.671 ns on the mean, macros 3.660 to 3.891 ns, so 0.781 to 1.011 ns ahead.
+
+Capture setup went from -0.846 to -0.153 ns, and the verdict is SIGNOFF OPEN with 25 checks passed
+and all six own checks passing. The mutant check ran with the bench's lookup set (commit fa882ee) and
+caught 29 of 30 mutants and 19 of 20. Every miss left is under 0.16 ns or one pin or register, and is
+listed in ``signoff/pending``. ``make handoff`` built all 22 views on r21 in 140 s. Not run on r21: the stricter antenna deck, a
+comparison of the hand-off models' slacks with sign-off's, and a second ECO round.

@@ -57,3 +57,4 @@ r18eco2,2026-12-25,a3cdd6a,eco,,,,,,,,ECO with port register moves on r18's rout
 r18eco3,2026-12-25,dad1d7c,sign-off slack clocks electrical,-0.128,-0.428,-0.062,,0,,,ECO on r18 (9 port registers moved, 7 SRAM pins buffered): func setup -0.128 / hold -0.062 fast; 1 slew and 2 load misses; func port skew met; clock pin slew 356.9 ps on 3 pins; shift setup met under the D/GATE exception; shift hold -0.499 and capture setup -1.544 (r18 has no merge gate buffers)
 r19,2026-12-25,a3cdd6a+dad1d7c,sign-off,-0.023,-0.026,-0.062,0,0,1155308,71.2,make signoff in a clean clone (flow of a3cdd6a in 61 min; ECO and sign-off after pulling dad1d7c, flow inputs unchanged): SIGNOFF OPEN 25 passed; open: capture setup -0.792 (120) and port skew 0.534; shift hold -0.062 fast; output hold capture -0.047 fast; clock pin slew 346.0 ps on 3 pins; 1 load miss (65.65 fF); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.06%)
 r20,2026-12-25,05db6af,sign-off,-0.845,,-0.064,0,0,1164248,71.5,make signoff end to end in a clean clone in 1 h 54 min (flow and checks 55 min): SIGNOFF OPEN 25 passed; open: capture setup -0.846 (143); func setup -0.233 (3); shift hold -0.064 fast (9) and output hold -0.013; port skew func 0.545 and capture 0.573 (hd_q[3]); 1 slew (0.598 ns) and 2 load misses; clock pin slew met (81.2 ps); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.75%)
+r21,2026-12-25,4fa454e,sign-off,-0.153,,-0.080,0,0,1173641,71.7,make signoff end to end in a clean clone in 2 h 19 min next to other runs: SIGNOFF OPEN 25 passed; capture setup -0.846 -> -0.153 (35) after the capture clock balance; func setup -0.028 (3) and hold -0.020 fast (3); shift hold -0.080 fast and output hold -0.056 fast; port skew 0.585 func (hd_q[3]); 1 load miss (74.8 fF); clock pin slew 76.0 ps; mutants 96.7/95%; own checks 6 of 6 (IR func 18.70 mV VDD; hold buffers 3.12%)

@@ -9,75 +9,81 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** `make signoff` ran from start to end in a clean clone with an empty build
-folder at commit 05db6af (run r20, 1 h 54 min at 8 threads). The verdict is SIGNOFF OPEN with 25
+**Status: not signed off.** `make signoff` ran from start to end in clean clones with an empty build
+folder, twice this round: run r20 at commit 05db6af (1 h 54 min at 8 threads) and run r21 at commit
+4fa454e (2 h 19 min, next to other runs), the last layout. r21's verdict is SIGNOFF OPEN with 25
 checks passed, and every miss is listed with its figure and cause in `signoff/pending`. DRC, LVS,
 antennas, routing, the grid, IR, power, function (bench, gate-level simulation with memory BIST,
-mutants, coverage), equivalence and crossings pass, and so do all six own checks. Open are capture
-setup into the macros (-0.846 ns), func setup (-0.233 ns on 3 endpoints), shift hold at the fast
-corner (-0.064 ns), port skew (0.545 ns func, 0.573 ns capture) and 1 slew and 2 load misses.
+mutants, coverage), equivalence and crossings pass, and so do all six own checks. Open are small
+timing misses (func setup -0.028 ns and hold -0.020 ns on 3 endpoints each, capture setup -0.153 ns,
+shift hold -0.080 ns at the fast corner), port skew of one register (0.585 ns against 0.5 ns) and one
+SRAM output load (74.8 fF against 64 fF).
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). Run r20 is `make signoff` at commit 05db6af in a clean clone. The bench's
-lookup set (commit fa882ee) came later, and the sign-off mutant check has not run with it.
+in `runs/signoff.csv`). Run r21 is `make signoff` at commit 4fa454e in a clean clone.
 
 | target | required | measured | source |
 |---|---|---|---|
 | Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run |
 | Bench runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r20 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% | sign-off mutants, run r20 |
-| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r20 |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r20 |
-| Setup, func, slow corner | WNS >= 0 | -0.233 ns, 3 endpoints | sign-off slack, run r20 |
-| Hold, func | WNS >= 0 | +0.126 ns at slow, +0.082 ns at fast | sign-off slack, run r20 |
-| Setup and hold in shift, capture and bist | met | shift met / -0.064 ns at fast, capture -0.846 / +0.029 ns, bist as func | sign-off slack, run r20 |
-| Slew, load, fanout | Liberty's limits | 1 slew miss (SRAM B_DIN, 0.598 ns against 0.595 ns) and 2 load misses (a flop output at 334.5 fF, an SRAM DOUT at 71.4 fF) at slow; fanout met | sign-off electrical, run r20 |
-| Clock pin slew at typical | 150 ps | 81.2 ps | sign-off clocks, run r20 |
-| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.545 ns func, 0.573 ns capture, shift met | sign-off clocks, run r20 |
-| Global-route overflow | 0 | 0 | run r20 |
-| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r20 |
-| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r20 |
-| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r20 |
-| Hold buffers | under 10% of cell area | 2.75% (1,958 buffers) | `scripts/check_hold_buffers.tcl`, run r20 |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 19.60 mV, VSS 15.00 mV | `scripts/check_ir.tcl`, run r20 |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.13 mV, VSS 5.20 mV | `scripts/check_ir.tcl`, run r20 |
-| Static IR drop at the workload's power | 1.6% | 0.34% (4.07 mV at 124.7 mW) | sign-off ir, run r20 |
-| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r20 |
-| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r20 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r20 |
+| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r21 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | sign-off mutants, run r21 |
+| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r21 |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r21 |
+| Setup, func, slow corner | WNS >= 0 | -0.028 ns, 3 endpoints (from `ch_valid`) | sign-off slack, run r21 |
+| Hold, func | WNS >= 0 | +0.078 ns at slow, -0.020 ns at fast (3 endpoints) | sign-off slack, run r21 |
+| Setup and hold in shift, capture and bist | met | shift met / -0.080 ns at fast, capture -0.153 / +0.038 ns, bist as func | sign-off slack, run r21 |
+| Slew, load, fanout | Liberty's limits | 1 load miss (SRAM B_DOUT[14] of `u_egress.u_payload_ram0`, 74.8 fF against 64 fF) at slow; slew and fanout met | sign-off electrical, run r21 |
+| Clock pin slew at typical | 150 ps | 76.0 ps | sign-off clocks, run r21 |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.585 ns func, 0.563 ns capture, shift met | sign-off clocks, run r21 |
+| Global-route overflow | 0 | 0 | run r21 |
+| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r21 |
+| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r21 |
+| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r21 |
+| Hold buffers | under 10% of cell area | 3.12% (2,242 buffers) | `scripts/check_hold_buffers.tcl`, run r21 |
+| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.70 mV, VSS 15.00 mV | `scripts/check_ir.tcl`, run r21 |
+| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.09 mV, VSS 5.20 mV | `scripts/check_ir.tcl`, run r21 |
+| Static IR drop at the workload's power | 1.6% | 0.34% (4.10 mV at 126.8 mW) | sign-off ir, run r21 |
+| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r21 |
+| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r21 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r21 |
 | `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI |
 
 ## Open items
 
-Every miss of the last sign-off run stands in `signoff/pending` with its figure and cause. In short:
+Every miss of the last sign-off run (r21) stands in `signoff/pending` with its figure and cause. In
+short:
 
-- Capture setup misses into the macros by 0.846 ns (run r20). In test mode the group clocks run
-  through the clock gates, merge gates and merge buffers, which reached the clock muxes 0.46 to
-  0.78 ns after the functional path, while the macros keep their functional arrival. Commit 4fa454e
-  delays each mux's functional input to its test-mode arrival (run r21, see below).
-- Func setup misses by 0.233 ns on 3 endpoints. The ECO's setup repair stopped at -0.093 ns on its own
-  estimate (RSZ-0062), and a second ECO round on an ECO's output stops in `repair_design` (RSZ-0074).
-- Shift hold misses by 0.064 ns at the fast corner on the register port (design review DR-11); at
-  slow it is met since the scan clock merge gates are buffered.
-- Port skew: `u_bf_array.lane_group[1].hd_q[3]` is clocked 0.545 ns after the func mean (0.573 ns in
+- Capture setup misses by 0.153 ns on 35 endpoints (r20: -0.846 ns into the macros). In test mode the
+  group clocks run through the clock gates, merge gates and merge buffers; commit 4fa454e delays each
+  clock mux's functional input to that arrival, so registers and macros keep the same offset in both
+  modes. The worst path left runs from `u_bf_array.lane_group[0].vote_enable` to
+  `store_group[3].toggle_q[9]`; the other 34 were not read.
+- Func setup misses by 0.028 ns on 3 endpoints (the worst from the input `ch_valid`), and func hold
+  by 0.020 ns at the fast corner on 3 endpoints (the worst an SRAM data input). The ECO repairs to margins on its estimate of
+  the nets it changes, and a second ECO round on an ECO's output stops in `repair_design` (RSZ-0074).
+- Shift hold misses by 0.080 ns at the fast corner on the register port, and output hold on
+  `reg_rdata` by 0.056 ns (design review DR-11); both are met at slow since the scan clock merge gates
+  are buffered (r17eco: -0.417 ns at slow).
+- Port skew: `u_bf_array.lane_group[1].hd_q[3]` is clocked 0.585 ns after the func mean (0.563 ns in
   capture). In run r18 the same register sat behind a clock split buffer at the end of a 0.35 pF wire.
-  The ECO's port register moves now skip nets with soft edges, and found no other net of its branch.
-- One slew miss (0.598 ns against 0.595 ns at an SRAM B_DIN) and two load misses remain. The ECO
-  buffers SRAM pins within 10% of their limits on its estimate, and these came out over once routed.
+  The ECO's port register moves skip nets with soft edges, and found no other net of its branch.
+- One SRAM output load remains over its limit (74.8 fF against 64 fF). The ECO buffers SRAM pins
+  within 10% of their limits on its estimate, and this one came out over once routed.
 - The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
 - The macros' LEF carries antenna data on every pin, so the router's antenna repair and sign-off's
   antenna check cover the macro pins. The stricter copy of the kit's antenna deck (diodes not
   counted) was run once, on r17eco's GDS: 64 Ant.b markers at 7 gates, the largest per-layer ratio
-  196.5. It has not run on r20, and its markers are not judged further.
+  196.5. It has not run on r20 or r21, and its markers are not judged further.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from the working copy beside the specification's folder, so in the
-  clean clones of r19 to r21 its lock check was not applicable; it passes in the working copy.
+  clean clones of r19 to r21 its lock check was not applicable; it passes in the working copy
+  (`signoff --only lock`, commit ee28159).
 - Release 1.0 is not marked, because the design is not signed off.
 
 ## Hand-off views
@@ -88,11 +94,11 @@ TopMetal2 taps as supply pins, Liberty models of func mode and SPEF at the slow,
 corners, the netlist with and without supply pins, and each mode's SDC at each corner, listed with
 their sources and checksums in `MANIFEST.txt`. The kit gives one extraction rule set, so the slow
 and fast SPEF are the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
-scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On run r20,
-`make handoff` on the clean clone's ECO results built all 22 views in 132 s (HANDOFF PASS); the
-models' slacks were not compared with sign-off's on r20. How to integrate the block is in
+scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On runs r20 and r21,
+`make handoff` on the clean clones' ECO results built all 22 views in 132 s and 140 s (HANDOFF PASS);
+the models' slacks were not compared with sign-off's on these runs. How to integrate the block is in
 `doc/integration.rst`, whose figures still come from run r17eco, and the hand-over excerpts of the
-timing and IR reports of run r20 are in `runs/handover/`.
+timing and IR reports of run r21 are in `runs/handover/`.
 
 ## RTL freeze
 
