@@ -148,7 +148,9 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
      - high
      - The group balance step delays the register port's branch below its mux until its insertion is
        within 60 ps of group 3's core branch. The register port budgets count from reg_clk's own mean,
-       so func mode loses nothing.
+       so func mode loses nothing. The flow also buffers the five scan clock merge gates and sizes the
+       branch against group 3's port registers. Run r21: shift hold and shift_clk3 port skew met at slow;
+       shift hold -0.080 ns and reg_rdata output hold -0.056 ns left at fast (open).
      - Shift hold and port skew in sign-off at slow and fast, and the flow's report of each branch's
        insertion below its mux (group balance step of the clock tree stage).
    * - DR-12
