@@ -50,15 +50,21 @@ ECO_START ?= 5_route
 ECO_WORK ?= $(FLOW_WORK)
 ECO_SPEF_DIR ?=
 ECO_HOLD_MARGIN ?= 0.12
+# Added hold margin at the SRAM inputs (flow/eco.tcl): run r21's ECO repaired hold to 0.120 ns at
+# fast on its estimate, and three SRAM data inputs came out at -0.020 ns once routed and extracted
+ECO_MACRO_HOLD_MARGIN ?= 0.1
+ECO_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
 # The ECO estimates the nets that it changes on their global routes: run r17eco met setup by
 # 0.000 ns in that estimate and missed by 0.336 ns at sign-off, so it repairs to a margin
 ECO_SETUP_MARGIN ?= 0.3
 ECO_SLEW_MARGIN ?= 20
+# Delay of the register port branch added at slow for shift mode (flow/reg_shift_offset.tcl)
+ECO_REG_SHIFT_OFFSET ?= 0.25
 ECO_CAP_MARGIN ?= 20
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)

@@ -61,27 +61,52 @@ read_eco_spef
 report_slack "Before the ECO"
 step_done "Reading the parasitics"
 
+# Estimate every net again after an edit of the netlist by odb: the edits leave the parasitics of
+# the nets they touched invalid, and the resizer then stops (EST-0104) unless every net is estimated
+# again, first on placement and then on the global routes. Annotate the extracted parasitics again,
+# and estimate the touched nets, whose extracted networks lack or keep a moved pin, on their global
+# routes. Every net touched so far is estimated again each time, since reading the extraction
+# again restores the old networks of the nets that kept their names.
+set ::eco_touched {}
+proc estimate_again {names} {
+  lappend ::eco_touched {*}$names
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  read_eco_spef
+  foreach name [lsort -unique $::eco_touched] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 966 "No timing net $name to estimate after the clock edits."
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
+# Delay the register port branch for shift mode: one stage, measured, then the rest
+source [file join [file dirname [info script]] reg_shift_offset.tcl]
+set reg_flops [reg_branch_flops]
+set reg_before [reg_shift_mean $reg_flops]
+estimate_again [reg_shift_add 1]
+set reg_step [expr {[reg_shift_mean $reg_flops] - $reg_before}]
+if {$reg_step <= 0.0} {
+  utl::error FLW 968 [format "A register port branch stage added %.3f ns." $reg_step]
+}
+set reg_stages [expr {max(1, round($::env(ECO_REG_SHIFT_OFFSET) / $reg_step))}]
+if {$reg_stages > 1} {
+  estimate_again [reg_shift_add [expr {$reg_stages - 1}]]
+}
+utl::info FLW 969 [format "Register port branch: %d stages of %.3f ns added, its flops now %.3f ns later at slow against %.3f ns set." \
+  $reg_stages $reg_step [expr {[reg_shift_mean $reg_flops] - $reg_before}] $::env(ECO_REG_SHIFT_OFFSET)]
+report_slack "After the register port branch delay"
+step_done "Register port branch delay"
+
 # Bring the registers on port paths near their clock's mean arrival, in two passes
 source [file join [file dirname [info script]] port_skew.tcl]
 set moved [port_skew_repair]
 incr moved [port_skew_repair]
 utl::info FLW 964 "Moved $moved port registers' clock pins."
-
-# The moves leave the parasitics of the nets they touched invalid, and the resizer then stops
-# (EST-0104) unless every net is estimated again, first on placement and then on the global
-# routes. Annotate the extracted parasitics again, and estimate the touched nets, whose extracted
-# networks lack or keep a moved pin, on their global routes.
 if {$moved} {
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  read_eco_spef
-  foreach name [lsort -unique $::port_skew_changed] {
-    set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} {
-      utl::error FLW 966 "No timing net $name to estimate after the port register moves."
-    }
-    est::estimate_parasitic_net $net
-  }
+  estimate_again $::port_skew_changed
 }
 report_slack "After the port register moves"
 step_done "Port register skew"
@@ -101,7 +126,38 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,sw
 report_slack "After setup repair"
 step_done "Setup repair"
 
+# Repair setup in capture mode too. The flow's constraints hold test_mode at 0, so the group clock
+# muxes take their functional inputs; in capture mode they take the merge gates' outputs, whose
+# arrival matches within about 60 ps at the clock tree stage and differs more once routed, and run
+# r21 missed capture setup by 0.153 ns with func setup missed by 0.028 ns. Hold the test controls
+# and resets as the capture mode's constraints do, repair, and return to the flow's constraints.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
+report_slack "Capture mode, before its setup repair"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
+report_slack "Capture mode, after its setup repair"
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports core_rst_n]
+unset_case_analysis [get_ports reg_rst_n]
+report_slack "Back in the flow's constraints"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
+report_slack "After the second setup repair"
+step_done "Capture-mode setup repair"
+
+# The SRAM inputs get more hold margin than the rest, as a larger hold uncertainty on the macros'
+# clock pins for this repair only. Run r21's ECO repaired hold to 0.120 ns at fast on its estimate,
+# and three SRAM data inputs came out at -0.020 ns once routed and extracted (u_hd_pair0.u_hd0_ram
+# B_DIN[24]), while no other endpoint missed; a margin of 0.2 ns everywhere found 5,323 endpoints
+# and added 3.1% of area in hold buffers (run r22eco1).
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(ECO_MACRO)"] \
+  -filter "lib_pin_name =~ *CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $::env(ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+report_slack "With the SRAM clock pins' hold margin"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3 -verbose
+unset_clock_uncertainty -hold $macro_clock_pins
 report_slack "After hold repair"
 step_done "Hold repair"
 

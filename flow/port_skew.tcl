@@ -13,6 +13,14 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 set ::port_skew_limit 0.30
 set ::port_skew_gain 0.15
 set ::port_skew_reach 300.0
+# A register that finds no such net may take a net driven by an sg13g2_buf_16 up to this far, with
+# its longer wire. Run r21 left u_bf_array.lane_group[1].hd_q[3] 0.585 ns late: every register of
+# its clock gate's tree sits three or four levels below the gate, which arrives on the mean, and the
+# nets within 300 um were as late or had soft edges, while the gate's second level
+# (clkbuf_1_0_0, 5.118 ns against a mean of 5.011 ns) lies 591 um away.
+# Only registers more than 0.45 ns from the mean, near sign-off's 0.5 ns, take such a net.
+set ::port_skew_far_reach 700.0
+set ::port_skew_far_limit 0.45
 set ::port_skew_fanout 8
 # Slew at slow at the candidate's nearest load, well inside sign-off's 150 ps at typical
 set ::port_skew_slew 0.12
@@ -41,6 +49,16 @@ proc port_skew_branch {net} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {
       return ""
+    }
+  }
+  return ""
+}
+
+# Return a net's driving pin
+proc port_skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
   return ""
@@ -163,22 +181,27 @@ proc port_skew_repair {} {
       set branch [port_skew_branch [$iterm getNet]]
       lassign [$inst getLocation] x y
       set best ""
-      set best_cost 1e9
-      foreach entry $nets {
-        lassign $entry net net_branch count loads
-        if {$net_branch ne $branch || $net eq [$iterm getNet] || $count >= $::port_skew_fanout} continue
-        lassign [port_skew_nearest $loads $x $y $clock] net_time distance slew
-        if {$net_time eq "" || $distance > $::port_skew_reach || $slew > $::port_skew_slew} continue
-        if {abs($net_time - $mean) > abs($time - $mean) - $::port_skew_gain} continue
-        set cost [expr {$distance / 1000.0 + abs($net_time - $mean)}]
-        if {$cost < $best_cost} {
-          set best $net
-          set best_cost $cost
+      foreach {reach strong} [list $::port_skew_reach 0 $::port_skew_far_reach 1] {
+        set best_cost 1e9
+        foreach entry $nets {
+          lassign $entry net net_branch count loads
+          if {$net_branch ne $branch || $net eq [$iterm getNet] || $count >= $::port_skew_fanout} continue
+          if {$strong && (abs($time - $mean) <= $::port_skew_far_limit
+                || [[[port_skew_driver $net] getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_buf_16])} continue
+          lassign [port_skew_nearest $loads $x $y $clock] net_time distance slew
+          if {$net_time eq "" || $distance > $reach || $slew > $::port_skew_slew} continue
+          if {abs($net_time - $mean) > abs($time - $mean) - $::port_skew_gain} continue
+          set cost [expr {$distance / 1000.0 + abs($net_time - $mean)}]
+          if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+          }
         }
+        if {$best ne ""} break
       }
       if {$best eq ""} {
         utl::warn FLW 962 [format "Port register %s arrives %.3f ns from the %s mean, and no clock net of its branch within %.0f um can take it." \
-          [$inst getName] [expr {$time - $mean}] $clock $::port_skew_reach]
+          [$inst getName] [expr {$time - $mean}] $clock $::port_skew_far_reach]
         continue
       }
       set old [$iterm getNet]
