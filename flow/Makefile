@@ -54,6 +54,9 @@ ECO_HOLD_MARGIN ?= 0.12
 # fast on its estimate, and three SRAM data inputs came out at -0.020 ns once routed and extracted
 ECO_MACRO_HOLD_MARGIN ?= 0.1
 ECO_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
+# The clock uncertainties of constraints/functional.sdc, which the SRAM clock pins repeat
+ECO_SETUP_UNCERTAINTY = 0.21
+ECO_HOLD_UNCERTAINTY = 0.05
 # The ECO estimates the nets that it changes on their global routes: run r17eco met setup by
 # 0.000 ns in that estimate and missed by 0.336 ns at sign-off, so it repairs to a margin
 ECO_SETUP_MARGIN ?= 0.3
@@ -64,7 +67,7 @@ ECO_CAP_MARGIN ?= 20
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)

@@ -154,10 +154,19 @@ step_done "Capture-mode setup repair"
 # and added 3.1% of area in hold buffers (run r22eco1).
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(ECO_MACRO)"] \
   -filter "lib_pin_name =~ *CLK"]
-set_clock_uncertainty -hold [expr {0.05 + $::env(ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+# A pin's uncertainty replaces its clock's for setup too, so the pins carry the constraints' setup
+# uncertainty as well (run r22eco2 set hold alone, and the repair spent 0.21 ns of setup at the
+# SRAM inputs); the setup slack must not move.
+set setup_before [worst_slack -max]
+set_clock_uncertainty -setup $::env(ECO_SETUP_UNCERTAINTY) $macro_clock_pins
+set_clock_uncertainty -hold [expr {$::env(ECO_HOLD_UNCERTAINTY) + $::env(ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+if {abs([worst_slack -max] - $setup_before) > 1e-4} {
+  utl::error FLW 970 [format "The SRAM clock pins' uncertainty moved the setup slack from %.4f to %.4f ns." \
+    $setup_before [worst_slack -max]]
+}
 report_slack "With the SRAM clock pins' hold margin"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3 -verbose
-unset_clock_uncertainty -hold $macro_clock_pins
+unset_clock_uncertainty -setup -hold $macro_clock_pins
 report_slack "After hold repair"
 step_done "Hold repair"
 
