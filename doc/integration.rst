@@ -9,15 +9,16 @@ test it and start its memory test. The ports, registers and handshakes themselve
 the document "Chimaera-ECC interface".
 
 The block is not signed off (see `Open items`_). Every figure here names the run that made it. The
-figures come from run r17eco, the final layout, from its sign-off run and from the project's own
-checks on it. Where a figure comes from a session of its own rather than from a report of the flow
-or of sign-off, the text says how it was measured.
+figures come from run r21 (commit 4fa454e), the latest complete layout, from its sign-off run and
+from the project's own checks on it. Where a figure comes from a session of its own rather than from
+a report of the flow or of sign-off, the text says how it was measured. The script
+``scripts/integration_figures.sh`` prints every one of them from a build folder.
 
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run r17eco
+.. list-table:: Outline, run r21
    :header-rows: 1
 
    * - Item
@@ -27,19 +28,20 @@ Outline and pins
    * - Core
      - 2,342.40 x 1,500.66 um at (9.60, 11.34) um
    * - Layers used
-     - Metal1 to Metal5 for signals and clocks, Metal1, Metal5, TopMetal1 and TopMetal2 for the grid
+     - Metal1 in the cells, Metal2 to Metal5 for signal and clock wires, Metal1, Metal5, TopMetal1
+       and TopMetal2 for the grid
    * - Supply pins
      - ten TopMetal2 taps, five a rail, on the north and south edges
 
-Route nothing over the block. It wires its own signals on Metal1 to Metal5, and its grid covers the
-whole core on TopMetal1 and TopMetal2.
+Route nothing over the block. Its cells and signal wires take Metal1 to Metal5, and its grid covers
+the whole core on TopMetal1 and TopMetal2.
 
 Every signal pin is a rectangle at the die edge, 0.72 um deep into the die and 0.20 um wide. The
 table gives the span of each group along its edge, as x for the north edge and y for the west and
-east edges, read from the final DEF of run r17eco. The pin placer orders the pins within each
+east edges, read from the final DEF of run r21. The pin placer orders the pins within each
 span, so the order can change from run to run.
 
-.. list-table:: Signal pins by edge, run r17eco
+.. list-table:: Signal pins by edge, run r21
    :header-rows: 1
 
    * - Ports
@@ -90,13 +92,13 @@ its net. Land the chip's straps on the taps. The taps are wider than 5 um, so a 
 must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR).
 
 The tap currents come from the grid analysis of ``scripts/check_ir.tcl`` on the final database of
-run r17eco. Its functional scenario has every lane flipping, both Chien units running, the next
+run r21. Its functional scenario has every lane flipping, both Chien units running, the next
 codeword loading and the previous one unloading, at the typical corner. Its shift scenario toggles
 every scan flop at 50 MHz with the macros idle. Each current is the sum of the currents in the grid
-resistors at the tap's sources. The functional peak is 586.4 mW, and the grid is specified at 1.25
-times that, 733.1 mW or 610.9 mA a rail.
+resistors at the tap's sources. The functional peak is 599.4 mW, and the grid is specified at 1.25
+times that, 749.2 mW or 624.4 mA a rail.
 
-.. list-table:: Taps from west to east, run r17eco
+.. list-table:: Taps from west to east, run r21
    :header-rows: 1
 
    * - Net
@@ -107,53 +109,53 @@ times that, 733.1 mW or 610.9 mA a rail.
    * - VDD
      - North
      - 186.8 to 290.8
-     - 91.0
-     - 19.9
+     - 93.1
+     - 20.2
    * - VSS
      - South
      - 198.8 to 302.8
-     - 134.4
-     - 27.3
+     - 137.4
+     - 27.7
    * - VSS
      - North
      - 654.8 to 758.8
-     - 122.3
-     - 26.6
+     - 125.4
+     - 27.0
    * - VDD
      - South
      - 666.8 to 770.8
-     - 168.1
-     - 34.8
+     - 171.9
+     - 35.3
    * - VDD
      - North
      - 1,122.8 to 1,226.8
-     - 93.4
-     - 20.4
+     - 95.5
+     - 20.7
    * - VSS
      - South
      - 1,134.8 to 1,238.8
-     - 99.2
-     - 22.1
+     - 101.1
+     - 22.4
    * - VSS
      - North
      - 1,590.8 to 1,694.8
-     - 120.3
-     - 25.6
+     - 122.9
+     - 26.0
    * - VDD
      - South
      - 1,602.8 to 1,706.8
-     - 169.1
-     - 35.6
+     - 172.6
+     - 36.1
    * - VDD
      - North
      - 2,058.8 to 2,162.8
-     - 89.2
-     - 18.6
+     - 91.3
+     - 18.9
    * - VSS
      - South
      - 2,070.8 to 2,174.8
-     - 134.7
-     - 27.8
+     - 137.5
+     - 28.1
 
 Each south VDD tap carries about 28% of the VDD current and each north one about 15%. On VSS the
 two outer south taps carry 22% each, the middle south tap 16% and each north tap 20%. The currents
@@ -167,7 +169,7 @@ Static drops of the chip and the block add. The block takes 2% of 1.2 V (24 mV) 
 1.6% at the workload follows from it. The chip's grid and package must hold the taps within the rest
 of the chip's budget while they carry the currents above.
 
-.. list-table:: Static drop inside the block, run r17eco
+.. list-table:: Static drop inside the block, run r21
    :header-rows: 1
 
    * - Scenario
@@ -177,31 +179,32 @@ of the chip's budget while they carry the currents above.
      - Limit
      - Source
    * - Workload (bench run workload)
-     - 118.3 mW
-     - 3.78 mV (0.31%)
-     - 3.98 mV (0.33%)
+     - 126.8 mW
+     - 3.74 mV (0.31%)
+     - 4.10 mV (0.34%)
      - 1.6% (19.2 mV)
      - sign-off ir
    * - 1.25 x functional peak
-     - 733.1 mW
-     - 14.90 mV (1.24%)
-     - 14.90 mV (1.24%)
+     - 749.2 mW
+     - 18.70 mV (1.56%)
+     - 15.00 mV (1.25%)
      - 24 mV
      - own check
    * - 1.25 x shift power
-     - 155.1 mW
-     - 4.20 mV (0.35%)
-     - 5.19 mV (0.43%)
+     - 157.4 mW
+     - 4.09 mV (0.34%)
+     - 5.20 mV (0.43%)
      - 24 mV
      - own check
 
-The own check sets 1.25 times the computed power on every instance. On run r17eco the taps delivered
-the expected current to within 0.1 mA, 610.9 mA a rail in the functional scenario and 129.3 mA in
+The own check sets 1.25 times the computed power on every instance. On run r21 the taps delivered
+the expected current to within 0.1 mA, 624.4 mA a rail in the functional scenario and 131.2 mA in
 shift, so the drops in the table were measured at 1.25 times the power and not scaled.
 
-The worst VDD cell is a single sg13g2_buf_8 (``wire46089``) at the east edge, at x 2,347 um,
-y 1,074 um. The next worst VDD cells drop 12.9 mV near x 845 um, y 438 um. The worst VSS cells lie
-at the west edge near x 15 to 30 um, y 1,410 um, all within 0.1 mV of the worst.
+The worst VDD cells are four cells at the east edge, at x 2,333 to 2,347 um, y 182 um, within
+0.1 mV of the worst (``place36962``, an sg13g2_buf_1). The next worst VDD cells drop 13.0 mV near
+x 845 um, y 438 um. The worst VSS cells lie at the west edge near x 15 to 30 um, y 1,410 um, all
+within 0.1 mV of the worst.
 
 
 Clocks
@@ -211,11 +214,11 @@ The port delays of the block count from the mean clock arrival at its registers,
 tree must deliver ``core_clk`` to the block one insertion delay ahead of the neighbours' registers.
 The table gives the registers' mean arrival from the clock pin at the slow and fast corners and their
 range at slow, in func mode. All come from the registers' clock arrivals that the sign-off run of
-r17eco reports. The macro clock advance below was measured in an OpenROAD timing session on the
-final database of r17eco with sign-off's extracted parasitics and ``constraints/func.sdc``, one
+r21 reports. The macro clock advance below was measured in an OpenROAD timing session on the
+final database of r21 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
 session for each corner.
 
-.. list-table:: Clock insertion delay, func mode, run r17eco
+.. list-table:: Clock insertion delay, func mode, run r21
    :header-rows: 1
 
    * - Clock
@@ -227,31 +230,31 @@ session for each corner.
    * - ``core_clk``
      - 7.0 ns
      - 7,416
-     - 4.013 ns
-     - 1.740 ns
-     - 3.506 to 5.051 ns
+     - 5.011 ns
+     - 2.179 ns
+     - 4.462 to 6.059 ns
    * - ``reg_clk``
      - 20.0 ns
      - 58
-     - 2.740 ns
-     - 1.151 ns
-     - 2.725 to 2.882 ns
+     - 3.260 ns
+     - 1.376 ns
+     - 3.226 to 3.486 ns
    * - ``scan_clk``
      - 10.0 ns, test only
      - 4 (the divider)
-     - 0.395 ns
-     - 0.160 ns
-     - 0.379 to 0.413 ns
+     - 0.406 ns
+     - 0.163 ns
+     - 0.379 to 0.435 ns
 
 In capture mode the group clocks pass the test side of the group clock muxes, and the mean
-``core_clk`` arrival is 5.524 ns at slow and 2.258 ns at fast. In shift mode sign-off gives the
-registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 4.635, 4.610, 4.808 and 4.549 ns at
-slow, and 1.834, 1.858, 1.952 and 1.864 ns at fast.
+``core_clk`` arrival is 5.179 ns at slow and 2.251 ns at fast. In shift mode sign-off gives the
+registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.871, 3.814, 4.180 and 4.011 ns at
+slow, and 1.652, 1.649, 1.826 and 1.743 ns at fast.
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.
 
-.. list-table:: Macro clock advance, func mode, run r17eco
+.. list-table:: Macro clock advance, func mode, run r21
    :header-rows: 1
 
    * - Corner
@@ -259,18 +262,18 @@ advance is the registers' mean arrival less the rising arrival at each macro clo
      - A_CLK and B_CLK arrival (28 pins)
      - Advance
    * - slow
-     - 4.013 ns
-     - 2.881 to 3.286 ns, mean 3.015 ns
-     - 0.73 to 1.13 ns, mean 1.00 ns
+     - 5.011 ns
+     - 3.857 to 4.320 ns, mean 4.044 ns
+     - 0.69 to 1.15 ns, mean 0.97 ns
    * - fast
-     - 1.740 ns
-     - 1.256 to 1.455 ns, mean 1.325 ns
-     - 0.29 to 0.48 ns, mean 0.42 ns
+     - 2.179 ns
+     - 1.692 to 1.924 ns, mean 1.782 ns
+     - 0.26 to 0.49 ns, mean 0.40 ns
 
-The latest macro is ``u_egress.u_payload_ram0`` (3.286 ns at slow), followed by the two macros of
-``u_hd_pair0`` (3.133 ns on A_CLK). The other A_CLK pins lie between 2.881 and 3.056 ns. B_CLK
-follows A_CLK within 10 ps on every macro except the two of ``u_hd_pair0``, where the two clocks
-differ by up to 0.10 ns.
+The latest macros are the two of ``u_hd_pair0`` (4.320 and 4.318 ns on A_CLK at slow), followed by
+``u_egress.u_payload_ram1`` (4.256 ns). The other A_CLK pins lie between 3.857 and 4.197 ns. B_CLK
+follows A_CLK within 10 ps on 11 of the 14 macros. It is 0.11 ns early on ``u_hd_pair0.u_hd1_ram``
+and about 30 ps off on the two macros of ``u_hd_pair2``.
 
 
 Port timing
@@ -307,52 +310,52 @@ group that holds its register: ``scan_in[k]`` and ``scan_out[k]`` against the cl
 bounded by 7.0 ns to their synchronizers and may switch at any time.
 
 Seen from the clock pin, an input with the full budget arrives at the block's pin 4.55 ns plus the
-insertion delay after the ``core_clk`` edge at that pin, 8.56 ns at slow. The same timing sessions,
-one for each corner, gave the worst slack at the ports of run r17eco.
+insertion delay after the ``core_clk`` edge at that pin, 9.56 ns at slow. The same timing sessions,
+one for each corner, gave the worst slack at the ports of run r21.
 
-.. list-table:: Worst slack at the ports, func mode, run r17eco
+.. list-table:: Worst slack at the ports, func mode, run r21
    :header-rows: 1
 
    * - Ports
      - Setup, slow
      - Hold, fast
    * - ``ch_data``, ``ch_valid``, ``ch_last``
-     - 0.096 ns
-     - 0.162 ns
+     - -0.028 ns
+     - 0.139 ns
    * - ``ch_ready``
-     - 1.402 ns
-     - 0.178 ns
+     - 1.483 ns
+     - 0.122 ns
    * - ``pl_ready``
-     - -0.052 ns
-     - 0.322 ns
+     - 0.026 ns
+     - 0.247 ns
    * - ``pl_data``, ``pl_valid``, ``pl_last``
-     - 2.391 ns
-     - 0.086 ns
+     - 2.513 ns
+     - 0.129 ns
    * - ``st_ready``
-     - -0.056 ns
-     - 0.431 ns
+     - 0.273 ns
+     - 0.203 ns
    * - ``st_word``, ``st_valid``
-     - 2.312 ns
-     - 0.080 ns
+     - 2.203 ns
+     - 0.263 ns
    * - ``mbist_done``, ``mbist_fail``
-     - 2.287 ns
-     - 0.082 ns
+     - 2.422 ns
+     - 0.249 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - 7.543 ns
-     - 0.048 ns
+     - 7.403 ns
+     - 0.188 ns
    * - ``reg_ack``, ``reg_rdata``
-     - 10.123 ns
-     - 0.168 ns
+     - 10.130 ns
+     - 0.166 ns
    * - ``scan_in``
-     - 0.075 ns
-     - 0.090 ns
+     - 1.096 ns
+     - 0.149 ns
    * - ``scan_out``
-     - 0.439 ns
-     - 0.103 ns
+     - 0.702 ns
+     - 0.162 ns
 
-``pl_ready`` misses setup into the payload port flops by 52 ps, and ``st_ready`` misses setup into
-the ``st_word`` flops by 56 ps. Every port meets hold. ``reg_wdata[31:6]`` and ``st_word[11:8]``
-have no timing path in run r17eco, so they have no slack.
+``ch_valid`` misses setup into ``u_ingress.in_valid`` by 28 ps, and every other port meets setup.
+Every port meets hold. ``reg_wdata[31:6]`` and ``st_word[11:8]`` have no timing path in run r21, so
+they have no slack.
 
 
 Resets
@@ -379,9 +382,9 @@ handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution.
 Change ``test_mode`` only while both resets are asserted. In test mode the reset synchronizers are
 bypassed and the reset ports act directly, and the tester holds both released while it shifts and
 captures. What each port shows during and after a reset is given in the document "Chimaera-ECC
-interface", section "Resets". On run r17eco recovery at the register flops met with 0.123 ns at
-slow and removal with 0.165 ns at fast in the sign-off run. The four-state simulation of the final
-netlist of r17eco (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
+interface", section "Resets". On run r21 recovery at the register flops met with 0.275 ns at
+slow and removal with 0.169 ns at fast in the sign-off run. The four-state simulation of the final
+netlist of r21 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
 after reset.
 
 
@@ -420,12 +423,12 @@ Chains
 ~~~~~~
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in scan group k / 4 and never leaves its group.
-The chains of run r17eco hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
+The chains of run r21 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
 every chain whole and in its group, and ``scripts/run_scan_shift.sh`` flushed every chain through
 the final netlist with no mismatch, with each group clocked once a cycle at 0.01, 5.01, 10.01 and
 15.01 ns into the cycle.
 
-.. list-table:: Scan chains, run r17eco
+.. list-table:: Scan chains, run r21
    :header-rows: 1
 
    * - Chain
@@ -499,9 +502,9 @@ the final netlist with no mismatch, with each group clocked once a cycle at 0.01
 
 Each chain ends on a flop with a reset, so ``scan_out`` is known after reset. The flow writes the
 full order of each chain to ``scan_chains.txt`` in the results folder of its run. The register
-port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``. On run r17eco that branch
-reaches its flops at 3.72 to 3.88 ns at slow in shift mode, about 0.8 ns ahead of the group's mean
-of 4.549 ns. Chain 12 enters and leaves that branch once, at its flops 203 to 258 counted from
+port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``. On run r21 that branch
+reaches its flops at 3.63 to 3.89 ns at slow in shift mode, 0.12 to 0.38 ns ahead of the group's
+mean of 4.011 ns. Chain 12 enters and leaves that branch once, at its flops 203 to 258 counted from
 ``scan_in[12]``.
 
 
@@ -547,11 +550,11 @@ during the test aborts it.
 Memory test on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The memory test passes on all 14 macros in simulation of the final netlist of run r17eco. The
-sign-off run of r17eco (verdict FAIL, see `Open items`_) simulated the bench run ``mbist`` on that
+The memory test passes on all 14 macros in simulation of the final netlist of run r21. The
+sign-off run of r21 (verdict OPEN, see `Open items`_) simulated the bench run ``mbist`` on that
 netlist in its gatesim check, item ``final/test=mbist``, from three random initial states and from
 all ones, and all four passed. The netlist is the one that sign-off writes from the final database
-of r17eco (``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator
+of r21 (``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator
 5.046 with zero delays, with the kit's behavioral model of the macro. The simulation checks function
 only and none of the macros' timing.
 
@@ -570,7 +573,7 @@ that:
 A run on an idle block must take 5,080 to 5,280 cycles. The bench also checks that the registers
 keep their values across a run and that the traffic after each run decodes correctly.
 
-On the final netlist of r17eco the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and
+On the final netlist of r21 the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and
 the run with ``pl_ready`` held low took 8,307 to 8,322.
 
 .. list-table:: Macros and their fail flags
@@ -661,7 +664,7 @@ guard faults. It was not run again for this document.
 Power
 -----
 
-.. list-table:: Power, run r17eco
+.. list-table:: Power, run r21
    :header-rows: 1
 
    * - Scenario
@@ -669,52 +672,41 @@ Power
      - Source
    * - Workload: the bench run workload, 24 codewords back to back, with the activities that
        sign-off simulated, typical corner
-     - 118.3 mW (clock 56.6, registers 37.3, logic 13.0, macros 11.4 mW)
+     - 126.8 mW (clock 64.7, registers 37.3, logic 13.4, macros 11.4 mW)
      - sign-off power
    * - Functional peak: every lane flipping, both Chien units, load and unload, every macro reading
        and writing every cycle, typical corner
-     - 586.4 mW, 733.1 mW at 1.25 times
+     - 599.4 mW, 749.2 mW at 1.25 times
      - ``scripts/check_ir.tcl``
    * - Shift: every scan flop toggling at 50 MHz, macros idle, typical corner
-     - 124.1 mW, 155.1 mW at 1.25 times
+     - 126.0 mW, 157.4 mW at 1.25 times
      - ``scripts/check_ir.tcl``
 
-The workload decodes 24 codewords in 103.7 us with 12.3 uJ.
+The workload decodes 24 codewords in 103.7 us with 13.1 uJ.
 
 
 Open items
 ----------
 
-Run r17eco is not signed off. Its sign-off run ended with the verdict FAIL. Every timing, clock and
-electrical miss of that run is on the pending list (``signoff/pending``), which gives each one with
-its figure and cause. The run failed on items of two kinds outside that list:
+Run r21 is not signed off. Its sign-off run ended with the verdict OPEN: 25 checks pass, six do not
+apply, and three are open (slack, clocks and electrical). Every miss under the open checks is on the
+pending list (``signoff/pending``), which gives each one with its figure and cause. In short:
 
-* The pending list that the run read still held rows for DRC (rules TV1.a, TV1.b and M5.b) and for
-  antennas, and nothing failed under them, because DRC and the antenna check are clean on r17eco.
-  Those rows have since been removed from the pending list.
-* The record check found that ``runs/signoff.csv`` still holds the figures of run r16 and lacks
-  ``core_aspect_ratio``. Cell area, worst setup and hold slack, power and wire length of r17eco
-  differ from the recorded figures by more than their tolerance.
-
-The misses on the pending list are, in short:
-
-* Setup in func misses by 0.336 ns at slow at 57 of 17,276 endpoints, and in bist mode by the same.
-  Capture misses by 1.453 ns at slow at 494 endpoints, and shift by 2.478 ns at 1,828 endpoints.
-  ``pl_ready`` and ``st_ready`` are among the func misses (see `Port timing`_).
-* Hold in func misses by 5 ps at fast at one macro address pin of ``u_pin_pair0``. In shift the
-  register port's ``reg_clk`` branch, about 0.8 ns ahead of group 3, misses hold by 0.417 ns at
-  slow at 15 endpoints, and ``reg_rdata`` misses output hold by 0.313 ns at 32 of 147 endpoints.
-  Capture misses hold by 0.129 ns at slow at 18 endpoints.
-* Slew exceeds the Liberty limit on 23 macro input pins at slow (worst 0.886 ns against 0.595 ns on
-  B_BIST_MEN of the ``u_hd_pair0`` macros), and load on 30 macro DOUT pins (worst 91.3 fF against
-  64 fF).
-* Clock pin slew is up to 1,536.9 ps at typical against 150 ps on 46 of 7,478 pins. Port register
-  skew is 0.503 ns at slow in func against 0.5 ns, 0.596 ns in capture, and 0.826 ns on
-  ``shift_clk3`` in shift against 0.6 ns.
+* Setup in func and bist misses by 0.028 ns at slow at 3 of 17,276 endpoints, from ``ch_valid``
+  into ``u_ingress.in_valid`` (see `Port timing`_). Capture misses by 0.153 ns at slow at 35 of
+  17,272 endpoints. Shift meets setup.
+* Hold in func and bist misses by 0.020 ns at fast at 3 of 17,268 endpoints, the B_DIN pins of a
+  ``u_hd_pair0`` macro. In shift the register port's ``reg_clk`` branch misses hold by 0.080 ns at
+  fast at 11 of 14,084 endpoints and by 0.035 ns at typical, and ``reg_rdata`` misses output hold
+  by 0.056 ns at fast at 23 of 147 endpoints. Capture meets hold.
+* Load exceeds the Liberty limit on one macro pin, B_DOUT[14] of ``u_egress.u_payload_ram0``
+  (74.8 fF at slow against 64 fF). Slew and fanout are met.
+* Port register skew is 0.585 ns at slow in func and bist against 0.5 ns, on
+  ``u_bf_array.lane_group[1].hd_q[3]``, and 0.563 ns in capture. Clock pin slew is met.
 
 Function, equivalence of the final netlist with the RTL, LVS, DRC, antennas, routing, the grid,
 power and static IR drop at the workload pass in the same sign-off run. The project's own checks on
-r17eco pass as well (scan chains, scan shift, four-state reset, hold buffer area, TopMetal2 spacing
+r21 pass as well (scan chains, scan shift, four-state reset, hold buffer area, TopMetal2 spacing
 and the IR drop at 1.25 times the functional and shift power). The macros' LEF carries antenna data
 on its pins, so the router's antenna repair and sign-off's antenna check cover them. The kit's
 stricter antenna deck has not been run on the GDS.
