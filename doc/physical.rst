@@ -708,27 +708,31 @@ sessions:
 #. ``flow/eco.tcl`` removes the fill cells, estimates every net on its global route and reads the
    SPEF over that estimate. ``flow/reg_shift_offset.tcl`` then delays the register port's clock
    branch at the end of its delay chain with ``sg13g2_buf_16`` stages until its flops arrive
-   ``ECO_REG_SHIFT_OFFSET`` (0.25 ns) later at slow, for shift mode (see below). In two passes
+   ``ECO_REG_SHIFT_OFFSET`` (0.18 ns on the ECO's estimate, two stages) later at slow, for shift
+   mode (see below). In two passes
    ``flow/port_skew.tcl`` moves each register on a port path (the registers that a path from an
    input port reaches, and those that start a path to an output port, scan ports included) that is
    more than 0.3 ns from its clock's mean arrival onto another clock net of the same branch: a net
    below the same clock gate, mux or port through buffers only, so that the register keeps its clock
    and gating, within 300 um, with fewer than 8 loads, a slew under 0.12 ns at slow at the load
    nearest the register, and at least 0.15 ns nearer to the mean. A register more than 0.45 ns from
-   the mean that finds no such net may take a net driven by an ``sg13g2_buf_16`` up to 700 um away.
+   the mean that finds no such net gets an ``sg13g2_buf_8`` of its own beside it, fed from a net
+   driven by an ``sg13g2_buf_16`` up to 700 um away.
    After these clock edits every touched net is estimated again. The ECO then repairs slew, load
    and fanout with 20% margins (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), and
    ``flow/macro_pins.tcl`` gives each SRAM pin that is still within 10% of its slew limit or 25% of
    its load limit a buffer beside it (an input pin one that drives it alone, a DOUT pin one that
    drives its whole net). Setup follows by sizing, pin swaps and buffering to a margin of 0.3 ns
    (``ECO_SETUP_MARGIN``; the estimate of run r17eco's ECO met setup by 0.000 ns and sign-off
-   measured -0.336 ns), then again with the test controls and resets held as in capture mode, and
-   once more in the flow's constraints. Hold follows to 0.12 ns (``ECO_HOLD_MARGIN``; run r18eco3
+   measured -0.336 ns). Setup is not repaired in capture mode: run r22eco3 did so, and sign-off
+   measured capture no better while the input port paths of ``ch_data`` came out 0.19 ns short.
+   Hold follows to 0.12 ns (``ECO_HOLD_MARGIN``; run r18eco3
    repaired to 0.05 ns and came out at -0.062 ns at fast), with 0.1 ns more at the SRAM inputs
    (``ECO_MACRO_HOLD_MARGIN``, a larger hold uncertainty on the macros' clock pins for this repair
    only; run r21 repaired to 0.120 ns and three SRAM data inputs came out at -0.020 ns at fast). The
    untouched cells are locked while the new and resized cells are legalized, the wires of every
-   changed net are taken up, and the router and up to three rounds of antenna repair run. Fill
+   changed net are taken up, and the router and up to four rounds of antenna repair run, each
+   sizing its diodes for 30% below the limit. Fill
    cells follow, and ``6_1_fill.odb`` is written.
 #. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
    report and GDS follow.
@@ -741,9 +745,11 @@ tree stage (``flow/reg_branch.tcl``) measures the register port's branch and gro
 clock muxes in func mode, but in shift mode group 3's path above its mux is longer, and run r21's
 sign-off put the register port's flops 0.377 ns ahead of the shift_clk3 port registers' mean at
 slow. The short paths from them into group 3 then missed hold at fast by up to 0.080 ns, while the
-short paths from group 3 back into them kept 0.157 ns at fast and 0.310 ns at slow. A delay of
-about 0.25 ns at slow (about 0.11 ns at fast) lies inside both windows; full balance, about 0.6 ns at
-slow, would break the paths back. Every register port flop moves by the same amount, so reg_clk's
+short paths from group 3 back into them kept 0.157 ns at fast and 0.310 ns at slow. Run r22eco3
+added three stages (0.28 ns on the ECO's estimate, 0.385 ns at slow and 0.157 ns at fast in
+sign-off), which met every path into group 3 and missed the path back from ``u_reg_file.ack_toggle``
+by 0.075 ns at slow. Two stages lie in the middle of the window; full balance, about 0.6 ns at slow,
+would break the paths back. Every register port flop moves by the same amount, so reg_clk's
 own paths and port skew do not change.
 
 Extraction runs in a session of its own, because ``extract_parasitics`` rewrites every wire that it
@@ -755,7 +761,7 @@ Setup repair leaves out the unbuffering move, because it crashed the resizer on 
 
 The ECO stops with an error before routing if any wire is slanted as the router would read it
 (FLW-0993). After each route it stops on a router violation or a missing violation report, and at
-the end on an unrouted net. A net that still breaks the antenna rule after three rounds gives only
+the end on an unrouted net. A net that still breaks the antenna rule after four rounds gives only
 a warning.
 
 ``make signoff`` runs ``flow-eco`` after ``flow-final`` and ``flow-check``, then the sign-off command

@@ -61,8 +61,12 @@ ECO_HOLD_UNCERTAINTY = 0.05
 # 0.000 ns in that estimate and missed by 0.336 ns at sign-off, so it repairs to a margin
 ECO_SETUP_MARGIN ?= 0.3
 ECO_SLEW_MARGIN ?= 20
-# Delay of the register port branch added at slow for shift mode (flow/reg_shift_offset.tcl)
-ECO_REG_SHIFT_OFFSET ?= 0.25
+# Delay of the register port branch added at slow for shift mode, on the ECO's estimate
+# (flow/reg_shift_offset.tcl). Run r22eco3 set 0.25 ns and got three stages of 0.092 ns by the
+# estimate, which sign-off measured as 0.385 ns at slow and 0.157 ns at fast: the paths into group 3
+# then met hold with 0.077 ns to spare, and the path back from u_reg_file.ack_toggle missed by
+# 0.075 ns at slow. Two stages sit in the middle of that window.
+ECO_REG_SHIFT_OFFSET ?= 0.18
 ECO_CAP_MARGIN ?= 20
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88

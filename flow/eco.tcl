@@ -126,26 +126,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,sw
 report_slack "After setup repair"
 step_done "Setup repair"
 
-# Repair setup in capture mode too. The flow's constraints hold test_mode at 0, so the group clock
-# muxes take their functional inputs; in capture mode they take the merge gates' outputs, whose
-# arrival matches within about 60 ps at the clock tree stage and differs more once routed, and run
-# r21 missed capture setup by 0.153 ns with func setup missed by 0.028 ns. Hold the test controls
-# and resets as the capture mode's constraints do, repair, and return to the flow's constraints.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports core_rst_n]
-set_case_analysis 1 [get_ports reg_rst_n]
-report_slack "Capture mode, before its setup repair"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
-report_slack "Capture mode, after its setup repair"
-set_case_analysis 0 [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports core_rst_n]
-unset_case_analysis [get_ports reg_rst_n]
-report_slack "Back in the flow's constraints"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
-report_slack "After the second setup repair"
-step_done "Capture-mode setup repair"
+# Setup is not repaired in capture mode here. Run r22eco3 did (the test controls and resets held
+# as in capture mode): the ECO's estimate gave capture 0.055 ns before and 0.145 ns after, and
+# sign-off measured -0.176 ns on the internal paths (run r21, without it: -0.153 ns), while the
+# input port paths of ch_data came out 0.19 ns short in func mode behind a new hold buffer.
 
 # The SRAM inputs get more hold margin than the rest, as a larger hold uncertainty on the macros'
 # clock pins for this repair only. Run r21's ECO repaired hold to 0.120 ns at fast on its estimate,
@@ -257,9 +241,11 @@ proc route {report} {
 route $::env(REPORTS_DIR)/5_eco_drc.rpt
 step_done "Detailed route"
 
-# Repair the antennas that remain and route again, up to three times
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# Repair the antennas that remain and route again, up to four times. The diodes are sized for 30%
+# below the limit: with none, run r22eco3 kept the same three nets (ratios 217 to 305) after a diode
+# each in its third round.
+for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 30
   route $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
   step_done "Antenna repair and route, round $round"
 }

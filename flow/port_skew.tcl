@@ -13,14 +13,17 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 set ::port_skew_limit 0.30
 set ::port_skew_gain 0.15
 set ::port_skew_reach 300.0
-# A register that finds no such net may take a net driven by an sg13g2_buf_16 up to this far, with
-# its longer wire. Run r21 left u_bf_array.lane_group[1].hd_q[3] 0.585 ns late: every register of
-# its clock gate's tree sits three or four levels below the gate, which arrives on the mean, and the
-# nets within 300 um were as late or had soft edges, while the gate's second level
-# (clkbuf_1_0_0, 5.118 ns against a mean of 5.011 ns) lies 591 um away.
-# Only registers more than 0.45 ns from the mean, near sign-off's 0.5 ns, take such a net.
+# A register more than 0.45 ns from the mean, near sign-off's 0.5 ns, that finds no such net gets
+# an sg13g2_buf_8 of its own beside it, fed from a net driven by an sg13g2_buf_16 up to 700 um
+# away, counted 0.15 ns later than that net. Run r21 left u_bf_array.lane_group[1].hd_q[3] 0.585
+# ns late: every register of its clock gate's tree sits three or four levels below the gate, the
+# nets within 300 um were as late or had soft edges, and the gate's second level lies 591 um away.
+# Hung on that net directly (run r22eco3), the register met port skew but its clock pin's slew was
+# 164 ps at typical against 150 ps.
 set ::port_skew_far_reach 700.0
 set ::port_skew_far_limit 0.45
+set ::port_skew_far_delay 0.15
+set ::port_skew_far_count 0
 set ::port_skew_fanout 8
 # Slew at slow at the candidate's nearest load, well inside sign-off's 150 ps at typical
 set ::port_skew_slew 0.12
@@ -190,6 +193,9 @@ proc port_skew_repair {} {
                 || [[[port_skew_driver $net] getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_buf_16])} continue
           lassign [port_skew_nearest $loads $x $y $clock] net_time distance slew
           if {$net_time eq "" || $distance > $reach || $slew > $::port_skew_slew} continue
+          if {$strong} {
+            set net_time [expr {$net_time + $::port_skew_far_delay}]
+          }
           if {abs($net_time - $mean) > abs($time - $mean) - $::port_skew_gain} continue
           set cost [expr {$distance / 1000.0 + abs($net_time - $mean)}]
           if {$cost < $best_cost} {
@@ -199,6 +205,7 @@ proc port_skew_repair {} {
         }
         if {$best ne ""} break
       }
+      set far [expr {$best ne "" && $strong}]
       if {$best eq ""} {
         utl::warn FLW 962 [format "Port register %s arrives %.3f ns from the %s mean, and no clock net of its branch within %.0f um can take it." \
           [$inst getName] [expr {$time - $mean}] $clock $::port_skew_far_reach]
@@ -206,8 +213,23 @@ proc port_skew_repair {} {
       }
       set old [$iterm getNet]
       $iterm disconnect
-      $iterm connect $best
       lappend ::port_skew_changed [$old getName] [$best getName]
+      if {$far} {
+        set block [ord::get_db_block]
+        incr ::port_skew_far_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
+          "port_skew_buffer_$::port_skew_far_count"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $best
+        set driven [odb::dbNet_create $block "port_skew_net_$::port_skew_far_count"]
+        $driven setSigType CLOCK
+        [$buffer findITerm X] connect $driven
+        $iterm connect $driven
+        lappend ::port_skew_changed [$driven getName]
+      } else {
+        $iterm connect $best
+      }
       set after [clock_arrival [$inst getName]/CLK $clock]
       utl::info FLW 961 [format "Port register %s moved from %s to %s: %.3f -> %.3f ns from the %s mean." \
         [$inst getName] [$old getName] [$best getName] [expr {$time - $mean}] [expr {$after - $mean}] $clock]

@@ -8,8 +8,8 @@
 # fast by up to 0.080 ns (u_reg_if.request_wdata into u_reg_file, u_reg_if.request_toggle into its
 # synchronizer, u_reg_if.reg_rdata to its ports), while the short paths from group 3 back into them
 # kept 0.157 ns at fast and 0.310 ns at slow (u_reg_file.ack_toggle into u_reg_if.u_ack_sync.meta).
-# A delay of about 0.25 ns at slow, about 0.11 ns at fast, sits inside both windows with some 0.03
-# to 0.06 ns to spare. Full balance (about 0.6 ns at slow) would break the paths back.
+# A delay of about 0.25 ns at slow, about 0.1 ns at fast, sits inside both windows. Full balance
+# (about 0.6 ns at slow) would break the paths back.
 #
 # Delay the branch at the end of its delay chain with sg13g2_buf_16 stages, whose delay scales over
 # the corners as the tree's own buffers do, until the register port's flops arrive the set amount
