@@ -149,10 +149,15 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
      - The group balance step delays the register port's branch below its mux until its insertion is
        within 60 ps of group 3's core branch. The register port budgets count from reg_clk's own mean,
        so func mode loses nothing. The flow also buffers the five scan clock merge gates and sizes the
-       branch against group 3's port registers. Run r21: shift hold and shift_clk3 port skew met at slow;
-       shift hold -0.080 ns and reg_rdata output hold -0.056 ns left at fast (open).
-     - Shift hold and port skew in sign-off at slow and fast, and the flow's report of each branch's
-       insertion below its mux (group balance step of the clock tree stage).
+       branch against group 3's port registers. That balance is measured in func mode below the muxes,
+       and group 3's path above its mux is longer in shift mode (run r21: shift hold -0.080 ns and
+       reg_rdata output hold -0.056 ns at fast). The ECO on the routed layout therefore delays the
+       register port's branch by two more buffer stages, inside the window that the short paths back
+       from group 3 leave. Run r22: shift hold and output hold met at every corner, with 0.014 ns to
+       spare at slow on the path back.
+     - Shift hold and port skew in sign-off at slow, typical and fast, the flow's report of each
+       branch's insertion below its mux (group balance step of the clock tree stage) and the ECO's
+       report of the stages it adds (FLW-0969).
    * - DR-12
      - The TopMetal1 pattern ended with VDD at 2,284 um and VSS at 2,296 um, and a separate edge pair put
        VSS at 2,322.4 um and VDD at 2,334.4 um, so the east margin's VDD stacks were 50.4 um apart

@@ -9,7 +9,7 @@ test it and start its memory test. The ports, registers and handshakes themselve
 the document "Chimaera-ECC interface".
 
 The block is not signed off (see `Open items`_). Every figure here names the run that made it. The
-figures come from run r21 (commit 4fa454e), the latest complete layout, from its sign-off run and
+figures come from run r22 (commit fe58722), the latest complete layout, from its sign-off run and
 from the project's own checks on it. Where a figure comes from a session of its own rather than from
 a report of the flow or of sign-off, the text says how it was measured. The script
 ``scripts/integration_figures.sh`` prints every one of them from a build folder.
@@ -18,7 +18,7 @@ a report of the flow or of sign-off, the text says how it was measured. The scri
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run r21
+.. list-table:: Outline, run r22
    :header-rows: 1
 
    * - Item
@@ -38,10 +38,10 @@ the whole core on TopMetal1 and TopMetal2.
 
 Every signal pin is a rectangle at the die edge, 0.72 um deep into the die and 0.20 um wide. The
 table gives the span of each group along its edge, as x for the north edge and y for the west and
-east edges, read from the final DEF of run r21. The pin placer orders the pins within each
+east edges, read from the final DEF of run r22. The pin placer orders the pins within each
 span, so the order can change from run to run.
 
-.. list-table:: Signal pins by edge, run r21
+.. list-table:: Signal pins by edge, run r22
    :header-rows: 1
 
    * - Ports
@@ -92,13 +92,13 @@ its net. Land the chip's straps on the taps. The taps are wider than 5 um, so a 
 must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR).
 
 The tap currents come from the grid analysis of ``scripts/check_ir.tcl`` on the final database of
-run r21. Its functional scenario has every lane flipping, both Chien units running, the next
+run r22. Its functional scenario has every lane flipping, both Chien units running, the next
 codeword loading and the previous one unloading, at the typical corner. Its shift scenario toggles
 every scan flop at 50 MHz with the macros idle. Each current is the sum of the currents in the grid
-resistors at the tap's sources. The functional peak is 599.4 mW, and the grid is specified at 1.25
-times that, 749.2 mW or 624.4 mA a rail.
+resistors at the tap's sources. The functional peak is 600.4 mW, and the grid is specified at 1.25
+times that, 750.5 mW or 625.4 mA a rail.
 
-.. list-table:: Taps from west to east, run r21
+.. list-table:: Taps from west to east, run r22
    :header-rows: 1
 
    * - Net
@@ -109,53 +109,53 @@ times that, 749.2 mW or 624.4 mA a rail.
    * - VDD
      - North
      - 186.8 to 290.8
-     - 93.1
+     - 93.3
      - 20.2
    * - VSS
      - South
      - 198.8 to 302.8
-     - 137.4
-     - 27.7
+     - 137.7
+     - 27.8
    * - VSS
      - North
      - 654.8 to 758.8
-     - 125.4
-     - 27.0
+     - 125.6
+     - 27.1
    * - VDD
      - South
      - 666.8 to 770.8
-     - 171.9
-     - 35.3
+     - 172.2
+     - 35.4
    * - VDD
      - North
      - 1,122.8 to 1,226.8
-     - 95.5
-     - 20.7
+     - 95.6
+     - 20.8
    * - VSS
      - South
      - 1,134.8 to 1,238.8
-     - 101.1
+     - 101.3
      - 22.4
    * - VSS
      - North
      - 1,590.8 to 1,694.8
-     - 122.9
+     - 123.1
      - 26.0
    * - VDD
      - South
      - 1,602.8 to 1,706.8
-     - 172.6
-     - 36.1
+     - 172.9
+     - 36.2
    * - VDD
      - North
      - 2,058.8 to 2,162.8
-     - 91.3
+     - 91.4
      - 18.9
    * - VSS
      - South
      - 2,070.8 to 2,174.8
-     - 137.5
-     - 28.1
+     - 137.8
+     - 28.2
 
 Each south VDD tap carries about 28% of the VDD current and each north one about 15%. On VSS the
 two outer south taps carry 22% each, the middle south tap 16% and each north tap 20%. The currents
@@ -169,7 +169,7 @@ Static drops of the chip and the block add. The block takes 2% of 1.2 V (24 mV) 
 1.6% at the workload follows from it. The chip's grid and package must hold the taps within the rest
 of the chip's budget while they carry the currents above.
 
-.. list-table:: Static drop inside the block, run r21
+.. list-table:: Static drop inside the block, run r22
    :header-rows: 1
 
    * - Scenario
@@ -179,30 +179,30 @@ of the chip's budget while they carry the currents above.
      - Limit
      - Source
    * - Workload (bench run workload)
-     - 126.8 mW
+     - 127.0 mW
      - 3.74 mV (0.31%)
-     - 4.10 mV (0.34%)
+     - 4.12 mV (0.34%)
      - 1.6% (19.2 mV)
      - sign-off ir
    * - 1.25 x functional peak
-     - 749.2 mW
-     - 18.70 mV (1.56%)
-     - 15.00 mV (1.25%)
+     - 750.5 mW
+     - 18.90 mV (1.57%)
+     - 15.02 mV (1.25%)
      - 24 mV
      - own check
    * - 1.25 x shift power
-     - 157.4 mW
-     - 4.09 mV (0.34%)
-     - 5.20 mV (0.43%)
+     - 157.9 mW
+     - 4.15 mV (0.35%)
+     - 5.21 mV (0.43%)
      - 24 mV
      - own check
 
-The own check sets 1.25 times the computed power on every instance. On run r21 the taps delivered
-the expected current to within 0.1 mA, 624.4 mA a rail in the functional scenario and 131.2 mA in
+The own check sets 1.25 times the computed power on every instance. On run r22 the taps delivered
+the expected current to within 0.1 mA, 625.4 mA a rail in the functional scenario and 131.6 mA in
 shift, so the drops in the table were measured at 1.25 times the power and not scaled.
 
-The worst VDD cells are four cells at the east edge, at x 2,333 to 2,347 um, y 182 um, within
-0.1 mV of the worst (``place36962``, an sg13g2_buf_1). The next worst VDD cells drop 13.0 mV near
+The worst VDD cells are five cells at the east edge, at x 2,333 to 2,349 um, y 181 to 182 um, within
+0.1 mV of the worst (``place36962``, an sg13g2_buf_1). The next worst VDD cells drop 13.1 mV near
 x 845 um, y 438 um. The worst VSS cells lie at the west edge near x 15 to 30 um, y 1,410 um, all
 within 0.1 mV of the worst.
 
@@ -214,11 +214,11 @@ The port delays of the block count from the mean clock arrival at its registers,
 tree must deliver ``core_clk`` to the block one insertion delay ahead of the neighbours' registers.
 The table gives the registers' mean arrival from the clock pin at the slow and fast corners and their
 range at slow, in func mode. All come from the registers' clock arrivals that the sign-off run of
-r21 reports. The macro clock advance below was measured in an OpenROAD timing session on the
-final database of r21 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
+r22 reports. The macro clock advance below was measured in an OpenROAD timing session on the
+final database of r22 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
 session for each corner.
 
-.. list-table:: Clock insertion delay, func mode, run r21
+.. list-table:: Clock insertion delay, func mode, run r22
    :header-rows: 1
 
    * - Clock
@@ -232,29 +232,29 @@ session for each corner.
      - 7,416
      - 5.011 ns
      - 2.179 ns
-     - 4.462 to 6.059 ns
+     - 4.454 to 6.062 ns
    * - ``reg_clk``
      - 20.0 ns
      - 58
-     - 3.260 ns
-     - 1.376 ns
-     - 3.226 to 3.486 ns
+     - 3.536 ns
+     - 1.485 ns
+     - 3.501 to 3.751 ns
    * - ``scan_clk``
      - 10.0 ns, test only
      - 4 (the divider)
      - 0.406 ns
      - 0.163 ns
-     - 0.379 to 0.435 ns
+     - 0.379 to 0.434 ns
 
 In capture mode the group clocks pass the test side of the group clock muxes, and the mean
-``core_clk`` arrival is 5.179 ns at slow and 2.251 ns at fast. In shift mode sign-off gives the
-registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.871, 3.814, 4.180 and 4.011 ns at
-slow, and 1.652, 1.649, 1.826 and 1.743 ns at fast.
+``core_clk`` arrival is 5.176 ns at slow and 2.249 ns at fast. In shift mode sign-off gives the
+registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.843, 3.780, 4.204 and 4.018 ns at
+slow, and 1.641, 1.634, 1.832 and 1.745 ns at fast.
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.
 
-.. list-table:: Macro clock advance, func mode, run r21
+.. list-table:: Macro clock advance, func mode, run r22
    :header-rows: 1
 
    * - Corner
@@ -263,17 +263,17 @@ advance is the registers' mean arrival less the rising arrival at each macro clo
      - Advance
    * - slow
      - 5.011 ns
-     - 3.857 to 4.320 ns, mean 4.044 ns
-     - 0.69 to 1.15 ns, mean 0.97 ns
+     - 3.858 to 4.324 ns, mean 4.047 ns
+     - 0.69 to 1.15 ns, mean 0.96 ns
    * - fast
      - 2.179 ns
-     - 1.692 to 1.924 ns, mean 1.782 ns
-     - 0.26 to 0.49 ns, mean 0.40 ns
+     - 1.695 to 1.926 ns, mean 1.783 ns
+     - 0.25 to 0.48 ns, mean 0.40 ns
 
-The latest macros are the two of ``u_hd_pair0`` (4.320 and 4.318 ns on A_CLK at slow), followed by
-``u_egress.u_payload_ram1`` (4.256 ns). The other A_CLK pins lie between 3.857 and 4.197 ns. B_CLK
-follows A_CLK within 10 ps on 11 of the 14 macros. It is 0.11 ns early on ``u_hd_pair0.u_hd1_ram``
-and about 30 ps off on the two macros of ``u_hd_pair2``.
+The latest macros are the two of ``u_hd_pair0`` (4.324 and 4.322 ns on A_CLK at slow), followed by
+``u_egress.u_payload_ram1`` (4.221 ns). The other A_CLK pins lie between 3.858 and 4.200 ns. B_CLK
+follows A_CLK within 10 ps on 11 of the 14 macros. It is 72 ps early on ``u_hd_pair0.u_hd1_ram``
+and about 40 ps off on the two macros of ``u_hd_pair2``.
 
 
 Port timing
@@ -311,50 +311,50 @@ bounded by 7.0 ns to their synchronizers and may switch at any time.
 
 Seen from the clock pin, an input with the full budget arrives at the block's pin 4.55 ns plus the
 insertion delay after the ``core_clk`` edge at that pin, 9.56 ns at slow. The same timing sessions,
-one for each corner, gave the worst slack at the ports of run r21.
+one for each corner, gave the worst slack at the ports of run r22.
 
-.. list-table:: Worst slack at the ports, func mode, run r21
+.. list-table:: Worst slack at the ports, func mode, run r22
    :header-rows: 1
 
    * - Ports
      - Setup, slow
      - Hold, fast
    * - ``ch_data``, ``ch_valid``, ``ch_last``
-     - -0.028 ns
-     - 0.139 ns
+     - -0.036 ns
+     - 0.145 ns
    * - ``ch_ready``
-     - 1.483 ns
-     - 0.122 ns
+     - 1.487 ns
+     - 0.120 ns
    * - ``pl_ready``
-     - 0.026 ns
-     - 0.247 ns
+     - 0.015 ns
+     - 0.257 ns
    * - ``pl_data``, ``pl_valid``, ``pl_last``
-     - 2.513 ns
-     - 0.129 ns
+     - 2.519 ns
+     - 0.121 ns
    * - ``st_ready``
-     - 0.273 ns
-     - 0.203 ns
+     - 0.282 ns
+     - 0.202 ns
    * - ``st_word``, ``st_valid``
-     - 2.203 ns
-     - 0.263 ns
+     - 2.271 ns
+     - 0.265 ns
    * - ``mbist_done``, ``mbist_fail``
-     - 2.422 ns
-     - 0.249 ns
+     - 2.583 ns
+     - 0.209 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - 7.403 ns
-     - 0.188 ns
+     - 7.418 ns
+     - 0.165 ns
    * - ``reg_ack``, ``reg_rdata``
-     - 10.130 ns
+     - 10.120 ns
      - 0.166 ns
    * - ``scan_in``
-     - 1.096 ns
-     - 0.149 ns
+     - 1.148 ns
+     - 0.144 ns
    * - ``scan_out``
-     - 0.702 ns
-     - 0.162 ns
+     - 0.717 ns
+     - 0.166 ns
 
-``ch_valid`` misses setup into ``u_ingress.in_valid`` by 28 ps, and every other port meets setup.
-Every port meets hold. ``reg_wdata[31:6]`` and ``st_word[11:8]`` have no timing path in run r21, so
+``ch_valid`` misses setup into ``u_ingress.in_valid`` by 36 ps, and every other port meets setup.
+Every port meets hold. ``reg_wdata[31:6]`` and ``st_word[11:8]`` have no timing path in run r22, so
 they have no slack.
 
 
@@ -382,9 +382,9 @@ handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution.
 Change ``test_mode`` only while both resets are asserted. In test mode the reset synchronizers are
 bypassed and the reset ports act directly, and the tester holds both released while it shifts and
 captures. What each port shows during and after a reset is given in the document "Chimaera-ECC
-interface", section "Resets". On run r21 recovery at the register flops met with 0.275 ns at
-slow and removal with 0.169 ns at fast in the sign-off run. The four-state simulation of the final
-netlist of r21 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
+interface", section "Resets". On run r22 recovery at the register flops met with 0.286 ns at
+slow and removal with 0.167 ns at fast in the sign-off run. The four-state simulation of the final
+netlist of r22 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
 after reset.
 
 
@@ -423,12 +423,12 @@ Chains
 ~~~~~~
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in scan group k / 4 and never leaves its group.
-The chains of run r21 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
+The chains of run r22 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
 every chain whole and in its group, and ``scripts/run_scan_shift.sh`` flushed every chain through
 the final netlist with no mismatch, with each group clocked once a cycle at 0.01, 5.01, 10.01 and
 15.01 ns into the cycle.
 
-.. list-table:: Scan chains, run r21
+.. list-table:: Scan chains, run r22
    :header-rows: 1
 
    * - Chain
@@ -502,10 +502,11 @@ the final netlist with no mismatch, with each group clocked once a cycle at 0.01
 
 Each chain ends on a flop with a reset, so ``scan_out`` is known after reset. The flow writes the
 full order of each chain to ``scan_chains.txt`` in the results folder of its run. The register
-port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``. On run r21 that branch
-reaches its flops at 3.63 to 3.89 ns at slow in shift mode, 0.12 to 0.38 ns ahead of the group's
-mean of 4.011 ns. Chain 12 enters and leaves that branch once, at its flops 203 to 258 counted from
-``scan_in[12]``.
+port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``, which the ECO on the routed
+layout delays by two buffer stages for shift-mode hold (see the document "Physical design", section
+"ECO on the routed layout"). On run r22 that branch reaches its flops at 3.91 to 4.16 ns at slow in
+shift mode, from 0.15 ns after to 0.10 ns before the group's mean of 4.018 ns. Chain 12 enters and
+leaves that branch once, at its flops 203 to 258 counted from ``scan_in[12]``.
 
 
 Memory test
@@ -550,11 +551,11 @@ during the test aborts it.
 Memory test on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The memory test passes on all 14 macros in simulation of the final netlist of run r21. The
-sign-off run of r21 (verdict OPEN, see `Open items`_) simulated the bench run ``mbist`` on that
+The memory test passes on all 14 macros in simulation of the final netlist of run r22. The
+sign-off run of r22 (verdict OPEN, see `Open items`_) simulated the bench run ``mbist`` on that
 netlist in its gatesim check, item ``final/test=mbist``, from three random initial states and from
 all ones, and all four passed. The netlist is the one that sign-off writes from the final database
-of r21 (``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator
+of r22 (``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator
 5.046 with zero delays, with the kit's behavioral model of the macro. The simulation checks function
 only and none of the macros' timing.
 
@@ -573,7 +574,7 @@ that:
 A run on an idle block must take 5,080 to 5,280 cycles. The bench also checks that the registers
 keep their values across a run and that the traffic after each run decodes correctly.
 
-On the final netlist of r21 the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and
+On the final netlist of r22 the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and
 the run with ``pl_ready`` held low took 8,307 to 8,322.
 
 .. list-table:: Macros and their fail flags
@@ -664,7 +665,7 @@ guard faults. It was not run again for this document.
 Power
 -----
 
-.. list-table:: Power, run r21
+.. list-table:: Power, run r22
    :header-rows: 1
 
    * - Scenario
@@ -672,41 +673,42 @@ Power
      - Source
    * - Workload: the bench run workload, 24 codewords back to back, with the activities that
        sign-off simulated, typical corner
-     - 126.8 mW (clock 64.7, registers 37.3, logic 13.4, macros 11.4 mW)
+     - 127.0 mW (clock 64.8, registers 37.3, logic 13.5, macros 11.4 mW)
      - sign-off power
    * - Functional peak: every lane flipping, both Chien units, load and unload, every macro reading
        and writing every cycle, typical corner
-     - 599.4 mW, 749.2 mW at 1.25 times
+     - 600.4 mW, 750.5 mW at 1.25 times
      - ``scripts/check_ir.tcl``
    * - Shift: every scan flop toggling at 50 MHz, macros idle, typical corner
-     - 126.0 mW, 157.4 mW at 1.25 times
+     - 126.3 mW, 157.9 mW at 1.25 times
      - ``scripts/check_ir.tcl``
 
-The workload decodes 24 codewords in 103.7 us with 13.1 uJ.
+The workload decodes 24 codewords in 103.7 us with 13.2 uJ.
 
 
 Open items
 ----------
 
-Run r21 is not signed off. Its sign-off run ended with the verdict OPEN: 25 checks pass, six do not
-apply, and three are open (slack, clocks and electrical). Every miss under the open checks is on the
-pending list (``signoff/pending``), which gives each one with its figure and cause. In short:
+Run r22 is not signed off. Its sign-off run ended with the verdict OPEN: 27 checks pass, six do not
+apply, and one is open (slack). Every miss under it is on the pending list (``signoff/pending``), in
+its setup row, which gives the figures and the cause. The first sign-off run on this layout ended
+FAIL only because four rows of that list had no miss under them. Those rows were removed and
+sign-off was run again on the same layout, and the figures here come from that second run.
 
-* Setup in func and bist misses by 0.028 ns at slow at 3 of 17,276 endpoints, from ``ch_valid``
-  into ``u_ingress.in_valid`` (see `Port timing`_). Capture misses by 0.153 ns at slow at 35 of
-  17,272 endpoints. Shift meets setup.
-* Hold in func and bist misses by 0.020 ns at fast at 3 of 17,268 endpoints, the B_DIN pins of a
-  ``u_hd_pair0`` macro. In shift the register port's ``reg_clk`` branch misses hold by 0.080 ns at
-  fast at 11 of 14,084 endpoints and by 0.035 ns at typical, and ``reg_rdata`` misses output hold
-  by 0.056 ns at fast at 23 of 147 endpoints. Capture meets hold.
-* Load exceeds the Liberty limit on one macro pin, B_DOUT[14] of ``u_egress.u_payload_ram0``
-  (74.8 fF at slow against 64 fF). Slew and fanout are met.
-* Port register skew is 0.585 ns at slow in func and bist against 0.5 ns, on
-  ``u_bf_array.lane_group[1].hd_q[3]``, and 0.563 ns in capture. Clock pin slew is met.
+* Setup in func and bist misses by 0.157 ns at slow at 11 of 17,276 endpoints. Seven of them are
+  paths from ``u_bf_array.lane_group[2].hd_q[7]`` into ``u_bch_syndrome.partial``, and one is
+  ``ch_valid`` into ``u_ingress.in_valid`` (see `Port timing`_).
+* Setup in capture misses by 0.171 ns at slow at 48 of 17,272 endpoints, the worst from
+  ``u_hd_pair1.decode_bank`` into B_DIN[7] of ``u_hd_pair1.u_hd0_ram``. Shift meets setup.
+
+Hold is met in every mode and at every corner. In shift mode the two ECO stages on the register
+port branch leave 0.014 ns at slow on the path from ``u_reg_file.ack_toggle`` back into the
+register port. Port register skew is met at 0.430 ns in func and 0.491 ns in capture at slow,
+against 0.5 ns. Clock pin slew (78.1 ps at typical), slew, load and fanout are met as well.
 
 Function, equivalence of the final netlist with the RTL, LVS, DRC, antennas, routing, the grid,
 power and static IR drop at the workload pass in the same sign-off run. The project's own checks on
-r21 pass as well (scan chains, scan shift, four-state reset, hold buffer area, TopMetal2 spacing
+r22 pass as well (scan chains, scan shift, four-state reset, hold buffer area, TopMetal2 spacing
 and the IR drop at 1.25 times the functional and shift power). The macros' LEF carries antenna data
 on its pins, so the router's antenna repair and sign-off's antenna check cover them. The kit's
 stricter antenna deck has not been run on the GDS.

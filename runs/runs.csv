@@ -58,3 +58,7 @@ r18eco3,2026-12-25,dad1d7c,sign-off slack clocks electrical,-0.128,-0.428,-0.062
 r19,2026-12-25,a3cdd6a+dad1d7c,sign-off,-0.023,-0.026,-0.062,0,0,1155308,71.2,make signoff in a clean clone (flow of a3cdd6a in 61 min; ECO and sign-off after pulling dad1d7c, flow inputs unchanged): SIGNOFF OPEN 25 passed; open: capture setup -0.792 (120) and port skew 0.534; shift hold -0.062 fast; output hold capture -0.047 fast; clock pin slew 346.0 ps on 3 pins; 1 load miss (65.65 fF); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.06%)
 r20,2026-12-25,05db6af,sign-off,-0.845,,-0.064,0,0,1164248,71.5,make signoff end to end in a clean clone in 1 h 54 min (flow and checks 55 min): SIGNOFF OPEN 25 passed; open: capture setup -0.846 (143); func setup -0.233 (3); shift hold -0.064 fast (9) and output hold -0.013; port skew func 0.545 and capture 0.573 (hd_q[3]); 1 slew (0.598 ns) and 2 load misses; clock pin slew met (81.2 ps); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.75%)
 r21,2026-12-25,4fa454e,sign-off,-0.153,,-0.080,0,0,1173641,71.7,make signoff end to end in a clean clone in 2 h 19 min next to other runs: SIGNOFF OPEN 25 passed; capture setup -0.846 -> -0.153 (35) after the capture clock balance; func setup -0.028 (3) and hold -0.020 fast (3); shift hold -0.080 fast and output hold -0.056 fast; port skew 0.585 func (hd_q[3]); 1 load miss (74.8 fF); clock pin slew 76.0 ps; mutants 96.7/95%; own checks 6 of 6 (IR func 18.70 mV VDD; hold buffers 3.12%)
+r22eco3,2026-12-26,bde704c,sign-off slack clocks electrical antenna,-0.236,,-0.075,,,,,ECO of bde704c on r21's routed database: register port branch +3 stages; capture-mode setup repair; SRAM hold margin +0.1; func setup -0.188 (ch_data inputs behind a new hold buffer) and capture -0.236; shift hold -0.075 at slow on the path back; port skew met; clock pin slew 164.3 ps at hd_q[3]; 0 load misses; 3 antenna nets
+r22eco4,2026-12-26,fe58722,sign-off slack clocks electrical antenna,-0.171,,0.006,,,,,ECO of fe58722 on r21's routed database (2 stages; no capture repair; far port register move with its own buffer; antenna diodes 30% below the limit): only setup open (func -0.157 on 11; capture -0.171 on 48); hold met at every corner and mode; port skew 0.430 func / 0.491 capture; clock pin slew 78.1 ps; 0 antenna nets
+r22,2026-12-26,fe58722,sign-off,-0.171,,0.006,0,0,1178230,,make signoff end to end in a clean clone in 2 h 26 min: flow to route as r21 and the ECO of r22eco4; its sign-off said FAIL only on the stale pending rows; sign-off again on the same layout at 079f697 (pending rows only): SIGNOFF OPEN 27 passed; open: setup func -0.157 (11) and capture -0.171 (48); own checks 6 of 6 (IR func VDD 18.90 mV; hold buffers 3.42%)
+r22eco5,2026-12-26,fe58722+,sign-off slack clocks electrical antenna,-0.138,,-0.001,,,,,r22eco4 plus hold repair with the setup margin and a last sizing pass (not committed): func setup -0.088 (6); capture -0.138 (18); hold -0.001 at fast (1 SRAM input)

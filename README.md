@@ -9,81 +9,78 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** `make signoff` ran from start to end in clean clones with an empty build
-folder, twice this round: run r20 at commit 05db6af (1 h 54 min at 8 threads) and run r21 at commit
-4fa454e (2 h 19 min, next to other runs), the last layout. r21's verdict is SIGNOFF OPEN with 25
-checks passed, and every miss is listed with its figure and cause in `signoff/pending`. DRC, LVS,
-antennas, routing, the grid, IR, power, function (bench, gate-level simulation with memory BIST,
-mutants, coverage), equivalence and crossings pass, and so do all six own checks. Open are small
-timing misses (func setup -0.028 ns and hold -0.020 ns on 3 endpoints each, capture setup -0.153 ns,
-shift hold -0.080 ns at the fast corner), port skew of one register (0.585 ns against 0.5 ns) and one
-SRAM output load (74.8 fF against 64 fF).
+**Status: not signed off.** Run r22 is `make signoff` from start to end in a clean clone with an
+empty build folder, at commit fe58722 (2 h 26 min at 8 threads), and is the last layout. Its own
+sign-off ended FAIL only because four rows of `signoff/pending` had nothing left failing under them.
+With those rows removed (commit 079f697, which changes nothing else), `signoff run --record` on the
+same layout gives SIGNOFF OPEN with 27 checks passed and one open: setup (func -0.157 ns on 11
+endpoints, capture -0.171 ns on 48). Hold in every mode and corner, port skew, clock pin slew, slew,
+load and fanout, DRC, LVS, antennas, routing, the grid, IR, power, function (bench, gate-level
+simulation with memory BIST, mutants, coverage), equivalence and crossings pass, and so do all six
+own checks.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). Run r21 is `make signoff` at commit 4fa454e in a clean clone.
+in `runs/signoff.csv`). Run r22 is `make signoff` at commit fe58722 in a clean clone; its sign-off
+figures come from the second sign-off run on its layout (see Status).
 
 | target | required | measured | source |
 |---|---|---|---|
 | Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run |
 | Bench runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r21 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | sign-off mutants, run r21 |
-| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r21 |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r21 |
-| Setup, func, slow corner | WNS >= 0 | -0.028 ns, 3 endpoints (from `ch_valid`) | sign-off slack, run r21 |
-| Hold, func | WNS >= 0 | +0.078 ns at slow, -0.020 ns at fast (3 endpoints) | sign-off slack, run r21 |
-| Setup and hold in shift, capture and bist | met | shift met / -0.080 ns at fast, capture -0.153 / +0.038 ns, bist as func | sign-off slack, run r21 |
-| Slew, load, fanout | Liberty's limits | 1 load miss (SRAM B_DOUT[14] of `u_egress.u_payload_ram0`, 74.8 fF against 64 fF) at slow; slew and fanout met | sign-off electrical, run r21 |
-| Clock pin slew at typical | 150 ps | 76.0 ps | sign-off clocks, run r21 |
-| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.585 ns func, 0.563 ns capture, shift met | sign-off clocks, run r21 |
-| Global-route overflow | 0 | 0 | run r21 |
-| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r21 |
-| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r21 |
-| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r21 |
-| Hold buffers | under 10% of cell area | 3.12% (2,242 buffers) | `scripts/check_hold_buffers.tcl`, run r21 |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.70 mV, VSS 15.00 mV | `scripts/check_ir.tcl`, run r21 |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.09 mV, VSS 5.20 mV | `scripts/check_ir.tcl`, run r21 |
-| Static IR drop at the workload's power | 1.6% | 0.34% (4.10 mV at 126.8 mW) | sign-off ir, run r21 |
-| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r21 |
-| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r21 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r21 |
+| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r22 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | sign-off mutants, run r22 |
+| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r22 |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r22 |
+| Setup, func, slow corner | WNS >= 0 | -0.157 ns, 11 endpoints (from `u_bf_array.lane_group[2].hd_q[7]`) | sign-off slack, run r22 |
+| Hold, func | WNS >= 0 | +0.149 ns at slow, +0.006 ns at fast | sign-off slack, run r22 |
+| Setup and hold in shift, capture and bist | met | shift met / met (+0.014 ns at slow), capture -0.171 / +0.049 ns, bist as func | sign-off slack, run r22 |
+| Slew, load, fanout | Liberty's limits | met | sign-off electrical, run r22 |
+| Clock pin slew at typical | 150 ps | 78.1 ps | sign-off clocks, run r22 |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.430 ns func, 0.491 ns capture, shift met | sign-off clocks, run r22 |
+| Global-route overflow | 0 | 0 | run r22 |
+| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r22 |
+| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r22 |
+| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r22 |
+| Hold buffers | under 10% of cell area | 3.42% (2,464 buffers) | `scripts/check_hold_buffers.tcl`, run r22 |
+| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.90 mV, VSS 15.02 mV | `scripts/check_ir.tcl`, run r22 |
+| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.15 mV, VSS 5.21 mV | `scripts/check_ir.tcl`, run r22 |
+| Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 127.0 mW) | sign-off ir, run r22 |
+| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r22 |
+| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r22 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r22 |
 | `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI |
 
 ## Open items
 
-Every miss of the last sign-off run (r21) stands in `signoff/pending` with its figure and cause. In
+Every miss of the last sign-off run (r22) stands in `signoff/pending` with its figure and cause. In
 short:
 
-- Capture setup misses by 0.153 ns on 35 endpoints (r20: -0.846 ns into the macros). In test mode the
-  group clocks run through the clock gates, merge gates and merge buffers; commit 4fa454e delays each
-  clock mux's functional input to that arrival, so registers and macros keep the same offset in both
-  modes. The worst path left runs from `u_bf_array.lane_group[0].vote_enable` to
-  `store_group[3].toggle_q[9]`; the other 34 were not read.
-- Func setup misses by 0.028 ns on 3 endpoints (the worst from the input `ch_valid`), and func hold
-  by 0.020 ns at the fast corner on 3 endpoints (the worst an SRAM data input). The ECO repairs to margins on its estimate of
-  the nets it changes, and a second ECO round on an ECO's output stops in `repair_design` (RSZ-0074).
-- Shift hold misses by 0.080 ns at the fast corner on the register port, and output hold on
-  `reg_rdata` by 0.056 ns (design review DR-11); both are met at slow since the scan clock merge gates
-  are buffered (r17eco: -0.417 ns at slow).
-- Port skew: `u_bf_array.lane_group[1].hd_q[3]` is clocked 0.585 ns after the func mean (0.563 ns in
-  capture). In run r18 the same register sat behind a clock split buffer at the end of a 0.35 pF wire.
-  The ECO's port register moves skip nets with soft edges, and found no other net of its branch.
-- One SRAM output load remains over its limit (74.8 fF against 64 fF). The ECO buffers SRAM pins
-  within 10% of their limits on its estimate, and this one came out over once routed.
+- Setup misses by 0.157 ns in func mode on 11 endpoints and by 0.171 ns in capture mode on 48. The
+  worst func path runs from `u_bf_array.lane_group[2].hd_q[7]` through a hold buffer of the ECO and
+  two `sg13g2_buf_1` fanout buffers driving 155 fF and 224 fF into `u_bch_syndrome.partial`; the
+  worst capture path ends on B_DIN[7] of `u_hd_pair1.u_hd0_ram`. The ECO repairs on its estimate of
+  the nets it changes, which gave +0.035 ns after its hold repair, and never times capture mode. A
+  last sizing pass after the hold repair, tried on r21's routed database (run r22eco5, not
+  committed), gave func -0.088 ns and capture -0.138 ns, with hold at fast -0.001 ns on one SRAM
+  input. The record is `runs/r06_eco_r22.rst`.
+- Margins are thin where r22 meets its limits: shift hold 0.014 ns at slow on the path from
+  `u_reg_file.ack_toggle` into the register port (design review DR-11), func hold 0.006 ns at fast on
+  an SRAM data input, and capture port skew 0.491 ns against 0.5 ns.
 - The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
 - The macros' LEF carries antenna data on every pin, so the router's antenna repair and sign-off's
   antenna check cover the macro pins. The stricter copy of the kit's antenna deck (diodes not
-  counted) was run once, on r17eco's GDS: 64 Ant.b markers at 7 gates, the largest per-layer ratio
-  196.5. It has not run on r20 or r21, and its markers are not judged further.
+  counted) ran on r17eco's GDS (64 Ant.b markers at 7 gates, the largest per-layer ratio 196.5), on
+  r21's (46 markers at 10 gates, 168.9) and on r22's (44 markers at 10 gates, 168.9). Every ratio is
+  under 200, but its markers are not traced further.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from the working copy beside the specification's folder, so in the
-  clean clones of r19 to r21 its lock check was not applicable; it passes in the working copy
-  (`signoff --only lock`, commit ee28159).
+  clean clones of r19 to r22 its lock check was not applicable; it passes in the working copy
+  (`signoff --only lock`).
 - Release 1.0 is not marked, because the design is not signed off.
 
 ## Hand-off views
@@ -94,11 +91,12 @@ TopMetal2 taps as supply pins, Liberty models of func mode and SPEF at the slow,
 corners, the netlist with and without supply pins, and each mode's SDC at each corner, listed with
 their sources and checksums in `MANIFEST.txt`. The kit gives one extraction rule set, so the slow
 and fast SPEF are the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
-scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On runs r20 and r21,
-`make handoff` on the clean clones' ECO results built all 22 views in 132 s and 140 s (HANDOFF PASS);
-the models' slacks were not compared with sign-off's on these runs. How to integrate the block is in
-`doc/integration.rst`, whose figures still come from run r17eco, and the hand-over excerpts of the
-timing and IR reports of run r21 are in `runs/handover/`.
+scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On runs r20, r21
+and r22, `make handoff` on the clean clones' ECO results built all 22 views in 132 s, 140 s and
+192 s (HANDOFF PASS); the models' slacks were not compared with sign-off's on these runs. How to
+integrate the block is in `doc/integration.rst`, with run r22's figures (collected by
+`scripts/integration_figures.sh`), and the hand-over excerpts of the timing and IR reports of run
+r22 are in `runs/handover/`.
 
 ## RTL freeze
 
