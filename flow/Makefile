@@ -14,7 +14,7 @@ FLOW_MODES = func shift capture bist
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-eco flow-check flow-early \
+.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-eco flow-eco-size flow-check flow-early \
   flow-ci flow-picture flow-final-picture
 
 flow-synth:
@@ -68,13 +68,29 @@ ECO_SLEW_MARGIN ?= 20
 # 0.075 ns at slow. Two stages sit in the middle of that window.
 ECO_REG_SHIFT_OFFSET ?= 0.18
 ECO_CAP_MARGIN ?= 20
+# Margins of the second round (flow/eco_size.tcl), which repairs on extracted parasitics: setup
+# keeps a little for the wires of resized cells' pins, hold covers the placement estimate of the
+# nets of its new buffers
+ECO_SIZE_SETUP_MARGIN ?= 0.05
+ECO_SIZE_HOLD_MARGIN ?= 0.03
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+# Second ECO round: extract the first round's layout (ECO_SIZE_IN in the variant's results), size
+# and buffer for hold on those parasitics, route, and write 6_1_fill
+define eco_size_round
+	ECO_LAYOUT=$(1) $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
+	ECO_SIZE_IN=$(1) ECO_OUTPUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_size.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_size
+endef
+flow-eco-size:
+	$(call eco_size_round,$(ECO_SIZE_IN))
 
 flow-eco:
 	mkdir -p $(ECO_RESULTS)
@@ -83,8 +99,9 @@ flow-eco:
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/
 	$(if $(ECO_SPEF_DIR),,ECO_LAYOUT=5_eco_in $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_extract_in)
-	ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_eco
+	ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run \
+	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_size_round,5_eco_1)
 	ECO_LAYOUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_out
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds

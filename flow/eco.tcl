@@ -5,12 +5,8 @@ load_design 5_eco_in.odb 5_eco_in.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] layer_rc.tcl]
-
-proc step_done {name} {
-  utl::info FLW 990 [format "%s took %.1f min." $name [expr {([clock seconds] - $::step_start) / 60.0}]]
-  set ::step_start [clock seconds]
-}
 
 proc report_slack {stage} {
   utl::info FLW 991 [format "%s: setup %.3f ns (total %.3f ns) at slow, hold %.3f ns at slow and %.3f ns at fast, %d slew and %d load misses." \
@@ -18,28 +14,10 @@ proc report_slack {stage} {
     [worst_slack -min -corner fast] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Record each net's pins with their cells and places, and each cell's master
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 set ::step_start [clock seconds]
 remove_fillers
 set before [net_signatures]
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 
 # Estimate every net on its global route, then annotate the extracted parasitics over the
 # estimate. The repair then estimates again only the nets that it changes, and its buffering
@@ -149,119 +127,16 @@ if {abs([worst_slack -max] - $setup_before) > 1e-4} {
     $setup_before [worst_slack -max]]
 }
 report_slack "With the SRAM clock pins' hold margin"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_buffer_percent 3 -verbose
 unset_clock_uncertainty -setup -hold $macro_clock_pins
 report_slack "After hold repair"
 step_done "Hold repair"
 
-# Legalize with the untouched cells locked, so that only new and resized cells move
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Size once more for setup: run r22eco4's hold repair had put delay cells on paths that then missed
+# setup once routed (u_bf_array.lane_group[2].hd_q[7] to u_bch_syndrome.partial[35])
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+report_slack "After the last setup repair"
+step_done "Last setup repair"
 
-# Take up the wires of every new or changed net, so that the router lays them again
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-utl::info FLW 992 "The ECO changed $changed nets."
-global_route -end_incremental
-step_done "Placement and incremental global route"
-
-# Check that every wire is rectilinear as the router reads it, a branch starting at its junction
-proc slanted {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points [dict create]
-  set last {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      return 0
-    }
-    if {$op == $odb::dbWireDecoder_PATH} {
-      set last {}
-    } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set junction [$decoder getJunctionValue]
-      set last [expr {[dict exists $points $junction] ? [dict get $points $junction] : {}}]
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-        return 1
-      }
-      set last $point
-    }
-    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
-          $odb::dbWireDecoder_TECH_VIA]} {
-      dict set points [$decoder getJunctionId] $last
-    }
-  }
-}
-
-set slanted_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [slanted [$net getWire]]} {
-    lappend slanted_nets [$net getName]
-  }
-}
-if {[llength $slanted_nets]} {
-  utl::error FLW 993 "[llength $slanted_nets] nets have slanted wires, such as [lrange $slanted_nets 0 4]."
-}
-
-# Route, and fail on any violation that the router leaves
-proc route {report} {
-  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-  if {![file exists $report]} {
-    utl::error FLW 994 "The router wrote no violation report."
-  }
-  set file [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  if {$markers} {
-    utl::error FLW 995 "detailed_route left $markers violations, see $report."
-  }
-}
-
-route $::env(REPORTS_DIR)/5_eco_drc.rpt
-step_done "Detailed route"
-
-# Repair the antennas that remain and route again, up to four times. The diodes are sized for 30%
-# below the limit: with none, run r22eco3 kept the same three nets (ratios 217 to 305) after a diode
-# each in its third round.
-for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  route $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
-  step_done "Antenna repair and route, round $round"
-}
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
-if {$antenna_nets} {
-  utl::warn FLW 997 "$antenna_nets nets still break the antenna rule, see 5_eco_antennas.log."
-}
-if {![design_is_routed]} {
-  utl::error FLW 996 "The ECO left unrouted nets."
-}
-
-# Fill and connect
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-step_done "Fill and writing"
+source [file join [file dirname [info script]] eco_route.tcl]

@@ -1,0 +1,87 @@
+# Second timing ECO round on the routed layout of the first: sizing for setup and hold buffers, on
+# the parasitics extracted from that layout. The first round repairs on its estimate of the nets it
+# changes, and routed and extracted, run r22eco5 came out at -0.088 ns (func) and -0.138 ns
+# (capture) at slow and -0.001 ns of hold at fast. On the extracted parasitics this session's timer
+# gives the same figures as sign-off, so its repairs land as they are measured, except on the nets
+# that they change.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SIZE_IN).odb $::env(ECO_SIZE_IN).sdc
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] eco_common.tcl]
+
+# The modes that the round repairs: the flow's constraints (functional, scan_en free) and capture,
+# whose case values constraints/capture.sdc sets
+proc set_mode {mode} {
+  if {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports core_rst_n]
+    set_case_analysis 1 [get_ports reg_rst_n]
+  } else {
+    set_case_analysis 0 [get_ports test_mode]
+    unset_case_analysis [get_ports {scan_en core_rst_n reg_rst_n}]
+  }
+}
+
+proc report_mode {mode stage} {
+  set_mode $mode
+  utl::info FLW 981 [format "%s, %s mode: setup %.3f ns (total %.3f ns, %d endpoints) at slow, hold %.3f ns at slow and %.3f ns at fast." \
+    $stage $mode [worst_slack -max -corner slow] [total_negative_slack -max] [sta::endpoint_violation_count max] \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+}
+
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SIZE_IN)_$corner.spef
+  }
+}
+
+set ::step_start [clock seconds]
+remove_fillers
+set before [net_signatures]
+set masters [cell_masters]
+# The global router follows the resizer's edits (without its routes it crashes in addDirtyNet)
+global_route -start_incremental
+read_extracted
+foreach mode {func capture} {
+  report_mode $mode "Before the second round"
+}
+step_done "Reading the layout and its parasitics"
+
+# Sizing alone keeps every net and its wires, so the extracted parasitics stay valid; no
+# parasitics are estimated, and the resizer keeps the extracted ones of the nets at a resized cell.
+foreach mode {func capture func} {
+  set_mode $mode
+  repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) -sequence "sizeup" -verbose
+}
+dict for {name master} $masters {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    utl::info FLW 982 "Resized $name from $master to [[$inst getMaster] getName]."
+  }
+}
+foreach mode {func capture} {
+  report_mode $mode "After sizing"
+}
+step_done "Sizing"
+
+# Hold buffers: the nets that the repair adds are estimated on placement, every other net keeps its
+# extracted parasitics. The margin covers that estimate of the new nets.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
+estimate_parasitics -placement
+read_extracted
+foreach mode {func capture} {
+  set_mode $mode
+  repair_timing -hold -hold_margin $::env(ECO_SIZE_HOLD_MARGIN) -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) \
+    -max_buffer_percent 1 -verbose
+}
+foreach mode {func capture} {
+  report_mode $mode "After hold repair"
+}
+set_mode func
+step_done "Hold repair"
+
+source [file join [file dirname [info script]] eco_route.tcl]
