@@ -699,8 +699,8 @@ ECO on the routed layout
 
 ``make flow-eco`` repairs the timing that is left on the routed layout, in a flow variant of its own
 (``ECO_VARIANT``, by default ``eco``). It copies the route stage's ``5_route.odb`` and its
-constraints from the run (``ECO_SOURCE`` and ``ECO_START``) into the variant and runs three
-sessions:
+constraints from the run (``ECO_SOURCE`` and ``ECO_START``) into the variant and runs up to four
+rounds:
 
 #. ``flow/eco_extract.tcl`` extracts the copy with the kit's rules and sign-off's cut resistances,
    writes one SPEF per corner with the capacitance scaled by 1.12 at slow and 0.88 at fast, as
@@ -724,21 +724,46 @@ sessions:
    its load limit a buffer beside it (an input pin one that drives it alone, a DOUT pin one that
    drives its whole net). Setup follows by sizing, pin swaps and buffering to a margin of 0.3 ns
    (``ECO_SETUP_MARGIN``; the estimate of run r17eco's ECO met setup by 0.000 ns and sign-off
-   measured -0.336 ns). Setup is not repaired in capture mode: run r22eco3 did so, and sign-off
-   measured capture no better while the input port paths of ``ch_data`` came out 0.19 ns short.
-   Hold follows to 0.12 ns (``ECO_HOLD_MARGIN``; run r18eco3
+   measured -0.336 ns). Setup is not repaired in capture mode: run r22eco3 did so on this
+   estimate, and sign-off measured capture no better while the input port paths of ``ch_data`` came
+   out 0.19 ns short. Hold follows to 0.12 ns, keeping the setup margin (``ECO_HOLD_MARGIN``; run r18eco3
    repaired to 0.05 ns and came out at -0.062 ns at fast), with 0.1 ns more at the SRAM inputs
    (``ECO_MACRO_HOLD_MARGIN``, a larger hold uncertainty on the macros' clock pins for this repair
-   only; run r21 repaired to 0.120 ns and three SRAM data inputs came out at -0.020 ns at fast). The
-   untouched cells are locked while the new and resized cells are legalized, the wires of every
-   changed net are taken up, and the router and up to four rounds of antenna repair run, each
-   sizing its diodes for 30% below the limit. Fill
-   cells follow, and ``6_1_fill.odb`` is written.
+   only; run r21 repaired to 0.120 ns and three SRAM data inputs came out at -0.020 ns at fast).
+   A last setup repair by sizing and pin swaps follows, since in run r22eco4 the hold repair had put
+   delay cells on paths that missed setup once routed. The untouched cells are locked while the
+   new and resized cells are legalized, the wires of every changed net are taken up, and the router
+   and up to four rounds of antenna repair run, each sizing its diodes for 30% below the limit
+   (``flow/eco_route.tcl``). Fill cells follow, and ``5_eco_1.odb`` is written.
+#. Three later rounds follow, from ``5_eco_1`` to ``5_eco_2``, ``5_eco_3`` and ``6_1_fill``. Each
+   first extracts its input with ``flow/eco_extract.tcl`` as above. ``flow/eco_size.tcl`` then
+   copies a layout that meets setup and hold in both modes unchanged (FLW-0983), and otherwise
+   repairs on those extracted parasitics, which give
+   sign-off's figures on this layout (run r22eco5: func -0.088 ns and capture -0.138 ns at slow,
+   hold -0.001 ns at fast, in the session and in sign-off alike). It sizes cells up for setup to a
+   margin of 0.05 ns (``ECO_SIZE_SETUP_MARGIN``) in the flow's constraints, then in capture mode (the
+   case values of ``constraints/capture.sdc``), then in the flow's constraints again. Sizing keeps
+   every net and its wires, so no parasitics are estimated and the resized cells' nets keep their
+   extracted ones. Each resized cell is logged (FLW-0982). Hold buffers follow in both modes to
+   0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin; only their new nets are estimated,
+   on placement. The same legalization, route, antenna rounds and fill as in the first round
+   write the round's output. ``make flow-eco-size ECO_SIZE_IN=... ECO_SIZE_OUT=...`` runs one such
+   round alone on a layout in the variant's results. The router lays the changed nets again, and
+   their new wires need not match the old extraction: in run r22eco6 (one later round on run
+   r22eco5's layout) a capture path through resized cells came out at -0.004 ns against the
+   round's +0.070 ns, hence the further rounds.
 #. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
    report and GDS follow.
 
 If you set ``ECO_SPEF_DIR`` to a folder with ``slow.spef`` and ``fast.spef``, the first session is
 skipped and those files are read instead.
+
+The later rounds exist because the first repairs on its estimate of the nets that it changes,
+which routing and extraction do not bear out: run r22's ECO met setup by 0.035 ns on its estimate
+and sign-off measured -0.157 ns. A second round of the first kind on an ECO's output stopped in
+repair_design (RSZ-0074: no tree from the global routes of a net), which sizing alone does not
+call; in a later round the resizer also crashed in the global router's callback (``addDirtyNet``) until the round
+started the incremental global route before its first edit.
 
 The register port branch delay answers run r21's shift-mode hold misses. The balance at the clock
 tree stage (``flow/reg_branch.tcl``) measures the register port's branch and group 3's below their

@@ -82,15 +82,16 @@ ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
-# Second ECO round: extract the first round's layout (ECO_SIZE_IN in the variant's results), size
-# and buffer for hold on those parasitics, route, and write 6_1_fill
+# A later ECO round: extract the layout $(1) in the variant's results, size and buffer for hold on
+# those parasitics, route, and write $(2); a layout that meets setup and hold is copied unchanged
 define eco_size_round
 	ECO_LAYOUT=$(1) $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
-	ECO_SIZE_IN=$(1) ECO_OUTPUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_size.tcl \
-	  RUN_LOG_NAME_STEM=5_eco_size
+	ECO_SIZE_IN=$(1) ECO_OUTPUT=$(2) $(ORFS_ECO) run RUN_SCRIPT=flow/eco_size.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_size_$(2)
 endef
+ECO_SIZE_OUT ?= 6_1_fill
 flow-eco-size:
-	$(call eco_size_round,$(ECO_SIZE_IN))
+	$(call eco_size_round,$(ECO_SIZE_IN),$(ECO_SIZE_OUT))
 
 flow-eco:
 	mkdir -p $(ECO_RESULTS)
@@ -101,7 +102,9 @@ flow-eco:
 	  RUN_LOG_NAME_STEM=5_eco_extract_in)
 	ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run \
 	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	$(call eco_size_round,5_eco_1)
+	$(call eco_size_round,5_eco_1,5_eco_2)
+	$(call eco_size_round,5_eco_2,5_eco_3)
+	$(call eco_size_round,5_eco_3,6_1_fill)
 	ECO_LAYOUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_out
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds

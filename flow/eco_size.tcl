@@ -1,9 +1,10 @@
-# Second timing ECO round on the routed layout of the first: sizing for setup and hold buffers, on
-# the parasitics extracted from that layout. The first round repairs on its estimate of the nets it
-# changes, and routed and extracted, run r22eco5 came out at -0.088 ns (func) and -0.138 ns
+# Later timing ECO rounds on the routed layout of the one before: sizing for setup and hold buffers,
+# on the parasitics extracted from that layout. The first round repairs on its estimate of the nets
+# it changes, and routed and extracted, run r22eco5 came out at -0.088 ns (func) and -0.138 ns
 # (capture) at slow and -0.001 ns of hold at fast. On the extracted parasitics this session's timer
 # gives the same figures as sign-off, so its repairs land as they are measured, except on the nets
-# that they change.
+# that they change and the router lays again: in run r22eco6 one capture path through resized
+# cells came out 0.074 ns later than this session's figure, hence further rounds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SIZE_IN).odb $::env(ECO_SIZE_IN).sdc
@@ -39,16 +40,28 @@ proc read_extracted {} {
 }
 
 set ::step_start [clock seconds]
-remove_fillers
-set before [net_signatures]
-set masters [cell_masters]
 # The global router follows the resizer's edits (without its routes it crashes in addDirtyNet)
 global_route -start_incremental
 read_extracted
+set misses 0
 foreach mode {func capture} {
-  report_mode $mode "Before the second round"
+  report_mode $mode "Before this round"
+  if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
+    incr misses
+  }
 }
 step_done "Reading the layout and its parasitics"
+
+# A layout that meets setup and hold in both modes is written as it is
+if {!$misses} {
+  utl::info FLW 983 "Setup and hold are met in both modes; $::env(ECO_SIZE_IN) is written unchanged."
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  exit
+}
+remove_fillers
+set before [net_signatures]
+set masters [cell_masters]
 
 # Sizing alone keeps every net and its wires, so the extracted parasitics stay valid; no
 # parasitics are estimated, and the resizer keeps the extracted ones of the nets at a resized cell.
