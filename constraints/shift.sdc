@@ -82,13 +82,13 @@ set_false_path -hold -from [get_clocks core_clk] -to $shift_clocks
 
 # Functional data into the scan flops and the data clock gates
 # While shifting, every scan flop captures its scan input SCD and never D, and every clock gate
-# outside the scan clock unit is open whatever its GATE input: scan_en, held at 1 above, drives the
+# outside the scan clock unit is open whatever its GATE input. scan_en, held at 1 above, drives the
 # SCE pin of each scan flop and of each of those gates through buffers only (the own scan chain
 # check walks every such enable back to the port and fails otherwise), and the gate-level shift run
 # moves every chain through unchanged while the functional logic toggles. The paths into the D and
-# GATE pins therefore carry nothing in this mode; between shift groups they would have only the
-# 5 ns between two phases. Their setup checks from the shift clocks are removed; the bound on the
-# macro paths above and every hold check stay.
+# GATE pins therefore carry nothing in this mode. Between shift groups they would have only the
+# 5 ns between two phases. Their setup checks from the shift clocks are removed, while the bound on
+# the macro paths above and every hold check stay.
 set shift_unused_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"] \
   -filter "lib_pin_name == D"]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] {

@@ -10,8 +10,8 @@ the document "Chimaera-ECC interface".
 
 The block is not signed off (see `Open items`_). Every figure here names the run that made it. The
 figures come from run r22 (commit fe58722), the latest complete layout, from its sign-off run and
-from the project's own checks on it. Where a figure comes from a session of its own rather than from
-a report of the flow or of sign-off, the text says how it was measured. The script
+from the project's own checks on it. Where a figure comes from a measurement of its own rather than
+from a report of the flow or of sign-off, the text says how it was measured. The script
 ``scripts/integration_figures.sh`` prints every one of them from a build folder.
 
 
@@ -214,9 +214,9 @@ The port delays of the block count from the mean clock arrival at its registers,
 tree must deliver ``core_clk`` to the block one insertion delay ahead of the neighbours' registers.
 The table gives the registers' mean arrival from the clock pin at the slow and fast corners and their
 range at slow, in func mode. All come from the registers' clock arrivals that the sign-off run of
-r22 reports. The macro clock advance below was measured in an OpenROAD timing session on the
+r22 reports. The macro clock advance below was measured with OpenROAD's timer on the
 final database of r22 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
-session for each corner.
+run for each corner.
 
 .. list-table:: Clock insertion delay, func mode, run r22
    :header-rows: 1
@@ -310,7 +310,7 @@ group that holds its register: ``scan_in[k]`` and ``scan_out[k]`` against the cl
 bounded by 7.0 ns to their synchronizers and may switch at any time.
 
 Seen from the clock pin, an input with the full budget arrives at the block's pin 4.55 ns plus the
-insertion delay after the ``core_clk`` edge at that pin, 9.56 ns at slow. The same timing sessions,
+insertion delay after the ``core_clk`` edge at that pin, 9.56 ns at slow. The same timing runs,
 one for each corner, gave the worst slack at the ports of run r22.
 
 .. list-table:: Worst slack at the ports, func mode, run r22

@@ -436,8 +436,8 @@ capture mode than in func mode, while the macros kept their functional arrival o
 capture setup into the macros missed by 0.792 ns. ``flow/capture_balance.tcl`` therefore removes any
 delay buffers that drive a clock gate alone and then adds ``sg13g2_buf_16`` stages ahead of each mux's
 A0 until A1 is within 60 ps of A0 at the slow corner. On r19's placement it added 8, 8, 7 and 8
-stages for the four groups (A1 was 0.735 to 0.781 ns behind) and 5 for the register port (0.461 ns);
-the macro advance that follows then clocks the macros 1 ns ahead of the later mean.
+stages for the four groups (A1 was 0.735 to 0.781 ns behind) and 5 for the register port (0.461 ns).
+The macro advance that follows then clocks the macros 1 ns ahead of the later mean.
 
 Clock tree stage
 ~~~~~~~~~~~~~~~~
@@ -519,17 +519,17 @@ flops are bounded alike. The synchronizers' first stages and the shift clock div
 of scan replacement, so that no chain passes through them.
 
 In shift mode the setup checks from the shift clocks into the D pins of the scan flops and into the
-GATE pins of the clock gates outside the scan clock unit are removed (``set_false_path -setup``);
-their hold checks and the macro bound stay. While shifting, ``scan_en`` is 1, every scan flop
+GATE pins of the clock gates outside the scan clock unit are removed (``set_false_path -setup``).
+Their hold checks and the macro bound stay. While shifting, ``scan_en`` is 1, every scan flop
 captures its SCD input and every such clock gate is open whatever its GATE input, so those pins
-carry nothing that is captured; between shift groups those paths would have only the 5 ns between
-two phases. The proof is structural: ``scripts/check_scan_chains.tcl`` walks the SCE pin of every
+carry nothing that is captured. Between shift groups those paths would have only the 5 ns between
+two phases. The proof is structural. ``scripts/check_scan_chains.tcl`` walks the SCE pin of every
 chained flop and of every such clock gate back through buffers to the ``scan_en`` port and fails
 otherwise (it failed on a copy of run r17eco's database with one flop's and, separately, one gate's
 SCE moved to ``test_mode``). The gate-level shift run (``scripts/run_scan_shift.sh``) shifts every
 chain through unchanged with the functional logic running. On run r17eco's layout the exception
 took shift-mode setup at slow from -2.478 ns on 1,828 endpoints to -1.712 ns on 7 endpoints, all
-GATE pins, which the exception now covers too; with the first form it also removed the macro bound,
+GATE pins, which the exception now covers too. In its first form it also removed the macro bound,
 which sign-off's check ``constrained`` reported, and it now starts only from the shift clocks.
 
 Flow
@@ -723,13 +723,14 @@ rounds:
    ``flow/macro_pins.tcl`` gives each SRAM pin that is still within 10% of its slew limit or 25% of
    its load limit a buffer beside it (an input pin one that drives it alone, a DOUT pin one that
    drives its whole net). Setup follows by sizing, pin swaps and buffering to a margin of 0.3 ns
-   (``ECO_SETUP_MARGIN``; the estimate of run r17eco's ECO met setup by 0.000 ns and sign-off
-   measured -0.336 ns). Setup is not repaired in capture mode: run r22eco3 did so on this
+   (``ECO_SETUP_MARGIN``), because the estimate of run r17eco's ECO met setup by 0.000 ns and sign-off
+   measured -0.336 ns. Setup is not repaired in capture mode. Run r22eco3 did so on this
    estimate, and sign-off measured capture no better while the input port paths of ``ch_data`` came
-   out 0.19 ns short. Hold follows to 0.12 ns, keeping the setup margin (``ECO_HOLD_MARGIN``; run r18eco3
-   repaired to 0.05 ns and came out at -0.062 ns at fast), with 0.1 ns more at the SRAM inputs
-   (``ECO_MACRO_HOLD_MARGIN``, a larger hold uncertainty on the macros' clock pins for this repair
-   only; run r21 repaired to 0.120 ns and three SRAM data inputs came out at -0.020 ns at fast).
+   out 0.19 ns short. Hold follows to 0.12 ns, keeping the setup margin (``ECO_HOLD_MARGIN``),
+   because run r18eco3 repaired to 0.05 ns and came out at -0.062 ns at fast. The SRAM inputs get
+   0.1 ns more (``ECO_MACRO_HOLD_MARGIN``, a larger hold uncertainty on the macros' clock pins for
+   this repair only), because run r21 repaired to 0.120 ns and three SRAM data inputs came out
+   at -0.020 ns at fast.
    A last setup repair by sizing and pin swaps follows, since in run r22eco4 the hold repair had put
    delay cells on paths that missed setup once routed. The untouched cells are locked while the
    new and resized cells are legalized, the wires of every changed net are taken up, and the router
@@ -740,12 +741,12 @@ rounds:
    copies a layout that meets setup and hold in both modes unchanged (FLW-0983), and otherwise
    repairs on those extracted parasitics, which give
    sign-off's figures on this layout (run r22eco5: func -0.088 ns and capture -0.138 ns at slow,
-   hold -0.001 ns at fast, in the session and in sign-off alike). It sizes cells up for setup to a
+   hold -0.001 ns at fast, in the ECO's timer and in sign-off alike). It sizes cells up for setup to a
    margin of 0.05 ns (``ECO_SIZE_SETUP_MARGIN``) in the flow's constraints, then in capture mode (the
    case values of ``constraints/capture.sdc``), then in the flow's constraints again. Sizing keeps
    every net and its wires, so no parasitics are estimated and the resized cells' nets keep their
    extracted ones. Each resized cell is logged (FLW-0982). Hold buffers follow in both modes to
-   0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin; only their new nets are estimated,
+   0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The same legalization, route, antenna rounds and fill as in the first round
    write the round's output. ``make flow-eco-size ECO_SIZE_IN=... ECO_SIZE_OUT=...`` runs one such
    round alone on a layout in the variant's results. The router lays the changed nets again, and
@@ -755,15 +756,15 @@ rounds:
 #. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
    report and GDS follow.
 
-If you set ``ECO_SPEF_DIR`` to a folder with ``slow.spef`` and ``fast.spef``, the first session is
+If you set ``ECO_SPEF_DIR`` to a folder with ``slow.spef`` and ``fast.spef``, the first extraction is
 skipped and those files are read instead.
 
 The later rounds exist because the first repairs on its estimate of the nets that it changes,
 which routing and extraction do not bear out: run r22's ECO met setup by 0.035 ns on its estimate
 and sign-off measured -0.157 ns. A second round of the first kind on an ECO's output stopped in
 repair_design (RSZ-0074: no tree from the global routes of a net), which sizing alone does not
-call; in a later round the resizer also crashed in the global router's callback (``addDirtyNet``) until the round
-started the incremental global route before its first edit.
+call. In a later round the resizer also crashed in the global router's callback (``addDirtyNet``)
+until the round started the incremental global route before its first edit.
 
 The register port branch delay answers run r21's shift-mode hold misses. The balance at the clock
 tree stage (``flow/reg_branch.tcl``) measures the register port's branch and group 3's below their
@@ -773,13 +774,13 @@ slow. The short paths from them into group 3 then missed hold at fast by up to 0
 short paths from group 3 back into them kept 0.157 ns at fast and 0.310 ns at slow. Run r22eco3
 added three stages (0.28 ns on the ECO's estimate, 0.385 ns at slow and 0.157 ns at fast in
 sign-off), which met every path into group 3 and missed the path back from ``u_reg_file.ack_toggle``
-by 0.075 ns at slow. Two stages lie in the middle of the window; full balance, about 0.6 ns at slow,
+by 0.075 ns at slow. Two stages lie in the middle of the window. Full balance, about 0.6 ns at slow,
 would break the paths back. Every register port flop moves by the same amount, so reg_clk's
 own paths and port skew do not change.
 
-Extraction runs in a session of its own, because ``extract_parasitics`` rewrites every wire that it
-reads as one tree whose branches start at junctions. At off-grid macro and port pins a branch then
-leaves its junction on a slant, and a router in the same session stopped on those segments
+Extraction runs in an OpenROAD process of its own, because ``extract_parasitics`` rewrites every
+wire that it reads as one tree whose branches start at junctions. At off-grid macro and port pins a branch then
+leaves its junction on a slant, and a router in the same process stopped on those segments
 (DRT-1010). The final layout of run r16 had 758 such nets after extraction and none before. The
 estimate under the SPEF is needed by the repair's buffering, which fails without one (RSZ-0075).
 Setup repair leaves out the unbuffering move, because it crashed the resizer on this layout.

@@ -321,7 +321,7 @@ without the buffers that the mapping inserts, tie cells and macros. It is record
      - 48,099
      - 6,879
 
-Both counts are above the plan's estimate. LANES = 64 is nearer 31,000, so the block is built with
+Both counts are above that figure. LANES = 64 is nearer 31,000, so the block is built with
 LANES = 64, the default of ``chimaera_ecc``, and it meets the throughput bar (see `Throughput`_). The
 RTL still works at LANES = 128. The sign-off limit on the synthesized netlist is 93,000 cells, 1.5 times
 the 62,000 set in ``signoff/chimaera_ecc.limits.toml``.

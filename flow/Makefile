@@ -26,7 +26,7 @@ flow-floorplan:
 flow-place:
 	$(ORFS) place
 
-# Start the session with -gui (offscreen), which the congestion heat map needs
+# Start OpenROAD with -gui (offscreen), which the congestion heat map needs
 flow-grt: flow-place
 	$(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=3_7_global_route \
 	  OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
@@ -50,27 +50,27 @@ ECO_START ?= 5_route
 ECO_WORK ?= $(FLOW_WORK)
 ECO_SPEF_DIR ?=
 ECO_HOLD_MARGIN ?= 0.12
-# Added hold margin at the SRAM inputs (flow/eco.tcl): run r21's ECO repaired hold to 0.120 ns at
+# Added hold margin at the SRAM inputs (flow/eco.tcl). Run r21's ECO repaired hold to 0.120 ns at
 # fast on its estimate, and three SRAM data inputs came out at -0.020 ns once routed and extracted
 ECO_MACRO_HOLD_MARGIN ?= 0.1
 ECO_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
 # The clock uncertainties of constraints/functional.sdc, which the SRAM clock pins repeat
 ECO_SETUP_UNCERTAINTY = 0.21
 ECO_HOLD_UNCERTAINTY = 0.05
-# The ECO estimates the nets that it changes on their global routes: run r17eco met setup by
+# The ECO estimates the nets that it changes on their global routes. Run r17eco met setup by
 # 0.000 ns in that estimate and missed by 0.336 ns at sign-off, so it repairs to a margin
 ECO_SETUP_MARGIN ?= 0.3
 ECO_SLEW_MARGIN ?= 20
 # Delay of the register port branch added at slow for shift mode, on the ECO's estimate
 # (flow/reg_shift_offset.tcl). Run r22eco3 set 0.25 ns and got three stages of 0.092 ns by the
-# estimate, which sign-off measured as 0.385 ns at slow and 0.157 ns at fast: the paths into group 3
+# estimate, which sign-off measured as 0.385 ns at slow and 0.157 ns at fast. The paths into group 3
 # then met hold with 0.077 ns to spare, and the path back from u_reg_file.ack_toggle missed by
 # 0.075 ns at slow. Two stages sit in the middle of that window.
 ECO_REG_SHIFT_OFFSET ?= 0.18
 ECO_CAP_MARGIN ?= 20
-# Margins of the second round (flow/eco_size.tcl), which repairs on extracted parasitics: setup
-# keeps a little for the wires of resized cells' pins, hold covers the placement estimate of the
-# nets of its new buffers
+# Margins of the second round (flow/eco_size.tcl), which repairs on extracted parasitics. Setup
+# keeps a little for the wires of resized cells' pins, and hold covers the placement estimate of the
+# nets of its new buffers.
 ECO_SIZE_SETUP_MARGIN ?= 0.05
 ECO_SIZE_HOLD_MARGIN ?= 0.03
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
@@ -82,8 +82,8 @@ ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 
-# A later ECO round: extract the layout $(1) in the variant's results, size and buffer for hold on
-# those parasitics, route, and write $(2); a layout that meets setup and hold is copied unchanged
+# Run a later ECO round from the layout $(1) in the variant's results to $(2). A layout that meets
+# setup and hold is copied unchanged.
 define eco_size_round
 	ECO_LAYOUT=$(1) $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract
 	ECO_SIZE_IN=$(1) ECO_OUTPUT=$(2) $(ORFS_ECO) run RUN_SCRIPT=flow/eco_size.tcl \

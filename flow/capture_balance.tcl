@@ -4,7 +4,7 @@
 # merge gate into input A1 of its clock mux, and in functional mode the plain branch into A0. The
 # tree builder balances only the functional path, so in run r19 the registers were clocked about
 # 0.8 ns later in capture mode than in func mode, while the macros, which stay on the core_clk root,
-# kept their functional arrival: capture setup into the macros missed by 0.79 ns. Take out the
+# kept their functional arrival, and capture setup into the macros missed by 0.79 ns. Take out the
 # tree's delay buffers ahead of each clock gate, then delay A0 until both inputs of every mux see
 # the clock within 60 ps at the slow corner.
 source [file join [file dirname [info script]] clock_arrival.tcl]

@@ -1,7 +1,7 @@
 # Constraint check for one mode
 
-# Usage: openroad -exit flow/check_constraints.tcl from the project's root, with CHECK_ODB and
-# CHECK_MODE set. The Makefile fails the run on any warning that this session prints.
+# Run from the project's root with CHECK_ODB and CHECK_MODE set. The Makefile fails the run on any
+# warning that this check prints.
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -23,7 +23,7 @@ set generated_clocks 1
 set errors [sta::check_timing_cmd $no_input_delay $no_output_delay $multiple_clock $no_clock \
   $unconstrained_endpoints $loops $generated_clocks]
 
-# Set aside the scan pins that no net reaches yet: they stay open until the chains are stitched
+# Set aside the scan pins that no net reaches yet, because they stay open until the chains are stitched
 set open_scan_pins 0
 foreach error $errors {
   set found {}

@@ -1,6 +1,6 @@
 # Placement and supply check
 
-# Usage: openroad -exit flow/check_physical.tcl with CHECK_ODB set
+# Run with CHECK_ODB set
 
 read_db $::env(CHECK_ODB)
 

@@ -4,8 +4,8 @@
 # the sparse gated clocks of the array got leaf nets 500 to 1,000 um across, whose far pins missed
 # the clock slew limit, and one gated root kept 32 loads where its upper levels had no length.
 # On a net wider than 200 um, driver included, each group of close loads far from the driver gets
-# a buffer of its own at its centre: sinks beyond 120 um, and tree buffers beyond 300 um, where the
-# tree left a branch unbuffered around a macro. A net over the fanout limit gives its loads to
+# a buffer of its own at its centre. Sinks count as far beyond 120 um, and tree buffers beyond
+# 300 um, where the tree left a branch unbuffered around a macro. A net over the fanout limit gives its loads to
 # copies of its buffer when the parent net has room for them, and to a new level of buffers when not.
 
 set ::clock_split_fanout 8
@@ -124,8 +124,7 @@ proc clock_split_net {net} {
     return
   }
 
-  # A wide net: each group of close loads far from the driver gets a buffer at its centre, sinks
-  # beyond 120 um and buffers beyond 300 um
+  # Buffer each far group of a wide net at its centre (sinks beyond 120 um, buffers beyond 300 um)
   lassign [clock_split_point $driver] driver_x driver_y
   set xs [concat $driver_x [lmap load $loads {lindex $load 1}]]
   set ys [concat $driver_y [lmap load $loads {lindex $load 2}]]

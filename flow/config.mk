@@ -72,7 +72,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. Timing is repaired in POST_CTS_TCL, after
 # the constraints are read again with the tree built, because the port budgets follow the tree.
-# The tree's wires keep the default width and spacing: with the doubled rule the global route of
+# The tree's wires keep the default width and spacing. With the doubled rule the global route of
 # the built tree did not converge at the pin channels' mouths. CTS_ARGS replaces the flow's own
 # arguments, so the cluster size, diameter and buffer distance are repeated here.
 export CTS_CLUSTER_SIZE = 8

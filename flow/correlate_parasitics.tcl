@@ -1,8 +1,8 @@
 # Parasitic estimates against extraction
 #
-# Generates correlation.tsv and correlation_summary.txt in CORRELATE_OUT: for every net of the
-# slew and load misses that sign-off reported at slow, its capacitance and wire length as the
-# placement estimate, the global-route estimate and the routed, extracted layout give them. Run it
+# The script writes correlation.tsv and correlation_summary.txt in CORRELATE_OUT. They give, for
+# every net of the slew and load misses that sign-off reported at slow, the capacitance and wire
+# length of the placement estimate, the global-route estimate and the routed, extracted layout. Run it
 # once a stage, in the order routed, place, grt and join:
 #
 #   CORRELATE_STAGE=routed CORRELATE_ODB=RUN/6_final.odb CORRELATE_SDC=RUN/6_final.sdc \

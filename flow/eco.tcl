@@ -21,8 +21,8 @@ set masters [cell_masters]
 
 # Estimate every net on its global route, then annotate the extracted parasitics over the
 # estimate. The repair then estimates again only the nets that it changes, and its buffering
-# works along the global routes (without an estimate it fails with RSZ-0075). Extraction runs in a
-# session of its own, because it rewrites the wires that it reads and the router then stops on
+# works along the global routes (without an estimate it fails with RSZ-0075). Extraction runs in an
+# OpenROAD process of its own, because it rewrites the wires that it reads and the router then stops on
 # them (DRT-1010).
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -39,7 +39,7 @@ read_eco_spef
 report_slack "Before the ECO"
 step_done "Reading the parasitics"
 
-# Estimate every net again after an edit of the netlist by odb: the edits leave the parasitics of
+# Estimate every net again after an edit of the netlist by odb. The edits leave the parasitics of
 # the nets they touched invalid, and the resizer then stops (EST-0104) unless every net is estimated
 # again, first on placement and then on the global routes. Annotate the extracted parasitics again,
 # and estimate the touched nets, whose extracted networks lack or keep a moved pin, on their global
@@ -105,20 +105,20 @@ report_slack "After setup repair"
 step_done "Setup repair"
 
 # Setup is not repaired in capture mode here. Run r22eco3 did (the test controls and resets held
-# as in capture mode): the ECO's estimate gave capture 0.055 ns before and 0.145 ns after, and
+# as in capture mode), and the ECO's estimate gave capture 0.055 ns before and 0.145 ns after, and
 # sign-off measured -0.176 ns on the internal paths (run r21, without it: -0.153 ns), while the
 # input port paths of ch_data came out 0.19 ns short in func mode behind a new hold buffer.
 
 # The SRAM inputs get more hold margin than the rest, as a larger hold uncertainty on the macros'
 # clock pins for this repair only. Run r21's ECO repaired hold to 0.120 ns at fast on its estimate,
 # and three SRAM data inputs came out at -0.020 ns once routed and extracted (u_hd_pair0.u_hd0_ram
-# B_DIN[24]), while no other endpoint missed; a margin of 0.2 ns everywhere found 5,323 endpoints
+# B_DIN[24]), while no other endpoint missed. A margin of 0.2 ns everywhere found 5,323 endpoints
 # and added 3.1% of area in hold buffers (run r22eco1).
 set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(ECO_MACRO)"] \
   -filter "lib_pin_name =~ *CLK"]
 # A pin's uncertainty replaces its clock's for setup too, so the pins carry the constraints' setup
-# uncertainty as well (run r22eco2 set hold alone, and the repair spent 0.21 ns of setup at the
-# SRAM inputs); the setup slack must not move.
+# uncertainty as well, because the setup slack must not move. Run r22eco2 set hold alone, and the
+# repair spent 0.21 ns of setup at the SRAM inputs.
 set setup_before [worst_slack -max]
 set_clock_uncertainty -setup $::env(ECO_SETUP_UNCERTAINTY) $macro_clock_pins
 set_clock_uncertainty -hold [expr {$::env(ECO_HOLD_UNCERTAINTY) + $::env(ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
@@ -133,7 +133,7 @@ unset_clock_uncertainty -setup -hold $macro_clock_pins
 report_slack "After hold repair"
 step_done "Hold repair"
 
-# Size once more for setup: run r22eco4's hold repair had put delay cells on paths that then missed
+# Size once more for setup, because run r22eco4's hold repair had put delay cells on paths that then missed
 # setup once routed (u_bf_array.lane_group[2].hd_q[7] to u_bch_syndrome.partial[35])
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 report_slack "After the last setup repair"

@@ -1,6 +1,7 @@
-# Legalize, route and fill after an ECO round; the round sets masters and before
+# ECO legalization, route and fill
 
-# Legalize with the untouched cells locked, so that only new and resized cells move
+# Legalize with the untouched cells locked, so that only new and resized cells move. The calling
+# round sets masters and before.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

@@ -1,10 +1,12 @@
-# Later timing ECO rounds on the routed layout of the one before: sizing for setup and hold buffers,
-# on the parasitics extracted from that layout. The first round repairs on its estimate of the nets
-# it changes, and routed and extracted, run r22eco5 came out at -0.088 ns (func) and -0.138 ns
-# (capture) at slow and -0.001 ns of hold at fast. On the extracted parasitics this session's timer
-# gives the same figures as sign-off, so its repairs land as they are measured, except on the nets
-# that they change and the router lays again: in run r22eco6 one capture path through resized
-# cells came out 0.074 ns later than this session's figure, hence further rounds.
+# Later timing ECO rounds
+#
+# Each round sizes for setup and adds hold buffers on the parasitics extracted from the routed layout
+# of the round before. The first round repairs on its estimate of the nets it changes, and routed and
+# extracted, run r22eco5 came out at -0.088 ns (func) and -0.138 ns (capture) at slow and -0.001 ns
+# of hold at fast. On the extracted parasitics the timer here gives the same figures as sign-off, so
+# its repairs land as they are measured, except on the nets that they change and the router lays
+# again. In run r22eco6 one capture path through resized cells came out 0.074 ns later than the
+# timer's figure here, hence further rounds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SIZE_IN).odb $::env(ECO_SIZE_IN).sdc
@@ -63,7 +65,7 @@ remove_fillers
 set before [net_signatures]
 set masters [cell_masters]
 
-# Sizing alone keeps every net and its wires, so the extracted parasitics stay valid; no
+# Sizing alone keeps every net and its wires, so the extracted parasitics stay valid. No
 # parasitics are estimated, and the resizer keeps the extracted ones of the nets at a resized cell.
 foreach mode {func capture func} {
   set_mode $mode
@@ -80,8 +82,8 @@ foreach mode {func capture} {
 }
 step_done "Sizing"
 
-# Hold buffers: the nets that the repair adds are estimated on placement, every other net keeps its
-# extracted parasitics. The margin covers that estimate of the new nets.
+# Add hold buffers. The nets that the repair adds are estimated on placement, and every other net
+# keeps its extracted parasitics. The margin covers that estimate of the new nets.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement

@@ -1,8 +1,8 @@
 # Global route of the placed design
 
-# Judges the placement before the clock tree exists: overflow, congestion and setup slack on global
-# route parasitics, before and after the repairs that the flow's own global-route step makes. Run
-# through the flow's 'run' target so that its variables and helpers are set.
+# This judges the placement before the clock tree exists by overflow, congestion and setup slack on
+# global-route parasitics, before and after the repairs that the flow's own global-route step makes.
+# Run it through the flow's 'run' target, which sets its variables and procedures.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -49,7 +49,7 @@ write_def $::env(RESULTS_DIR)/3_7_place.def
 write_db $::env(RESULTS_DIR)/3_7_global_route.odb
 
 # Dump the routing congestion of each global-route cell for the congestion map (the heat map is
-# only filled in a session started with -gui)
+# only filled when OpenROAD runs with -gui)
 if {[gui::enabled]} {
   gui::dump_heatmap Routing $::env(REPORTS_DIR)/3_7_congestion.csv
 } else {

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Halo widths in microns: the pin edge needs room for its wires to fan out
+# Halo widths in microns. The pin edge needs room for its wires to fan out
 set pin_halo 20.0
 set edge_halo 10.0
 

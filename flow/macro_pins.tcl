@@ -1,11 +1,11 @@
-# Slew and load at the SRAM pins after repair_design
+# SRAM pin buffers
 #
 # On the routed layout repair_design leaves the SRAMs' pins over their limits (run r17eco: 23 input
 # pins over 0.595 ns of slew, most on enables shared by the two macros of a pair, and 30 DOUT pins
 # over their 64 fF), and the pins that the ECO's estimate puts just inside came out over once
 # routed (run r18eco3). Give each pin within 10% of its slew limit, or within 25% of its load limit,
-# a buffer of its own beside it: an input pin gets a buffer
-# that drives it alone, and a DOUT pin a buffer that drives its whole net. The buffers are placed
+# a buffer of its own beside it. An input pin gets a buffer that drives it alone, and a DOUT pin a
+# buffer that drives its whole net. The buffers are placed
 # just below the pin (the pins are on the macros' bottom edges), and the ECO's legalization moves
 # them to the nearest free site. The load margin is wider because run r21 left one DOUT pin
 # (u_egress.u_payload_ram0 B_DOUT[14], driving a port register 290 um away) at 74.8 fF at slow

@@ -1,4 +1,4 @@
-# Port register skew on the routed layout
+# Port register skew
 #
 # Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival at them.
 # The clock net split leaves a few of them behind a split buffer at the end of a long wire (run r18:
@@ -6,8 +6,9 @@
 # Move each register that is more than 0.3 ns from the mean onto a clock net of the same clock
 # branch (the same gate, mux or port above it through buffers only, so that the register keeps its
 # clock and its gating) within 300 um that has room for one more load, a sharp edge at its load
-# nearest the register, and that brings the register at least 0.15 ns nearer to the mean, weighing 100 um of new wire as 0.1 ns. Sourced by eco.tcl with the
-# extracted parasitics read; the moved pins' nets are then rerouted with every other changed net.
+# nearest the register, and that brings the register at least 0.15 ns nearer to the mean, weighing
+# 100 um of new wire as 0.1 ns. Sourced by eco.tcl with the extracted parasitics read. The moved
+# pins' nets are then rerouted with every other changed net.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set ::port_skew_limit 0.30
@@ -16,7 +17,7 @@ set ::port_skew_reach 300.0
 # A register more than 0.45 ns from the mean, near sign-off's 0.5 ns, that finds no such net gets
 # an sg13g2_buf_8 of its own beside it, fed from a net driven by an sg13g2_buf_16 up to 700 um
 # away, counted 0.15 ns later than that net. Run r21 left u_bf_array.lane_group[1].hd_q[3] 0.585
-# ns late: every register of its clock gate's tree sits three or four levels below the gate, the
+# ns late. Every register of its clock gate's tree sits three or four levels below the gate, the
 # nets within 300 um were as late or had soft edges, and the gate's second level lies 591 um away.
 # Hung on that net directly (run r22eco3), the register met port skew but its clock pin's slew was
 # 164 ps at typical against 150 ps.

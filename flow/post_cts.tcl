@@ -39,9 +39,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Route globally and repair again on the routes' parasitics, with the corrected layer RC. The global-route stage then routes
-# the repaired design from scratch, because its incremental reroute after a repair did not converge
-# with this grid.
+# Route globally and repair again on the routes' parasitics, with the corrected layer RC. The
+# global-route stage then routes the repaired design from scratch, because its incremental reroute
+# after a repair did not converge with this grid.
 source [file join [file dirname [info script]] route_capacity.tcl]
 source [file join [file dirname [info script]] layer_rc.tcl]
 global_route -congestion_iterations 100 -allow_congestion -verbose \

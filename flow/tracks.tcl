@@ -1,6 +1,6 @@
 # Routing tracks
 
-# Put the lower layers on the cell grid: sites are 0.48 um wide and rows 3.78 um tall (nine 0.42 um tracks)
+# Put the lower layers on the cell grid, whose sites are 0.48 um wide and rows 3.78 um tall (nine 0.42 um tracks)
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -1,7 +1,7 @@
 # Floorplan check
 
-# Usage: openroad -exit scripts/check_floorplan.tcl, with FLOORPLAN_ODB set to a placed database and
-# MIN_ROUTING_LAYER and MAX_ROUTING_LAYER to the flow's settings.
+# Run with FLOORPLAN_ODB set to a placed database and MIN_ROUTING_LAYER and MAX_ROUTING_LAYER to the
+# flow's settings.
 
 set failures 0
 proc fail {message} {

@@ -218,7 +218,7 @@ if {$stage eq "power"} {
   if {$scenario eq "func"} {
     set density [expr {1.0 / 7.0}]
 
-    # Assume every lane flips in every cycle: each flop of the array, the load syndrome unit, the
+    # Assume every lane flips in every cycle. Each flop of the array, the load syndrome unit, the
     # ingress, the bank pairs and the BCH syndrome unit changes state on every core_clk edge, and so
     # does each flop of both Chien units. The pattern and compare flops of memory BIST stay idle.
     set peak [register_outputs $registers \

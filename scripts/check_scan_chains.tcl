@@ -1,14 +1,9 @@
 # Scan chain check
 
-# Usage: openroad -no_init -exit scripts/check_scan_chains.tcl from the project's root, with
-# CHECK_ODB set to a database after scan stitching. Walks every chain from scan_in[k] to scan_out[k]
-# through buffers and fails on a broken chain, a flop outside chain k's group k / 4, a flop in two
-# chains, a scan flop in no chain, a chain ending on a synchronizer's first stage, or chains that
-# differ by more than one flop, or a scan enable that is not the scan_en port seen through buffers.
-# It also fails on a clock gate outside the scan clock unit whose SCE is not scan_en. These are the
-# proof behind the shift mode's setup exception on the scan flops' D pins and those gates' GATE
-# pins: with scan_en held at 1, every chained flop captures SCD and never D, and every such gate is
-# open.
+# Run with 'openroad -no_init' from the project's root, with CHECK_ODB set to a database after scan
+# stitching. The scan enable checks below are the proof behind the shift mode's setup exception on
+# the scan flops' D pins and the clock gates' GATE pins. With scan_en held at 1, every chained flop
+# captures SCD and never D, and every clock gate outside the scan clock unit is open.
 source [file join [file dirname [info script]] .. flow scan_groups.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -86,7 +81,9 @@ if {$flop_count == 0} {
   fail "no scan flip-flops"
 }
 
-# Walk every chain
+# Walk every chain from scan_in[k] to scan_out[k] through buffers. Fail on a broken chain, a flop
+# outside group k / 4, a flop in two chains, a chain ending on a synchronizer's first stage, or a
+# scan enable that is not the scan_en port seen through buffers.
 set seen [dict create]
 set lengths {}
 set enabled 0
@@ -160,7 +157,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend lengths $length
 }
 
-# Check that scan_en opens every clock gate outside the scan clock unit
+# Check that scan_en opens every clock gate outside the scan clock unit, through buffers only
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
@@ -177,7 +174,7 @@ if {$gates == 0} {
   fail "no clock gates outside the scan clock unit"
 }
 
-# Check that every scan flop is in a chain and that the chains are balanced
+# Check that every scan flop is in a chain and that the chains differ by at most one flop
 set missing [expr {$flop_count - [dict size $seen]}]
 if {$missing > 0} {
   fail "$missing scan flops are in no chain"

@@ -19,7 +19,7 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-# Check every input before the timing sessions
+# Check every input before the timing runs
 results=$build/flow/results/ihp-sg13g2/chimaera_ecc/$variant
 signoff=$build/signoff/chimaera_ecc
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -45,7 +45,7 @@ done
 echo "figures: inputs of $build, variant $variant, are present"
 
 # Refuse a layout or constraints other than the ones that sign-off ran on, because the timing
-# sessions would then not reproduce its clock arrivals
+# runs would then not reproduce its clock arrivals
 python3 - "$signoff/report.json" "$results/6_final.odb" "$variant" << 'EOF' || fail "the inputs differ from the sign-off run's"
 import glob, hashlib, json, sys
 report, odb, variant = sys.argv[1:]
@@ -66,7 +66,7 @@ for path in checked:
 print(f"figures: {odb} and {len(checked)} constraint files are the ones sign-off ran on")
 EOF
 
-# Run one timing session a corner, both at once, each on one thread
+# Run one timing process a corner, both at once, each on one thread
 work=${FIGURES_WORK:-$(mktemp -d "${TMPDIR:-/tmp}/figures.XXXXXX")}
 mkdir -p "$work" || fail "cannot make $work"
 # The kit characterizes the macro's fast corner at -55 C only

@@ -94,7 +94,7 @@ if grep -rq 'set_driving_cell' "$out/work/constraints"; then
   fail "the model's copy of the constraints still sets a driving cell"
 fi
 
-# Run one openroad session and check its log and outputs
+# Run one openroad process and check its log and outputs
 session() {
   local name=$1 script=$2
   shift 2
@@ -230,7 +230,7 @@ for corner in $corners; do
   done
 done
 
-# Worst slack of each session, beside sign-off's where a sign-off report lists this database
+# Worst slack of each timing run, beside sign-off's where a sign-off report lists this database
 odb_sum=$(sha256sum "$odb" | cut -d' ' -f1)
 slacks=$out/work/slacks.txt
 reports=()

@@ -1,4 +1,4 @@
-# Worst slack table of the hand-off sessions
+# Worst slack table of the hand-off runs
 
 import json
 import os

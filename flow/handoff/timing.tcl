@@ -24,7 +24,7 @@ report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 write_sdc -no_timestamp -digits 6 $::env(HANDOFF_SDC)
 
-# Write the timing model, one corner to a session, so that no arc mixes corners
+# Write the timing model, one corner to an OpenROAD process, so that no arc mixes corners
 if {[info exists ::env(HANDOFF_LIB)]} {
   write_timing_model -library_name $::env(HANDOFF_LIB_NAME) -cell_name [[ord::get_db_block] getName] \
     $::env(HANDOFF_LIB)
