@@ -1,13 +1,13 @@
 # Chimaera-ECC hand-off views
 #
-# Build every view from the final database in FLOW_RESULTS, for example
-# 'make handoff FLOW_RESULTS=build/flow/results/ihp-sg13g2/chimaera_ecc/eco'. Each run empties
-# HANDOFF_DIR first.
+# Build every view from the signed-off layout, the ECO's final database. Set HANDOFF_RESULTS to take
+# another variant's results folder. Each run empties HANDOFF_DIR first.
 
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_JOBS ?= $(NUM_CORES)
 
 .PHONY: handoff
 
 handoff:
-	HANDOFF_JOBS=$(HANDOFF_JOBS) flow/handoff/handoff.sh $(FLOW_RESULTS) $(HANDOFF_DIR)
+	HANDOFF_JOBS=$(HANDOFF_JOBS) flow/handoff/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_DIR)
