@@ -641,10 +641,14 @@ for name, check in report["checks"].items():
     for entry in check.get("items", []):
         if entry["status"] not in ("pass", "n/a"):
             show(f"{entry['status']} {name} {entry['name']}", entry["text"])
-for line in read_lines(pending_file):
-    if line.strip() and not line.startswith("#"):
-        key, _, text = line.partition(" ")
-        show(f"pending {key}", text.strip())
+need(os.path.isfile(pending_file), f"missing: {pending_file}")
+with open(pending_file, errors="replace") as handle:
+    pending_rows = [line for line in handle.read().splitlines() if line.strip() and not line.startswith("#")]
+for line in pending_rows:
+    key, _, text = line.partition(" ")
+    show(f"pending {key}", text.strip())
+if not pending_rows:
+    show("pending", "none")
 
 # Report the own checks
 section("Own checks")

@@ -28,7 +28,7 @@ inputs=(
   "$results/6_final.odb" "$results/6_final.def" "$results/scan_chains.txt"
   "$signoff/report.json" "$signoff/parasitics/slow_1p08V_125C.spef" "$signoff/parasitics/fast_1p32V_m40C.spef"
   "$signoff/gatesim/final/run.test=mbist.seed1.log" "$signoff/gatesim/final/run.test=dr5.seed1.log"
-  "$build/ir/func_VDD.csv" "$build/ir/func_VSS.csv" signoff/pending constraints/func.sdc
+  "$build/ir/func_VDD.csv" "$build/ir/func_VSS.csv" constraints/func.sdc
   "${stdcell}_slow_1p08V_125C.lib" "${stdcell}_fast_1p32V_m40C.lib" "${sram}_slow_1p08V_125C.lib" "${sram}_fast_1p32V_m55C.lib"
 )
 for mode in func shift; do
@@ -42,6 +42,9 @@ done
 for file in "${inputs[@]}"; do
   [ -s "$file" ] || fail "missing or empty: $file"
 done
+
+# Accept an empty pending list, which a signed-off layout has
+[ -f signoff/pending ] || fail "missing: signoff/pending"
 echo "figures: inputs of $build, variant $variant, are present"
 
 # Refuse a layout or constraints other than the ones that sign-off ran on, because the timing
