@@ -154,7 +154,7 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
        reg_rdata output hold -0.056 ns at fast). The ECO on the routed layout therefore delays the
        register port's branch by two more buffer stages, inside the window that the short paths back
        from group 3 leave. Run r22: shift hold and output hold met at every corner, with 0.014 ns to
-       spare at slow on the path back.
+       spare at slow on the path back. Run r23 (signed off): 0.032 ns at slow on that path.
      - Shift hold and port skew in sign-off at slow, typical and fast, the flow's report of each
        branch's insertion below its mux (group balance step of the clock tree stage) and the ECO's
        report of the stages it adds (FLW-0969).

@@ -8,17 +8,17 @@ north edge. This document tells you what the chip needs to know to place it, fee
 test it and start its memory test. The ports, registers and handshakes themselves are specified in
 the document "Chimaera-ECC interface".
 
-The block is not signed off (see `Open items`_). Every figure here names the run that made it. The
-figures come from run r22 (commit fe58722), the latest complete layout, from its sign-off run and
-from the project's own checks on it. Where a figure comes from a measurement of its own rather than
-from a report of the flow or of sign-off, the text says how it was measured. The script
-``scripts/integration_figures.sh`` prints every one of them from a build folder.
+The block is signed off and released as version 1.0 (see `Sign-off`_). Every figure here names the
+run that made it. The figures come from run r23 (commit 0cf0d76), the final, signed-off layout, from
+its sign-off run and from the project's own checks on it. Where a figure comes from a measurement of
+its own rather than from a report of the flow or of sign-off, the text says how it was measured. The
+script ``scripts/integration_figures.sh`` prints every one of them from a build folder.
 
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run r22
+.. list-table:: Outline, run r23
    :header-rows: 1
 
    * - Item
@@ -38,10 +38,10 @@ the whole core on TopMetal1 and TopMetal2.
 
 Every signal pin is a rectangle at the die edge, 0.72 um deep into the die and 0.20 um wide. The
 table gives the span of each group along its edge, as x for the north edge and y for the west and
-east edges, read from the final DEF of run r22. The pin placer orders the pins within each
+east edges, read from the final DEF of run r23. The pin placer orders the pins within each
 span, so the order can change from run to run.
 
-.. list-table:: Signal pins by edge, run r22
+.. list-table:: Signal pins by edge, run r23
    :header-rows: 1
 
    * - Ports
@@ -92,13 +92,13 @@ its net. Land the chip's straps on the taps. The taps are wider than 5 um, so a 
 must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR).
 
 The tap currents come from the grid analysis of ``scripts/check_ir.tcl`` on the final database of
-run r22. Its functional scenario has every lane flipping, both Chien units running, the next
+run r23. Its functional scenario has every lane flipping, both Chien units running, the next
 codeword loading and the previous one unloading, at the typical corner. Its shift scenario toggles
 every scan flop at 50 MHz with the macros idle. Each current is the sum of the currents in the grid
-resistors at the tap's sources. The functional peak is 600.4 mW, and the grid is specified at 1.25
-times that, 750.5 mW or 625.4 mA a rail.
+resistors at the tap's sources. The functional peak is 600.3 mW, and the grid is specified at 1.25
+times that, 750.4 mW or 625.3 mA a rail.
 
-.. list-table:: Taps from west to east, run r22
+.. list-table:: Taps from west to east, run r23
    :header-rows: 1
 
    * - Net
@@ -109,12 +109,12 @@ times that, 750.5 mW or 625.4 mA a rail.
    * - VDD
      - North
      - 186.8 to 290.8
-     - 93.3
+     - 93.2
      - 20.2
    * - VSS
      - South
      - 198.8 to 302.8
-     - 137.7
+     - 137.6
      - 27.8
    * - VSS
      - North
@@ -154,7 +154,7 @@ times that, 750.5 mW or 625.4 mA a rail.
    * - VSS
      - South
      - 2,070.8 to 2,174.8
-     - 137.8
+     - 137.7
      - 28.2
 
 Each south VDD tap carries about 28% of the VDD current and each north one about 15%. On VSS the
@@ -169,7 +169,7 @@ Static drops of the chip and the block add. The block takes 2% of 1.2 V (24 mV) 
 1.6% at the workload follows from it. The chip's grid and package must hold the taps within the rest
 of the chip's budget while they carry the currents above.
 
-.. list-table:: Static drop inside the block, run r22
+.. list-table:: Static drop inside the block, run r23
    :header-rows: 1
 
    * - Scenario
@@ -179,31 +179,31 @@ of the chip's budget while they carry the currents above.
      - Limit
      - Source
    * - Workload (bench run workload)
-     - 127.0 mW
+     - 126.9 mW
      - 3.74 mV (0.31%)
      - 4.12 mV (0.34%)
      - 1.6% (19.2 mV)
      - sign-off ir
    * - 1.25 x functional peak
-     - 750.5 mW
-     - 18.90 mV (1.57%)
+     - 750.4 mW
+     - 18.74 mV (1.56%)
      - 15.02 mV (1.25%)
      - 24 mV
      - own check
    * - 1.25 x shift power
      - 157.9 mW
-     - 4.15 mV (0.35%)
+     - 4.11 mV (0.34%)
      - 5.21 mV (0.43%)
      - 24 mV
      - own check
 
-The own check sets 1.25 times the computed power on every instance. On run r22 the taps delivered
-the expected current to within 0.1 mA, 625.4 mA a rail in the functional scenario and 131.6 mA in
+The own check sets 1.25 times the computed power on every instance. On run r23 the taps delivered
+the expected current to within 0.1 mA, 625.3 mA a rail in the functional scenario and 131.6 mA in
 shift, so the drops in the table were measured at 1.25 times the power and not scaled.
 
 The worst VDD cells are five cells at the east edge, at x 2,333 to 2,349 um, y 181 to 182 um, within
-0.1 mV of the worst (``place36962``, an sg13g2_buf_1). The next worst VDD cells drop 13.1 mV near
-x 845 um, y 438 um. The worst VSS cells lie at the west edge near x 15 to 30 um, y 1,410 um, all
+0.1 mV of the worst (``place36962``, an sg13g2_buf_1). The next worst VDD cells drop 13.0 mV near
+x 844 um, y 439 um. The worst VSS cells lie at the west edge near x 15 to 30 um, y 1,410 um, all
 within 0.1 mV of the worst.
 
 
@@ -214,11 +214,11 @@ The port delays of the block count from the mean clock arrival at its registers,
 tree must deliver ``core_clk`` to the block one insertion delay ahead of the neighbours' registers.
 The table gives the registers' mean arrival from the clock pin at the slow and fast corners and their
 range at slow, in func mode. All come from the registers' clock arrivals that the sign-off run of
-r22 reports. The macro clock advance below was measured with OpenROAD's timer on the
-final database of r22 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
+r23 reports. The macro clock advance below was measured with OpenROAD's timer on the
+final database of r23 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
 run for each corner.
 
-.. list-table:: Clock insertion delay, func mode, run r22
+.. list-table:: Clock insertion delay, func mode, run r23
    :header-rows: 1
 
    * - Clock
@@ -230,31 +230,31 @@ run for each corner.
    * - ``core_clk``
      - 7.0 ns
      - 7,416
-     - 5.011 ns
-     - 2.179 ns
-     - 4.454 to 6.062 ns
+     - 5.008 ns
+     - 2.178 ns
+     - 4.451 to 6.056 ns
    * - ``reg_clk``
      - 20.0 ns
      - 58
-     - 3.536 ns
+     - 3.532 ns
      - 1.485 ns
-     - 3.501 to 3.751 ns
+     - 3.496 to 3.748 ns
    * - ``scan_clk``
      - 10.0 ns, test only
      - 4 (the divider)
-     - 0.406 ns
+     - 0.405 ns
      - 0.163 ns
-     - 0.379 to 0.434 ns
+     - 0.378 to 0.433 ns
 
 In capture mode the group clocks pass the test side of the group clock muxes, and the mean
-``core_clk`` arrival is 5.176 ns at slow and 2.249 ns at fast. In shift mode sign-off gives the
-registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.843, 3.780, 4.204 and 4.018 ns at
-slow, and 1.641, 1.634, 1.832 and 1.745 ns at fast.
+``core_clk`` arrival is 5.167 ns at slow and 2.246 ns at fast. In shift mode sign-off gives the
+registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.843, 3.787, 4.200 and 4.020 ns at
+slow, and 1.643, 1.636, 1.831 and 1.747 ns at fast.
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.
 
-.. list-table:: Macro clock advance, func mode, run r22
+.. list-table:: Macro clock advance, func mode, run r23
    :header-rows: 1
 
    * - Corner
@@ -262,18 +262,18 @@ advance is the registers' mean arrival less the rising arrival at each macro clo
      - A_CLK and B_CLK arrival (28 pins)
      - Advance
    * - slow
-     - 5.011 ns
-     - 3.858 to 4.324 ns, mean 4.047 ns
-     - 0.69 to 1.15 ns, mean 0.96 ns
+     - 5.008 ns
+     - 3.857 to 4.318 ns, mean 4.038 ns
+     - 0.69 to 1.15 ns, mean 0.97 ns
    * - fast
-     - 2.179 ns
-     - 1.695 to 1.926 ns, mean 1.783 ns
-     - 0.25 to 0.48 ns, mean 0.40 ns
+     - 2.178 ns
+     - 1.690 to 1.925 ns, mean 1.780 ns
+     - 0.25 to 0.49 ns, mean 0.40 ns
 
-The latest macros are the two of ``u_hd_pair0`` (4.324 and 4.322 ns on A_CLK at slow), followed by
-``u_egress.u_payload_ram1`` (4.221 ns). The other A_CLK pins lie between 3.858 and 4.200 ns. B_CLK
-follows A_CLK within 10 ps on 11 of the 14 macros. It is 72 ps early on ``u_hd_pair0.u_hd1_ram``
-and about 40 ps off on the two macros of ``u_hd_pair2``.
+The latest macros are the two of ``u_hd_pair0`` (4.318 and 4.316 ns on A_CLK at slow). The A_CLK
+pins of the other macros lie between 3.857 and 4.199 ns, the latest of them on the two macros of
+``u_hd_pair2``. B_CLK follows A_CLK within 10 ps on 11 of the 14 macros. It is 84 ps early on
+``u_hd_pair0.u_hd1_ram`` and 34 to 36 ps off on the two macros of ``u_hd_pair2``.
 
 
 Port timing
@@ -311,51 +311,50 @@ bounded by 7.0 ns to their synchronizers and may switch at any time.
 
 Seen from the clock pin, an input with the full budget arrives at the block's pin 4.55 ns plus the
 insertion delay after the ``core_clk`` edge at that pin, 9.56 ns at slow. The same timing runs,
-one for each corner, gave the worst slack at the ports of run r22.
+one for each corner, gave the worst slack at the ports of run r23.
 
-.. list-table:: Worst slack at the ports, func mode, run r22
+.. list-table:: Worst slack at the ports, func mode, run r23
    :header-rows: 1
 
    * - Ports
      - Setup, slow
      - Hold, fast
    * - ``ch_data``, ``ch_valid``, ``ch_last``
-     - -0.036 ns
-     - 0.145 ns
+     - 0.181 ns
+     - 0.090 ns
    * - ``ch_ready``
-     - 1.487 ns
-     - 0.120 ns
+     - 1.483 ns
+     - 0.122 ns
    * - ``pl_ready``
-     - 0.015 ns
-     - 0.257 ns
+     - 0.342 ns
+     - 0.253 ns
    * - ``pl_data``, ``pl_valid``, ``pl_last``
-     - 2.519 ns
-     - 0.121 ns
+     - 2.513 ns
+     - 0.125 ns
    * - ``st_ready``
-     - 0.282 ns
-     - 0.202 ns
+     - 0.269 ns
+     - 0.207 ns
    * - ``st_word``, ``st_valid``
-     - 2.271 ns
-     - 0.265 ns
+     - 2.198 ns
+     - 0.264 ns
    * - ``mbist_done``, ``mbist_fail``
-     - 2.583 ns
-     - 0.209 ns
+     - 2.550 ns
+     - 0.216 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - 7.418 ns
-     - 0.165 ns
+     - 7.377 ns
+     - 0.157 ns
    * - ``reg_ack``, ``reg_rdata``
-     - 10.120 ns
-     - 0.166 ns
+     - 10.125 ns
+     - 0.167 ns
    * - ``scan_in``
-     - 1.148 ns
-     - 0.144 ns
+     - 1.140 ns
+     - 0.143 ns
    * - ``scan_out``
-     - 0.717 ns
-     - 0.166 ns
+     - 0.729 ns
+     - 0.164 ns
 
-``ch_valid`` misses setup into ``u_ingress.in_valid`` by 36 ps, and every other port meets setup.
-Every port meets hold. ``reg_wdata[31:6]`` and ``st_word[11:8]`` have no timing path in run r22, so
-they have no slack.
+Every port meets setup and hold. ``reg_wdata[31:6]`` and ``st_word[11:8]`` have no timing path in
+run r23, so they have no slack.
 
 
 Resets
@@ -382,9 +381,9 @@ handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution.
 Change ``test_mode`` only while both resets are asserted. In test mode the reset synchronizers are
 bypassed and the reset ports act directly, and the tester holds both released while it shifts and
 captures. What each port shows during and after a reset is given in the document "Chimaera-ECC
-interface", section "Resets". On run r22 recovery at the register flops met with 0.286 ns at
-slow and removal with 0.167 ns at fast in the sign-off run. The four-state simulation of the final
-netlist of r22 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
+interface", section "Resets". On run r23 recovery at the register flops met with 0.292 ns at
+slow and removal with 0.169 ns at fast in the sign-off run. The four-state simulation of the final
+netlist of r23 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
 after reset.
 
 
@@ -423,12 +422,12 @@ Chains
 ~~~~~~
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in scan group k / 4 and never leaves its group.
-The chains of run r22 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
+The chains of run r23 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
 every chain whole and in its group, and ``scripts/run_scan_shift.sh`` flushed every chain through
 the final netlist with no mismatch, with each group clocked once a cycle at 0.01, 5.01, 10.01 and
 15.01 ns into the cycle.
 
-.. list-table:: Scan chains, run r22
+.. list-table:: Scan chains, run r23
    :header-rows: 1
 
    * - Chain
@@ -504,8 +503,8 @@ Each chain ends on a flop with a reset, so ``scan_out`` is known after reset. Th
 full order of each chain to ``scan_chains.txt`` in the results folder of its run. The register
 port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``, which the ECO on the routed
 layout delays by two buffer stages for shift-mode hold (see the document "Physical design", section
-"ECO on the routed layout"). On run r22 that branch reaches its flops at 3.91 to 4.16 ns at slow in
-shift mode, from 0.15 ns after to 0.10 ns before the group's mean of 4.018 ns. Chain 12 enters and
+"ECO on the routed layout"). On run r23 that branch reaches its flops at 3.91 to 4.16 ns at slow in
+shift mode, from 0.14 ns after to 0.11 ns before the group's mean of 4.020 ns. Chain 12 enters and
 leaves that branch once, at its flops 203 to 258 counted from ``scan_in[12]``.
 
 
@@ -551,18 +550,19 @@ during the test aborts it.
 Memory test on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The memory test passes on all 14 macros in simulation of the final netlist of run r22. The
-sign-off run of r22 (verdict OPEN, see `Open items`_) simulated the bench run ``mbist`` on that
-netlist in its gatesim check, item ``final/test=mbist``, from three random initial states and from
-all ones, and all four passed. The netlist is the one that sign-off writes from the final database
-of r22 (``6_final.odb``) without its physical-only cells, flattened and simulated in Verilator
-5.046 with zero delays, with the kit's behavioral model of the macro. The simulation checks function
-only and none of the macros' timing.
+Run r23 shows the memory test passing on all 14 macros in simulation of its final netlist. The
+sign-off run of r23 (verdict PASS, see `Sign-off`_) simulated the bench run ``mbist`` on that
+netlist in its gatesim check, item ``final/test=mbist``, from three random initial states
+(``seed1``, ``seed2`` and ``seed3``) and from all ones (``ones``), and all four passed. The netlist
+is the one that sign-off writes from the final database of r23
+(``build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.odb``) without its physical-only cells,
+flattened and simulated in Verilator 5.046 with zero delays, with the kit's behavioral model of the
+macro. The simulation checks function only and none of the macros' timing.
 
-In that sign-off run the bench started six runs in ``mbist``: on an idle block, with a second start
-while busy, in mid-load, in mid-decode, with ``pl_ready`` held low for 3,000 cycles and in a long
-frame. The bench run ``dr5`` started a seventh between codewords. For every run the bench checks
-that:
+In that sign-off run the bench started six memory tests in ``mbist``, on an idle block, with a
+second start while busy, in mid-load, in mid-decode, with ``pl_ready`` held low for 3,000 cycles and
+in a long frame. The bench run ``dr5``, which passed on the same netlist from the same four initial
+states, started a seventh between codewords. For every run the bench checks that:
 
 * ``mbist_done`` falls within 40 cycles of the start, BIST_STATUS reads busy (0x1) and CONTROL
   reads 0,
@@ -574,8 +574,33 @@ that:
 A run on an idle block must take 5,080 to 5,280 cycles. The bench also checks that the registers
 keep their values across a run and that the traffic after each run decodes correctly.
 
-On the final netlist of r22 the idle runs took 5,116 to 5,126 cycles from the CONTROL write, and
-the run with ``pl_ready`` held low took 8,307 to 8,322.
+.. list-table:: Memory test runs on the final netlist, run r23
+   :header-rows: 1
+
+   * - Bench run
+     - Memory test started
+     - Cycles from the CONTROL write, four simulations
+   * - ``mbist``
+     - on an idle block
+     - 5,116 to 5,125
+   * - ``mbist``
+     - with a second start while busy
+     - 5,119 to 5,126
+   * - ``mbist``
+     - in mid-load
+     - 6,458 to 6,464
+   * - ``mbist``
+     - in mid-decode
+     - 5,939 to 5,940
+   * - ``mbist``
+     - with ``pl_ready`` held low
+     - 8,307 to 8,322
+   * - ``mbist``
+     - in a long frame
+     - 5,429 to 5,432
+   * - ``dr5``
+     - between codewords
+     - 5,123 to 5,126
 
 .. list-table:: Macros and their fail flags
    :header-rows: 1
@@ -665,7 +690,7 @@ guard faults. It was not run again for this document.
 Power
 -----
 
-.. list-table:: Power, run r22
+.. list-table:: Power, run r23
    :header-rows: 1
 
    * - Scenario
@@ -673,11 +698,11 @@ Power
      - Source
    * - Workload: the bench run workload, 24 codewords back to back, with the activities that
        sign-off simulated, typical corner
-     - 127.0 mW (clock 64.8, registers 37.3, logic 13.5, macros 11.4 mW)
+     - 126.9 mW (clock 64.7, registers 37.3, logic 13.5, macros 11.4 mW)
      - sign-off power
    * - Functional peak: every lane flipping, both Chien units, load and unload, every macro reading
        and writing every cycle, typical corner
-     - 600.4 mW, 750.5 mW at 1.25 times
+     - 600.3 mW, 750.4 mW at 1.25 times
      - ``scripts/check_ir.tcl``
    * - Shift: every scan flop toggling at 50 MHz, macros idle, typical corner
      - 126.3 mW, 157.9 mW at 1.25 times
@@ -686,29 +711,99 @@ Power
 The workload decodes 24 codewords in 103.7 us with 13.2 uJ.
 
 
-Open items
-----------
+Sign-off
+--------
 
-Run r22 is not signed off. Its sign-off run ended with the verdict OPEN: 27 checks pass, six do not
-apply, and one is open (slack). Every miss under it is on the pending list (``signoff/pending``), in
-its setup row, which gives the figures and the cause. The first sign-off run on this layout ended
-FAIL only because four rows of that list had no miss under them. Those rows were removed and
-sign-off was run again on the same layout, and the figures here come from that second run.
+Run r23 is signed off, and its layout is release 1.0. The run is ``make signoff`` in a clean clone
+with an empty build folder at commit 0cf0d76, made on 2026-12-26 in 3 h 56 min at 8 threads. Its
+own sign-off run ended FAIL only because the one row left on the pending list (``signoff/pending``),
+the setup row, had nothing failing under it. Commit f771b99 removed that row and changed nothing
+else. Sign-off was then run again on the same layout (``signoff run --record``) and gave the verdict
+SIGNOFF PASS, with 28 checks passed, six not applicable and nothing pending. The figures here come
+from that second run. The project's six own checks passed in the same ``make signoff``.
 
-* Setup in func and bist misses by 0.157 ns at slow at 11 of 17,276 endpoints. Seven of them are
-  paths from ``u_bf_array.lane_group[2].hd_q[7]`` into ``u_bch_syndrome.partial``, and one is
-  ``ch_valid`` into ``u_ingress.in_valid`` (see `Port timing`_).
-* Setup in capture misses by 0.171 ns at slow at 48 of 17,272 endpoints, the worst from
-  ``u_hd_pair1.decode_bank`` into B_DIN[7] of ``u_hd_pair1.u_hd0_ram``. Shift meets setup.
+.. list-table:: Worst slack in sign-off, run r23
+   :header-rows: 1
 
-Hold is met in every mode and at every corner. In shift mode the two ECO stages on the register
-port branch leave 0.014 ns at slow on the path from ``u_reg_file.ack_toggle`` back into the
-register port. Port register skew is met at 0.430 ns in func and 0.491 ns in capture at slow,
-against 0.5 ns. Clock pin slew (78.1 ps at typical), slew, load and fanout are met as well.
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - func
+     - 0.090 ns
+     - 0.303 ns
+     - 0.165 ns
+     - 0.087 ns
+   * - shift
+     - 0.320 ns
+     - 0.032 ns
+     - 0.051 ns
+     - 0.022 ns
+   * - capture
+     - 0.076 ns
+     - 0.303 ns
+     - 0.165 ns
+     - 0.051 ns
+   * - bist
+     - 0.090 ns
+     - 0.303 ns
+     - 0.165 ns
+     - 0.087 ns
 
-Function, equivalence of the final netlist with the RTL, LVS, DRC, antennas, routing, the grid,
-power and static IR drop at the workload pass in the same sign-off run. The project's own checks on
-r22 pass as well (scan chains, scan shift, four-state reset, hold buffer area, TopMetal2 spacing
-and the IR drop at 1.25 times the functional and shift power). The macros' LEF carries antenna data
-on its pins, so the router's antenna repair and sign-off's antenna check cover them. The kit's
-stricter antenna deck has not been run on the GDS.
+.. list-table:: Clock checks in sign-off, run r23
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - Port register skew, ``core_clk`` in func, slow
+     - 0.414 ns
+     - 0.5 ns
+   * - Port register skew, ``core_clk`` in capture, slow
+     - 0.490 ns
+     - 0.5 ns
+   * - Port register skew, worst shift clock, slow
+     - 0.405 ns
+     - 0.6 ns
+   * - Port register skew, ``reg_clk``, slow
+     - 0.216 ns
+     - 0.6 ns
+   * - Clock pin slew, typical
+     - 76.9 ps
+     - 150 ps
+
+Slew, load and fanout are met as well. Function, equivalence of the final netlist with the RTL,
+LVS, DRC, antennas, routing, the grid, power and static IR drop at the workload pass in the same
+sign-off run. The project's own checks on r23 pass as well. They cover the scan chains, scan shift,
+the four-state reset, the hold buffer area, TopMetal2 spacing and the IR drop at 1.25 times the
+functional and shift power.
+
+Thin margins
+~~~~~~~~~~~~
+
+The thinnest margins of run r23 are in shift and capture mode. Keep them in mind when you time the
+block at chip level or set up the tester.
+
+* The worst hold path in shift mode at fast runs from ``u_reg_if.request_wdata[4]`` into
+  ``u_reg_file.iteration_limit[4]``. At slow it is the path from ``u_reg_file.ack_toggle`` back into
+  the register port at ``u_reg_if.u_ack_sync.meta``, through the two ECO stages on the register port
+  branch.
+* In shift mode the output hold of ``reg_rdata[23]`` has 0.048 ns at fast.
+* Capture mode has the smallest setup slack of all modes, and its port register skew comes closest
+  to its limit.
+
+What sign-off does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending in sign-off, but a few points rest on other evidence or were not checked.
+
+* A false path from the shift clocks removes the shift-mode setup checks into the scan flops' D pins
+  and the data clock gates' GATE pins. Sign-off does not prove that exception. It rests on the
+  project's scan chain check (``scripts/check_scan_chains.tcl``), which walks every such scan enable
+  back to ``scan_en`` and fails otherwise.
+* The macros' LEF carries antenna data on its pins, so the router's antenna repair and sign-off's
+  antenna check cover them. The kit's stricter antenna deck has not been run on the GDS of r23.
+* The testbench cannot see pin flags or squashed steps inside the design. The rows DR-5 and DR-6 of
+  the document "Chimaera-ECC design review" therefore rest on the bench's results at the ports and
+  on the unit bench of the array.

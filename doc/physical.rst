@@ -752,7 +752,9 @@ rounds:
    round alone on a layout in the variant's results. The router lays the changed nets again, and
    their new wires need not match the old extraction: in run r22eco6 (one later round on run
    r22eco5's layout) a capture path through resized cells came out at -0.004 ns against the
-   round's +0.070 ns, hence the further rounds.
+   round's +0.070 ns, hence the further rounds. In run r23 the second later round sized two
+   buffers up for that path (capture +0.076 ns), sign-off measured the same +0.076 ns after its
+   route, and the third found both modes met and copied its input.
 #. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
    report and GDS follow.
 

@@ -16,8 +16,8 @@ r9,2026-12-25,7e4967e+,global route,0.017,0.000,-0.558,0,,,,repaired (unrepaired
 r9,2026-12-25,7e4967e+,clock tree,-0.944,-179.7,-0.455,,,,,tree as built: macros 0.37 to 0.50 ns behind the registers
 r9,2026-12-25,7e4967e+,clock tree,-0.025,-0.025,0.011,,,1078666,58.6,macros 0.90 to 1.01 ns ahead; no hold check across reg_clk and core_clk; 539 hold buffers (0.82% of cell area); placement parasitics
 trial,2026-12-24,7b36d60,synthesis,,,,,,,,LANES 128: 54324 logic cells; LANES 64: 48099 (chosen); see r00_trial_synthesis.rst
-r10,2026-12-25,e91c280,place,0.00,0.00,,,,988082,53.7,final RTL (register copies at the pairs, BM and BIST compare registered); flow of r9; worst setup +0.22 ns
-r10,2026-12-25,e91c280,global route,0.070,0.000,-0.683,0,,,,repaired (unrepaired +0.071); hold with ideal clocks at the macro inputs, for the tree's clock advance
+r10,2026-12-25,e91c280,place,0.00,0.00,,,,988082,53.7,"final RTL (register copies at the pairs, BM and BIST compare registered); flow of r9; worst setup +0.22 ns"
+r10,2026-12-25,e91c280,global route,0.070,0.000,-0.683,0,,,,"repaired (unrepaired +0.071); hold with ideal clocks at the macro inputs, for the tree's clock advance"
 r10,2026-12-25,e91c280,clock tree,-0.004,-0.006,-0.188,,,,,tree buffered every 100 um with doubled spacing on its upper levels: registers' mean insertion 4.78 ns at slow; macros 0.95 to 1.04 ns ahead; hold repair stopped (RSZ-0064) at input ports after 38 buffers; placement parasitics
 r10,2026-12-25,e91c280,global route,,,,2,,,,first route of the built tree: 2 overflows (Metal3 and Metal5) at the east column's middle channel after three rounds of 30 iterations (22 min); stopped by GRT-0116
 r10b,2026-12-25,96fe4a7,clock tree,-1.333,-1.754,0.050,,,,,scan chains stitched (377 to 591 flops); scan_en free in the flow SDC; buffer every 200 um: mean insertion 3.84 ns; 556 hold buffers; worst setup from scan_in[12] to a reg_clk flop (flow SDC only); scan group means spread 0.467 ns
@@ -33,7 +33,7 @@ r15,2026-12-25,7ea9dbc,global route,,,,,,,,failed in the incremental reroute aft
 r16,2026-12-25,7ea9dbc+,global route,,,,0,,1116090,,tree of r14; SKIP_INCREMENTAL_REPAIR=1: no repair at global route; 376 antenna diodes
 r16,2026-12-25,7ea9dbc+,detailed route,,,,,0,,,35 min; 0 router violations; antenna repair left 1 net
 r16,2026-12-25,a5bc22f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,signoff FAIL: structure crossings antenna drc slack clocks electrical exceptions record; lvs routing grid ir power gatesim passed; 418 slew and 215 load misses from no repair after the tree; drc at the east grid edge (TV1.a 74 TV1.b 244 M5.b 4); utilisation is sign-off's (cells and macros over the core)
-r16eco,2026-12-25,a6dc81f,ECO repair,-0.864,-244.4,0.021,,,,,repair on r16's routed database with the kit's extraction for both corners: 114 slew and 116 load misses repaired (46 buffers in 219 nets, 59 resized); setup -2.773 to -0.864 (165 upsized); hold -1.035 to +0.021 (670 hold buffers); 4059 nets rerouted
+r16eco,2026-12-25,a6dc81f,ECO repair,-0.864,-244.4,0.021,,,,,"repair on r16's routed database with the kit's extraction for both corners: 114 slew and 116 load misses repaired (46 buffers in 219 nets, 59 resized); setup -2.773 to -0.864 (165 upsized); hold -1.035 to +0.021 (670 hold buffers); 4059 nets rerouted"
 r16eco,2026-12-25,a6dc81f,detailed route,,,,,,,,stopped twice on slanted wires at macro pins of unchanged nets (DRT-1010: 41 then 31 nets); first try crashed in repair_timing's unbuffering move (signal 11)
 r16,2026-12-25,a6dc81f,sign-off,-3.567,-1157,-1.185,,322,1116663,70.1,second run on the same layout with the configuration corrected and the misses pending: SIGNOFF OPEN (24 passed; open antenna drc slack clocks electrical); runs/signoff.csv recorded
 r16eco,2026-12-25,b5a7924+,detailed route,,,,,,,,third try also rerouting every net at a macro pin or port (8135 nets): incremental global route unfinished after 20 min; stopped; change not kept
@@ -48,17 +48,20 @@ r17eco2,2026-12-25,34cb960,ECO,,,,,,,,second ECO round from r17eco's 6_1_fill st
 r18,2026-12-25,f8c7d0c,clock tree,0.001,0.000,-0.262,3,,,,clock net split 195 nets with 407 buffers then 126 with 260; register port 0.478 -> 2.246 ns against 2.220; setup -4.802 before repair on global-route parasitics with the Metal5 correction
 r18,2026-12-25,f8c7d0c,detailed route,,,,,,,,stopped at the start (DRT-0222: clock_split_49/X visited by no guide; a split buffer left without load by the macro clock advance)
 r17eco,2026-12-25,34cb960,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,SIGNOFF FAIL on pending rows that no longer fail (drc antenna) and record only; open: slack (shift setup -2.478 and hold -0.417; capture -1.453 / -0.129) clocks (slew 1536.9 ps typ on 46 pins; shift_clk3 port skew 0.826) electrical (23 slew 30 load at SRAM pins); DRC LVS antenna IR clean; own checks 6 of 6 (IR func 14.90 / 14.90 mV; hold buffers 2.46%)
-r18,2026-12-25,e224098,detailed route,,,,,,,,stopped again at the start (DRT-0222 on clkbuf_4_1_0_core_clk, a tree buffer left without load by the macro clock advance); the removal before global route now takes every clock buffer whose output net has no load
+r18,2026-12-25,e224098,detailed route,,,,,,,,"stopped again at the start (DRT-0222 on clkbuf_4_1_0_core_clk, a tree buffer left without load by the macro clock advance); the removal before global route now takes every clock buffer whose output net has no load"
 r17eco,2026-12-25,d46a9f6,sign-off,-0.336,-2.738,-0.005,,0,1140791,70.8,signoff run --record with the pending rows of ca8577f: SIGNOFF OPEN (26 passed; open slack clocks electrical); runs/signoff.csv recorded; hand-over excerpts in runs/handover; make handoff built 22 views in 454 s
 r18,2026-12-25,552a2a0,detailed route,,,,,0,,,third route after the widened idle clock buffer removal (21 taken out): 0 router violations and 0 antenna nets
-r18,2026-12-25,a44c760,sign-off clocks electrical slack,-4.708,,-0.203,,,,,signoff --only clocks,electrical,slack without an ECO: clock pin slew met (77.5 ps at typ, limit 150; r17eco 1536.9 ps on 46 pins); port skew worse (func 0.812 ns at lane_group[1].hd_q[3]; capture 0.866 ns on 36 of 199); shift_clk3 0.820 ns; 268 slew and 190 load misses and setup -4.708 ns before any ECO
+r18,2026-12-25,a44c760,sign-off clocks electrical slack,-4.708,,-0.203,,,,,"signoff --only clocks,electrical,slack without an ECO: clock pin slew met (77.5 ps at typ, limit 150; r17eco 1536.9 ps on 46 pins); port skew worse (func 0.812 ns at lane_group[1].hd_q[3]; capture 0.866 ns on 36 of 199); shift_clk3 0.820 ns; 268 slew and 190 load misses and setup -4.708 ns before any ECO"
 r19a,2026-12-25,1782c3d,clock tree,,,,,,,,first clean-clone make signoff stopped in the clock tree stage (EST-0104 in remove_buffers: the register port branch's new nets had no estimate); fixed by estimating after both branch edits
 r18eco2,2026-12-25,a3cdd6a,eco,,,,,,,,ECO with port register moves on r18's routed database stopped in repair_design (EST-0104 after the odb reconnections)
-r18eco3,2026-12-25,dad1d7c,sign-off slack clocks electrical,-0.128,-0.428,-0.062,,0,,,ECO on r18 (9 port registers moved, 7 SRAM pins buffered): func setup -0.128 / hold -0.062 fast; 1 slew and 2 load misses; func port skew met; clock pin slew 356.9 ps on 3 pins; shift setup met under the D/GATE exception; shift hold -0.499 and capture setup -1.544 (r18 has no merge gate buffers)
-r19,2026-12-25,a3cdd6a+dad1d7c,sign-off,-0.023,-0.026,-0.062,0,0,1155308,71.2,make signoff in a clean clone (flow of a3cdd6a in 61 min; ECO and sign-off after pulling dad1d7c, flow inputs unchanged): SIGNOFF OPEN 25 passed; open: capture setup -0.792 (120) and port skew 0.534; shift hold -0.062 fast; output hold capture -0.047 fast; clock pin slew 346.0 ps on 3 pins; 1 load miss (65.65 fF); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.06%)
+r18eco3,2026-12-25,dad1d7c,sign-off slack clocks electrical,-0.128,-0.428,-0.062,,0,,,"ECO on r18 (9 port registers moved, 7 SRAM pins buffered): func setup -0.128 / hold -0.062 fast; 1 slew and 2 load misses; func port skew met; clock pin slew 356.9 ps on 3 pins; shift setup met under the D/GATE exception; shift hold -0.499 and capture setup -1.544 (r18 has no merge gate buffers)"
+r19,2026-12-25,a3cdd6a+dad1d7c,sign-off,-0.023,-0.026,-0.062,0,0,1155308,71.2,"make signoff in a clean clone (flow of a3cdd6a in 61 min; ECO and sign-off after pulling dad1d7c, flow inputs unchanged): SIGNOFF OPEN 25 passed; open: capture setup -0.792 (120) and port skew 0.534; shift hold -0.062 fast; output hold capture -0.047 fast; clock pin slew 346.0 ps on 3 pins; 1 load miss (65.65 fF); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.06%)"
 r20,2026-12-25,05db6af,sign-off,-0.845,,-0.064,0,0,1164248,71.5,make signoff end to end in a clean clone in 1 h 54 min (flow and checks 55 min): SIGNOFF OPEN 25 passed; open: capture setup -0.846 (143); func setup -0.233 (3); shift hold -0.064 fast (9) and output hold -0.013; port skew func 0.545 and capture 0.573 (hd_q[3]); 1 slew (0.598 ns) and 2 load misses; clock pin slew met (81.2 ps); own checks 6 of 6 (IR func 19.60 mV VDD; hold buffers 2.75%)
 r21,2026-12-25,4fa454e,sign-off,-0.153,,-0.080,0,0,1173641,71.7,make signoff end to end in a clean clone in 2 h 19 min next to other runs: SIGNOFF OPEN 25 passed; capture setup -0.846 -> -0.153 (35) after the capture clock balance; func setup -0.028 (3) and hold -0.020 fast (3); shift hold -0.080 fast and output hold -0.056 fast; port skew 0.585 func (hd_q[3]); 1 load miss (74.8 fF); clock pin slew 76.0 ps; mutants 96.7/95%; own checks 6 of 6 (IR func 18.70 mV VDD; hold buffers 3.12%)
 r22eco3,2026-12-26,bde704c,sign-off slack clocks electrical antenna,-0.236,,-0.075,,,,,ECO of bde704c on r21's routed database: register port branch +3 stages; capture-mode setup repair; SRAM hold margin +0.1; func setup -0.188 (ch_data inputs behind a new hold buffer) and capture -0.236; shift hold -0.075 at slow on the path back; port skew met; clock pin slew 164.3 ps at hd_q[3]; 0 load misses; 3 antenna nets
 r22eco4,2026-12-26,fe58722,sign-off slack clocks electrical antenna,-0.171,,0.006,,,,,ECO of fe58722 on r21's routed database (2 stages; no capture repair; far port register move with its own buffer; antenna diodes 30% below the limit): only setup open (func -0.157 on 11; capture -0.171 on 48); hold met at every corner and mode; port skew 0.430 func / 0.491 capture; clock pin slew 78.1 ps; 0 antenna nets
 r22,2026-12-26,fe58722,sign-off,-0.171,,0.006,0,0,1178230,,make signoff end to end in a clean clone in 2 h 26 min: flow to route as r21 and the ECO of r22eco4; its sign-off said FAIL only on the stale pending rows; sign-off again on the same layout at 079f697 (pending rows only): SIGNOFF OPEN 27 passed; open: setup func -0.157 (11) and capture -0.171 (48); own checks 6 of 6 (IR func VDD 18.90 mV; hold buffers 3.42%)
 r22eco5,2026-12-26,fe58722+,sign-off slack clocks electrical antenna,-0.138,,-0.001,,,,,r22eco4 plus hold repair with the setup margin and a last sizing pass (not committed): func setup -0.088 (6); capture -0.138 (18); hold -0.001 at fast (1 SRAM input)
+r22eco6,2026-12-26,fe58722+,sign-off slack clocks electrical antenna,-0.004,-0.004,0.022,,,,,one later ECO round (scripts committed later as ce15852) on r22eco5's layout: 13 cells sized up and 3 hold buffers on the extracted parasitics; 42 nets routed again in 5.1 min; only capture setup -0.004 at slow on 1 endpoint (u_pin_pair0.a_dout_q0[0] to store_group[3].toggle_q[38]); build folder lost with the machine
+r22eco7,2026-12-26,fe58722+,later ECO round before route,0.076,,0.051,,,,,a second later round on r22eco6's layout sized 2 buffers up (capture +0.076 on extraction before routing); stopped by the machine's restart before its route ended
+r23,2026-12-26,0cf0d76,sign-off,0.076,0,0.022,0,0,1178150,71,make signoff end to end in a clean clone in 3 h 56 min: flow to route as r22; ECO round 1 and three later rounds (the third copied its input unchanged); its sign-off said FAIL only on the stale setup row; sign-off again on the same layout at f771b99 (row removed): SIGNOFF PASS 28 passed; own checks 6 of 6 (IR func VDD 18.74 mV; hold buffers 3.39%); make handoff 22 views in 205 s

@@ -9,65 +9,66 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** Run r22 is `make signoff` from start to end in a clean clone with an
-empty build folder, at commit fe58722 (2 h 26 min at 8 threads), and is the last layout. Its own
-sign-off ended FAIL only because four rows of `signoff/pending` had nothing left failing under them.
-With those rows removed (commit 079f697, which changes nothing else), `signoff run --record` on the
-same layout gives SIGNOFF OPEN with 27 checks passed and one open: setup (func -0.157 ns on 11
-endpoints, capture -0.171 ns on 48). Hold in every mode and corner, port skew, clock pin slew, slew,
-load and fanout, DRC, LVS, antennas, routing, the grid, IR, power, function (bench, gate-level
-simulation with memory BIST, mutants, coverage), equivalence and crossings pass, and so do all six
-own checks.
+**Status: signed off (SIGNOFF PASS), release 1.0.** Run r23 is `make signoff` from start to end in a
+clean clone with an empty build folder, at commit 0cf0d76, on 2026-12-26 (3 h 56 min at 8 threads).
+Its own sign-off ended FAIL only because the one row of `signoff/pending` (setup) had nothing left
+failing under it. With that row removed (commit f771b99, which changes nothing else),
+`signoff run --record` on the same layout gave SIGNOFF PASS with 28 checks passed and none open or
+pending, and all six own checks passed in the same `make signoff`. `make handoff` in the same clone
+built all 22 hand-off views (HANDOFF PASS).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout and every figure below come from run r23, built
+at commit 0cf0d76, and its verdict is SIGNOFF PASS at `chimaera_ecc` with the own checks passing.
+The commits from 0cf0d76 to the tag change no flow stage. They empty the pending list, make
+`make handoff` take the ECO's results by default (r23 passed that folder by hand), let the
+integration figures script read an empty pending list, and bring the records and documents to r23.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). Run r22 is `make signoff` at commit fe58722 in a clean clone; its sign-off
+in `runs/signoff.csv`). Run r23 is `make signoff` at commit 0cf0d76 in a clean clone; its sign-off
 figures come from the second sign-off run on its layout (see Status).
 
 | target | required | measured | source |
 |---|---|---|---|
 | Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run |
 | Bench runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r22 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | sign-off mutants, run r22 |
-| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r22 |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r22 |
-| Setup, func, slow corner | WNS >= 0 | -0.157 ns, 11 endpoints (from `u_bf_array.lane_group[2].hd_q[7]`) | sign-off slack, run r22 |
-| Hold, func | WNS >= 0 | +0.149 ns at slow, +0.006 ns at fast | sign-off slack, run r22 |
-| Setup and hold in shift, capture and bist | met | shift met / met (+0.014 ns at slow), capture -0.171 / +0.049 ns, bist as func | sign-off slack, run r22 |
-| Slew, load, fanout | Liberty's limits | met | sign-off electrical, run r22 |
-| Clock pin slew at typical | 150 ps | 78.1 ps | sign-off clocks, run r22 |
-| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.430 ns func, 0.491 ns capture, shift met | sign-off clocks, run r22 |
-| Global-route overflow | 0 | 0 | run r22 |
-| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r22 |
-| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r22 |
-| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r22 |
-| Hold buffers | under 10% of cell area | 3.42% (2,464 buffers) | `scripts/check_hold_buffers.tcl`, run r22 |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.90 mV, VSS 15.02 mV | `scripts/check_ir.tcl`, run r22 |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.15 mV, VSS 5.21 mV | `scripts/check_ir.tcl`, run r22 |
-| Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 127.0 mW) | sign-off ir, run r22 |
-| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r22 |
-| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r22 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r22 |
+| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r23 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | sign-off mutants, run r23 |
+| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r23 |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r23 |
+| Setup, func, slow corner | WNS >= 0 | +0.090 ns (`u_load_syndrome.entry_shift[10]` to `syndrome[782]`) | sign-off slack, run r23 |
+| Hold, func | WNS >= 0 | +0.303 ns at slow, +0.087 ns at fast | sign-off slack, run r23 |
+| Setup and hold in shift, capture and bist | met | shift +0.320 / +0.022 ns (hold at fast), capture +0.076 / +0.051 ns, bist as func | sign-off slack, run r23 |
+| Slew, load, fanout | Liberty's limits | met | sign-off electrical, run r23 |
+| Clock pin slew at typical | 150 ps | 76.9 ps | sign-off clocks, run r23 |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.414 ns func, 0.490 ns capture, 0.405 ns shift | sign-off clocks, run r23 |
+| Global-route overflow | 0 | 0 | run r23 |
+| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r23 |
+| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r23 |
+| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r23 |
+| Hold buffers | under 10% of cell area | 3.39% (2,466 buffers) | `scripts/check_hold_buffers.tcl`, run r23 |
+| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.74 mV, VSS 15.02 mV | `scripts/check_ir.tcl`, run r23 |
+| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.11 mV, VSS 5.21 mV | `scripts/check_ir.tcl`, run r23 |
+| Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 126.9 mW) | sign-off ir, run r23 |
+| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r23 |
+| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r23 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r23 |
 | `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI |
 
-## Open items
+## Open items and weaknesses
 
-Every miss of the last sign-off run (r22) stands in `signoff/pending` with its figure and cause. In
-short:
+Nothing stands in `signoff/pending`. These points are not covered by sign-off or are thin:
 
-- Setup misses by 0.157 ns in func mode on 11 endpoints and by 0.171 ns in capture mode on 48. The
-  worst func path runs from `u_bf_array.lane_group[2].hd_q[7]` through a hold buffer of the ECO and
-  two `sg13g2_buf_1` fanout buffers driving 155 fF and 224 fF into `u_bch_syndrome.partial`; the
-  worst capture path ends on B_DIN[7] of `u_hd_pair1.u_hd0_ram`. The ECO repairs on its estimate of
-  the nets it changes, which gave +0.035 ns after its hold repair, and never times capture mode. A
-  last sizing pass after the hold repair, tried on r21's routed database (run r22eco5, not
-  committed), gave func -0.088 ns and capture -0.138 ns, with hold at fast -0.001 ns on one SRAM
-  input. The record is `runs/r06_eco_r22.rst`.
-- Margins are thin where r22 meets its limits: shift hold 0.014 ns at slow on the path from
-  `u_reg_file.ack_toggle` into the register port (design review DR-11), func hold 0.006 ns at fast on
-  an SRAM data input, and capture port skew 0.491 ns against 0.5 ns.
+- Margins are thin where r23 meets its limits: hold in shift mode is +0.022 ns at fast (from
+  `u_reg_if.request_wdata[4]` into `u_reg_file.iteration_limit[4]`) and +0.032 ns at slow (the path
+  back from `u_reg_file.ack_toggle` into the register port, design review DR-11), capture port skew
+  is 0.490 ns against 0.5 ns, and capture setup is +0.076 ns.
+- The make signoff of run r23 took 3 h 56 min, against 2 h 26 min for r22 with the same flow up to
+  routing. The flow to routing took 1 h 55 min (clock tree stage 32 min, detailed route 51 min) and
+  the ECO 79 min (first round 45 min, three later rounds 33 min). Neither was looked into.
 - The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
@@ -75,28 +76,27 @@ short:
   antenna check cover the macro pins. The stricter copy of the kit's antenna deck (diodes not
   counted) ran on r17eco's GDS (64 Ant.b markers at 7 gates, the largest per-layer ratio 196.5), on
   r21's (46 markers at 10 gates, 168.9) and on r22's (44 markers at 10 gates, 168.9). Every ratio is
-  under 200, but its markers are not traced further.
+  under 200, but its markers are not traced further, and it did not run on r23's GDS.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from the working copy beside the specification's folder, so in the
-  clean clones of r19 to r22 its lock check was not applicable; it passes in the working copy
+  clean clones of r19 to r23 its lock check was not applicable; it passes in the working copy
   (`signoff --only lock`).
-- Release 1.0 is not marked, because the design is not signed off.
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from a flow variant's final database into
-`build/handoff/` (none of them is committed): the GDS as signed off, an abstract LEF with the ten
-TopMetal2 taps as supply pins, Liberty models of func mode and SPEF at the slow, typical and fast
-corners, the netlist with and without supply pins, and each mode's SDC at each corner, listed with
-their sources and checksums in `MANIFEST.txt`. The kit gives one extraction rule set, so the slow
-and fast SPEF are the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off
-scales it. On run r16 the models' slacks equal sign-off's in every mode and corner. On runs r20, r21
-and r22, `make handoff` on the clean clones' ECO results built all 22 views in 132 s, 140 s and
-192 s (HANDOFF PASS); the models' slacks were not compared with sign-off's on these runs. How to
-integrate the block is in `doc/integration.rst`, with run r22's figures (collected by
-`scripts/integration_figures.sh`), and the hand-over excerpts of the timing and IR reports of run
-r22 are in `runs/handover/`.
+`make handoff` builds the views for chip integration from the ECO's final database (the signed-off
+layout; `HANDOFF_RESULTS` names another results folder) into `build/handoff/`, and none of them is
+committed: the GDS as signed off, an abstract LEF with the ten TopMetal2 taps as supply pins, Liberty
+models of func mode and SPEF at the slow, typical and fast corners, the netlist with and without
+supply pins, and each mode's SDC at each corner, listed with their sources and checksums in
+`MANIFEST.txt`. Each corner's model is written by an OpenROAD process of its own. The kit gives one
+extraction rule set, so the slow and fast SPEF are the nominal extraction with the capacitance scaled
+by 1.12 and 0.88, as sign-off scales it. On run r23, `make handoff` in the clean clone built all 22
+views in 205 s (HANDOFF PASS), and the timing runs that write the models measured the same setup and
+hold slack as sign-off in every mode and corner. How to integrate the block is in
+`doc/integration.rst`, with run r23's figures (collected by `scripts/integration_figures.sh`), and
+the hand-over excerpts of the timing and IR reports of run r23 are in `runs/handover/`.
 
 ## RTL freeze
 
