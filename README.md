@@ -15,7 +15,8 @@ Its own sign-off ended FAIL only because the one row of `signoff/pending` (setup
 failing under it. With that row removed (commit f771b99, which changes nothing else),
 `signoff run --record` on the same layout gave SIGNOFF PASS with 28 checks passed and none open or
 pending, and all six own checks passed in the same `make signoff`. `make handoff` in the same clone
-built all 22 hand-off views (HANDOFF PASS).
+built all 22 hand-off views (HANDOFF PASS), and again in 296 s once the clone was brought to commit
+1c652bd, where it takes the ECO's results by default.
 
 ## Release 1.0
 
