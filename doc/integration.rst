@@ -803,7 +803,9 @@ Nothing is pending in sign-off, but a few points rest on other evidence or were 
   project's scan chain check (``scripts/check_scan_chains.tcl``), which walks every such scan enable
   back to ``scan_en`` and fails otherwise.
 * The macros' LEF carries antenna data on its pins, so the router's antenna repair and sign-off's
-  antenna check cover them. The kit's stricter antenna deck has not been run on the GDS of r23.
+  antenna check cover them. A stricter copy of the kit's antenna deck, with protection diodes not
+  counted, gave 52 markers on 12 gate shapes of r23's GDS, with the largest ratio on one layer 168.9
+  against the limit of 200. These markers are not traced further.
 * The testbench cannot see pin flags or squashed steps inside the design. The rows DR-5 and DR-6 of
   the document "Chimaera-ECC design review" therefore rest on the bench's results at the ports and
   on the unit bench of the array.

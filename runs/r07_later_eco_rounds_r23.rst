@@ -1,5 +1,5 @@
 Later ECO rounds on extracted parasitics, and run r23
-====================================================
+=====================================================
 
 Run r22 left only setup open (func -0.157 ns on 11 endpoints, capture -0.171 ns on 48), and r22eco5
 (a last sizing pass after the hold repair) brought it to -0.088 ns and -0.138 ns with hold at fast
@@ -104,6 +104,12 @@ The own checks passed (scan chains, scan shift in 1,868 cycles, four-state reset
 TopMetal2 spacing, IR). ``make handoff`` in the same clone built all 22 views in 205 s, and its
 timing runs gave sign-off's setup and hold slack in every mode and corner.
 
-Not checked on r23: the stricter antenna deck was not run on its GDS, and why this run took 1 h 30 min
-longer than r22 (clock tree stage 32 min, detailed route 51 min, first ECO round 45 min) was not
-looked into.
+The stricter copy of the kit's antenna deck (protection diodes not counted), run with klayout on
+r23's ``6_final.gds`` after the run in 17 minutes, gave 52 Ant.b markers (12 each on Metal4, Metal5,
+TopMetal1 and TopMetal2, 4 on Metal3) on 12 gate shapes at six places: (251, 1053),
+(1226, 773), (1955, 108), (1955, 300), (1966, 513) and (1966, 1317) um. The largest ratio on one layer
+is 168.9 (Metal4, at the gate at (1226, 774)), under the limit of 200. Sign-off's
+antenna check, with diodes counted, passes. The markers were not traced further.
+
+Not checked on r23: why this run took 1 h 30 min longer than r22 (clock tree stage 32 min, detailed
+route 51 min, first ECO round 45 min) was not looked into.
