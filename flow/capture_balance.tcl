@@ -1,12 +1,5 @@
 # Capture clock balance
 
-# In test mode each group clock takes the core_clk (or reg_clk) branch through its clock gate and
-# merge gate into input A1 of its clock mux, and in functional mode the plain branch into A0. The
-# tree builder balances only the functional path, so in run r19 the registers were clocked about
-# 0.8 ns later in capture mode than in func mode, while the macros, which stay on the core_clk root,
-# kept their functional arrival, and capture setup into the macros missed by 0.79 ns. Take out the
-# tree's delay buffers ahead of each clock gate, then delay A0 until both inputs of every mux see
-# the clock within 60 ps at the slow corner.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc capture_inputs {mux clock} {
@@ -33,6 +26,9 @@ proc capture_delay_chain {pin_name} {
   return $chain
 }
 
+# Bring the test-mode input (A1) of each group clock mux within 60 ps of its functional input (A0)
+# at slow. The tree builder balances only A0, which left the registers about 0.8 ns late against the
+# macros in capture mode.
 set capture_muxes {}
 for {set group 0} {$group < 4} {incr group} {
   lappend capture_muxes [list "u_scan_clock.gen_group\\\[$group\\\]" core_clk]

@@ -1,8 +1,5 @@
 # Constraint check for one mode
 
-# Run from the project's root with CHECK_ODB and CHECK_MODE set. The Makefile fails the run on any
-# warning that this check prints.
-
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(CHECK_ODB)
@@ -37,6 +34,7 @@ foreach error $errors {
     }
     lappend found $name
   }
+  # Print the rest. The Makefile fails the check on any warning or error printed here.
   if {[llength $found] || [llength $error] == 1} {
     puts [lindex $error 0]
     foreach name [lrange $found 0 19] {

@@ -1,7 +1,5 @@
 # Placement and supply check
 
-# Run with CHECK_ODB set
-
 read_db $::env(CHECK_ODB)
 
 puts "Checking placement"

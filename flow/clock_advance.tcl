@@ -1,9 +1,7 @@
 # Macro clock advance
 
-# The tree builder balances the macros' clock pins, which hang on the core_clk root, against the
-# registers behind the scan clock muxes and clock gates, with chains of delay buffers. The macros
-# must instead be clocked about 1 ns ahead of the registers' mean arrival at the slow corner, so
-# shorten each chain that leads to macros alone until they are.
+# Clock the macros this far (ns) ahead of the registers' mean arrival at slow, by shortening the
+# delay chains that the tree builder adds to balance them against the registers
 set advance 1.0
 
 source [file join [file dirname [info script]] clock_arrival.tcl]

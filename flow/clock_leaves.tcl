@@ -1,13 +1,8 @@
 # Clock net split
 
-# The tree builder stops its H-tree once a region holds eight sinks, however far apart they are, so
-# the sparse gated clocks of the array got leaf nets 500 to 1,000 um across, whose far pins missed
-# the clock slew limit, and one gated root kept 32 loads where its upper levels had no length.
-# On a net wider than 200 um, driver included, each group of close loads far from the driver gets
-# a buffer of its own at its centre. Sinks count as far beyond 120 um, and tree buffers beyond
-# 300 um, where the tree left a branch unbuffered around a macro. A net over the fanout limit gives its loads to
-# copies of its buffer when the parent net has room for them, and to a new level of buffers when not.
-
+# Split clock nets wider than 200 um, with sinks counted as far beyond 120 um and tree buffers
+# beyond 300 um. The tree builder stops dividing a region at eight sinks however far apart they are,
+# which left leaf nets up to 1,000 um across that missed the clock slew limit.
 set ::clock_split_fanout 8
 set ::clock_split_leaf [expr {round(200.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set ::clock_split_span [expr {round(120.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -1,18 +1,7 @@
 # Parasitic estimates against extraction
-#
-# The script writes correlation.tsv and correlation_summary.txt in CORRELATE_OUT. They give, for
-# every net of the slew and load misses that sign-off reported at slow, the capacitance and wire
-# length of the placement estimate, the global-route estimate and the routed, extracted layout. Run it
-# once a stage, in the order routed, place, grt and join:
-#
-#   CORRELATE_STAGE=routed CORRELATE_ODB=RUN/6_final.odb CORRELATE_SDC=RUN/6_final.sdc \
-#     openroad -exit -no_init flow/correlate_parasitics.tcl
-#
-# with CORRELATE_OUT set. The routed stage also needs CORRELATE_REPORTS (sign-off's
-# timing/func/slow_1p08V_125C folder) and CORRELATE_SPEF (sign-off's slow SPEF), and the join stage
-# CORRELATE_CAP_SCALE (1.12, the factor in that SPEF's capacitance unit). The place stage takes
-# 4_cts.odb, and the grt stage 5_1_grt.odb.
 
+# Run the stages in the order routed, place, grt and join. The routed stage picks the nets from
+# sign-off's reports, and the join reads every stage's table.
 set stage $::env(CORRELATE_STAGE)
 set out $::env(CORRELATE_OUT)
 file mkdir $out
@@ -200,6 +189,7 @@ switch $stage {
 
 # Join the stages and compare
 if {$stage eq "join"} {
+  # The factor in the capacitance unit of sign-off's slow SPEF (1.12)
   set scale $::env(CORRELATE_CAP_SCALE)
   set place [read_table $out/place.tsv]
   set grt [read_table $out/grt.tsv]

@@ -1,12 +1,4 @@
 # Later timing ECO rounds
-#
-# Each round sizes for setup and adds hold buffers on the parasitics extracted from the routed layout
-# of the round before. The first round repairs on its estimate of the nets it changes, and routed and
-# extracted, run r22eco5 came out at -0.088 ns (func) and -0.138 ns (capture) at slow and -0.001 ns
-# of hold at fast. On the extracted parasitics the timer here gives the same figures as sign-off, so
-# its repairs land as they are measured, except on the nets that they change and the router lays
-# again. In run r22eco6 one capture path through resized cells came out 0.074 ns later than the
-# timer's figure here, hence further rounds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SIZE_IN).odb $::env(ECO_SIZE_IN).sdc
@@ -35,6 +27,8 @@ proc report_mode {mode stage} {
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 }
 
+# Repair on the parasitics extracted from the round before, which give sign-off's figures. Only the
+# nets that a round changes can come out otherwise once routed again, which is why rounds repeat.
 proc read_extracted {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SIZE_IN)_$corner.spef

@@ -1,9 +1,6 @@
 # Global route of the placed design
 
-# This judges the placement before the clock tree exists by overflow, congestion and setup slack on
-# global-route parasitics, before and after the repairs that the flow's own global-route step makes.
-# Run it through the flow's 'run' target, which sets its variables and procedures.
-
+# Run through the flow's run target, which sets the variables and procedures used here
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source flow/route_capacity.tcl

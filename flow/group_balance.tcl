@@ -1,9 +1,5 @@
 # Scan group clock balance
 
-# The tree builder balances each group's branch below its clock mux on its own, and the group
-# means came out 0.7 ns apart. The four shift clocks are 5 ns apart, a quarter of the shift period,
-# so the groups need equal insertion delay. Delay every early group at its mux output with a chain
-# of buffers until its mean arrival at the slow corner is within 60 ps of the latest group's.
 source [file join [file dirname [info script]] scan_groups.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] clock_branches.tcl]
@@ -31,7 +27,8 @@ utl::info FLW 982 [format "Scan group means at slow as built: %s ns, spread %.3f
   [join [lmap mean $means {format %.3f $mean}] " "] \
   [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 
-# Add a buffer at a time to every group more than 60 ps behind the latest, and measure again
+# Add a buffer at a time to every group more than 60 ps behind the latest, and measure again. The
+# four shift clocks are only 5 ns apart, and the tree builder balances each group on its own.
 set stages {0 0 0 0}
 set ends {}
 for {set group 0} {$group < 4} {incr group} {

@@ -1,9 +1,8 @@
 # Chimaera-ECC hand-off views
-#
-# Build every view from the signed-off layout, the ECO's final database. Set HANDOFF_RESULTS to take
-# another variant's results folder. Each run empties HANDOFF_DIR first.
 
+# Take the views from the ECO's final database, the layout that sign-off judges
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
+# Each run empties this folder first
 HANDOFF_DIR ?= build/handoff
 HANDOFF_JOBS ?= $(NUM_CORES)
 

@@ -1,15 +1,4 @@
 # SRAM pin buffers
-#
-# On the routed layout repair_design leaves the SRAMs' pins over their limits (run r17eco: 23 input
-# pins over 0.595 ns of slew, most on enables shared by the two macros of a pair, and 30 DOUT pins
-# over their 64 fF), and the pins that the ECO's estimate puts just inside came out over once
-# routed (run r18eco3). Give each pin within 10% of its slew limit, or within 25% of its load limit,
-# a buffer of its own beside it. An input pin gets a buffer that drives it alone, and a DOUT pin a
-# buffer that drives its whole net. The buffers are placed
-# just below the pin (the pins are on the macros' bottom edges), and the ECO's legalization moves
-# them to the nearest free site. The load margin is wider because run r21 left one DOUT pin
-# (u_egress.u_payload_ram0 B_DOUT[14], driving a port register 290 um away) at 74.8 fF at slow
-# against 64 fF once routed, outside the 10% that its estimate put it in. Sourced by eco.tcl.
 
 # Return the SRAM pins within a margin of their slew or load limit as {name kind}, from the timer's
 # report of the worst corner
@@ -36,6 +25,9 @@ proc macro_pin_violations {slew_margin load_margin} {
 proc macro_pin_buffers {} {
   set block [ord::get_db_block]
   set count 0
+  # Buffer the pins within 10% of their slew limit or 25% of their load limit, because pins that the
+  # estimate puts just inside come out over once routed. The load margin is wider because run r21
+  # routed one DOUT pin to 74.8 fF against 64 fF, outside the 10% that its estimate put it in.
   dict for {name kind} [macro_pin_violations 0.1 0.25] {
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
     set inst [$block findInst $inst_name]
@@ -48,6 +40,8 @@ proc macro_pin_buffers {} {
       lassign [$inst getLocation] x y
     }
     set dbu [$block getDbUnitsPerMicron]
+    # Place the buffer just below the pin, on the macro's bottom edge. Legalization moves it to the
+    # nearest free site.
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0}]]
     set pin [get_pins $name]
     incr count

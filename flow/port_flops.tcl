@@ -1,10 +1,5 @@
 # Port flops beside their pins
 
-# The port registers belong at their pins, so that a port's budget covers only the pin and the
-# flop. The global placer pulls them toward their loads and spread the channel input's 64 data flops
-# over 800 um of the narrow west margin, with up to 0.36 pF between a pin and its flop. Move each
-# flop that a port reaches directly, and the port buffer between them, next to the pin before
-# legalization.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set skip {^(core_clk|reg_clk|scan_clk|core_rst_n|reg_rst_n|test_mode|scan_en|scan_in|scan_out)}
@@ -25,6 +20,8 @@ proc move_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Move each flop that a port reaches directly, and its port buffer, next to the pin, so that a
+# port's budget covers only the pin and the flop. The placer pulls them toward their loads.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp $skip $name] || [$bterm getNet] eq "NULL" || [[$bterm getNet] isSpecial]} continue

@@ -1,16 +1,9 @@
 # Port register skew
-#
-# Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival at them.
-# The clock net split leaves a few of them behind a split buffer at the end of a long wire (run r18:
-# u_bf_array.lane_group[1].hd_q[3] 0.81 ns late, its split buffer 0.51 ns behind a 0.35 pF wire).
-# Move each register that is more than 0.3 ns from the mean onto a clock net of the same clock
-# branch (the same gate, mux or port above it through buffers only, so that the register keeps its
-# clock and its gating) within 300 um that has room for one more load, a sharp edge at its load
-# nearest the register, and that brings the register at least 0.15 ns nearer to the mean, weighing
-# 100 um of new wire as 0.1 ns. Sourced by eco.tcl with the extracted parasitics read. The moved
-# pins' nets are then rerouted with every other changed net.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
+# Move a register more than 0.3 ns from its clock's mean onto a net of the same clock branch within
+# 300 um that brings it at least 0.15 ns nearer. Sign-off holds port registers within 0.5 ns, and
+# the clock net split leaves a few behind a split buffer at the end of a long wire.
 set ::port_skew_limit 0.30
 set ::port_skew_gain 0.15
 set ::port_skew_reach 300.0
@@ -198,6 +191,7 @@ proc port_skew_repair {} {
             set net_time [expr {$net_time + $::port_skew_far_delay}]
           }
           if {abs($net_time - $mean) > abs($time - $mean) - $::port_skew_gain} continue
+          # Count 100 um of new wire as 0.1 ns
           set cost [expr {$distance / 1000.0 + abs($net_time - $mean)}]
           if {$cost < $best_cost} {
             set best $net

@@ -1,12 +1,5 @@
 # Register port clock branch
 
-# In shift mode the register port's flops take shift_clk3 through their own clock mux. Its branch
-# is far shorter than group 3's core branch, and the port registers of group 3, which sign-off's
-# port skew compares with the register port's, sit at the ends of that branch, about 0.7 ns later
-# than the group's mean (run r17). Delay the branch below its mux by the difference between the
-# insertion of group 3's port registers and the register port's, measured once, with delay cells
-# for the bulk and buffers for the rest. The stages' own delay is measured as they are added, so
-# the step needs no new parasitics for the nets it makes.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] scan_groups.tcl]
 source [file join [file dirname [info script]] clock_branches.tcl]
@@ -30,7 +23,8 @@ if {![llength $group3_ports] || ![llength $reg_flops]} {
   utl::error FLW 988 "Found [llength $group3_ports] port registers of group 3 and [llength $reg_flops] register port flops."
 }
 
-# Measure the gap below the two muxes
+# Measure the gap below the two muxes. Sign-off's port skew compares the register port's flops with
+# group 3's port registers, which sit at the far ends of group 3's branch, not at its mean.
 set group3_mux "u_scan_clock.gen_group\\\[3\\\].u_select.u_cell/X"
 set reg_mux "u_scan_clock.u_reg_select.u_cell/X"
 set group3_insertion [branch_insertion $group3_ports core_clk $group3_mux]
@@ -39,7 +33,8 @@ set gap [expr {$group3_insertion - $reg_insertion}]
 utl::info FLW 986 [format "Insertion below the mux at slow: group 3's %d port registers %.3f ns, register port's %d flops %.3f ns." \
   [llength $group3_ports] $group3_insertion [llength $reg_flops] $reg_insertion]
 
-# Extend the branch's delay chain, if any, from its end
+# Extend the branch's delay chain, if any, from its end. Each stage's delay is measured as it is
+# added, so the loop needs no parasitics for the new nets.
 set start [clock_mux u_scan_clock.u_reg_select.u_cell]
 while {1} {
   set loads [lsearch -all -inline -not -exact [[[$start findITerm X] getNet] getITerms] [$start findITerm X]]

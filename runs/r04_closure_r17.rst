@@ -74,6 +74,10 @@ The ECO (``make flow-eco`` from r17's 5_route.odb) reported::
     [INFO FLW-0991] After hold repair: setup 0.000 ns (total 0.000 ns) at slow, hold 0.046 ns at slow and 0.020 ns at fast, 27 slew and 31 load misses.
     [INFO FLW-0968] 6_1_fill on extracted parasitics: setup -0.336 ns (total -2.303 ns) at slow, hold 0.051 ns at slow and -0.005 ns at fast, 27 slew and 30 load misses.
 
+The misses that sign-off found on r17eco sit at the SRAM pins: 23 input pins over the 0.595 ns slew
+limit, most of them enables shared by the two macros of a pair, and 30 DOUT pins over their 64 fF.
+``repair_design`` on the routed layout leaves them, so the ECO now buffers those pins itself.
+
 Worst paths of r17eco
 ---------------------
 
@@ -84,7 +88,9 @@ Worst paths of r17eco
   launch clock reaches the register port at 18.54 ns and the capture clock u_reg_file at 19.83 ns
   (r17): group 3's merge gate, an sg13g2_or2_1, drives 219 fF to its clock mux in 1.04 ns and the
   mux adds 0.62 ns, against 0.33 and 0.27 ns on the register port's branch. Func-mode timing, which
-  the group balance measures, never passes these gates.
+  the group balance measures, never passes these gates. Group 3's port registers, which sign-off's
+  port skew compares with the register port's flops, also sit about 0.7 ns after the group's mean
+  on r17, at the far ends of its branch.
 - Clock pin slew, typ: u_egress.word_bits[2] sits on clknet_5_16_0 of lane group 3's register clock,
   about 1 mm from its driver, on a net that also drives leaf buffers. The split of r17 took only nets
   whose loads were all sinks.
@@ -100,7 +106,8 @@ What failed or was not run
   every idle clock buffer before global route (21 on r18) it routed to 0 violations and 0 antenna
   nets. Sign-off's clocks, electrical and slack checks on it, with no ECO, gave clock pin slew
   77.5 ps at typical (met, against 1,536.9 ps on r17eco), but port skew 0.812 ns in func
-  (u_bf_array.lane_group[1].hd_q[3], one split level later than the mean) and 0.866 ns in capture,
+  (u_bf_array.lane_group[1].hd_q[3], one split level later than the mean, its split buffer 0.51 ns
+  behind a 0.35 pF wire) and 0.866 ns in capture,
   setup -4.708 ns and 268 slew and 190 load misses before any ECO. No ECO or full sign-off run was
   made on r18.
 - The merge gate buffers and the register port target of commit e224098 were checked on r17's

@@ -18,7 +18,9 @@ nearby clock net of the same branch, SRAM pins near their slew or load limit get
 own, and setup and hold are repaired to margins (0.3 ns and 0.12 ns) that cover the gap between the
 ECO's estimate and extraction. The first form stopped in ``repair_design`` (EST-0104) after the
 moves, because the reconnected nets' parasitics were invalid; the ECO now estimates every net again
-and reads the extracted SPEF once more.
+and reads the extracted SPEF once more. On r18eco3 some SRAM pins that the ECO's estimate put just
+inside their limits came out over once routed, which is why the pin buffers take every pin within a
+margin of its limit.
 
 The first clean clone (r19a, commit 1782c3d) stopped in the clock tree stage with the same message in
 ``remove_buffers``: the register port branch's new delay stages had no estimate. Both branch edits now

@@ -18,7 +18,11 @@ Causes
   is longer, and sign-off put the register port's flops 0.377 ns ahead of the shift_clk3 port
   registers' mean at slow. The paths from them into group 3 missed hold at fast, while the path back
   (``u_reg_file.ack_toggle`` into ``u_reg_if.u_ack_sync.meta``) kept 0.157 ns at fast and 0.310 ns
-  at slow, so the branch can move later only within that window.
+  at slow, so the branch can move later only within that window. At fast the flops were 0.226 ns
+  ahead, and the paths that missed hold by up to 0.080 ns were ``u_reg_if.request_wdata`` into
+  ``u_reg_file``, ``u_reg_if.request_toggle`` into its synchronizer and ``u_reg_if.reg_rdata`` to
+  its ports. A delay of about 0.25 ns at slow (about 0.1 ns at fast) sits inside both windows. Full
+  balance, about 0.6 ns at slow, would break the paths back.
 - Func hold at the SRAMs: the ECO repaired hold to 0.120 ns at fast on its estimate, and
   ``u_hd_pair0.u_hd0_ram`` B_DIN[24] came out at -0.020 ns once routed and extracted.
 - SRAM load: B_DOUT[14] of ``u_egress.u_payload_ram0`` drives a port register 290 um away. Its

@@ -111,5 +111,52 @@ TopMetal1 and TopMetal2, 4 on Metal3) on 12 gate shapes at six places: (251, 105
 is 168.9 (Metal4, at the gate at (1226, 774)), under the limit of 200. Sign-off's
 antenna check, with diodes counted, passes. The markers were not traced further.
 
+Stage times
+~~~~~~~~~~~
+
+The times of r23's stages come from its logs: the flow's own "Elapsed time" lines, the ECO's
+FLW-0990 and FLW-0967 lines, and the logs' modification times, where a stage starts as the one
+before it ends. Sign-off's own folder was overwritten by the later ``signoff run --record``, so its
+time within ``make signoff`` is the gap between the ECO's GDS (07:51:45) and the start of the own
+checks, about 25 minutes. That later run took 18.4 minutes, bounded by its timing checks (1,100 s).
+
+.. list-table:: Stage times of run r23 (minutes, 8 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 1.0
+   * - Floorplan
+     - 1.1
+   * - Placement (global placement 7.1)
+     - 11.3
+   * - Clock tree stage
+     - 32.2
+   * - Global route
+     - 10.1
+   * - Detailed route
+     - 51.2
+   * - Fill, final report and GDS
+     - 6.4
+   * - Placed-design checks
+     - 1.6
+   * - ECO, extraction of the input
+     - 1.4
+   * - ECO, first round (detailed route 15.6, two antenna rounds 13.4, hold repair 7.2)
+     - 45.5
+   * - ECO, first later round with its extraction
+     - 11.0
+   * - ECO, second later round with its extraction
+     - 11.1
+   * - ECO, third later round with its extraction (input copied)
+     - 2.5
+   * - ECO, extraction of the result, final report and GDS
+     - 7.4
+   * - Sign-off
+     - about 25
+   * - Own checks (IR drop 11.3, scan shift 4.6)
+     - about 16
+
 Not checked on r23: why this run took 1 h 30 min longer than r22 (clock tree stage 32 min, detailed
 route 51 min, first ECO round 45 min) was not looked into.

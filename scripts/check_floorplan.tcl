@@ -1,8 +1,5 @@
 # Floorplan check
 
-# Run with FLOORPLAN_ODB set to a placed database and MIN_ROUTING_LAYER and MAX_ROUTING_LAYER to the
-# flow's settings.
-
 set failures 0
 proc fail {message} {
   global failures

@@ -1,8 +1,8 @@
 # Hold buffer area check
 
+set limit_percent 10.0
 # Hold repair (repair_timing -hold) names every buffer it inserts hold<N>, so the buffers are found by
 # that name whatever master the resizer picked or swapped in later.
-set limit_percent 10.0
 set hold_pattern {^hold[0-9]+$}
 
 # Fail with one verdict line

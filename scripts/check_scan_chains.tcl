@@ -1,9 +1,5 @@
 # Scan chain check
 
-# Run with 'openroad -no_init' from the project's root, with CHECK_ODB set to a database after scan
-# stitching. The scan enable checks below are the proof behind the shift mode's setup exception on
-# the scan flops' D pins and the clock gates' GATE pins. With scan_en held at 1, every chained flop
-# captures SCD and never D, and every clock gate outside the scan clock unit is open.
 source [file join [file dirname [info script]] .. flow scan_groups.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -157,7 +153,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend lengths $length
 }
 
-# Check that scan_en opens every clock gate outside the scan clock unit, through buffers only
+# Check that scan_en opens every clock gate outside the scan clock unit, through buffers only. With
+# the scan enables of the chain walk above, this proves the shift-mode setup exception on the scan
+# flops' D pins and the clock gates' GATE pins.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue

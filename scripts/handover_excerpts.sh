@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Hand-over report excerpts
-#
-# Usage: scripts/handover_excerpts.sh SIGNOFF_DIR OWN_CHECKS_DIR IR_DIR RUN COMMIT [OUTPUT_DIR]
-# for example build/signoff/final build/own_checks build/ir r16 c12a52e, from the project's root.
-# OUTPUT_DIR is runs/handover by default, and PATHS sets the paths shown for each check (1).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -24,6 +20,7 @@ ir_dir=$3
 run=$4
 commit=$5
 out=${6:-runs/handover}
+# Paths shown for each check
 paths=${PATHS:-1}
 [ -n "$run" ] || fail "the run name is empty"
 [ -n "$commit" ] || fail "the commit is empty"

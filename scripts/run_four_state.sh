@@ -1,15 +1,13 @@
 #!/usr/bin/env bash
 # Gate-level reset check in four-state simulation
-#
-# Usage: scripts/run_four_state.sh [netlist]   (from the project's root)
-# The default netlist is the routed one. GATE_DIR sets the build folder, TIME_LIMIT the seconds
-# allowed for each of the compile and the run, and extra arguments after the netlist go to vvp.
 
 set -uo pipefail
 
 netlist=${1:-build/flow/results/ihp-sg13g2/chimaera_ecc/base/6_final.v}
+# Leave the arguments after the netlist for vvp
 shift $(( $# > 0 ? 1 : 0 ))
 out=${GATE_DIR:-build/gate/four_state}
+# Seconds allowed for each of the compile and the run
 limit=${TIME_LIMIT:-600}
 start=$SECONDS
 

@@ -1,18 +1,15 @@
 #!/usr/bin/env bash
 # Gate-level scan shift check on the stitched netlist
-#
-# Usage: scripts/run_scan_shift.sh [netlist [chain list]]   (from the project's root)
-# The defaults are the routed netlist and the chain list of the flow. GATE_DIR sets the build
-# folder, TIME_LIMIT the seconds allowed for each of the compile and the run, and extra arguments
-# after the chain list go to vvp (+seed1=N +seed2=N).
 
 set -uo pipefail
 
 results=build/flow/results/ihp-sg13g2/chimaera_ecc/base
 netlist=${1:-$results/6_final.v}
 chains=${2:-$results/scan_chains.txt}
+# Leave the arguments after the chain list for vvp (+seed1=N +seed2=N)
 shift $(( $# > 2 ? 2 : $# ))
 out=${GATE_DIR:-build/gate/scan_shift}
+# Seconds allowed for each of the compile and the run
 limit=${TIME_LIMIT:-600}
 start=$SECONDS
 

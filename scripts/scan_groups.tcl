@@ -1,11 +1,9 @@
 # Scan group sizes
 
-# Report the scan flip-flops of each group in $SCAN_ODB and the chain lengths that four chains a
-# group give, and fail when the 16 chains would differ by more than one flop. A database from
-# before scan replacement counts the flip-flops that will be replaced.
 source [file join [file dirname [info script]] .. flow scan_groups.tcl]
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
+# Before scan replacement, count the flip-flops that will be replaced
 set replaced 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
