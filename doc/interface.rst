@@ -328,14 +328,22 @@ of 4, read 0 and ignore writes. Writes to read-only registers and bits are ignor
        macros 0 to 3, bits 8 to 11 pin macros 0 to 3, bits 12 and 13 payload macros 0 and 1
    * - 0x18
      - CODEWORDS
-     - RO
+     - RW
      - 0
-     - [31:0] status words sent (st_valid and st_ready), frame errors included, wrapping
+     - [31:0] status words sent (st_valid and st_ready), frame errors included, wrapping. A write
+       of any value clears it
    * - 0x1C
      - FAILURES
-     - RO
+     - RW
      - 0
-     - [31:0] status words sent with success = 0, frame errors included, wrapping
+     - [31:0] status words sent with success = 0, frame errors included, wrapping. A write of any
+       value clears it
+
+From release 1.1, a write of any value to CODEWORDS or FAILURES sets that counter to 0 and leaves the
+other one unchanged. The core performs the write in one core_clk cycle after reg_req rises and before
+reg_ack rises. A status word sent in that cycle is counted after the clear, so no word is lost and the
+counter then reads 1 (FAILURES only if that word has success = 0). Release 1.0 ignores writes to both
+counters, which then keep counting.
 
 A codeword decodes with the threshold and limit that the registers held when it started decoding. It
 starts decoding after its last beat is loaded and the codeword before it has finished. A write never
@@ -429,6 +437,10 @@ Where requests meet
        `Registers`_)
    * - Counter read in the cycle a status word is sent
      - The read returns the count before that transfer
+   * - Counter write in the cycle a status word is sent (release 1.1)
+     - The counter is cleared and the word is then counted: CODEWORDS reads 1 afterwards, and FAILURES
+       reads 1 if the word has success = 0 and 0 otherwise. The other counter counts the word as usual.
+       Release 1.0 ignores the write
    * - BIST_STATUS read in the cycle a run starts or ends
      - The read returns the value before the change. During a run every read returns busy (0x1) until the
        first read that returns done, and no read returns busy and done together
@@ -614,7 +626,8 @@ Bench runs
    * - backpressure
      - any set with random ch_valid gaps and random pl_ready and st_ready
    * - registers
-     - every register, writes during decoding, counter reads during traffic
+     - every register, writes during decoding, counter reads during traffic, and from release 1.1 the
+       counter clears (see `Counter clears`_)
    * - resets
      - each reset alone in mid-traffic and at each phase of a register access, an access in the first
        cycle after each reset ends, both resets together from a random state, every reset at its minimum
@@ -631,6 +644,62 @@ Bench runs
 Every run also checks that no payload beat leaves while more than two status words ahead of its codeword
 are unsent (see `Status output`_). The alignment of the slot set was found by simulation of the block as
 built (LANES = 64). At LANES = 128 its vectors decode the same, but the two corrections may not meet.
+
+Counter clears
+~~~~~~~~~~~~~~
+
+Release 1.1 adds these cases at the end of the registers run. ``+test=counter_clear`` runs them alone.
+They replace the release 1.0 check that writes to the counters are ignored, and release 1.0 fails at its
+first clearing write. The status words come from the frame set, repeated, which has words with
+success = 1 and frame errors with success = 0. In every case but the last, st_ready is held low and
+raised for one chosen cycle, so that each word leaves alone at a known core_clk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Content
+   * - One counter written
+     - Both counters at 2 or more, then CODEWORDS written and FAILURES after it, and the other way round,
+       with a word sent between the two writes. The counter written reads 0 and the other keeps its
+       count. Writes to 0x19 to 0x1B and 0x1D to 0x1F, to the counter addresses with bit 5, 6 or 7 set,
+       and to CONFIG, BIST_STATUS and BIST_FAIL clear neither counter
+   * - Word in the cycle of the write
+     - For each counter, a word with success = 0 and a word with success = 1 sent in the cycle in which
+       the write is performed, and a word with success = 0 in the cycle before and in the cycle after it.
+       The counter holds 2 or more before the write. CODEWORDS must then read 1 for a word in or after
+       that cycle and 0 for a word before it. FAILURES must read the same for a word with success = 0 and
+       0 for a word with success = 1, and the other counter counts the word. A lost word or a word
+       counted before the clear reads 0, a word added to the old count reads 3 or more, and a word
+       counted twice reads 2
+   * - Write after a reset
+     - A write to each counter requested in the first core_clk cycle after a core reset, a register port
+       reset and both end, then both counters read, and read again after one more word
+   * - Writes in traffic
+     - 16 writes, to each counter in turn, at random times with st_ready high in 30% of the cycles. In
+       half of them three words wait and leave back to back from a random cycle up to 12 cycles after
+       reg_req rises. Both counters are read after each write. A word sent between the rise of reg_req
+       and the rise of reg_ack may fall on either side of the clear, so each value read must lie between
+       the counts for the two sides. The reads after the traffic has ended must put each last clear
+       within that range
+
+The bench finds the cycle of the write from the ports alone. The sign-off bench rules keep a bench out of
+the design's hierarchy, and the same bench runs on the flat gate netlists. Every request in these cases
+rises on a reg_clk falling edge at one fixed point of the core_clk cycle (with periods of 7 and 20 ns the
+pattern repeats every 140 ns), so that the handshake performs each access the same number of core_clk
+edges after reg_req rises. Reads of CODEWORDS, each with a word sent at the second, third or a later edge
+after the request, find the first edge whose word the read does not count (see `Where requests meet`_).
+That edge is the cycle of the read. The bench takes a write to be performed in the same cycle, because
+both are one access of the handshake. This section states that assumption, and the interface itself does
+not: a block that performed writes in another cycle than reads would fail the case while meeting the
+interface. The cycles before and after the write are checked too, so an alignment one cycle off fails as
+well. In the block as built, the read and the write fall at the fourth or fifth edge, depending on the
+point of the core_clk cycle. A simulation that watched the block's counter showed that a word sent at
+that edge meets the clear in the same cycle of the counter. The acknowledge toggle inside the block
+cannot mark that cycle. The block adds a status word to its counters one cycle after the word is sent, so
+the word that meets the write is sent one cycle before the toggle changes. Because the case uses only the
+ports and the clock periods, it is exact on the gate netlists as on the RTL.
 
 Mutants
 ~~~~~~~

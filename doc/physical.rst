@@ -839,3 +839,217 @@ The following was not run or not checked:
 * A second ECO round on r16eco_b was not run.
 * The figures of r17 come from its clock tree and global-route stages. No routed layout or sign-off
   of the flow as committed is given here.
+
+Functional ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lets a register write clear CODEWORDS and FAILURES (see the interface specification,
+section "Registers"). The change is made on release 1.0's final routed database and leaves
+release 1.0's RTL, bench, constraints and flow scripts as they are, so that ``make signoff`` still
+rebuilds release 1.0 first. ``make clear-tree`` copies the tree to ``build/clear/tree`` and applies
+the patches in ``eco/``, one for the RTL (``rtl/reg_file.sv``) and one for the bench, and
+``make clear-synth`` synthesizes the copy with release 1.0's synthesis settings. ``make flow-clear``
+then runs the ECO in the flow variant ``clear``:
+
+#. ``flow/eco_cone.py`` reads the patched netlist and writes the fan-in cone of each changed
+   register (``u_reg_file.codewords`` and ``u_reg_file.failures``, 64 flops) back to register
+   outputs, passing through buffers as the floorplan's buffer removal does. The registers keep their
+   names from synthesis, so every cone input is found in the database by its register's name.
+#. ``flow/eco_function.tcl`` adds the cone's gates, moves each register's D pin onto its new cone,
+   and removes every gate that then drives nothing, back to the registers. It places each new gate
+   at the mean of the pins that it connects to, repairs slew, load and fanout on the nets of the new
+   gates only (every other net is held with its do-not-touch flag), legalizes with every other cell
+   locked, and routes the changed nets incrementally as the timing ECO does.
+#. The sizing rounds of the timing ECO (``flow/eco_size.tcl``) then repair setup and hold on the
+   extracted parasitics, and the final report and GDS follow.
+
+No flop is added or removed, and the counters' flops keep their scan chain positions, because only
+their D pins move. The global router's incremental mode did not route a net that was only connected
+again or whose cells moved in place, and it crashed on nets destroyed inside its session. The ECO
+therefore makes every changed net anew after the router's session has started.
+
+The bounds in ``signoff/chimaera_ecc_clear.toml`` were derived from the patched netlist's cones
+before the ECO ran:
+
+.. list-table:: Bounds of the functional ECO
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells_added
+     - 351
+     - 310 cone gates, 10 buffers for the two cone nets with 26 and 29 loads (four leaf buffers and
+       one root for each, at a fanout of 8), and 31 cells, a tenth of the cone, for the buffers of
+       the sizing rounds
+   * - cells_resized
+     - 31
+     - a tenth of the cone. Release 1.0's later sizing rounds resized 13 cells
+   * - nets_rerouted
+     - 1,400
+     - 464 changed nets (388 cone nets, 10 buffer nets and the 66 inputs of the old cones), 2.34
+       times over for the neighbours that the router lays again, and 10 nets for each of the 31 cells
+       that the sizing rounds may add. The factor is the one measured on the edit of trial r24a
+       (932 nets rerouted for 398 changed), which ran before the bound was set
+
+The frozen table of that configuration keeps ports, pins, pin order, outline, clock tree and
+placement against release 1.0's final database. Its exceptions are the gates of the old cones that
+the ECO removes, which ``scripts/clear_except.py`` writes from the ECO's log.
+
+Run time
+~~~~~~~~
+
+``make signoff`` runs at 8 threads. Run r23 took 3 h 56 min, and the stage times below are its own
+(run record "Later ECO rounds on extracted parasitics, and run r23", section "Stage times"). Run r22
+took 2 h 26 min with one ECO round. Release 1.1 adds the synthesis of the patched RTL, a functional
+ECO on release 1.0's final layout (cone insertion, placement of the new cells and an incremental
+route), sizing rounds on extracted parasitics as in the timing ECO, and a second sign-off. With both
+releases the target must end within about 5 hours.
+
+Stages that share no input run side by side and share the 8 threads. The patched RTL's synthesis,
+bench, mutants and coverage run beside release 1.0's flow, and release 1.0's sign-off, own checks
+and ``signoff run --release`` run beside the functional ECO. Every other stage waits for the one
+before it. The release 1.1 figures are estimates until a run measures them.
+
+.. list-table:: Stage budgets of ``make signoff`` with releases 1.0 and 1.1
+   :header-rows: 1
+
+   * - Release
+     - Stage
+     - Budget (min)
+     - Source
+     - Runs
+   * - 1.0
+     - Synthesis and floorplan
+     - 2
+     - r23
+     - on the path
+   * - 1.0
+     - Placement
+     - 11
+     - r23
+     - on the path
+   * - 1.0
+     - Clock tree stage
+     - 32
+     - r23
+     - on the path
+   * - 1.0
+     - Global route
+     - 10
+     - r23
+     - on the path
+   * - 1.0
+     - Detailed route
+     - 51
+     - r23
+     - on the path
+   * - 1.0
+     - Fill, final report and GDS
+     - 6
+     - r23
+     - on the path
+   * - 1.0
+     - Placed-design checks
+     - 2
+     - r23
+     - on the path
+   * - 1.0
+     - Timing ECO, extraction and first round
+     - 47
+     - r23
+     - on the path
+   * - 1.0
+     - Timing ECO, three later rounds with their extraction
+     - 25
+     - r23
+     - on the path
+   * - 1.0
+     - Timing ECO, extraction, final report and GDS
+     - 7
+     - r23
+     - on the path
+   * - 1.0
+     - Sign-off
+     - 25
+     - r23
+     - beside the functional ECO
+   * - 1.0
+     - Own checks
+     - 16
+     - r23
+     - beside the functional ECO
+   * - 1.0
+     - ``signoff run --release``
+     - 5
+     - estimate
+     - beside the functional ECO
+   * - 1.1
+     - Synthesis of the patched RTL
+     - 1
+     - estimate
+     - beside release 1.0's flow
+   * - 1.1
+     - Bench, mutants and coverage of the patched RTL
+     - 25
+     - estimate from r23's sign-off (4, 15 and 6)
+     - beside release 1.0's flow
+   * - 1.1
+     - Functional ECO
+     - 30
+     - estimate
+     - on the path
+   * - 1.1
+     - Up to three sizing rounds with their extraction
+     - 45
+     - estimate
+     - on the path
+   * - 1.1
+     - Final report and GDS
+     - 8
+     - estimate
+     - on the path
+   * - 1.1
+     - Sign-off
+     - 25
+     - estimate
+     - on the path
+   * - 1.1
+     - Own checks
+     - 16
+     - estimate
+     - on the path
+   * - 1.1
+     - ``signoff run --release``
+     - 5
+     - estimate
+     - on the path
+
+.. list-table:: Critical path against the 5 h goal
+   :header-rows: 1
+
+   * - Part
+     - Budget (min)
+     - Source
+   * - Release 1.0 flow and placed-design checks
+     - 114
+     - r23
+   * - Release 1.0 timing ECO
+     - 79
+     - r23
+   * - Release 1.1 functional ECO, sizing rounds, final report and GDS
+     - 83
+     - estimate
+   * - Release 1.1 sign-off, own checks and release run
+     - 46
+     - estimate
+   * - Total
+     - 322 (5 h 22 min)
+     - goal 300
+
+The side stages fit. Release 1.0's sign-off, own checks and release run take 46 min beside the
+functional ECO's 83 min, and the patched RTL's synthesis and checks take 26 min beside a flow of
+almost 2 h. The path itself is 22 min over the goal. Release 1.1's own checks read only its final
+layout, so you can run them beside its sign-off and take 16 min off the path. A sizing round that
+finds timing met copies its input in about 3 min (r23's third later round) instead of 15. Note that
+r23 is the slowest of the recent runs, and why it took 1 h 30 min longer than r22 was not traced.

@@ -1,7 +1,4 @@
 # Chimaera-ECC flow targets
-#
-# Run from the project's root, for example 'make -f flow/Makefile flow-ci', or include this file
-# from the top-level Makefile.
 
 FLOW_VARIANT ?= base
 NUM_CORES ?= 8
@@ -102,9 +99,14 @@ flow-eco:
 	  RUN_LOG_NAME_STEM=5_eco_extract_in)
 	ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run \
 	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	$(call eco_size_round,5_eco_1,5_eco_2)
-	$(call eco_size_round,5_eco_2,5_eco_3)
-	$(call eco_size_round,5_eco_3,6_1_fill)
+	$(MAKE) --no-print-directory flow-eco-finish
+
+# Later rounds from the first round's layout ($(ECO_ROUND)_1), final report and GDS
+ECO_ROUND ?= 5_eco
+flow-eco-finish:
+	$(call eco_size_round,$(ECO_ROUND)_1,$(ECO_ROUND)_2)
+	$(call eco_size_round,$(ECO_ROUND)_2,$(ECO_ROUND)_3)
+	$(call eco_size_round,$(ECO_ROUND)_3,6_1_fill)
 	ECO_LAYOUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_out
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
@@ -139,3 +141,35 @@ flow-picture: flow-grt
 # Picture of the final layout: cells, macros and pins
 flow-final-picture: flow-final
 	python3 flow/picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)
+
+# Functional ECO of release 1.1 on release 1.0's final layout (CLEAR_SOURCE), in a variant of its
+# own. The changed registers' fan-in cones come from the patched RTL's netlist, which make
+# clear-synth writes. Sizing rounds on extracted parasitics follow, as in the timing ECO.
+CLEAR_VARIANT = clear
+CLEAR_SOURCE ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
+CLEAR_SYNTH ?= build/clear/tree/build/flow/results/ihp-sg13g2/chimaera_ecc/clear/1_2_yosys.v
+CLEAR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(CLEAR_VARIANT)
+CLEAR_REGISTERS = u_reg_file.codewords[[]* u_reg_file.failures[[]*
+CLEAR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(ECO_MACRO)_typ_1p20V_25C.lib
+
+.PHONY: flow-clear-start flow-clear-edit flow-clear flow-eco-finish
+flow-clear-start:
+	mkdir -p $(CLEAR_RESULTS)
+	cp $(CLEAR_SOURCE)/6_final.odb $(CLEAR_RESULTS)/5_clear_in.odb
+	cp $(CLEAR_SOURCE)/6_final.sdc $(CLEAR_RESULTS)/5_clear_in.sdc
+	cp $(CLEAR_SOURCE)/6_1_fill_slow.spef $(CLEAR_RESULTS)/5_clear_in_slow.spef
+	cp $(CLEAR_SOURCE)/6_1_fill_fast.spef $(CLEAR_RESULTS)/5_clear_in_fast.spef
+	cp $(CLEAR_SOURCE)/scan_chains.txt $(CLEAR_RESULTS)/
+	cp $(CLEAR_SYNTH) $(CLEAR_RESULTS)/1_2_yosys.v
+	yosys -q -p "$(foreach lib,$(CLEAR_LIBS),read_liberty -lib $(lib);) read_verilog $(CLEAR_RESULTS)/1_2_yosys.v; \
+	  write_json $(CLEAR_RESULTS)/1_2_yosys.json"
+	python3 flow/eco_cone.py $(CLEAR_RESULTS)/1_2_yosys.json $(CLEAR_RESULTS)/cone.tcl \
+	  --registers $(foreach register,$(CLEAR_REGISTERS),'$(register)')
+
+flow-clear-edit:
+	ECO_FUNCTION_IN=5_clear_in ECO_CONE=$(abspath $(CLEAR_RESULTS))/cone.tcl ECO_OUTPUT=5_clear_1 \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_clear_edit
+
+flow-clear: flow-clear-start
+	$(MAKE) --no-print-directory flow-clear-edit flow-eco-finish ECO_VARIANT=$(CLEAR_VARIANT) ECO_ROUND=5_clear

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/chimaera_ecc/base}
-log_dir=build/own_checks
+log_dir=${OWN_CHECKS_DIR:-build/own_checks}
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -35,11 +35,11 @@ for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do
 done
 
 check scan_chains env CHECK_ODB="$results/6_final.odb" openroad -no_init -exit scripts/check_scan_chains.tcl
-check scan_shift scripts/run_scan_shift.sh "$results/6_final.v" "$results/scan_chains.txt"
-check four_state scripts/run_four_state.sh "$results/6_final.v"
+check scan_shift env GATE_DIR="${GATE_ROOT:-build/gate}/scan_shift" scripts/run_scan_shift.sh "$results/6_final.v" "$results/scan_chains.txt"
+check four_state env GATE_DIR="${GATE_ROOT:-build/gate}/four_state" scripts/run_four_state.sh "$results/6_final.v"
 check hold_buffers env CHECK_ODB="$results/6_final.odb" openroad -no_init -exit scripts/check_hold_buffers.tcl
 check tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$results/6_final.gds"
-check ir_drop env CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
+check ir_drop env CHECK_IR_DIR="${IR_DIR:-build/ir}" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
   openroad -no_init -exit scripts/check_ir.tcl
 
 echo "failed checks: ${failures[*]:-none}"

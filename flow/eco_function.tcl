@@ -1,0 +1,247 @@
+# Functional ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_FUNCTION_IN).odb $::env(ECO_FUNCTION_IN).sdc
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+set ::step_start [clock seconds]
+set block [ord::get_db_block]
+remove_fillers
+set before [net_signatures]
+set masters [cell_masters]
+source $::env(ECO_CONE)
+utl::info FLW 971 "The cones hold [llength $cone_cells] cells, [llength $cone_leaves] inputs and [llength $cone_roots] registers."
+
+# The layout escapes the brackets in register names
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 972 "The layout has no instance $name."
+  }
+  return $inst
+}
+
+proc pin_net {inst_name pin} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 973 "Pin $pin of $inst_name has no net in the layout."
+  }
+  return [$iterm getNet]
+}
+
+# Map the cone inputs to the layout's nets. Every input is a register output, and the registers
+# keep their names from synthesis.
+set net_map [dict create]
+foreach leaf $cone_leaves {
+  lassign $leaf local kind inst_name pin
+  if {$kind ne "pin"} {
+    utl::error FLW 974 "Cone input $local is a $kind, which this ECO does not take."
+  }
+  dict set net_map $local [pin_net $inst_name $pin]
+}
+
+# Create the new cells and their nets
+set new_cells {}
+foreach cell $cone_cells {
+  lassign $cell name master_name connections
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 979 "No cell $master_name in the libraries."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend new_cells $name
+  foreach {pin local} $connections {
+    if {![dict exists $net_map $local]} {
+      dict set net_map $local [odb::dbNet_create $block $local]
+    }
+    [$inst findITerm $pin] connect [dict get $net_map $local]
+  }
+}
+
+# Move each register's D pin to its new cone
+set old_nets {}
+foreach root $cone_roots {
+  lassign $root register local
+  set old_net [pin_net $register D]
+  set iterm [[find_inst $register] findITerm D]
+  $iterm disconnect
+  $iterm connect [dict get $net_map $local]
+  lappend old_nets [$old_net getName]
+}
+
+# Remove the gates that drive nothing now, back to the registers. Antenna diodes are no loads, and
+# go with their net.
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode $iterm]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![regexp {^sg13g2_(s?dfr|dlh|dll|sdf|lgcp|slgcp)} [$master getName]]}]
+}
+
+set removed {}
+set pending $old_nets
+while {[llength $pending]} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [net_loads $net] > 0} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_diode $iterm]} {
+      lappend removed "[$inst getName] [[$inst getMaster] getName]"
+      odb::dbInst_destroy $inst
+      continue
+    }
+    if {![$iterm isOutputSignal] || ![is_logic $inst]} continue
+    set live 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_loads [$output getNet]] > 0} {
+        set live 1
+      }
+    }
+    if {$live} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [[$input getNet] getName]
+      }
+    }
+    lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    odb::dbInst_destroy $inst
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+foreach entry [lsort $removed] {
+  utl::info FLW 975 "Removed [lindex $entry 0] ([lindex $entry 1])."
+}
+utl::info FLW 976 "Added [llength $new_cells] cells and removed [llength $removed]."
+
+step_done "Netlist edit"
+
+# Place each new cell at the mean of the placed pins that it connects to, a few times over so that
+# the cells inside a cone settle between its inputs and its registers
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set centers [dict create]
+foreach name $new_cells {
+  dict set centers $name {}
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach name $new_cells {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[find_inst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_name eq $name} continue
+        if {[dict exists $centers $other_name]} {
+          set center [dict get $centers $other_name]
+          if {![llength $center]} continue
+        } else {
+          set center [cell_center $other_inst]
+        }
+        incr x [lindex $center 0]
+        incr y [lindex $center 1]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set centers $name [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+foreach name $new_cells {
+  set center [dict get $centers $name]
+  if {![llength $center]} {
+    utl::error FLW 977 "New cell $name connects to no placed cell."
+  }
+  set inst [find_inst $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $center 0] - [$master getWidth] / 2}] [expr {[lindex $center 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Start the incremental global route after the edit, and make every changed net again, so that the
+# router takes it as new and routes it. It routed no net that was only connected again or moved in
+# place, and it crashed in updateDirtyRoutes on the edit's own net removals inside its session.
+global_route -start_incremental
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set sig_type [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach term [concat $iterms $bterms] {
+    $term disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  foreach term [concat $iterms $bterms] {
+    $term connect $net
+  }
+}
+
+# Repair slew and load on the extracted parasitics of release 1.0, with the new and changed nets
+# estimated on placement
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_FUNCTION_IN)_$corner.spef
+}
+proc report_slack {stage} {
+  utl::info FLW 978 [format "%s: setup %.3f ns at slow, hold %.3f ns at slow and %.3f ns at fast, %d slew and %d load misses." \
+    $stage [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_slack "After the edit"
+
+# Repair only the nets at the new cells. Every other net keeps release 1.0's buffering, since the
+# resizer's margins would otherwise buffer nets that sign-off passed.
+set eco_nets [dict create]
+foreach name $new_cells {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set eco_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
+report_slack "After repair_design"
+step_done "Placement of the new cells and repair_design"
+
+source [file join [file dirname [info script]] eco_route.tcl]
