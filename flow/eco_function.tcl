@@ -136,53 +136,75 @@ utl::info FLW 976 "Added [llength $new_cells] cells and removed [llength $remove
 
 step_done "Netlist edit"
 
-# Place each new cell at the mean of the placed pins that it connects to, a few times over so that
-# the cells inside a cone settle between its inputs and its registers
+# Place each new cell at the mean of the registers that it feeds through the cone, so that the last
+# gate of each bit stands at its register and the shared gates between the registers they serve.
+# Inputs from other registers are left out, because the counters' flops lie up to 400 um apart and
+# a mean over every pin put gates hundreds of um from their registers.
+set root_names {}
+foreach root $cone_roots {
+  dict set root_names [[find_inst [lindex $root 0]] getName] 1
+}
+
+proc fed_registers {name} {
+  if {[dict exists $::fed $name]} {
+    return [dict get $::fed $name]
+  }
+  set registers {}
+  foreach iterm [[find_inst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set load_name [[$load getInst] getName]
+      if {[dict exists $::root_names $load_name]} {
+        lappend registers $load_name
+      } elseif {[dict exists $::new_cell_set $load_name] && $load_name ne $name} {
+        lappend registers {*}[fed_registers $load_name]
+      }
+    }
+  }
+  set registers [lsort -unique $registers]
+  dict set ::fed $name $registers
+  return $registers
+}
+
 proc cell_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set centers [dict create]
+set fed [dict create]
+set new_cell_set [dict create]
 foreach name $new_cells {
-  dict set centers $name {}
+  dict set new_cell_set $name 1
 }
-for {set pass 0} {$pass < 20} {incr pass} {
-  foreach name $new_cells {
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [[find_inst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        set other_name [$other_inst getName]
-        if {$other_name eq $name} continue
-        if {[dict exists $centers $other_name]} {
-          set center [dict get $centers $other_name]
-          if {![llength $center]} continue
-        } else {
-          set center [cell_center $other_inst]
-        }
-        incr x [lindex $center 0]
-        incr y [lindex $center 1]
-        incr count
-      }
-    }
-    if {$count} {
-      dict set centers $name [list [expr {$x / $count}] [expr {$y / $count}]]
-    }
+foreach name $new_cells {
+  set registers [fed_registers $name]
+  if {![llength $registers]} {
+    utl::error FLW 977 "New cell $name feeds no changed register."
   }
-}
-foreach name $new_cells {
-  set center [dict get $centers $name]
-  if {![llength $center]} {
-    utl::error FLW 977 "New cell $name connects to no placed cell."
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign [cell_center [[ord::get_db_block] findInst $register]] register_x register_y
+    incr x $register_x
+    incr y $register_y
   }
   set inst [find_inst $name]
   set master [$inst getMaster]
-  $inst setLocation [expr {[lindex $center 0] - [$master getWidth] / 2}] [expr {[lindex $center 1] - [$master getHeight] / 2}]
+  $inst setLocation [expr {$x / [llength $registers] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $registers] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cell_set [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
@@ -238,10 +260,18 @@ foreach net [$block getNets] {
   }
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+report_slack "After repair_design"
+
 foreach net $held {
   $net setDoNotTouch 0
 }
-report_slack "After repair_design"
-step_done "Placement of the new cells and repair_design"
+
+# Repair setup on the new cones, because synthesis maps them for area and the flow's timing repair
+# never saw them. The margin is the sizing rounds' one, below release 1.0's worst slack, so that only
+# paths through the cones are repaired. With the other nets held, the resizer stopped on ODB-0372
+# when a move disconnected a held net.
+repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
+report_slack "After setup repair"
+step_done "Placement of the new cells and their repair"
 
 source [file join [file dirname [info script]] eco_route.tcl]

@@ -81,7 +81,7 @@ def plain(name):
 need(len(sys.argv) == 6, "usage: integration_figures.py BUILD VARIANT SLOW_LOG FAST_LOG PENDING")
 build, variant, slow_log, fast_log, pending_file = sys.argv[1:]
 results = os.path.join(build, "flow/results/ihp-sg13g2/chimaera_ecc", variant)
-signoff = os.path.join(build, "signoff/chimaera_ecc")
+signoff = os.path.join(build, "signoff", os.environ.get("SIGNOFF_NAME", "chimaera_ecc"))
 own = os.path.join(build, "own_checks")
 ir_dir = os.path.join(build, "ir")
 report_file = os.path.join(signoff, "report.json")

@@ -21,7 +21,8 @@ done
 
 # Check every input before the timing runs
 results=$build/flow/results/ihp-sg13g2/chimaera_ecc/$variant
-signoff=$build/signoff/chimaera_ecc
+# SIGNOFF_NAME=chimaera_ecc_clear reads release 1.1's sign-off
+signoff=$build/signoff/${SIGNOFF_NAME:-chimaera_ecc}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 stdcell=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 inputs=(

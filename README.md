@@ -87,9 +87,9 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from the ECO's final database (the signed-off
-layout; `HANDOFF_RESULTS` names another results folder) into `build/handoff/`, and none of them is
-committed: the GDS as signed off, an abstract LEF with the ten TopMetal2 taps as supply pins, Liberty
+`make handoff` builds the views for chip integration from release 1.1's final database, the
+functional ECO's (`HANDOFF_RELEASE=1.0` takes release 1.0's, and `HANDOFF_RESULTS` names any other
+results folder), into `build/handoff/`, and none of them is committed: the GDS as signed off, an abstract LEF with the ten TopMetal2 taps as supply pins, Liberty
 models of func mode and SPEF at the slow, typical and fast corners, the netlist with and without
 supply pins, and each mode's SDC at each corner, listed with their sources and checksums in
 `MANIFEST.txt`. Each corner's model is written by an OpenROAD process of its own. The kit gives one
@@ -117,7 +117,9 @@ It runs the model's self-test, checks that the generated base matrix package and
 generator, runs `signoff` on the lock, design, bench, mutants and coverage, runs the flow through
 placement with the project's checks of the placed design (constraints in every mode, placement,
 supply connections, floorplan targets and scan chains), and runs `signoff --early` on the placed
-database. It ends with a line `N passed, N failed`.
+database. Beside release 1.0's function checks it applies release 1.1's patches to a copy of the tree
+and runs `signoff` on that copy's lock, design and bench, so that the patches keep applying. It ends
+with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -127,11 +129,14 @@ database. It ends with a line `N passed, N failed`.
 | `make selftest`, `make vectors` | reference model self-test, and regeneration of `tests/cases/` |
 | `make place`, `make cts` | flow through placement, and through the clock tree with its repair |
 | `make flow-final` | flow to the GDS, the final netlist and its parasitics |
-| `make flow-eco` | timing ECO on the routed database, in the flow variant `eco` |
-| `make handoff` | hand-off views (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC) into `build/handoff/` |
+| `make flow-eco` | timing ECO on the routed database, in the flow variant `eco` (release 1.0) |
+| `make clear-tree`, `make clear-synth` | copy of the tree with release 1.1's patches from `eco/` in `build/clear/tree`, and its synthesis |
+| `make clear-bench` | sign-off lock, design and bench checks of release 1.1's patched copy |
+| `make flow-clear` | functional ECO of release 1.1 on release 1.0's final database, in the flow variant `clear` |
+| `make handoff` | hand-off views of release 1.1 (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC) into `build/handoff/`; `HANDOFF_RELEASE=1.0` for release 1.0 |
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
-| `make signoff` | the whole flow from a clean checkout, the placed-design checks, the ECO, the full `signoff run --record` on the ECO's layout and the own checks |
+| `make signoff` | release 1.0's flow from a clean checkout with the placed-design checks and the timing ECO, then release 1.0 signed off beside release 1.1's functional ECO, then release 1.1 signed off: for each release `signoff run --record`, the own checks and `signoff run --release` (`scripts/signoff_releases.sh`, logs in `build/signoff_logs/`) |
 
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
 `build/` holds every result and is never committed; link it to a scratch disk if you like. Give a
@@ -175,7 +180,8 @@ fails if a tool is not found.
 | `tb/` | self-checking testbench; `tb/unit/` unit benches; `tb/gate/` gate-level benches of the own checks |
 | `constraints/` | SDC for the modes func, shift, capture and bist, and `flow.sdc` for the flow |
 | `flow/` | ORFS configuration and hooks (floorplan, pins, power grid, scan, clock tree, routing, ECO) |
-| `signoff/` | sign-off configuration and pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configurations of release 1.0 (`chimaera_ecc.toml`) and release 1.1 (`chimaera_ecc_clear.toml`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
+| `eco/` | release 1.1's changes to the RTL and the bench, as patches that `make clear-tree` applies to a copy |
 | `doc/` | specification, interface, integration notes, physical design and design review |
 | `runs/` | run table, run records, layout picture, sign-off figures and the hand-over excerpts (`runs/handover/`) |
 | `scripts/` | CI checks, the placed-design checks and the own checks |
