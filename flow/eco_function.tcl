@@ -62,6 +62,42 @@ foreach cell $cone_cells {
   }
 }
 
+# Record which changed registers each gate of the old cones feeds, and where it stands
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![regexp {^sg13g2_(s?dfr|dlh|dll|sdf|lgcp|slgcp)} [$master getName]]}]
+}
+
+set old_fed [dict create]
+foreach root $cone_roots {
+  set register [[find_inst [lindex $root 0]] getName]
+  set pending [list [pin_net [lindex $root 0] D]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![is_logic $inst] || [dict exists $seen $name]} continue
+      dict set seen $name 1
+      dict lappend old_fed $name $register
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+}
+set old_places [dict create]
+
 # Move each register's D pin to its new cone
 set old_nets {}
 foreach root $cone_roots {
@@ -87,11 +123,6 @@ proc net_loads {net} {
     }
   }
   return [expr {$loads + [llength [$net getBTerms]]}]
-}
-
-proc is_logic {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master getType] eq "CORE" && ![regexp {^sg13g2_(s?dfr|dlh|dll|sdf|lgcp|slgcp)} [$master getName]]}]
 }
 
 set removed {}
@@ -122,6 +153,9 @@ while {[llength $pending]} {
       }
     }
     lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    if {[dict exists $old_fed [$inst getName]]} {
+      dict set old_places [$inst getName] [cell_center $inst]
+    }
     odb::dbInst_destroy $inst
   }
   set net [$block findNet $name]
@@ -136,10 +170,11 @@ utl::info FLW 976 "Added [llength $new_cells] cells and removed [llength $remove
 
 step_done "Netlist edit"
 
-# Place each new cell at the mean of the registers that it feeds through the cone, so that the last
-# gate of each bit stands at its register and the shared gates between the registers they serve.
-# Inputs from other registers are left out, because the counters' flops lie up to 400 um apart and
-# a mean over every pin put gates hundreds of um from their registers.
+# Place each new cell where release 1.0's placer put the old gates that fed the same registers:
+# at the mean of the removed gates, each weighted by the share of registers that both feed. A cell
+# that shares no register with a removed gate goes to the mean of its registers. A mean over every
+# pin of a cell's nets put gates hundreds of um from their registers, because the counters' flops
+# lie up to 400 um apart, and routed and extracted that layout missed setup by 2.274 ns.
 set root_names {}
 foreach root $cone_roots {
   dict set root_names [[find_inst [lindex $root 0]] getName] 1
@@ -166,11 +201,6 @@ proc fed_registers {name} {
   return $registers
 }
 
-proc cell_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set fed [dict create]
 set new_cell_set [dict create]
 foreach name $new_cells {
@@ -181,17 +211,35 @@ foreach name $new_cells {
   if {![llength $registers]} {
     utl::error FLW 977 "New cell $name feeds no changed register."
   }
-  set x 0
-  set y 0
-  foreach register $registers {
-    lassign [cell_center [[ord::get_db_block] findInst $register]] register_x register_y
-    incr x $register_x
-    incr y $register_y
+  set x 0.0
+  set y 0.0
+  set weight 0.0
+  dict for {old_name place} $old_places {
+    set old_registers [dict get $old_fed $old_name]
+    set shared 0
+    foreach register $old_registers {
+      if {$register in $registers} {
+        incr shared
+      }
+    }
+    if {!$shared} continue
+    set share [expr {double($shared) / ([llength $registers] + [llength $old_registers] - $shared)}]
+    set x [expr {$x + $share * [lindex $place 0]}]
+    set y [expr {$y + $share * [lindex $place 1]}]
+    set weight [expr {$weight + $share}]
+  }
+  if {$weight == 0.0} {
+    foreach register $registers {
+      lassign [cell_center [[ord::get_db_block] findInst $register]] register_x register_y
+      set x [expr {$x + $register_x}]
+      set y [expr {$y + $register_y}]
+    }
+    set weight [llength $registers]
   }
   set inst [find_inst $name]
   set master [$inst getMaster]
-  $inst setLocation [expr {$x / [llength $registers] - [$master getWidth] / 2}] \
-    [expr {$y / [llength $registers] - [$master getHeight] / 2}]
+  $inst setLocation [expr {round($x / $weight) - [$master getWidth] / 2}] \
+    [expr {round($y / $weight) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
 
@@ -212,8 +260,10 @@ foreach inst $locked {
 # router takes it as new and routes it. It routed no net that was only connected again or moved in
 # place, and it crashed in updateDirtyRoutes on the edit's own net removals inside its session.
 global_route -start_incremental
+set changed_nets {}
 dict for {name pins} [net_signatures] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  lappend changed_nets $name
   set net [$block findNet $name]
   set sig_type [$net getSigType]
   set iterms [$net getITerms]
@@ -234,6 +284,12 @@ dict for {name pins} [net_signatures] {
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_FUNCTION_IN)_$corner.spef
+}
+
+# Estimate the changed nets again, since the extraction gives the nets that kept their names their
+# old networks, without the new pins
+foreach name $changed_nets {
+  est::estimate_parasitic_net [sta::find_net $name]
 }
 proc report_slack {stage} {
   utl::info FLW 978 [format "%s: setup %.3f ns at slow, hold %.3f ns at slow and %.3f ns at fast, %d slew and %d load misses." \
