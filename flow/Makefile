@@ -167,9 +167,13 @@ flow-clear-start:
 	python3 flow/eco_cone.py $(CLEAR_RESULTS)/1_2_yosys.json $(CLEAR_RESULTS)/cone.tcl \
 	  --registers $(foreach register,$(CLEAR_REGISTERS),'$(register)')
 
+# The edit, then one repair of timing and electrical on its extracted parasitics, which may buffer
 flow-clear-edit:
-	ECO_FUNCTION_IN=5_clear_in ECO_CONE=$(abspath $(CLEAR_RESULTS))/cone.tcl ECO_OUTPUT=5_clear_1 \
+	ECO_FUNCTION_IN=5_clear_in ECO_CONE=$(abspath $(CLEAR_RESULTS))/cone.tcl ECO_OUTPUT=5_clear_edit \
 	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_clear_edit
+	ECO_LAYOUT=5_clear_edit $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_clear_edit_extract
+	ECO_SIZE_IN=5_clear_edit ECO_OUTPUT=5_clear_1 $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_clear_repair
 
 flow-clear: flow-clear-start
 	$(MAKE) --no-print-directory flow-clear-edit flow-eco-finish ECO_VARIANT=$(CLEAR_VARIANT) ECO_ROUND=5_clear

@@ -243,6 +243,54 @@ foreach name $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Place the gates that see only other registers, such as the address decode of the clearing write,
+# at the mean of their inputs' drivers instead. Those registers fed no gate of the old cones, and
+# placed at the counters, the decode loaded their outputs with up to 0.46 pF of wire.
+proc input_side_place {name} {
+  if {[dict exists $::input_side $name]} {
+    return [dict get $::input_side $name]
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[find_inst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver_place {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      set driver_name [$driver getName]
+      if {[dict exists $::new_cell_set $driver_name]} {
+        set driver_place [input_side_place $driver_name]
+      } elseif {![dict exists $::root_names $driver_name]} {
+        set driver_place [cell_center $driver]
+      }
+    }
+    if {![llength $driver_place]} {
+      dict set ::input_side $name {}
+      return {}
+    }
+    incr x [lindex $driver_place 0]
+    incr y [lindex $driver_place 1]
+    incr count
+  }
+  set place [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : {}}]
+  dict set ::input_side $name $place
+  return $place
+}
+
+set input_side [dict create]
+set input_side_cells 0
+foreach name $new_cells {
+  set place [input_side_place $name]
+  if {![llength $place]} continue
+  set inst [find_inst $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] [expr {[lindex $place 1] - [$master getHeight] / 2}]
+  incr input_side_cells
+}
+utl::info FLW 980 "Placed $input_side_cells gates at the registers that drive them."
+
 # Legalize the new cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
