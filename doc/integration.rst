@@ -8,17 +8,54 @@ north edge. This document tells you what the chip needs to know to place it, fee
 test it and start its memory test. The ports, registers and handshakes themselves are specified in
 the document "Chimaera-ECC interface".
 
-The block is signed off and released as version 1.0 (see `Sign-off`_). Every figure here names the
-run that made it. The figures come from run r23 (commit 0cf0d76), the final, signed-off layout, from
-its sign-off run and from the project's own checks on it. Where a figure comes from a measurement of
-its own rather than from a report of the flow or of sign-off, the text says how it was measured. The
-script ``scripts/integration_figures.sh`` prints every one of them from a build folder.
+The block is signed off in two releases, 1.0 and 1.1 (see `Releases`_ and `Sign-off`_). Every
+figure here names the run that made it. The figures come from run r24, the layout of release 1.1,
+from release 1.1's sign-off run of it and from the project's own checks on it. Where a figure comes
+from a measurement of its own rather than from a report of the flow or of sign-off, the text says how
+it was measured. The script ``scripts/integration_figures.sh`` prints every one of them from a build
+folder, for release 1.1 with the flow variant ``clear`` and ``SIGNOFF_NAME=chimaera_ecc_clear``.
+
+
+Releases
+--------
+
+Release 1.1 changes only the two statistics counters. A register write of any value to CODEWORDS
+(0x18) or FAILURES (0x1C) clears that counter and leaves the other one counting. A status word that
+is sent in the cycle of the write is counted after the clear, so the counter written then reads 1,
+and FAILURES does so only if that word has success = 0. Release 1.0 ignores writes to both counters,
+which then keep counting. Both are specified in the document "Chimaera-ECC interface", section
+"Registers". Release 1.1's sign-off simulated the bench run ``registers``, which includes the counter
+clears, on the final netlist of run r24 from four initial states, and all four passed.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - Write to CODEWORDS or FAILURES
+     - Views from ``make handoff``
+   * - 1.0
+     - run r23
+     - ignored
+     - with ``HANDOFF_RELEASE=1.0``
+   * - 1.1
+     - run r24, a functional ECO on the final database of r23
+     - clears the counter
+     - by default
+
+Release 1.1 was made on the routed layout of release 1.0 (see the document "Physical design",
+section "Functional ECO of release 1.1"). The ECO adds 310 gates of the counters' new next-state
+logic and removes 196 old ones. Its repairs add a few more cells and size up one flop. Ports, pins,
+outline, clock tree and every other placed cell of r23 stay where they were. The figures in these
+notes are those of r24 and apply to release 1.1. Release 1.0's figures are those of run r23, given
+in these notes as released at commit cff2cf2, and they remain valid for the views built with
+``HANDOFF_RELEASE=1.0``.
 
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run r23
+.. list-table:: Outline, run r24
    :header-rows: 1
 
    * - Item
@@ -38,10 +75,10 @@ the whole core on TopMetal1 and TopMetal2.
 
 Every signal pin is a rectangle at the die edge, 0.72 um deep into the die and 0.20 um wide. The
 table gives the span of each group along its edge, as x for the north edge and y for the west and
-east edges, read from the final DEF of run r23. The pin placer orders the pins within each
+east edges, read from the final DEF of run r24. The pin placer orders the pins within each
 span, so the order can change from run to run.
 
-.. list-table:: Signal pins by edge, run r23
+.. list-table:: Signal pins by edge, run r24
    :header-rows: 1
 
    * - Ports
@@ -92,13 +129,13 @@ its net. Land the chip's straps on the taps. The taps are wider than 5 um, so a 
 must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR).
 
 The tap currents come from the grid analysis of ``scripts/check_ir.tcl`` on the final database of
-run r23. Its functional scenario has every lane flipping, both Chien units running, the next
+run r24. Its functional scenario has every lane flipping, both Chien units running, the next
 codeword loading and the previous one unloading, at the typical corner. Its shift scenario toggles
 every scan flop at 50 MHz with the macros idle. Each current is the sum of the currents in the grid
 resistors at the tap's sources. The functional peak is 600.3 mW, and the grid is specified at 1.25
 times that, 750.4 mW or 625.3 mA a rail.
 
-.. list-table:: Taps from west to east, run r23
+.. list-table:: Taps from west to east, run r24
    :header-rows: 1
 
    * - Net
@@ -109,8 +146,8 @@ times that, 750.4 mW or 625.3 mA a rail.
    * - VDD
      - North
      - 186.8 to 290.8
-     - 93.2
-     - 20.2
+     - 93.3
+     - 20.3
    * - VSS
      - South
      - 198.8 to 302.8
@@ -120,12 +157,12 @@ times that, 750.4 mW or 625.3 mA a rail.
      - North
      - 654.8 to 758.8
      - 125.6
-     - 27.1
+     - 27.2
    * - VDD
      - South
      - 666.8 to 770.8
      - 172.2
-     - 35.4
+     - 35.5
    * - VDD
      - North
      - 1,122.8 to 1,226.8
@@ -140,22 +177,22 @@ times that, 750.4 mW or 625.3 mA a rail.
      - North
      - 1,590.8 to 1,694.8
      - 123.1
-     - 26.0
+     - 26.1
    * - VDD
      - South
      - 1,602.8 to 1,706.8
-     - 172.9
+     - 172.8
      - 36.2
    * - VDD
      - North
      - 2,058.8 to 2,162.8
      - 91.4
-     - 18.9
+     - 19.0
    * - VSS
      - South
      - 2,070.8 to 2,174.8
-     - 137.7
-     - 28.2
+     - 137.6
+     - 28.3
 
 Each south VDD tap carries about 28% of the VDD current and each north one about 15%. On VSS the
 two outer south taps carry 22% each, the middle south tap 16% and each north tap 20%. The currents
@@ -169,7 +206,7 @@ Static drops of the chip and the block add. The block takes 2% of 1.2 V (24 mV) 
 1.6% at the workload follows from it. The chip's grid and package must hold the taps within the rest
 of the chip's budget while they carry the currents above.
 
-.. list-table:: Static drop inside the block, run r23
+.. list-table:: Static drop inside the block, run r24
    :header-rows: 1
 
    * - Scenario
@@ -179,7 +216,7 @@ of the chip's budget while they carry the currents above.
      - Limit
      - Source
    * - Workload (bench run workload)
-     - 126.9 mW
+     - 127.0 mW
      - 3.74 mV (0.31%)
      - 4.12 mV (0.34%)
      - 1.6% (19.2 mV)
@@ -187,18 +224,18 @@ of the chip's budget while they carry the currents above.
    * - 1.25 x functional peak
      - 750.4 mW
      - 18.74 mV (1.56%)
-     - 15.02 mV (1.25%)
+     - 15.30 mV (1.27%)
      - 24 mV
      - own check
    * - 1.25 x shift power
-     - 157.9 mW
+     - 158.2 mW
      - 4.11 mV (0.34%)
-     - 5.21 mV (0.43%)
+     - 5.22 mV (0.43%)
      - 24 mV
      - own check
 
-The own check sets 1.25 times the computed power on every instance. On run r23 the taps delivered
-the expected current to within 0.1 mA, 625.3 mA a rail in the functional scenario and 131.6 mA in
+The own check sets 1.25 times the computed power on every instance. On run r24 the taps delivered
+the expected current to within 0.1 mA, 625.3 mA a rail in the functional scenario and 131.8 mA in
 shift, so the drops in the table were measured at 1.25 times the power and not scaled.
 
 The worst VDD cells are five cells at the east edge, at x 2,333 to 2,349 um, y 181 to 182 um, within
@@ -213,12 +250,12 @@ Clocks
 The port delays of the block count from the mean clock arrival at its registers, so a chip-level
 tree must deliver ``core_clk`` to the block one insertion delay ahead of the neighbours' registers.
 The table gives the registers' mean arrival from the clock pin at the slow and fast corners and their
-range at slow, in func mode. All come from the registers' clock arrivals that the sign-off run of
-r23 reports. The macro clock advance below was measured with OpenROAD's timer on the
-final database of r23 with sign-off's extracted parasitics and ``constraints/func.sdc``, one
-run for each corner.
+range at slow, in func mode. All come from the registers' clock arrivals that release 1.1's sign-off
+run of r24 reports. The macro clock advance below was measured with OpenROAD's timer on the final
+database of r24 with that sign-off's extracted parasitics and ``constraints/func.sdc``, one run for
+each corner.
 
-.. list-table:: Clock insertion delay, func mode, run r23
+.. list-table:: Clock insertion delay, func mode, run r24
    :header-rows: 1
 
    * - Clock
@@ -230,15 +267,15 @@ run for each corner.
    * - ``core_clk``
      - 7.0 ns
      - 7,416
-     - 5.008 ns
+     - 5.009 ns
      - 2.178 ns
-     - 4.451 to 6.056 ns
+     - 4.451 to 6.057 ns
    * - ``reg_clk``
      - 20.0 ns
      - 58
      - 3.532 ns
      - 1.485 ns
-     - 3.496 to 3.748 ns
+     - 3.494 to 3.748 ns
    * - ``scan_clk``
      - 10.0 ns, test only
      - 4 (the divider)
@@ -247,14 +284,14 @@ run for each corner.
      - 0.378 to 0.433 ns
 
 In capture mode the group clocks pass the test side of the group clock muxes, and the mean
-``core_clk`` arrival is 5.167 ns at slow and 2.246 ns at fast. In shift mode sign-off gives the
-registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.843, 3.787, 4.200 and 4.020 ns at
-slow, and 1.643, 1.636, 1.831 and 1.747 ns at fast.
+``core_clk`` arrival is 5.168 ns at slow and 2.247 ns at fast. In shift mode sign-off gives the
+registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.843, 3.790, 4.200 and 4.021 ns at
+slow, and 1.643, 1.637, 1.831 and 1.747 ns at fast.
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.
 
-.. list-table:: Macro clock advance, func mode, run r23
+.. list-table:: Macro clock advance, func mode, run r24
    :header-rows: 1
 
    * - Corner
@@ -262,7 +299,7 @@ advance is the registers' mean arrival less the rising arrival at each macro clo
      - A_CLK and B_CLK arrival (28 pins)
      - Advance
    * - slow
-     - 5.008 ns
+     - 5.009 ns
      - 3.857 to 4.318 ns, mean 4.038 ns
      - 0.69 to 1.15 ns, mean 0.97 ns
    * - fast
@@ -311,50 +348,50 @@ bounded by 7.0 ns to their synchronizers and may switch at any time.
 
 Seen from the clock pin, an input with the full budget arrives at the block's pin 4.55 ns plus the
 insertion delay after the ``core_clk`` edge at that pin, 9.56 ns at slow. The same timing runs,
-one for each corner, gave the worst slack at the ports of run r23.
+one for each corner, gave the worst slack at the ports of run r24.
 
-.. list-table:: Worst slack at the ports, func mode, run r23
+.. list-table:: Worst slack at the ports, func mode, run r24
    :header-rows: 1
 
    * - Ports
      - Setup, slow
      - Hold, fast
    * - ``ch_data``, ``ch_valid``, ``ch_last``
-     - 0.181 ns
+     - 0.176 ns
      - 0.090 ns
    * - ``ch_ready``
-     - 1.483 ns
+     - 1.484 ns
      - 0.122 ns
    * - ``pl_ready``
-     - 0.342 ns
+     - 0.341 ns
      - 0.253 ns
    * - ``pl_data``, ``pl_valid``, ``pl_last``
-     - 2.513 ns
+     - 2.514 ns
      - 0.125 ns
    * - ``st_ready``
-     - 0.269 ns
+     - 0.268 ns
      - 0.207 ns
    * - ``st_word``, ``st_valid``
-     - 2.198 ns
+     - 2.199 ns
      - 0.264 ns
    * - ``mbist_done``, ``mbist_fail``
-     - 2.550 ns
-     - 0.216 ns
+     - 2.542 ns
+     - 0.217 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - 7.377 ns
-     - 0.157 ns
+     - 7.331 ns
+     - 0.168 ns
    * - ``reg_ack``, ``reg_rdata``
      - 10.125 ns
      - 0.167 ns
    * - ``scan_in``
-     - 1.140 ns
+     - 1.139 ns
      - 0.143 ns
    * - ``scan_out``
-     - 0.729 ns
+     - 0.730 ns
      - 0.164 ns
 
 Every port meets setup and hold. ``reg_wdata[31:6]`` and ``st_word[11:8]`` have no timing path in
-run r23, so they have no slack.
+run r24, so they have no slack.
 
 
 Resets
@@ -381,9 +418,9 @@ handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution.
 Change ``test_mode`` only while both resets are asserted. In test mode the reset synchronizers are
 bypassed and the reset ports act directly, and the tester holds both released while it shifts and
 captures. What each port shows during and after a reset is given in the document "Chimaera-ECC
-interface", section "Resets". On run r23 recovery at the register flops met with 0.292 ns at
-slow and removal with 0.169 ns at fast in the sign-off run. The four-state simulation of the final
-netlist of r23 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
+interface", section "Resets". On run r24 recovery at the register flops met with 0.292 ns at
+slow and removal with 0.168 ns at fast in release 1.1's sign-off run. The four-state simulation of
+the final netlist of r24 (``scripts/run_four_state.sh``) found no control output unknown in the 67 samples
 after reset.
 
 
@@ -422,12 +459,12 @@ Chains
 ~~~~~~
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` in scan group k / 4 and never leaves its group.
-The chains of run r23 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
+The chains of run r24 hold 7,470 flops. On that run ``scripts/check_scan_chains.tcl`` found
 every chain whole and in its group, and ``scripts/run_scan_shift.sh`` flushed every chain through
 the final netlist with no mismatch, with each group clocked once a cycle at 0.01, 5.01, 10.01 and
 15.01 ns into the cycle.
 
-.. list-table:: Scan chains, run r23
+.. list-table:: Scan chains, run r24
    :header-rows: 1
 
    * - Chain
@@ -503,8 +540,8 @@ Each chain ends on a flop with a reset, so ``scan_out`` is known after reset. Th
 full order of each chain to ``scan_chains.txt`` in the results folder of its run. The register
 port's flops in group 3 sit on a ``reg_clk`` branch of ``shift_clk3``, which the ECO on the routed
 layout delays by two buffer stages for shift-mode hold (see the document "Physical design", section
-"ECO on the routed layout"). On run r23 that branch reaches its flops at 3.91 to 4.16 ns at slow in
-shift mode, from 0.14 ns after to 0.11 ns before the group's mean of 4.020 ns. Chain 12 enters and
+"ECO on the routed layout"). On run r24 that branch reaches its flops at 3.91 to 4.16 ns at slow in
+shift mode, from 0.14 ns after to 0.12 ns before the group's mean of 4.021 ns. Chain 12 enters and
 leaves that branch once, at its flops 203 to 258 counted from ``scan_in[12]``.
 
 
@@ -550,12 +587,12 @@ during the test aborts it.
 Memory test on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run r23 shows the memory test passing on all 14 macros in simulation of its final netlist. The
-sign-off run of r23 (verdict PASS, see `Sign-off`_) simulated the bench run ``mbist`` on that
+Run r24 shows the memory test passing on all 14 macros in simulation of its final netlist. Release
+1.1's sign-off run of r24 (verdict PASS, see `Sign-off`_) simulated the bench run ``mbist`` on that
 netlist in its gatesim check, item ``final/test=mbist``, from three random initial states
 (``seed1``, ``seed2`` and ``seed3``) and from all ones (``ones``), and all four passed. The netlist
-is the one that sign-off writes from the final database of r23
-(``build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.odb``) without its physical-only cells,
+is the one that sign-off writes from the final database of r24
+(``build/flow/results/ihp-sg13g2/chimaera_ecc/clear/6_final.odb``) without its physical-only cells,
 flattened and simulated in Verilator 5.046 with zero delays, with the kit's behavioral model of the
 macro. The simulation checks function only and none of the macros' timing.
 
@@ -574,7 +611,7 @@ states, started a seventh between codewords. For every run the bench checks that
 A run on an idle block must take 5,080 to 5,280 cycles. The bench also checks that the registers
 keep their values across a run and that the traffic after each run decodes correctly.
 
-.. list-table:: Memory test runs on the final netlist, run r23
+.. list-table:: Memory test runs on the final netlist, run r24
    :header-rows: 1
 
    * - Bench run
@@ -690,7 +727,7 @@ guard faults. It was not run again for this document.
 Power
 -----
 
-.. list-table:: Power, run r23
+.. list-table:: Power, run r24
    :header-rows: 1
 
    * - Scenario
@@ -698,14 +735,14 @@ Power
      - Source
    * - Workload: the bench run workload, 24 codewords back to back, with the activities that
        sign-off simulated, typical corner
-     - 126.9 mW (clock 64.7, registers 37.3, logic 13.5, macros 11.4 mW)
+     - 127.0 mW (clock 64.8, registers 37.3, logic 13.5, macros 11.4 mW)
      - sign-off power
    * - Functional peak: every lane flipping, both Chien units, load and unload, every macro reading
        and writing every cycle, typical corner
      - 600.3 mW, 750.4 mW at 1.25 times
      - ``scripts/check_ir.tcl``
    * - Shift: every scan flop toggling at 50 MHz, macros idle, typical corner
-     - 126.3 mW, 157.9 mW at 1.25 times
+     - 126.5 mW, 158.2 mW at 1.25 times
      - ``scripts/check_ir.tcl``
 
 The workload decodes 24 codewords in 103.7 us with 13.2 uJ.
@@ -714,15 +751,16 @@ The workload decodes 24 codewords in 103.7 us with 13.2 uJ.
 Sign-off
 --------
 
-Run r23 is signed off, and its layout is release 1.0. The run is ``make signoff`` in a clean clone
-with an empty build folder at commit 0cf0d76, made on 2026-12-26 in 3 h 56 min at 8 threads. Its
-own sign-off run ended FAIL only because the one row left on the pending list (``signoff/pending``),
-the setup row, had nothing failing under it. Commit f771b99 removed that row and changed nothing
-else. Sign-off was then run again on the same layout (``signoff run --record``) and gave the verdict
-SIGNOFF PASS, with 28 checks passed, six not applicable and nothing pending. The figures here come
-from that second run. The project's six own checks passed in the same ``make signoff``.
+Run r24 is signed off, and its layout is release 1.1. The run is the functional ECO on the final
+database of run r23 at commit 90a4ab2, followed by release 1.1's sign-off of the result
+(``signoff run --record`` on ``signoff/chimaera_ecc_clear.toml``), which took about 35 min at 8 threads on
+2026-12-26. Both ran in the working copy with r23's results in the build folder, and not as one
+``make signoff`` in a clean clone. The verdict is SIGNOFF PASS, with 30 checks passed, four not
+applicable (rebuilt, levels, faults and record) and nothing pending. The figures here come from that
+run. The project's six own checks passed on the same layout. Release 1.0 keeps the layout of run
+r23, which r24 signed off again (SIGNOFF PASS with 29 checks passed, and 30 in its release run).
 
-.. list-table:: Worst slack in sign-off, run r23
+.. list-table:: Worst slack in sign-off, run r24
    :header-rows: 1
 
    * - Mode
@@ -732,39 +770,39 @@ from that second run. The project's six own checks passed in the same ``make sig
      - Hold, fast
    * - func
      - 0.090 ns
-     - 0.303 ns
-     - 0.165 ns
-     - 0.087 ns
+     - 0.274 ns
+     - 0.146 ns
+     - 0.088 ns
    * - shift
      - 0.320 ns
-     - 0.032 ns
-     - 0.051 ns
-     - 0.022 ns
+     - 0.079 ns
+     - 0.079 ns
+     - 0.020 ns
    * - capture
-     - 0.076 ns
-     - 0.303 ns
-     - 0.165 ns
-     - 0.051 ns
+     - 0.043 ns
+     - 0.274 ns
+     - 0.146 ns
+     - 0.064 ns
    * - bist
      - 0.090 ns
-     - 0.303 ns
-     - 0.165 ns
-     - 0.087 ns
+     - 0.274 ns
+     - 0.146 ns
+     - 0.088 ns
 
-.. list-table:: Clock checks in sign-off, run r23
+.. list-table:: Clock checks in sign-off, run r24
    :header-rows: 1
 
    * - Check
      - Result
      - Limit
    * - Port register skew, ``core_clk`` in func, slow
-     - 0.414 ns
+     - 0.441 ns
      - 0.5 ns
    * - Port register skew, ``core_clk`` in capture, slow
-     - 0.490 ns
+     - 0.491 ns
      - 0.5 ns
    * - Port register skew, worst shift clock, slow
-     - 0.405 ns
+     - 0.421 ns
      - 0.6 ns
    * - Port register skew, ``reg_clk``, slow
      - 0.216 ns
@@ -773,16 +811,19 @@ from that second run. The project's six own checks passed in the same ``make sig
      - 76.9 ps
      - 150 ps
 
-Slew, load and fanout are met as well. Function, equivalence of the final netlist with the RTL,
-LVS, DRC, antennas, routing, the grid, power and static IR drop at the workload pass in the same
-sign-off run. The project's own checks on r23 pass as well. They cover the scan chains, scan shift,
-the four-state reset, the hold buffer area, TopMetal2 spacing and the IR drop at 1.25 times the
-functional and shift power.
+Slew, load and fanout are met as well. Function, equivalence of the final netlist with release
+1.1's RTL, LVS, DRC, antennas, routing, the grid, power and static IR drop at the workload pass in
+the same sign-off run. Its frozen check compared the layout with the final database of r23 and found
+ports, pins, pin order, outline and clock tree unchanged. No placed cell changed except the 197
+that its configuration lists, the 196 removed gates and the flop that the repair sized up. Sign-off
+counts 331 cells added, 196 removed, one resized and 735 nets rerouted. The project's own checks on
+r24 pass as well. They cover the scan chains, scan shift, the four-state reset, the hold buffer area,
+TopMetal2 spacing and the IR drop at 1.25 times the functional and shift power.
 
 Thin margins
 ~~~~~~~~~~~~
 
-The thinnest margins of run r23 are in shift and capture mode. Keep them in mind when you time the
+The thinnest margins of run r24 are in shift and capture mode. Keep them in mind when you time the
 block at chip level or set up the tester.
 
 * The worst hold path in shift mode at fast runs from ``u_reg_if.request_wdata[4]`` into
@@ -805,7 +846,8 @@ Nothing is pending in sign-off, but a few points rest on other evidence or were 
 * The macros' LEF carries antenna data on its pins, so the router's antenna repair and sign-off's
   antenna check cover them. A stricter copy of the kit's antenna deck, with protection diodes not
   counted, gave 52 markers on 12 gate shapes of r23's GDS, with the largest ratio on one layer 168.9
-  against the limit of 200. These markers are not traced further.
+  against the limit of 200. These markers are not traced further, and that deck was not run on the
+  GDS of r24.
 * The testbench cannot see pin flags or squashed steps inside the design. The rows DR-5 and DR-6 of
   the document "Chimaera-ECC design review" therefore rest on the bench's results at the ports and
   on the unit bench of the array.

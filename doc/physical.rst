@@ -857,9 +857,15 @@ then runs the ECO in the flow variant ``clear``:
    names from synthesis, so every cone input is found in the database by its register's name.
 #. ``flow/eco_function.tcl`` adds the cone's gates, moves each register's D pin onto its new cone,
    and removes every gate that then drives nothing, back to the registers. It places each new gate
-   at the mean of the pins that it connects to, repairs slew, load and fanout on the nets of the new
-   gates only (every other net is held with its do-not-touch flag), legalizes with every other cell
-   locked, and routes the changed nets incrementally as the timing ECO does.
+   where release 1.0's placer put the removed gates that fed the same registers (their mean, each
+   weighted by the share of registers that both feed), and each gate that only other registers
+   drive (the address decode of the clearing write) at the mean of its drivers. It legalizes the
+   new gates with every other cell locked, repairs slew, load and fanout on their nets only (every
+   other net is held with its do-not-touch flag), repairs setup below release 1.0's worst slack,
+   and routes the changed nets incrementally as the timing ECO does.
+#. ``flow/eco_function_repair.tcl`` extracts that layout and repairs slew and load on the new
+   gates' nets and setup through the new cones on the extracted parasitics, with buffering, and
+   routes again.
 #. The sizing rounds of the timing ECO (``flow/eco_size.tcl``) then repair setup and hold on the
    extracted parasitics, and the final report and GDS follow.
 
@@ -899,157 +905,53 @@ the ECO removes, which ``scripts/clear_except.py`` writes from the ECO's log.
 Run time
 ~~~~~~~~
 
-``make signoff`` runs at 8 threads. Run r23 took 3 h 56 min, and the stage times below are its own
-(run record "Later ECO rounds on extracted parasitics, and run r23", section "Stage times"). Run r22
-took 2 h 26 min with one ECO round. Release 1.1 adds the synthesis of the patched RTL, a functional
-ECO on release 1.0's final layout (cone insertion, placement of the new cells and an incremental
-route), sizing rounds on extracted parasitics as in the timing ECO, and a second sign-off. With both
-releases the target must end within about 5 hours.
+``make signoff`` runs at 8 threads. It makes release 1.0 first: run r23 took 1 h 54 min for the
+flow and the placed-design checks and 79 min for the timing ECO (run record "Later ECO rounds on
+extracted parasitics, and run r23", section "Stage times"). ``scripts/signoff_releases.sh`` then
+signs off release 1.0 beside the functional ECO of release 1.1, and signs off release 1.1 after it.
+Release 1.1's own checks run beside its sign-off, since they read only its final layout. Each
+release ends with ``signoff run --release`` in a folder of its own.
 
-Stages that share no input run side by side and share the 8 threads. The patched RTL's synthesis,
-bench, mutants and coverage run beside release 1.0's flow, and release 1.0's sign-off, own checks
-and ``signoff run --release`` run beside the functional ECO. Every other stage waits for the one
-before it. The release 1.1 figures are estimates until a run measures them.
-
-.. list-table:: Stage budgets of ``make signoff`` with releases 1.0 and 1.1
+.. list-table:: Stage times of ``make signoff`` with both releases
    :header-rows: 1
 
-   * - Release
-     - Stage
-     - Budget (min)
+   * - Stage
+     - Minutes
      - Source
      - Runs
-   * - 1.0
-     - Synthesis and floorplan
-     - 2
-     - r23
-     - on the path
-   * - 1.0
-     - Placement
-     - 11
-     - r23
-     - on the path
-   * - 1.0
-     - Clock tree stage
-     - 32
-     - r23
-     - on the path
-   * - 1.0
-     - Global route
-     - 10
-     - r23
-     - on the path
-   * - 1.0
-     - Detailed route
-     - 51
-     - r23
-     - on the path
-   * - 1.0
-     - Fill, final report and GDS
-     - 6
-     - r23
-     - on the path
-   * - 1.0
-     - Placed-design checks
-     - 2
-     - r23
-     - on the path
-   * - 1.0
-     - Timing ECO, extraction and first round
-     - 47
-     - r23
-     - on the path
-   * - 1.0
-     - Timing ECO, three later rounds with their extraction
-     - 25
-     - r23
-     - on the path
-   * - 1.0
-     - Timing ECO, extraction, final report and GDS
-     - 7
-     - r23
-     - on the path
-   * - 1.0
-     - Sign-off
-     - 25
-     - r23
-     - beside the functional ECO
-   * - 1.0
-     - Own checks
-     - 16
-     - r23
-     - beside the functional ECO
-   * - 1.0
-     - ``signoff run --release``
-     - 5
-     - estimate
-     - beside the functional ECO
-   * - 1.1
-     - Synthesis of the patched RTL
+   * - Release 1.1's tree and synthesis
      - 1
-     - estimate
-     - beside release 1.0's flow
-   * - 1.1
-     - Bench, mutants and coverage of the patched RTL
-     - 25
-     - estimate from r23's sign-off (4, 15 and 6)
-     - beside release 1.0's flow
-   * - 1.1
-     - Functional ECO
-     - 30
-     - estimate
-     - on the path
-   * - 1.1
-     - Up to three sizing rounds with their extraction
-     - 45
-     - estimate
-     - on the path
-   * - 1.1
-     - Final report and GDS
-     - 8
-     - estimate
-     - on the path
-   * - 1.1
-     - Sign-off
-     - 25
-     - estimate
-     - on the path
-   * - 1.1
-     - Own checks
-     - 16
-     - estimate
-     - on the path
-   * - 1.1
-     - ``signoff run --release``
-     - 5
-     - estimate
-     - on the path
-
-.. list-table:: Critical path against the 5 h goal
-   :header-rows: 1
-
-   * - Part
-     - Budget (min)
-     - Source
+     - r24
+     - first
    * - Release 1.0 flow and placed-design checks
      - 114
      - r23
+     - on the path
    * - Release 1.0 timing ECO
      - 79
      - r23
-   * - Release 1.1 functional ECO, sizing rounds, final report and GDS
-     - 83
-     - estimate
-   * - Release 1.1 sign-off, own checks and release run
-     - 46
-     - estimate
-   * - Total
-     - 322 (5 h 22 min)
-     - goal 300
+     - on the path
+   * - Release 1.0 sign-off, own checks and release run
+     - 46, 19 and 51
+     - r24, at 4 threads
+     - beside the functional ECO
+   * - Functional ECO, sizing rounds, final report and GDS
+     - 51
+     - r24
+     - on the path
+   * - Release 1.1 sign-off, with its own checks beside it
+     - 35
+     - r24
+     - on the path
+   * - Release 1.1 release run
+     - about 35
+     - r24
+     - on the path
 
-The side stages fit. Release 1.0's sign-off, own checks and release run take 46 min beside the
-functional ECO's 83 min, and the patched RTL's synthesis and checks take 26 min beside a flow of
-almost 2 h. The path itself is 22 min over the goal. Release 1.1's own checks read only its final
-layout, so you can run them beside its sign-off and take 16 min off the path. A sizing round that
-finds timing met copies its input in about 3 min (r23's third later round) instead of 15. Note that
-r23 is the slowest of the recent runs, and why it took 1 h 30 min longer than r22 was not traced.
+Release 1.1's branch after the timing ECO (51 + 35 + 35 = 121 min) is a little longer than
+release 1.0's (46 + 19 + 51 = 116 min), so the path is 1 + 114 + 79 + 121 = 315 min. With r23's
+flow the whole target takes about 5 h 15 min, against the
+goal of about 5 hours. The r24 figures were measured while other runs shared the machine, and r23
+is the slowest of the recent runs (r22's flow and ECO took 113 min, r23's 193). No single run has
+measured the whole target yet. If it comes out over the goal, running release 1.0's release run
+beside its first sign-off, at 4 threads each, takes about 50 minutes off its branch.

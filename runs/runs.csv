@@ -65,3 +65,8 @@ r22eco5,2026-12-26,fe58722+,sign-off slack clocks electrical antenna,-0.138,,-0.
 r22eco6,2026-12-26,fe58722+,sign-off slack clocks electrical antenna,-0.004,-0.004,0.022,,,,,one later ECO round (scripts committed later as ce15852) on r22eco5's layout: 13 cells sized up and 3 hold buffers on the extracted parasitics; 42 nets routed again in 5.1 min; only capture setup -0.004 at slow on 1 endpoint (u_pin_pair0.a_dout_q0[0] to store_group[3].toggle_q[38]); build folder lost with the machine
 r22eco7,2026-12-26,fe58722+,later ECO round before route,0.076,,0.051,,,,,a second later round on r22eco6's layout sized 2 buffers up (capture +0.076 on extraction before routing); stopped by the machine's restart before its route ended
 r23,2026-12-26,0cf0d76,sign-off,0.076,0,0.022,0,0,1178150,71,make signoff end to end in a clean clone in 3 h 56 min: flow to route as r22; ECO round 1 and three later rounds (the third copied its input unchanged); its sign-off said FAIL only on the stale setup row; sign-off again on the same layout at f771b99 (row removed): SIGNOFF PASS 28 passed; own checks 6 of 6 (IR func VDD 18.74 mV; hold buffers 3.39%); make handoff 22 views in 205 s
+r24f1,2026-12-26,3d2a77f,functional ECO edit routed and extracted,-2.274,-17.2,0.077,,0,,,"release 1.1's cones put into r23's final database; new gates at the mean of every pin of their nets, repaired before legalizing; status_sent into codewords[30] through gates up to 360 um from their registers; stopped at the first sizing round"
+r24f2,2026-12-26,cc5c9d9,functional ECO edit routed and extracted,-4.511,-110.75,0.076,,0,,,"new gates at the mean of the registers they feed; repairs on the extraction's old networks of the nets that gained pins; 44 slew and 17 load misses; the script was edited while OpenROAD read it and stopped at its end"
+r24f3,2026-12-26,23a129b,functional ECO edit routed and extracted,-1.242,-17.196,0.077,,0,,,"new gates where release 1.0 placed the old gates feeding the same registers; the address decode stood at the counters and loaded request_addr[3] with 0.464 pF (20 slew and 12 load misses)"
+r24-1.0,2026-12-26,3d2a77f,sign-off,0.076,0,0.022,0,0,1178150,71,"release 1.0 (r23's layout) signed off again by scripts/signoff_releases.sh in the working copy: SIGNOFF PASS 29 passed (lock included) in 46 min at 4 threads; own checks 6 of 6; signoff run --release SIGNOFF PASS 30 passed; runs/signoff.csv unchanged"
+r24-1.1,2026-12-26,90a4ab2,sign-off,0.043,0,0.020,0,0,1179135,72,"release 1.1 by make flow-clear on r23's final database (51 min): edit -3.702 ns extracted, repair round on the extraction +0.090 ns, sizing rounds copied; 331 cells added, 196 removed, 1 resized and moved, 735 nets rerouted; SIGNOFF PASS 30 passed with the moved flop listed in frozen.except; own checks 6 of 6; make handoff 22 views in 295 s"

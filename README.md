@@ -9,64 +9,105 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.0.** Run r23 is `make signoff` from start to end in a
-clean clone with an empty build folder, at commit 0cf0d76, on 2026-12-26 (3 h 56 min at 8 threads).
-Its own sign-off ended FAIL only because the one row of `signoff/pending` (setup) had nothing left
-failing under it. With that row removed (commit f771b99, which changes nothing else),
-`signoff run --record` on the same layout gave SIGNOFF PASS with 28 checks passed and none open or
-pending, and all six own checks passed in the same `make signoff`. `make handoff` in the same clone
-built all 22 hand-off views (HANDOFF PASS), and again in 296 s once the clone was brought to commit
-1c652bd, where it takes the ECO's results by default.
+**Status.** Release 1.0 is signed off, and run r24 signed it off again: SIGNOFF PASS with 29
+checks passed, all six own checks passed, and `signoff run --release` gave SIGNOFF PASS with 30
+passed. Release 1.1 adds the clearing of the two statistics counters by a register write, made by a
+functional ECO on release 1.0's routed layout; its verdict is given under Releases. No single
+`make signoff` from a clean checkout has yet run both releases end to end (see Open items).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its layout and every figure below come from run r23, built
-at commit 0cf0d76, and its verdict is SIGNOFF PASS at `chimaera_ecc` with the own checks passing.
-The commits from 0cf0d76 to the tag change no flow stage. They empty the pending list, make
-`make handoff` take the ECO's results by default (r23 passed that folder by hand), let the
-integration figures script read an empty pending list, and bring the records and documents to r23.
+| release | commit | layout | run | verdict |
+|---|---|---|---|---|
+| 1.0 | cff2cf2 | run r23, `make signoff` in a clean clone at 0cf0d76; the commits up to cff2cf2 change no flow stage | r23, signed off again in r24 at 3d2a77f | SIGNOFF PASS (r24: 29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
+| 1.1 | RELEASE11_COMMIT | functional ECO of run r24 on r23's final database, at 90a4ab2 | r24 | RELEASE11_VERDICT |
+
+Release 1.0's layout is r23's. Its commit is named by hash; the repository carries no tag. Release 1.1
+changes only the function of CODEWORDS and FAILURES (the interface specification, section
+"Registers"): a write of any value clears the counter, and a status word sent in the same cycle is
+counted after the clear. Release 1.0's RTL, bench, constraints and flow scripts stay as they are, so
+`make signoff` rebuilds release 1.0 first, and the change is a patch in `eco/` applied to a copy of
+the tree (physical design, section "Functional ECO of release 1.1").
+
+### Functional ECO, bounds against results
+
+The bounds were derived from the patched netlist's cones before the run (physical design, section
+"Functional ECO of release 1.1") and stand as goals in `signoff/chimaera_ecc_clear.toml`. Figures
+are sign-off's frozen check on run r24 against r23's final database.
+
+| figure | bound | measured (r24) |
+|---|---|---|
+| cells_added | at most 351 | 331 (310 cone gates, 21 buffers) |
+| cells_removed | the listed gates of the old cones | 196 (194 gates of the old cones, 2 buffers) |
+| cells_resized | at most 31 | 1 (the `u_egress.status_sent` flop, sized up) |
+| cells_moved | none but the listed | 1 (that flop, one site, listed) |
+| nets_rerouted | at most 1,400 | 735 |
+| setup at slow, func / capture / shift / bist (ns) | met | +0.090 / +0.076 / +0.320 / +0.090 before, +0.090 / +0.043 / +0.320 / +0.090 after |
+| hold at fast, func / capture / shift (ns) | met | +0.087 / +0.051 / +0.022 before, +0.088 / +0.064 / +0.020 after |
+| hold at slow, func / shift (ns) | met | +0.303 / +0.032 before, +0.274 / +0.079 after |
+| port skew, func / capture / shift (ns) | 0.5 / 0.5 / 0.6 | 0.414 / 0.490 / 0.405 before, 0.441 / 0.491 / 0.421 after |
+
+"Before" is release 1.0 as signed off again in r24, and "after" is release 1.1 in r24. The ECO took
+51 minutes at 8 threads: the edit 17 minutes (detailed route 8, one antenna round 7), a repair round
+on the extracted parasitics 15 minutes, three sizing rounds that found timing met and copied their
+input 9 minutes, and the final report and GDS 7 minutes. The run record "Functional ECO of release
+1.1, run r24" gives the attempts that failed on the way.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). Run r23 is `make signoff` at commit 0cf0d76 in a clean clone; its sign-off
-figures come from the second sign-off run on its layout (see Status).
+in `runs/signoff.csv`). Release 1.1's figures come from run r24; release 1.0's from r23 and from its
+second sign-off in r24, which gave the same figures.
 
-| target | required | measured | source |
-|---|---|---|---|
-| Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | bench workload run |
-| Bench runs on the RTL | all pass | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass | sign-off gatesim, run r23 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | sign-off mutants, run r23 |
-| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | sign-off coverage, run r23 |
-| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 51,061 (107,434 cells with buffers and ties) | sign-off size, run r23 |
-| Setup, func, slow corner | WNS >= 0 | +0.090 ns (`u_load_syndrome.entry_shift[10]` to `syndrome[782]`) | sign-off slack, run r23 |
-| Hold, func | WNS >= 0 | +0.303 ns at slow, +0.087 ns at fast | sign-off slack, run r23 |
-| Setup and hold in shift, capture and bist | met | shift +0.320 / +0.022 ns (hold at fast), capture +0.076 / +0.051 ns, bist as func | sign-off slack, run r23 |
-| Slew, load, fanout | Liberty's limits | met | sign-off electrical, run r23 |
-| Clock pin slew at typical | 150 ps | 76.9 ps | sign-off clocks, run r23 |
-| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.414 ns func, 0.490 ns capture, 0.405 ns shift | sign-off clocks, run r23 |
-| Global-route overflow | 0 | 0 | run r23 |
-| DRC / LVS / antennas | clean | clean / clean / clean | sign-off, run r23 |
-| Utilization of the area free of macros and halos | 52% | 54.4% after placement (1,000,050 of 1,839,930 um2) | `scripts/check_floorplan.tcl`, run r23 |
-| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 (core 2342.40 x 1500.66 um) | sign-off goals, run r23 |
-| Hold buffers | under 10% of cell area | 3.39% (2,466 buffers) | `scripts/check_hold_buffers.tcl`, run r23 |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.74 mV, VSS 15.02 mV | `scripts/check_ir.tcl`, run r23 |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.11 mV, VSS 5.21 mV | `scripts/check_ir.tcl`, run r23 |
-| Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 126.9 mW) | sign-off ir, run r23 |
-| Scan chains | 16, within one flop | 16 of 466 to 467 flops, every chain flushes | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh`, run r23 |
-| Control outputs after reset | never unknown | none unknown | `scripts/run_four_state.sh`, run r23 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | `scripts/check_tm2_spacing.py`, run r23 |
-| `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | CI |
+| target | required | release 1.1 (r24) | release 1.0 (r23) | source |
+|---|---|---|---|---|
+| Throughput, cycles a codeword scaled to 128 lanes | at most 300 | 291.5 (583 at LANES = 64) | 291.5 | bench workload run |
+| Bench runs on the RTL | all pass | 12 of 12 pass, counter clears included | 12 of 12 pass | sign-off bench |
+| Bench runs on the synthesized and final netlists, memory BIST included | all pass | all pass (24 of 24) | all pass | sign-off gatesim |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% | 96.7% / 95% | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.9% / 97.1% | 97.9% / 97.1% | sign-off coverage |
+| Logic cells (limit 1.5 x 62,000) | at most 93,000 | 50,890 (107,092 cells with buffers and ties) | 51,061 | sign-off size |
+| Setup, func, slow corner | WNS >= 0 | +0.090 ns | +0.090 ns | sign-off slack |
+| Hold, func | WNS >= 0 | +0.274 ns at slow, +0.088 ns at fast | +0.303 / +0.087 ns | sign-off slack |
+| Setup and hold in shift, capture and bist | met | shift +0.320 / +0.020 ns (hold at fast), capture +0.043 / +0.064 ns, bist as func | shift +0.320 / +0.022, capture +0.076 / +0.051 ns | sign-off slack |
+| Slew, load, fanout | Liberty's limits | met (37 of 37) | met | sign-off electrical |
+| Clock pin slew at typical | 150 ps | 76.9 ps | 76.9 ps | sign-off clocks |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.441 ns func, 0.491 ns capture, 0.421 ns shift | 0.414 / 0.490 / 0.405 ns | sign-off clocks |
+| Global-route overflow | 0 | 0 (release 1.0's routes, changed nets routed incrementally) | 0 | run r23 |
+| DRC / LVS / antennas | clean | clean / clean / clean | clean | sign-off |
+| Utilization of the area free of macros and halos | 52% | as release 1.0 (placement frozen) | 54.4% after placement | `scripts/check_floorplan.tcl`, run r23 |
+| Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 | the same | sign-off goals |
+| Hold buffers | under 10% of cell area | 3.38% (2,466 buffers) | 3.39% | `scripts/check_hold_buffers.tcl` |
+| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.74 mV, VSS 15.30 mV | VDD 18.74, VSS 15.02 mV | `scripts/check_ir.tcl` |
+| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.11 mV, VSS 5.22 mV | VDD 4.11, VSS 5.21 mV | `scripts/check_ir.tcl` |
+| Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 127.0 mW) | 0.34% at 126.9 mW | sign-off ir |
+| Scan chains | 16, within one flop | 16 chains, 7,470 flops, every chain flushes | the same | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh` |
+| Control outputs after reset | never unknown | none unknown | none unknown | `scripts/run_four_state.sh` |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation | no violation | `scripts/check_tm2_spacing.py` |
+| `signoff --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | the same | CI |
 
 ## Open items and weaknesses
 
 Nothing stands in `signoff/pending`. These points are not covered by sign-off or are thin:
 
-- Margins are thin where r23 meets its limits: hold in shift mode is +0.022 ns at fast (from
-  `u_reg_if.request_wdata[4]` into `u_reg_file.iteration_limit[4]`) and +0.032 ns at slow (the path
-  back from `u_reg_file.ack_toggle` into the register port, design review DR-11), capture port skew
-  is 0.490 ns against 0.5 ns, and capture setup is +0.076 ns.
+- No single `make signoff` from a clean checkout has run both releases. Run r24 is the part of
+  `make signoff` that follows release 1.0's timing ECO, in the working copy with r23's results copied
+  into `build/`: `scripts/signoff_releases.sh` at 3d2a77f signed off release 1.0, and its functional
+  ECO failed timing there. The functional ECO as committed (90a4ab2) then ran with `make flow-clear`,
+  and release 1.1's sign-off, own checks and release run were started by hand with the script's
+  commands. A clean run of both takes about 5 hours and is the next work.
+- The time of a whole `make signoff` is an estimate from stage times of r23 and r24 (physical design,
+  section "Run time"): about 5 h 15 min with r23's flow, against the goal of about 5 hours.
+- Margins are thin: release 1.1's capture setup is +0.043 ns (release 1.0: +0.076 ns), its shift hold
+  +0.020 ns at fast (from `u_reg_if.request_wdata[4]` into `u_reg_file.iteration_limit[4]` in r23),
+  and its capture port skew 0.491 ns against 0.5 ns.
+- The placement estimate saw the ECO's long nets at a third or less of their extracted load (0.46 pF
+  extracted where it saw no miss), so a repair round on the extracted parasitics follows the edit.
+  The bounds of the ECO leave room for that round, but a larger change would need more rounds.
+- Release 1.1's bench finds the cycle of a clearing write from the ports, by assuming that a write is
+  performed in the same core cycle as a read from the same request timing. The interface
+  specification does not state that (interface specification, section "Bench runs", subsection
+  "Counter clears").
 - The make signoff of run r23 took 3 h 56 min, against 2 h 26 min for r22 with the same flow up to
   routing. The flow to routing took 1 h 55 min (clock tree stage 32 min, detailed route 51 min) and
   the ECO 79 min (first round 45 min, three later rounds 33 min). Neither was looked into.
@@ -78,12 +119,12 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
   counted) ran on r17eco's GDS (64 Ant.b markers at 7 gates, the largest per-layer ratio 196.5), on
   r21's (46 markers at 10 gates, 168.9), on r22's (44 markers at 10 gates, 168.9) and on r23's (52
   markers on 12 gate shapes at six places, 168.9, in 17 minutes). Every ratio is under 200, but the
-  markers are not traced further.
+  markers are not traced further, and the deck was not run on release 1.1's GDS.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from the working copy beside the specification's folder, so in the
   clean clones of r19 to r23 its lock check was not applicable; it passes in the working copy
-  (`signoff --only lock`).
+  (`signoff --only lock`), where r24's runs were made.
 
 ## Hand-off views
 
