@@ -753,11 +753,12 @@ Sign-off
 
 Run r24 is signed off, and its layout is release 1.1. The run is the functional ECO on the final
 database of run r23 at commit 90a4ab2, followed by release 1.1's sign-off of the result
-(``signoff run --record`` on ``signoff/chimaera_ecc_clear.toml``), which took about 35 min at 8 threads on
+(``signoff run --record`` on ``signoff/chimaera_ecc_clear.toml``), which took 32 min at 8 threads on
 2026-12-26. Both ran in the working copy with r23's results in the build folder, and not as one
 ``make signoff`` in a clean clone. The verdict is SIGNOFF PASS, with 30 checks passed, four not
 applicable (rebuilt, levels, faults and record) and nothing pending. The figures here come from that
-run. The project's six own checks passed on the same layout. Release 1.0 keeps the layout of run
+run. The project's six own checks passed on the same layout, and the release run that followed
+(``signoff run --release``) gave SIGNOFF PASS with 31 checks passed. Release 1.0 keeps the layout of run
 r23, which r24 signed off again (SIGNOFF PASS with 29 checks passed, and 30 in its release run).
 
 .. list-table:: Worst slack in sign-off, run r24

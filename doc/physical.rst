@@ -940,17 +940,17 @@ release ends with ``signoff run --release`` in a folder of its own.
      - r24
      - on the path
    * - Release 1.1 sign-off, with its own checks beside it
-     - 35
+     - 32
      - r24
      - on the path
    * - Release 1.1 release run
-     - about 35
+     - 35
      - r24
      - on the path
 
-Release 1.1's branch after the timing ECO (51 + 35 + 35 = 121 min) is a little longer than
-release 1.0's (46 + 19 + 51 = 116 min), so the path is 1 + 114 + 79 + 121 = 315 min. With r23's
-flow the whole target takes about 5 h 15 min, against the
+Release 1.1's branch after the timing ECO (51 + 32 + 35 = 118 min) is a little longer than
+release 1.0's (46 + 19 + 51 = 116 min), so the path is 1 + 114 + 79 + 118 = 312 min. With r23's
+flow the whole target takes about 5 h 12 min, against the
 goal of about 5 hours. The r24 figures were measured while other runs shared the machine, and r23
 is the slowest of the recent runs (r22's flow and ECO took 113 min, r23's 193). No single run has
 measured the whole target yet. If it comes out over the goal, running release 1.0's release run

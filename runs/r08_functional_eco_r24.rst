@@ -120,6 +120,11 @@ The repair round had sized that flop up, and legalization moved it by one site. 
     PASS  goals        7 of 7 items passed, 0 s
     SIGNOFF PASS chimaera_ecc_clear: 30 passed; not applicable: rebuilt, levels, faults, record
 
+It took 32 minutes at 8 threads, with the own checks beside it. The release run that followed, in
+its own folder, took 35 minutes::
+
+    SIGNOFF PASS chimaera_ecc_clear: 31 passed; not applicable: rebuilt, levels, faults
+
 .. list-table:: Release 1.0 before and release 1.1 after, sign-off of run r24
    :header-rows: 1
 

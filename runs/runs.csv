@@ -69,4 +69,4 @@ r24f1,2026-12-26,3d2a77f,functional ECO edit routed and extracted,-2.274,-17.2,0
 r24f2,2026-12-26,cc5c9d9,functional ECO edit routed and extracted,-4.511,-110.75,0.076,,0,,,"new gates at the mean of the registers they feed; repairs on the extraction's old networks of the nets that gained pins; 44 slew and 17 load misses; the script was edited while OpenROAD read it and stopped at its end"
 r24f3,2026-12-26,23a129b,functional ECO edit routed and extracted,-1.242,-17.196,0.077,,0,,,"new gates where release 1.0 placed the old gates feeding the same registers; the address decode stood at the counters and loaded request_addr[3] with 0.464 pF (20 slew and 12 load misses)"
 r24-1.0,2026-12-26,3d2a77f,sign-off,0.076,0,0.022,0,0,1178150,71,"release 1.0 (r23's layout) signed off again by scripts/signoff_releases.sh in the working copy: SIGNOFF PASS 29 passed (lock included) in 46 min at 4 threads; own checks 6 of 6; signoff run --release SIGNOFF PASS 30 passed; runs/signoff.csv unchanged"
-r24-1.1,2026-12-26,90a4ab2,sign-off,0.043,0,0.020,0,0,1179135,72,"release 1.1 by make flow-clear on r23's final database (51 min): edit -3.702 ns extracted, repair round on the extraction +0.090 ns, sizing rounds copied; 331 cells added, 196 removed, 1 resized and moved, 735 nets rerouted; SIGNOFF PASS 30 passed with the moved flop listed in frozen.except; own checks 6 of 6; make handoff 22 views in 295 s"
+r24-1.1,2026-12-26,90a4ab2,sign-off,0.043,0,0.020,0,0,1179135,72,"release 1.1 by make flow-clear on r23's final database (51 min): edit -3.702 ns extracted, repair round on the extraction +0.090 ns, sizing rounds copied; 331 cells added, 196 removed, 1 resized and moved, 735 nets rerouted; SIGNOFF PASS 30 passed in 32 min with the moved flop listed in frozen.except; own checks 6 of 6; signoff run --release SIGNOFF PASS 31 passed in 35 min; make handoff 22 views in 295 s"

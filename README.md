@@ -12,7 +12,9 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Status.** Release 1.0 is signed off, and run r24 signed it off again: SIGNOFF PASS with 29
 checks passed, all six own checks passed, and `signoff run --release` gave SIGNOFF PASS with 30
 passed. Release 1.1 adds the clearing of the two statistics counters by a register write, made by a
-functional ECO on release 1.0's routed layout; its verdict is given under Releases. No single
+functional ECO on release 1.0's routed layout, and is signed off: SIGNOFF PASS with 30 checks
+passed, all six own checks passed on its layout, `signoff run --release` gave SIGNOFF PASS with 31
+passed, and `make handoff` built its 22 views. No single
 `make signoff` from a clean checkout has yet run both releases end to end (see Open items).
 
 ## Releases
@@ -20,7 +22,7 @@ functional ECO on release 1.0's routed layout; its verdict is given under Releas
 | release | commit | layout | run | verdict |
 |---|---|---|---|---|
 | 1.0 | cff2cf2 | run r23, `make signoff` in a clean clone at 0cf0d76; the commits up to cff2cf2 change no flow stage | r23, signed off again in r24 at 3d2a77f | SIGNOFF PASS (r24: 29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
-| 1.1 | RELEASE11_COMMIT | functional ECO of run r24 on r23's final database, at 90a4ab2 | r24 | RELEASE11_VERDICT |
+| 1.1 | 73af1b3 (the ECO flow of 90a4ab2, with the frozen exception that its sign-off ran with) | functional ECO of run r24 on r23's final database, at 90a4ab2 | r24 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
 
 Release 1.0's layout is r23's. Its commit is named by hash; the repository carries no tag. Release 1.1
 changes only the function of CODEWORDS and FAILURES (the interface specification, section
@@ -97,7 +99,7 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
   and release 1.1's sign-off, own checks and release run were started by hand with the script's
   commands. A clean run of both takes about 5 hours and is the next work.
 - The time of a whole `make signoff` is an estimate from stage times of r23 and r24 (physical design,
-  section "Run time"): about 5 h 15 min with r23's flow, against the goal of about 5 hours.
+  section "Run time"): about 5 h 12 min with r23's flow, against the goal of about 5 hours.
 - Margins are thin: release 1.1's capture setup is +0.043 ns (release 1.0: +0.076 ns), its shift hold
   +0.020 ns at fast (from `u_reg_if.request_wdata[4]` into `u_reg_file.iteration_limit[4]` in r23),
   and its capture port skew 0.491 ns against 0.5 ns.
@@ -135,11 +137,12 @@ models of func mode and SPEF at the slow, typical and fast corners, the netlist 
 supply pins, and each mode's SDC at each corner, listed with their sources and checksums in
 `MANIFEST.txt`. Each corner's model is written by an OpenROAD process of its own. The kit gives one
 extraction rule set, so the slow and fast SPEF are the nominal extraction with the capacitance scaled
-by 1.12 and 0.88, as sign-off scales it. On run r23, `make handoff` in the clean clone built all 22
-views in 205 s (HANDOFF PASS), and the timing runs that write the models measured the same setup and
-hold slack as sign-off in every mode and corner. How to integrate the block is in
-`doc/integration.rst`, with run r23's figures (collected by `scripts/integration_figures.sh`), and
-the hand-over excerpts of the timing and IR reports of run r23 are in `runs/handover/`.
+by 1.12 and 0.88, as sign-off scales it. On run r24, `make handoff` built release 1.1's 22 views in
+295 s (HANDOFF PASS), with the model timing runs reading sign-off's figures from release 1.1's
+report; on run r23, release 1.0's built in 205 s. How to integrate the block is in
+`doc/integration.rst`, with run r24's figures (collected by `SIGNOFF_NAME=chimaera_ecc_clear
+scripts/integration_figures.sh build clear`), and the hand-over excerpts of the timing and IR
+reports of run r24 are in `runs/handover/`.
 
 ## RTL freeze
 
