@@ -277,7 +277,9 @@ The register port is a four-phase handshake in reg_clk:
 
 With neither domain in reset, reg_ack rises within 10 reg_clk cycles of reg_req. A read samples the
 register in one core_clk cycle between the rise of reg_req and the rise of reg_ack. A write is performed
-in one such cycle. Exactly one access is performed for each request, except where a reset interrupts it
+in one such cycle: the same cycle in which a read would be sampled whose reg_req rose at the same point of
+the reg_clk and core_clk cycles, since reads and writes take the same path through the handshake.
+Exactly one access is performed for each request, except where a reset interrupts it
 (see `Resets`_).
 
 Registers
@@ -690,11 +692,9 @@ rises on a reg_clk falling edge at one fixed point of the core_clk cycle (with p
 pattern repeats every 140 ns), so that the handshake performs each access the same number of core_clk
 edges after reg_req rises. Reads of CODEWORDS, each with a word sent at the second, third or a later edge
 after the request, find the first edge whose word the read does not count (see `Where requests meet`_).
-That edge is the cycle of the read. The bench takes a write to be performed in the same cycle, because
-both are one access of the handshake. This section states that assumption, and the interface itself does
-not: a block that performed writes in another cycle than reads would fail the case while meeting the
-interface. The cycles before and after the write are checked too, so an alignment one cycle off fails as
-well. In the block as built, the read and the write fall at the fourth or fifth edge, depending on the
+That edge is the cycle of the read. `Register port`_ states that a write is performed in the cycle in
+which a read with the same request timing is sampled, and the case checks the write at that edge. The
+cycles before and after the write are checked too, so an alignment one cycle off fails as well. In the block as built, the read and the write fall at the fourth or fifth edge, depending on the
 point of the core_clk cycle. A simulation that watched the block's counter showed that a word sent at
 that edge meets the clear in the same cycle of the counter. The acknowledge toggle inside the block
 cannot mark that cycle. The block adds a status word to its counters one cycle after the word is sent, so

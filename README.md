@@ -106,10 +106,6 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
 - The placement estimate saw the ECO's long nets at a third or less of their extracted load (0.46 pF
   extracted where it saw no miss), so a repair round on the extracted parasitics follows the edit.
   The bounds of the ECO leave room for that round, but a larger change would need more rounds.
-- Release 1.1's bench finds the cycle of a clearing write from the ports, by assuming that a write is
-  performed in the same core cycle as a read from the same request timing. The interface
-  specification does not state that (interface specification, section "Bench runs", subsection
-  "Counter clears").
 - The make signoff of run r23 took 3 h 56 min, against 2 h 26 min for r22 with the same flow up to
   routing. The flow to routing took 1 h 55 min (clock tree stage 32 min, detailed route 51 min) and
   the ECO 79 min (first round 45 min, three later rounds 33 min). Neither was looked into.
