@@ -166,5 +166,8 @@ Not run or not checked
 - No ``make signoff`` from a clean checkout ran both releases. The functional ECO at 90a4ab2 and
   release 1.1's sign-off steps were started by hand in the working copy, after
   ``scripts/signoff_releases.sh`` had signed off release 1.0 and its own ECO attempt had failed.
-- The stricter antenna deck was not run on release 1.1's GDS.
+- The stricter antenna deck was not run on release 1.1's GDS within r24. Run afterwards with klayout
+  at 4 threads on r24's release 1.1 ``6_final.gds`` (23 minutes), it gave the same 52 Ant.b markers
+  on the same 12 gate shapes as on r23's GDS, largest per-layer ratio 168.9 (Metal4, at the gate at
+  (1226, 774) um).
 - Stage times were taken while other runs shared the machine, so they are upper bounds.
