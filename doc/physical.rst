@@ -905,53 +905,44 @@ the ECO removes, which ``scripts/clear_except.py`` writes from the ECO's log.
 Run time
 ~~~~~~~~
 
-``make signoff`` runs at 8 threads. It makes release 1.0 first: run r23 took 1 h 54 min for the
-flow and the placed-design checks and 79 min for the timing ECO (run record "Later ECO rounds on
-extracted parasitics, and run r23", section "Stage times"). ``scripts/signoff_releases.sh`` then
-signs off release 1.0 beside the functional ECO of release 1.1, and signs off release 1.1 after it.
-Release 1.1's own checks run beside its sign-off, since they read only its final layout. Each
-release ends with ``signoff run --release`` in a folder of its own.
+``make signoff`` runs at 8 threads. It makes release 1.0 first: the flow, the placed-design checks
+and the timing ECO. ``scripts/signoff_releases.sh`` then signs off release 1.0 at 4 threads beside
+the functional ECO of release 1.1 at 8, and signs off release 1.1 after it. Release 1.1's own checks
+run beside its sign-off, since they read only its final layout. Each release ends with ``signoff run
+--release`` in a folder of its own. Run r25 measured the whole target in one run from a clean
+checkout (run record "One make signoff of both releases from a clean checkout, run r25", section
+"Stage times").
 
-.. list-table:: Stage times of ``make signoff`` with both releases
+.. list-table:: Stage times of ``make signoff`` with both releases, run r25 (minutes)
    :header-rows: 1
 
    * - Stage
      - Minutes
-     - Source
      - Runs
-   * - Release 1.1's tree and synthesis
-     - 1
-     - r24
-     - first
-   * - Release 1.0 flow and placed-design checks
-     - 114
-     - r23
+   * - Release 1.1's tree and synthesis, release 1.0's synthesis
+     - 2.5
+     - on the path
+   * - Release 1.0 flow to GDS and placed-design checks
+     - 123
      - on the path
    * - Release 1.0 timing ECO
-     - 79
-     - r23
+     - 83
      - on the path
-   * - Release 1.0 sign-off, own checks and release run
-     - 46, 19 and 51
-     - r24, at 4 threads
-     - beside the functional ECO
+   * - Release 1.0 sign-off, own checks and release run, 4 threads
+     - 61, 22 and 70
+     - beside the functional ECO and release 1.1's sign-off
    * - Functional ECO, sizing rounds, final report and GDS
-     - 51
-     - r24
-     - on the path
-   * - Release 1.1 sign-off, with its own checks beside it
-     - 32
-     - r24
-     - on the path
+     - 58
+     - on release 1.1's branch
+   * - Release 1.1 sign-off, with its own checks beside it (21)
+     - 37
+     - on release 1.1's branch
    * - Release 1.1 release run
-     - 35
-     - r24
-     - on the path
+     - 36
+     - on release 1.1's branch
 
-Release 1.1's branch after the timing ECO (51 + 32 + 35 = 118 min) is a little longer than
-release 1.0's (46 + 19 + 51 = 116 min), so the path is 1 + 114 + 79 + 118 = 312 min. With r23's
-flow the whole target takes about 5 h 12 min, against the
-goal of about 5 hours. The r24 figures were measured while other runs shared the machine, and r23
-is the slowest of the recent runs (r22's flow and ECO took 113 min, r23's 193). No single run has
-measured the whole target yet. If it comes out over the goal, running release 1.0's release run
-beside its first sign-off, at 4 threads each, takes about 50 minutes off its branch.
+The whole target took 6 h 2 min, over the goal of about 5 hours. The two branches after the timing
+ECO ran side by side on 12 of the 15 cores, and each of their stages took 14 to 37% longer than in
+r24, where fewer runs shared the machine. Each release's ``--release`` run repeats every check of the
+sign-off before it. Running it beside that sign-off, at 4 threads each, would take about 50 minutes
+off release 1.0's branch; it was not tried.

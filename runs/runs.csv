@@ -70,3 +70,5 @@ r24f2,2026-12-26,cc5c9d9,functional ECO edit routed and extracted,-4.511,-110.75
 r24f3,2026-12-26,23a129b,functional ECO edit routed and extracted,-1.242,-17.196,0.077,,0,,,"new gates where release 1.0 placed the old gates feeding the same registers; the address decode stood at the counters and loaded request_addr[3] with 0.464 pF (20 slew and 12 load misses)"
 r24-1.0,2026-12-26,3d2a77f,sign-off,0.076,0,0.022,0,0,1178150,71,"release 1.0 (r23's layout) signed off again by scripts/signoff_releases.sh in the working copy: SIGNOFF PASS 29 passed (lock included) in 46 min at 4 threads; own checks 6 of 6; signoff run --release SIGNOFF PASS 30 passed; runs/signoff.csv unchanged"
 r24-1.1,2026-12-26,90a4ab2,sign-off,0.043,0,0.020,0,0,1179135,72,"release 1.1 by make flow-clear on r23's final database (51 min): edit -3.702 ns extracted, repair round on the extraction +0.090 ns, sizing rounds copied; 331 cells added, 196 removed, 1 resized and moved, 735 nets rerouted; SIGNOFF PASS 30 passed in 32 min with the moved flop listed in frozen.except; own checks 6 of 6; signoff run --release SIGNOFF PASS 31 passed in 35 min; make handoff 22 views in 295 s"
+r25-1.0,2026-12-26,db66d0f,sign-off,0.076,0,0.022,0,0,1178150,71,"one make signoff of both releases from a clean clone beside the specification's folder (6 h 2 min at 8 threads): flow and timing ECO equal r23 (GDS records equal but for dates); SIGNOFF PASS 29 passed (lock included) in 61 min at 4 threads; own checks 6 of 6; signoff run --release SIGNOFF PASS 30 passed in 70 min; runs/signoff.csv unchanged"
+r25-1.1,2026-12-26,db66d0f,sign-off,0.043,0,0.020,0,0,1179135,72,"same make signoff: functional ECO in 58 min equal to r24's (edit -3.702 ns extracted, repair round +0.090 ns); SIGNOFF PASS 30 passed (lock, frozen and goals included) in 37 min; own checks 6 of 6 beside it; signoff run --release SIGNOFF PASS 31 passed in 36 min; runs/signoff.csv unchanged"

@@ -9,20 +9,21 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status.** Release 1.0 is signed off, and run r24 signed it off again: SIGNOFF PASS with 29
-checks passed, all six own checks passed, and `signoff run --release` gave SIGNOFF PASS with 30
-passed. Release 1.1 adds the clearing of the two statistics counters by a register write, made by a
-functional ECO on release 1.0's routed layout, and is signed off: SIGNOFF PASS with 30 checks
-passed, all six own checks passed on its layout, `signoff run --release` gave SIGNOFF PASS with 31
-passed, and `make handoff` built its 22 views. No single
-`make signoff` from a clean checkout has yet run both releases end to end (see Open items).
+**Status.** Both releases are signed off by one `make signoff` from a clean checkout: run r25, a
+fresh clone of db66d0f with `build/` empty, took 6 h 2 min at 8 threads. Release 1.0 gave SIGNOFF PASS
+with 29 checks passed (lock included), all six own checks passed, and `signoff run --release` gave
+SIGNOFF PASS with 30 passed. Release 1.1 adds the clearing of the two statistics counters by a
+register write, made by a functional ECO on release 1.0's routed layout. It gave SIGNOFF PASS with
+30 checks passed (frozen and goals included), all six own checks passed on its layout, and
+`signoff run --release` gave SIGNOFF PASS with 31 passed. Both layouts equal r23's and r24's record
+for record, but for the GDS dates, and `make handoff` built release 1.1's 22 views in r24.
 
 ## Releases
 
 | release | commit | layout | run | verdict |
 |---|---|---|---|---|
-| 1.0 | cff2cf2 | run r23, `make signoff` in a clean clone at 0cf0d76; the commits up to cff2cf2 change no flow stage | r23, signed off again in r24 at 3d2a77f | SIGNOFF PASS (r24: 29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
-| 1.1 | 73af1b3 (the ECO flow of 90a4ab2, with the frozen exception that its sign-off ran with) | functional ECO of run r24 on r23's final database, at 90a4ab2 | r24 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
+| 1.0 | cff2cf2 | run r23, `make signoff` in a clean clone at 0cf0d76; the commits up to cff2cf2 change no flow stage, and r25's `make signoff` at db66d0f rebuilt the same layout | r23, signed off again in r24 and r25 | SIGNOFF PASS (r25: 29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
+| 1.1 | 73af1b3 (the ECO flow of 90a4ab2, with the frozen exception that its sign-off ran with) | functional ECO of run r24 on r23's final database, at 90a4ab2, made again by r25's `make signoff` | r24, r25 | SIGNOFF PASS (r25: 30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
 
 Release 1.0's layout is r23's. Its commit is named by hash; the repository carries no tag. Release 1.1
 changes only the function of CODEWORDS and FAILURES (the interface specification, section
@@ -92,23 +93,20 @@ second sign-off in r24, which gave the same figures.
 
 Nothing stands in `signoff/pending`. These points are not covered by sign-off or are thin:
 
-- No single `make signoff` from a clean checkout has run both releases. Run r24 is the part of
-  `make signoff` that follows release 1.0's timing ECO, in the working copy with r23's results copied
-  into `build/`: `scripts/signoff_releases.sh` at 3d2a77f signed off release 1.0, and its functional
-  ECO failed timing there. The functional ECO as committed (90a4ab2) then ran with `make flow-clear`,
-  and release 1.1's sign-off, own checks and release run were started by hand with the script's
-  commands. A clean run of both takes about 5 hours and is the next work.
-- The time of a whole `make signoff` is an estimate from stage times of r23 and r24 (physical design,
-  section "Run time"): about 5 h 12 min with r23's flow, against the goal of about 5 hours.
+- One `make signoff` of both releases took 6 h 2 min in r25 (physical design, section "Run time"),
+  over the goal of about 5 hours. Release 1.0's side of `scripts/signoff_releases.sh` ran at
+  4 threads beside release 1.1's at 8, and each stage there took 14 to 37% longer than in r24.
+  Each release's `--release` run repeats every check of the sign-off before it; running the two
+  side by side would take about 50 minutes off, but was not tried.
 - Margins are thin: release 1.1's capture setup is +0.043 ns (release 1.0: +0.076 ns), its shift hold
   +0.020 ns at fast (from `u_reg_if.request_wdata[4]` into `u_reg_file.iteration_limit[4]` in r23),
   and its capture port skew 0.491 ns against 0.5 ns.
 - The placement estimate saw the ECO's long nets at a third or less of their extracted load (0.46 pF
   extracted where it saw no miss), so a repair round on the extracted parasitics follows the edit.
   The bounds of the ECO leave room for that round, but a larger change would need more rounds.
-- The make signoff of run r23 took 3 h 56 min, against 2 h 26 min for r22 with the same flow up to
-  routing. The flow to routing took 1 h 55 min (clock tree stage 32 min, detailed route 51 min) and
-  the ECO 79 min (first round 45 min, three later rounds 33 min). Neither was looked into.
+- The flow to GDS and the timing ECO took 2 h 5 min and 83 min in r25, as in r23 (1 h 55 min and
+  79 min), against 2 h 26 min for the whole of r22's `make signoff`. The step from r22 to r23 is
+  therefore the committed flow, not a slow machine in r23, but its cause was not looked into.
 - The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
@@ -121,9 +119,9 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
   functional ECO added none. Every ratio is under 200, but the markers are not traced further.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
-- `signoff` compares the lock only from the working copy beside the specification's folder, so in the
-  clean clones of r19 to r23 its lock check was not applicable; it passes in the working copy
-  (`signoff --only lock`), where r24's runs were made.
+- `signoff` compares the lock only from a checkout beside the specification's folder, so in the
+  clean clones of r19 to r23 its lock check was not applicable. r25's clone stood there, and its
+  lock check passed for both releases.
 
 ## Hand-off views
 
