@@ -11,7 +11,7 @@ FLOW_MODES = func shift capture bist
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-eco flow-eco-size flow-check flow-early \
+.PHONY: flow-synth flow-floorplan flow-place flow-grt flow-cts flow-route flow-final flow-eco flow-eco-size flow-eco-finish flow-check flow-early \
   flow-ci flow-picture flow-final-picture
 
 flow-synth:
@@ -142,38 +142,40 @@ flow-picture: flow-grt
 flow-final-picture: flow-final
 	python3 flow/picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)
 
-# Functional ECO of release 1.1 on release 1.0's final layout (CLEAR_SOURCE), in a variant of its
-# own. The changed registers' fan-in cones come from the patched RTL's netlist, which make
-# clear-synth writes. Sizing rounds on extracted parasitics follow, as in the timing ECO.
-CLEAR_VARIANT = clear
-CLEAR_SOURCE ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-CLEAR_SYNTH ?= build/clear/tree/build/flow/results/ihp-sg13g2/chimaera_ecc/clear/1_2_yosys.v
-CLEAR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(CLEAR_VARIANT)
-CLEAR_REGISTERS = u_reg_file.codewords[[]* u_reg_file.failures[[]*
-CLEAR_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+# Functional ECO on a signed-off final layout (FUNCTION_SOURCE), in a variant of its own. The changed
+# registers' fan-in cones come from the new RTL's netlist (FUNCTION_SYNTH), and the registers are named
+# by FUNCTION_REGISTERS. Sizing rounds on extracted parasitics follow, as in the timing ECO.
+FUNCTION_VARIANT ?= function
+FUNCTION_SOURCE ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
+FUNCTION_SYNTH ?=
+FUNCTION_REGISTERS ?=
+FUNCTION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(FUNCTION_VARIANT)
+FUNCTION_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(ECO_MACRO)_typ_1p20V_25C.lib
 
-.PHONY: flow-clear-start flow-clear-edit flow-clear flow-eco-finish
-flow-clear-start:
-	mkdir -p $(CLEAR_RESULTS)
-	cp $(CLEAR_SOURCE)/6_final.odb $(CLEAR_RESULTS)/5_clear_in.odb
-	cp $(CLEAR_SOURCE)/6_final.sdc $(CLEAR_RESULTS)/5_clear_in.sdc
-	cp $(CLEAR_SOURCE)/6_1_fill_slow.spef $(CLEAR_RESULTS)/5_clear_in_slow.spef
-	cp $(CLEAR_SOURCE)/6_1_fill_fast.spef $(CLEAR_RESULTS)/5_clear_in_fast.spef
-	cp $(CLEAR_SOURCE)/scan_chains.txt $(CLEAR_RESULTS)/
-	cp $(CLEAR_SYNTH) $(CLEAR_RESULTS)/1_2_yosys.v
-	yosys -q -p "$(foreach lib,$(CLEAR_LIBS),read_liberty -lib $(lib);) read_verilog $(CLEAR_RESULTS)/1_2_yosys.v; \
-	  write_json $(CLEAR_RESULTS)/1_2_yosys.json"
-	python3 flow/eco_cone.py $(CLEAR_RESULTS)/1_2_yosys.json $(CLEAR_RESULTS)/cone.tcl \
-	  --registers $(foreach register,$(CLEAR_REGISTERS),'$(register)')
+.PHONY: flow-function-start flow-function-edit flow-function
+flow-function-start:
+	@test -n "$(FUNCTION_SYNTH)" -a -n "$(FUNCTION_REGISTERS)" || \
+	  { echo "FUNCTION_SYNTH and FUNCTION_REGISTERS must be set"; exit 1; }
+	mkdir -p $(FUNCTION_RESULTS)
+	cp $(FUNCTION_SOURCE)/6_final.odb $(FUNCTION_RESULTS)/5_function_in.odb
+	cp $(FUNCTION_SOURCE)/6_final.sdc $(FUNCTION_RESULTS)/5_function_in.sdc
+	cp $(FUNCTION_SOURCE)/6_1_fill_slow.spef $(FUNCTION_RESULTS)/5_function_in_slow.spef
+	cp $(FUNCTION_SOURCE)/6_1_fill_fast.spef $(FUNCTION_RESULTS)/5_function_in_fast.spef
+	cp $(FUNCTION_SOURCE)/scan_chains.txt $(FUNCTION_RESULTS)/
+	cp $(FUNCTION_SYNTH) $(FUNCTION_RESULTS)/1_2_yosys.v
+	yosys -q -p "$(foreach lib,$(FUNCTION_LIBS),read_liberty -lib $(lib);) read_verilog $(FUNCTION_RESULTS)/1_2_yosys.v; \
+	  write_json $(FUNCTION_RESULTS)/1_2_yosys.json"
+	python3 flow/eco_cone.py $(FUNCTION_RESULTS)/1_2_yosys.json $(FUNCTION_RESULTS)/cone.tcl \
+	  --registers $(foreach register,$(FUNCTION_REGISTERS),'$(register)')
 
 # The edit, then one repair of timing and electrical on its extracted parasitics, which may buffer
-flow-clear-edit:
-	ECO_FUNCTION_IN=5_clear_in ECO_CONE=$(abspath $(CLEAR_RESULTS))/cone.tcl ECO_OUTPUT=5_clear_edit \
-	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_clear_edit
-	ECO_LAYOUT=5_clear_edit $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_clear_edit_extract
-	ECO_SIZE_IN=5_clear_edit ECO_OUTPUT=5_clear_1 $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_clear_repair
+flow-function-edit:
+	ECO_FUNCTION_IN=5_function_in ECO_CONE=$(abspath $(FUNCTION_RESULTS))/cone.tcl ECO_OUTPUT=5_function_edit \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_function_edit
+	ECO_LAYOUT=5_function_edit $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_function_edit_extract
+	ECO_SIZE_IN=5_function_edit ECO_OUTPUT=5_function_1 $(ORFS_ECO) run RUN_SCRIPT=flow/eco_function_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_function_repair
 
-flow-clear: flow-clear-start
-	$(MAKE) --no-print-directory flow-clear-edit flow-eco-finish ECO_VARIANT=$(CLEAR_VARIANT) ECO_ROUND=5_clear
+flow-function: flow-function-start
+	$(MAKE) --no-print-directory flow-function-edit flow-eco-finish ECO_VARIANT=$(FUNCTION_VARIANT) ECO_ROUND=5_function

@@ -1,8 +1,7 @@
 # Chimaera-ECC hand-off views
 
-# Take the views from release 1.1's final database, or from release 1.0's with HANDOFF_RELEASE=1.0
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_VARIANT = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_VARIANT),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(CLEAR_VARIANT),$(error HANDOFF_RELEASE must be 1.0 or 1.1)))
+# Take the views from the timing ECO's final database
+HANDOFF_VARIANT ?= $(ECO_VARIANT)
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(HANDOFF_VARIANT)
 # Each run empties this folder first
 HANDOFF_DIR ?= build/handoff

@@ -44,22 +44,9 @@ generated_unchanged() {
 check model_selftest bash -c 'cd model && python3 selftest.py'
 check generated_files generated_unchanged
 
-# Check release 1.1's patched copy beside release 1.0's function checks, so that the patches keep applying
-check patched_tree make --no-print-directory clear-tree
-signoff_verdict PARTIAL run signoff/chimaera_ecc_clear.toml --only lock,design,bench -j 2 \
-  --out build/signoff/ci_function_clear > build/ci_function_clear.log 2>&1 &
-patched_pid=$!
 check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --only lock,design,bench,mutants,coverage \
   -j "$threads" --out build/signoff/ci_function
-
-# Collect the patched copy's verdict
-patched_result() {
-  wait "$patched_pid"
-  local status=$?
-  cat build/ci_function_clear.log
-  return $status
-}
-check signoff_function_patched patched_result
+check unit_benches make --no-print-directory units
 check flow_to_placement make flow-place NUM_CORES="$threads"
 check placed_design make flow-check NUM_CORES="$threads"
 check signoff_early signoff_verdict PARTIAL run signoff/chimaera_ecc.toml \

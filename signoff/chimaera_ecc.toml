@@ -4,9 +4,9 @@ include = "signoff/chimaera_ecc.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's results folder; another with -D flow_variant=NAME
+# the final layout is the timing ECO's variant; another with -D flow_variant=NAME
 [vars]
-flow_variant = "base"
+flow_variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/1_2_yosys.v"

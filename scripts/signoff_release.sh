@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Sign-off of the final layout
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+side_threads=${SIDE_THREADS:-4}
+results=build/flow/results/ihp-sg13g2/chimaera_ecc/eco
+logs=build/signoff_logs
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# Run one step with its log, and print its verdict line
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name started"
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "=== $name ended in $(((SECONDS - start) / 60)) min with status $status: $(tail -1 "$logs/$name.log")"
+  return $status
+}
+
+# Run the own checks beside the sign-off
+status=0
+step own_checks env FLOW_RESULTS=$results scripts/own_checks.sh &
+own_checks_pid=$!
+step signoff signoff run signoff/chimaera_ecc.toml -j "$threads" --record || status=1
+wait $own_checks_pid || status=1
+
+# Apply the release bars
+step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
+  --out build/signoff/chimaera_ecc_release || status=1
+
+# Print the verdicts
+for name in signoff own_checks release; do
+  echo "$name: $(tail -1 "$logs/$name.log" 2>/dev/null || echo did not run)"
+done
+echo "release: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
+[ $status -eq 0 ]
