@@ -171,6 +171,13 @@ module reg_port_tb;
   int          hold_cycles = 0;
   bit          ack_fell = 1'b0;
 
+  // Directed request, issued by the host in place of a random one
+  bit          next_pending = 1'b0;
+  logic        next_we;
+  logic [7:0]  next_addr;
+  logic [31:0] next_wdata;
+  logic [31:0] ack_data;
+
   // A host reset with the port drops its request, unless it holds it through the reset
   always @(negedge reg_rst_n_pin) begin
     if (!host_holds) begin
@@ -187,11 +194,18 @@ module reg_port_tb;
     if (reg_rst_n_pin || host_holds) begin
       case (host_state)
         HOST_IDLE: begin
-          if (host_enable && host_gap == 0) begin
+          if ((host_enable || next_pending) && host_gap == 0) begin
             request_id = request_id + 1;
-            request_we_log[request_id] = $urandom_range(0, 1) == 1;
-            request_addr_log[request_id] = pick_address();
-            request_wdata_log[request_id] = $urandom;
+            if (next_pending) begin
+              request_we_log[request_id] = next_we;
+              request_addr_log[request_id] = next_addr;
+              request_wdata_log[request_id] = next_wdata;
+              next_pending = 1'b0;
+            end else begin
+              request_we_log[request_id] = $urandom_range(0, 1) == 1;
+              request_addr_log[request_id] = pick_address();
+              request_wdata_log[request_id] = $urandom;
+            end
             performed_count[request_id] = 0;
             performed_epoch[request_id] = -1;
             acked[request_id] = 1'b0;
@@ -226,6 +240,7 @@ module reg_port_tb;
               error($sformatf("request %0d read %h, expected %h", request_id, reg_rdata, performed_rdata[request_id]));
             end
             acked[request_id] = 1'b1;
+            ack_data = reg_rdata;
             // Keep the request a few cycles after the acknowledge now and then
             hold_cycles = $urandom_range(0, 2) == 0 ? $urandom_range(1, 4) : 0;
             ack_fell = 1'b0;
@@ -358,6 +373,14 @@ module reg_port_tb;
             pulse_due = 1'b1;
             bist_pulses_expected++;
           end
+
+          // A write of any value clears a counter before this cycle's status word is counted
+          if (request_we && request_addr == 8'h18) begin
+            model_codewords = 32'd0;
+          end
+          if (request_we && request_addr == 8'h1C) begin
+            model_failures = 32'd0;
+          end
         end
       end
       if (status_sent) begin
@@ -370,14 +393,42 @@ module reg_port_tb;
   end
 
   // Datapath and BIST status stimulus
+  bit directed = 1'b0;
+
   always @(posedge core_clk) begin
-    status_sent <= core_rst_n && ($urandom_range(0, 3) == 0);
-    status_success <= $urandom_range(0, 2) != 0;
+    if (!directed) begin
+      status_sent <= core_rst_n && ($urandom_range(0, 3) == 0);
+      status_success <= $urandom_range(0, 2) != 0;
+    end
     if ($urandom_range(0, 99) == 0) begin
       bist_busy <= 1'($urandom);
       bist_done <= 1'($urandom);
       bist_failed <= 1'($urandom);
       bist_fail <= 14'($urandom);
+    end
+  end
+
+  // Status words of the directed case: a counted burst, a stream, or words from the cycle of a write.
+  // The access strobe marks the cycle in which a read is sampled, which the read checks confirm, and
+  // the interface specification performs a write in that same cycle.
+  bit   stream = 1'b0;
+  bit   words_at_write = 1'b0;
+  int   words_after_write = 0;
+  int   words_left = 0;
+  logic word_success = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (directed) begin
+      if (words_at_write && u_file.access && request_we) begin
+        words_at_write = 1'b0;
+        stream = 1'b0;
+        words_left = words_after_write + 1;
+      end
+      status_sent <= stream || words_left > 0;
+      status_success <= word_success;
+      if (words_left > 0) begin
+        words_left--;
+      end
     end
   end
 
@@ -440,6 +491,149 @@ module reg_port_tb;
     host_gap = 0;
     held_resets += int'(host_holds);
     host_holds = 1'b0;
+  endtask
+
+  // Directed accesses through the host
+  int directed_writes = 0;
+  int counter_reads = 0;
+  int clear_errors = 0;
+
+  // Print every error of the directed case, because the random phase may have used up the error lines
+  task automatic clear_error(input string message);
+    errors++;
+    clear_errors++;
+    $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  task automatic host_access(input logic we, input logic [7:0] address, input logic [31:0] data,
+                             output logic [31:0] rdata);
+    int id;
+    int guard;
+    id = request_id + 1;
+    next_we = we;
+    next_addr = address;
+    next_wdata = data;
+    next_pending = 1'b1;
+    guard = 0;
+    while ((request_id < id || !acked[id]) && guard < 400) begin
+      @(posedge reg_clk);
+      guard++;
+    end
+    if (request_id < id || !acked[id]) begin
+      clear_error($sformatf("directed access to %h never acknowledged", address));
+      next_pending = 1'b0;
+    end
+    rdata = ack_data;
+  endtask
+
+  task automatic wait_words();
+    int guard;
+    guard = 0;
+    while ((words_left > 0 || status_sent) && guard < 100) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    @(posedge core_clk);
+  endtask
+
+  task automatic send_words(input int count, input logic success);
+    word_success = success;
+    words_left = count;
+    wait_words();
+  endtask
+
+  task automatic expect_counter(input logic [7:0] address, input logic [31:0] expected, input string step);
+    logic [31:0] value;
+    host_access(1'b0, address, 32'd0, value);
+    counter_reads++;
+    if (value !== expected) begin
+      clear_error($sformatf("%s: counter %h reads %0d, expected %0d", step, address, value, expected));
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    host_access(1'b1, address, data, value);
+    directed_writes++;
+  endtask
+
+  // Write a counter with status words from the write cycle on, and a stream before it when asked
+  task automatic clear_with_words(input logic [7:0] address, input logic success, input int after, input bit streaming);
+    word_success = success;
+    words_after_write = after;
+    words_at_write = 1'b1;
+    stream = streaming;
+    write_register(address, $urandom);
+    if (words_at_write) begin
+      clear_error($sformatf("write to %h never performed", address));
+      words_at_write = 1'b0;
+      stream = 1'b0;
+    end
+    wait_words();
+  endtask
+
+  task automatic counter_clears();
+    logic [31:0] codewords;
+    logic [31:0] failures;
+    int guard;
+
+    // Stop the random host and status words
+    host_enable = 1'b0;
+    guard = 0;
+    while ((host_state != HOST_IDLE || reg_ack) && guard < 400) begin
+      @(posedge reg_clk);
+      guard++;
+    end
+    directed = 1'b1;
+    wait_words();
+
+    // Clear each counter at the count left by the random traffic
+    host_access(1'b0, 8'h18, 32'd0, codewords);
+    host_access(1'b0, 8'h1C, 32'd0, failures);
+    if (codewords == 0 || failures == 0) begin
+      clear_error("counters at zero before the clears");
+    end
+    write_register(8'h18, 32'hFFFF_FFFF);
+    expect_counter(8'h18, 0, "CODEWORDS write");
+    expect_counter(8'h1C, failures, "CODEWORDS write");
+    send_words(5, 1'b0);
+    write_register(8'h1C, 32'd0);
+    expect_counter(8'h18, 5, "FAILURES write");
+    expect_counter(8'h1C, 0, "FAILURES write");
+
+    // Writes next to the counters change neither
+    send_words(3, 1'b0);
+    write_register(8'h19, 32'hFFFF_FFFF);
+    write_register(8'h1D, 32'hFFFF_FFFF);
+    write_register(8'h20, 32'hFFFF_FFFF);
+    expect_counter(8'h18, 8, "unused addresses");
+    expect_counter(8'h1C, 3, "unused addresses");
+
+    // A word sent in the cycle of the write is counted after the clear
+    clear_with_words(8'h18, 1'b0, 0, 1'b0);
+    expect_counter(8'h18, 1, "CODEWORDS write with a failed word");
+    expect_counter(8'h1C, 4, "CODEWORDS write with a failed word");
+    send_words(2, 1'b1);
+    clear_with_words(8'h1C, 1'b0, 0, 1'b0);
+    expect_counter(8'h18, 4, "FAILURES write with a failed word");
+    expect_counter(8'h1C, 1, "FAILURES write with a failed word");
+    clear_with_words(8'h1C, 1'b1, 0, 1'b0);
+    expect_counter(8'h18, 5, "FAILURES write with a good word");
+    expect_counter(8'h1C, 0, "FAILURES write with a good word");
+    send_words(2, 1'b0);
+    clear_with_words(8'h18, 1'b1, 0, 1'b0);
+    expect_counter(8'h18, 1, "CODEWORDS write with a good word");
+    expect_counter(8'h1C, 2, "CODEWORDS write with a good word");
+
+    // A word in every cycle through the write and three cycles after it
+    clear_with_words(8'h18, 1'b1, 3, 1'b1);
+    expect_counter(8'h18, 4, "CODEWORDS write in a stream");
+    expect_counter(8'h1C, 2, "CODEWORDS write in a stream");
+    clear_with_words(8'h1C, 1'b0, 3, 1'b1);
+    expect_counter(8'h1C, 4, "FAILURES write in a stream");
+
+    $display("reg_port_tb: counter clears, %0d writes performed, %0d reads checked, %0d errors",
+             directed_writes, counter_reads, clear_errors);
   endtask
 
   int start_id;
@@ -509,6 +703,7 @@ module reg_port_tb;
     end
 
     wait_acks(100);
+    counter_clears();
     $display("reg_port_tb: %0d requests, %0d performed, %0d performed again after a reset, %0d acknowledged, %0d resets (%0d with the request held)",
              request_id, performed, reissued, acks, resets, held_resets);
     $display("reg_port_tb: %0d BIST request pulses, %0d expected", bist_pulses, bist_pulses_expected);
