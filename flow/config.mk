@@ -52,7 +52,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# Every pin is fixed where release 1.1 has it, from the DEF that scripts/write_pin_def.tcl wrote
+# from that release's final database. flow/pins.tcl made that placement.
+export PIN_DEF = $(PROJECT_DIR)/constraints/chimaera_ecc_pins.def
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fixed.tcl
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl

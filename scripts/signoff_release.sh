@@ -29,12 +29,15 @@ own_checks_pid=$!
 step signoff signoff run signoff/chimaera_ecc.toml -j "$threads" --record || status=1
 wait $own_checks_pid || status=1
 
+# Compare the shift groups' mean clock arrivals from the sign-off's figures
+step shift_spacing python3 scripts/check_shift_spacing.py build/signoff/chimaera_ecc/report.json || status=1
+
 # Apply the release bars
 step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
   --out build/signoff/chimaera_ecc_release || status=1
 
 # Print the verdicts
-for name in signoff own_checks release; do
+for name in signoff own_checks shift_spacing release; do
   echo "$name: $(tail -1 "$logs/$name.log" 2>/dev/null || echo did not run)"
 done
 echo "release: $([ $status -eq 0 ] && echo PASS || echo FAIL)"

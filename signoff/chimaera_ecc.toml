@@ -13,6 +13,12 @@ synth = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/chimaera_ecc/$flow_variant/6_final.gds"
 
+# release 1.1's die, rows and pins
+[frozen]
+start = "constraints/chimaera_ecc_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a drop-in for release 1.1 in geometry: it keeps release 1.1's die, core, ports, pin shapes and pin order, which the DEF holds as written from release 1.1's final database (run r25)"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
