@@ -13,7 +13,10 @@ figure here names the run that made it. The figures come from run r24, the layou
 from release 1.1's sign-off run of it and from the project's own checks on it. Where a figure comes
 from a measurement of its own rather than from a report of the flow or of sign-off, the text says how
 it was measured. The script ``scripts/integration_figures.sh`` prints every one of them from a build
-folder, for release 1.1 with the flow variant ``clear`` and ``SIGNOFF_NAME=chimaera_ecc_clear``.
+folder. Run r24's figures were collected at the time with the flow variant ``clear`` and
+``SIGNOFF_NAME=chimaera_ecc_clear``, the names of release 1.1's results and sign-off in that build.
+For the current layout, run ``scripts/integration_figures.sh build``, which reads the timing ECO's
+variant ``eco`` and the default sign-off name ``chimaera_ecc``.
 
 
 Releases
@@ -35,21 +38,26 @@ clears, on the final netlist of run r24 from four initial states, and all four p
      - Write to CODEWORDS or FAILURES
      - Views from ``make handoff``
    * - 1.0
-     - run r23
+     - run r23, rebuilt by run r25 at commit db66d0f
      - ignored
-     - with ``HANDOFF_RELEASE=1.0``
+     - at db66d0f, with ``HANDOFF_RELEASE=1.0``
    * - 1.1
-     - run r24, a functional ECO on the final database of r23
+     - run r24, a functional ECO on the final database of r23, rebuilt by run r25 at commit db66d0f
      - clears the counter
-     - by default
+     - at db66d0f, by default
+   * - 1.2
+     - in progress on main, not signed off
+     - clears the counter
+     - on main, from the timing ECO's final database
 
 Release 1.1 was made on the routed layout of release 1.0 (see the document "Physical design",
-section "Functional ECO of release 1.1"). The ECO adds 310 gates of the counters' new next-state
-logic and removes 196 old ones. Its repairs add a few more cells and size up one flop. Ports, pins,
+section "Functional ECO"). The ECO adds 310 gates of the counters' new next-state logic and removes
+196 old ones. Its repairs add a few more cells and size up one flop. Ports, pins,
 outline, clock tree and every other placed cell of r23 stay where they were. The figures in these
 notes are those of r24 and apply to release 1.1. Release 1.0's figures are those of run r23, given
-in these notes as released at commit cff2cf2, and they remain valid for the views built with
-``HANDOFF_RELEASE=1.0``.
+in these notes as they stood at commit cff2cf2, and they remain valid for release 1.0's views.
+Release 1.2 keeps release 1.1's die, macros and pins, but its layout is not yet signed off, and
+none of the figures here is its own.
 
 
 Outline and pins
@@ -753,13 +761,18 @@ Sign-off
 
 Run r24 is signed off, and its layout is release 1.1. The run is the functional ECO on the final
 database of run r23 at commit 90a4ab2, followed by release 1.1's sign-off of the result
-(``signoff run --record`` on ``signoff/chimaera_ecc_clear.toml``), which took 32 min at 8 threads on
-2026-12-26. Both ran in the working copy with r23's results in the build folder, and not as one
-``make signoff`` in a clean clone. The verdict is SIGNOFF PASS, with 30 checks passed, four not
-applicable (rebuilt, levels, faults and record) and nothing pending. The figures here come from that
-run. The project's six own checks passed on the same layout, and the release run that followed
-(``signoff run --release``) gave SIGNOFF PASS with 31 checks passed. Release 1.0 keeps the layout of run
-r23, which r24 signed off again (SIGNOFF PASS with 29 checks passed, and 30 in its release run).
+(``signoff run --record`` on release 1.1's sign-off configuration of that commit, since removed),
+which took 32 min at 8 threads on 2026-12-26. Both ran in the working copy with r23's results in the
+build folder, and not as one ``make signoff`` in a clean clone. The verdict is SIGNOFF PASS, with 30
+checks passed, four not applicable (rebuilt, levels, faults and record) and nothing pending. The
+figures here come from that run. The project's six own checks passed on the same layout, and the
+release run that followed (``signoff run --release``) gave SIGNOFF PASS with 31 checks passed.
+Release 1.0 keeps the layout of run r23, which r24 signed off again (SIGNOFF PASS with 29 checks
+passed, and 30 in its release run). Run r25 then rebuilt both layouts by one ``make signoff`` in a
+clean clone of commit db66d0f and signed them off again with the same verdicts and the same recorded
+figures, so db66d0f is the commit of both releases. The current layout is signed off by
+``make signoff`` with the configuration ``signoff/chimaera_ecc.toml`` on the timing ECO's variant
+``eco``.
 
 .. list-table:: Worst slack in sign-off, run r24
    :header-rows: 1

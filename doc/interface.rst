@@ -419,8 +419,10 @@ causes an access that you did not request:
   then acknowledged. The reset undid whatever the interrupted attempt had written, so the access takes
   effect once.
 * An access whose reg_req is still high when a reg_rst_n pulse ends is issued again after the reset. A
-  write may then be performed twice with the same data, which has the same effect as once, except that a
-  second CONTROL write is ignored while BIST is busy. A read has no side effect.
+  write may then be performed twice with the same data. This has the same effect as once, with two
+  exceptions. A second CONTROL write is ignored while BIST is busy. From release 1.1, a second write to
+  CODEWORDS or FAILURES clears the counter again, so status words counted between the two writes are
+  lost from it. A read has no side effect.
 * An access whose reg_req falls during a reset is either performed once or not at all, and is never
   acknowledged.
 

@@ -157,7 +157,12 @@ and the north strip run, and the rest is divided in three equal parts from west 
 register port, then the clocks, resets and test pins, where the clock tree is rooted, then the
 status port, beside the egress in the north-east.
 ``flow/pins.tcl`` derives the spans from the placed macros, and the flow's pin placer orders the pins
-within them after a first global placement.
+within them after a first global placement. Release 1.1's pins were placed that way. From release
+1.2 on, the block is a drop-in for release 1.1, so ``flow/pins_fixed.tcl`` places every pin as fixed
+where release 1.1 has it, from ``constraints/chimaera_ecc_pins.def``. ``scripts/write_pin_def.tcl``
+wrote that file from release 1.1's final database of run r25, with the die, rows, macros and pins.
+``flow/pins_fixed.tcl`` stops if the die, the rows, the ports or the supply taps differ from the
+file's, and sign-off's frozen table keeps ports, pins, pin order and outline against the same file.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -566,8 +571,8 @@ Flow
      - ``flow/supply_pins.tcl``
      - the ten supply taps
    * - ``PRE_IO_PLACEMENT_TCL``
-     - ``flow/pins.tcl``
-     - pin edges and spans
+     - ``flow/pins_fixed.tcl``
+     - every pin fixed from ``constraints/chimaera_ecc_pins.def``
    * - ``POST_GLOBAL_PLACE_TCL``
      - ``flow/post_global_place.tcl``, ``flow/port_flops.tcl``, ``flow/scan_stitch.tcl``,
        ``flow/scan_groups.tcl``
@@ -616,6 +621,8 @@ Run the targets of ``flow/Makefile`` from the project's root:
      - the GDS, the final netlist, parasitics and the flow's own report
    * - ``flow-eco``
      - the timing ECO on the routed layout, in the ``eco`` variant (see `ECO on the routed layout`_)
+   * - ``flow-function``
+     - a functional ECO on a final layout, in the ``function`` variant (see `Functional ECO`_)
    * - ``flow-check``
      - fails on an unconstrained endpoint or a constraint that matches nothing in any mode, an
        illegal placement, an unconnected supply pin, a miss of the floorplan targets or a broken or
@@ -792,9 +799,8 @@ The ECO stops with an error before routing if any wire is slanted as the router 
 the end on an unrouted net. A net that still breaks the antenna rule after four rounds gives only
 a warning.
 
-``make signoff`` runs ``flow-eco`` after ``flow-final`` and ``flow-check``, then the sign-off command
-on the ECO's layout (``-D flow_variant=eco``, with ``--record``) and the own checks of that layout.
-Both verdicts are printed before the target fails on either.
+``make signoff`` runs ``flow-eco`` after ``flow-final`` and ``flow-check``, then signs off the ECO's
+layout, the default flow variant of the sign-off configuration (see `Run time`_).
 
 On run r16 the ECO ran as variant r16eco_b, from r16's ``5_route.odb``. Its extraction of the input
 gave sign-off's figures exactly. The figures after the ECO come from ``flow/eco_extract.tcl`` on
@@ -840,44 +846,85 @@ The following was not run or not checked:
 * The figures of r17 come from its clock tree and global-route stages. No routed layout or sign-off
   of the flow as committed is given here.
 
-Functional ECO of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Functional ECO
+~~~~~~~~~~~~~~
 
-Release 1.1 lets a register write clear CODEWORDS and FAILURES (see the interface specification,
-section "Registers"). The change is made on release 1.0's final routed database and leaves
-release 1.0's RTL, bench, constraints and flow scripts as they are, so that ``make signoff`` still
-rebuilds release 1.0 first. ``make clear-tree`` copies the tree to ``build/clear/tree`` and applies
-the patches in ``eco/``, one for the RTL (``rtl/reg_file.sv``) and one for the bench, and
-``make clear-synth`` synthesizes the copy with release 1.0's synthesis settings. ``make flow-clear``
-then runs the ECO in the flow variant ``clear``:
+A functional ECO changes the next-state logic of a few registers on a signed-off final layout and
+leaves every other placed cell, the clock tree, the pins and the outline where they are. It runs in
+a flow variant of its own (``FUNCTION_VARIANT``, by default ``function``) and starts from the final
+database of another variant (``FUNCTION_SOURCE``, by default the timing ECO's results). You supply
+the new function as a synthesized netlist of the changed RTL (``FUNCTION_SYNTH``), made with the
+flow's synthesis settings, for example by ``make flow-synth`` in a second checkout. You name the
+changed registers by glob patterns on their names in that netlist (``FUNCTION_REGISTERS``, with
+``[[]`` for a literal bracket). The target stops if either is unset. With the new RTL synthesized in
+a checkout at ``../next`` and release 1.1's counters as the changed registers, the call is::
 
-#. ``flow/eco_cone.py`` reads the patched netlist and writes the fan-in cone of each changed
-   register (``u_reg_file.codewords`` and ``u_reg_file.failures``, 64 flops) back to register
-   outputs, passing through buffers as the floorplan's buffer removal does. The registers keep their
-   names from synthesis, so every cone input is found in the database by its register's name.
+   make flow-function FUNCTION_SYNTH=../next/build/flow/results/ihp-sg13g2/chimaera_ecc/base/1_2_yosys.v \
+     FUNCTION_REGISTERS='u_reg_file.codewords[[]* u_reg_file.failures[[]*'
+
+.. list-table:: Functional ECO targets
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``flow-function-start``
+     - copies the source's ``6_final.odb``, its constraints, its slow and fast SPEF and
+       ``scan_chains.txt`` into the variant as ``5_function_in``, with the new netlist, and writes
+       the cones (``cone.tcl``) with ``flow/eco_cone.py``
+   * - ``flow-function-edit``
+     - the edit (``flow/eco_function.tcl``), its extraction and one repair round on the extracted
+       parasitics (``flow/eco_function_repair.tcl``), which writes ``5_function_1``
+   * - ``flow-function``
+     - both, then the sizing rounds of the timing ECO, the extraction of the result, the final
+       report and the GDS
+
+``flow-function`` runs the later steps with ``ECO_VARIANT`` set to the function variant. If you run
+``flow-function-edit`` alone, set ``ECO_VARIANT=function`` too, because its steps read and write
+the variant that ``ECO_VARIANT`` names.
+
+The method has these steps:
+
+#. ``flow/eco_cone.py`` reads the new netlist and writes the fan-in cone of each changed register
+   back to register outputs, passing through buffers as the floorplan's buffer removal does. The
+   registers keep their names from synthesis, so every cone input is found in the database by its
+   register's name.
 #. ``flow/eco_function.tcl`` adds the cone's gates, moves each register's D pin onto its new cone,
    and removes every gate that then drives nothing, back to the registers. It places each new gate
-   where release 1.0's placer put the removed gates that fed the same registers (their mean, each
+   where the source's placer put the removed gates that fed the same registers (their mean, each
    weighted by the share of registers that both feed), and each gate that only other registers
-   drive (the address decode of the clearing write) at the mean of its drivers. It legalizes the
-   new gates with every other cell locked, repairs slew, load and fanout on their nets only (every
-   other net is held with its do-not-touch flag), repairs setup below release 1.0's worst slack,
-   and routes the changed nets incrementally as the timing ECO does.
+   drive at the mean of its drivers. It legalizes the new gates with every other cell locked,
+   repairs slew, load and fanout on their nets only (every other net is held with its do-not-touch
+   flag), repairs setup below the source's worst slack, and routes the changed nets incrementally
+   as the timing ECO does. Each removed gate is logged (FLW-0975).
 #. ``flow/eco_function_repair.tcl`` extracts that layout and repairs slew and load on the new
    gates' nets and setup through the new cones on the extracted parasitics, with buffering, and
    routes again.
 #. The sizing rounds of the timing ECO (``flow/eco_size.tcl``) then repair setup and hold on the
    extracted parasitics, and the final report and GDS follow.
 
-No flop is added or removed, and the counters' flops keep their scan chain positions, because only
-their D pins move. The global router's incremental mode did not route a net that was only connected
-again or whose cells moved in place, and it crashed on nets destroyed inside its session. The ECO
-therefore makes every changed net anew after the router's session has started.
+No flop is added or removed, and the changed registers keep their scan chain positions, because
+only their D pins move. The global router's incremental mode did not route a net that was only
+connected again or whose cells moved in place, and it crashed on nets destroyed inside its session.
+The ECO therefore makes every changed net anew after the router's session has started.
 
-The bounds in ``signoff/chimaera_ecc_clear.toml`` were derived from the patched netlist's cones
-before the ECO ran:
+In run r24 the placement estimate saw the new long nets at a third or less of their extracted load
+(0.46 pF extracted where it saw no miss), which is why a repair round on the extracted parasitics
+follows the edit. Sign off the result with a frozen
+table against the source's final database that keeps ports, pins, pin order, outline, clock tree
+and placement. Its exceptions are the removed gates, which ``scripts/clear_except.py`` writes from
+the edit's log (``5_function_edit.log`` in the variant's logs folder) between the two marker lines of the configuration, and any
+cell that the repairs size or move. Derive bounds on the cells added, resized and rerouted from the
+cones before the run and set them as goals.
 
-.. list-table:: Bounds of the functional ECO
+Release 1.1 was made this way on release 1.0's final database, in run r24 and again in run r25 at
+commit db66d0f. At that commit the target was ``flow-clear``, the variant was ``clear``, and the new
+netlist came from a synthesis of a patched copy of the tree. Release 1.1 lets a register write clear
+CODEWORDS and FAILURES (see the document "Chimaera-ECC interface", section "Registers"). The cones
+of its 64 changed flops held 310 gates with 78 inputs, all register outputs, against 194 gates and
+66 inputs in release 1.0's netlist. The address decode of the clearing write is the part that only
+other registers drive. These bounds were derived before the run:
+
+.. list-table:: Bounds of release 1.1's functional ECO
    :header-rows: 1
 
    * - Figure
@@ -898,22 +945,46 @@ before the ECO ran:
        that the sizing rounds may add. The factor is the one measured on the edit of trial r24a
        (932 nets rerouted for 398 changed), which ran before the bound was set
 
-The frozen table of that configuration keeps ports, pins, pin order, outline, clock tree and
-placement against release 1.0's final database. Its exceptions are the gates of the old cones that
-the ECO removes, which ``scripts/clear_except.py`` writes from the ECO's log.
+.. list-table:: Release 1.1's functional ECO, run r24, sign-off against release 1.0's final database
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Cells added / removed
+     - 331 (310 cone gates, 21 buffers) / 196 (194 gates of the old cones, 2 buffers)
+   * - Cells resized and moved
+     - 1, the ``u_egress.status_sent`` flop, sized up and moved by one site, listed as an exception
+   * - Nets rerouted
+     - 735
+   * - Setup at slow, func / capture (ns)
+     - +0.090 / +0.076 before, +0.090 / +0.043 after
+   * - Hold at fast, func / capture / shift (ns)
+     - +0.087 / +0.051 / +0.022 before, +0.088 / +0.064 / +0.020 after
+
+"Before" is release 1.0 as signed off again in r24. The edit read -3.702 ns of setup on its
+extraction, the repair round brought it to +0.090 ns, and the three sizing rounds found timing met
+and copied their input. The ECO took 51 minutes at 8 threads in r24 and 58 minutes in r25, where it
+ran beside release 1.0's sign-off. The run record
+"Functional ECO of release 1.1, run r24" gives the placements of the new gates that were tried
+before this one.
 
 Run time
 ~~~~~~~~
 
-``make signoff`` runs at 8 threads. It makes release 1.0 first: the flow, the placed-design checks
-and the timing ECO. ``scripts/signoff_releases.sh`` then signs off release 1.0 at 4 threads beside
-the functional ECO of release 1.1 at 8, and signs off release 1.1 after it. Release 1.1's own checks
-run beside its sign-off, since they read only its final layout. Each release ends with ``signoff run
---release`` in a folder of its own. Run r25 measured the whole target in one run from a clean
-checkout (run record "One make signoff of both releases from a clean checkout, run r25", section
-"Stage times").
+``make signoff`` runs at 8 threads and builds one layout. It runs the flow, the placed-design checks
+and the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with
+``--record`` and runs the own checks beside it, since they read only the final layout. The shift
+spacing check (``scripts/check_shift_spacing.py``) then reads sign-off's report, and ``signoff run
+--release`` follows in a folder of its own. Each step's log is kept in ``build/signoff_logs/``, and
+every verdict is printed before the target fails. This form has not been timed end to end.
 
-.. list-table:: Stage times of ``make signoff`` with both releases, run r25 (minutes)
+Releases 1.0 and 1.1 were signed off by the two-release form of the target at commit db66d0f. There
+it made release 1.0 first, then signed off release 1.0 at 4 threads beside the functional ECO of
+release 1.1 at 8, and signed off release 1.1 after it. Run r25 measured that target in one run from
+a clean checkout (run record "One make signoff of both releases from a clean checkout, run r25",
+section "Stage times").
+
+.. list-table:: Stage times of make signoff with both releases at db66d0f, run r25 (minutes)
    :header-rows: 1
 
    * - Stage
@@ -943,6 +1014,9 @@ checkout (run record "One make signoff of both releases from a clean checkout, r
 
 The whole target took 6 h 2 min, over the goal of about 5 hours. The two branches after the timing
 ECO ran side by side on 12 of the 15 cores, and each of their stages took 14 to 37% longer than in
-r24, where fewer runs shared the machine. Each release's ``--release`` run repeats every check of the
-sign-off before it. Running it beside that sign-off, at 4 threads each, would take about 50 minutes
-off release 1.0's branch; it was not tried.
+r24, where fewer runs shared the machine. The flow to GDS repeated the work of r22 and r23 and took
+about 1.5 times as long as in r22, as did the parts of the timing ECO that r22 had. The run record
+"Review of release 1.1, run time and weak drivers on run r25" puts this on the slower machine that
+r23 and r25 ran on, by elimination. At db66d0f, running each release run beside its sign-off at 4
+threads each was estimated to take about 50 minutes off release 1.0's branch. It was not tried, and
+main's target keeps the release run after the sign-off.

@@ -9,34 +9,48 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-**Status.** Both releases are signed off by one `make signoff` from a clean checkout: run r25, a
-fresh clone of db66d0f with `build/` empty, took 6 h 2 min at 8 threads. Release 1.0 gave SIGNOFF PASS
-with 29 checks passed (lock included), all six own checks passed, and `signoff run --release` gave
-SIGNOFF PASS with 30 passed. Release 1.1 adds the clearing of the two statistics counters by a
-register write, made by a functional ECO on release 1.0's routed layout. It gave SIGNOFF PASS with
-30 checks passed (frozen and goals included), all six own checks passed on its layout, and
-`signoff run --release` gave SIGNOFF PASS with 31 passed. Both layouts equal r23's and r24's record
-for record, but for the GDS dates, and `make handoff` built release 1.1's 22 views in r24.
+**Status.** The last signed-off release is 1.1. It was made together with release 1.0 by one
+`make signoff` at commit db66d0f in run r25, a fresh clone with `build/` empty, which took 6 h 2 min
+at 8 threads. Release 1.1 gave SIGNOFF PASS with 30 checks passed (frozen and goals included), all
+six own checks passed on its layout, and `signoff run --release` gave SIGNOFF PASS with 31 passed.
+The branch main now builds release 1.2, a new layout of release 1.1's function from the RTL that
+keeps release 1.1's die, macros and pins. Its clock tree is being rebuilt for lower power and
+insertion delay, and its layout is not yet signed off.
+
+On main, the layout of release 1.2 has so far reached placement.
 
 ## Releases
 
 | release | commit | layout | run | verdict |
 |---|---|---|---|---|
-| 1.0 | cff2cf2 | run r23, `make signoff` in a clean clone at 0cf0d76; the commits up to cff2cf2 change no flow stage, and r25's `make signoff` at db66d0f rebuilt the same layout | r23, signed off again in r24 and r25 | SIGNOFF PASS (r25: 29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
-| 1.1 | 73af1b3 (the ECO flow of 90a4ab2, with the frozen exception that its sign-off ran with) | functional ECO of run r24 on r23's final database, at 90a4ab2, made again by r25's `make signoff` | r24, r25 | SIGNOFF PASS (r25: 30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
+| 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
+| 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
+| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | none yet | layout not signed off |
 
-Release 1.0's layout is r23's. Its commit is named by hash; the repository carries no tag. Release 1.1
-changes only the function of CODEWORDS and FAILURES (the interface specification, section
-"Registers"): a write of any value clears the counter, and a status word sent in the same cycle is
-counted after the clear. Release 1.0's RTL, bench, constraints and flow scripts stay as they are, so
-`make signoff` rebuilds release 1.0 first, and the change is a patch in `eco/` applied to a copy of
-the tree (physical design, section "Functional ECO of release 1.1").
+A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
+no tag. Both signed-off releases come from the same commit and the same run. To rebuild them, clone
+the repository, run `git checkout db66d0f`, and run `make signoff NUM_CORES=8 THREADS=8` with
+`build/` empty. That target rebuilds release 1.0 from RTL to GDS, makes release 1.1 from it by the
+functional ECO of that commit's patches in `eco/`, and signs off both. The results repeat exactly
+only at 8 threads.
 
-### Functional ECO, bounds against results
+Note that the lock check runs only from a checkout beside the specification's folder, and that the
+specification's lock has since moved to release 1.1's testbench as folded into main. In such a
+checkout, the lock check of db66d0f therefore fails against that commit's bench, while everything
+else rebuilds and signs off as in r25.
 
-The bounds were derived from the patched netlist's cones before the run (physical design, section
-"Functional ECO of release 1.1") and stand as goals in `signoff/chimaera_ecc_clear.toml`. Figures
-are sign-off's frozen check on run r24 against r23's final database.
+Release 1.1 changes only the function of CODEWORDS and FAILURES (the document "Chimaera-ECC
+interface", section "Registers"). A write of any value clears the counter, and a status word sent in
+the same cycle is counted after the clear. At db66d0f that change was kept as patches applied to a
+copy of the tree, so that the commit still built release 1.0 first. From release 1.2 on, the change
+is part of the RTL and the bench, and `make signoff` builds one layout.
+
+### Functional ECO of release 1.1, bounds against results
+
+These bounds are those of commit db66d0f. They were derived from the cones of release 1.1's netlist
+before run r24 (the document "Physical design", section "Functional ECO"), and they stood as goals
+in that commit's sign-off configuration of release 1.1. Figures are sign-off's frozen check on run
+r24 against r23's final database, and r25 rebuilt the same layout.
 
 | figure | bound | measured (r24) |
 |---|---|---|
@@ -56,11 +70,13 @@ on the extracted parasitics 15 minutes, three sizing rounds that found timing me
 input 9 minutes, and the final report and GDS 7 minutes. The run record "Functional ECO of release
 1.1, run r24" gives the attempts that failed on the way.
 
-## Targets and results
+## Targets and signed-off results
 
-Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures
-in `runs/signoff.csv`). Release 1.1's figures come from run r24; release 1.0's from r23 and from its
-second sign-off in r24, which gave the same figures.
+These are the figures of the two signed-off releases. Figures name the run that made them (records
+in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Release 1.1's figures
+come from run r24, and release 1.0's from r23 and from its second sign-off in r24, which gave the
+same figures. Run r25 at db66d0f recorded the same sign-off figures for both. Release 1.2 has no
+figures yet.
 
 | target | required | release 1.1 (r24) | release 1.0 (r23) | source |
 |---|---|---|---|---|
@@ -93,20 +109,39 @@ second sign-off in r24, which gave the same figures.
 
 Nothing stands in `signoff/pending`. These points are not covered by sign-off or are thin:
 
-- One `make signoff` of both releases took 6 h 2 min in r25 (physical design, section "Run time"),
-  over the goal of about 5 hours. Release 1.0's side of `scripts/signoff_releases.sh` ran at
-  4 threads beside release 1.1's at 8, and each stage there took 14 to 37% longer than in r24.
-  Each release's `--release` run repeats every check of the sign-off before it; running the two
-  side by side would take about 50 minutes off, but was not tried.
-- Margins are thin: release 1.1's capture setup is +0.043 ns (release 1.0: +0.076 ns), its shift hold
+- The shift groups of releases 1.0 and 1.1 are clocked unevenly. In r25's sign-off figures their
+  mean clock arrivals at slow are 3.843, 3.790, 4.200 and 4.021 ns, 0.410 ns apart, so the smallest
+  spacing between two shift edges at the registers is 4.821 ns (group 2 to group 3) instead of
+  5 ns. Sign-off's shift timing is met, but `scripts/check_shift_spacing.py`, which allows 50 ps at
+  slow and at fast, fails on r25. `make signoff` now runs that check, so on main it fails until
+  release 1.2's clock tree meets it.
+- Margins of release 1.1 are thin: capture setup is +0.043 ns (release 1.0: +0.076 ns), shift hold
   +0.020 ns at fast (from `u_reg_if.request_wdata[4]` into `u_reg_file.iteration_limit[4]` in r23),
-  and its capture port skew 0.491 ns against 0.5 ns.
-- The placement estimate saw the ECO's long nets at a third or less of their extracted load (0.46 pF
-  extracted where it saw no miss), so a repair round on the extracted parasitics follows the edit.
-  The bounds of the ECO leave room for that round, but a larger change would need more rounds.
-- The flow to GDS and the timing ECO took 2 h 5 min and 83 min in r25, as in r23 (1 h 55 min and
-  79 min), against 2 h 26 min for the whole of r22's `make signoff`. The step from r22 to r23 is
-  therefore the committed flow, not a slow machine in r23, but its cause was not looked into.
+  and capture port skew 0.491 ns against 0.5 ns.
+- The worst func paths of release 1.1 keep `sg13g2_buf_1` drivers (run record "Review of release
+  1.1, run time and weak drivers on run r25"). `repair_design` builds them at placement as the
+  smallest buffer that meets the electrical limits, and no later step sizes a path whose slack is
+  above its margin. On release 1.1's final database with its extracted parasitics, sizing the 64
+  such buffers of the 100 worst func endpoints up to `sg13g2_buf_4` took the worst func setup at
+  slow from +0.090 to +0.141 ns. That was a timing what-if only: the cells were not legalized or
+  routed, and hold and capture mode were not compared. A sizing pass at a 0.3 ns margin in the first
+  later ECO round, or stronger fanout trees at placement, would need a full run and was not tried.
+- `make signoff` of both releases at db66d0f took 6 h 2 min in r25 (the document "Physical design",
+  section "Run time"), over the goal of about 5 hours. Release 1.0's sign-off ran at 4 threads
+  beside release 1.1's functional ECO at 8, and each stage there took 14 to 37% longer than in r24.
+  On main, `make signoff` builds one layout and has not yet been timed. Its `--release` run still
+  repeats every check of the sign-off before it, and a later ECO round that changes anything still
+  costs about 11 minutes, because the detailed router runs over the whole die.
+- `make signoff` grew from 2 h 26 min in run r22 to 3 h 56 min in run r23. The flow to GDS did the
+  same work in r22, r23 and r25 (the same databases, router iterations and repair counts) and took
+  about 1.5 times longer on the machine that r23 and r25 ran on. The timing ECO grew by that factor
+  and by the 25 to 26 minutes of its later rounds. The cause is put on the machine by elimination,
+  because r22's machine and stage times are not recorded. One clock tree stage of r25's flow run on
+  a machine of r22's kind would decide it, and it was not run.
+- The placement estimate saw the functional ECO's long nets at a third or less of their extracted
+  load (0.46 pF extracted where it saw no miss), so a repair round on the extracted parasitics
+  follows the edit. Release 1.1's bounds left room for that round, but a larger change would need
+  more rounds.
 - The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
@@ -121,23 +156,29 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from a checkout beside the specification's folder, so in the
   clean clones of r19 to r23 its lock check was not applicable. r25's clone stood there, and its
-  lock check passed for both releases.
+  lock check passed for both releases. The lock has since moved to the bench on main, so a rebuild
+  of db66d0f beside that folder fails it (see Releases above).
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from release 1.1's final database, the
-functional ECO's (`HANDOFF_RELEASE=1.0` takes release 1.0's, and `HANDOFF_RESULTS` names any other
-results folder), into `build/handoff/`, and none of them is committed: the GDS as signed off, an abstract LEF with the ten TopMetal2 taps as supply pins, Liberty
-models of func mode and SPEF at the slow, typical and fast corners, the netlist with and without
-supply pins, and each mode's SDC at each corner, listed with their sources and checksums in
-`MANIFEST.txt`. Each corner's model is written by an OpenROAD process of its own. The kit gives one
-extraction rule set, so the slow and fast SPEF are the nominal extraction with the capacitance scaled
-by 1.12 and 0.88, as sign-off scales it. On run r24, `make handoff` built release 1.1's 22 views in
-295 s (HANDOFF PASS), with the model timing runs reading sign-off's figures from release 1.1's
-report; on run r23, release 1.0's built in 205 s. How to integrate the block is in
-`doc/integration.rst`, with run r24's figures (collected by `SIGNOFF_NAME=chimaera_ecc_clear
-scripts/integration_figures.sh build clear`), and the hand-over excerpts of the timing and IR
-reports of run r24 are in `runs/handover/`.
+`make handoff` builds the views for chip integration from the timing ECO's final database
+(`HANDOFF_VARIANT`, by default `eco`, or any results folder named by `HANDOFF_RESULTS`) into
+`build/handoff/`, and none of them is committed. The views are the final GDS, an abstract LEF
+with the ten TopMetal2 taps as supply pins, Liberty models of func mode and SPEF at the slow, typical
+and fast corners, the netlist with and without supply pins, and each mode's SDC at each corner,
+listed with their sources and checksums in `MANIFEST.txt`. Each corner's model is written by an
+OpenROAD process of its own. The kit gives one extraction rule set, so the slow and fast SPEF are
+the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off scales it. On main
+the views are of release 1.2, whose layout is not signed off.
+
+At the time of release 1.1 the target took release 1.1's final database by default and release 1.0's
+with `HANDOFF_RELEASE=1.0`. On run r24, `make handoff` built release 1.1's 22 views in 295 s
+(HANDOFF PASS), with the model timing runs reading sign-off's figures from release 1.1's report. On
+run r23, release 1.0's built in 205 s. How to integrate the block is described in the document
+"Chimaera-ECC integration notes", with run r24's figures, which were collected then by
+`SIGNOFF_NAME=chimaera_ecc_clear scripts/integration_figures.sh build clear`. For the layout on main,
+`scripts/integration_figures.sh build` reads the variant `eco` and the sign-off `chimaera_ecc`. The
+hand-over excerpts of the timing and IR reports of run r24 are in `runs/handover/`.
 
 ## RTL freeze
 
@@ -153,33 +194,32 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-test, checks that the generated base matrix package and vectors match their
-generator, runs `signoff` on the lock, design, bench, mutants and coverage, runs the flow through
-placement with the project's checks of the placed design (constraints in every mode, placement,
-supply connections, floorplan targets and scan chains), and runs `signoff --early` on the placed
-database. Beside release 1.0's function checks it applies release 1.1's patches to a copy of the tree
-and runs `signoff` on that copy's lock, design and bench, so that the patches keep applying. It ends
-with a line `N passed, N failed`.
+generator, runs `signoff` on the lock, design, bench, mutants and coverage, runs the unit benches
+(`make units`), runs the flow through placement with the project's checks of the placed design
+(constraints in every mode, placement, supply connections, floorplan targets and scan chains), and
+runs `signoff --early` on the placed database. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
 | `make bench` | sign-off lock, design and bench checks on the RTL |
 | `make mutants`, `make coverage` | mutation and coverage checks of the bench |
-| `make units` | unit benches of the array, BCH and infrastructure units |
+| `make units` | unit benches of the array, BCH and infrastructure units, the register port among them |
 | `make selftest`, `make vectors` | reference model self-test, and regeneration of `tests/cases/` |
 | `make place`, `make cts` | flow through placement, and through the clock tree with its repair |
 | `make flow-final` | flow to the GDS, the final netlist and its parasitics |
-| `make flow-eco` | timing ECO on the routed database, in the flow variant `eco` (release 1.0) |
-| `make clear-tree`, `make clear-synth` | copy of the tree with release 1.1's patches from `eco/` in `build/clear/tree`, and its synthesis |
-| `make clear-bench` | sign-off lock, design and bench checks of release 1.1's patched copy |
-| `make flow-clear` | functional ECO of release 1.1 on release 1.0's final database, in the flow variant `clear` |
-| `make handoff` | hand-off views of release 1.1 (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC) into `build/handoff/`; `HANDOFF_RELEASE=1.0` for release 1.0 |
+| `make flow-eco` | timing ECO on the routed database, in the flow variant `eco` |
+| `make flow-function` | functional ECO on a final database, in the flow variant `function` (`FUNCTION_SYNTH` and `FUNCTION_REGISTERS` must be set, see the document "Physical design", section "Functional ECO") |
+| `make handoff` | hand-off views of the timing ECO's final database (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC) into `build/handoff/` |
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
-| `make signoff` | release 1.0's flow from a clean checkout with the placed-design checks and the timing ECO, then release 1.0 signed off beside release 1.1's functional ECO, then release 1.1 signed off: for each release `signoff run --record`, the own checks and `signoff run --release` (`scripts/signoff_releases.sh`, logs in `build/signoff_logs/`) |
+| `make signoff` | from a clean checkout, the flow with the placed-design checks and the timing ECO, then `signoff run --record` on that layout with the own checks beside it, the shift spacing check on sign-off's report and `signoff run --release` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
 
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
-`build/` holds every result and is never committed; link it to a scratch disk if you like. Give a
-sign-off run on another flow variant `-D flow_variant=NAME`.
+Every pin is fixed where release 1.1 has it, from `constraints/chimaera_ecc_pins.def`, which
+`scripts/write_pin_def.tcl` wrote from release 1.1's final database of run r25, and sign-off's frozen
+check keeps ports, pins, pin order and outline against that file. `build/` holds every result and is
+never committed. You can link it to a scratch disk. Give a sign-off run on another flow variant
+`-D flow_variant=NAME`.
 
 ## Own checks
 
@@ -195,6 +235,9 @@ does not measure, and each has been seen to fail on a bad input:
 | hold-buffer area | `scripts/check_hold_buffers.tcl` | under 10% of cell area |
 | TopMetal2 spacing of wide lines (TM2.bR) | `scripts/check_tm2_spacing.py` | 5 um over runs of 50 um |
 | floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points |
+
+`make signoff` also runs `scripts/check_shift_spacing.py` on sign-off's report. It fails if the four
+shift groups' mean clock arrivals lie more than 50 ps apart at the slow or the fast corner.
 
 No SDC of this design limits clock slew (`set_max_transition -clock_path`), so there is no own
 check of clock-tree slew. Sign-off's clocks check holds every clock pin to 150 ps at the typical
@@ -217,10 +260,9 @@ fails if a tool is not found.
 | `model/` | reference model, base matrix search and vector generator |
 | `tests/cases/` | vectors generated by `model/gen_cases.py` |
 | `tb/` | self-checking testbench; `tb/unit/` unit benches; `tb/gate/` gate-level benches of the own checks |
-| `constraints/` | SDC for the modes func, shift, capture and bist, and `flow.sdc` for the flow |
-| `flow/` | ORFS configuration and hooks (floorplan, pins, power grid, scan, clock tree, routing, ECO) |
-| `signoff/` | sign-off configurations of release 1.0 (`chimaera_ecc.toml`) and release 1.1 (`chimaera_ecc_clear.toml`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
-| `eco/` | release 1.1's changes to the RTL and the bench, as patches that `make clear-tree` applies to a copy |
+| `constraints/` | SDC for the modes func, shift, capture and bist, `flow.sdc` for the flow, and `chimaera_ecc_pins.def` with release 1.1's die, rows, macros and pins |
+| `flow/` | ORFS configuration and hooks (floorplan, pins, power grid, scan, clock tree, routing, timing and functional ECO) |
+| `signoff/` | sign-off configuration (`chimaera_ecc.toml`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
 | `doc/` | specification, interface, integration notes, physical design and design review |
 | `runs/` | run table, run records, layout picture, sign-off figures and the hand-over excerpts (`runs/handover/`) |
-| `scripts/` | CI checks, the placed-design checks and the own checks |
+| `scripts/` | CI checks, the placed-design checks, the own checks and the sign-off script |
