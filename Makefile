@@ -65,5 +65,12 @@ signoff: flow-final flow-check
 own-checks:
 	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh
 
+# Clock network power and insertion delay by part, from a sign-off output folder
+BREAKDOWN_OUT ?= build/clock_breakdown
+.PHONY: clock-breakdown
+clock-breakdown:
+	@test -n "$(BREAKDOWN_SIGNOFF)" || { echo "Set BREAKDOWN_SIGNOFF to a sign-off output folder"; exit 1; }
+	python3 scripts/clock_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --checkout $(CURDIR) --out $(BREAKDOWN_OUT) --threads 4
+
 clean:
 	rm -rf build/flow build/signoff build/bench
