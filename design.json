@@ -11,7 +11,6 @@
     "rtl/chimaera_ecc.sv",
     "rtl/circulant_rotator.sv",
     "rtl/clock_gate.sv",
-    "rtl/clock_mux.sv",
     "rtl/clock_or.sv",
     "rtl/decode_ctrl.sv",
     "rtl/egress.sv",

@@ -11,11 +11,10 @@ set_case_analysis 1 [get_ports reg_rst_n]
 # The tester stops reg_clk while shifting
 set_case_analysis 0 [get_ports reg_clk]
 
-# Keep core_clk out of the group clocks. scan_en holds the core_clk gates closed and test_mode
-# selects the test clock, but the timer's clock network follows neither the latch in the gate nor
-# the mux select, and would put core_clk on every flop beside its shift clock.
+# Keep core_clk out of the group clocks. test_mode and scan_en hold the core_clk gates closed, but
+# the timer's clock network does not follow the latch in the gate, and would put core_clk on every
+# flop beside its shift clock.
 set_disable_timing -from CLK -to GCLK [get_cells {u_scan_clock.gen_group*.u_core_gate.u_cell}]
-set_disable_timing -from A0 -to X [get_cells {u_scan_clock.gen_group*.u_select.u_cell}]
 
 source /opt/signoff/sdc.tcl
 

@@ -4,7 +4,8 @@ Chimaera-ECC design review
 The plan was reviewed against the requirements before design work began (DR-1 to DR-10). A second
 review of the decoding rules and the register crossing (R2-1 to R2-4) led to changes in the RTL. The
 architecture changes made after the first review were reviewed once the first routed layout, run r16,
-existed (DR-11 and DR-12). Runs named in the last column are the testbench runs of the document "Chimaera-ECC
+existed (DR-11 and DR-12), and the clock structure of release 1.2 before its first layout run
+(DR-13). Runs named in the last column are the testbench runs of the document "Chimaera-ECC
 interface", section "Bench runs". Unit benches are those that ``tb/unit/run_units.sh`` runs.
 
 .. list-table::
@@ -169,3 +170,25 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
        from each core edge) and no edge pair.
      - The own IR check at 1.25 times the functional peak and at shift power on the final layout, and
        DRC with no TopVia1 marker.
+   * - DR-13
+     - Release 1.2 takes out the group clock muxes (physical design, section "Clock tree of release
+       1.2"). Each group clock is the OR of core_clk (or reg_clk) through a gate open unless test_mode
+       and scan_en are both high, and its shift clock through a gate open only while both are high. A
+       gate enable that changed while its clock was high, or both gates open at once, would give a
+       group an extra or a short edge. In func and bist mode test_mode is low, so the functional gate
+       stays open and the shift gate closed whatever scan_en does. In capture mode scan_en is low, so
+       the same holds. The gates are the kit's latch-based sg13g2_slgcp_1, which take an enable change
+       only while their clock is low. scan_en changes only while core_clk and reg_clk are stopped low,
+       and the divider holds every shift clock low while scan_en is low, so at each scan_en change both
+       inputs of the OR gate are low and stay so until the gate that opens gets its next rising edge.
+       test_mode changes only while both resets are asserted. A test_mode change with scan_en low leaves
+       both gates as they were, and one with scan_en high happens while the clocks are stopped low.
+     - high
+     - The RTL change above. A group clock equals release 1.1's at every input: with test_mode low it is
+       core_clk (release 1.1's mux input A0), and with test_mode high it is release 1.1's OR gate
+       output.
+     - The scan clock unit bench counts every group clock's edges in functional mode with scan_en high
+       and scan_clk running, across test_mode changes with the clocks stopped low, and across scan_en
+       changes with scan_clk stopped at either level. It fails on a copy whose functional gates ignore
+       test_mode (5 errors). The gate-level scan shift run through every chain and the sign-off bench
+       and gate-level runs cover the modes on the netlists.

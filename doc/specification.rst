@@ -431,7 +431,7 @@ Every unit is one module in one file. The table gives the job and the pipeline o
        macro
      - compare two edges after the macro read
    * - wrappers
-     - ``sram_2p_256x32``, ``clock_gate``, ``clock_mux``, ``clock_or``, ``sync_2ff``, ``reset_sync``,
+     - ``sram_2p_256x32``, ``clock_gate``, ``clock_or``, ``sync_2ff``, ``reset_sync``,
        ``scan_clock``
      -
    * - packages
@@ -617,10 +617,11 @@ and shift_clk3 a falling-edge flop fed by shift_clk2. The divider is held in res
 low, while scan_en is low. The stagger of 5 ns between groups limits peak shift current, and it is
 exactly a quarter of the shift period, so the four group trees must have equal insertion delay.
 
-scan_en never switches a clock. Each group has its own clock muxes for core_clk and reg_clk, selected by
-test_mode alone. In test mode a group clock is the OR of two gated clocks: core_clk (or reg_clk) through
-a gate that is open while scan_en is low, and the group's shift clock through a gate that is open while
-scan_en is high. The SRAM clocks stay on the core_clk root, and the SRAM wrapper holds MEN and BIST_MEN
+scan_en switches no clock outside test mode. A group clock is the OR of two gated clocks: core_clk (or
+reg_clk) through a gate that is open unless test_mode and scan_en are both high, and the group's shift
+clock through a gate that is open only while both are high. In func and bist mode a group clock is
+therefore core_clk (or reg_clk) whatever scan_en does, and capture mode takes the same gate and OR gate
+as func mode. The SRAM clocks stay on the core_clk root, and the SRAM wrapper holds MEN and BIST_MEN
 low while scan_en is high.
 
 The tester stops core_clk and reg_clk low before it changes scan_en, and scan_clk may stop at either

@@ -65,10 +65,12 @@ ECO_SLEW_MARGIN ?= 20
 # 0.075 ns at slow. Two stages sit in the middle of that window.
 ECO_REG_SHIFT_OFFSET ?= 0.18
 ECO_CAP_MARGIN ?= 20
-# Margins of the second round (flow/eco_size.tcl), which repairs on extracted parasitics. Setup
-# keeps a little for the wires of resized cells' pins, and hold covers the placement estimate of the
-# nets of its new buffers.
-ECO_SIZE_SETUP_MARGIN ?= 0.05
+# Margins of the later rounds (flow/eco_size.tcl), which repair on extracted parasitics. A round
+# sizes up whenever setup is under its margin, so that the worst paths lose the sg13g2_buf_1
+# fanout buffers that the earlier repairs leave wherever slack is positive (run record "Review of
+# release 1.1, run time and weak drivers on run r25"), and sign-off's setup slack reaches the 0.1 ns
+# that release 1.2 targets. Hold covers the placement estimate of the nets of its new buffers.
+ECO_SIZE_SETUP_MARGIN ?= 0.15
 ECO_SIZE_HOLD_MARGIN ?= 0.03
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88

@@ -32,16 +32,16 @@ proc delay_clock_branch {driver prefix {master sg13g2_buf_16}} {
   return $buffer
 }
 
-# Return a clock mux instance by name
-proc clock_mux {name} {
+# Return a group clock cell by name
+proc group_clock_cell {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 981 "No clock mux $name."
+    utl::error FLW 981 "No group clock cell $name."
   }
   return $inst
 }
 
-# Return the register port flops, below the register port clock mux
+# Return the register port flops, below the register port's OR gate
 proc reg_branch_flops {} {
   set flops {}
   foreach inst [dict get [scan_flops_by_group [ord::get_db_block]] 3] {
@@ -52,7 +52,7 @@ proc reg_branch_flops {} {
   return $flops
 }
 
-proc branch_insertion {flops clock mux_pin} {
+proc branch_insertion {flops clock root_pin} {
   set sum 0.0
   set count 0
   foreach inst $flops {
@@ -63,7 +63,7 @@ proc branch_insertion {flops clock mux_pin} {
     }
   }
   if {$count == 0} {
-    utl::error FLW 985 "No $clock arrival at the flops below $mux_pin."
+    utl::error FLW 985 "No $clock arrival at the flops below $root_pin."
   }
-  return [expr {$sum / $count - [clock_arrival $mux_pin $clock]}]
+  return [expr {$sum / $count - [clock_arrival $root_pin $clock]}]
 }

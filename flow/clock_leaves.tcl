@@ -1,8 +1,9 @@
 # Clock net split
 
-# Split clock nets wider than 200 um, with sinks counted as far beyond 120 um and tree buffers
-# beyond 300 um. The tree builder stops dividing a region at eight sinks however far apart they are,
-# which left leaf nets up to 1,000 um across that missed the clock slew limit.
+# Split clock nets that drive a clock pin and are wider than 200 um, with sinks counted as far beyond
+# 120 um and tree buffers beyond 300 um. The tree builder stops dividing a region at eight sinks
+# however far apart they are, which left leaf nets up to 1,000 um across that missed the clock slew
+# limit.
 set ::clock_split_fanout 8
 set ::clock_split_leaf [expr {round(200.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set ::clock_split_span [expr {round(120.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -119,7 +120,11 @@ proc clock_split_net {net} {
     return
   }
 
-  # Buffer each far group of a wide net at its centre (sinks beyond 120 um, buffers beyond 300 um)
+  # Buffer each far group of a wide net at its centre (sinks beyond 120 um, buffers beyond 300 um).
+  # A net of the tree builder's trunks, which drives buffers only, keeps its own buffer spacing.
+  if {![llength $sinks]} {
+    return
+  }
   lassign [clock_split_point $driver] driver_x driver_y
   set xs [concat $driver_x [lmap load $loads {lindex $load 1}]]
   set ys [concat $driver_y [lmap load $loads {lindex $load 2}]]

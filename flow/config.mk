@@ -77,12 +77,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the constraints are read again with the tree built, because the port budgets follow the tree.
 # The tree's wires keep the default width and spacing. With the doubled rule the global route of
 # the built tree did not converge at the pin channels' mouths. CTS_ARGS replaces the flow's own
-# arguments, so the cluster size, diameter and buffer distance are repeated here.
+# arguments, so the cluster size, diameter and buffer distance are repeated here. The leaves are
+# sg13g2_buf_4 and the trunks get a buffer every 600 um, where the wire adds about 10 ps to a
+# stage of 100 to 140 ps (physical design, section "Clock tree of release 1.2"). Dummy loads are
+# left out, because they spent 2.9 mW on evening out leaf delays.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 600
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -apply_ndr none
+  -sink_clustering_max_diameter 60 -distance_between_buffers 600 -apply_ndr none \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+export PRE_CTS_TCL = $(FLOW_DIR)/macro_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc

@@ -42,15 +42,15 @@ read_extracted
 set misses 0
 foreach mode {func capture} {
   report_mode $mode "Before this round"
-  if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
+  if {[worst_slack -max] < $::env(ECO_SIZE_SETUP_MARGIN) || [worst_slack -min] < 0.0} {
     incr misses
   }
 }
 step_done "Reading the layout and its parasitics"
 
-# A layout that meets setup and hold in both modes is written as it is
+# A layout that meets setup with the margin and hold in both modes is written as it is
 if {!$misses} {
-  utl::info FLW 983 "Setup and hold are met in both modes; $::env(ECO_SIZE_IN) is written unchanged."
+  utl::info FLW 983 "Setup with its margin and hold are met in both modes; $::env(ECO_SIZE_IN) is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
   exit

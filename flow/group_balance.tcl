@@ -27,28 +27,23 @@ utl::info FLW 982 [format "Scan group means at slow as built: %s ns, spread %.3f
   [join [lmap mean $means {format %.3f $mean}] " "] \
   [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 
-# Add a buffer at a time to every group more than 60 ps behind the latest, and measure again. The
-# four shift clocks are only 5 ns apart, and the tree builder balances each group on its own.
+# Delay every group that is behind the latest one by more than half a stage, one sg13g2_buf_4 stage
+# at a time, measuring each stage as it is added. The four shift clocks are only 5 ns apart, and the
+# tree builder balances each group on its own. The target stays the latest group's mean as built, so
+# that no group is pushed past it by more than half a stage.
+set target [tcl::mathfunc::max {*}$means]
 set stages {0 0 0 0}
-set ends {}
 for {set group 0} {$group < 4} {incr group} {
-  lappend ends [clock_mux "u_scan_clock.gen_group\\\[$group\\\].u_select.u_cell"]
-}
-for {set pass 0} {$pass < 20} {incr pass} {
-  set latest [tcl::mathfunc::max {*}$means]
-  set added 0
-  for {set group 0} {$group < 4} {incr group} {
-    if {$latest - [lindex $means $group] > 0.06} {
-      lset ends $group [delay_clock_branch [lindex $ends $group] "clk_group$group"]
-      lset stages $group [expr {[lindex $stages $group] + 1}]
-      incr added
-    }
+  set end [group_clock_cell "u_scan_clock.gen_group\\\[$group\\\].u_merge.u_cell"]
+  set step 0.08
+  while {$target - [lindex $means $group] > $step / 2 && [lindex $stages $group] < 20} {
+    set before [lindex $means $group]
+    set end [delay_clock_branch $end "clk_group$group" sg13g2_buf_4]
+    lset stages $group [expr {[lindex $stages $group] + 1}]
+    estimate_parasitics -placement
+    set means [group_clock_means]
+    set step [expr {max(0.02, [lindex $means $group] - $before)}]
   }
-  if {!$added} {
-    break
-  }
-  estimate_parasitics -placement
-  set means [group_clock_means]
 }
 utl::info FLW 983 "Scan group delay buffers: [join $stages " "]."
 utl::info FLW 984 [format "Scan group means at slow balanced: %s ns, spread %.3f ns." \

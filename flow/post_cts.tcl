@@ -6,25 +6,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Drive the wire from each scan clock merge gate to its clock mux with a strong buffer. The gates
-# are placed near the shift clock divider and the muxes near their trees, and in run r17 group 3's
-# sg13g2_or2_1 took 1.04 ns into 219 fF in shift mode, against 0.33 ns for the register port's,
-# which func-mode timing never sees.
-source [file join [file dirname [info script]] clock_branches.tcl]
-foreach merge {gen_group\\\[0\\\].u_merge gen_group\\\[1\\\].u_merge gen_group\\\[2\\\].u_merge gen_group\\\[3\\\].u_merge u_reg_merge} {
-  delay_clock_branch [clock_mux "u_scan_clock.$merge.u_cell"] clk_merge sg13g2_buf_16
-}
-estimate_parasitics -placement
-
-# Clock the registers equally in capture and func mode
-source [file join [file dirname [info script]] capture_balance.tcl]
-
-# Split the sparse leaves, balance the scan groups and the register port branch, clock the macros
-# ahead of the registers' new mean, then split the nets that the macro advance lengthened
+# Split the sparse leaves, balance the scan groups and the register port branch, give the macros a
+# tree of their own ahead of the registers' new mean, then split the nets that the balance lengthened
 source [file join [file dirname [info script]] clock_leaves.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] group_balance.tcl]
-source [file join [file dirname [info script]] clock_advance.tcl]
+source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 detailed_placement
 estimate_parasitics -placement

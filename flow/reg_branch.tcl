@@ -23,19 +23,19 @@ if {![llength $group3_ports] || ![llength $reg_flops]} {
   utl::error FLW 988 "Found [llength $group3_ports] port registers of group 3 and [llength $reg_flops] register port flops."
 }
 
-# Measure the gap below the two muxes. Sign-off's port skew compares the register port's flops with
+# Measure the gap below the two OR gates. Sign-off's port skew compares the register port's flops with
 # group 3's port registers, which sit at the far ends of group 3's branch, not at its mean.
-set group3_mux "u_scan_clock.gen_group\\\[3\\\].u_select.u_cell/X"
-set reg_mux "u_scan_clock.u_reg_select.u_cell/X"
-set group3_insertion [branch_insertion $group3_ports core_clk $group3_mux]
-set reg_insertion [branch_insertion $reg_flops reg_clk $reg_mux]
+set group3_root "u_scan_clock.gen_group\\\[3\\\].u_merge.u_cell/X"
+set reg_root "u_scan_clock.u_reg_merge.u_cell/X"
+set group3_insertion [branch_insertion $group3_ports core_clk $group3_root]
+set reg_insertion [branch_insertion $reg_flops reg_clk $reg_root]
 set gap [expr {$group3_insertion - $reg_insertion}]
-utl::info FLW 986 [format "Insertion below the mux at slow: group 3's %d port registers %.3f ns, register port's %d flops %.3f ns." \
+utl::info FLW 986 [format "Insertion below the OR gate at slow: group 3's %d port registers %.3f ns, register port's %d flops %.3f ns." \
   [llength $group3_ports] $group3_insertion [llength $reg_flops] $reg_insertion]
 
 # Extend the branch's delay chain, if any, from its end. Each stage's delay is measured as it is
 # added, so the loop needs no parasitics for the new nets.
-set start [clock_mux u_scan_clock.u_reg_select.u_cell]
+set start [group_clock_cell u_scan_clock.u_reg_merge.u_cell]
 while {1} {
   set loads [lsearch -all -inline -not -exact [[[$start findITerm X] getNet] getITerms] [$start findITerm X]]
   if {[llength $loads] != 1} break

@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] scan_groups.tcl]
 source [file join [file dirname [info script]] clock_branches.tcl]
 
-# Return the last stage of the register port branch's delay chain, or its mux
+# Return the last stage of the register port branch's delay chain, or its OR gate
 proc reg_shift_chain_end {} {
-  set end [clock_mux u_scan_clock.u_reg_select.u_cell]
+  set end [group_clock_cell u_scan_clock.u_reg_merge.u_cell]
   while {1} {
     set output [$end findITerm X]
     set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]

@@ -1,6 +1,6 @@
 # Scan groups of the flip-flops
 
-# Return the scan group that clocks a net: the group clock mux found by walking back through
+# Return the scan group that clocks a net: the group's OR gate found by walking back through
 # clock gates and buffers, group 3 for the register port's clock, or -1 for any other root
 proc scan_group_of_net {net} {
   global scan_group_cache scan_root_cache
@@ -22,11 +22,11 @@ proc scan_group_of_net {net} {
     }
     set inst [$driver getInst]
     set name [$inst getName]
-    if {[regexp {^u_scan_clock\.gen_group\\?\[(\d)\\?\]\.u_select\.} $name -> group]} {
+    if {[regexp {^u_scan_clock\.gen_group\\?\[(\d)\\?\]\.u_merge\.} $name -> group]} {
       set root core
       break
     }
-    if {[regexp {^u_scan_clock\.u_reg_select\.} $name]} {
+    if {[regexp {^u_scan_clock\.u_reg_merge\.} $name]} {
       set group 3
       set root reg
       break

@@ -144,3 +144,31 @@ reason = "bits 11:8 of the status word are zero in every status word, as the int
 what = "unread_input"
 names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a bit above bit 5 (threshold 2:0, limit 5:0, CONTROL bit 0), and writes to unimplemented bits are ignored, as the interface specification's register map says"
+
+# clock tree targets of release 1.2 (physical design, section "Clock tree of release 1.2")
+[[goal]]
+figure = "clock_power_mw"
+max = 45.0
+
+[[goal]]
+figure = "power_mw"
+max = 110
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+max = 3.5
+
+[[goal]]
+figure = "capture_against_func_arrival_slow_ns"
+value = "clock_arrival_core_clk_capture_slow_1p08V_125C_ns - clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+min = -0.2
+max = 0.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
+
+# release 1.1's cell area (run r25)
+[[goal]]
+figure = "cell_area_um2"
+max = 1179135

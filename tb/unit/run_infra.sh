@@ -39,17 +39,16 @@ vflags=(-Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL "$here/pdk_models
 declare -A parts=(
   [sram_2p_256x32]="sram_2p_256x32"
   [clock_gate]="clock_gate"
-  [clock_mux]="clock_mux"
   [clock_or]="clock_or"
   [sync_2ff]="sync_2ff"
   [reset_sync]="reset_sync"
-  [scan_clock]="scan_clock clock_gate clock_or clock_mux"
+  [scan_clock]="scan_clock clock_gate clock_or"
   [reg_if]="reg_if sync_2ff"
   [reg_file]="reg_file sync_2ff"
   [mbist]="mbist"
   [mbist_pair]="mbist_pair clock_gate"
 )
-for top in sram_2p_256x32 clock_gate clock_mux clock_or sync_2ff reset_sync scan_clock reg_if reg_file mbist mbist_pair; do
+for top in sram_2p_256x32 clock_gate clock_or sync_2ff reset_sync scan_clock reg_if reg_file mbist mbist_pair; do
   files=()
   for part in ${parts[$top]}; do
     files+=("$rtl/$part.sv")
@@ -128,11 +127,11 @@ run() {
   fi
 }
 
-build wrappers_tb "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clock_or.sv" \
+build wrappers_tb "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_or.sv" \
   "$rtl/clock_gate.sv" "$rtl/sram_2p_256x32.sv"
 run pass wrappers_tb basic
 
-build scan_clock_tb "$rtl/scan_clock.sv" "$rtl/clock_gate.sv" "$rtl/clock_or.sv" "$rtl/clock_mux.sv"
+build scan_clock_tb "$rtl/scan_clock.sv" "$rtl/clock_gate.sv" "$rtl/clock_or.sv"
 run pass scan_clock_tb edges
 run fail:'group 0 saw 0 edges' scan_clock_tb core_stopped_high +core_stopped_high
 

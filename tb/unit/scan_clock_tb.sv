@@ -137,6 +137,13 @@ module scan_clock_tb;
     expect_edges(0, 0, phase);
   endtask
 
+  task automatic change_test_mode(input bit value, input string phase);
+    clear_counts();
+    #7 test_mode = value;
+    #7;
+    expect_edges(0, 0, phase);
+  endtask
+
   initial begin
     // Functional mode follows core_clk and reg_clk
     $display("scan_clock_tb: functional mode");
@@ -144,8 +151,22 @@ module scan_clock_tb;
     run_functional(40);
     expect_edges(40, 14, "functional");
 
+    // scan_en and scan_clk leave the group clocks alone while test_mode is low
+    $display("scan_clock_tb: functional mode with scan_en high");
+    change_scan_en(1'b1, "scan_en rise in functional mode");
+    clear_counts();
+    fork
+      run_functional(40);
+      repeat (28) begin
+        #5 scan_clk = 1'b1;
+        #5 scan_clk = 1'b0;
+      end
+    join
+    expect_edges(40, 14, "functional with scan_en high");
+    change_scan_en(1'b0, "scan_en fall in functional mode");
+
     // Scan_clk alone gives nothing while scan_en is low
-    test_mode = 1'b1;
+    change_test_mode(1'b1, "test_mode rise");
     clear_counts();
     repeat (8) begin
       #5 scan_clk = 1'b1;
@@ -203,6 +224,12 @@ module scan_clock_tb;
     join
     expect_edges(6, 6, "shift with core_clk running");
     change_scan_en(1'b0, "scan_en fall");
+
+    // Back to functional mode with the clocks stopped low
+    change_test_mode(1'b0, "test_mode fall");
+    clear_counts();
+    run_functional(20);
+    expect_edges(20, 7, "functional after test mode");
 
     if (errors == 0) begin
       $display("scan_clock_tb: PASS");

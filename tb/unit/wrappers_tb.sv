@@ -41,19 +41,10 @@ module wrappers_tb;
   // Clock cells
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
-  logic select = 1'b0;
   logic enable = 1'b0;
   logic test_enable = 1'b0;
-  logic mux_out;
   logic or_out;
   logic gated;
-
-  clock_mux u_mux (
-    .clk0    (clk_a),
-    .clk1    (clk_b),
-    .select  (select),
-    .clk_out (mux_out)
-  );
 
   clock_or u_or (
     .clk_a   (clk_a),
@@ -173,12 +164,10 @@ module wrappers_tb;
     check(!reset_out, "synchronizer still in reset after the bypass");
 
     $display("wrappers_tb: clock cells");
-    for (int pattern = 0; pattern < 8; pattern++) begin
+    for (int pattern = 0; pattern < 4; pattern++) begin
       clk_a = pattern[0];
       clk_b = pattern[1];
-      select = pattern[2];
       #0.1;
-      check(mux_out == (select ? clk_b : clk_a), "clock_mux");
       check(or_out == (clk_a | clk_b), "clock_or");
     end
 
