@@ -354,7 +354,7 @@ Clock plan
        ``core_clk`` 7.0 ns for the macros only
    * - ``capture``
      - 1, 0
-     - ``core_clk`` 7.0 ns, ``reg_clk`` 20 ns, through the test side of the group clock muxes
+     - ``core_clk`` 7.0 ns, ``reg_clk`` 20 ns, through the same gates and OR gates as in ``func``
    * - ``bist``
      - 0, 0
      - as ``func``
@@ -373,6 +373,235 @@ buffers a level, and the registers' mean insertion delay at the slow corner was 
 3.8 ns at 200 um. The tree's wires keep the default width and spacing, because the global route of
 a tree with doubled spacing on its upper levels did not converge (two overflows left at the east
 column's middle channel after three rounds of 30 iterations).
+
+Clock tree of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's function, outline and pins and rebuilds the clock tree. The run
+record "Clock network breakdown of release 1.1, run r25" measured release 1.1's tree from its final
+database with sign-off's parasitics and workload. The clock network took 64.8 mW of 127.0 mW, and
+``core_clk`` reached the registers 5.010 ns after the clock pin at slow (4.452 to 6.057 ns). The
+plan below takes each part of that power and delay, names its cause and the change, and gives the
+gain expected before the first run. The trial trees named t1 to t5 are the tree builder alone,
+without the flow's later steps, on the placement of commit 9dfb8d5 (run r26), measured at slow with
+the flow's estimated parasitics and a default activity. They compare settings, and their absolute
+figures are not sign-off's.
+
+.. list-table:: Clock power of release 1.1 by part, and the plan (run r25, typical corner, mW)
+   :header-rows: 1
+   :widths: 18 8 32 30 12
+
+   * - Part
+     - Power
+     - Cause
+     - Change
+     - Expected
+   * - Leaf buffers (1,198)
+     - 25.0
+     - The tree builder was given no buffer list and took ``sg13g2_buf_16``, its strongest buffer,
+       for every level. A leaf drives 5.95 sinks through 15 fF of wire and 21 fF of pins, which a
+       fifth of that drive serves.
+     - ``sg13g2_buf_4`` as the leaf buffer, a list of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` for the
+       tree, ``sg13g2_buf_16`` at the root.
+     - about 7 (t1: the tree's power at slow fell by 26% with this alone)
+   * - Group trees (329)
+     - 15.4
+     - Four trees, one a scan group, each span the core from its mux. A buffer every 200 um gave
+       6.9 buffers a path. Half the power is wire switching.
+     - A buffer every 600 um. A ``sg13g2_buf_16`` driving 600 um of Metal3 to Metal5 adds about
+       10 ps of wire delay, against 100 to 140 ps for the stage it saves.
+     - about 11 (t4 used 897 ``sg13g2_buf_16`` against t1's 1,161)
+   * - Clock net split (655)
+     - 8.4
+     - The split buffers every clock net wider than 200 um, tree nets included. Its buffers drive
+       1.55 loads on average and only 0.48 sinks, so most of them cut the tree builder's own trunks
+       into pieces.
+     - Split only nets that drive a clock pin of a register, macro or gate, where the clock slew
+       limit applies, and nets over the fanout limit.
+     - under 2
+   * - Gated trees (188)
+     - 3.8
+     - As the group trees, below the 36 functional clock gates.
+     - As the group trees.
+     - about 2.5
+   * - Macro clock chains (129)
+     - 3.2
+     - The macros hang on the ``core_clk`` root and are clocked 1 ns ahead of the registers' mean.
+       The chains delay them by 2.51 ns on average because the registers are late.
+     - Nothing of their own: they shrink with the registers' insertion delay.
+     - about 1.5
+   * - Dummy loads (652)
+     - 2.9
+     - The tree builder loads light leaf nets with dummy cells to even out their delay.
+     - No dummy loads (``-dont_use_dummy_load``). The group balance and the repairs see the spread
+       that is left.
+     - 0
+   * - Tree delay buffers (105)
+     - 3.0
+     - The tree builder pads shallower branches up to the deepest one. The deepest run through a
+       functional clock gate, whose own tree starts at a leaf of its group's tree.
+     - Every clock gate stands at the centre beside the scan clock unit, so that its tree starts
+       where its group's tree starts.
+     - about 1
+   * - Capture balance, merge buffers, muxes (81)
+     - 1.1
+     - The muxes select the functional clock on A0 and the gated test clock on A1. The test path
+       was 0.78 ns longer, so the capture balance delayed A0 by 7.75 ``sg13g2_buf_16`` on average.
+     - No muxes (below). The functional and capture clocks take the same gate and OR gate.
+     - 0
+   * - Root, group balance, register port, gates
+     - 1.9
+     - 
+     - Balance stages of ``sg13g2_buf_4`` instead of ``sg13g2_buf_16``.
+     - about 1.5
+   * - Sum
+     - 64.8
+     -
+     -
+     - about 27 to 30
+
+The registers' own clock pins take 31.4 mW, in sign-off's sequential group. Only clock gating
+lowers that, and release 1.2 keeps the RTL's gates, so it stays.
+
+.. list-table:: Insertion delay of release 1.1 by stage, and the plan (run r25, slow, ns)
+   :header-rows: 1
+   :widths: 18 8 44 12
+
+   * - Stage
+     - Delay
+     - Change
+     - Expected
+   * - Root tree (6 cells)
+     - 1.263
+     - A buffer every 600 um, and the scan clock unit at the registers' centre, where the group
+       trees start
+     - 0.9
+   * - Tree delay buffers
+     - 0.666
+     - Fewer levels to pad
+     - 0.4
+   * - Balancing chains (11 cells)
+     - 1.154
+     - No capture balance (0.776 ns). Group balance in smaller steps.
+     - 0.15
+   * - Mux, or clock gate and OR gate
+     - 0.380
+     - The gate and OR gate take the mux's place. The OR gate is an ``sg13g2_or2_2``, because the
+       ``sg13g2_or2_1`` took 0.31 ns into the group tree's root buffer in trial t6.
+     - 0.45
+   * - Group and gated trees
+     - 1.103
+     - A buffer every 600 um
+     - 0.85
+   * - Split buffers (1.96 cells)
+     - 0.310
+     - Split only the leaf nets
+     - 0.05
+   * - Leaf and sink wire
+     - 0.133
+     - ``sg13g2_buf_4`` leaves, slower into the same load
+     - 0.2
+   * - Mean
+     - 5.010
+     -
+     - about 2.9
+
+Group clocks without muxes
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.1 each group clock came from a mux that chose between ``core_clk`` on A0 and, in test
+mode, the OR of ``core_clk`` through a gate open while ``scan_en`` is low and the group's shift clock
+through a gate open while ``scan_en`` is high. The tree builder balanced only A0, and the capture
+balance then delayed A0 by 0.78 ns so that capture mode clocked the registers as func mode did. In
+release 1.2 the OR gate drives the group clock in every mode. ``test_mode`` moves into the gate
+enables: the shift gates open only while ``test_mode`` and ``scan_en`` are both high, and the
+functional gates are open otherwise. A group clock is exactly release 1.1's in every mode and at
+every input, so the bench and equivalence see no change, and func and capture mode take the same
+gate and OR gate. The design review's DR-13 gives the glitch analysis and the tests.
+
+The OR gates are the roots of the group trees, and the tree builder grows a tree from wherever its
+root stands. After global placement the flow moves the whole scan clock unit (its gates, OR gates
+and divider) to the registers' centre and holds it there while the rest is placed again. It then
+moves the 36 functional clock gates there too, so that each gated tree starts beside its group's
+root instead of below one of its leaves. Their enables come from their units' logic and cross up to
+half the core, which the clock gates' setup checks at the slow corner must allow. The four
+groups' paths up to their roots are then short and equally long in both modes, so that the group
+balance below the roots equalizes the shift arrivals as well as the functional ones.
+
+Targets
+^^^^^^^
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r25)
+     - Target
+     - Basis
+   * - Clock network power at the sign-off workload
+     - 64.8 mW
+     - at most 45.0 mW
+     - kept: the plan expects 27 to 30 mW, and the margin covers the repairs' buffers and the
+       unknown share of the balancing
+   * - Total power at the sign-off workload
+     - 127.0 mW
+     - at most 110 mW
+     - kept: the clock network's saving alone takes the total to about 92 mW
+   * - Registers' mean insertion delay, slow
+     - 5.009 ns
+     - at most 3.5 ns
+     - kept: the plan expects about 2.9 ns
+   * - Registers' spread, slow
+     - 1.606 ns
+     - at most 1.0 ns
+     - kept: the spread scales with the depth of the trees
+   * - Capture mean against func mean
+     - +0.159 ns
+     - within 0.2 ns
+     - kept: the same path by construction
+   * - Shift groups' means
+     - 0.410 ns apart at slow
+     - within 50 ps at slow and fast
+     - kept
+   * - Setup slack, every mode and corner
+     - +0.043 ns
+     - at least +0.100 ns
+     - kept: the repairs stop at zero slack and leave ``sg13g2_buf_1`` fanout buffers on the worst
+       paths (run record "Review of release 1.1, run time and weak drivers on run r25"). The timing ECO's sizing round repairs to a
+       margin.
+
+Spread counts every ``core_clk`` register. The register port (``reg_clk``) and the macros are
+clocked at offsets that the flow sets on purpose and are left out.
+
+Progress against the plan
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The record "Clock tree of release 1.2, trials and first attempts" holds the runs so far. The buffer
+list, the ``sg13g2_buf_4`` leaves, the longer spacing and the missing dummy loads took the tree
+builder's own power down by 42% on the flow's estimate (trials t0 and h10). With the muxes gone and
+the clock gates at the centre, the registers' mean on the placement estimate is 3.502 ns after the
+macro advance and the four groups lie within 25 ps of each other without a balance stage (run r28).
+After the whole clock tree stage the flow's estimate gives the clock group 20.0 mW against release
+1.1's 40.0 mW at the same point (r25), so the sign-off figure of 64.8 mW should fall by about half,
+and the registers' mean is 3.503 ns against 4.794 ns. With the macros on a tree of their own
+(attempt 3) the clock group fell to 18.0 mW and the mean to 3.116 ns, and the stage took 28 minutes
+against 37 for release 1.1, but setup (-0.020 ns) and hold (-0.166 ns) were not met on the global
+route.
+The spacing of 600 um did not lower the mean as much as planned, because the nets that join a
+tree's last branch to its leaf buffers are long and the tree builder pads the registers up to the
+macros' branches. Two points are open before a routed layout:
+
+- The macros. With the advance, on the placement estimate the macros were 0.69 to 1.05 ns ahead of
+  the registers, but on the global route the hold repair found 1,127 failing endpoints, most at macro
+  inputs, against 540 in release 1.1, because the advance moved late macro clock pins to nets up to
+  a column's height away. The macros' own tree of attempt 3 keeps them together, but its column
+  nets still spread them over 0.74 ns on the global route. A repeater between every two macros of a
+  column, or a column buffer for each half, would shorten those nets.
+- The spread. The registers' earliest and latest arrivals after the stage lie 1.2 ns apart
+  (attempt 2), against a target of 1.0 ns, and the group balance's ``sg13g2_buf_4`` stages overshoot
+  by up to 49 ps (attempt 3), against 50 ps allowed between the shift groups.
+- The hold repair at the global route, which took about 2.5 minutes every 10 iterations in both
+  attempts, so the clock tree stage runs far longer than release 1.1's 37 minutes.
 
 Clock net split
 ~~~~~~~~~~~~~~~
@@ -399,70 +628,69 @@ distances as x plus y.
        buffers.
 
 The larger limit for tree buffers is there for branches that the tree left unbuffered around a
-macro. The split runs once before the group balance and again after the macro clock advance, which
-lengthens some nets. A clock net that still has more than 8 loads is reported as a warning.
+macro. Only a net that drives a clock pin of a register, macro, gate or OR gate gets the wide-net
+split, because the clock slew limit applies there. In release 1.1 the split buffered the tree
+builder's own trunks as well, and 655 ``sg13g2_buf_8`` that drove 1.55 loads on average took
+8.4 mW and 0.31 ns (run r25). The split runs once before the group balance and again after the
+macro clock tree is built. A clock net that still has more than 8 loads is
+reported as a warning.
 
 Scan group balance
 ~~~~~~~~~~~~~~~~~~
 
-The tree builder balances each scan group's branch below its clock mux on its own. On the first tree
-of the balanced RTL (run r12) the groups' mean arrivals at the slow corner were 3.973, 4.368, 3.664
-and 3.860 ns, 0.704 ns apart. Because the shift clocks are exactly a quarter period apart, the
-groups need equal insertion delay, so ``flow/group_balance.tcl`` adds ``sg13g2_buf_16`` stages after
-the clock mux of every group that is more than 60 ps behind the latest one, a stage at a time, and
-measures again. On that tree it took 8, 0, 13 and 7 stages and left the means 45 ps apart.
+The tree builder balances each scan group's tree below its OR gate on its own. Because the shift
+clocks are exactly a quarter period apart, the groups need equal insertion delay, so
+``flow/group_balance.tcl`` takes the latest group's mean at the slow corner as the target and adds
+``sg13g2_buf_4`` stages after the OR gate of every other group while it is more than half a stage
+behind, measuring each stage as it is added. The scan clock unit stands at the registers' centre, so
+the paths up to the OR gates are equal in both modes and the balance below them holds for the shift
+clocks too. In release 1.1 the muxes stood apart from the gates, the balance added ``sg13g2_buf_16``
+stages below the muxes while a group was 60 ps behind, and nothing measured the shift side: the
+shift means at slow were 3.843, 3.790, 4.200 and 4.021 ns (run r25).
 
-In shift mode the register port's flops take ``shift_clk3`` through a clock mux of their own,
-``u_scan_clock.u_reg_select``, whose branch is far shorter than group 3's core branch. On run r16
+In shift mode the register port's flops take ``shift_clk3`` through an OR gate of their own,
+``u_scan_clock.u_reg_merge`` (a clock mux in release 1.1), whose branch is far shorter than group 3's core branch. On run r16
 the branch reached them near 1.4 ns at slow against about 4.4 ns for group 3's core flops. The last
 register port flop of a group 3 chain then changed before the next core flop sampled (shift hold
 -2.884 ns), and ``reg_ack`` and ``reg_rdata`` missed output hold by about 2.9 ns (DR-11 in the
 Chimaera-ECC design review). The group balance therefore also delays the register port branch below
-its mux until its insertion from the mux output is within 60 ps of group 3's core branch. It adds
+its OR gate until its insertion from the OR gate's output is within 60 ps of group 3's core branch. It adds
 ``sg13g2_dlygate4sd3_1`` cells while more than 0.6 ns is missing, ``sg13g2_dlygate4sd1_1`` cells
 while more than 0.2 ns is missing, and ``sg13g2_buf_16`` stages for the rest. The register port's
 budgets count from the mean arrival of ``reg_clk`` itself, so func mode loses nothing. On run r17
 five stages took the branch from 0.462 to 2.136 ns against group 3's 2.169 ns.
 
-That left the register port about 0.8 ns early in shift mode (run r17eco: shift hold -0.417 ns,
-shift_clk3 port skew 0.826 ns). Two causes lie outside what func-mode timing measures. Group 3's
-merge gate, an ``sg13g2_or2_1`` placed near the shift clock divider, drives 219 fF to its clock mux
-in 1.04 ns, against 0.33 ns for the register port's, and group 3's port registers, which sign-off's
-port skew compares with the register port's, sit about 0.7 ns after the group's mean. The flow
-therefore puts an ``sg13g2_buf_16`` after each of the five merge gates before the balance, and
-``flow/reg_branch.tcl`` sizes the register port's chain once against the insertion of group 3's port
-registers below their mux, measuring the chain's own delay as it grows. Run r19 was the first full
-run with both: shift-mode hold at slow met, and 0.062 ns of hold was left at fast.
-
-In test mode every group clock comes through its clock gate, merge gate and merge buffer into input
-A1 of its clock mux, and in functional mode through input A0 straight from the root branch. The tree
-builder balances only the A0 path, so in run r19 the registers were clocked about 0.8 ns later in
-capture mode than in func mode, while the macros kept their functional arrival on the root, and
-capture setup into the macros missed by 0.792 ns. ``flow/capture_balance.tcl`` therefore removes any
-delay buffers that drive a clock gate alone and then adds ``sg13g2_buf_16`` stages ahead of each mux's
-A0 until A1 is within 60 ps of A0 at the slow corner. On r19's placement it added 8, 8, 7 and 8
-stages for the four groups (A1 was 0.735 to 0.781 ns behind) and 5 for the register port (0.461 ns).
-The macro advance that follows then clocks the macros 1 ns ahead of the later mean.
+In release 1.1 the merge gates stood near the divider and drove long wires to the muxes, so the
+flow buffered them, and the capture balance delayed each mux's A0 input by about 0.78 ns to the
+arrival at A1. Release 1.2 has neither: the OR gates are the roots of the group trees, and func and
+capture mode take the same path through them.
 
 Clock tree stage
 ~~~~~~~~~~~~~~~~
 
 The macros' clock pins hang on the ``core_clk`` root, while the registers sit behind the scan clock
-muxes and the clock gates, so the tree builder balances the macros against the registers with chains
-of delay buffers. ``flow/clock_advance.tcl`` then shortens every chain that clocks macros alone until
-its earliest macro is 1 ns ahead of the registers' mean, and moves a macro clock pin that shares a
-chain with registers to the nearest clock net that is early enough. It reports the advance before
-and after.
+unit's gates and OR gates and the functional clock gates. The tree builder balances every sink of a
+clock against the macros' insertion delay, and in release 1.1 it padded the macros' branches with
+chains of delay buffers that a macro clock advance then shortened until the earliest macro was 1 ns
+ahead of the registers' mean. Those chains took 3.2 mW, and in release 1.2's first attempts the
+advance moved late macro pins to distant nets that came out late on the global route. Release 1.2
+therefore takes the 56 macro clock pins off ``core_clk`` before the tree (``flow/macro_detach.tcl``,
+the flow's ``PRE_CTS_TCL``) and gives them a tree of their own afterwards (``flow/macro_clock.tcl``):
+an ``sg13g2_buf_16`` beside the clock pin, a chain of ``sg13g2_buf_16`` repeaters at most 500 um
+apart to each macro column, an ``sg13g2_buf_16`` at each column's centre driving the column's seven
+macros, and an ``sg13g2_buf_4`` at each macro driving its four clock pins. ``sg13g2_buf_4`` stages at
+the root then delay the whole macro tree until the macros' mean sits 1 ns ahead of the registers'
+mean at the slow corner. In trial m3 this took five stages and put the macros at 1.878 to 2.110 ns
+against the registers' 2.985 ns on the placement estimate, with the tree builder's delay buffers down
+from 182 to 65.
 
 After the tree, ``flow/post_cts.tcl`` takes these steps:
 
 #. Read the constraints again with the tree built, so that the clocks are propagated and the port
    budgets count from the registers' mean arrival.
-#. Buffer the five scan clock merge gates.
-#. Delay each clock mux's A0 input to the arrival at its A1 input.
 #. Split the clock nets.
 #. Balance the scan groups and the register port branch.
-#. Advance the macro clock. This comes after the balance, because the balance moves the registers'
+#. Build the macro clock tree. This comes after the balance, because the balance moves the registers'
    mean.
 #. Split the clock nets again, and legalize.
 #. Repair setup at the slow corner and hold at both corners on placement parasitics, and legalize.
@@ -477,9 +705,9 @@ Every stage that adds cells (detailed placement, the tree, global route) ends wi
 The copy of the constraints that the flow writes after the tree leaves out the disabled gating
 checks, so ``flow/pre_global_route.tcl`` reads ``constraints/flow.sdc`` again before global route.
 It also takes out every clock buffer whose output net has no other pin, until none is left, because
-the macro clock advance moves pins off delay chains, tree nets and split nets and can leave their
-buffers without a load, which the detailed router stops on (DRT-0222, twice on run r18). The tree's
-dummy loads have no output net and stay, because they balance their nets. Run r16 had 63 such
+the macro clock advance of release 1.1 moved pins off delay chains, tree nets and split nets and could
+leave their buffers without a load, which the detailed router stops on (DRT-0222, twice on run r18). The tree's
+dummy loads, which release 1.1 had, have no output net and stay. Run r16 had 63 such
 delay buffers, the step took out 7 on run r17 and 21 on run r18.
 
 Constraints
@@ -576,8 +804,9 @@ Flow
    * - ``POST_GLOBAL_PLACE_TCL``
      - ``flow/post_global_place.tcl``, ``flow/port_flops.tcl``, ``flow/scan_stitch.tcl``,
        ``flow/scan_groups.tcl``
-     - port flops at their pins, scan chains stitched by location within each scan group, a buffer
-       at every ``scan_in`` port that has none
+     - port flops at their pins, the scan clock unit and the clock gates at the registers' centre,
+       scan chains stitched by location within each scan group, a buffer at every ``scan_in`` port
+       that has none
    * - ``POST_DETAIL_PLACE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - ``flow/connect_supplies.tcl``
      - supply pins of the cells added by repairs
@@ -585,13 +814,15 @@ Flow
      - ``flow/pre_global_route.tcl``, ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
      - the constraints again, the router's capacity reserve, the corrected Metal5 capacitance,
        removal of clock buffers without a load
+   * - ``PRE_CTS_TCL``
+     - ``flow/macro_detach.tcl``
+     - macro clock pins off ``core_clk`` while the tree is built
    * - ``POST_CTS_TCL``
      - ``flow/post_cts.tcl``, ``flow/clock_branches.tcl``, ``flow/clock_leaves.tcl``,
-       ``flow/group_balance.tcl``, ``flow/reg_branch.tcl``, ``flow/clock_advance.tcl``,
+       ``flow/group_balance.tcl``, ``flow/reg_branch.tcl``, ``flow/macro_clock.tcl``,
        ``flow/route_capacity.tcl``, ``flow/layer_rc.tcl``
-     - constraints with the tree built, merge gate buffers, clock net split, scan group and register
-       port balance, macro
-       clock advance, timing repair at both corners, global route and repair on its parasitics
+     - constraints with the tree built, clock net split, scan group and register port balance, macro
+       clock tree, timing repair at both corners, global route and repair on its parasitics
 
 Synthesis maps with the slow-corner Liberty and the flow's area script, which on this kit gives
 faster logic than its speed script. The buffers that the mapping inserts are removed before

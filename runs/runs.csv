@@ -72,3 +72,7 @@ r24-1.0,2026-12-26,3d2a77f,sign-off,0.076,0,0.022,0,0,1178150,71,"release 1.0 (r
 r24-1.1,2026-12-26,90a4ab2,sign-off,0.043,0,0.020,0,0,1179135,72,"release 1.1 by make flow-clear on r23's final database (51 min): edit -3.702 ns extracted, repair round on the extraction +0.090 ns, sizing rounds copied; 331 cells added, 196 removed, 1 resized and moved, 735 nets rerouted; SIGNOFF PASS 30 passed in 32 min with the moved flop listed in frozen.except; own checks 6 of 6; signoff run --release SIGNOFF PASS 31 passed in 35 min; make handoff 22 views in 295 s"
 r25-1.0,2026-12-26,db66d0f,sign-off,0.076,0,0.022,0,0,1178150,71,"one make signoff of both releases from a clean clone beside the specification's folder (6 h 2 min at 8 threads): flow and timing ECO equal r23 (GDS records equal but for dates); SIGNOFF PASS 29 passed (lock included) in 61 min at 4 threads; own checks 6 of 6; signoff run --release SIGNOFF PASS 30 passed in 70 min; runs/signoff.csv unchanged"
 r25-1.1,2026-12-26,db66d0f,sign-off,0.043,0,0.020,0,0,1179135,72,"same make signoff: functional ECO in 58 min equal to r24's (edit -3.702 ns extracted, repair round +0.090 ns); SIGNOFF PASS 30 passed (lock, frozen and goals included) in 37 min; own checks 6 of 6 beside it; signoff run --release SIGNOFF PASS 31 passed in 36 min; runs/signoff.csv unchanged"
+r26,2026-12-27,9dfb8d5,place,,,,,,,,"placement of the folded RTL with release 1.1's clock structure (4 threads); trial trees t0 to t4 on it: the buffer list with sg13g2_buf_4 leaves took the tree's estimated power from 36.7 to 27.1 mW, a buffer every 600 um to 23.1 mW"
+r27,2026-12-27,3454464+,cts (stopped),-0.397,-308.8,-0.564,,,,,"release 1.2's clock structure (no muxes, scan clock unit at the registers' centre); attempt 1 clock tree stage stopped 38 min in, in its hold repair on the global route (1,039 endpoints); trial trees t6 to t9"
+r28,2026-12-27,d7d427b+,cts,-0.592,-1.366,-0.295,,,,,"attempt 2: clock gates at the centre, sg13g2_or2_2 OR gates; groups within 25 ps as built; after the stage the flow's estimate gives the clock group 20.0 mW against r25's 40.0 mW and the registers' mean 3.503 ns against 4.794 ns at slow; stage 1 h 34 min"
+r28-a3,2026-12-27,120d841,cts,-0.020,-0.046,-0.166,,,,,"attempt 3: attempt 2 with the macros' own tree; after the clock tree stage (28 min at 6 threads) the flow's estimate gives the clock group 18.0 mW against r25's 40.0 mW and the registers' mean 3.116 ns (2.684 to 3.884) against 4.794 ns at slow; shift groups 0.21 ns apart on the global route"

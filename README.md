@@ -14,10 +14,13 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 at 8 threads. Release 1.1 gave SIGNOFF PASS with 30 checks passed (frozen and goals included), all
 six own checks passed on its layout, and `signoff run --release` gave SIGNOFF PASS with 31 passed.
 The branch main now builds release 1.2, a new layout of release 1.1's function from the RTL that
-keeps release 1.1's die, macros and pins. Its clock tree is being rebuilt for lower power and
-insertion delay, and its layout is not yet signed off.
+keeps release 1.1's die, macros and pins, with a new clock tree for lower power and insertion delay.
+Its layout is not yet signed off.
 
-On main, the layout of release 1.2 has so far reached placement.
+On main, the layout of release 1.2 has so far reached the end of the clock tree stage, with its
+repairs on the global route (run r28, attempts 2 and 3), and has not been routed. The plan, with the cause of each part of release 1.1's clock power
+and delay, is in the document "Physical design", section "Clock tree of release 1.2", and the runs
+are in the record "Clock tree of release 1.2, trials and first attempts".
 
 ## Releases
 
@@ -107,7 +110,31 @@ figures yet.
 
 ## Open items and weaknesses
 
-Nothing stands in `signoff/pending`. These points are not covered by sign-off or are thin:
+These points are open, not covered by sign-off, or thin:
+
+- Release 1.2 is not signed off, and none of its targets has a sign-off figure yet. Its goals
+  (clock network power at most 45 mW, power at most 110 mW, the registers' mean clock arrival at
+  slow at most 3.5 ns, capture within 0.2 ns of func, setup slack at least 0.1 ns, cell area not
+  above release 1.1's) stand in `signoff/chimaera_ecc.toml`. The spread of the registers' arrivals
+  (at most 1.0 ns) has no own check yet. After the whole clock tree stage, the flow's estimate at
+  slow with a default activity (not sign-off's figure) gives attempt 3's clock group 18.0 mW
+  against 40.0 mW for release 1.1's r25 at the same point, and the registers' mean 3.116 ns against
+  4.794 ns, with 671 `sg13g2_buf_16` against 2,171. Their spread there, 2.684 to 3.884 ns, is
+  still over the 1.0 ns target, and the shift groups, balanced on the placement estimate, lie
+  0.21 ns apart on the global route's parasitics.
+- Release 1.2's macros are clocked ahead of the registers on the placement estimate but late on the
+  global route, so the clock tree stage's hold repair at the global route found 1,127 endpoints in
+  attempt 2, most of them macro inputs, against 540 in release 1.1 (run r25), and it took the stage
+  to 1 h 34 min. Attempt 3 gives the macros a tree of their own instead of the advance that moved
+  late macro pins to distant nets. On the global route its macros still spread over 0.74 ns,
+  because each column's buffer drives its seven macros through one net the column's height.
+- `make clock-breakdown` (`scripts/clock_breakdown.py`) classifies the clock network by release
+  1.1's structure, with the group clock muxes as the roots of the group trees. It must learn the OR
+  gates and the macros' own tree before it can break down release 1.2, and it has not run on any
+  layout of release 1.2. The integration notes still give release 1.1's clock tables.
+- The clock tree stage of release 1.2 ended with setup and hold unmet on the global route's
+  parasitics (attempt 3: setup -0.020 ns, hold -0.166 ns at a macro input; release 1.1: +0.001 and
+  +0.050 ns), which the timing ECO on the routed layout would have to close.
 
 - The shift groups of releases 1.0 and 1.1 are clocked unevenly. In r25's sign-off figures their
   mean clock arrivals at slow are 3.843, 3.790, 4.200 and 4.021 ns, 0.410 ns apart, so the smallest
@@ -124,8 +151,8 @@ Nothing stands in `signoff/pending`. These points are not covered by sign-off or
   above its margin. On release 1.1's final database with its extracted parasitics, sizing the 64
   such buffers of the 100 worst func endpoints up to `sg13g2_buf_4` took the worst func setup at
   slow from +0.090 to +0.141 ns. That was a timing what-if only: the cells were not legalized or
-  routed, and hold and capture mode were not compared. A sizing pass at a 0.3 ns margin in the first
-  later ECO round, or stronger fanout trees at placement, would need a full run and was not tried.
+  routed, and hold and capture mode were not compared. The later ECO rounds of release 1.2 now size
+  up whenever setup is under 0.15 ns (`ECO_SIZE_SETUP_MARGIN`), which has not run yet.
 - `make signoff` of both releases at db66d0f took 6 h 2 min in r25 (the document "Physical design",
   section "Run time"), over the goal of about 5 hours. Release 1.0's sign-off ran at 4 threads
   beside release 1.1's functional ECO at 8, and each stage there took 14 to 37% longer than in r24.
