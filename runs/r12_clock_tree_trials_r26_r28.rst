@@ -374,6 +374,13 @@ shift groups, balanced on the placement estimate, are not balanced on the routes
 layout was then sent to detailed routing (flow variant ``a3``) as a test of routability, with no
 result recorded here.
 
+A trial after attempt 3 (m4, not committed) split each column into two halves with a buffer each.
+On the placement estimate the macros then spread over 0.14 ns instead of 0.23 ns, but on the global
+route they came 0.6 to 1.1 ns later than estimated (2.555 to 3.192 ns against the registers' 3.176
+ns), as in m3. The root delay chain of the macro tree is sized on the placement estimate, and its
+long repeater chains to the columns are where the estimate and the global route disagree most, so
+the chain has to be sized on the global route's parasitics instead.
+
 Not checked
 -----------
 

@@ -127,7 +127,9 @@ These points are open, not covered by sign-off, or thin:
   attempt 2, most of them macro inputs, against 540 in release 1.1 (run r25), and it took the stage
   to 1 h 34 min. Attempt 3 gives the macros a tree of their own instead of the advance that moved
   late macro pins to distant nets. On the global route its macros still spread over 0.74 ns,
-  because each column's buffer drives its seven macros through one net the column's height.
+  because each column's buffer drives its seven macros through one net the column's height, and
+  they come 0.6 to 1.1 ns later than on the placement estimate, on which the tree's root delay
+  chain is sized (trials m3 and m4).
 - `make clock-breakdown` (`scripts/clock_breakdown.py`) classifies the clock network by release
   1.1's structure, with the group clock muxes as the roots of the group trees. It must learn the OR
   gates and the macros' own tree before it can break down release 1.2, and it has not run on any
