@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# Register clock spread check
+
+import csv
+import statistics
+import sys
+from pathlib import Path
+
+SPREAD_LIMIT_NS = 1.0
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def verdict(passed, reason):
+    print(f"CLOCK_SPREAD {'PASS' if passed else 'FAIL'} {reason}")
+    sys.exit(0 if passed else 1)
+
+
+if len(sys.argv) > 2:
+    verdict(False, "usage: check_clock_spread.py [BREAKDOWN_FOLDER]")
+folder = Path(sys.argv[1] if len(sys.argv) == 2 else "build/clock_breakdown")
+
+# Read the core_clk registers' late arrivals in func mode from the breakdown's path tables
+arrivals = {}
+for role, corner in CORNERS.items():
+    path = folder / f"paths_func_{corner}.tsv"
+    print(f"Reading {path}")
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        verdict(False, f"cannot read {path}: {error}")
+    times = []
+    for number, row in enumerate(rows, start=2):
+        sink, clock, arrival = row.get("sink"), row.get("clock"), row.get("arrival_ns")
+        if sink is None or clock is None or arrival is None:
+            verdict(False, f"{path}:{number}: missing column")
+        try:
+            value = float(arrival)
+        except ValueError:
+            verdict(False, f"{path}:{number}: arrival '{arrival}' is not a number")
+        if clock == "core_clk" and sink.endswith("/CLK"):
+            times.append(value)
+    if not times:
+        verdict(False, f"{path} holds no core_clk register")
+    arrivals[role] = times
+
+# Report each corner, judge the slow one
+for role, times in arrivals.items():
+    print(f"  {role}: {len(times)} registers, mean {statistics.fmean(times):.3f} ns, "
+          f"{min(times):.3f} to {max(times):.3f} ns, spread {max(times) - min(times):.3f} ns")
+slow = arrivals["slow"]
+spread = max(slow) - min(slow)
+if spread > SPREAD_LIMIT_NS:
+    verdict(False, f"registers spread over {spread:.3f} ns at slow, more than {SPREAD_LIMIT_NS:.3f} ns")
+verdict(True, f"registers spread over {spread:.3f} ns at slow")

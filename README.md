@@ -116,7 +116,8 @@ These points are open, not covered by sign-off, or thin:
   (clock network power at most 45 mW, power at most 110 mW, the registers' mean clock arrival at
   slow at most 3.5 ns, capture within 0.2 ns of func, setup slack at least 0.1 ns, cell area not
   above release 1.1's) stand in `signoff/chimaera_ecc.toml`. The spread of the registers' arrivals
-  (at most 1.0 ns) has no own check yet. After the whole clock tree stage, the flow's estimate at
+  (at most 1.0 ns) is checked by `scripts/check_clock_spread.py` on the path tables of
+  `make clock-breakdown` (FAIL on release 1.1's r25: 1.605 ns), which `make signoff` does not run yet. After the whole clock tree stage, the flow's estimate at
   slow with a default activity (not sign-off's figure) gives attempt 3's clock group 18.0 mW
   against 40.0 mW for release 1.1's r25 at the same point, and the registers' mean 3.116 ns against
   4.794 ns, with 671 `sg13g2_buf_16` against 2,171. Their spread there, 2.684 to 3.884 ns, is
@@ -133,7 +134,7 @@ These points are open, not covered by sign-off, or thin:
 - `make clock-breakdown` (`scripts/clock_breakdown.py`) classifies the clock network by release
   1.1's structure, with the group clock muxes as the roots of the group trees. It must learn the OR
   gates and the macros' own tree before it can break down release 1.2, and it has not run on any
-  layout of release 1.2. The integration notes still give release 1.1's clock tables.
+  layout of release 1.2, so neither it nor the spread check is part of `make signoff` yet. The integration notes still give release 1.1's clock tables.
 - The clock tree stage of release 1.2 ended with setup and hold unmet on the global route's
   parasitics (attempt 3: setup -0.020 ns, hold -0.166 ns at a macro input; release 1.1: +0.001 and
   +0.050 ns), which the timing ECO on the routed layout would have to close.
