@@ -58,12 +58,24 @@ ci:
 # Full sign-off from a clean checkout: the flow to GDS, the placed-design checks and the timing ECO
 # (variant eco) make the layout, which then gets the sign-off command, its own checks and the release
 # run. Every verdict is printed before the target fails.
-signoff: flow-final flow-check
+signoff: release-1v1-synth flow-final flow-check
 	$(MAKE) --no-print-directory flow-eco
 	THREADS=$(THREADS) scripts/signoff_release.sh
 
 own-checks:
 	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh
+
+# Release 1.1's RTL synthesized as at its release: the tree of commit db66d0f with its patches,
+# synthesized by that commit's own clear-synth target. The equivalence run of make signoff proves
+# the final netlist against it.
+RELEASE_1V1_COMMIT := db66d0f
+RELEASE_1V1_TREE := build/release_1v1/source
+.PHONY: release-1v1-synth
+release-1v1-synth:
+	rm -rf $(RELEASE_1V1_TREE)
+	mkdir -p $(RELEASE_1V1_TREE)
+	git archive $(RELEASE_1V1_COMMIT) | tar -x -C $(RELEASE_1V1_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_1V1_TREE) clear-synth NUM_CORES=$(NUM_CORES)
 
 # Clock network power and insertion delay by part, from a sign-off output folder
 BREAKDOWN_OUT ?= build/clock_breakdown

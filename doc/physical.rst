@@ -1202,11 +1202,14 @@ before this one.
 Run time
 ~~~~~~~~
 
-``make signoff`` runs at 8 threads and builds one layout. It runs the flow, the placed-design checks
-and the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with
-``--record`` and runs the own checks beside it, since they read only the final layout. The shift
-spacing check (``scripts/check_shift_spacing.py``) then reads sign-off's report, and ``signoff run
---release`` follows in a folder of its own. Each step's log is kept in ``build/signoff_logs/``, and
+``make signoff`` runs at 8 threads and builds one layout. It synthesizes release 1.1's RTL as at its
+release (``make release-1v1-synth``, about 3 minutes), runs the flow, the placed-design checks and
+the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with
+``--record`` and runs the own checks beside it, since they read only the final layout. Sign-off's
+equivalence check then proves the final netlist against release 1.1's synthesized RTL
+(``signoff/chimaera_ecc_1v1_equiv.toml`` with ``--only equiv``), because release 1.2 changes the
+clock structure of release 1.1's RTL. The shift spacing check (``scripts/check_shift_spacing.py``)
+reads sign-off's report, and ``signoff run --release`` follows in a folder of its own. Each step's log is kept in ``build/signoff_logs/``, and
 every verdict is printed before the target fails. This form has not been timed end to end.
 
 Releases 1.0 and 1.1 were signed off by the two-release form of the target at commit db66d0f. There

@@ -381,6 +381,29 @@ ns), as in m3. The root delay chain of the macro tree is sized on the placement 
 long repeater chains to the columns are where the estimate and the global route disagree most, so
 the chain has to be sized on the global route's parasitics instead.
 
+Equivalence with release 1.1
+----------------------------
+
+``make release-1v1-synth`` synthesized release 1.1's RTL from commit db66d0f with its patches (about
+3 minutes). Sign-off's equivalence check with ``signoff/chimaera_ecc_1v1_equiv.toml``, pointed at
+attempt 3's ``4_1_cts.odb`` in a scratch copy because no final layout exists, passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 78 s
+           note: compared only with scan_en = 0
+
+The same check against release 1.0's synthesized netlist (r25) failed, as it must, on the 64
+counter registers that release 1.1 changed. It also failed its clocks item on 7,474 of 7,478
+registers there, which the run against release 1.1's netlist did not, and that difference was not
+looked into:
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 67 s
+           fail registers: 64 of 7488 registers' next states differ from the synthesised netlist: u_reg_file.codewords[0], ...
+           fail clocks: 7474 of 7478 registers' clocks and edges differ from the synthesised netlist: u_bch_bm.auxiliary_queue[0][0], ...
+
 Not checked
 -----------
 

@@ -29,6 +29,13 @@ own_checks_pid=$!
 step signoff signoff run signoff/chimaera_ecc.toml -j "$threads" --record || status=1
 wait $own_checks_pid || status=1
 
+# Prove the final netlist equivalent to release 1.1's RTL as synthesized at its release
+equiv_1v1() {
+  signoff run signoff/chimaera_ecc_1v1_equiv.toml --only equiv -j "$threads" \
+    --out build/signoff/chimaera_ecc_1v1_equiv | tee /dev/stderr | grep -q '^PASS  equiv'
+}
+step equiv_1v1 equiv_1v1 || status=1
+
 # Compare the shift groups' mean clock arrivals from the sign-off's figures
 step shift_spacing python3 scripts/check_shift_spacing.py build/signoff/chimaera_ecc/report.json || status=1
 
@@ -37,7 +44,7 @@ step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
   --out build/signoff/chimaera_ecc_release || status=1
 
 # Print the verdicts
-for name in signoff own_checks shift_spacing release; do
+for name in signoff own_checks equiv_1v1 shift_spacing release; do
   echo "$name: $(tail -1 "$logs/$name.log" 2>/dev/null || echo did not run)"
 done
 echo "release: $([ $status -eq 0 ] && echo PASS || echo FAIL)"

@@ -242,7 +242,8 @@ runs `signoff --early` on the placed database. It ends with a line `N passed, N 
 | `make handoff` | hand-off views of the timing ECO's final database (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC) into `build/handoff/` |
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
-| `make signoff` | from a clean checkout, the flow with the placed-design checks and the timing ECO, then `signoff run --record` on that layout with the own checks beside it, the shift spacing check on sign-off's report and `signoff run --release` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make release-1v1-synth` | release 1.1's RTL synthesized as at its release: commit db66d0f's tree with its patches, by that commit's own `clear-synth` (needs the repository's history) |
+| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --record` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report and `signoff run --release` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
 
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
 Every pin is fixed where release 1.1 has it, from `constraints/chimaera_ecc_pins.def`, which
@@ -292,7 +293,7 @@ fails if a tool is not found.
 | `tb/` | self-checking testbench; `tb/unit/` unit benches; `tb/gate/` gate-level benches of the own checks |
 | `constraints/` | SDC for the modes func, shift, capture and bist, `flow.sdc` for the flow, and `chimaera_ecc_pins.def` with release 1.1's die, rows, macros and pins |
 | `flow/` | ORFS configuration and hooks (floorplan, pins, power grid, scan, clock tree, routing, timing and functional ECO) |
-| `signoff/` | sign-off configuration (`chimaera_ecc.toml`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configuration (`chimaera_ecc.toml`), the equivalence run against release 1.1's RTL (`chimaera_ecc_1v1_equiv.toml`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
 | `doc/` | specification, interface, integration notes, physical design and design review |
 | `runs/` | run table, run records, layout picture, sign-off figures and the hand-over excerpts (`runs/handover/`) |
 | `scripts/` | CI checks, the placed-design checks, the own checks and the sign-off script |
