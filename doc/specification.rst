@@ -616,6 +616,11 @@ toggle flop, shift_clk2 a rising-edge flop fed by it, shift_clk1 a falling-edge 
 and shift_clk3 a falling-edge flop fed by shift_clk2. The divider is held in reset, with every shift clock
 low, while scan_en is low. The stagger of 5 ns between groups limits peak shift current, and it is
 exactly a quarter of the shift period, so the four group trees must have equal insertion delay.
+At the registers two groups' shift edges are 5 ns apart only as far as the groups' mean clock
+arrivals in shift mode are equal, with the register port counted in group 3. The requirement is
+therefore read at the registers: the four means lie within 50 ps of each other at the slow and the
+fast corner (``scripts/check_shift_spacing.py``). Release 1.1 missed it, with means 0.410 ns apart
+at slow and a smallest spacing of 4.821 ns, from group 2 to group 3 (run r25).
 
 scan_en switches no clock outside test mode. A group clock is the OR of two gated clocks: core_clk (or
 reg_clk) through a gate that is open unless test_mode and scan_en are both high, and the group's shift
