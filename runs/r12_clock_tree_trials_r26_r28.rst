@@ -371,8 +371,9 @@ ended in 28 minutes:
 The worst hold endpoint is ``u_pin_pair1.u_pin_ram0.u_macro/B_BM[29]``, a macro input at the end of
 the east column. On the global route's parasitics group 2 is 0.2 ns ahead of the others, so the
 shift groups, balanced on the placement estimate, are not balanced on the routes. Attempt 3's
-layout was then sent to detailed routing (flow variant ``a3``) as a test of routability, with no
-result recorded here.
+layout then went on to the route stage (flow variant ``a3``, 8 threads). Its global route ended with
+no overflow and 7,639,934 um of wire (r25's clock tree stage: 7,380,547 um) in 10 min 41 s, and
+detailed routing was stopped after its pin access, unfinished, when the session's time ran out.
 
 A trial after attempt 3 (m4, not committed) split each column into two halves with a buffer each.
 On the placement estimate the macros then spread over 0.14 ns instead of 0.23 ns, but on the global
