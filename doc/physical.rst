@@ -642,11 +642,21 @@ The tree builder balances each scan group's tree below its OR gate on its own. B
 clocks are exactly a quarter period apart, the groups need equal insertion delay, so
 ``flow/group_balance.tcl`` takes the latest group's mean at the slow corner as the target and adds
 ``sg13g2_buf_4`` stages after the OR gate of every other group while it is more than half a stage
-behind, measuring each stage as it is added. The scan clock unit stands at the registers' centre, so
-the paths up to the OR gates are equal in both modes and the balance below them holds for the shift
-clocks too. In release 1.1 the muxes stood apart from the gates, the balance added ``sg13g2_buf_16``
-stages below the muxes while a group was 60 ps behind, and nothing measured the shift side: the
-shift means at slow were 3.843, 3.790, 4.200 and 4.021 ns (run r25).
+behind, measuring each stage as it is added. In release 1.1 the muxes stood apart from the gates,
+the balance added ``sg13g2_buf_16`` stages below the muxes while a group was 60 ps behind, and
+nothing measured the shift side: the shift means at slow were 3.843, 3.790, 4.200 and 4.021 ns (run
+r25).
+
+This balance measures ``core_clk``, and it does not hold for the shift clocks. The tree builder
+balances ``core_clk`` over every register at once, so it makes up for the groups' different trees
+below their OR gates on the ``core_clk`` side, above each group's functional gate, where the shift
+clocks do not pass. On attempt 3's clock tree stage database (placement estimate, one corner a
+process, with the shift mode constraints) the trees below the OR gates took 2.226, 1.893, 1.403 and
+1.712 ns at slow, the tree builder had put 0, 1, 7 and 6 ``sg13g2_buf_16`` delay buffers above the
+functional gates, and so the ``core_clk`` means were within 0.107 ns while the shift means were
+3.545, 3.377, 2.705 and 3.010 ns at slow (0.840 ns apart) and 1.708, 1.668, 1.393 and 1.533 ns at
+fast (0.315 ns apart). The timing ECO therefore balances the shift side on the routed layout (see
+`ECO on the routed layout`_).
 
 In shift mode the register port's flops take ``shift_clk3`` through an OR gate of their own,
 ``u_scan_clock.u_reg_merge`` (a clock mux in release 1.1), whose branch is far shorter than group 3's core branch. On run r16
@@ -956,6 +966,8 @@ rounds:
    nearest the register, and at least 0.15 ns nearer to the mean. A register more than 0.45 ns from
    the mean that finds no such net gets an ``sg13g2_buf_8`` of its own beside it, fed from a net
    driven by an ``sg13g2_buf_16`` up to 700 um away.
+   ``flow/eco_shift_balance.tcl`` then balances the four groups' shift clocks (see the shift
+   balance below).
    After these clock edits every touched net is estimated again. The ECO then repairs slew, load
    and fanout with 20% margins (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), and
    ``flow/macro_pins.tcl`` gives each SRAM pin that is still within 10% of its slew limit or 25% of
@@ -1018,12 +1030,48 @@ by 0.075 ns at slow. Two stages lie in the middle of the window. Full balance, a
 would break the paths back. Every register port flop moves by the same amount, so reg_clk's
 own paths and port skew do not change.
 
+The shift balance brings the four scan groups' mean shift arrivals together at slow and fast, which
+the divider's phases need to stay 5.0 ns apart at the registers (see `Scan group balance`_). It
+works on the shift-only branch between each group's shift gate and its OR gate, which no other mode
+passes. It first copies there the tree builder's delay buffers above the group's functional gate
+(the same masters, so that the shift side makes up for the groups' different trees with cells that
+scale over the corners alike) and one ``sg13g2_buf_4`` that drives the wire to the OR gate. It then
+measures, with every group alike, the change from a further ``sg13g2_buf_4`` stage and from an
+``sg13g2_buf_8`` as the wire's driver, chooses for each group a number of stages (up to 12) and a
+driver that together give the smallest of the two corners' spreads (each stage counted as 2 ps more,
+so that a delay common to every group is added only where it pays), applies them and measures once
+more, and keeps the copies alone if they were closer. Each measurement writes the session's database
+and reads it in two OpenROAD processes, one for each corner (``flow/shift_arrivals.tcl``), with the
+shift mode constraints and sign-off's mean of the register latencies, on the extracted parasitics of
+the ECO's input and with every net that the ECO has touched estimated again. With several corners in
+one session a divided clock gets the slow corner's latency up to its divider at the fast corner
+too, so the ECO's own timer cannot measure the shift clocks at fast. The constraints are read with
+ideal clocks and the clocks propagated afterwards, because their port delays measure the clocks'
+means about twenty times, which took about ten minutes a process on the extracted parasitics; no
+port delay moves a clock arrival. A measurement takes about three minutes.
+
+On attempt 3's routed layout (the ECO's input, before its other edits) the copies gave 3.730,
+3.727, 3.598 and 3.787 ns at slow and 1.570, 1.580, 1.567 and 1.647 ns at fast (0.189 and 0.081 ns
+apart). A further stage added 0.118 to 0.122 ns at slow and 0.050 to 0.051 ns at fast in every
+group, an ``sg13g2_buf_8`` driver -0.008 to -0.045 ns at slow and -0.002 to -0.017 ns at fast. Two,
+two, three and one stages with ``sg13g2_buf_8``, ``sg13g2_buf_8``, ``sg13g2_buf_4`` and
+``sg13g2_buf_4`` drivers gave 3.813, 3.810, 3.841 and 3.787 ns at slow (0.054 ns apart) and
+1.607, 1.617, 1.669 and 1.647 ns at fast (0.062 ns apart), against a target of 0.050 ns. Group 3 is
+late at fast against slow, and every stage that the balance can add scales by about 0.42 from slow
+to fast, so no count meets both corners; the model's best was 0.056 ns. The balance took 14.5
+minutes in that trial, which also measured an ``sg13g2_buf_2`` driver (no more than 10 ps from
+``sg13g2_buf_4``, since left out).
+
 Extraction runs in an OpenROAD process of its own, because ``extract_parasitics`` rewrites every
 wire that it reads as one tree whose branches start at junctions. At off-grid macro and port pins a branch then
 leaves its junction on a slant, and a router in the same process stopped on those segments
 (DRT-1010). The final layout of run r16 had 758 such nets after extraction and none before. The
 estimate under the SPEF is needed by the repair's buffering, which fails without one (RSZ-0075).
 Setup repair leaves out the unbuffering move, because it crashed the resizer on this layout.
+
+The ECO's incremental global route allows congestion and leaves the verdict to the detailed router,
+which stops the ECO on any violation that it leaves. On attempt 3 the repairs changed 6,574 nets and
+the incremental global route stopped on congestion (GRT-0116) without saying where.
 
 The ECO stops with an error before routing if any wire is slanted as the router would read it
 (FLW-0993). After each route it stops on a router violation or a missing violation report, and at

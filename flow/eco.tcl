@@ -89,6 +89,12 @@ if {$moved} {
 report_slack "After the port register moves"
 step_done "Port register skew"
 
+# Bring the four scan groups' mean shift arrivals together at slow and fast, on shift-only branches
+source [file join [file dirname [info script]] eco_shift_balance.tcl]
+estimate_again [shift_balance $::eco_touched]
+report_slack "After the shift group balance"
+step_done "Shift group balance"
+
 # Repair slew, load and fanout, then setup, then hold. The unbuffering move crashed the resizer on
 # this layout (signal 11 in stitchTrees), so setup is repaired by sizing, pin swaps and buffering.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose

@@ -28,7 +28,10 @@ dict for {name pins} [net_signatures] {
   incr changed
 }
 utl::info FLW 992 "The ECO changed $changed nets."
-global_route -end_incremental
+# Allow congestion here and let the detailed router judge: it fails the ECO on any violation that it
+# leaves (below). On attempt 3 of release 1.2 the repairs changed 6,574 nets and the incremental
+# global route stopped on congestion (GRT-0116) without a report of where.
+global_route -end_incremental -allow_congestion
 step_done "Placement and incremental global route"
 
 # Check that every wire is rectilinear as the router reads it, a branch starting at its junction

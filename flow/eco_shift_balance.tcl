@@ -1,0 +1,321 @@
+# Shift group balance on the routed layout
+#
+# The divider spaces the four shift phases 5.0 ns apart, so the groups' shift edges reach their
+# registers 5.0 ns apart only as far as the four groups' mean shift arrivals are equal, at slow and
+# at fast. The tree builder balances core_clk over every register: it makes up for the groups'
+# different trees below their OR gates on the core_clk side, above the functional clock gates, which
+# the shift clocks do not pass. On attempt 3's clock tree the shift means were 3.545, 3.377, 2.705 and
+# 3.010 ns at slow where core_clk's were within 0.107 ns (run record "Clock tree trials").
+#
+# So the shift side gets its own delay where the difference arises for it, between each group's
+# shift gate and its OR gate, which no other mode passes: first a copy of the tree builder's delay
+# buffers above the group's functional gate (on attempt 3, 0, 1, 7 and 6 sg13g2_buf_16), then
+# sg13g2_buf_4 stages. The stages are counted on extracted parasitics: each count is measured in two
+# processes, one for each corner, that read the shift mode constraints as sign-off does
+# (flow/shift_arrivals.tcl), and the counts that bring the four means closest together at both
+# corners at once are kept, since the groups' trees scale over the corners differently.
+#
+# The timing ECO (flow/eco.tcl) sources this file and calls shift_balance in its own session, after
+# the edits of the register port branch and the port registers, so that the router's incremental
+# state sees the new cells. Each measurement writes the session's database to a file, and the two
+# processes read it with the extracted parasitics of the ECO's input (5_eco_in_slow.spef and
+# 5_eco_in_fast.spef) and estimate every net that the ECO has touched so far.
+
+set ::shift_master sg13g2_buf_4
+set ::shift_drivers {sg13g2_buf_8}
+set ::shift_max_stages 12
+set ::shift_project [file normalize [file join [file dirname [info script]] ..]]
+
+# Mean shift arrivals of the database as it now stands, at slow and fast, as a dict from corner to
+# the four means in ns
+proc shift_measure {tag touched} {
+  set results $::env(RESULTS_DIR)
+  set db $results/5_eco_shift_$tag.odb
+  write_db $db
+  set script ""
+  foreach corner {slow fast} {
+    append script [format {env SHIFT_CORNER=%s SHIFT_DB=%s SHIFT_PROJECT=%s SHIFT_SPEF=%s SHIFT_NETS='%s' %s -exit -no_init -no_splash -threads 1 %s > %s 2>&1 &
+} $corner $db $::shift_project $results/5_eco_in_$corner.spef [lsort -unique $touched] $::env(OPENROAD_EXE) \
+      $::shift_project/flow/shift_arrivals.tcl $results/5_eco_shift_${tag}_$corner.log]
+  }
+  append script "wait\n"
+  exec sh -c $script
+  set means [dict create]
+  foreach corner {slow fast} {
+    set log $results/5_eco_shift_${tag}_$corner.log
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp -line "^SHIFT_MEANS $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $text -> m0 m1 m2 m3]} {
+      utl::error FLW 933 "The $corner shift arrival measurement gave no means, see $log."
+    }
+    dict set means $corner [list $m0 $m1 $m2 $m3]
+  }
+  file delete $db
+  return $means
+}
+
+proc shift_spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc shift_report {label means} {
+  foreach corner {slow fast} {
+    utl::info FLW 934 [format "Shift means %s at %s: %s ns, spread %.3f ns." $label $corner \
+      [join [lmap mean [dict get $means $corner] {format %.3f $mean}] " "] [shift_spread [dict get $means $corner]]]
+  }
+}
+
+# The output pin at the end of a group's shift chain: the shift gate's, or its last stage's
+proc shift_chain_end {group} {
+  set block [ord::get_db_block]
+  set gate [$block findInst "u_scan_clock.gen_group\\\[$group\\\].u_shift_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    utl::error FLW 935 "No shift gate for group $group."
+  }
+  set output [$gate findITerm GCLK]
+  while {1} {
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    if {[llength $loads] != 1 || ![string match "clk_shift${group}_*" [[[lindex $loads 0] getInst] getName]]} {
+      return $output
+    }
+    set output [[[lindex $loads 0] getInst] findITerm X]
+  }
+}
+
+# The number of a group's stages of a kind (copy or delay)
+proc shift_stage_count {group kind} {
+  set count 0
+  while {[[ord::get_db_block] findInst "clk_shift${group}_${kind}_$count"] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# Add one stage of a master at the end of a group's chain, beside the shift gate. Return the names of
+# the nets that it changed.
+proc shift_add_stage {group kind master} {
+  set block [ord::get_db_block]
+  set output [shift_chain_end $group]
+  set net [$output getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+  set stage [shift_stage_count $group $kind]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clk_shift${group}_${kind}_$stage"]
+  $buffer setLocation {*}[[$output getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] connect $net
+  set driven [odb::dbNet_create $block "clk_shift${group}_${kind}_net_$stage"]
+  $driven setSigType CLOCK
+  [$buffer findITerm X] connect $driven
+  foreach iterm $loads {
+    $iterm connect $driven
+  }
+  return [list [$net getName] [$driven getName]]
+}
+
+# Remove the last delay stage, at the end of a group's chain. Return the name of the net that now
+# drives its loads.
+proc shift_remove_stage {group} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst "clk_shift${group}_delay_[expr {[shift_stage_count $group delay] - 1}]"]
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm X] getNet]
+  set loads [lsearch -all -inline -not -exact [$out_net getITerms] [$buffer findITerm X]]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  return [$in_net getName]
+}
+
+# Give each group a number of delay stages, at least one, and a master for the last, which drives
+# the wire to the OR gate; the others are sg13g2_buf_4. configs holds a {driver count} pair for each
+# group. Return the changed nets' names, with those of changed, that still exist.
+proc shift_set_configs {configs changed} {
+  set block [ord::get_db_block]
+  foreach group {0 1 2 3} config $configs {
+    lassign $config driver count
+    while {[shift_stage_count $group delay] < $count} {
+      lappend changed {*}[shift_add_stage $group delay $::shift_master]
+    }
+    while {[shift_stage_count $group delay] > $count} {
+      lappend changed [shift_remove_stage $group]
+    }
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set inst [$block findInst "clk_shift${group}_delay_$stage"]
+      set master [expr {$stage == $count - 1 ? $driver : $::shift_master}]
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+      }
+    }
+  }
+  return [lmap name [lsort -unique $changed] {
+    if {[$block findNet $name] eq "NULL"} continue
+    set name
+  }]
+}
+
+# The tree builder's delay buffers between core_clk and a group's functional clock gate: the cells
+# named delaybuf_* on the gate's clock path, with their masters
+proc core_delay_chain {group} {
+  set block [ord::get_db_block]
+  set gate [$block findInst "u_scan_clock.gen_group\\\[$group\\\].u_core_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    utl::error FLW 916 "No functional clock gate for group $group."
+  }
+  set masters {}
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $masters
+    }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend masters [[$inst getMaster] getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      return $masters
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 917 "The clock path of group $group's functional gate does not end."
+}
+
+# The configurations, a {driver count} pair for each group, whose modelled means give the smallest
+# of the larger spread of the two corners, each stage counted as 2 ps more, so that a common delay on
+# every group is only added where it pays. A group's model is its mean with one sg13g2_buf_4 stage,
+# plus the measured change for each other driver, plus the measured delay of a further stage for
+# each stage beyond the first. Return the configurations and the modelled spread.
+proc shift_best_configs {base deltas steps} {
+  # Each group's candidates: {config slow fast}
+  set candidates {}
+  foreach group {0 1 2 3} {
+    set row {}
+    dict for {driver delta} $deltas {
+      for {set count 1} {$count <= $::shift_max_stages} {incr count} {
+        set slow [expr {[lindex [dict get $base slow] $group] + [lindex [dict get $delta slow] $group]
+          + ($count - 1) * [lindex [dict get $steps slow] $group]}]
+        set fast [expr {[lindex [dict get $base fast] $group] + [lindex [dict get $delta fast] $group]
+          + ($count - 1) * [lindex [dict get $steps fast] $group]}]
+        lappend row [list [list $driver $count] $slow $fast [expr {0.002 * $count}]]
+      }
+    }
+    lappend candidates $row
+  }
+  set best ""
+  set best_cost 1e9
+  set best_spread 0
+  foreach c0 [lindex $candidates 0] {
+    lassign $c0 k0 s0 f0 p0
+    foreach c1 [lindex $candidates 1] {
+      lassign $c1 k1 s1 f1 p1
+      set s01max [expr {max($s0, $s1)}]
+      set s01min [expr {min($s0, $s1)}]
+      set f01max [expr {max($f0, $f1)}]
+      set f01min [expr {min($f0, $f1)}]
+      # A pair that alone spreads beyond the best cost cannot win
+      if {max($s01max - $s01min, $f01max - $f01min) + $p0 + $p1 >= $best_cost} continue
+      foreach c2 [lindex $candidates 2] {
+        lassign $c2 k2 s2 f2 p2
+        set s012max [expr {max($s01max, $s2)}]
+        set s012min [expr {min($s01min, $s2)}]
+        set f012max [expr {max($f01max, $f2)}]
+        set f012min [expr {min($f01min, $f2)}]
+        if {max($s012max - $s012min, $f012max - $f012min) + $p0 + $p1 + $p2 >= $best_cost} continue
+        foreach c3 [lindex $candidates 3] {
+          lassign $c3 k3 s3 f3 p3
+          set spread [expr {max(max($s012max, $s3) - min($s012min, $s3), max($f012max, $f3) - min($f012min, $f3))}]
+          set cost [expr {$spread + $p0 + $p1 + $p2 + $p3}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_spread $spread
+            set best [list $k0 $k1 $k2 $k3]
+          }
+        }
+      }
+    }
+  }
+  return [list $best $best_spread]
+}
+
+# Balance the four groups' shift means. touched names the nets that the session has changed since
+# the extraction. Return the names of the nets that the balance changed or added.
+#
+# First each shift branch gets a copy of the delay buffers that the tree builder put above its
+# group's functional gate, so that the shift side makes up for the groups' different trees with the
+# same cells, which scale over the corners alike, and one sg13g2_buf_4 stage that drives the wire to
+# the OR gate. Then each group's delay is set from measured figures: the change from a further
+# sg13g2_buf_4 stage, and from each other driver of the wire, which gives steps finer than a stage.
+proc shift_balance {touched} {
+  set start [clock seconds]
+  set changed {}
+  set copies {}
+  foreach group {0 1 2 3} {
+    set masters [core_delay_chain $group]
+    lappend copies [llength $masters]
+    foreach master $masters {
+      lappend changed {*}[shift_add_stage $group copy $master]
+    }
+  }
+  set configs [lrepeat 4 [list $::shift_master 1]]
+  set changed [shift_set_configs $configs $changed]
+  set base [shift_measure 1 [concat $touched $changed]]
+  shift_report "with copies of the functional delay buffers ([join $copies { }]) and a driver" $base
+
+  # A further stage, then each other driver
+  set changed [shift_set_configs [lrepeat 4 [list $::shift_master 2]] $changed]
+  set now [shift_measure 2 [concat $touched $changed]]
+  shift_report "with two stages" $now
+  set steps [dict create]
+  foreach corner {slow fast} {
+    dict set steps $corner [lmap b [dict get $base $corner] a [dict get $now $corner] {expr {$a - $b}}]
+  }
+  set deltas [dict create $::shift_master [dict create slow {0 0 0 0} fast {0 0 0 0}]]
+  set tag 3
+  foreach driver $::shift_drivers {
+    set changed [shift_set_configs [lrepeat 4 [list $driver 1]] $changed]
+    set now [shift_measure $tag [concat $touched $changed]]
+    incr tag
+    shift_report "with $driver driving the wire" $now
+    foreach corner {slow fast} {
+      dict set deltas $driver $corner [lmap b [dict get $base $corner] a [dict get $now $corner] {expr {$a - $b}}]
+    }
+  }
+  foreach corner {slow fast} {
+    utl::info FLW 937 [format "Shift balance at %s: a further stage adds %s ns; %s." $corner \
+      [join [lmap s [dict get $steps $corner] {format %.3f $s}] " "] \
+      [join [lmap driver $::shift_drivers {format "%s as the driver adds %s ns" $driver \
+        [join [lmap d [dict get $deltas $driver $corner] {format %.3f $d}] " "]}] "; "]]
+  }
+
+  # Choose, apply and measure; keep the base if that was closer
+  lassign [shift_best_configs $base $deltas $steps] next predicted
+  utl::info FLW 939 [format "Shift balance: chosen %s, modelled spread %.3f ns." $next $predicted]
+  set changed [shift_set_configs $next $changed]
+  set now [shift_measure $tag [concat $touched $changed]]
+  shift_report "as chosen" $now
+  set measured [expr {max([shift_spread [dict get $now slow]], [shift_spread [dict get $now fast]])}]
+  set base_spread [expr {max([shift_spread [dict get $base slow]], [shift_spread [dict get $base fast]])}]
+  if {$base_spread < $measured} {
+    set next $configs
+    set now $base
+    set changed [shift_set_configs $next $changed]
+  }
+  utl::info FLW 938 [format "Shift branches: copies %s, stages and drivers %s; means within %.3f ns at slow and %.3f ns at fast; %.1f min." \
+    [join $copies " "] $next [shift_spread [dict get $now slow]] [shift_spread [dict get $now fast]] \
+    [expr {([clock seconds] - $start) / 60.0}]]
+  return $changed
+}
