@@ -25,12 +25,15 @@ PART_ORDER = [
     "Root and trunks, scan_clk",
     "Tree delay buffers above the muxes",
     "Macro clock chains",
+    "Macro clock tree",
+    "Macro root delay stages",
     "Capture balance stages",
     "Group and register port clock muxes",
     "Clock gates in the scan clock unit",
     "Merge gates",
     "Merge buffers",
     "Group balance stages",
+    "Shift balance stages",
     "Register port branch stages",
     "Tree delay buffers below the muxes",
     "Group tree buffers",
@@ -193,7 +196,7 @@ def classify(design):
         tree_level[inst] = 1 + sum(1 for cell in chain if is_tree_buffer(cell))
 
     def is_tree_buffer(inst):
-        return not re.match(r"^(clock_split_|delaybuf_|capture_delay_|clk_group\d_delay_|clk_reg_port_delay_|clk_merge_delay_)", inst)
+        return not re.match(r"^(clock_split_|delaybuf_|capture_delay_|clk_group\d_delay_|clk_shift\d_delay_|clk_reg_port_delay_|clk_merge_delay_|macro_clock_)", inst)
 
     # Sinks below each cell, stopping at muxes and clock gates
     below = {}
@@ -237,6 +240,12 @@ def classify(design):
             name = "Clock gates in the scan clock unit" if TEST_GATE.match(inst) else "Clock gates"
         elif inst.startswith("clk_group"):
             name = "Group balance stages"
+        elif inst.startswith("clk_shift"):
+            name = "Shift balance stages"
+        elif inst.startswith("macro_clock_delay_"):
+            name = "Macro root delay stages"
+        elif inst.startswith("macro_clock_"):
+            name = "Macro clock tree"
         elif inst.startswith("capture_delay_"):
             name = "Capture balance stages"
         elif inst.startswith("clk_reg_port_delay_"):
@@ -257,7 +266,8 @@ def classify(design):
             name = f"Root and trunks, {root_port[inst]}"
         elif drives_only_sinks(inst):
             name = "Leaf buffers"
-        elif where == "group":
+        elif where in ("group", "merge"):
+            # Release 1.1's trees start below the group muxes, release 1.2's below the OR gates
             name = "Group tree buffers"
         elif where == "gated":
             name = "Gated tree buffers"
@@ -342,12 +352,14 @@ STAGE_KIND = {
     "Tree delay buffers above the muxes": "tree delay buffers", "Tree delay buffers below the muxes": "tree delay buffers",
     "Macro clock chains": "balancing chain", "Capture balance stages": "balancing chain",
     "Group balance stages": "balancing chain", "Register port branch stages": "balancing chain",
+    "Shift balance stages": "balancing chain", "Macro root delay stages": "balancing chain",
+    "Macro clock tree": "macro tree",
     "Group and register port clock muxes": "mux", "Clock gates in the scan clock unit": "clock gate",
     "Merge gates": "merge gate and buffer", "Merge buffers": "merge gate and buffer",
     "Group tree buffers": "group tree", "Clock gates": "clock gate", "Gated tree buffers": "gated tree",
     "Split buffers": "split buffer", "Leaf buffers": "leaf",
 }
-KIND_ORDER = ["source", "root tree", "tree delay buffers", "balancing chain", "clock gate", "merge gate and buffer", "mux",
+KIND_ORDER = ["source", "root tree", "macro tree", "tree delay buffers", "balancing chain", "clock gate", "merge gate and buffer", "mux",
               "group tree", "gated tree", "split buffer", "leaf", "sink wire"]
 
 
@@ -361,6 +373,8 @@ def stage_kind(design, part, region, drives_only_sinks, inst):
         return "mux"
     if MERGE_GATE.match(inst) or inst.startswith("clk_merge_delay_"):
         return "merge gate and buffer"
+    if inst.startswith("clk_shift"):
+        return "balancing chain"
     fail(f"no stage kind for {inst} on a clock path")
 
 

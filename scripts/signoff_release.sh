@@ -39,12 +39,19 @@ step equiv_1v1 equiv_1v1 || status=1
 # Compare the shift groups' mean clock arrivals from the sign-off's figures
 step shift_spacing python3 scripts/check_shift_spacing.py build/signoff/chimaera_ecc/report.json || status=1
 
+# Break the clock network down by part from the sign-off's database and parasitics, beside the
+# release run, and check the core_clk registers' spread at slow from its path tables
+step clock_breakdown make --no-print-directory clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc &
+breakdown_pid=$!
+
 # Apply the release bars
 step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
   --out build/signoff/chimaera_ecc_release || status=1
+wait $breakdown_pid || status=1
+step clock_spread python3 scripts/check_clock_spread.py build/clock_breakdown || status=1
 
 # Print the verdicts
-for name in signoff own_checks equiv_1v1 shift_spacing release; do
+for name in signoff own_checks equiv_1v1 shift_spacing clock_breakdown release clock_spread; do
   echo "$name: $(tail -1 "$logs/$name.log" 2>/dev/null || echo did not run)"
 done
 echo "release: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
