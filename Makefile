@@ -84,5 +84,11 @@ clock-breakdown:
 	@test -n "$(BREAKDOWN_SIGNOFF)" || { echo "Set BREAKDOWN_SIGNOFF to a sign-off output folder"; exit 1; }
 	python3 scripts/clock_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --checkout $(CURDIR) --out $(BREAKDOWN_OUT) --threads 4
 
+# Picture of the final layout's clock tree, by part
+CLOCK_PICTURE_DEF ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.def
+.PHONY: clock-picture
+clock-picture:
+	python3 scripts/clock_picture.py $(CLOCK_PICTURE_DEF) build/clock_tree.png
+
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -1,26 +1,7 @@
-# Shift group balance on the routed layout
-#
-# The divider spaces the four shift phases 5.0 ns apart, so the groups' shift edges reach their
-# registers 5.0 ns apart only as far as the four groups' mean shift arrivals are equal, at slow and
-# at fast. The tree builder balances core_clk over every register: it makes up for the groups'
-# different trees below their OR gates on the core_clk side, above the functional clock gates, which
-# the shift clocks do not pass. On attempt 3's clock tree the shift means were 3.545, 3.377, 2.705 and
-# 3.010 ns at slow where core_clk's were within 0.107 ns (run record "Clock tree trials").
-#
-# So the shift side gets its own delay where the difference arises for it, between each group's
-# shift gate and its OR gate, which no other mode passes: first a copy of the tree builder's delay
-# buffers above the group's functional gate (on attempt 3, 0, 1, 7 and 6 sg13g2_buf_16), then
-# sg13g2_buf_4 stages. The stages are counted on extracted parasitics: each count is measured in two
-# processes, one for each corner, that read the shift mode constraints as sign-off does
-# (flow/shift_arrivals.tcl), and the counts that bring the four means closest together at both
-# corners at once are kept, since the groups' trees scale over the corners differently.
-#
-# The timing ECO (flow/eco.tcl) sources this file and calls shift_balance in its own session, after
-# the edits of the register port branch and the port registers, so that the router's incremental
-# state sees the new cells. Each measurement writes the session's database to a file, and the two
-# processes read it with the extracted parasitics of the ECO's input (5_eco_in_slow.spef and
-# 5_eco_in_fast.spef) and estimate every net that the ECO has touched so far.
+# Shift group balance
 
+# The shift means are measured one corner a process (flow/shift_arrivals.tcl), because with several
+# corners in one session a divided clock gets the slow corner's latency up to its divider at fast.
 set ::shift_master sg13g2_buf_4
 set ::shift_drivers {sg13g2_buf_8}
 set ::shift_max_stages 12
