@@ -91,11 +91,13 @@ proc route {report} {
 route $::env(REPORTS_DIR)/5_eco_drc.rpt
 step_done "Detailed route"
 
-# Repair the antennas that remain and route again, up to four times. The diodes are sized for 30%
+# Repair the antennas that remain and route again, up to four times. The repair routes its jumpers
+# globally, and without -allow_congestion the router then refused the congested guides (DRT-0352 on
+# attempt 3, after 103 nets got 196 diodes and a jumper). The diodes are sized for 30%
 # below the limit: with none, run r22eco3 kept the same three nets (ratios 217 to 305) after a diode
 # each in its third round.
 for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
   route $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
   step_done "Antenna repair and route, round $round"
 }
