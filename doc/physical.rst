@@ -1045,7 +1045,19 @@ and reads it in two OpenROAD processes, one for each corner (``flow/shift_arriva
 shift mode constraints and sign-off's mean of the register latencies, on the extracted parasitics of
 the ECO's input and with every net that the ECO has touched estimated again. With several corners in
 one session a divided clock gets the slow corner's latency up to its divider at the fast corner
-too, so the ECO's own timer cannot measure the shift clocks at fast. The constraints are read with
+too, so the ECO's own timer cannot measure the shift clocks at fast.
+
+The balance also sets the register port's shift branch (``u_scan_clock.u_reg_shift_gate`` to the
+port's OR gate ``u_reg_merge``), whose flops take ``shift_clk3`` with group 3. On the routed layout
+the port's shift gate (``sg13g2_slgcp_1``) drove about 225 fF of wire to the OR gate with a slew of
+1.4 ns and 1.13 ns of delay, and sign-off's shift hold missed by up to 1.398 ns at slow on 44
+endpoints from group 3 into the port (run r29's layout before the ECO). On the worst path,
+``u_reg_file.ack_rdata[5]`` to ``u_reg_if.request_we``, the port flop's clock came 2.08 ns after the
+group 3 flop's.
+The balance puts an ``sg13g2_buf_8`` beside that gate to drive the wire, measures the port's flops and
+the rest of group 3 apart, and adds ``sg13g2_buf_4`` stages on the port's branch until their means
+meet at both corners. The window that release 1.1's runs found for the port's offset lay between
+about -0.30 and +0.31 ns at slow (runs r21 and r22eco3, below), so the balance aims at its middle. The constraints are read with
 ideal clocks and the clocks propagated afterwards, because their port delays measure the clocks'
 means about twenty times, which took about ten minutes a process on the extracted parasitics; no
 port delay moves a clock arrival. A measurement takes about three minutes.
@@ -1053,14 +1065,15 @@ port delay moves a clock arrival. A measurement takes about three minutes.
 On attempt 3's routed layout (the ECO's input, before its other edits) the copies gave 3.730,
 3.727, 3.598 and 3.787 ns at slow and 1.570, 1.580, 1.567 and 1.647 ns at fast (0.189 and 0.081 ns
 apart). A further stage added 0.118 to 0.122 ns at slow and 0.050 to 0.051 ns at fast in every
-group, an ``sg13g2_buf_8`` driver -0.008 to -0.045 ns at slow and -0.002 to -0.017 ns at fast. Two,
-two, three and one stages with ``sg13g2_buf_8``, ``sg13g2_buf_8``, ``sg13g2_buf_4`` and
-``sg13g2_buf_4`` drivers gave 3.813, 3.810, 3.841 and 3.787 ns at slow (0.054 ns apart) and
-1.607, 1.617, 1.669 and 1.647 ns at fast (0.062 ns apart), against a target of 0.050 ns. Group 3 is
-late at fast against slow, and every stage that the balance can add scales by about 0.42 from slow
-to fast, so no count meets both corners; the model's best was 0.056 ns. The balance took 14.5
-minutes in that trial, which also measured an ``sg13g2_buf_2`` driver (no more than 10 ps from
-``sg13g2_buf_4``, since left out).
+group, an ``sg13g2_buf_8`` driver -0.008 to -0.045 ns at slow and -0.002 to -0.017 ns at fast. With
+the register port's branch set as above (an ``sg13g2_buf_8`` driver and three stages of 0.092 ns at
+slow and 0.039 ns at fast), one, one, two and one stages gave 3.730, 3.727, 3.720 and 3.734 ns at
+slow (0.014 ns apart) and 1.570, 1.580, 1.618 and 1.635 ns at fast (0.065 ns apart), against a target
+of 0.050 ns, and the port's flops came +0.001 ns at slow and +0.055 ns at fast from the rest of group
+3. Group 3 is late at fast against slow, and every stage that the balance can add scales by about
+0.42 from slow to fast, so no count meets both corners, and the model's best was 0.063 ns. The
+balance took 13 minutes in that trial. An earlier trial also measured an ``sg13g2_buf_2`` driver,
+which came within 10 ps of ``sg13g2_buf_4`` and was left out.
 
 Extraction runs in an OpenROAD process of its own, because ``extract_parasitics`` rewrites every
 wire that it reads as one tree whose branches start at junctions. At off-grid macro and port pins a branch then

@@ -3,7 +3,6 @@
 # The shift means are measured one corner a process (flow/shift_arrivals.tcl), because with several
 # corners in one session a divided clock gets the slow corner's latency up to its divider at fast.
 set ::shift_master sg13g2_buf_4
-set ::shift_drivers {sg13g2_buf_8}
 set ::shift_max_stages 12
 set ::shift_project [file normalize [file join [file dirname [info script]] ..]]
 
@@ -31,6 +30,11 @@ proc shift_measure {tag touched} {
       utl::error FLW 933 "The $corner shift arrival measurement gave no means, see $log."
     }
     dict set means $corner [list $m0 $m1 $m2 $m3]
+    if {![regexp -line "^SHIFT_REG $corner (\\S+) (\\d+) (\\S+) (\\d+)$" $text -> reg reg_count core core_count]} {
+      utl::error FLW 936 "The $corner shift arrival measurement gave no register port mean, see $log."
+    }
+    dict set means reg_$corner $reg
+    dict set means core_$corner $core
   }
   file delete $db
   return $means
@@ -42,17 +46,23 @@ proc shift_spread {values} {
 
 proc shift_report {label means} {
   foreach corner {slow fast} {
-    utl::info FLW 934 [format "Shift means %s at %s: %s ns, spread %.3f ns." $label $corner \
-      [join [lmap mean [dict get $means $corner] {format %.3f $mean}] " "] [shift_spread [dict get $means $corner]]]
+    utl::info FLW 934 [format "Shift means %s at %s: %s ns, spread %.3f ns; register port %.3f ns, rest of group 3 %.3f ns." \
+      $label $corner [join [lmap mean [dict get $means $corner] {format %.3f $mean}] " "] \
+      [shift_spread [dict get $means $corner]] [dict get $means reg_$corner] [dict get $means core_$corner]]
   }
 }
 
-# The output pin at the end of a group's shift chain: the shift gate's, or its last stage's
+# The output pin at the end of a branch's shift chain: the shift gate's, or its last stage's. A
+# branch is a group's number, or reg for the register port.
 proc shift_chain_end {group} {
   set block [ord::get_db_block]
-  set gate [$block findInst "u_scan_clock.gen_group\\\[$group\\\].u_shift_gate.u_cell"]
+  if {$group eq "reg"} {
+    set gate [$block findInst "u_scan_clock.u_reg_shift_gate.u_cell"]
+  } else {
+    set gate [$block findInst "u_scan_clock.gen_group\\\[$group\\\].u_shift_gate.u_cell"]
+  }
   if {$gate eq "NULL"} {
-    utl::error FLW 935 "No shift gate for group $group."
+    utl::error FLW 935 "No shift gate for branch $group."
   }
   set output [$gate findITerm GCLK]
   while {1} {
@@ -117,9 +127,9 @@ proc shift_remove_stage {group} {
 # Give each group a number of delay stages, at least one, and a master for the last, which drives
 # the wire to the OR gate; the others are sg13g2_buf_4. configs holds a {driver count} pair for each
 # group. Return the changed nets' names, with those of changed, that still exist.
-proc shift_set_configs {configs changed} {
+proc shift_set_configs {configs changed {groups {0 1 2 3}}} {
   set block [ord::get_db_block]
-  foreach group {0 1 2 3} config $configs {
+  foreach group $groups config $configs {
     lassign $config driver count
     while {[shift_stage_count $group delay] < $count} {
       lappend changed {*}[shift_add_stage $group delay $::shift_master]
@@ -176,7 +186,7 @@ proc core_delay_chain {group} {
 }
 
 # The configurations, a {driver count} pair for each group, whose modelled means give the smallest
-# of the larger spread of the two corners, each stage counted as 2 ps more, so that a common delay on
+# of the larger spread of the two corners, each stage counted as 0.5 ps more, so that a common delay on
 # every group is only added where it pays. A group's model is its mean with one sg13g2_buf_4 stage,
 # plus the measured change for each other driver, plus the measured delay of a further stage for
 # each stage beyond the first. Return the configurations and the modelled spread.
@@ -191,7 +201,7 @@ proc shift_best_configs {base deltas steps} {
           + ($count - 1) * [lindex [dict get $steps slow] $group]}]
         set fast [expr {[lindex [dict get $base fast] $group] + [lindex [dict get $delta fast] $group]
           + ($count - 1) * [lindex [dict get $steps fast] $group]}]
-        lappend row [list [list $driver $count] $slow $fast [expr {0.002 * $count}]]
+        lappend row [list [list $driver $count] $slow $fast [expr {0.0005 * $count}]]
       }
     }
     lappend candidates $row
@@ -232,14 +242,26 @@ proc shift_best_configs {base deltas steps} {
   return [list $best $best_spread]
 }
 
-# Balance the four groups' shift means. touched names the nets that the session has changed since
-# the extraction. Return the names of the nets that the balance changed or added.
+# The means with group 3's replaced by that of its flops outside the register port
+proc shift_core_means {means} {
+  set core [dict create]
+  foreach corner {slow fast} {
+    dict set core $corner [lreplace [dict get $means $corner] 3 3 [dict get $means core_$corner]]
+  }
+  return $core
+}
+
+# Balance the four groups' shift means, and the register port's flops against the rest of group 3.
+# touched names the nets that the session has changed since the extraction. Return the names of the
+# nets that the balance changed or added.
 #
-# First each shift branch gets a copy of the delay buffers that the tree builder put above its
-# group's functional gate, so that the shift side makes up for the groups' different trees with the
-# same cells, which scale over the corners alike, and one sg13g2_buf_4 stage that drives the wire to
-# the OR gate. Then each group's delay is set from measured figures: the change from a further
-# sg13g2_buf_4 stage, and from each other driver of the wire, which gives steps finer than a stage.
+# First each group's shift branch gets a copy of the delay buffers that the tree builder put above
+# its functional gate, so that the shift side makes up for the groups' different trees with the same
+# cells, which scale over the corners alike, and one sg13g2_buf_4 stage that drives the wire to the
+# OR gate. The register port's shift gate gets an sg13g2_buf_8 beside it, since it drives a wire of
+# about 1 mm to the port's OR gate. Then each branch's delay is set from measured figures: the
+# change from a further sg13g2_buf_4 stage, and from an sg13g2_buf_8 as the wire's driver, which gives
+# steps finer than a stage.
 proc shift_balance {touched} {
   set start [clock seconds]
   set changed {}
@@ -251,52 +273,67 @@ proc shift_balance {touched} {
       lappend changed {*}[shift_add_stage $group copy $master]
     }
   }
-  set configs [lrepeat 4 [list $::shift_master 1]]
-  set changed [shift_set_configs $configs $changed]
+  set changed [shift_set_configs [lrepeat 4 [list $::shift_master 1]] $changed]
+  set changed [shift_set_configs [list [list sg13g2_buf_8 1]] $changed reg]
   set base [shift_measure 1 [concat $touched $changed]]
   shift_report "with copies of the functional delay buffers ([join $copies { }]) and a driver" $base
 
-  # A further stage, then each other driver
+  # A further stage, then an sg13g2_buf_8 driver
   set changed [shift_set_configs [lrepeat 4 [list $::shift_master 2]] $changed]
-  set now [shift_measure 2 [concat $touched $changed]]
-  shift_report "with two stages" $now
+  set changed [shift_set_configs [list [list sg13g2_buf_8 2]] $changed reg]
+  set two [shift_measure 2 [concat $touched $changed]]
+  shift_report "with two stages" $two
+  set changed [shift_set_configs [lrepeat 4 [list sg13g2_buf_8 1]] $changed]
+  set changed [shift_set_configs [list [list sg13g2_buf_8 1]] $changed reg]
+  set stronger [shift_measure 3 [concat $touched $changed]]
+  shift_report "with sg13g2_buf_8 driving the wire" $stronger
+
+  # Model group 3 by its flops outside the register port
+  set base_core [shift_core_means $base]
+  set two_core [shift_core_means $two]
+  set stronger_core [shift_core_means $stronger]
   set steps [dict create]
-  foreach corner {slow fast} {
-    dict set steps $corner [lmap b [dict get $base $corner] a [dict get $now $corner] {expr {$a - $b}}]
-  }
   set deltas [dict create $::shift_master [dict create slow {0 0 0 0} fast {0 0 0 0}]]
-  set tag 3
-  foreach driver $::shift_drivers {
-    set changed [shift_set_configs [lrepeat 4 [list $driver 1]] $changed]
-    set now [shift_measure $tag [concat $touched $changed]]
-    incr tag
-    shift_report "with $driver driving the wire" $now
-    foreach corner {slow fast} {
-      dict set deltas $driver $corner [lmap b [dict get $base $corner] a [dict get $now $corner] {expr {$a - $b}}]
-    }
-  }
+  set reg_step [dict create]
   foreach corner {slow fast} {
-    utl::info FLW 937 [format "Shift balance at %s: a further stage adds %s ns; %s." $corner \
-      [join [lmap s [dict get $steps $corner] {format %.3f $s}] " "] \
-      [join [lmap driver $::shift_drivers {format "%s as the driver adds %s ns" $driver \
-        [join [lmap d [dict get $deltas $driver $corner] {format %.3f $d}] " "]}] "; "]]
+    dict set steps $corner [lmap b [dict get $base_core $corner] a [dict get $two_core $corner] {expr {$a - $b}}]
+    dict set deltas sg13g2_buf_8 $corner [lmap b [dict get $base_core $corner] a [dict get $stronger_core $corner] {expr {$a - $b}}]
+    dict set reg_step $corner [expr {[dict get $two reg_$corner] - [dict get $base reg_$corner]}]
+    utl::info FLW 937 [format "Shift balance at %s: a further stage adds %s ns, an sg13g2_buf_8 driver %s ns; a register port stage %.3f ns." \
+      $corner [join [lmap s [dict get $steps $corner] {format %.3f $s}] " "] \
+      [join [lmap d [dict get $deltas sg13g2_buf_8 $corner] {format %.3f $d}] " "] [dict get $reg_step $corner]]
   }
 
-  # Choose, apply and measure; keep the base if that was closer
-  lassign [shift_best_configs $base $deltas $steps] next predicted
-  utl::info FLW 939 [format "Shift balance: chosen %s, modelled spread %.3f ns." $next $predicted]
-  set changed [shift_set_configs $next $changed]
-  set now [shift_measure $tag [concat $touched $changed]]
-  shift_report "as chosen" $now
-  set measured [expr {max([shift_spread [dict get $now slow]], [shift_spread [dict get $now fast]])}]
-  set base_spread [expr {max([shift_spread [dict get $base slow]], [shift_spread [dict get $base fast]])}]
-  if {$base_spread < $measured} {
-    set next $configs
-    set now $base
-    set changed [shift_set_configs $next $changed]
+  # Choose the groups' stages, then the register port's to meet the rest of group 3
+  lassign [shift_best_configs $base_core $deltas $steps] next predicted
+  lassign [lindex $next 3] driver count
+  set core_predicted [dict create]
+  foreach corner {slow fast} {
+    dict set core_predicted $corner [expr {[lindex [dict get $base_core $corner] 3]
+      + [lindex [dict get $deltas $driver $corner] 3] + ($count - 1) * [lindex [dict get $steps $corner] 3]}]
   }
-  utl::info FLW 938 [format "Shift branches: copies %s, stages and drivers %s; means within %.3f ns at slow and %.3f ns at fast; %.1f min." \
-    [join $copies " "] $next [shift_spread [dict get $now slow]] [shift_spread [dict get $now fast]] \
+  set reg_count 1
+  set reg_best 1e9
+  for {set candidate 1} {$candidate <= 20} {incr candidate} {
+    set off 0.0
+    foreach corner {slow fast} {
+      set reg [expr {[dict get $base reg_$corner] + ($candidate - 1) * [dict get $reg_step $corner]}]
+      set off [expr {max($off, abs($reg - [dict get $core_predicted $corner]))}]
+    }
+    if {$off < $reg_best - 1e-4} {
+      set reg_best $off
+      set reg_count $candidate
+    }
+  }
+  utl::info FLW 939 [format "Shift balance: chosen %s, modelled spread %.3f ns; register port %d stages, modelled within %.3f ns of group 3." \
+    $next $predicted $reg_count $reg_best]
+  set changed [shift_set_configs $next $changed]
+  set changed [shift_set_configs [list [list sg13g2_buf_8 $reg_count]] $changed reg]
+  set now [shift_measure 4 [concat $touched $changed]]
+  shift_report "as chosen" $now
+  utl::info FLW 938 [format "Shift branches: copies %s, stages and drivers %s, register port %d; means within %.3f ns at slow and %.3f ns at fast; the register port's flops %+.3f ns at slow and %+.3f ns at fast from the rest of group 3; %.1f min." \
+    [join $copies " "] $next $reg_count [shift_spread [dict get $now slow]] [shift_spread [dict get $now fast]] \
+    [expr {[dict get $now reg_slow] - [dict get $now core_slow]}] [expr {[dict get $now reg_fast] - [dict get $now core_fast]}] \
     [expr {([clock seconds] - $start) / 60.0}]]
   return $changed
 }
