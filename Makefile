@@ -82,7 +82,7 @@ BREAKDOWN_OUT ?= build/clock_breakdown
 .PHONY: clock-breakdown
 clock-breakdown:
 	@test -n "$(BREAKDOWN_SIGNOFF)" || { echo "Set BREAKDOWN_SIGNOFF to a sign-off output folder"; exit 1; }
-	python3 scripts/clock_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --checkout $(CURDIR) --out $(BREAKDOWN_OUT) --threads 4
+	python3 scripts/clock_breakdown.py --signoff $(abspath $(BREAKDOWN_SIGNOFF)) --checkout $(CURDIR) --out $(abspath $(BREAKDOWN_OUT)) --threads 4
 
 # Picture of the final layout's clock tree, by part
 CLOCK_PICTURE_DEF ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.def

@@ -46,7 +46,7 @@ clears, on the final netlist of run r24 from four initial states, and all four p
      - clears the counter
      - at db66d0f, by default
    * - 1.2
-     - in progress on main, not signed off
+     - in progress on main, run r29, not signed off
      - clears the counter
      - on main, from the timing ECO's final database
 
@@ -57,7 +57,7 @@ outline, clock tree and every other placed cell of r23 stay where they were. The
 notes are those of r24 and apply to release 1.1. Release 1.0's figures are those of run r23, given
 in these notes as they stood at commit cff2cf2, and they remain valid for release 1.0's views.
 Release 1.2 keeps release 1.1's die, macros and pins, but its layout is not yet signed off, and
-none of the figures here is its own.
+the figures here are release 1.1's unless release 1.2 is named.
 
 
 Outline and pins
@@ -295,6 +295,37 @@ In capture mode the group clocks pass the test side of the group clock muxes, an
 ``core_clk`` arrival is 5.168 ns at slow and 2.247 ns at fast. In shift mode sign-off gives the
 registers' mean arrival of ``shift_clk0`` to ``shift_clk3`` as 3.843, 3.790, 4.200 and 4.021 ns at
 slow, and 1.643, 1.637, 1.831 and 1.747 ns at fast.
+
+Release 1.2 is a drop-in for release 1.1 in geometry only. Its clock tree reaches the registers much
+sooner, so a chip balanced to release 1.1's insertion delay would clock release 1.2's registers
+about 1.8 ns early at slow and cut the budget of the inputs. You must redo the chip's clock balance
+for release 1.2 at both corners. Run r29's sign-off (not a signed-off layout) gives these means in
+func mode:
+
+.. list-table:: Clock insertion delay of release 1.2, func mode, run r29
+   :header-rows: 1
+
+   * - Clock
+     - Mean, slow
+     - Mean, fast
+     - Release 1.1, slow / fast
+   * - ``core_clk``
+     - 3.231 ns
+     - 1.388 ns
+     - 5.009 / 2.178 ns
+   * - ``reg_clk``
+     - 4.036 ns
+     - 1.540 ns
+     - 3.532 / 1.485 ns
+   * - ``scan_clk``
+     - 0.566 ns
+     - 0.227 ns
+     - 0.405 / 0.163 ns
+
+In capture mode release 1.2's ``core_clk`` takes the same path as in func mode (3.231 ns at slow).
+Its shift clocks' means are 3.865, 3.831, 3.885 and 3.841 ns at slow and 1.618, 1.622, 1.683 and
+1.650 ns at fast, so the smallest spacing between two shift edges at the registers is 4.957 ns
+(group 2 to group 3 at slow).
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.

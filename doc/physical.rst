@@ -603,6 +603,19 @@ macros' branches. Two points are open before a routed layout:
 - The hold repair at the global route, which took about 2.5 minutes every 10 iterations in both
   attempts, so the clock tree stage runs far longer than release 1.1's 37 minutes.
 
+Run r29 is the first routed layout of release 1.2, by one ``make signoff`` of attempt 3's flow with
+the timing ECO's shift balance (record "Release 1.2 routed, shift balance and first sign-off"). The
+clock tree stage took 31 minutes and detailed route 47 at 8 threads, with no overflow and no router
+violation. Extracted, the routed layout started the timing ECO at -5.715 ns of setup with 169 slew
+misses, against -2.730 ns and 90 in release 1.1 (r25). The worst path ran from
+``u_hd_pair1.decode_bank`` to ``u_hd_pair1.u_hd1_ram`` B_DIN[2], whose pin had a slew of 3.5 ns. The ECO's first round ended at -0.084 ns and its later rounds at +0.060 ns of
+setup and +0.034 ns of hold at fast on their own extraction, in 2 h 6 min, 28 minutes of them in
+three antenna rounds. Sign-off then met the clock targets: clock network power 30.6 mW, total
+power 92.3 mW, the registers' mean 3.231 ns at slow and 1.388 ns at fast, capture equal to func, and
+cell area 1,116,371 um2. It failed on the shift mode (the register port's branch and the macro
+crossings, see `ECO on the routed layout`_ and the record), on one port register's skew, on two macro
+enable pins' slew and on the setup goal.
+
 Clock net split
 ~~~~~~~~~~~~~~~
 

@@ -17,10 +17,19 @@ The branch main now builds release 1.2, a new layout of release 1.1's function f
 keeps release 1.1's die, macros and pins, with a new clock tree for lower power and insertion delay.
 Its layout is not yet signed off.
 
-On main, the layout of release 1.2 has so far reached the end of the clock tree stage, with its
-repairs on the global route (run r28, attempts 2 and 3), and has not been routed. The plan, with the cause of each part of release 1.1's clock power
-and delay, is in the document "Physical design", section "Clock tree of release 1.2", and the runs
-are in the record "Clock tree of release 1.2, trials and first attempts".
+On main, release 1.2 has been laid out from the RTL to a routed and ECO-repaired layout by one
+`make signoff` (run r29, record "Release 1.2 routed, shift balance and first sign-off"). Its sign-off
+gave SIGNOFF FAIL with 26 checks passed. The clock targets are met: clock network power 30.6 mW
+against 64.8 mW, power 92.3 mW against 127.0 mW, and `core_clk` at the registers 3.231 ns after the
+clock pin at slow against 5.009 ns (1.388 ns at fast), with capture mode on the same path. Slack,
+clocks, electrical and goals failed, on the shift mode's register port and macro crossings, one
+port register's skew and two macro enable pins' slew (see Open items). The register port's shift
+branch was fixed after r29's ECO had run (commit 8a20b76), and a sign-off of timing on a layout with
+that fix left one shift hold endpoint at -0.039 ns. The shift groups' means came 0.054 ns apart at
+slow and 0.065 ns at fast, against 50 ps.
+The plan, with the cause of each part of release 1.1's clock power and delay, is in the document
+"Physical design", section "Clock tree of release 1.2", and the earlier runs are in the record "Clock
+tree of release 1.2, trials and first attempts".
 
 ## Releases
 
@@ -28,7 +37,7 @@ are in the record "Clock tree of release 1.2, trials and first attempts".
 |---|---|---|---|---|
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
-| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | none yet | layout not signed off |
+| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r29 (not a release) | SIGNOFF FAIL (26 passed; slack, clocks, electrical and goals failed), own checks 6 of 6, shift spacing FAIL (0.054 ns at slow, 0.065 ns at fast) |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
 no tag. Both signed-off releases come from the same commit and the same run. To rebuild them, clone
@@ -78,8 +87,9 @@ input 9 minutes, and the final report and GDS 7 minutes. The run record "Functio
 These are the figures of the two signed-off releases. Figures name the run that made them (records
 in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Release 1.1's figures
 come from run r24, and release 1.0's from r23 and from its second sign-off in r24, which gave the
-same figures. Run r25 at db66d0f recorded the same sign-off figures for both. Release 1.2 has no
-figures yet.
+same figures. Run r25 at db66d0f recorded the same sign-off figures for both. Release 1.2's figures
+of run r29, which is not signed off, are in the record "Release 1.2 routed, shift balance and first
+sign-off", and `runs/signoff.csv` now holds them.
 
 | target | required | release 1.1 (r24) | release 1.0 (r23) | source |
 |---|---|---|---|---|
@@ -112,33 +122,39 @@ figures yet.
 
 These points are open, not covered by sign-off, or thin:
 
-- Release 1.2 is not signed off, and none of its targets has a sign-off figure yet. Its goals
-  (clock network power at most 45 mW, power at most 110 mW, the registers' mean clock arrival at
-  slow at most 3.5 ns, capture within 0.2 ns of func, setup slack at least 0.1 ns, cell area not
-  above release 1.1's) stand in `signoff/chimaera_ecc.toml`. The spread of the registers' arrivals
-  (at most 1.0 ns) is checked by `scripts/check_clock_spread.py` on the path tables of
-  `make clock-breakdown` (FAIL on release 1.1's r25: 1.605 ns), which `make signoff` does not run yet. After the whole clock tree stage, the flow's estimate at
-  slow with a default activity (not sign-off's figure) gives attempt 3's clock group 18.0 mW
-  against 40.0 mW for release 1.1's r25 at the same point, and the registers' mean 3.116 ns against
-  4.794 ns, with 671 `sg13g2_buf_16` against 2,171. Their spread there, 2.684 to 3.884 ns, is
-  still over the 1.0 ns target, and the shift groups, balanced on the placement estimate, lie
-  0.21 ns apart on the global route's parasitics.
-- Release 1.2's macros are clocked ahead of the registers on the placement estimate but late on the
-  global route, so the clock tree stage's hold repair at the global route found 1,127 endpoints in
-  attempt 2, most of them macro inputs, against 540 in release 1.1 (run r25), and it took the stage
-  to 1 h 34 min. Attempt 3 gives the macros a tree of their own instead of the advance that moved
-  late macro pins to distant nets. On the global route its macros still spread over 0.74 ns,
-  because each column's buffer drives its seven macros through one net the column's height, and
-  they come 0.6 to 1.1 ns later than on the placement estimate, on which the tree's root delay
-  chain is sized (trials m3 and m4).
-- `make clock-breakdown` (`scripts/clock_breakdown.py`) classifies the clock network by release
-  1.1's structure, with the group clock muxes as the roots of the group trees. It must learn the OR
-  gates and the macros' own tree before it can break down release 1.2, and it has not run on any
-  layout of release 1.2, so neither it nor the spread check is part of `make signoff` yet. The integration notes still give release 1.1's clock tables.
-- The clock tree stage of release 1.2 ended with setup and hold unmet on the global route's
-  parasitics (attempt 3: setup -0.020 ns, hold -0.166 ns at a macro input; release 1.1: +0.001 and
-  +0.050 ns), which the timing ECO on the routed layout would have to close.
-
+- Release 1.2 is not signed off. Run r29 (commit 4dab7e9's timing ECO on f326383's flow) gave SIGNOFF
+  FAIL: slack, clocks, electrical and goals failed, and every other check passed (the record "Release
+  1.2 routed, shift balance and first sign-off"). Its goals for clock power (30.6 mW), power
+  (92.3 mW), the registers' mean at slow (3.231 ns), capture against func (0.000 ns) and cell area
+  (1,116,371 um2) are met. `setup_slack_ns` is -0.666 ns in shift mode, and the ECO's sizing rounds
+  stopped at +0.060 ns in func mode against the 0.1 ns goal. Each miss stands in `signoff/pending`.
+- The shift groups of release 1.2 are balanced by the timing ECO on the shift-only branches
+  (`flow/eco_shift_balance.tcl`). On r28-a3's routed layout it brought the four means from
+  0.189 ns apart at slow and 0.081 ns at fast (with the copies of the tree builder's delay buffers
+  alone) to 0.014 ns at slow and 0.065 ns at fast, against 50 ps. Every stage that it can add scales
+  by about 0.42 from slow to fast while group 3 is late at fast, so the fast corner stays over the
+  target (best model 0.063 ns). Sign-off of r29 gave 0.054 ns at slow and 0.065 ns at fast (smallest
+  spacing 4.957 ns, against 4.821 ns in release 1.1), and of r28-a3 with commit 8a20b76 0.042 and
+  0.052 ns.
+- Release 1.2's register port flops came about 2 ns late in shift mode, because their shift gate
+  drove a 1 mm wire alone, and sign-off's shift hold on r29's layout before the ECO missed by up to
+  1.398 ns at slow. Commit 8a20b76 drives that wire and balances the port's branch with group 3
+  (+0.001 ns at slow, +0.055 ns at fast on r28-a3's layout), after r29's ECO had run. r29's sign-off
+  still missed shift hold by 0.986 ns at slow and 0.283 ns at fast, and shift port skew (0.792 ns
+  against 0.6 ns), while r28-a3's first ECO round with the fix missed shift hold by 0.039 ns on one
+  endpoint and met shift port skew. No full run of the fix has been made.
+- The paths from the macros to the shifting flops are bounded at 7.0 ns in shift mode. The SRAM's read
+  takes 5.66 ns at slow, and release 1.2's placement puts some `b_dout_q` flops far from their
+  macro: on r29's layout before the ECO six endpoints missed by up to 1.984 ns (8.476 ns through
+  seven buffers, against 6.305 ns and +0.320 ns in release 1.1). The flow times these paths in func
+  mode only, so no repair sees the bound. After r29's ECO four endpoints still missed, by up to
+  0.666 ns.
+- One port register, `u_bch_chien1.coefficient[0][7]`, arrives 0.528 ns from `core_clk`'s mean at slow
+  against 0.5 ns, because the ECO's port skew step finds no clock net of its branch within 700 um.
+  The A_MEN pins of `u_pin_pair0`'s two macros reach 0.610 ns of slew against their 0.595 ns limit.
+- The registers' clock arrivals spread over 1.448 ns at slow on r28-a3's routed layout before the ECO
+  (2.726 to 4.174 ns, against 1.0 ns). The latest hundred sit behind split buffers at the far end of
+  unbuffered tree nets of up to 0.72 pF.
 - The shift groups of releases 1.0 and 1.1 are clocked unevenly. In r25's sign-off figures their
   mean clock arrivals at slow are 3.843, 3.790, 4.200 and 4.021 ns, 0.410 ns apart, so the smallest
   spacing between two shift edges at the registers is 4.821 ns (group 2 to group 3) instead of
@@ -155,11 +171,15 @@ These points are open, not covered by sign-off, or thin:
   such buffers of the 100 worst func endpoints up to `sg13g2_buf_4` took the worst func setup at
   slow from +0.090 to +0.141 ns. That was a timing what-if only: the cells were not legalized or
   routed, and hold and capture mode were not compared. The later ECO rounds of release 1.2 now size
-  up whenever setup is under 0.15 ns (`ECO_SIZE_SETUP_MARGIN`), which has not run yet.
+  up whenever setup is under 0.15 ns (`ECO_SIZE_SETUP_MARGIN`). In r29 they stopped at +0.060 ns,
+  and the last round's sizing gained nothing.
 - `make signoff` of both releases at db66d0f took 6 h 2 min in r25 (the document "Physical design",
   section "Run time"), over the goal of about 5 hours. Release 1.0's sign-off ran at 4 threads
   beside release 1.1's functional ECO at 8, and each stage there took 14 to 37% longer than in r24.
-  On main, `make signoff` builds one layout and has not yet been timed. Its `--release` run still
+  On main, `make signoff` builds one layout. In r29 the flow took 2 h 6 min, the timing ECO
+  2 h 6 min (28 minutes of it in three antenna rounds), the sign-off 31 minutes and the proof against
+  release 1.1's RTL 1 minute, so a run without r29's restart of the ECO takes about 5 h 15 min with
+  the release run, over the 5 hours asked. Its `--release` run still
   repeats every check of the sign-off before it, and a later ECO round that changes anything still
   costs about 11 minutes, because the detailed router runs over the whole die.
 - `make signoff` grew from 2 h 26 min in run r22 to 3 h 56 min in run r23. The flow to GDS did the
@@ -243,7 +263,9 @@ runs `signoff --early` on the placed database. It ends with a line `N passed, N 
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
 | `make release-1v1-synth` | release 1.1's RTL synthesized as at its release: commit db66d0f's tree with its patches, by that commit's own `clear-synth` (needs the repository's history) |
-| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --record` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report and `signoff run --release` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --record` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report, `signoff run --release` with `make clock-breakdown` beside it, and the register spread check on the breakdown (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc` | clock power by part and insertion delay by stage from a sign-off folder (`scripts/clock_breakdown.py`) |
+| `make clock-picture` | picture of the final layout's clock nets by part of the tree, `build/clock_tree.png` (`scripts/clock_picture.py`) |
 
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
 Every pin is fixed where release 1.1 has it, from `constraints/chimaera_ecc_pins.def`, which
@@ -268,7 +290,9 @@ does not measure, and each has been seen to fail on a bad input:
 | floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points |
 
 `make signoff` also runs `scripts/check_shift_spacing.py` on sign-off's report. It fails if the four
-shift groups' mean clock arrivals lie more than 50 ps apart at the slow or the fast corner.
+shift groups' mean clock arrivals lie more than 50 ps apart at the slow or the fast corner. It runs
+`scripts/check_clock_spread.py` on the path tables of `make clock-breakdown`, which fails if the
+`core_clk` registers' arrivals spread over more than 1.0 ns at slow.
 
 No SDC of this design limits clock slew (`set_max_transition -clock_path`), so there is no own
 check of clock-tree slew. Sign-off's clocks check holds every clock pin to 150 ps at the typical
