@@ -152,6 +152,9 @@ These points are open, not covered by sign-off, or thin:
 - One port register, `u_bch_chien1.coefficient[0][7]`, arrives 0.528 ns from `core_clk`'s mean at slow
   against 0.5 ns, because the ECO's port skew step finds no clock net of its branch within 700 um.
   The A_MEN pins of `u_pin_pair0`'s two macros reach 0.610 ns of slew against their 0.595 ns limit.
+- `make clock-breakdown` now knows release 1.2's clock parts and runs in `make signoff` with the spread
+  check, but in r29 it stopped at once on a relative path to the sign-off folder (fixed since), so
+  r29's breakdown and spread check were run by hand afterwards (see the record).
 - The registers' clock arrivals spread over 1.448 ns at slow on r28-a3's routed layout before the ECO
   (2.726 to 4.174 ns, against 1.0 ns). The latest hundred sit behind split buffers at the far end of
   unbuffered tree nets of up to 0.72 pF.
