@@ -243,8 +243,59 @@ no shift port skew miss, the shift means 3.767, 3.726, 3.742 and 3.768 ns at slo
 and 1.575, 1.575, 1.624 and 1.627 ns at fast (0.052 ns apart), shift setup -0.610 ns on the macro
 crossings, func setup -0.034 ns on one endpoint, and func port skew 0.538 ns on the same register.
 
+Clock breakdown of r29
+----------------------
+
+``make signoff``'s breakdown stopped at once on a relative path to the sign-off folder. Run by hand
+afterwards on r29's sign-off folder (``scripts/clock_breakdown.py``, 4 threads, 11 minutes), its
+parts add up to sign-off's 30.607 mW, and its register means lie within 1.2 ps of sign-off's:
+
+.. list-table:: Clock power by part, r29 against release 1.1 (r25), mW
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - r29
+   * - Leaf buffers
+     - 25.0
+     - 11.06 (987 sg13g2_buf_4, 179 sg13g2_buf_16)
+   * - Group tree buffers
+     - 15.4
+     - 11.15 (205)
+   * - Gated tree buffers
+     - 3.8
+     - 3.05 (192)
+   * - Split buffers
+     - 8.4
+     - 2.30 (329)
+   * - Tree delay buffers
+     -
+     - 1.88 (65)
+   * - Macro clock tree and its root stages
+     - 3.2 (chains)
+     - 0.74 (28)
+   * - Dummy loads
+     - 2.9
+     - none
+   * - Everything else
+     -
+     - 0.42
+   * - Sum
+     - 64.77
+     - 30.61
+
+``scripts/check_clock_spread.py`` on its path tables:
+
+::
+
+      slow: 7416 registers, mean 3.231 ns, 2.698 to 4.109 ns, spread 1.411 ns
+      fast: 7416 registers, mean 1.388 ns, 1.181 to 1.987 ns, spread 0.806 ns
+    CLOCK_SPREAD FAIL registers spread over 1.411 ns at slow, more than 1.000 ns
+
 Not run or not checked
 ----------------------
 
-* The sign-off of r28-a3's last ECO (commit 8a20b76) and its own checks.
-* The stricter antenna deck on either GDS.
+* A full sign-off of a layout with commit 8a20b76's ECO: r28-a3's later ECO rounds were stopped and
+  only its first round's slack and clocks were signed off.
+* The stricter antenna deck on either GDS, ``make handoff`` and the hand-over excerpts of release
+  1.2.
