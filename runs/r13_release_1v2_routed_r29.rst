@@ -279,7 +279,7 @@ parts add up to sign-off's 30.607 mW, and its register means lie within 1.2 ps o
      - none
    * - Everything else
      -
-     - 0.42
+     - 0.43
    * - Sum
      - 64.77
      - 30.61
