@@ -297,5 +297,7 @@ Not run or not checked
 
 * A full sign-off of a layout with commit 8a20b76's ECO: r28-a3's later ECO rounds were stopped and
   only its first round's slack and clocks were signed off.
+* r29's ``signoff run --release`` was still running when this record was written (18 checks done
+  in 24 minutes), so its verdict is not given here. It cannot pass, since the record run failed.
 * The stricter antenna deck on either GDS, ``make handoff`` and the hand-over excerpts of release
   1.2.
