@@ -78,6 +78,34 @@ utl::info FLW 969 [format "Register port branch: %d stages of %.3f ns added, its
 report_slack "After the register port branch delay"
 step_done "Register port branch delay"
 
+# Give each data clock gate whose output slews over 0.3 ns at slow an sg13g2_buf_8 beside it, ahead
+# of the port register moves, which then see the new arrivals. sg13g2_slgcp_1 is the kit's only
+# clock gate with a test enable. In run r29, u_bch_chien1.u_store_gate drove 0.101 pF at 0.642 ns, and its
+# port register u_bch_chien1.coefficient[0][7] came 0.528 ns after the core_clk mean, with no clock net
+# within 700 um that could take it. The scan clock unit's gates are balanced by their own steps.
+set gate_nets {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*gcp*"] {
+  if {[string match u_scan_clock.* [get_full_name $cell]]} continue
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+  if {[get_property $pin slew_max] <= 0.3} continue
+  set inst [sta::sta_to_db_inst $cell]
+  set net [[$inst findITerm GCLK] getNet]
+  set count [expr {[llength $gate_nets] / 2 + 1}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  utl::info FLW 948 [format "Clock gate %s drives its net at %.3f ns of slew; an sg13g2_buf_8 beside it." \
+    [get_full_name $cell] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_gate_buffer_$count -net_name clock_gate_net_$count
+  lappend gate_nets [$net getName] clock_gate_net_$count
+}
+if {[llength $gate_nets]} {
+  estimate_again $gate_nets
+}
+report_slack "After the clock gate buffers"
+step_done "Clock gate buffers"
+
 # Bring the registers on port paths near their clock's mean arrival, in two passes
 source [file join [file dirname [info script]] port_skew.tcl]
 set moved [port_skew_repair]
@@ -94,6 +122,21 @@ source [file join [file dirname [info script]] eco_shift_balance.tcl]
 estimate_again [shift_balance $::eco_touched]
 report_slack "After the shift group balance"
 step_done "Shift group balance"
+
+# Shift mode endpoints near a miss, from shift mode timing at slow and fast: SRAM output registers
+# beside their pins, and delay ahead of scan inputs that miss hold
+source [file join [file dirname [info script]] eco_shift_endpoints.tcl]
+set shift_ends [shift_endpoints 5 $::eco_touched]
+set moved_nets [dout_moves [dict get $shift_ends macro]]
+if {[llength $moved_nets]} {
+  estimate_again $moved_nets
+}
+set delay_nets [shift_hold_delays [dict get $shift_ends hold]]
+if {[llength $delay_nets]} {
+  estimate_again $delay_nets
+}
+report_slack "After the shift mode endpoints"
+step_done "Shift mode endpoints"
 
 # Repair slew, load and fanout, then setup, then hold. The unbuffering move crashed the resizer on
 # this layout (signal 11 in stitchTrees), so setup is repaired by sizing, pin swaps and buffering.

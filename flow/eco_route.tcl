@@ -1,12 +1,13 @@
 # ECO legalization, route and fill
 
-# Legalize with the untouched cells locked, so that only new and resized cells move. The calling
-# round sets masters and before.
+# Legalize with the untouched cells locked, so that only new, resized and moved cells move. The
+# calling round sets masters and before, and ::eco_moved holds the moved cells' names.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && !([info exists ::eco_moved] && [dict exists $::eco_moved $name])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

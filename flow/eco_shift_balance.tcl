@@ -6,26 +6,39 @@ set ::shift_master sg13g2_buf_4
 set ::shift_max_stages 12
 set ::shift_project [file normalize [file join [file dirname [info script]] ..]]
 
-# Mean shift arrivals of the database as it now stands, at slow and fast, as a dict from corner to
-# the four means in ns
-proc shift_measure {tag touched} {
+# Run a shift mode script on the database as it now stands, at slow and fast, one process a corner
+# (flow/shift_session.tcl), with further environment settings. touched names the nets changed since
+# the extraction. Return a dict from corner to the script's output.
+proc shift_children {tag touched script {settings {}}} {
   set results $::env(RESULTS_DIR)
   set db $results/5_eco_shift_$tag.odb
   write_db $db
-  set script ""
+  set commands ""
   foreach corner {slow fast} {
-    append script [format {env SHIFT_CORNER=%s SHIFT_DB=%s SHIFT_PROJECT=%s SHIFT_SPEF=%s SHIFT_NETS='%s' %s -exit -no_init -no_splash -threads 1 %s > %s 2>&1 &
-} $corner $db $::shift_project $results/5_eco_in_$corner.spef [lsort -unique $touched] $::env(OPENROAD_EXE) \
-      $::shift_project/flow/shift_arrivals.tcl $results/5_eco_shift_${tag}_$corner.log]
+    append commands [format {env SHIFT_CORNER=%s SHIFT_DB=%s SHIFT_PROJECT=%s SHIFT_SPEF=%s SHIFT_NETS='%s' %s %s -exit -no_init -no_splash -threads 1 %s > %s 2>&1 &
+} $corner $db $::shift_project $results/5_eco_in_$corner.spef [lsort -unique $touched] $settings $::env(OPENROAD_EXE) \
+      $::shift_project/flow/$script $results/5_eco_shift_${tag}_$corner.log]
   }
-  append script "wait\n"
-  exec sh -c $script
+  append commands "wait\n"
+  exec sh -c $commands
+  file delete $db
+  set outputs [dict create]
+  foreach corner {slow fast} {
+    set file [open $results/5_eco_shift_${tag}_$corner.log]
+    dict set outputs $corner [read $file]
+    close $file
+  }
+  return $outputs
+}
+
+# Mean shift arrivals of the database as it now stands, at slow and fast, as a dict from corner to
+# the four means in ns
+proc shift_measure {tag touched} {
+  set outputs [shift_children $tag $touched shift_arrivals.tcl]
   set means [dict create]
   foreach corner {slow fast} {
-    set log $results/5_eco_shift_${tag}_$corner.log
-    set file [open $log]
-    set text [read $file]
-    close $file
+    set log $::env(RESULTS_DIR)/5_eco_shift_${tag}_$corner.log
+    set text [dict get $outputs $corner]
     if {![regexp -line "^SHIFT_MEANS $corner (\\S+) (\\S+) (\\S+) (\\S+)$" $text -> m0 m1 m2 m3]} {
       utl::error FLW 933 "The $corner shift arrival measurement gave no means, see $log."
     }
@@ -36,7 +49,6 @@ proc shift_measure {tag touched} {
     dict set means reg_$corner $reg
     dict set means core_$corner $core
   }
-  file delete $db
   return $means
 }
 

@@ -25,10 +25,12 @@ proc macro_pin_violations {slew_margin load_margin} {
 proc macro_pin_buffers {} {
   set block [ord::get_db_block]
   set count 0
-  # Buffer the pins within 10% of their slew limit or 25% of their load limit, because pins that the
+  # Buffer the pins within 20% of their slew limit or 25% of their load limit, because pins that the
   # estimate puts just inside come out over once routed. The load margin is wider because run r21
-  # routed one DOUT pin to 74.8 fF against 64 fF, outside the 10% that its estimate put it in.
-  dict for {name kind} [macro_pin_violations 0.1 0.25] {
+  # routed one DOUT pin to 74.8 fF against 64 fF, outside the 10% that its estimate put it in. The
+  # slew margin was 10% until run r29 routed the A_MEN pins of u_pin_pair0's SRAMs, one sg13g2_nor2b_1
+  # driving both, to 0.6096 ns against 0.5952 ns.
+  dict for {name kind} [macro_pin_violations 0.2 0.25] {
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
