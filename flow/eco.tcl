@@ -89,16 +89,13 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*gcp*"] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
   if {[get_property $pin slew_max] <= 0.3} continue
   set inst [sta::sta_to_db_inst $cell]
-  set net [[$inst findITerm GCLK] getNet]
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
   set count [expr {[llength $gate_nets] / 2 + 1}]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
   utl::info FLW 948 [format "Clock gate %s drives its net at %.3f ns of slew; an sg13g2_buf_8 beside it." \
     [get_full_name $cell] [get_property $pin slew_max]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_gate_buffer_$count -net_name clock_gate_net_$count
-  lappend gate_nets [$net getName] clock_gate_net_$count
+  lappend gate_nets [$net getName] [eco_buffer_loads sg13g2_buf_8 $net \
+    [lsearch -all -inline -not -exact [$net getITerms] $output] {*}[$inst getLocation] clock_gate_buffer_$count]
 }
 if {[llength $gate_nets]} {
   estimate_again $gate_nets

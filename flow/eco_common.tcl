@@ -28,3 +28,25 @@ proc cell_masters {} {
   }
   return $masters
 }
+
+# Drive the given loads (iterms) of a net from a new buffer at a place (database units), by odb
+# alone: insert_buffer legalizes the new cell at once and stopped with signal 8 in the detailed
+# placer (pointOffMacro) before any placement in this session. Return the new net's name.
+proc eco_buffer_loads {master net loads x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 949 "Cannot create buffer $name."
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "${name}_net"]
+  $driven setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  return [$driven getName]
+}

@@ -217,15 +217,11 @@ proc shift_hold_delays {endpoints} {
     }
     set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set iterm [$flop findITerm SCD]
-    lassign [$flop getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set net [$iterm getNet]
       incr count
-      insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins [get_pins $name] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name shift_hold_delay_$count -net_name shift_hold_net_$count
-      lappend changed [$net getName] shift_hold_net_$count
+      lappend changed [$net getName] [eco_buffer_loads $master $net [list $iterm] {*}[$flop getLocation] \
+        shift_hold_delay_$count]
     }
     utl::info FLW 947 "Shift mode hold at $name ([join $slacks { }] ns): $stages $master ahead of it."
   }
