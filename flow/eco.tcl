@@ -120,20 +120,15 @@ estimate_again [shift_balance $::eco_touched]
 report_slack "After the shift group balance"
 step_done "Shift group balance"
 
-# Shift mode endpoints near a miss, from shift mode timing at slow and fast: SRAM output registers
-# beside their pins, and delay ahead of scan inputs that miss hold
+# SRAM output registers near a miss of the shift mode bound, from shift mode timing at slow and
+# fast, move beside their pins
 source [file join [file dirname [info script]] eco_shift_endpoints.tcl]
-set shift_ends [shift_endpoints 5 $::eco_touched]
-set moved_nets [dout_moves [dict get $shift_ends macro]]
+set moved_nets [dout_moves [dict get [shift_endpoints 5 $::eco_touched] macro]]
 if {[llength $moved_nets]} {
   estimate_again $moved_nets
 }
-set delay_nets [shift_hold_delays [dict get $shift_ends hold]]
-if {[llength $delay_nets]} {
-  estimate_again $delay_nets
-}
-report_slack "After the shift mode endpoints"
-step_done "Shift mode endpoints"
+report_slack "After the SRAM output register moves"
+step_done "SRAM output register moves"
 
 # Repair slew, load and fanout, then setup, then hold. The unbuffering move crashed the resizer on
 # this layout (signal 11 in stitchTrees), so setup is repaired by sizing, pin swaps and buffering.
@@ -184,5 +179,16 @@ step_done "Hold repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 report_slack "After the last setup repair"
 step_done "Last setup repair"
+
+# Delay ahead of the scan inputs that shift mode timing still puts near a hold miss. This follows
+# the functional hold repair, which sees the scan paths inside a clock, with scan_en free, and
+# leaves those between the register port and group 3 and those that the shift branches alone
+# delay. Ahead of that repair, run r29's layout had 81 scan inputs within 0.06 ns.
+set delay_nets [shift_hold_delays [dict get [shift_endpoints 6 [concat $::eco_touched [eco_changed_nets $before]]] hold]]
+if {[llength $delay_nets]} {
+  estimate_again $delay_nets
+}
+report_slack "After the shift mode hold delays"
+step_done "Shift mode hold delays"
 
 source [file join [file dirname [info script]] eco_route.tcl]

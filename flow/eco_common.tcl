@@ -50,3 +50,14 @@ proc eco_buffer_loads {master net loads x y name} {
   [$buffer findITerm X] connect $driven
   return [$driven getName]
 }
+
+# Names of the nets that are new or whose pins, cells or places differ from a net_signatures record
+proc eco_changed_nets {before} {
+  set names {}
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend names $name
+    }
+  }
+  return $names
+}

@@ -13,15 +13,19 @@ proc shift_children {tag touched script {settings {}}} {
   set results $::env(RESULTS_DIR)
   set db $results/5_eco_shift_$tag.odb
   write_db $db
+  set nets $results/5_eco_shift_${tag}_nets.txt
+  set file [open $nets w]
+  puts $file [join [lsort -unique $touched] "\n"]
+  close $file
   set commands ""
   foreach corner {slow fast} {
-    append commands [format {env SHIFT_CORNER=%s SHIFT_DB=%s SHIFT_PROJECT=%s SHIFT_SPEF=%s SHIFT_NETS='%s' %s %s -exit -no_init -no_splash -threads 1 %s > %s 2>&1 &
-} $corner $db $::shift_project $results/5_eco_in_$corner.spef [lsort -unique $touched] $settings $::env(OPENROAD_EXE) \
+    append commands [format {env SHIFT_CORNER=%s SHIFT_DB=%s SHIFT_PROJECT=%s SHIFT_SPEF=%s SHIFT_NETS_FILE=%s %s %s -exit -no_init -no_splash -threads 1 %s > %s 2>&1 &
+} $corner $db $::shift_project $results/5_eco_in_$corner.spef $nets $settings $::env(OPENROAD_EXE) \
       $::shift_project/flow/$script $results/5_eco_shift_${tag}_$corner.log]
   }
   append commands "wait\n"
   exec sh -c $commands
-  file delete $db
+  file delete $db $nets
   set outputs [dict create]
   foreach corner {slow fast} {
     set file [open $results/5_eco_shift_${tag}_$corner.log]

@@ -3,8 +3,8 @@
 # Reads a database, the corner's Liberty files and the shift mode constraints, as sign-off times
 # the shift mode, one corner to a process. With several corners in one session, a divided clock
 # gets the slow corner's latency up to its divider at the fast corner too. Parasitics: every net is
-# estimated on placement, then the corner's extracted SPEF is read, then the nets listed in
-# SHIFT_NETS (new or changed since the extraction) are estimated again.
+# estimated on placement, then the corner's extracted SPEF is read, then the nets named in the file
+# SHIFT_NETS_FILE, a name a line (new or changed since the extraction), are estimated again.
 
 set corner $::env(SHIFT_CORNER)
 read_db $::env(SHIFT_DB)
@@ -23,7 +23,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
 estimate_parasitics -placement
 read_spef $::env(SHIFT_SPEF)
-foreach name $::env(SHIFT_NETS) {
+set file [open $::env(SHIFT_NETS_FILE)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+foreach name $names {
   set net [sta::find_net $name]
   if {$net eq "NULL" || $net eq ""} {
     utl::error FLW 914 "No timing net $name to estimate."
