@@ -4,6 +4,8 @@
 # corners in one session a divided clock gets the slow corner's latency up to its divider at fast.
 set ::shift_master sg13g2_buf_4
 set ::shift_max_stages 12
+# A delay cell, whose delay scales from slow to fast by a little more than a buffer stage's
+set ::shift_slow_master sg13g2_dlygate4sd3_1
 set ::shift_project [file normalize [file join [file dirname [info script]] ..]]
 
 # Run a shift mode script on the database as it now stands, at slow and fast, one process a corner
@@ -140,13 +142,49 @@ proc shift_remove_stage {group} {
   return [$in_net getName]
 }
 
+# Put a branch's delay cell (count 1) ahead of its first delay stage, or take it out (count 0).
+# Return the names of the nets that changed.
+proc shift_set_slow {group count} {
+  set block [ord::get_db_block]
+  set slow [$block findInst "clk_shift${group}_slow_0"]
+  set first [$block findInst "clk_shift${group}_delay_0"]
+  if {$first eq "NULL"} {
+    utl::error FLW 919 "Branch $group has no delay stage ahead of which a delay cell could go."
+  }
+  set input [$first findITerm A]
+  if {$count && $slow eq "NULL"} {
+    set net [$input getNet]
+    set slow [odb::dbInst_create $block [[ord::get_db] findMaster $::shift_slow_master] "clk_shift${group}_slow_0"]
+    $slow setLocation {*}[$first getLocation]
+    $slow setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block "clk_shift${group}_slow_net_0"]
+    $driven setSigType CLOCK
+    $input disconnect
+    [$slow findITerm A] connect $net
+    [$slow findITerm X] connect $driven
+    $input connect $driven
+    return [list [$net getName] [$driven getName]]
+  }
+  if {!$count && $slow ne "NULL"} {
+    set net [[$slow findITerm A] getNet]
+    set driven [[$slow findITerm X] getNet]
+    $input disconnect
+    odb::dbInst_destroy $slow
+    odb::dbNet_destroy $driven
+    $input connect $net
+    return [list [$net getName]]
+  }
+  return {}
+}
+
 # Give each group a number of delay stages, at least one, and a master for the last, which drives
-# the wire to the OR gate; the others are sg13g2_buf_4. configs holds a {driver count} pair for each
-# group. Return the changed nets' names, with those of changed, that still exist.
+# the wire to the OR gate; the others are sg13g2_buf_4. configs holds a {driver count slow} list for
+# each group, slow (0 if left out) the number of delay cells ahead of the stages, 0 or 1. Return the
+# changed nets' names, with those of changed, that still exist.
 proc shift_set_configs {configs changed {groups {0 1 2 3}}} {
   set block [ord::get_db_block]
   foreach group $groups config $configs {
-    lassign $config driver count
+    lassign $config driver count slow
     while {[shift_stage_count $group delay] < $count} {
       lappend changed {*}[shift_add_stage $group delay $::shift_master]
     }
@@ -161,6 +199,7 @@ proc shift_set_configs {configs changed {groups {0 1 2 3}}} {
         lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
       }
     }
+    lappend changed {*}[shift_set_slow $group [expr {$slow eq "" ? 0 : $slow}]]
   }
   return [lmap name [lsort -unique $changed] {
     if {[$block findNet $name] eq "NULL"} continue
@@ -201,23 +240,28 @@ proc core_delay_chain {group} {
   utl::error FLW 917 "The clock path of group $group's functional gate does not end."
 }
 
-# The configurations, a {driver count} pair for each group, whose modelled means give the smallest
-# of the larger spread of the two corners, each stage counted as 0.5 ps more, so that a common delay on
-# every group is only added where it pays. A group's model is its mean with one sg13g2_buf_4 stage,
-# plus the measured change for each other driver, plus the measured delay of a further stage for
-# each stage beyond the first. Return the configurations and the modelled spread.
-proc shift_best_configs {base deltas steps} {
-  # Each group's candidates: {config slow fast}
+# The configurations, a {driver count cells} list for each group, whose modelled means give the
+# smallest of the larger spread of the two corners, each stage counted as 0.5 ps more and a delay cell
+# as 2 ps, so that a common delay on every group is only added where it pays. A group's model is its
+# mean with one sg13g2_buf_4 stage, plus the measured change for each other driver, plus the measured
+# delay of a further stage for each stage beyond the first, plus the measured delay of the delay cell
+# if it has one. The delay cell's delay scales from slow to fast a little differently from a
+# stage's, which gives the two corners' spreads a second handle. Return the configurations and the
+# modelled spread.
+proc shift_best_configs {base deltas steps slows} {
+  # Each group's candidates: {config slow fast penalty}
   set candidates {}
   foreach group {0 1 2 3} {
     set row {}
-    dict for {driver delta} $deltas {
-      for {set count 1} {$count <= $::shift_max_stages} {incr count} {
-        set slow [expr {[lindex [dict get $base slow] $group] + [lindex [dict get $delta slow] $group]
-          + ($count - 1) * [lindex [dict get $steps slow] $group]}]
-        set fast [expr {[lindex [dict get $base fast] $group] + [lindex [dict get $delta fast] $group]
-          + ($count - 1) * [lindex [dict get $steps fast] $group]}]
-        lappend row [list [list $driver $count] $slow $fast [expr {0.0005 * $count}]]
+    foreach cells {0 1} {
+      dict for {driver delta} $deltas {
+        for {set count 1} {$count <= $::shift_max_stages} {incr count} {
+          set slow [expr {[lindex [dict get $base slow] $group] + [lindex [dict get $delta slow] $group]
+            + ($count - 1) * [lindex [dict get $steps slow] $group] + $cells * [lindex [dict get $slows slow] $group]}]
+          set fast [expr {[lindex [dict get $base fast] $group] + [lindex [dict get $delta fast] $group]
+            + ($count - 1) * [lindex [dict get $steps fast] $group] + $cells * [lindex [dict get $slows fast] $group]}]
+          lappend row [list [list $driver $count $cells] $slow $fast [expr {0.0005 * $count + 0.002 * $cells}]]
+        }
       }
     }
     lappend candidates $row
@@ -303,51 +347,67 @@ proc shift_balance {touched} {
   set changed [shift_set_configs [list [list sg13g2_buf_8 1]] $changed reg]
   set stronger [shift_measure 3 [concat $touched $changed]]
   shift_report "with sg13g2_buf_8 driving the wire" $stronger
+  set changed [shift_set_configs [lrepeat 4 [list $::shift_master 1 1]] $changed]
+  set changed [shift_set_configs [list [list sg13g2_buf_8 1 1]] $changed reg]
+  set delayed [shift_measure 7 [concat $touched $changed]]
+  shift_report "with a $::shift_slow_master ahead of one stage" $delayed
 
   # Model group 3 by its flops outside the register port
   set base_core [shift_core_means $base]
   set two_core [shift_core_means $two]
   set stronger_core [shift_core_means $stronger]
+  set delayed_core [shift_core_means $delayed]
   set steps [dict create]
   set deltas [dict create $::shift_master [dict create slow {0 0 0 0} fast {0 0 0 0}]]
+  set slows [dict create]
   set reg_step [dict create]
+  set reg_slow [dict create]
   foreach corner {slow fast} {
     dict set steps $corner [lmap b [dict get $base_core $corner] a [dict get $two_core $corner] {expr {$a - $b}}]
     dict set deltas sg13g2_buf_8 $corner [lmap b [dict get $base_core $corner] a [dict get $stronger_core $corner] {expr {$a - $b}}]
+    dict set slows $corner [lmap b [dict get $base_core $corner] a [dict get $delayed_core $corner] {expr {$a - $b}}]
     dict set reg_step $corner [expr {[dict get $two reg_$corner] - [dict get $base reg_$corner]}]
-    utl::info FLW 937 [format "Shift balance at %s: a further stage adds %s ns, an sg13g2_buf_8 driver %s ns; a register port stage %.3f ns." \
+    dict set reg_slow $corner [expr {[dict get $delayed reg_$corner] - [dict get $base reg_$corner]}]
+    utl::info FLW 937 [format "Shift balance at %s: a further stage adds %s ns, an sg13g2_buf_8 driver %s ns, a delay cell %s ns; a register port stage %.3f ns, its delay cell %.3f ns." \
       $corner [join [lmap s [dict get $steps $corner] {format %.3f $s}] " "] \
-      [join [lmap d [dict get $deltas sg13g2_buf_8 $corner] {format %.3f $d}] " "] [dict get $reg_step $corner]]
+      [join [lmap d [dict get $deltas sg13g2_buf_8 $corner] {format %.3f $d}] " "] \
+      [join [lmap d [dict get $slows $corner] {format %.3f $d}] " "] [dict get $reg_step $corner] [dict get $reg_slow $corner]]
   }
 
   # Choose the groups' stages, then the register port's to meet the rest of group 3
-  lassign [shift_best_configs $base_core $deltas $steps] next predicted
-  lassign [lindex $next 3] driver count
+  lassign [shift_best_configs $base_core $deltas $steps $slows] next predicted
+  lassign [lindex $next 3] driver count cells
   set core_predicted [dict create]
   foreach corner {slow fast} {
     dict set core_predicted $corner [expr {[lindex [dict get $base_core $corner] 3]
-      + [lindex [dict get $deltas $driver $corner] 3] + ($count - 1) * [lindex [dict get $steps $corner] 3]}]
+      + [lindex [dict get $deltas $driver $corner] 3] + ($count - 1) * [lindex [dict get $steps $corner] 3]
+      + $cells * [lindex [dict get $slows $corner] 3]}]
   }
   set reg_count 1
+  set reg_cells 0
   set reg_best 1e9
-  for {set candidate 1} {$candidate <= 20} {incr candidate} {
-    set off 0.0
-    foreach corner {slow fast} {
-      set reg [expr {[dict get $base reg_$corner] + ($candidate - 1) * [dict get $reg_step $corner]}]
-      set off [expr {max($off, abs($reg - [dict get $core_predicted $corner]))}]
-    }
-    if {$off < $reg_best - 1e-4} {
-      set reg_best $off
-      set reg_count $candidate
+  foreach candidate_cells {0 1} {
+    for {set candidate 1} {$candidate <= 20} {incr candidate} {
+      set off 0.0
+      foreach corner {slow fast} {
+        set reg [expr {[dict get $base reg_$corner] + ($candidate - 1) * [dict get $reg_step $corner]
+          + $candidate_cells * [dict get $reg_slow $corner]}]
+        set off [expr {max($off, abs($reg - [dict get $core_predicted $corner]))}]
+      }
+      if {$off < $reg_best - 1e-4} {
+        set reg_best $off
+        set reg_count $candidate
+        set reg_cells $candidate_cells
+      }
     }
   }
-  utl::info FLW 939 [format "Shift balance: chosen %s, modelled spread %.3f ns; register port %d stages, modelled within %.3f ns of group 3." \
-    $next $predicted $reg_count $reg_best]
+  utl::info FLW 939 [format "Shift balance: chosen %s, modelled spread %.3f ns; register port %d stages and %d delay cells, modelled within %.3f ns of group 3." \
+    $next $predicted $reg_count $reg_cells $reg_best]
   set changed [shift_set_configs $next $changed]
-  set changed [shift_set_configs [list [list sg13g2_buf_8 $reg_count]] $changed reg]
+  set changed [shift_set_configs [list [list sg13g2_buf_8 $reg_count $reg_cells]] $changed reg]
   set now [shift_measure 4 [concat $touched $changed]]
   shift_report "as chosen" $now
-  utl::info FLW 938 [format "Shift branches: copies %s, stages and drivers %s, register port %d; means within %.3f ns at slow and %.3f ns at fast; the register port's flops %+.3f ns at slow and %+.3f ns at fast from the rest of group 3; %.1f min." \
+  utl::info FLW 938 [format "Shift branches: copies %s, stages, drivers and delay cells %s, register port %d stages; means within %.3f ns at slow and %.3f ns at fast; the register port's flops %+.3f ns at slow and %+.3f ns at fast from the rest of group 3; %.1f min." \
     [join $copies " "] $next $reg_count [shift_spread [dict get $now slow]] [shift_spread [dict get $now fast]] \
     [expr {[dict get $now reg_slow] - [dict get $now core_slow]}] [expr {[dict get $now reg_fast] - [dict get $now core_fast]}] \
     [expr {([clock seconds] - $start) / 60.0}]]
