@@ -184,9 +184,12 @@ step_done "Last setup repair"
 # the functional hold repair, which sees the scan paths inside a clock, with scan_en free, and
 # leaves those between the register port and group 3 and those that the shift branches alone
 # delay. Ahead of that repair, run r29's layout had 81 scan inputs within 0.06 ns.
+# The report after it estimates every net changed since the extraction again, since reading the
+# extraction again restores the old networks of the nets that the repairs buffered and that kept
+# their names (run r30 reported -2.649 ns of setup after 30 delay cells from that alone).
 set delay_nets [shift_hold_delays [dict get [shift_endpoints 6 [concat $::eco_touched [eco_changed_nets $before]]] hold]]
 if {[llength $delay_nets]} {
-  estimate_again $delay_nets
+  estimate_again [eco_changed_nets $before]
 }
 report_slack "After the shift mode hold delays"
 step_done "Shift mode hold delays"
