@@ -383,6 +383,9 @@ proc shift_balance {touched} {
       + [lindex [dict get $deltas $driver $corner] 3] + ($count - 1) * [lindex [dict get $steps $corner] 3]
       + $cells * [lindex [dict get $slows $corner] 3]}]
   }
+  # The register port's first further stage takes the place of its sg13g2_buf_8 driver as the
+  # gate's load, and so adds less than the next (run r31: 0.092 ns at slow, and 0.148 ns too little
+  # over six stages when each was counted so); each stage beyond it is counted as group 3's.
   set reg_count 1
   set reg_cells 0
   set reg_best 1e9
@@ -390,7 +393,8 @@ proc shift_balance {touched} {
     for {set candidate 1} {$candidate <= 20} {incr candidate} {
       set off 0.0
       foreach corner {slow fast} {
-        set reg [expr {[dict get $base reg_$corner] + ($candidate - 1) * [dict get $reg_step $corner]
+        set reg [expr {[dict get $base reg_$corner] + ($candidate > 1 ? [dict get $reg_step $corner] : 0.0)
+          + max(0, $candidate - 2) * [lindex [dict get $steps $corner] 3]
           + $candidate_cells * [dict get $reg_slow $corner]}]
         set off [expr {max($off, abs($reg - [dict get $core_predicted $corner]))}]
       }
