@@ -15,7 +15,8 @@ include flow/handoff.mk
 
 help:
 	@echo "make ci          checks of every landing (model, bench, mutants, flow to placement, early sign-off)"
-	@echo "make signoff     build release 1.2 from RTL to GDS, sign it off, run its own checks and the release run"
+	@echo "make signoff     build release 1.2 from RTL to GDS, run the release sign-off and its own checks"
+	@echo "make signoff-record  sign-off figures of the final layout into runs/signoff.csv"
 	@echo "make own-checks  scan chains and shift, four-state reset, hold buffers, TopMetal2 spacing, IR drop"
 	@echo "make vectors     regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off lock, design and bench checks on the RTL"
@@ -61,6 +62,12 @@ ci:
 signoff: release-1v1-synth flow-final flow-check
 	$(MAKE) --no-print-directory flow-eco
 	THREADS=$(THREADS) scripts/signoff_release.sh
+
+# Sign-off figures of the final layout into runs/signoff.csv, in a run of its own: the release run of
+# make signoff compares with them
+.PHONY: signoff-record
+signoff-record:
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/chimaera_ecc_record
 
 own-checks:
 	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh

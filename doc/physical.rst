@@ -970,7 +970,12 @@ rounds:
    SPEF over that estimate. ``flow/reg_shift_offset.tcl`` then delays the register port's clock
    branch at the end of its delay chain with ``sg13g2_buf_16`` stages until its flops arrive
    ``ECO_REG_SHIFT_OFFSET`` (0.18 ns on the ECO's estimate, two stages) later at slow, for shift
-   mode (see below). In two passes
+   mode (see below). Each data clock gate outside the scan clock unit whose output slews over
+   0.3 ns at slow then gets an ``sg13g2_buf_8`` beside it that drives its loads
+   (``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable). On r29's layout this is
+   ``u_bch_chien1.u_store_gate``, which drove 0.101 pF at 0.642 ns of slew, so that its port register
+   ``u_bch_chien1.coefficient[0][7]`` came 0.528 ns after the ``core_clk`` mean, and no clock net
+   within 700 um could take it. In two passes
    ``flow/port_skew.tcl`` moves each register on a port path (the registers that a path from an
    input port reaches, and those that start a path to an output port, scan ports included) that is
    more than 0.3 ns from its clock's mean arrival onto another clock net of the same branch: a net
@@ -980,12 +985,15 @@ rounds:
    the mean that finds no such net gets an ``sg13g2_buf_8`` of its own beside it, fed from a net
    driven by an ``sg13g2_buf_16`` up to 700 um away.
    ``flow/eco_shift_balance.tcl`` then balances the four groups' shift clocks (see the shift
-   balance below).
-   After these clock edits every touched net is estimated again. The ECO then repairs slew, load
+   balance below), and ``flow/eco_shift_endpoints.tcl`` moves the SRAM output registers that
+   shift mode puts near a miss (see the shift mode endpoints below).
+   After these edits every touched net is estimated again. The ECO then repairs slew, load
    and fanout with 20% margins (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), and
-   ``flow/macro_pins.tcl`` gives each SRAM pin that is still within 10% of its slew limit or 25% of
+   ``flow/macro_pins.tcl`` gives each SRAM pin that is still within 20% of its slew limit or 25% of
    its load limit a buffer beside it (an input pin one that drives it alone, a DOUT pin one that
-   drives its whole net). Setup follows by sizing, pin swaps and buffering to a margin of 0.3 ns
+   drives its whole net). The slew margin was 10% until r29, whose routed layout took the A_MEN
+   pins of ``u_pin_pair0``'s two SRAMs, both driven by one ``sg13g2_nor2b_1``, to 0.6096 ns
+   against 0.5952 ns. Setup follows by sizing, pin swaps and buffering to a margin of 0.3 ns
    (``ECO_SETUP_MARGIN``), because the estimate of run r17eco's ECO met setup by 0.000 ns and sign-off
    measured -0.336 ns. Setup is not repaired in capture mode. Run r22eco3 did so on this
    estimate, and sign-off measured capture no better while the input port paths of ``ch_data`` came
@@ -995,8 +1003,10 @@ rounds:
    this repair only), because run r21 repaired to 0.120 ns and three SRAM data inputs came out
    at -0.020 ns at fast.
    A last setup repair by sizing and pin swaps follows, since in run r22eco4 the hold repair had put
-   delay cells on paths that missed setup once routed. The untouched cells are locked while the
-   new and resized cells are legalized, the wires of every changed net are taken up, and the router
+   delay cells on paths that missed setup once routed. A second shift mode timing then puts delay
+   cells ahead of the scan inputs that are still near a shift hold miss (see the shift mode
+   endpoints below). The untouched cells are locked while the new, resized and moved cells are
+   legalized, the wires of every changed net are taken up, and the router
    and up to four rounds of antenna repair run, each sizing its diodes for 30% below the limit
    (``flow/eco_route.tcl``). Fill cells follow, and ``5_eco_1.odb`` is written.
 #. Three later rounds follow, from ``5_eco_1`` to ``5_eco_2``, ``5_eco_3`` and ``6_1_fill``. Each
@@ -1087,6 +1097,40 @@ of 0.050 ns, and the port's flops came +0.001 ns at slow and +0.055 ns at fast f
 0.42 from slow to fast, so no count meets both corners, and the model's best was 0.063 ns. The
 balance took 13 minutes in that trial. An earlier trial also measured an ``sg13g2_buf_2`` driver,
 which came within 10 ps of ``sg13g2_buf_4`` and was left out.
+
+Each branch may also take one ``sg13g2_dlygate4sd3_1`` ahead of its stages, measured like the other
+choices with every branch alike, the register port's too. Every buffer stage scales by about 0.42
+from slow to fast, and groups 2 and 3 are late at fast against slow, so that on r29's layout the
+stages alone could not bring the fast corner within 50 ps (0.020 ns at slow and 0.065 ns at fast as
+chosen). A delay cell's delay scales a little differently (0.45 to 0.47 in the kit's tables, against
+0.42 measured for a stage), and with a delay cell on some branches and more stages on the others
+the corners' spreads have two handles. On r29's measured figures, with the delay cell's delay
+taken from the tables, the model's best fell from 0.063 to 0.028 ns. A delay cell costs about
+0.6 ns of shift insertion at slow on its branch, which the other branches then match.
+
+The shift mode endpoints are mended from shift mode timing itself, which the flow's repairs never
+load. ``flow/shift_endpoints.tcl`` runs in a process a corner, as the shift balance's measurements
+do (the same session, ``flow/shift_session.tcl``), and lists the hold endpoints below 0.06 ns and
+the setup endpoints of paths from ``core_clk`` below 0.25 ns. In shift mode ``core_clk`` reaches
+only the SRAMs, so these are the SRAM output paths, bounded at 7.0 ns without clock latency. The
+SRAM's read takes 5.66 ns at slow, and the architecture puts each SRAM output register beside its
+pin; the placer puts some of them near their logic instead, since in func mode the SRAMs' early
+clock leaves those paths slack. On r29's layout before the ECO six such paths were within the
+margin, ``u_hd_pair1.b_dout_q[0][10]`` 595 um from its pin through seven buffers at -1.984 ns.
+Each such register goes beside its pin, 22 um outside the pin edge (past the 20 um halo), for the
+legalizer to place. The buffers between the pin and the register, which drive that path alone, are
+removed, a tie cell of the register alone moves with it, and its clock pin joins the net of its
+clock branch (the same gate or OR gate through buffers, so the same scan group) whose nearest load
+is within 250 um, counting 100 um as 0.1 ns against the register's old arrival. The register's
+output then drives the wire to its logic, which has a whole cycle. The scan hold delays follow the
+functional hold repair, which sees the scan paths inside a clock with scan_en free and mends most
+of them: ahead of it, a trial of the ECO's first steps on r29's layout (without the register port
+delay and the shift balance) put 81 scan inputs within 0.06 ns, and after it run r30's ECO mended 30. Each scan input (SCD) still
+below the margin gets the smallest of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1`` whose
+least delay in the kit's tables covers its shortfall at both corners, or a chain of ``sd3_1``.
+Other endpoints below the margin are reported (FLW-0946) and left. A scan input's path has the
+whole shift period, and in func and capture mode the scan paths between clocks are bounded as
+crossings or not used.
 
 Extraction runs in an OpenROAD process of its own, because ``extract_parasitics`` rewrites every
 wire that it reads as one tree whose branches start at junctions. At off-grid macro and port pins a branch then
@@ -1278,13 +1322,22 @@ Run time
 
 ``make signoff`` runs at 8 threads and builds one layout. It synthesizes release 1.1's RTL as at its
 release (``make release-1v1-synth``, about 3 minutes), runs the flow, the placed-design checks and
-the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with
-``--record`` and runs the own checks beside it, since they read only the final layout. Sign-off's
-equivalence check then proves the final netlist against release 1.1's synthesized RTL
+the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with one
+``signoff run --release`` and runs the own checks beside it, since they read only the final layout.
+Sign-off's equivalence check then proves the final netlist against release 1.1's synthesized RTL
 (``signoff/chimaera_ecc_1v1_equiv.toml`` with ``--only equiv``), because release 1.2 changes the
 clock structure of release 1.1's RTL. The shift spacing check (``scripts/check_shift_spacing.py``)
-reads sign-off's report, and ``signoff run --release`` follows in a folder of its own. Each step's log is kept in ``build/signoff_logs/``, and
-every verdict is printed before the target fails. This form has not been timed end to end.
+reads sign-off's report, and ``make clock-breakdown`` and the register spread check follow. Each
+step's log is kept in ``build/signoff_logs/``, and every verdict is printed before the target fails.
+
+One sign-off run cannot give both the record and the release verdict: the tool refuses
+``--record`` with ``--release`` ("CI and releases compare figures with the record; write it in a
+run of your own", tried on r29's layout). A release run repeats every check of a plain run and adds
+the record's comparison, so ``make signoff`` runs the release alone, and the record is written
+beforehand by ``make signoff-record`` on a layout of the same commit (the flow and the ECO repeat
+exactly at 8 threads) and committed. Until release 1.2's first release run, ``make signoff`` ran a
+plain run with ``--record`` and then the release run, which repeated its checks (31 minutes in
+r29). This form has not been timed end to end.
 
 Releases 1.0 and 1.1 were signed off by the two-release form of the target at commit db66d0f. There
 it made release 1.0 first, then signed off release 1.0 at 4 threads beside the functional ECO of

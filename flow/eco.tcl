@@ -183,7 +183,8 @@ step_done "Last setup repair"
 # Delay ahead of the scan inputs that shift mode timing still puts near a hold miss. This follows
 # the functional hold repair, which sees the scan paths inside a clock, with scan_en free, and
 # leaves those between the register port and group 3 and those that the shift branches alone
-# delay. Ahead of that repair, run r29's layout had 81 scan inputs within 0.06 ns.
+# delay. Ahead of that repair, a trial of the ECO's first steps on r29's layout (without the register
+# port delay and the shift balance) put 81 scan inputs within 0.06 ns; after it, run r30 mended 30.
 # The report after it estimates every net changed since the extraction again, since reading the
 # extraction again restores the old networks of the nets that the repairs buffered and that kept
 # their names (run r30 reported -2.649 ns of setup after 30 delay cells from that alone).

@@ -22,11 +22,16 @@ step() {
   return $status
 }
 
-# Run the own checks beside the sign-off
+# The release run is the only sign-off run. The tool refuses --record together with --release
+# ("CI and releases compare figures with the record; write it in a run of your own"), and a release
+# run repeats every check of a plain run, so the record is written beforehand by make signoff-record
+# on the same commit's layout and committed, and the release's record check compares with it. The
+# own checks run beside it, since they read only the final layout.
 status=0
 step own_checks env FLOW_RESULTS=$results scripts/own_checks.sh &
 own_checks_pid=$!
-step signoff signoff run signoff/chimaera_ecc.toml -j "$threads" --record || status=1
+step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
+  --out build/signoff/chimaera_ecc || status=1
 wait $own_checks_pid || status=1
 
 # Prove the final netlist equivalent to release 1.1's RTL as synthesized at its release
@@ -39,20 +44,14 @@ step equiv_1v1 equiv_1v1 || status=1
 # Compare the shift groups' mean clock arrivals from the sign-off's figures
 step shift_spacing python3 scripts/check_shift_spacing.py build/signoff/chimaera_ecc/report.json || status=1
 
-# Break the clock network down by part from the sign-off's database and parasitics, beside the
-# release run, and check the core_clk registers' spread at slow from its path tables
-step clock_breakdown make --no-print-directory clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc &
-breakdown_pid=$!
-
-# Apply the release bars
-step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
-  --out build/signoff/chimaera_ecc_release || status=1
-wait $breakdown_pid || status=1
+# Break the clock network down by part from the sign-off's database and parasitics, and check the
+# core_clk registers' spread at slow from its path tables
+step clock_breakdown make --no-print-directory clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc || status=1
 step clock_spread python3 scripts/check_clock_spread.py build/clock_breakdown || status=1
 
 # Print the verdicts
-for name in signoff own_checks equiv_1v1 shift_spacing clock_breakdown release clock_spread; do
+for name in release own_checks equiv_1v1 shift_spacing clock_breakdown clock_spread; do
   echo "$name: $(tail -1 "$logs/$name.log" 2>/dev/null || echo did not run)"
 done
-echo "release: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
+echo "make signoff: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
 [ $status -eq 0 ]

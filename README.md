@@ -268,7 +268,8 @@ runs `signoff --early` on the placed database. It ends with a line `N passed, N 
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
 | `make release-1v1-synth` | release 1.1's RTL synthesized as at its release: commit db66d0f's tree with its patches, by that commit's own `clear-synth` (needs the repository's history) |
-| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --record` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report, `signoff run --release` with `make clock-breakdown` beside it, and the register spread check on the breakdown (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --release` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report, `make clock-breakdown` and the register spread check on the breakdown (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make signoff-record` | `signoff run --record` on the final layout, which writes `runs/signoff.csv`; the release run of `make signoff` compares its figures with that committed file |
 | `make clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc` | clock power by part and insertion delay by stage from a sign-off folder (`scripts/clock_breakdown.py`) |
 | `make clock-picture` | picture of the final layout's clock nets by part of the tree, `build/clock_tree.png` (`scripts/clock_picture.py`) |
 
