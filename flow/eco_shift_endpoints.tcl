@@ -215,6 +215,16 @@ proc shift_hold_delays {endpoints} {
         set stages [expr {max($stages, int(ceil(($::shift_hold_margin - $slack) / [set $corner])))}]
       }
     }
+    # The scan path's setup in the session's constraints (scan_en free) must keep the ECO's setup
+    # margin after the delay. In run r30, delay cells on the first flops of the chains, whose
+    # scan_in paths the flow's constraints time against core_clk, left 16 endpoints at -1.253 ns once
+    # routed, and the next round sized them down to sg13g2_buf_1.
+    set setup [get_property $pin slack_max]
+    if {$setup - $stages * $slow < $::env(ECO_SETUP_MARGIN)} {
+      utl::warn FLW 929 [format "Shift mode hold at %s (%s ns) left: its setup slack of %.3f ns cannot take %d %s." \
+        $name [join $slacks { }] $setup $stages $master]
+      continue
+    }
     set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set iterm [$flop findITerm SCD]
     for {set stage 0} {$stage < $stages} {incr stage} {

@@ -78,3 +78,4 @@ r28,2026-12-27,d7d427b+,cts,-0.592,-1.366,-0.295,,,,,"attempt 2: clock gates at 
 r28-a3,2026-12-27,120d841,cts,-0.020,-0.046,-0.166,,,,,"attempt 3: attempt 2 with the macros' own tree; after the clock tree stage (28 min at 6 threads) the flow's estimate gives the clock group 18.0 mW against r25's 40.0 mW and the registers' mean 3.116 ns (2.684 to 3.884) against 4.794 ns at slow; shift groups 0.21 ns apart on the global route"
 r28-a3,2026-12-27,120d841,route,-5.715,-189.186,-0.328,0,0,,,"attempt 3 carried on from its global route: detailed route and fill 61 min at 6 threads, no violation; extracted slack at the ECO input (flow constraints, both corners for hold). Timing ECO stopped twice (GRT-0116 in its incremental global route with commit f326383; DRT-0352 in the first antenna round with ccc3252), then its first round ran with 8a20b76 (shift balance with the register port branch: means 0.013 ns apart at slow and 0.065 ns at fast, port flops -0.040/+0.052 ns from group 3; extracted setup -0.034 ns, hold +0.083 ns at fast, no slew miss) and the later rounds were stopped to free the cores for r29's sign-off"
 r29,2026-12-27,f326383/4dab7e9,sign-off,-0.666,,-0.986,0,0,1116371,70,"make signoff of release 1.2 in a fresh clone of f326383 (8 threads), moved to 4dab7e9 before the timing ECO, whose first attempt was stopped and restarted: flow 2 h 6 min, ECO 2 h 6 min (ECO rounds +0.060 ns setup, +0.034 ns hold at fast on their extraction), sign-off 31 min: SIGNOFF FAIL 26 passed (slack, clocks, electrical, goals failed: shift macro crossings and register port, port skew, two A_MEN slews); clock power 30.61 mW, power 92.31 mW, core_clk mean 3.231/1.388 ns; own checks 6 of 6; equivalence with release 1.1 PASS 6 of 6; shift spacing FAIL 0.054/0.065 ns"
+r29-cts1,2026-12-27,addc85b+,cts,-0.085,-0.293,-0.314,,,,,"trial, not committed: r29's placement through the clock tree stage (4 threads, 30 min) with an sg13g2_buf_16 on the way to every clock net whose loads' centre lay over 400 um from its driver (146 added); placement estimate at slow after the stage: registers 2.810 to 4.124 ns (1.314 ns; r29 at the same point 2.684 to 3.884 ns, 1.200 ns), 1st to 99th percentile 2.953 to 3.653 ns (r29 2.841 to 3.598 ns); setup and hold after the stage -0.085/-0.314 ns against r29's -0.020/-0.166 ns; rejected"
