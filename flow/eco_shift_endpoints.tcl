@@ -216,9 +216,9 @@ proc shift_hold_delays {endpoints} {
       }
     }
     # The scan path's setup in the session's constraints (scan_en free) must keep the ECO's setup
-    # margin after the delay. In run r30, delay cells on the first flops of the chains, whose
-    # scan_in paths the flow's constraints time against core_clk, left 16 endpoints at -1.253 ns once
-    # routed, and the next round sized them down to sg13g2_buf_1.
+    # margin after the delay. In run r30 the delay cells left 16 scan inputs, whose scan paths the
+    # flow's constraints time at the 7.0 ns of core_clk, at down to -1.253 ns once routed
+    # (u_pin_pair1.b_bm[40]), and the next round sized such cells down to sg13g2_buf_1.
     set setup [get_property $pin slack_max]
     if {$setup - $stages * $slow < $::env(ECO_SETUP_MARGIN)} {
       utl::warn FLW 929 [format "Shift mode hold at %s (%s ns) left: its setup slack of %.3f ns cannot take %d %s." \
