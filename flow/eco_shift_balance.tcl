@@ -7,6 +7,14 @@ set ::shift_max_stages 12
 # A delay cell, whose delay scales from slow to fast by a little more than a buffer stage's
 set ::shift_slow_master sg13g2_dlygate4sd3_1
 set ::shift_project [file normalize [file join [file dirname [info script]] ..]]
+# The extraction that the measurements read: the ECO's input, or a later round's input
+if {![info exists ::shift_spef_stem]} {
+  set ::shift_spef_stem 5_eco_in
+}
+# A later round trims the branches when the groups' means spread more than this at either corner, or
+# the register port's flops lie further than the port limit from the rest of group 3, in ns
+set ::shift_trim_target 0.025
+set ::shift_trim_port 0.1
 
 # Run a shift mode script on the database as it now stands, at slow and fast, one process a corner
 # (flow/shift_session.tcl), with further environment settings. touched names the nets changed since
@@ -22,7 +30,7 @@ proc shift_children {tag touched script {settings {}}} {
   set commands ""
   foreach corner {slow fast} {
     append commands [format {env SHIFT_CORNER=%s SHIFT_DB=%s SHIFT_PROJECT=%s SHIFT_SPEF=%s SHIFT_NETS_FILE=%s %s %s -exit -no_init -no_splash -threads 1 %s > %s 2>&1 &
-} $corner $db $::shift_project $results/5_eco_in_$corner.spef $nets $settings $::env(OPENROAD_EXE) \
+} $corner $db $::shift_project $results/${::shift_spef_stem}_$corner.spef $nets $settings $::env(OPENROAD_EXE) \
       $::shift_project/flow/$script $results/5_eco_shift_${tag}_$corner.log]
   }
   append commands "wait\n"
@@ -415,5 +423,119 @@ proc shift_balance {touched} {
     [join $copies " "] $next $reg_count [shift_spread [dict get $now slow]] [shift_spread [dict get $now fast]] \
     [expr {[dict get $now reg_slow] - [dict get $now core_slow]}] [expr {[dict get $now reg_fast] - [dict get $now core_fast]}] \
     [expr {([clock seconds] - $start) / 60.0}]]
+  return $changed
+}
+
+# The branches' configurations as they stand, {driver count cells} for each group and for the
+# register port
+proc shift_current_configs {} {
+  set block [ord::get_db_block]
+  set configs {}
+  foreach group {0 1 2 3 reg} {
+    set count [shift_stage_count $group delay]
+    set driver [[[$block findInst "clk_shift${group}_delay_[expr {$count - 1}]"] getMaster] getName]
+    set cells [expr {[$block findInst "clk_shift${group}_slow_0"] ne "NULL"}]
+    lappend configs [list $driver $count $cells]
+  }
+  return $configs
+}
+
+# The larger of the two corners' spreads of the groups' means, and the register port's largest
+# distance from the rest of group 3
+proc shift_trim_figures {means} {
+  set spread 0.0
+  set port 0.0
+  foreach corner {slow fast} {
+    set spread [expr {max($spread, [shift_spread [dict get $means $corner]])}]
+    set port [expr {max($port, abs([dict get $means reg_$corner] - [dict get $means core_$corner]))}]
+  }
+  return [list $spread $port]
+}
+
+proc shift_trim_needed {means} {
+  lassign [shift_trim_figures $means] spread port
+  return [expr {$spread > $::shift_trim_target || $port > $::shift_trim_port}]
+}
+
+# Trim the shift branches of a routed layout on its extraction: means measures them as they stand.
+# Each group's and the register port's stage count moves by up to two, from a measured further stage
+# at each corner, to the smallest modelled spread (each stage 0.5 ps more), the register port to meet
+# the rest of group 3. The first ECO's balance works on the placement estimate of the nets that it
+# adds, and run r30's sign-off found its means 0.078 ns apart at slow against 0.020 ns on that
+# estimate. Return the names of the nets that changed.
+proc shift_trim {means} {
+  set start [clock seconds]
+  set original [shift_current_configs]
+  shift_report "before the trim" $means
+  set plus [lmap config $original {lassign $config driver count cells; list $driver [expr {$count + 1}] $cells}]
+  set changed [shift_set_configs [lrange $plus 0 3] {}]
+  set changed [shift_set_configs [list [lindex $plus 4]] $changed reg]
+  set further [shift_measure trim1 $changed]
+  set now_core [shift_core_means $means]
+  set further_core [shift_core_means $further]
+  set steps [dict create]
+  foreach corner {slow fast} {
+    dict set steps $corner [lmap b [dict get $now_core $corner] a [dict get $further_core $corner] {expr {$a - $b}}]
+    dict set steps reg_$corner [expr {[dict get $further reg_$corner] - [dict get $means reg_$corner]}]
+  }
+  # Each group's candidates: {delta slow fast penalty}
+  set candidates {}
+  foreach group {0 1 2 3} config [lrange $original 0 3] {
+    set row {}
+    for {set delta -2} {$delta <= 2} {incr delta} {
+      if {[lindex $config 1] + $delta < 1} continue
+      lappend row [list $delta \
+        [expr {[lindex [dict get $now_core slow] $group] + $delta * [lindex [dict get $steps slow] $group]}] \
+        [expr {[lindex [dict get $now_core fast] $group] + $delta * [lindex [dict get $steps fast] $group]}] \
+        [expr {0.0005 * abs($delta)}]]
+    }
+    lappend candidates $row
+  }
+  set best {0 0 0 0}
+  set best_cost 1e9
+  foreach c0 [lindex $candidates 0] {
+    foreach c1 [lindex $candidates 1] {
+      foreach c2 [lindex $candidates 2] {
+        foreach c3 [lindex $candidates 3] {
+          set slows [list [lindex $c0 1] [lindex $c1 1] [lindex $c2 1] [lindex $c3 1]]
+          set fasts [list [lindex $c0 2] [lindex $c1 2] [lindex $c2 2] [lindex $c3 2]]
+          set cost [expr {max([shift_spread $slows], [shift_spread $fasts]) + [lindex $c0 3] + [lindex $c1 3] + [lindex $c2 3] + [lindex $c3 3]}]
+          if {$cost < $best_cost - 1e-6} {
+            set best_cost $cost
+            set best [list [lindex $c0 0] [lindex $c1 0] [lindex $c2 0] [lindex $c3 0]]
+            set best_core [dict create slow [lindex $slows 3] fast [lindex $fasts 3]]
+          }
+        }
+      }
+    }
+  }
+  set reg_count [lindex $original 4 1]
+  set reg_delta 0
+  set reg_best 1e9
+  for {set delta -2} {$delta <= 2} {incr delta} {
+    if {$reg_count + $delta < 1} continue
+    set off 0.0
+    foreach corner {slow fast} {
+      set reg [expr {[dict get $means reg_$corner] + $delta * [dict get $steps reg_$corner]}]
+      set off [expr {max($off, abs($reg - [dict get $best_core $corner]))}]
+    }
+    if {$off < $reg_best - 1e-4} {
+      set reg_best $off
+      set reg_delta $delta
+    }
+  }
+  set next [lmap config [lrange $original 0 3] delta $best {
+    lassign $config driver count cells
+    list $driver [expr {$count + $delta}] $cells
+  }]
+  lassign [lindex $original 4] reg_driver reg_count reg_cells
+  set changed [shift_set_configs $next $changed]
+  set changed [shift_set_configs [list [list $reg_driver [expr {$reg_count + $reg_delta}] $reg_cells]] $changed reg]
+  set trimmed [shift_measure trim2 $changed]
+  shift_report "after the trim" $trimmed
+  lassign [shift_trim_figures $means] spread_before port_before
+  lassign [shift_trim_figures $trimmed] spread_after port_after
+  utl::info FLW 920 [format "Shift trim: stages moved by %s, register port by %d, modelled spread %.3f ns; spread %.3f -> %.3f ns, register port off by %.3f -> %.3f ns; %.1f min." \
+    $best $reg_delta $best_cost $spread_before $spread_after $port_before $port_after [expr {([clock seconds] - $start) / 60.0}]]
   return $changed
 }

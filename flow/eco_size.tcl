@@ -48,8 +48,16 @@ foreach mode {func capture} {
 }
 step_done "Reading the layout and its parasitics"
 
-# A layout that meets setup with the margin and hold in both modes is written as it is
-if {!$misses} {
+# The shift groups' means on this round's extraction, one corner a process
+source [file join [file dirname [info script]] eco_shift_balance.tcl]
+set ::shift_spef_stem $::env(ECO_SIZE_IN)
+set shift_means [shift_measure trim0 {}]
+set shift_trim [shift_trim_needed $shift_means]
+step_done "Shift means"
+
+# A layout that meets setup with the margin and hold in both modes, with the shift groups within the
+# trim's target, is written as it is
+if {!$misses && !$shift_trim} {
   utl::info FLW 983 "Setup with its margin and hold are met in both modes; $::env(ECO_SIZE_IN) is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
@@ -58,6 +66,12 @@ if {!$misses} {
 remove_fillers
 set before [net_signatures]
 set masters [cell_masters]
+
+# Trim the shift branches on this extraction. They are shift-only, so the other modes' timing keeps.
+if {$shift_trim} {
+  shift_trim $shift_means
+  step_done "Shift trim"
+}
 
 # Sizing alone keeps every net and its wires, so the extracted parasitics stay valid. No
 # parasitics are estimated, and the resizer keeps the extracted ones of the nets at a resized cell.
