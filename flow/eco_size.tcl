@@ -79,6 +79,26 @@ foreach mode {func capture func} {
   set_mode $mode
   repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) -sequence "sizeup" -verbose
 }
+# Drivers within 10% of their load limit on this extraction take the next drive strength of their
+# kind, whose Liberty limit is higher. Run r30's extraction left _112104_ (sg13g2_inv_1) driving
+# 307.6 fF against 300 fF, which no later round repaired.
+source [file join [file dirname [info script]] macro_pins.tcl]
+set_mode func
+set upsized 0
+dict for {name kind} [macro_pin_violations 1.0 0.1] {
+  if {$kind ne "load" || ![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> kind_name size]} continue
+  foreach larger {2 4 8 16} {
+    set master [[ord::get_db] findMaster $kind_name[expr {$size * $larger}]]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr upsized
+      break
+    }
+  }
+}
+utl::info FLW 930 "Drivers near their load limit taken to a larger size: $upsized."
 dict for {name master} $masters {
   set inst [[ord::get_db_block] findInst $name]
   if {[[$inst getMaster] getName] ne $master} {
