@@ -458,84 +458,110 @@ proc shift_trim_needed {means} {
 }
 
 # Trim the shift branches of a routed layout on its extraction: means measures them as they stand.
-# Each group's and the register port's stage count moves by up to two, from a measured further stage
-# at each corner, to the smallest modelled spread (each stage 0.5 ps more), the register port to meet
-# the rest of group 3. The first ECO's balance works on the placement estimate of the nets that it
-# adds, and run r30's sign-off found its means 0.078 ns apart at slow against 0.020 ns on that
-# estimate. Return the names of the nets that changed.
+# Three measurements on the layout give each branch's change at each corner from a further stage,
+# from the other driver (sg13g2_buf_4 and sg13g2_buf_8 swapped) and from the delay cell put in or
+# taken out. Each group then takes a stage count moved by up to two, either driver and either delay
+# cell setting, for the smallest modelled spread (each change 0.5 ps more), and the register port
+# the same choices to meet the rest of group 3. Stages alone step by 0.122 ns at slow and 0.051 ns at
+# fast: on r30's layout (means 0.078 and 0.071 ns apart) a trim by stages alone reached 0.071 ns.
+# The first ECO's balance works on the placement estimate of the nets that it adds, and r30's
+# sign-off found its means 0.078 ns apart at slow against 0.020 ns on that estimate. Return the
+# names of the nets that changed.
 proc shift_trim {means} {
   set start [clock seconds]
   set original [shift_current_configs]
   shift_report "before the trim" $means
-  set plus [lmap config $original {lassign $config driver count cells; list $driver [expr {$count + 1}] $cells}]
-  set changed [shift_set_configs [lrange $plus 0 3] {}]
-  set changed [shift_set_configs [list [lindex $plus 4]] $changed reg]
-  set further [shift_measure trim1 $changed]
+  set other [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+  set variants [dict create \
+    stage [lmap config $original {lassign $config driver count cells; list $driver [expr {$count + 1}] $cells}] \
+    driver [lmap config $original {lassign $config driver count cells
+      list [expr {[dict exists $other $driver] ? [dict get $other $driver] : $driver}] $count $cells}] \
+    cells [lmap config $original {lassign $config driver count cells; list $driver $count [expr {1 - $cells}]}]]
+  set changed {}
+  set effects [dict create]
   set now_core [shift_core_means $means]
-  set further_core [shift_core_means $further]
-  set steps [dict create]
-  foreach corner {slow fast} {
-    dict set steps $corner [lmap b [dict get $now_core $corner] a [dict get $further_core $corner] {expr {$a - $b}}]
-    dict set steps reg_$corner [expr {[dict get $further reg_$corner] - [dict get $means reg_$corner]}]
+  dict for {name configs} $variants {
+    set changed [shift_set_configs [lrange $configs 0 3] $changed]
+    set changed [shift_set_configs [list [lindex $configs 4]] $changed reg]
+    set measured [shift_measure trim_$name $changed]
+    set measured_core [shift_core_means $measured]
+    foreach corner {slow fast} {
+      dict set effects $name $corner [concat \
+        [lmap b [dict get $now_core $corner] a [dict get $measured_core $corner] {expr {$a - $b}}] \
+        [expr {[dict get $measured reg_$corner] - [dict get $means reg_$corner]}]]
+    }
+    set changed [shift_set_configs [lrange $original 0 3] $changed]
+    set changed [shift_set_configs [list [lindex $original 4]] $changed reg]
   }
-  # Each group's candidates: {delta slow fast penalty}
+  foreach corner {slow fast} {
+    utl::info FLW 959 [format "Shift trim at %s: a further stage %s ns, the other driver %s ns, the delay cell toggled %s ns (groups 0 to 3, register port)." \
+      $corner {*}[lmap name {stage driver cells} {join [lmap e [dict get $effects $name $corner] {format %.3f $e}] " "}]]
+  }
+  # Each branch's candidates: {change slow fast penalty}, change {stages driver cells}
   set candidates {}
-  foreach group {0 1 2 3} config [lrange $original 0 3] {
+  foreach branch {0 1 2 3 4} config $original {
     set row {}
+    set base_slow [expr {$branch < 4 ? [lindex [dict get $now_core slow] $branch] : [dict get $means reg_slow]}]
+    set base_fast [expr {$branch < 4 ? [lindex [dict get $now_core fast] $branch] : [dict get $means reg_fast]}]
     for {set delta -2} {$delta <= 2} {incr delta} {
       if {[lindex $config 1] + $delta < 1} continue
-      lappend row [list $delta \
-        [expr {[lindex [dict get $now_core slow] $group] + $delta * [lindex [dict get $steps slow] $group]}] \
-        [expr {[lindex [dict get $now_core fast] $group] + $delta * [lindex [dict get $steps fast] $group]}] \
-        [expr {0.0005 * abs($delta)}]]
+      foreach swap {0 1} {
+        if {$swap && ![dict exists $other [lindex $config 0]]} continue
+        foreach toggle {0 1} {
+          set slow [expr {$base_slow + $delta * [lindex [dict get $effects stage slow] $branch]
+            + $swap * [lindex [dict get $effects driver slow] $branch] + $toggle * [lindex [dict get $effects cells slow] $branch]}]
+          set fast [expr {$base_fast + $delta * [lindex [dict get $effects stage fast] $branch]
+            + $swap * [lindex [dict get $effects driver fast] $branch] + $toggle * [lindex [dict get $effects cells fast] $branch]}]
+          lappend row [list [list $delta $swap $toggle] $slow $fast [expr {0.0005 * (abs($delta) + $swap + $toggle)}]]
+        }
+      }
     }
     lappend candidates $row
   }
-  set best {0 0 0 0}
   set best_cost 1e9
   foreach c0 [lindex $candidates 0] {
     foreach c1 [lindex $candidates 1] {
+      set s01 [list [lindex $c0 1] [lindex $c1 1]]
+      set f01 [list [lindex $c0 2] [lindex $c1 2]]
+      if {max([shift_spread $s01], [shift_spread $f01]) >= $best_cost} continue
       foreach c2 [lindex $candidates 2] {
+        set s012 [concat $s01 [lindex $c2 1]]
+        set f012 [concat $f01 [lindex $c2 2]]
+        if {max([shift_spread $s012], [shift_spread $f012]) >= $best_cost} continue
         foreach c3 [lindex $candidates 3] {
-          set slows [list [lindex $c0 1] [lindex $c1 1] [lindex $c2 1] [lindex $c3 1]]
-          set fasts [list [lindex $c0 2] [lindex $c1 2] [lindex $c2 2] [lindex $c3 2]]
+          set slows [concat $s012 [lindex $c3 1]]
+          set fasts [concat $f012 [lindex $c3 2]]
           set cost [expr {max([shift_spread $slows], [shift_spread $fasts]) + [lindex $c0 3] + [lindex $c1 3] + [lindex $c2 3] + [lindex $c3 3]}]
           if {$cost < $best_cost - 1e-6} {
             set best_cost $cost
             set best [list [lindex $c0 0] [lindex $c1 0] [lindex $c2 0] [lindex $c3 0]]
-            set best_core [dict create slow [lindex $slows 3] fast [lindex $fasts 3]]
+            set best_core [dict create slow [lindex $c3 1] fast [lindex $c3 2]]
           }
         }
       }
     }
   }
-  set reg_count [lindex $original 4 1]
-  set reg_delta 0
   set reg_best 1e9
-  for {set delta -2} {$delta <= 2} {incr delta} {
-    if {$reg_count + $delta < 1} continue
-    set off 0.0
-    foreach corner {slow fast} {
-      set reg [expr {[dict get $means reg_$corner] + $delta * [dict get $steps reg_$corner]}]
-      set off [expr {max($off, abs($reg - [dict get $best_core $corner]))}]
-    }
+  foreach candidate [lindex $candidates 4] {
+    set off [expr {max(abs([lindex $candidate 1] - [dict get $best_core slow]), abs([lindex $candidate 2] - [dict get $best_core fast]))}]
     if {$off < $reg_best - 1e-4} {
       set reg_best $off
-      set reg_delta $delta
+      set reg_change [lindex $candidate 0]
     }
   }
-  set next [lmap config [lrange $original 0 3] delta $best {
+  lappend best $reg_change
+  set next [lmap config $original change $best {
     lassign $config driver count cells
-    list $driver [expr {$count + $delta}] $cells
+    lassign $change delta swap toggle
+    list [expr {$swap ? [dict get $other $driver] : $driver}] [expr {$count + $delta}] [expr {$toggle ? 1 - $cells : $cells}]
   }]
-  lassign [lindex $original 4] reg_driver reg_count reg_cells
-  set changed [shift_set_configs $next $changed]
-  set changed [shift_set_configs [list [list $reg_driver [expr {$reg_count + $reg_delta}] $reg_cells]] $changed reg]
-  set trimmed [shift_measure trim2 $changed]
+  set changed [shift_set_configs [lrange $next 0 3] $changed]
+  set changed [shift_set_configs [list [lindex $next 4]] $changed reg]
+  set trimmed [shift_measure trim_after $changed]
   shift_report "after the trim" $trimmed
   lassign [shift_trim_figures $means] spread_before port_before
   lassign [shift_trim_figures $trimmed] spread_after port_after
-  utl::info FLW 920 [format "Shift trim: stages moved by %s, register port by %d, modelled spread %.3f ns; spread %.3f -> %.3f ns, register port off by %.3f -> %.3f ns; %.1f min." \
-    $best $reg_delta $best_cost $spread_before $spread_after $port_before $port_after [expr {([clock seconds] - $start) / 60.0}]]
+  utl::info FLW 920 [format "Shift trim: changes {stages driver cell} %s (register port last), modelled spread %.3f ns and register port within %.3f ns; spread %.3f -> %.3f ns, register port off by %.3f -> %.3f ns; %.1f min." \
+    $best $best_cost $reg_best $spread_before $spread_after $port_before $port_after [expr {([clock seconds] - $start) / 60.0}]]
   return $changed
 }
