@@ -185,14 +185,66 @@ proc shift_set_slow {group count} {
   return {}
 }
 
+# Give a branch count front stages (sg13g2_buf_4) ahead of its delay cell and its delay stages,
+# adding or taking out the last added. The trim adds its stages there, because a stage at the chain's
+# end takes over the routed wire to the OR gate, which the measurement can then only estimate on
+# placement: on r32's layout a further stage there read 0.245 ns at slow on the register port's 1 mm
+# wire. Return the names of the nets that changed.
+proc shift_set_front {group count} {
+  set block [ord::get_db_block]
+  set changed {}
+  while {[shift_stage_count $group front] < $count} {
+    set stage [shift_stage_count $group front]
+    set next [$block findInst "clk_shift${group}_slow_0"]
+    if {$next eq "NULL"} {
+      set next [$block findInst "clk_shift${group}_delay_0"]
+    }
+    if {$stage > 0} {
+      set next [$block findInst "clk_shift${group}_front_[expr {$stage - 1}]"]
+    }
+    if {$next eq "NULL"} {
+      utl::error FLW 953 "Branch $group has no stage ahead of which a front stage could go."
+    }
+    set input [$next findITerm A]
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::shift_master] "clk_shift${group}_front_$stage"]
+    $buffer setLocation {*}[$next getLocation]
+    $buffer setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block "clk_shift${group}_front_net_$stage"]
+    $driven setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $input connect $driven
+    lappend changed [$net getName] [$driven getName]
+  }
+  while {[shift_stage_count $group front] > $count} {
+    set buffer [$block findInst "clk_shift${group}_front_[expr {[shift_stage_count $group front] - 1}]"]
+    set net [[$buffer findITerm A] getNet]
+    set driven [[$buffer findITerm X] getNet]
+    set loads [lsearch -all -inline -not -exact [$driven getITerms] [$buffer findITerm X]]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $driven
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    lappend changed [$net getName]
+  }
+  return $changed
+}
+
 # Give each group a number of delay stages, at least one, and a master for the last, which drives
-# the wire to the OR gate; the others are sg13g2_buf_4. configs holds a {driver count slow} list for
-# each group, slow (0 if left out) the number of delay cells ahead of the stages, 0 or 1. Return the
-# changed nets' names, with those of changed, that still exist.
+# the wire to the OR gate; the others are sg13g2_buf_4. configs holds a {driver count slow front}
+# list for each group, slow (0 if left out) the number of delay cells ahead of the stages, 0 or 1,
+# and front (0 if left out) the trim's stages ahead of those. Return the changed nets' names, with
+# those of changed, that still exist.
 proc shift_set_configs {configs changed {groups {0 1 2 3}}} {
   set block [ord::get_db_block]
   foreach group $groups config $configs {
-    lassign $config driver count slow
+    lassign $config driver count slow front
     while {[shift_stage_count $group delay] < $count} {
       lappend changed {*}[shift_add_stage $group delay $::shift_master]
     }
@@ -208,6 +260,7 @@ proc shift_set_configs {configs changed {groups {0 1 2 3}}} {
       }
     }
     lappend changed {*}[shift_set_slow $group [expr {$slow eq "" ? 0 : $slow}]]
+    lappend changed {*}[shift_set_front $group [expr {$front eq "" ? 0 : $front}]]
   }
   return [lmap name [lsort -unique $changed] {
     if {[$block findNet $name] eq "NULL"} continue
@@ -426,7 +479,7 @@ proc shift_balance {touched} {
   return $changed
 }
 
-# The branches' configurations as they stand, {driver count cells} for each group and for the
+# The branches' configurations as they stand, {driver count cells front} for each group and for the
 # register port
 proc shift_current_configs {} {
   set block [ord::get_db_block]
@@ -435,7 +488,7 @@ proc shift_current_configs {} {
     set count [shift_stage_count $group delay]
     set driver [[[$block findInst "clk_shift${group}_delay_[expr {$count - 1}]"] getMaster] getName]
     set cells [expr {[$block findInst "clk_shift${group}_slow_0"] ne "NULL"}]
-    lappend configs [list $driver $count $cells]
+    lappend configs [list $driver $count $cells [shift_stage_count $group front]]
   }
   return $configs
 }
@@ -458,11 +511,12 @@ proc shift_trim_needed {means} {
 }
 
 # Trim the shift branches of a routed layout on its extraction: means measures them as they stand.
-# Three measurements on the layout give each branch's change at each corner from a further stage,
-# from the other driver (sg13g2_buf_4 and sg13g2_buf_8 swapped) and from the delay cell put in or
-# taken out. Each group then takes a stage count moved by up to two, either driver and either delay
-# cell setting, for the smallest modelled spread (each change 0.5 ps more), and the register port
-# the same choices to meet the rest of group 3. Stages alone step by 0.122 ns at slow and 0.051 ns at
+# Three measurements on the layout give each branch's change at each corner from a further front
+# stage, from the other driver (sg13g2_buf_4 and sg13g2_buf_8 swapped, which keeps every net) and
+# from the delay cell put in or taken out. Each group then takes up to three more front stages, or up
+# to two fewer of those it has, either driver and either delay cell setting, for the smallest
+# modelled spread (each change 0.5 ps more), and the register port the same choices to meet the
+# rest of group 3. Stages alone step by 0.122 ns at slow and 0.051 ns at
 # fast: on r30's layout (means 0.078 and 0.071 ns apart) a trim by stages alone reached 0.071 ns.
 # The first ECO's balance works on the placement estimate of the nets that it adds, and r30's
 # sign-off found its means 0.078 ns apart at slow against 0.020 ns on that estimate. Return the
@@ -473,10 +527,10 @@ proc shift_trim {means} {
   shift_report "before the trim" $means
   set other [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
   set variants [dict create \
-    stage [lmap config $original {lassign $config driver count cells; list $driver [expr {$count + 1}] $cells}] \
-    driver [lmap config $original {lassign $config driver count cells
-      list [expr {[dict exists $other $driver] ? [dict get $other $driver] : $driver}] $count $cells}] \
-    cells [lmap config $original {lassign $config driver count cells; list $driver $count [expr {1 - $cells}]}]]
+    stage [lmap config $original {lassign $config driver count cells front; list $driver $count $cells [expr {$front + 1}]}] \
+    driver [lmap config $original {lassign $config driver count cells front
+      list [expr {[dict exists $other $driver] ? [dict get $other $driver] : $driver}] $count $cells $front}] \
+    cells [lmap config $original {lassign $config driver count cells front; list $driver $count [expr {1 - $cells}] $front}]]
   set changed {}
   set effects [dict create]
   set now_core [shift_core_means $means]
@@ -494,7 +548,7 @@ proc shift_trim {means} {
     set changed [shift_set_configs [list [lindex $original 4]] $changed reg]
   }
   foreach corner {slow fast} {
-    utl::info FLW 959 [format "Shift trim at %s: a further stage %s ns, the other driver %s ns, the delay cell toggled %s ns (groups 0 to 3, register port)." \
+    utl::info FLW 959 [format "Shift trim at %s: a further front stage %s ns, the other driver %s ns, the delay cell toggled %s ns (groups 0 to 3, register port)." \
       $corner {*}[lmap name {stage driver cells} {join [lmap e [dict get $effects $name $corner] {format %.3f $e}] " "}]]
   }
   # Each branch's candidates: {change slow fast penalty}, change {stages driver cells}
@@ -503,8 +557,8 @@ proc shift_trim {means} {
     set row {}
     set base_slow [expr {$branch < 4 ? [lindex [dict get $now_core slow] $branch] : [dict get $means reg_slow]}]
     set base_fast [expr {$branch < 4 ? [lindex [dict get $now_core fast] $branch] : [dict get $means reg_fast]}]
-    for {set delta -2} {$delta <= 2} {incr delta} {
-      if {[lindex $config 1] + $delta < 1} continue
+    for {set delta -2} {$delta <= 3} {incr delta} {
+      if {[lindex $config 3] + $delta < 0} continue
       foreach swap {0 1} {
         if {$swap && ![dict exists $other [lindex $config 0]]} continue
         foreach toggle {0 1} {
@@ -551,9 +605,9 @@ proc shift_trim {means} {
   }
   lappend best $reg_change
   set next [lmap config $original change $best {
-    lassign $config driver count cells
+    lassign $config driver count cells front
     lassign $change delta swap toggle
-    list [expr {$swap ? [dict get $other $driver] : $driver}] [expr {$count + $delta}] [expr {$toggle ? 1 - $cells : $cells}]
+    list [expr {$swap ? [dict get $other $driver] : $driver}] $count [expr {$toggle ? 1 - $cells : $cells}] [expr {$front + $delta}]
   }]
   set changed [shift_set_configs [lrange $next 0 3] $changed]
   set changed [shift_set_configs [list [lindex $next 4]] $changed reg]
@@ -561,7 +615,7 @@ proc shift_trim {means} {
   shift_report "after the trim" $trimmed
   lassign [shift_trim_figures $means] spread_before port_before
   lassign [shift_trim_figures $trimmed] spread_after port_after
-  utl::info FLW 920 [format "Shift trim: changes {stages driver cell} %s (register port last), modelled spread %.3f ns and register port within %.3f ns; spread %.3f -> %.3f ns, register port off by %.3f -> %.3f ns; %.1f min." \
+  utl::info FLW 920 [format "Shift trim: changes {front stages, driver, delay cell} %s (register port last), modelled spread %.3f ns and register port within %.3f ns; spread %.3f -> %.3f ns, register port off by %.3f -> %.3f ns; %.1f min." \
     $best $best_cost $reg_best $spread_before $spread_after $port_before $port_after [expr {([clock seconds] - $start) / 60.0}]]
   return $changed
 }
