@@ -7,6 +7,14 @@ set ::shift_max_stages 12
 # A delay cell, whose delay scales from slow to fast by a little more than a buffer stage's
 set ::shift_slow_master sg13g2_dlygate4sd3_1
 set ::shift_project [file normalize [file join [file dirname [info script]] ..]]
+# Cells that the balance or the trim creates are left free for the legalization (flow/eco_route.tcl),
+# also when a cell of the same name and master stood there before: on r32's layout the trim's
+# measurement took each delay cell out and put it back, and the legalization, which locks unchanged
+# cells, then kept three of them on top of their neighbours (DPL-0033).
+if {![info exists ::eco_moved]} {
+  set ::eco_moved [dict create]
+}
+
 # The extraction that the measurements read: the ECO's input, or a later round's input
 if {![info exists ::shift_spef_stem]} {
   set ::shift_spef_stem 5_eco_in
@@ -118,6 +126,7 @@ proc shift_add_stage {group kind master} {
   set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
   set stage [shift_stage_count $group $kind]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clk_shift${group}_${kind}_$stage"]
+  dict set ::eco_moved [$buffer getName] 1
   $buffer setLocation {*}[[$output getInst] getLocation]
   $buffer setPlacementStatus PLACED
   foreach iterm $loads {
@@ -163,6 +172,7 @@ proc shift_set_slow {group count} {
   if {$count && $slow eq "NULL"} {
     set net [$input getNet]
     set slow [odb::dbInst_create $block [[ord::get_db] findMaster $::shift_slow_master] "clk_shift${group}_slow_0"]
+    dict set ::eco_moved [$slow getName] 1
     $slow setLocation {*}[$first getLocation]
     $slow setPlacementStatus PLACED
     set driven [odb::dbNet_create $block "clk_shift${group}_slow_net_0"]
@@ -208,6 +218,7 @@ proc shift_set_front {group count} {
     set input [$next findITerm A]
     set net [$input getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::shift_master] "clk_shift${group}_front_$stage"]
+    dict set ::eco_moved [$buffer getName] 1
     $buffer setLocation {*}[$next getLocation]
     $buffer setPlacementStatus PLACED
     set driven [odb::dbNet_create $block "clk_shift${group}_front_net_$stage"]
