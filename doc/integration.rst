@@ -299,10 +299,10 @@ slow, and 1.643, 1.637, 1.831 and 1.747 ns at fast.
 Release 1.2 is a drop-in for release 1.1 in geometry only. Its clock tree reaches the registers much
 sooner, so a chip balanced to release 1.1's insertion delay would clock release 1.2's registers
 about 1.8 ns early at slow and cut the budget of the inputs. You must redo the chip's clock balance
-for release 1.2 at both corners. Run r29's sign-off (not a signed-off layout) gives these means in
-func mode:
+for release 1.2 at both corners. Run r32's sign-off (the timing ECO of commit 4b80eaa on run r29's
+routed layout; not a signed-off release) gives these means in func mode:
 
-.. list-table:: Clock insertion delay of release 1.2, func mode, run r29
+.. list-table:: Clock insertion delay of release 1.2, func mode, run r32
    :header-rows: 1
 
    * - Clock
@@ -310,22 +310,24 @@ func mode:
      - Mean, fast
      - Release 1.1, slow / fast
    * - ``core_clk``
-     - 3.231 ns
-     - 1.388 ns
+     - 3.252 ns
+     - 1.401 ns
      - 5.009 / 2.178 ns
    * - ``reg_clk``
-     - 4.036 ns
-     - 1.540 ns
+     - 4.180 ns
+     - 1.591 ns
      - 3.532 / 1.485 ns
    * - ``scan_clk``
-     - 0.566 ns
-     - 0.227 ns
+     - 0.574 ns
+     - 0.229 ns
      - 0.405 / 0.163 ns
 
-In capture mode release 1.2's ``core_clk`` takes the same path as in func mode (3.231 ns at slow).
-Its shift clocks' means are 3.865, 3.831, 3.885 and 3.841 ns at slow and 1.618, 1.622, 1.683 and
-1.650 ns at fast, so the smallest spacing between two shift edges at the registers is 4.957 ns
-(group 2 to group 3 at slow).
+In capture mode release 1.2's ``core_clk`` takes the same path as in func mode (3.252 ns at slow).
+Its shift clocks' means are 4.400, 4.350, 4.315 and 4.366 ns at slow and 1.840, 1.841, 1.873 and
+1.885 ns at fast, so the smallest spacing between two shift edges at the registers is 4.950 ns
+(group 0 to group 1 at slow). The shift branches of release 1.2 carry a delay cell on groups 0 to
+2, which puts the shift clocks about 0.6 ns later than in run r29 (3.865 to 3.885 ns at slow); the
+figures of a later layout will move again with the later ECO rounds' trim of those branches.
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.

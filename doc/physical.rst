@@ -616,6 +616,16 @@ cell area 1,116,371 um2. It failed on the shift mode (the register port's branch
 crossings, see `ECO on the routed layout`_ and the record), on one port register's skew, on two macro
 enable pins' slew and on the setup goal.
 
+Runs r30 to r34 repeat the timing ECO of later commits on r29's routed database (record "Timing ECO
+reruns on r29's routed layout"). With the clock gate buffer, the SRAM output register moves, the
+scan hold delays and the wider SRAM pin slew margin, every item of every sign-off check passed in
+run r32: setup +0.151 ns, hold +0.009 ns at the thinnest (shift, fast), clock network power
+30.59 mW, power 92.31 mW and the registers' mean 3.252 ns at slow and 1.401 ns at fast, with the
+own checks and the proof against release 1.1's RTL passed. The shift groups' means (0.085 ns apart
+at slow) and the registers' spread (1.403 ns) stay over their targets; the first because the ECO's
+balance works on an estimate that the route does not bear out, the second inside the ungated
+register trees (see the record).
+
 Clock net split
 ~~~~~~~~~~~~~~~
 

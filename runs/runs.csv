@@ -79,3 +79,7 @@ r28-a3,2026-12-27,120d841,cts,-0.020,-0.046,-0.166,,,,,"attempt 3: attempt 2 wit
 r28-a3,2026-12-27,120d841,route,-5.715,-189.186,-0.328,0,0,,,"attempt 3 carried on from its global route: detailed route and fill 61 min at 6 threads, no violation; extracted slack at the ECO input (flow constraints, both corners for hold). Timing ECO stopped twice (GRT-0116 in its incremental global route with commit f326383; DRT-0352 in the first antenna round with ccc3252), then its first round ran with 8a20b76 (shift balance with the register port branch: means 0.013 ns apart at slow and 0.065 ns at fast, port flops -0.040/+0.052 ns from group 3; extracted setup -0.034 ns, hold +0.083 ns at fast, no slew miss) and the later rounds were stopped to free the cores for r29's sign-off"
 r29,2026-12-27,f326383/4dab7e9,sign-off,-0.666,,-0.986,0,0,1116371,70,"make signoff of release 1.2 in a fresh clone of f326383 (8 threads), moved to 4dab7e9 before the timing ECO, whose first attempt was stopped and restarted: flow 2 h 6 min, ECO 2 h 6 min (ECO rounds +0.060 ns setup, +0.034 ns hold at fast on their extraction), sign-off 31 min: SIGNOFF FAIL 26 passed (slack, clocks, electrical, goals failed: shift macro crossings and register port, port skew, two A_MEN slews); clock power 30.61 mW, power 92.31 mW, core_clk mean 3.231/1.388 ns; own checks 6 of 6; equivalence with release 1.1 PASS 6 of 6; shift spacing FAIL 0.054/0.065 ns"
 r29-cts1,2026-12-27,addc85b+,cts,-0.085,-0.293,-0.314,,,,,"trial, not committed: r29's placement through the clock tree stage (4 threads, 30 min) with an sg13g2_buf_16 on the way to every clock net whose loads' centre lay over 400 um from its driver (146 added); placement estimate at slow after the stage: registers 2.810 to 4.124 ns (1.314 ns; r29 at the same point 2.684 to 3.884 ns, 1.200 ns), 1st to 99th percentile 2.953 to 3.653 ns (r29 2.841 to 3.598 ns); setup and hold after the stage -0.085/-0.314 ns against r29's -0.020/-0.166 ns; rejected"
+r30,2026-12-27,69782dc,sign-off,0.164,,0.028,0,0,1117034,70,"timing ECO only, on r29's routed database (make flow-eco, 8 threads, 76 min 47 s): clock gate buffer, SRAM output register moves (6), scan hold delays, SRAM pin slew margin 20%; sign-off at 6 threads 26 min: SIGNOFF FAIL 26 passed, every check's items met but capacitance at _112104_/Y (307.6 fF against 300) and the pending rows under which nothing failed; setup +0.164 ns func, +0.232 ns shift; hold +0.028 ns (shift, fast); clock power 30.60 mW, power 92.31 mW, core_clk mean 3.254/1.400 ns; own checks 6 of 6; equivalence with release 1.1 PASS; shift spacing FAIL 0.078/0.071 ns; spread FAIL 1.367 ns"
+r31,2026-12-27,07d3590,eco,,,,,,,,"timing ECO only, on r29's routed database, with the shift balance's delay cell: estimate 0.032/0.043 ns apart; the register port came 0.136 ns after group 3 on the estimate (model fixed in 8721c8b); not signed off"
+r32,2026-12-27,4b80eaa,sign-off,0.151,,0.009,0,0,1116154,70,"timing ECO only, on r29's routed database (8 threads, 63 min), with the delay cell, the register port model fix, scan hold delays between registers only with the setup guard; sign-off at 8 threads 22 min: every check's items met, failing only on the four pending rows under which nothing failed (removed since); setup +0.151 ns func, +0.223 ns shift; hold +0.009 ns (shift, fast), +0.047 ns func fast; port skew 0.420 ns; clock power 30.59 mW, power 92.31 mW, core_clk mean 3.252/1.401 ns; own checks 6 of 6; equivalence with release 1.1 PASS; shift spacing FAIL 0.085 ns at slow (0.045 ns at fast); spread FAIL 1.403 ns"
+r33,2026-12-27,bb3f824,eco,,,,,,,,"later ECO rounds on r32's final layout with the shift trim adding stages at the branch ends: the trim's further stage read 0.091 to 0.245 ns at slow on re-estimated wires; stopped in the first round's legalization (DPL-0033, three delay cells taken out and put back stayed locked on their neighbours); fixed in 24cbb0e and 5002a9e"

@@ -9,6 +9,8 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
+The layout picture and the clock tree picture (`runs/clock_tree_r32.png`, made by `make clock-picture`) are of run r32's final layout.
+
 **Status.** The last signed-off release is 1.1. It was made together with release 1.0 by one
 `make signoff` at commit db66d0f in run r25, a fresh clone with `build/` empty, which took 6 h 2 min
 at 8 threads. Release 1.1 gave SIGNOFF PASS with 30 checks passed (frozen and goals included), all
@@ -17,16 +19,20 @@ The branch main now builds release 1.2, a new layout of release 1.1's function f
 keeps release 1.1's die, macros and pins, with a new clock tree for lower power and insertion delay.
 Its layout is not yet signed off.
 
-On main, release 1.2 has been laid out from the RTL to a routed and ECO-repaired layout by one
-`make signoff` (run r29, record "Release 1.2 routed, shift balance and first sign-off"). Its sign-off
-gave SIGNOFF FAIL with 26 checks passed. The clock targets are met: clock network power 30.6 mW
-against 64.8 mW, power 92.3 mW against 127.0 mW, and `core_clk` at the registers 3.231 ns after the
-clock pin at slow against 5.009 ns (1.388 ns at fast), with capture mode on the same path. Slack,
-clocks, electrical and goals failed, on the shift mode's register port and macro crossings, one
-port register's skew and two macro enable pins' slew (see Open items). The register port's shift
-branch was fixed after r29's ECO had run (commit 8a20b76), and a sign-off of timing on a layout with
-that fix left one shift hold endpoint at -0.039 ns. The shift groups' means came 0.054 ns apart at
-slow and 0.065 ns at fast, against 50 ps.
+On main, release 1.2 has been laid out from the RTL by one `make signoff` (run r29, record "Release
+1.2 routed, shift balance and first sign-off"), and its routed layout has since been repaired again
+by the timing ECO of later commits, each run on r29's routed database (runs r30 to r34, record
+"Timing ECO reruns on r29's routed layout"). In run r32 (the ECO of commit 4b80eaa) every item of
+every sign-off check passed. Its sign-off still gave SIGNOFF FAIL, on the four rows of
+`signoff/pending` under which nothing failed any more, which are removed since. Setup is +0.151 ns
+(func, slow) and +0.223 ns in shift, hold +0.009 ns at the thinnest (shift, fast), clock network
+power 30.59 mW against 64.8 mW, power 92.31 mW against 127.0 mW, and `core_clk` reaches the
+registers 3.252 ns after the clock pin at slow against 5.009 ns (1.401 ns at fast). The own checks
+passed 6 of 6, and the final netlist is proved equivalent to release 1.1's RTL. Two targets that the
+project's own scripts measure are missed: the shift groups' means are 0.085 ns apart at slow
+(0.045 ns at fast) against 50 ps, and the `core_clk` registers spread over 1.403 ns at slow against
+1.0 ns. No clean `make signoff` of the current commit has been run, so release 1.2 is not signed
+off.
 The plan, with the cause of each part of release 1.1's clock power and delay, is in the document
 "Physical design", section "Clock tree of release 1.2", and the earlier runs are in the record "Clock
 tree of release 1.2, trials and first attempts".
@@ -37,7 +43,7 @@ tree of release 1.2, trials and first attempts".
 |---|---|---|---|---|
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
-| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r29 (not a release) | SIGNOFF FAIL (26 passed; slack, clocks, electrical and goals failed), own checks 6 of 6, shift spacing FAIL (0.054 ns at slow, 0.065 ns at fast) |
+| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r32 (ECO rerun on r29's routed layout, not a release) | every sign-off item passed, SIGNOFF FAIL only on pending rows under which nothing failed (since removed); own checks 6 of 6; shift spacing FAIL (0.085 ns at slow); register spread FAIL (1.403 ns) |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
 no tag. Both signed-off releases come from the same commit and the same run. To rebuild them, clone
@@ -88,8 +94,26 @@ These are the figures of the two signed-off releases. Figures name the run that 
 in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Release 1.1's figures
 come from run r24, and release 1.0's from r23 and from its second sign-off in r24, which gave the
 same figures. Run r25 at db66d0f recorded the same sign-off figures for both. Release 1.2's figures
-of run r29, which is not signed off, are in the record "Release 1.2 routed, shift balance and first
-sign-off", and `runs/signoff.csv` now holds them.
+are those of run r32, which is not signed off (record "Timing ECO reruns on r29's routed layout"),
+and `runs/signoff.csv` now holds them.
+
+| release 1.2 target | required | release 1.2 (r32) | release 1.1 (r24/r25) | source |
+|---|---|---|---|---|
+| Clock network power at the sign-off workload | at most 45.0 mW | 30.59 mW | 64.77 mW | sign-off goals |
+| Power at the sign-off workload | at most 110 mW | 92.31 mW | 126.96 mW | sign-off goals |
+| `core_clk` registers' mean insertion delay, slow (fast beside it) | at most 3.5 ns | 3.252 ns (1.401 ns) | 5.009 ns (2.178 ns) | sign-off goals |
+| `core_clk` registers' spread, slow | at most 1.0 ns | 1.403 ns, missed | 1.605 ns | `scripts/check_clock_spread.py` |
+| Capture mode's mean against func mode's | within 0.2 ns | 0.000 ns | +0.159 ns | sign-off goals |
+| Shift groups' means, register port with group 3 | within 50 ps at slow and fast | 0.085 ns at slow, missed; 0.045 ns at fast | 0.410 ns at slow | `scripts/check_shift_spacing.py` |
+| Smallest shift edge spacing at the registers | (reported) | 4.950 ns | 4.821 ns | `scripts/check_shift_spacing.py` |
+| `setup_slack_ns`, every mode and corner | at least +0.100 ns | +0.151 ns | +0.043 ns (capture) | sign-off goals |
+| Hold, both corners | met | met, +0.009 ns at the thinnest (shift, fast) | met, +0.020 ns | sign-off slack |
+| Cell area | not above release 1.1's | 1,116,154 um2 | 1,179,135 um2 | sign-off goals |
+| Utilization of the area free of macros and halos, at placement | reported | 54.7% (r29's placement, which r32 shares) | 54.4% (release 1.0, r23) | `scripts/check_floorplan.tcl` |
+| Geometry of release 1.1 (die, core, rows, ports, pins, pin order) | kept | kept | | sign-off frozen |
+| Sign-off | SIGNOFF PASS | every item passed; FAIL on pending rows since removed | SIGNOFF PASS | sign-off |
+| Own checks on the final layout | pass | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
+| `make signoff` from a clean checkout, 8 threads | within 5 hours | not run; r29 about 5 h 15 min with the extra plain run | 6 h 2 min (both releases) | run table |
 
 | target | required | release 1.1 (r24) | release 1.0 (r23) | source |
 |---|---|---|---|---|
@@ -122,44 +146,38 @@ sign-off", and `runs/signoff.csv` now holds them.
 
 These points are open, not covered by sign-off, or thin:
 
-- Release 1.2 is not signed off. Run r29 (commit 4dab7e9's timing ECO on f326383's flow) gave SIGNOFF
-  FAIL: slack, clocks, electrical and goals failed, and every other check passed (the record "Release
-  1.2 routed, shift balance and first sign-off"). Its goals for clock power (30.6 mW), power
-  (92.3 mW), the registers' mean at slow (3.231 ns), capture against func (0.000 ns) and cell area
-  (1,116,371 um2) are met. `setup_slack_ns` is -0.666 ns in shift mode, and the ECO's sizing rounds
-  stopped at +0.060 ns in func mode against the 0.1 ns goal. Each miss stands in `signoff/pending`.
-- The shift groups of release 1.2 are balanced by the timing ECO on the shift-only branches
-  (`flow/eco_shift_balance.tcl`). On r28-a3's routed layout it brought the four means from
-  0.189 ns apart at slow and 0.081 ns at fast (with the copies of the tree builder's delay buffers
-  alone) to 0.014 ns at slow and 0.065 ns at fast, against 50 ps. Every stage that it can add scales
-  by about 0.42 from slow to fast while group 3 is late at fast, so the fast corner stays over the
-  target (best model 0.063 ns). Sign-off of r29 gave 0.054 ns at slow and 0.065 ns at fast (smallest
-  spacing 4.957 ns, against 4.821 ns in release 1.1), and of r28-a3 with commit 8a20b76 0.042 and
-  0.052 ns.
-- Release 1.2's register port flops came about 2 ns late in shift mode, because their shift gate
-  drove a 1 mm wire alone, and sign-off's shift hold on r29's layout before the ECO missed by up to
-  1.398 ns at slow. Commit 8a20b76 drives that wire and balances the port's branch with group 3
-  (+0.001 ns at slow, +0.055 ns at fast on r28-a3's layout), after r29's ECO had run. r29's sign-off
-  still missed shift hold by 0.986 ns at slow and 0.283 ns at fast, and shift port skew (0.792 ns
-  against 0.6 ns), while r28-a3's first ECO round with the fix missed shift hold by 0.039 ns on one
-  endpoint and met shift port skew. No full run of the fix has been made.
-- The paths from the macros to the shifting flops are bounded at 7.0 ns in shift mode. The SRAM's read
-  takes 5.66 ns at slow, and release 1.2's placement puts some `b_dout_q` flops far from their
-  macro: on r29's layout before the ECO six endpoints missed by up to 1.984 ns (8.476 ns through
-  seven buffers, against 6.305 ns and +0.320 ns in release 1.1). The flow times these paths in func
-  mode only, so no repair sees the bound. After r29's ECO four endpoints still missed, by up to
-  0.666 ns.
-- One port register, `u_bch_chien1.coefficient[0][7]`, arrives 0.528 ns from `core_clk`'s mean at slow
-  against 0.5 ns, because the ECO's port skew step finds no clock net of its branch within 700 um.
-  The A_MEN pins of `u_pin_pair0`'s two macros reach 0.610 ns of slew against their 0.595 ns limit.
-- `make clock-breakdown` now knows release 1.2's clock parts and runs in `make signoff` with the spread
-  check, but in r29 it stopped at once on a relative path to the sign-off folder (fixed since), so
-  r29's breakdown and spread check were run by hand afterwards (see the record). The breakdown's parts
-  add up to sign-off's 30.61 mW: leaf buffers 11.06 mW, group trees 11.15 mW, gated trees 3.05 mW,
-  split buffers 2.30 mW, no dummy loads.
-- The registers' clock arrivals spread over 1.411 ns at slow in r29 (2.698 to 4.109 ns, against
-  1.0 ns), and `scripts/check_clock_spread.py` fails. On r28-a3's routed layout the latest hundred
-  sat behind split buffers at the far end of unbuffered tree nets of up to 0.72 pF.
+- Release 1.2 is not signed off. No clean `make signoff` of the current commit has run. Run r32, the
+  timing ECO of commit 4b80eaa on run r29's routed database, passed every item of every sign-off
+  check, and its verdict failed only on the pending rows under which nothing failed any more. The
+  commits after r32 change the later ECO rounds (shift trim, drivers near their load limit) and the
+  shift balance's bookkeeping; their layout has been made only as far as run r34 (r32's layout
+  through those later rounds), see the record.
+- The shift groups' means miss 50 ps at slow: 0.085 ns in r32 (0.045 ns at fast), 0.078 and
+  0.071 ns in r30, 0.054 and 0.065 ns in r29. The first ECO balances them on its estimate, which puts
+  each new net on placement, and the route brings the groups 0.05 to 0.1 ns apart from that estimate
+  (r32: 0.036 ns at slow on the estimate). The later ECO rounds now measure the means on their
+  extraction, which gave sign-off's figures to the picosecond on r30's layout, and trim the branches
+  (`shift_trim` in `flow/eco_shift_balance.tcl`); no trimmed layout has been signed off yet. Every
+  buffer stage scales by about 0.42 from slow to fast and the delay cell by about 0.43, so the two
+  corners have little independent handle. The row `own:shift_spacing` stands in `signoff/pending`.
+- The `core_clk` registers spread over 1.403 ns at slow in r32 (1.367 in r30, 1.411 in r29) against
+  1.0 ns, and `scripts/check_clock_spread.py` fails. The spread lies inside the four groups' ungated
+  register trees, which reach over the whole die (group 3's 1,187 registers span 2.829 to 4.109 ns
+  on r29's layout), and the tree builder leaves clock nets whose loads all lie far from their
+  driver. One trial of repeaters on those nets (r29-cts1) made the spread worse (1.314 against
+  1.200 ns at the clock tree stage) and was rejected. The row `own:clock_spread` stands in
+  `signoff/pending`.
+- Hold in release 1.2 is thin in shift mode: +0.009 ns at fast on `u_reg_if.request_toggle` into
+  `u_reg_file.u_request_sync.meta` (r32), a path between the register port's shift branch and group
+  3. The register port's branch is balanced with group 3 on the ECO's estimate (+0.014 ns at slow,
+  +0.077 ns at fast in r32), and the scan hold delays mend only scan inputs.
+- The timing ECO moves the SRAM output registers that shift mode puts near its 7.0 ns bound beside
+  their pins (six in r30 to r32, among them `u_hd_pair1.b_dout_q[0][10]`, 595 um from its pin through
+  seven buffers at -1.984 ns). The flow's placement puts about 450 of the 900 SRAM output registers
+  more than 100 um from their pin, against the architecture's plan of a register beside each pin,
+  and only those near the bound are moved.
+- `make clock-breakdown` and the spread check ran in r30 and r32 (parts add up to sign-off's clock
+  power within 0.1 mW: 30.5995 mW in r30).
 - The shift groups of releases 1.0 and 1.1 are clocked unevenly. In r25's sign-off figures their
   mean clock arrivals at slow are 3.843, 3.790, 4.200 and 4.021 ns, 0.410 ns apart, so the smallest
   spacing between two shift edges at the registers is 4.821 ns (group 2 to group 3) instead of
@@ -177,16 +195,19 @@ These points are open, not covered by sign-off, or thin:
   slow from +0.090 to +0.141 ns. That was a timing what-if only: the cells were not legalized or
   routed, and hold and capture mode were not compared. The later ECO rounds of release 1.2 now size
   up whenever setup is under 0.15 ns (`ECO_SIZE_SETUP_MARGIN`). In r29 they stopped at +0.060 ns,
-  and the last round's sizing gained nothing.
+  and the last round's sizing gained nothing. In r32 setup came out at +0.151 ns, once the SRAM
+  output register moves had taken away r29's worst path.
 - `make signoff` of both releases at db66d0f took 6 h 2 min in r25 (the document "Physical design",
   section "Run time"), over the goal of about 5 hours. Release 1.0's sign-off ran at 4 threads
   beside release 1.1's functional ECO at 8, and each stage there took 14 to 37% longer than in r24.
   On main, `make signoff` builds one layout. In r29 the flow took 2 h 6 min, the timing ECO
   2 h 6 min (28 minutes of it in three antenna rounds), the sign-off 31 minutes and the proof against
-  release 1.1's RTL 1 minute, so a run without r29's restart of the ECO takes about 5 h 15 min with
-  the release run, over the 5 hours asked. Its `--release` run still
-  repeats every check of the sign-off before it, and a later ECO round that changes anything still
-  costs about 11 minutes, because the detailed router runs over the whole die.
+  release 1.1's RTL 1 minute, so a run without r29's restart of the ECO took about 5 h 15 min with
+  the release run, over the 5 hours asked. The timing ECO alone took 77 minutes in r30 and 63 in r32
+  on the same input (126 in r29, whose detailed route took 21 minutes against 12), and `make
+  signoff` now runs the release sign-off alone, without the plain run that it repeated (31 minutes
+  in r29). A clean run of that form has not been timed; a later ECO round that changes anything
+  still costs about 11 minutes, because the detailed router runs over the whole die.
 - `make signoff` grew from 2 h 26 min in run r22 to 3 h 56 min in run r23. The flow to GDS did the
   same work in r22, r23 and r25 (the same databases, router iterations and repair counts) and took
   about 1.5 times longer on the machine that r23 and r25 ran on. The timing ECO grew by that factor
