@@ -1028,7 +1028,13 @@ rounds:
    margin of 0.05 ns (``ECO_SIZE_SETUP_MARGIN``) in the flow's constraints, then in capture mode (the
    case values of ``constraints/capture.sdc``), then in the flow's constraints again. Sizing keeps
    every net and its wires, so no parasitics are estimated and the resized cells' nets keep their
-   extracted ones. Each resized cell is logged (FLW-0982). Hold buffers follow in both modes to
+   extracted ones. Each resized cell is logged (FLW-0982). Drivers within 10% of their load limit on
+   the extraction then take the next drive strength of their kind (FLW-0930), since run r30's
+   extraction left an ``sg13g2_inv_1`` at 307.6 fF against 300 fF that no round repaired. Before
+   any of this, each round measures the shift groups' means on its input's extraction, one corner
+   a process, and trims the shift branches when they lie more than 0.025 ns apart at either corner
+   or the register port more than 0.1 ns from group 3 (see the shift trim below); a round copies its
+   input unchanged only when the shift groups are within that too. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The same legalization, route, antenna rounds and fill as in the first round
    write the round's output. ``make flow-eco-size ECO_SIZE_IN=... ECO_SIZE_OUT=...`` runs one such
@@ -1117,6 +1123,23 @@ chosen). A delay cell's delay scales a little differently (0.45 to 0.47 in the k
 the corners' spreads have two handles. On r29's measured figures, with the delay cell's delay
 taken from the tables, the model's best fell from 0.063 to 0.028 ns. A delay cell costs about
 0.6 ns of shift insertion at slow on its branch, which the other branches then match.
+
+The shift trim of the later rounds works on the routed layout, because the first ECO's balance
+takes each net that it adds on placement, and the route does not bear that out: r30's sign-off put
+the groups' means 0.078 ns apart at slow against 0.020 ns on the balance's estimate, and r32's
+0.085 ns against 0.036 ns. A measurement on the extraction gave sign-off's figures to the
+picosecond on r30's layout. The trim measures three changes of every branch at once on the layout:
+a further stage at the front of the branch (ahead of its delay cell and delay stages), the wire's
+driver swapped between ``sg13g2_buf_4`` and ``sg13g2_buf_8`` in place, and the delay cell put in or
+taken out. It then gives each group up to three more front stages or up to two fewer of its own,
+either driver and either delay cell setting, for the smallest modelled spread of the two corners
+(each change 0.5 ps more), and the register port the same choices to meet the rest of group 3,
+and measures once more for the log (FLW-0920). The front is used because a stage at the end of a
+branch takes over the routed wire to the OR gate, which a measurement can then only estimate on
+placement: in run r33 a further stage there read 0.245 ns at slow on the register port's 1 mm wire.
+Cells that the balance or the trim creates are left free for the legalization, also where a cell of
+the same name stood before (r33 stopped on DPL-0033 with three delay cells that the measurement
+had taken out and put back). A trim takes about 8 minutes.
 
 The shift mode endpoints are mended from shift mode timing itself, which the flow's repairs never
 load. ``flow/shift_endpoints.tcl`` runs in a process a corner, as the shift balance's measurements
