@@ -524,10 +524,13 @@ proc shift_trim_needed {means} {
 # Trim the shift branches of a routed layout on its extraction: means measures them as they stand.
 # Three measurements on the layout give each branch's change at each corner from a further front
 # stage, from the other driver (sg13g2_buf_4 and sg13g2_buf_8 swapped, which keeps every net) and
-# from the delay cell put in or taken out. Each group then takes up to three more front stages, or up
-# to two fewer of those it has, either driver and either delay cell setting, for the smallest
-# modelled spread (each change 0.5 ps more), and the register port the same choices to meet the
-# rest of group 3. Stages alone step by 0.122 ns at slow and 0.051 ns at
+# from a delay cell put in where a branch has none. Each measurement is undone exactly, so that every
+# routed net that the trim does not change keeps its wires: a delay cell taken out and put back
+# stands elsewhere once legalized, and in run r34 the branches whose cells the measurement had taken
+# out and put back came up to 0.1 ns off the model once routed (the spread went from 0.085 to
+# 0.148 ns at slow). Each group then takes up to three more front stages, or up to two fewer of
+# those it has, either driver, and a delay cell if it has none, for the smallest modelled spread
+# (each change 0.5 ps more), and the register port the same choices to meet the rest of group 3. Stages alone step by 0.122 ns at slow and 0.051 ns at
 # fast: on r30's layout (means 0.078 and 0.071 ns apart) a trim by stages alone reached 0.071 ns.
 # The first ECO's balance works on the placement estimate of the nets that it adds, and r30's
 # sign-off found its means 0.078 ns apart at slow against 0.020 ns on that estimate. Return the
@@ -541,7 +544,7 @@ proc shift_trim {means} {
     stage [lmap config $original {lassign $config driver count cells front; list $driver $count $cells [expr {$front + 1}]}] \
     driver [lmap config $original {lassign $config driver count cells front
       list [expr {[dict exists $other $driver] ? [dict get $other $driver] : $driver}] $count $cells $front}] \
-    cells [lmap config $original {lassign $config driver count cells front; list $driver $count [expr {1 - $cells}] $front}]]
+    cells [lmap config $original {lassign $config driver count cells front; list $driver $count 1 $front}]]
   set changed {}
   set effects [dict create]
   set now_core [shift_core_means $means]
@@ -572,7 +575,7 @@ proc shift_trim {means} {
       if {[lindex $config 3] + $delta < 0} continue
       foreach swap {0 1} {
         if {$swap && ![dict exists $other [lindex $config 0]]} continue
-        foreach toggle {0 1} {
+        foreach toggle [expr {[lindex $config 2] ? {0} : {0 1}}] {
           set slow [expr {$base_slow + $delta * [lindex [dict get $effects stage slow] $branch]
             + $swap * [lindex [dict get $effects driver slow] $branch] + $toggle * [lindex [dict get $effects cells slow] $branch]}]
           set fast [expr {$base_fast + $delta * [lindex [dict get $effects stage fast] $branch]
