@@ -1139,7 +1139,11 @@ branch takes over the routed wire to the OR gate, which a measurement can then o
 placement: in run r33 a further stage there read 0.245 ns at slow on the register port's 1 mm wire.
 Cells that the balance or the trim creates are left free for the legalization, also where a cell of
 the same name stood before (r33 stopped on DPL-0033 with three delay cells that the measurement
-had taken out and put back). A trim takes about 8 minutes.
+had taken out and put back). Every measurement is undone exactly, so that each routed net that the
+trim does not change keeps its wires: a delay cell is only put in where a branch has none, and taken
+out again. In run r34 the measurement had taken the delay cells out and put them back, those
+branches' wires were laid anew, and the next extraction put the groups 0.148 ns apart at slow
+against 0.049 ns measured after the trim. A trim takes about 8 minutes.
 
 The shift mode endpoints are mended from shift mode timing itself, which the flow's repairs never
 load. ``flow/shift_endpoints.tcl`` runs in a process a corner, as the shift balance's measurements

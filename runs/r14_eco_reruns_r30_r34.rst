@@ -1,4 +1,4 @@
-Timing ECO reruns on r29's routed layout (runs r30 to r34)
+Timing ECO reruns on r29's routed layout (runs r30 to r35)
 ==========================================================
 
 This record covers the timing ECO's new steps for release 1.2, each run on run r29's routed
@@ -38,7 +38,10 @@ Runs
        r32's ``6_1_fill`` as ``5_trim_1``): the shift trim on the extraction and the drivers near
        their load limit. Stopped in its first round's legalization (below).
    * - r34
-     - The same later rounds at 5002a9e on r32's final layout, then sign-off as for r32.
+     - The same later rounds at 5002a9e on r32's final layout. Stopped after its first round, whose
+       extraction showed the trim to have widened the spread (below).
+   * - r35
+     - The same later rounds at 7fb4121 on r32's final layout, then sign-off as for r32.
 
 The ECO's steps
 ---------------
@@ -217,7 +220,14 @@ puts the trim's stages at the front of each branch and swaps the wire's driver i
 5002a9e leaves every cell that the balance or the trim creates free for the legalization. With
 them (r34) a front stage measured 0.117 to 0.121 ns at slow and 0.049 to 0.054 ns at fast, and the
 trim swapped the drivers of groups 0 and 3 (modelled spread 0.041 ns; 0.049 ns at slow and 0.044 ns
-at fast measured after it, with the changed nets estimated on placement).
+at fast measured after it, with the changed nets estimated on placement). Once routed, the second
+round's measurement on the extraction put the means at 4.462, 4.337, 4.314 and 4.350 ns at slow
+(0.148 ns apart) and 1.861, 1.835, 1.872 and 1.881 ns at fast: group 0 came 0.062 ns later instead
+of 0.044 ns earlier. The trim's measurement had taken the delay cells of groups 0 to 2 out and put
+them back, and a cell put back stands elsewhere once legalized, so those branches' wires were laid
+anew. Commit 7fb4121 undoes every measurement exactly: a delay cell is only put in where a branch
+has none, and taken out again; a front stage is added and taken out; a driver is swapped and swapped
+back. r34 was stopped there.
 
 
 Whether one run gives the record and the release verdict
