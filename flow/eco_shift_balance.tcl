@@ -19,6 +19,10 @@ if {![info exists ::eco_moved]} {
 if {![info exists ::shift_spef_stem]} {
   set ::shift_spef_stem 5_eco_in
 }
+# Whether a driver swap counts its nets as changed for the measurements: in the first ECO every
+# net of the branches is estimated anyway, while the trim keeps the extraction of a net whose driver
+# it only swaps in place
+set ::shift_swap_touches 1
 # A later round trims the branches when the groups' means spread more than this at either corner, or
 # the register port's flops lie further than the port limit from the rest of group 3, in ns
 set ::shift_trim_target 0.025
@@ -267,7 +271,9 @@ proc shift_set_configs {configs changed {groups {0 1 2 3}}} {
       set master [expr {$stage == $count - 1 ? $driver : $::shift_master}]
       if {[[$inst getMaster] getName] ne $master} {
         $inst swapMaster [[ord::get_db] findMaster $master]
-        lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+        if {$::shift_swap_touches} {
+          lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+        }
       }
     }
     lappend changed {*}[shift_set_slow $group [expr {$slow eq "" ? 0 : $slow}]]
@@ -545,11 +551,14 @@ proc shift_trim {means} {
     driver [lmap config $original {lassign $config driver count cells front
       list [expr {[dict exists $other $driver] ? [dict get $other $driver] : $driver}] $count $cells $front}] \
     cells [lmap config $original {lassign $config driver count cells front; list $driver $count 1 $front}]]
-  set changed {}
+  # Each measurement estimates again only the nets that its own change adds or rewires: those of an
+  # undone change are as extracted again. In run r35, with every earlier change counted, the delay
+  # cell measurement read -0.037 ns on groups 0 and 1, which it did not change.
+  set ::shift_swap_touches 0
   set effects [dict create]
   set now_core [shift_core_means $means]
   dict for {name configs} $variants {
-    set changed [shift_set_configs [lrange $configs 0 3] $changed]
+    set changed [shift_set_configs [lrange $configs 0 3] {}]
     set changed [shift_set_configs [list [lindex $configs 4]] $changed reg]
     set measured [shift_measure trim_$name $changed]
     set measured_core [shift_core_means $measured]
@@ -558,8 +567,8 @@ proc shift_trim {means} {
         [lmap b [dict get $now_core $corner] a [dict get $measured_core $corner] {expr {$a - $b}}] \
         [expr {[dict get $measured reg_$corner] - [dict get $means reg_$corner]}]]
     }
-    set changed [shift_set_configs [lrange $original 0 3] $changed]
-    set changed [shift_set_configs [list [lindex $original 4]] $changed reg]
+    shift_set_configs [lrange $original 0 3] {}
+    shift_set_configs [list [lindex $original 4]] {} reg
   }
   foreach corner {slow fast} {
     utl::info FLW 959 [format "Shift trim at %s: a further front stage %s ns, the other driver %s ns, the delay cell toggled %s ns (groups 0 to 3, register port)." \
@@ -623,8 +632,9 @@ proc shift_trim {means} {
     lassign $change delta swap toggle
     list [expr {$swap ? [dict get $other $driver] : $driver}] $count [expr {$toggle ? 1 - $cells : $cells}] [expr {$front + $delta}]
   }]
-  set changed [shift_set_configs [lrange $next 0 3] $changed]
+  set changed [shift_set_configs [lrange $next 0 3] {}]
   set changed [shift_set_configs [list [lindex $next 4]] $changed reg]
+  set ::shift_swap_touches 1
   set trimmed [shift_measure trim_after $changed]
   shift_report "after the trim" $trimmed
   lassign [shift_trim_figures $means] spread_before port_before
