@@ -1032,9 +1032,10 @@ rounds:
    the extraction then take the next drive strength of their kind (FLW-0930), since run r30's
    extraction left an ``sg13g2_inv_1`` at 307.6 fF against 300 fF that no round repaired. Before
    any of this, each round measures the shift groups' means on its input's extraction, one corner
-   a process, and trims the shift branches when they lie more than 0.025 ns apart at either corner
-   or the register port more than 0.1 ns from group 3 (see the shift trim below); a round copies its
-   input unchanged only when the shift groups are within that too. Hold buffers follow in both modes to
+   a process, and logs them. With ``ECO_SHIFT_TRIM=1`` it also trims the shift branches when they
+   lie more than 0.025 ns apart at either corner or the register port more than 0.1 ns from group 3,
+   and copies its input unchanged only when the shift groups are within that too (see the shift
+   trim below). The trim is off by default. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The same legalization, route, antenna rounds and fill as in the first round
    write the round's output. ``make flow-eco-size ECO_SIZE_IN=... ECO_SIZE_OUT=...`` runs one such
@@ -1143,7 +1144,13 @@ had taken out and put back). Every measurement is undone exactly, so that each r
 trim does not change keeps its wires: a delay cell is only put in where a branch has none, and taken
 out again. In run r34 the measurement had taken the delay cells out and put them back, those
 branches' wires were laid anew, and the next extraction put the groups 0.148 ns apart at slow
-against 0.049 ns measured after the trim. A trim takes about 8 minutes.
+against 0.049 ns measured after the trim. With every measurement undone exactly (run r35) the trim
+chose the same changes, the drivers of groups 0 and 3 swapped to ``sg13g2_buf_8`` (modelled
+0.041 ns, 0.045 ns measured after it), and the next extraction still put the groups 0.137 ns apart
+at slow: group 0 came 0.051 ns later instead of 0.044 ns earlier once its new driver had been
+legalized and its wire routed again. A change measured in place does not predict the routed
+result at this scale, so the trim is off by default (``ECO_SHIFT_TRIM``) and the rounds only log the
+means. A trim takes about 8 minutes.
 
 The shift mode endpoints are mended from shift mode timing itself, which the flow's repairs never
 load. ``flow/shift_endpoints.tcl`` runs in a process a corner, as the shift balance's measurements

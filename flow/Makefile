@@ -72,10 +72,16 @@ ECO_CAP_MARGIN ?= 20
 # that release 1.2 targets. Hold covers the placement estimate of the nets of its new buffers.
 ECO_SIZE_SETUP_MARGIN ?= 0.15
 ECO_SIZE_HOLD_MARGIN ?= 0.03
+# The later rounds measure the shift groups' means on their extraction and, with ECO_SHIFT_TRIM = 1,
+# trim the shift branches. The trim is off by default: in runs r34 and r35 its changes, measured in
+# place, came out up to 0.1 ns otherwise once legalized and routed (group 0 0.05 ns later instead of
+# 0.044 ns earlier after its driver swap), and the spread at slow went from 0.085 to 0.148 and
+# 0.137 ns.
+ECO_SHIFT_TRIM ?= 0
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) \
+ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) ECO_SHIFT_TRIM=$(ECO_SHIFT_TRIM) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -52,11 +52,12 @@ step_done "Reading the layout and its parasitics"
 source [file join [file dirname [info script]] eco_shift_balance.tcl]
 set ::shift_spef_stem $::env(ECO_SIZE_IN)
 set shift_means [shift_measure trim0 {}]
-set shift_trim [shift_trim_needed $shift_means]
+shift_report "on this round's extraction" $shift_means
+set shift_trim [expr {$::env(ECO_SHIFT_TRIM) && [shift_trim_needed $shift_means]}]
 step_done "Shift means"
 
 # A layout that meets setup with the margin and hold in both modes, with the shift groups within the
-# trim's target, is written as it is
+# trim's target or the trim off (ECO_SHIFT_TRIM), is written as it is
 if {!$misses && !$shift_trim} {
   utl::info FLW 983 "Setup with its margin and hold are met in both modes; $::env(ECO_SIZE_IN) is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -156,10 +156,13 @@ These points are open, not covered by sign-off, or thin:
   0.071 ns in r30, 0.054 and 0.065 ns in r29. The first ECO balances them on its estimate, which puts
   each new net on placement, and the route brings the groups 0.05 to 0.1 ns apart from that estimate
   (r32: 0.036 ns at slow on the estimate). The later ECO rounds now measure the means on their
-  extraction, which gave sign-off's figures to the picosecond on r30's layout, and trim the branches
-  (`shift_trim` in `flow/eco_shift_balance.tcl`); no trimmed layout has been signed off yet. Every
-  buffer stage scales by about 0.42 from slow to fast and the delay cell by about 0.43, so the two
-  corners have little independent handle. The row `own:shift_spacing` stands in `signoff/pending`.
+  extraction, which gave sign-off's figures to the picosecond on r30's layout. A trim of the
+  branches on those figures (`shift_trim` in `flow/eco_shift_balance.tcl`, `ECO_SHIFT_TRIM=1`) was
+  tried twice on r32's layout (runs r34 and r35): its changes, measured in place, came out up to
+  0.1 ns otherwise once legalized and routed, and the spread at slow went to 0.148 and 0.137 ns, so
+  it is off by default. Every buffer stage scales by about 0.42 from slow to fast and the delay cell
+  by about 0.43, so the two corners have little independent handle. The row `own:shift_spacing`
+  stands in `signoff/pending`.
 - The `core_clk` registers spread over 1.403 ns at slow in r32 (1.367 in r30, 1.411 in r29) against
   1.0 ns, and `scripts/check_clock_spread.py` fails. The spread lies inside the four groups' ungated
   register trees, which reach over the whole die (group 3's 1,187 registers span 2.829 to 4.109 ns
