@@ -616,7 +616,7 @@ cell area 1,116,371 um2. It failed on the shift mode (the register port's branch
 crossings, see `ECO on the routed layout`_ and the record), on one port register's skew, on two macro
 enable pins' slew and on the setup goal.
 
-Runs r30 to r34 repeat the timing ECO of later commits on r29's routed database (record "Timing ECO
+Runs r30 to r35 repeat the timing ECO of later commits on r29's routed database (record "Timing ECO
 reruns on r29's routed layout"). With the clock gate buffer, the SRAM output register moves, the
 scan hold delays and the wider SRAM pin slew margin, every item of every sign-off check passed in
 run r32: setup +0.151 ns, hold +0.009 ns at the thinnest (shift, fast), clock network power

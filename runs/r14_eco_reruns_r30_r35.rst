@@ -41,7 +41,8 @@ Runs
      - The same later rounds at 5002a9e on r32's final layout. Stopped after its first round, whose
        extraction showed the trim to have widened the spread (below).
    * - r35
-     - The same later rounds at 7fb4121 on r32's final layout, then sign-off as for r32.
+     - The same later rounds at 7fb4121 on r32's final layout. Stopped after its first round's
+       extraction, with the trim off by default since (commit df302c1).
 
 The ECO's steps
 ---------------
@@ -228,6 +229,19 @@ them back, and a cell put back stands elsewhere once legalized, so those branche
 anew. Commit 7fb4121 undoes every measurement exactly: a delay cell is only put in where a branch
 has none, and taken out again; a front stage is added and taken out; a driver is swapped and swapped
 back. r34 was stopped there.
+
+r35 ran that trim. Its measurement gave the same further stage and driver effects as r34's, and
+the trim chose the same changes (the drivers of groups 0 and 3 swapped to ``sg13g2_buf_8``,
+modelled 0.041 ns, 0.045 ns at slow and 0.043 ns at fast measured after it). The next round's
+measurement on the extraction put the means at 4.451, 4.344, 4.314 and 4.335 ns at slow (0.137 ns
+apart) and 1.858, 1.838, 1.872 and 1.875 ns at fast (0.037 ns): group 0 came 0.051 ns later instead
+of 0.044 ns earlier, once its wider driver had been legalized and its wire routed again, and group
+3 0.031 ns earlier against 0.052 ns modelled. The same measurement also showed that counting every
+earlier change as touched biased it: the delay cell variant, which changed only groups 3 and the
+register port, read -0.037 ns on groups 0 and 1 (fixed in commit 094450f, not run). A change
+measured in place does not predict the routed result at the scale of the target, so the trim is
+off by default (``ECO_SHIFT_TRIM``, commit df302c1), and the later rounds only log the means on
+their extraction. r35 was stopped there. No layout with a trim was signed off.
 
 
 Whether one run gives the record and the release verdict

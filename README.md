@@ -21,7 +21,7 @@ Its layout is not yet signed off.
 
 On main, release 1.2 has been laid out from the RTL by one `make signoff` (run r29, record "Release
 1.2 routed, shift balance and first sign-off"), and its routed layout has since been repaired again
-by the timing ECO of later commits, each run on r29's routed database (runs r30 to r34, record
+by the timing ECO of later commits, each run on r29's routed database (runs r30 to r35, record
 "Timing ECO reruns on r29's routed layout"). In run r32 (the ECO of commit 4b80eaa) every item of
 every sign-off check passed. Its sign-off still gave SIGNOFF FAIL, on the four rows of
 `signoff/pending` under which nothing failed any more, which are removed since. Setup is +0.151 ns
@@ -149,9 +149,11 @@ These points are open, not covered by sign-off, or thin:
 - Release 1.2 is not signed off. No clean `make signoff` of the current commit has run. Run r32, the
   timing ECO of commit 4b80eaa on run r29's routed database, passed every item of every sign-off
   check, and its verdict failed only on the pending rows under which nothing failed any more. The
-  commits after r32 change the later ECO rounds (shift trim, drivers near their load limit) and the
-  shift balance's bookkeeping; their layout has been made only as far as run r34 (r32's layout
-  through those later rounds), see the record.
+  commits after r32 change only the later ECO rounds: they log the shift groups' means on each
+  extraction, give drivers near their load limit a larger size, and can trim the shift branches
+  (off by default, after runs r34 and r35). With the trim off, those rounds found nothing to do on
+  r32's layout in r34 and r35 (no driver near its limit), so a clean run should repeat r32; it has
+  not been run.
 - The shift groups' means miss 50 ps at slow: 0.085 ns in r32 (0.045 ns at fast), 0.078 and
   0.071 ns in r30, 0.054 and 0.065 ns in r29. The first ECO balances them on its estimate, which puts
   each new net on placement, and the route brings the groups 0.05 to 0.1 ns apart from that estimate
