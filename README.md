@@ -151,9 +151,9 @@ These points are open, not covered by sign-off, or thin:
   check, and its verdict failed only on the pending rows under which nothing failed any more. The
   commits after r32 change only the later ECO rounds: they log the shift groups' means on each
   extraction, give drivers near their load limit a larger size, and can trim the shift branches
-  (off by default, after runs r34 and r35). With the trim off, those rounds found nothing to do on
-  r32's layout in r34 and r35 (no driver near its limit), so a clean run should repeat r32; it has
-  not been run.
+  (off by default, after runs r34 and r35). The first round is r32's, and on r32's final layout
+  the new driver step found no driver near its limit, so a clean run should come close to r32; it
+  has not been run.
 - The shift groups' means miss 50 ps at slow: 0.085 ns in r32 (0.045 ns at fast), 0.078 and
   0.071 ns in r30, 0.054 and 0.065 ns in r29. The first ECO balances them on its estimate, which puts
   each new net on placement, and the route brings the groups 0.05 to 0.1 ns apart from that estimate
