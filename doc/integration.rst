@@ -788,6 +788,28 @@ Power
 
 The workload decodes 24 codewords in 103.7 us with 13.2 uJ.
 
+Release 1.2's layout of run r32 (not signed off; the timing ECO of commit 4b80eaa on run r29's
+routed layout) takes less, with the same function and workload:
+
+.. list-table:: Power of release 1.2's layout, run r32
+   :header-rows: 1
+
+   * - Scenario
+     - Power
+     - Source
+   * - Workload, typical corner
+     - 92.3 mW (clock 30.6, registers 37.1, logic 13.3, macros 11.4 mW)
+     - sign-off power
+   * - Functional peak, typical corner
+     - 563.9 mW, 704.8 mW at 1.25 times
+     - ``scripts/check_ir.tcl``
+   * - Shift, typical corner
+     - 126.6 mW, 158.2 mW at 1.25 times
+     - ``scripts/check_ir.tcl``
+
+Its own drop check at 1.25 times gave 13.50 mV on VDD and 11.94 mV on VSS for the functional peak
+and 3.97 and 3.51 mV for shift (limit 24.0 mV), and sign-off's drop at the workload 3.36 mV.
+
 
 Sign-off
 --------

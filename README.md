@@ -259,7 +259,9 @@ run r23, release 1.0's built in 205 s. How to integrate the block is described i
 "Chimaera-ECC integration notes", with run r24's figures, which were collected then by
 `SIGNOFF_NAME=chimaera_ecc_clear scripts/integration_figures.sh build clear`. For the layout on main,
 `scripts/integration_figures.sh build` reads the variant `eco` and the sign-off `chimaera_ecc`. The
-hand-over excerpts of the timing and IR reports of run r24 are in `runs/handover/`.
+hand-over excerpts of the timing and IR reports in `runs/handover/` are of run r32 (release 1.2's
+layout, not signed off), made by `scripts/handover_excerpts.sh` from that run's sign-off and own
+checks; those of release 1.1 (run r24) are in the history at db66d0f.
 
 ## RTL freeze
 
