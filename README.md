@@ -255,7 +255,8 @@ the views are of release 1.2, whose layout is not signed off.
 At the time of release 1.1 the target took release 1.1's final database by default and release 1.0's
 with `HANDOFF_RELEASE=1.0`. On run r24, `make handoff` built release 1.1's 22 views in 295 s
 (HANDOFF PASS), with the model timing runs reading sign-off's figures from release 1.1's report. On
-run r23, release 1.0's built in 205 s. How to integrate the block is described in the document
+run r23, release 1.0's built in 205 s. On run r32's layout (release 1.2, not signed off) it built
+the 22 views in 137 s (HANDOFF PASS), reading sign-off's figures from r32's report. How to integrate the block is described in the document
 "Chimaera-ECC integration notes", with run r24's figures, which were collected then by
 `SIGNOFF_NAME=chimaera_ecc_clear scripts/integration_figures.sh build clear`. For the layout on main,
 `scripts/integration_figures.sh build` reads the variant `eco` and the sign-off `chimaera_ecc`. The
