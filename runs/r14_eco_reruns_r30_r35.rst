@@ -68,8 +68,10 @@ Two faults of r30's steps were found in its log and fixed before r32:
 
 * The scan hold delays took the shift mode's port paths as they stood in a session that reads the
   constraints with ideal clocks, where the port delays do not count from the registers' mean
-  arrival. The scan_in paths into the chains' first flops then read down to -1.67 ns of hold, and
-  got chains of up to four ``sg13g2_dlygate4sd3_1``. On the extraction of r30's first round 16 scan
+  arrival. Paths from the scan_in ports then read down to -1.67 ns of hold (one of them checked by
+  hand: ``scan_in[14]`` into ``u_pin_pair1.b_bm[40]``, its chain's first flop, at -0.727 ns at slow
+  on r29's layout before its ECO with the shift constraints read so, where sign-off of r29 found no miss),
+  and 17 scan inputs got chains of up to four ``sg13g2_dlygate4sd3_1``. On the extraction of r30's first round 16 scan
   inputs, timed in the flow's constraints at ``core_clk``'s 7.0 ns, missed setup by up to 1.253 ns
   (``u_pin_pair1.b_bm[40]``), and the next round sized such cells down to ``sg13g2_buf_1``. The
   list now holds paths between registers only (commit 4b80eaa), and a delay goes in only where the
@@ -120,9 +122,11 @@ later than the estimate for groups 0, 2 and 3 and equal for group 1. The estimat
 that the ECO adds on placement, and the route lays the shift branches' nets otherwise. A
 measurement on r30's final extraction in the trial of commit 6be8050's trim gave sign-off's figures
 to the picosecond (3.775, 3.717, 3.756 and 3.794 ns), so the later rounds now measure on their
-input's extraction and trim. That trial, by stage counts alone, reached only 0.071 ns from 0.078 ns
-(stage steps of 0.122 ns at slow and 0.051 ns at fast), and the trim now also chooses the driver
-and the delay cell of each branch from measured effects (commit bb3f824, run r33).
+input's extraction. That trial, trimming by stage counts alone, reached only 0.071 ns from 0.078 ns
+(stage steps of 0.122 ns at slow and 0.051 ns at fast), and the trim was then given the driver and
+the delay cell of each branch as further choices (commit bb3f824, runs r33 to r35, below). r32's
+sign-off put its means at 4.400, 4.350, 4.315 and 4.366 ns at slow, 0.106, 0.058, 0.049 and
+0.108 ns later than the balance's estimate.
 
 Register spread
 ---------------
@@ -207,8 +211,8 @@ hold of r32, +0.009 ns at fast in shift mode, is ``u_reg_if.request_toggle`` int
 runs took 26 minutes (r30, 6 threads) and 22 minutes (r32, 8 threads); the own checks 11 minutes
 beside them.
 
-Later rounds with the shift trim (r33 and r34)
-----------------------------------------------
+Later rounds with the shift trim (r33 to r35)
+---------------------------------------------
 
 On r32's final extraction the groups' means were 4.400, 4.350, 4.315 and 4.366 ns at slow and
 1.840, 1.841, 1.873 and 1.885 ns at fast, sign-off's figures. r33 (commit bb3f824) added its trim's
@@ -242,7 +246,6 @@ register port, read -0.037 ns on groups 0 and 1 (fixed in commit 094450f, not ru
 measured in place does not predict the routed result at the scale of the target, so the trim is
 off by default (``ECO_SHIFT_TRIM``, commit df302c1), and the later rounds only log the means on
 their extraction. r35 was stopped there. No layout with a trim was signed off.
-
 
 Whether one run gives the record and the release verdict
 --------------------------------------------------------
