@@ -247,6 +247,15 @@ measured in place does not predict the routed result at the scale of the target,
 off by default (``ECO_SHIFT_TRIM``, commit df302c1), and the later rounds only log the means on
 their extraction. r35 was stopped there. No layout with a trim was signed off.
 
+Sign-off of r32's layout with main's configuration
+--------------------------------------------------
+
+With the four pending rows removed (they failed only because nothing failed under them), a plain
+sign-off of r32's layout from a clone of commit 4034032 (``signoff run signoff/chimaera_ecc.toml
+-j 8``, 23 min 19 s) gave SIGNOFF PASS with 31 checks passed, the record included (the figures of
+``runs/signoff.csv``, which r32's own run had written), and rebuilt, levels and faults not
+applicable. The own targets stay missed: they are the project's scripts, not sign-off's.
+
 Whether one run gives the record and the release verdict
 --------------------------------------------------------
 

@@ -24,7 +24,9 @@ On main, release 1.2 has been laid out from the RTL by one `make signoff` (run r
 by the timing ECO of later commits, each run on r29's routed database (runs r30 to r35, record
 "Timing ECO reruns on r29's routed layout"). In run r32 (the ECO of commit 4b80eaa) every item of
 every sign-off check passed. Its sign-off still gave SIGNOFF FAIL, on the four rows of
-`signoff/pending` under which nothing failed any more, which are removed since. Setup is +0.151 ns
+`signoff/pending` under which nothing failed any more. With those rows removed, sign-off of the
+same layout with main's configuration (commit 4034032, a plain run in 23 minutes at 8 threads)
+gave SIGNOFF PASS with 31 checks passed, the record included. Setup is +0.151 ns
 (func, slow) and +0.223 ns in shift, hold +0.009 ns at the thinnest (shift, fast), clock network
 power 30.59 mW against 64.8 mW, power 92.31 mW against 127.0 mW, and `core_clk` reaches the
 registers 3.252 ns after the clock pin at slow against 5.009 ns (1.401 ns at fast). The own checks
@@ -43,7 +45,7 @@ tree of release 1.2, trials and first attempts".
 |---|---|---|---|---|
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
-| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r32 (ECO rerun on r29's routed layout, not a release) | every sign-off item passed, SIGNOFF FAIL only on pending rows under which nothing failed (since removed); own checks 6 of 6; shift spacing FAIL (0.085 ns at slow); register spread FAIL (1.403 ns) |
+| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r32 (ECO rerun on r29's routed layout, not a clean `make signoff`, not a release) | SIGNOFF PASS (31 passed) with main's configuration at 4034032; own checks 6 of 6; shift spacing FAIL (0.085 ns at slow); register spread FAIL (1.403 ns) |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
 no tag. Both signed-off releases come from the same commit and the same run. To rebuild them, clone
@@ -111,7 +113,7 @@ and `runs/signoff.csv` now holds them.
 | Cell area | not above release 1.1's | 1,116,154 um2 | 1,179,135 um2 | sign-off goals |
 | Utilization of the area free of macros and halos, at placement | reported | 54.7% (r29's placement, which r32 shares) | 54.4% (release 1.0, r23) | `scripts/check_floorplan.tcl` |
 | Geometry of release 1.1 (die, core, rows, ports, pins, pin order) | kept | kept | | sign-off frozen |
-| Sign-off | SIGNOFF PASS | every item passed; FAIL on pending rows since removed | SIGNOFF PASS | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (plain run at 4034032 on r32's layout) | SIGNOFF PASS | sign-off |
 | Own checks on the final layout | pass | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
 | `make signoff` from a clean checkout, 8 threads | within 5 hours | not run; r29 about 5 h 15 min with the extra plain run | 6 h 2 min (both releases) | run table |
 
@@ -148,7 +150,7 @@ These points are open, not covered by sign-off, or thin:
 
 - Release 1.2 is not signed off. No clean `make signoff` of the current commit has run. Run r32, the
   timing ECO of commit 4b80eaa on run r29's routed database, passed every item of every sign-off
-  check, and its verdict failed only on the pending rows under which nothing failed any more. The
+  check, and sign-off of its layout with main's configuration gave SIGNOFF PASS. The
   commits after r32 change only the later ECO rounds: they log the shift groups' means on each
   extraction, give drivers near their load limit a larger size, and can trim the shift branches
   (off by default, after runs r34 and r35). The first round is r32's, and on r32's final layout
