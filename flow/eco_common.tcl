@@ -61,3 +61,20 @@ proc eco_changed_nets {before} {
   }
   return $names
 }
+
+# Remove a buffer by odb, its loads taken over by its input net, and its output net with it. Return
+# the input net.
+proc eco_remove_buffer {buffer} {
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm X] getNet]
+  set loads [lsearch -all -inline -not -exact [$out_net getITerms] [$buffer findITerm X]]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
+  return $in_net
+}

@@ -151,16 +151,17 @@ proc shift_add_stage {group kind master} {
 proc shift_remove_stage {group} {
   set block [ord::get_db_block]
   set buffer [$block findInst "clk_shift${group}_delay_[expr {[shift_stage_count $group delay] - 1}]"]
-  set in_net [[$buffer findITerm A] getNet]
-  set out_net [[$buffer findITerm X] getNet]
-  set loads [lsearch -all -inline -not -exact [$out_net getITerms] [$buffer findITerm X]]
-  odb::dbInst_destroy $buffer
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbNet_destroy $out_net
-  return [$in_net getName]
+  return [[eco_remove_buffer $buffer] getName]
+}
+
+# Put a new cell of a master ahead of a stage, at its place, left free for the legalization. Return
+# the names of the nets that changed.
+proc shift_insert_ahead {stage master name} {
+  set input [$stage findITerm A]
+  set net [$input getNet]
+  set driven [eco_buffer_loads $master $net [list $input] {*}[$stage getLocation] $name]
+  dict set ::eco_moved $name 1
+  return [list [$net getName] $driven]
 }
 
 # Put a branch's delay cell (count 1) ahead of its first delay stage, or take it out (count 0).
@@ -172,29 +173,11 @@ proc shift_set_slow {group count} {
   if {$first eq "NULL"} {
     utl::error FLW 919 "Branch $group has no delay stage ahead of which a delay cell could go."
   }
-  set input [$first findITerm A]
   if {$count && $slow eq "NULL"} {
-    set net [$input getNet]
-    set slow [odb::dbInst_create $block [[ord::get_db] findMaster $::shift_slow_master] "clk_shift${group}_slow_0"]
-    dict set ::eco_moved [$slow getName] 1
-    $slow setLocation {*}[$first getLocation]
-    $slow setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block "clk_shift${group}_slow_net_0"]
-    $driven setSigType CLOCK
-    $input disconnect
-    [$slow findITerm A] connect $net
-    [$slow findITerm X] connect $driven
-    $input connect $driven
-    return [list [$net getName] [$driven getName]]
+    return [shift_insert_ahead $first $::shift_slow_master "clk_shift${group}_slow_0"]
   }
   if {!$count && $slow ne "NULL"} {
-    set net [[$slow findITerm A] getNet]
-    set driven [[$slow findITerm X] getNet]
-    $input disconnect
-    odb::dbInst_destroy $slow
-    odb::dbNet_destroy $driven
-    $input connect $net
-    return [list [$net getName]]
+    return [list [[eco_remove_buffer $slow] getName]]
   }
   return {}
 }
@@ -219,34 +202,11 @@ proc shift_set_front {group count} {
     if {$next eq "NULL"} {
       utl::error FLW 953 "Branch $group has no stage ahead of which a front stage could go."
     }
-    set input [$next findITerm A]
-    set net [$input getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::shift_master] "clk_shift${group}_front_$stage"]
-    dict set ::eco_moved [$buffer getName] 1
-    $buffer setLocation {*}[$next getLocation]
-    $buffer setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block "clk_shift${group}_front_net_$stage"]
-    $driven setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $driven
-    $input connect $driven
-    lappend changed [$net getName] [$driven getName]
+    lappend changed {*}[shift_insert_ahead $next $::shift_master "clk_shift${group}_front_$stage"]
   }
   while {[shift_stage_count $group front] > $count} {
     set buffer [$block findInst "clk_shift${group}_front_[expr {[shift_stage_count $group front] - 1}]"]
-    set net [[$buffer findITerm A] getNet]
-    set driven [[$buffer findITerm X] getNet]
-    set loads [lsearch -all -inline -not -exact [$driven getITerms] [$buffer findITerm X]]
-    foreach iterm $loads {
-      $iterm disconnect
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $driven
-    foreach iterm $loads {
-      $iterm connect $net
-    }
-    lappend changed [$net getName]
+    lappend changed [[eco_remove_buffer $buffer] getName]
   }
   return $changed
 }

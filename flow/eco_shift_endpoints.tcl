@@ -59,20 +59,6 @@ proc dout_loads {net} {
   return $loads
 }
 
-# Remove a buffer, its loads taken over by its input net. Return the input net.
-proc dout_remove_buffer {buffer} {
-  set in_net [[$buffer findITerm A] getNet]
-  set out_net [[$buffer findITerm X] getNet]
-  set loads [lsearch -all -inline -not -exact [$out_net getITerms] [$buffer findITerm X]]
-  odb::dbInst_destroy $buffer
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbNet_destroy $out_net
-  return $in_net
-}
-
 # Move each register at an SRAM output path below the margin beside its SRAM pin, as the
 # architecture places them: the path's buffers go, the register's tie cell goes with it, and its clock
 # pin joins the nearest net of its clock branch. Return the names of the nets that changed.
@@ -114,7 +100,7 @@ proc dout_moves {pins} {
     set macro [$source getInst]
     set clock_time [clock_arrival [$flop getName]/CLK core_clk]
     foreach buffer $buffers {
-      set net [dout_remove_buffer $buffer]
+      set net [eco_remove_buffer $buffer]
     }
     lappend changed [$net getName]
 
