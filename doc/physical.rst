@@ -623,7 +623,7 @@ run r32: setup +0.151 ns, hold +0.009 ns at the thinnest (shift, fast), clock ne
 30.59 mW, power 92.31 mW and the registers' mean 3.252 ns at slow and 1.401 ns at fast, with the
 own checks and the proof against release 1.1's RTL passed; with the pending rows that no longer
 applied removed, sign-off of that layout with the configuration of commit 4034032 gave SIGNOFF PASS
-(31 passed). The shift groups' means (0.085 ns apart
+(31 passed), and so did ``signoff run --release`` on it. The shift groups' means (0.085 ns apart
 at slow) and the registers' spread (1.403 ns) stay over their targets; the first because the ECO's
 balance works on an estimate that the route does not bear out, the second inside the ungated
 register trees (see the record).

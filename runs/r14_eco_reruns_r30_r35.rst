@@ -254,7 +254,10 @@ With the four pending rows removed (they failed only because nothing failed unde
 sign-off of r32's layout from a clone of commit 4034032 (``signoff run signoff/chimaera_ecc.toml
 -j 8``, 23 min 19 s) gave SIGNOFF PASS with 31 checks passed, the record included (the figures of
 ``runs/signoff.csv``, which r32's own run had written), and rebuilt, levels and faults not
-applicable. The own targets stay missed: they are the project's scripts, not sign-off's.
+applicable. ``signoff run --release`` on the same layout and commit then gave SIGNOFF PASS with 31
+checks passed in 19 min 51 s, its record check comparing with ``runs/signoff.csv``. The own targets
+stay missed: they are the project's scripts, not sign-off's. Neither run is a clean ``make
+signoff``, so neither makes a release.
 
 Whether one run gives the record and the release verdict
 --------------------------------------------------------

@@ -86,3 +86,4 @@ r33,2026-12-27,bb3f824,eco,,,,,,,,"later ECO rounds on r32's final layout with t
 r34,2026-12-27,5002a9e,eco,0.148,,0.047,,,,,"later ECO rounds on r32's final layout with the shift trim at the branch fronts: first round trimmed the drivers of groups 0 and 3 (0.085 -> 0.049 ns modelled and measured on placement estimates), but its extraction put the means 0.148 ns apart at slow, since the trim's measurement had taken delay cells out and put them back; stopped; fixed in 7fb4121"
 r35,2026-12-27,7fb4121,eco,0.149,,0.047,,,,,"later ECO rounds on r32's final layout with the exact-undo shift trim: the same driver swaps on groups 0 and 3 (0.085 -> 0.045 ns measured in place), but the next extraction put the means 0.137 ns apart at slow (group 0 0.051 ns later instead of 0.044 ns earlier once legalized and routed); stopped; the trim is off by default since df302c1"
 r32s,2026-12-27,4034032,sign-off,0.151,,0.009,0,0,1116154,70,"plain sign-off of r32's layout with main's configuration (pending rows removed), 8 threads, 23 min 19 s: SIGNOFF PASS, 31 passed (record included); not a clean make signoff"
+r32r,2026-12-27,4034032,sign-off,0.151,,0.009,0,0,1116154,70,"signoff run --release on r32's layout with main's configuration, 8 threads, 19 min 51 s: SIGNOFF PASS, 31 passed; not a clean make signoff, so not a release"

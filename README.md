@@ -26,7 +26,8 @@ by the timing ECO of later commits, each run on r29's routed database (runs r30 
 every sign-off check passed. Its sign-off still gave SIGNOFF FAIL, on the four rows of
 `signoff/pending` under which nothing failed any more. With those rows removed, sign-off of the
 same layout with main's configuration (commit 4034032, a plain run in 23 minutes at 8 threads)
-gave SIGNOFF PASS with 31 checks passed, the record included. Setup is +0.151 ns
+gave SIGNOFF PASS with 31 checks passed, the record included, and `signoff run --release` on it
+gave SIGNOFF PASS with 31 checks passed in 20 minutes. Setup is +0.151 ns
 (func, slow) and +0.223 ns in shift, hold +0.009 ns at the thinnest (shift, fast), clock network
 power 30.59 mW against 64.8 mW, power 92.31 mW against 127.0 mW, and `core_clk` reaches the
 registers 3.252 ns after the clock pin at slow against 5.009 ns (1.401 ns at fast). The own checks
@@ -45,7 +46,7 @@ tree of release 1.2, trials and first attempts".
 |---|---|---|---|---|
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
-| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r32 (ECO rerun on r29's routed layout, not a clean `make signoff`, not a release) | SIGNOFF PASS (31 passed) with main's configuration at 4034032; own checks 6 of 6; shift spacing FAIL (0.085 ns at slow); register spread FAIL (1.403 ns) |
+| 1.2 | main | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r32 (ECO rerun on r29's routed layout, not a clean `make signoff`, not a release) | SIGNOFF PASS (31 passed) and `--release` SIGNOFF PASS (31 passed) with main's configuration at 4034032; own checks 6 of 6; shift spacing FAIL (0.085 ns at slow); register spread FAIL (1.403 ns) |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
 no tag. Both signed-off releases come from the same commit and the same run. To rebuild them, clone
@@ -113,7 +114,7 @@ and `runs/signoff.csv` now holds them.
 | Cell area | not above release 1.1's | 1,116,154 um2 | 1,179,135 um2 | sign-off goals |
 | Utilization of the area free of macros and halos, at placement | reported | 54.7% (r29's placement, which r32 shares) | 54.4% (release 1.0, r23) | `scripts/check_floorplan.tcl` |
 | Geometry of release 1.1 (die, core, rows, ports, pins, pin order) | kept | kept | | sign-off frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed (plain run at 4034032 on r32's layout) | SIGNOFF PASS | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed, plain and `--release` (at 4034032 on r32's layout) | SIGNOFF PASS | sign-off |
 | Own checks on the final layout | pass | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
 | `make signoff` from a clean checkout, 8 threads | within 5 hours | not run; r29 about 5 h 15 min with the extra plain run | 6 h 2 min (both releases) | run table |
 
