@@ -34,10 +34,16 @@ step release signoff run signoff/chimaera_ecc.toml -j "$threads" --release \
   --out build/signoff/chimaera_ecc || status=1
 wait $own_checks_pid || status=1
 
-# Prove the final netlist equivalent to release 1.1's RTL as synthesized at its release
+# Prove the final netlist equivalent to release 1.1's RTL as synthesized at its release. The run's
+# output is kept whole and read afterwards: in run r36 a 'grep -q' on the pipe ended at the PASS line,
+# the tee before it then died of SIGPIPE, and the step reported status 141 on a proof that passed.
 equiv_1v1() {
+  local out=$logs/equiv_1v1.out
   signoff run signoff/chimaera_ecc_1v1_equiv.toml --only equiv -j "$threads" \
-    --out build/signoff/chimaera_ecc_1v1_equiv | tee /dev/stderr | grep -q '^PASS  equiv'
+    --out build/signoff/chimaera_ecc_1v1_equiv > "$out" 2>&1
+  local status=$?
+  cat "$out"
+  [ $status -eq 0 ] && grep -q '^PASS  equiv' "$out"
 }
 step equiv_1v1 equiv_1v1 || status=1
 
