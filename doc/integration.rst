@@ -46,9 +46,9 @@ clears, on the final netlist of run r24 from four initial states, and all four p
      - clears the counter
      - at db66d0f, by default
    * - 1.2
-     - in progress on main, run r29, not signed off
+     - run r36, one ``make signoff`` at commit 3bce1a4
      - clears the counter
-     - on main, from the timing ECO's final database
+     - at 3bce1a4 or later, from the timing ECO's final database
 
 Release 1.1 was made on the routed layout of release 1.0 (see the document "Physical design",
 section "Functional ECO"). The ECO adds 310 gates of the counters' new next-state logic and removes
@@ -56,8 +56,8 @@ section "Functional ECO"). The ECO adds 310 gates of the counters' new next-stat
 outline, clock tree and every other placed cell of r23 stay where they were. The figures in these
 notes are those of r24 and apply to release 1.1. Release 1.0's figures are those of run r23, given
 in these notes as they stood at commit cff2cf2, and they remain valid for release 1.0's views.
-Release 1.2 keeps release 1.1's die, macros and pins, but its layout is not yet signed off, and
-the figures here are release 1.1's unless release 1.2 is named.
+Release 1.2 keeps release 1.1's die, macros and pins with a new layout and clock tree, signed off
+in run r36. The figures here are release 1.1's unless release 1.2 is named.
 
 
 Outline and pins
@@ -299,10 +299,9 @@ slow, and 1.643, 1.637, 1.831 and 1.747 ns at fast.
 Release 1.2 is a drop-in for release 1.1 in geometry only. Its clock tree reaches the registers much
 sooner, so a chip balanced to release 1.1's insertion delay would clock release 1.2's registers
 about 1.8 ns early at slow and cut the budget of the inputs. You must redo the chip's clock balance
-for release 1.2 at both corners. Run r32's sign-off (the timing ECO of commit 4b80eaa on run r29's
-routed layout; not a signed-off release) gives these means in func mode:
+for release 1.2 at both corners. Release 1.2's sign-off (run r36) gives these means in func mode:
 
-.. list-table:: Clock insertion delay of release 1.2, func mode, run r32
+.. list-table:: Clock insertion delay of release 1.2, func mode, run r36
    :header-rows: 1
 
    * - Clock
@@ -310,24 +309,23 @@ routed layout; not a signed-off release) gives these means in func mode:
      - Mean, fast
      - Release 1.1, slow / fast
    * - ``core_clk``
-     - 3.252 ns
-     - 1.401 ns
+     - 3.278 ns
+     - 1.410 ns
      - 5.009 / 2.178 ns
    * - ``reg_clk``
-     - 4.180 ns
-     - 1.591 ns
+     - 4.168 ns
+     - 1.586 ns
      - 3.532 / 1.485 ns
    * - ``scan_clk``
      - 0.574 ns
      - 0.229 ns
      - 0.405 / 0.163 ns
 
-In capture mode release 1.2's ``core_clk`` takes the same path as in func mode (3.252 ns at slow).
-Its shift clocks' means are 4.400, 4.350, 4.315 and 4.366 ns at slow and 1.840, 1.841, 1.873 and
-1.885 ns at fast, so the smallest spacing between two shift edges at the registers is 4.950 ns
+In capture mode release 1.2's ``core_clk`` takes the same path as in func mode (3.278 ns at slow).
+Its shift clocks' means are 4.398, 4.339, 4.314 and 4.369 ns at slow and 1.839, 1.837, 1.872 and
+1.886 ns at fast, so the smallest spacing between two shift edges at the registers is 4.941 ns
 (group 0 to group 1 at slow). The shift branches of release 1.2 carry a delay cell on groups 0 to
-2, which puts the shift clocks about 0.6 ns later than in run r29 (3.865 to 3.885 ns at slow); the
-figures of a later layout will move again with the later ECO rounds' trim of those branches.
+2, which puts the shift clocks about 0.6 ns later than in run r29 (3.865 to 3.885 ns at slow).
 
 The macros' clock pins are clocked ahead of the registers to cover the macros' input hold. The
 advance is the registers' mean arrival less the rising arrival at each macro clock pin.
@@ -788,10 +786,9 @@ Power
 
 The workload decodes 24 codewords in 103.7 us with 13.2 uJ.
 
-Release 1.2's layout of run r32 (not signed off; the timing ECO of commit 4b80eaa on run r29's
-routed layout) takes less, with the same function and workload:
+Release 1.2 (run r36) takes less, with the same function and workload:
 
-.. list-table:: Power of release 1.2's layout, run r32
+.. list-table:: Power of release 1.2, run r36
    :header-rows: 1
 
    * - Scenario
@@ -801,7 +798,7 @@ routed layout) takes less, with the same function and workload:
      - 92.3 mW (clock 30.6, registers 37.1, logic 13.3, macros 11.4 mW)
      - sign-off power
    * - Functional peak, typical corner
-     - 563.9 mW, 704.8 mW at 1.25 times
+     - 563.9 mW, 704.9 mW at 1.25 times
      - ``scripts/check_ir.tcl``
    * - Shift, typical corner
      - 126.6 mW, 158.2 mW at 1.25 times
@@ -828,6 +825,29 @@ clean clone of commit db66d0f and signed them off again with the same verdicts a
 figures, so db66d0f is the commit of both releases. The current layout is signed off by
 ``make signoff`` with the configuration ``signoff/chimaera_ecc.toml`` on the timing ECO's variant
 ``eco``.
+
+Release 1.2 is signed off by run r36, one ``make signoff`` in a clean clone of commit 3bce1a4:
+``signoff run --release`` gave SIGNOFF PASS with 31 checks passed (lock, goals and record
+included) and the six own checks passed. Its worst slack is below, beside release 1.1's table.
+
+.. list-table:: Worst slack in sign-off of release 1.2, run r36
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - func, capture and bist
+     - 0.168 ns
+     - 0.203 ns
+     - 0.154 ns
+     - 0.047 ns
+   * - shift
+     - 0.223 ns
+     - 0.021 ns
+     - 0.021 ns
+     - 0.009 ns
 
 .. list-table:: Worst slack in sign-off, run r24
    :header-rows: 1

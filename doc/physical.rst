@@ -628,6 +628,18 @@ at slow) and the registers' spread (1.403 ns) stay over their targets; the first
 balance works on an estimate that the route does not bear out, the second inside the ungated
 register trees (see the record).
 
+Run r36 is release 1.2: one ``make signoff`` of commit 3bce1a4 in a clean checkout, 3 h 15 min at 8
+threads (record "Release 1.2: one make signoff from a clean checkout (run r36), and a fourth shift
+balance attempt (run r37)"). Its flow made r29's routed database byte for byte, its timing ECO chose
+r32's shift branches, and ``signoff run --release`` gave SIGNOFF PASS with 31 checks passed: setup
++0.168 ns, hold +0.009 ns at the thinnest (shift, fast), clock network power 30.57 mW against
+64.8 mW, power 92.30 mW against 127.0 mW, the registers' mean 3.278 ns at slow and 1.410 ns at fast
+against 5.009 and 2.178 ns, capture equal to func, cell area 1,116,201 um2. The own checks passed
+6 of 6 and the final netlist is proved equivalent to release 1.1's RTL. Two targets stay missed:
+the shift groups' means, 0.084 ns apart at slow (0.049 ns at fast), and the registers' spread,
+1.414 ns at slow. Of the spread, the latest registers hang on split buffers that stand 0.7 to
+1.0 mm from the tree buffer that drives them, a stage of up to 1.03 ns at slow on r32's layout.
+
 Clock net split
 ~~~~~~~~~~~~~~~
 
@@ -1154,6 +1166,24 @@ legalized and its wire routed again. A change measured in place does not predict
 result at this scale, so the trim is off by default (``ECO_SHIFT_TRIM``) and the rounds only log the
 means. A trim takes about 8 minutes.
 
+Why the first balance's estimate misses, and what that leaves (record "Release 1.2: one make signoff
+from a clean checkout (run r36), and a fourth shift balance attempt (run r37)"): the balance puts each
+new stage on top of the cell that it follows, and the first legalization after it is the resizer's
+own, inside the hold repair, with no cell locked. On r32's layout that moved the scan clock unit's
+gates and tie cells by up to 22 um, laid the divider outputs and the gates' clock nets anew, and
+made the divider stage alone up to 0.050 ns slower at slow than estimated. The estimate also lacked
+sign-off's capacitance factor of the corner (about 0.01 ns). A trial that legalizes before each
+measurement, holds the scan clock unit in place from the balance to the ECO's legalization and
+scales the estimate (run r37, ``runs/r37_trial.patch``, not in the flow) brought the estimate
+within 0.012 ns of the extraction for three groups and 0.038 ns for the fourth, but the balance's
+choice was then 0.052 ns at slow on its own estimate, and the routed spread 0.100 ns. Every knob
+of the balance scales by 0.34 to 0.43 from slow to fast, while the groups' trees do not (the fast
+mean less 0.42 times the slow one ranges over 0.065 ns between the groups), so with these knobs
+both corners lie within 50 ps only when the slow means lie between 0.036 and 0.050 ns apart, a
+window that steps of 0.04 to 0.12 ns cannot aim at. A knob whose delay scales otherwise, such as a
+wire whose RC delay dominates on groups 0 and 1, would be needed. The target stays pending with
+release 1.2's 0.084 ns at slow (run r36).
+
 The shift mode endpoints are mended from shift mode timing itself, which the flow's repairs never
 load. ``flow/shift_endpoints.tcl`` runs in a process a corner, as the shift balance's measurements
 do (the same session, ``flow/shift_session.tcl``), and lists the hold endpoints below 0.06 ns and
@@ -1383,7 +1413,37 @@ the record's comparison, so ``make signoff`` runs the release alone, and the rec
 beforehand by ``make signoff-record`` on a layout of the same commit (the flow and the ECO repeat
 exactly at 8 threads) and committed. Until release 1.2's first release run, ``make signoff`` ran a
 plain run with ``--record`` and then the release run, which repeated its checks (31 minutes in
-r29). This form has not been timed end to end.
+r29).
+
+Run r36 timed this form from a clean checkout at 8 threads: 3 h 15 min in all.
+
+.. list-table:: Stage times of make signoff of release 1.2, run r36 (minutes)
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Release 1.1's synthesis for the proof, release 1.2's synthesis and floorplan
+     - 2.5
+   * - Placement
+     - 11
+   * - Clock tree stage
+     - 17
+   * - Global route
+     - 7
+   * - Detailed route, fill, final report and GDS
+     - 35
+   * - Placed-design checks
+     - 1.5
+   * - Timing ECO (first round 55, with three antenna rounds of 19; later rounds 25)
+     - 82
+   * - Release run, own checks beside it (14)
+     - 25
+   * - Proof against release 1.1's RTL, shift spacing, clock breakdown, register spread
+     - 12
+
+r29's flow took 126 minutes on the same stages and made the same routed database; the machine's
+load during r29 is not recorded, and the difference was not looked into. For part of r36's timing
+ECO a trial ECO ran beside it at 6 threads.
 
 Releases 1.0 and 1.1 were signed off by the two-release form of the target at commit db66d0f. There
 it made release 1.0 first, then signed off release 1.0 at 4 threads beside the functional ECO of

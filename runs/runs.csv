@@ -87,3 +87,5 @@ r34,2026-12-27,5002a9e,eco,0.148,,0.047,,,,,"later ECO rounds on r32's final lay
 r35,2026-12-27,7fb4121,eco,0.149,,0.047,,,,,"later ECO rounds on r32's final layout with the exact-undo shift trim: the same driver swaps on groups 0 and 3 (0.085 -> 0.045 ns measured in place), but the next extraction put the means 0.137 ns apart at slow (group 0 0.051 ns later instead of 0.044 ns earlier once legalized and routed); stopped; the trim is off by default since df302c1"
 r32s,2026-12-27,4034032,sign-off,0.151,,0.009,0,0,1116154,70,"plain sign-off of r32's layout with main's configuration (pending rows removed), 8 threads, 23 min 19 s: SIGNOFF PASS, 31 passed (record included); not a clean make signoff"
 r32r,2026-12-27,4034032,sign-off,0.151,,0.009,0,0,1116154,70,"signoff run --release on r32's layout with main's configuration, 8 threads, 19 min 51 s: SIGNOFF PASS, 31 passed; not a clean make signoff, so not a release"
+r36,2026-12-27,3bce1a4,sign-off,0.168,,0.009,0,0,1116201,70,"release 1.2: make signoff NUM_CORES=8 THREADS=8 in a fresh clone with build/ empty, 3 h 15 min (flow 73 min with the same routed database as r29, timing ECO 82 min, release run 25 min with the own checks beside it, proof, spacing, breakdown and spread 12 min): signoff run --release SIGNOFF PASS, 31 passed; own checks 6 of 6; proof against release 1.1's RTL passed 6 of 6 but its step reported status 141 (SIGPIPE, fixed in fc0dc85, proof rerun alone PASS); shift spacing FAIL 0.084 ns at slow (0.049 fast); register spread FAIL 1.414 ns; clock power 30.57 mW, power 92.30 mW, core_clk 3.278/1.410 ns"
+r37,2026-12-27,3bce1a4+,eco,0.152,,0.040,0,0,,,"trial, not on main (runs/r37_trial.patch): timing ECO of r29's routed database at 6 threads with each shift measurement legalized first, the scan clock unit held in place and the estimate at sign-off's capacitance factor; shift means on the final extraction 4.456 4.510 4.411 4.424 ns at slow (0.100 ns apart), 1.871 1.889 1.911 1.913 ns at fast (0.042), within 0.012 ns of the balance's estimate for groups 0, 2 and 3 and 0.038 ns for group 1; not signed off; a later round with the shift trim stopped on DPL-0033"
