@@ -233,7 +233,9 @@ These points are open, not covered by sign-off, or thin:
   r21's (46 markers at 10 gates, 168.9), on r22's (44 markers at 10 gates, 168.9) and on r23's (52
   markers on 12 gate shapes at six places, 168.9, in 17 minutes). On release 1.1's GDS of r24 it gave
   the same 52 markers on the same 12 gate shapes, largest ratio 168.9 (23 minutes at 4 threads), so the
-  functional ECO added none. Every ratio is under 200, but the markers are not traced further.
+  functional ECO added none. On release 1.2's GDS of r36 it gave 64 markers on 14 gate shapes,
+  largest per-layer ratio 194.5 (23 minutes at 4 threads). Every ratio is under 200, but the markers
+  are not traced further.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from a checkout beside the specification's folder, so in the
