@@ -128,7 +128,7 @@ minutes), and its first later round resized five cells. The record check of the 
 with r32's figures and passed; ``make signoff-record`` then wrote r36's figures into
 ``runs/signoff.csv`` in a run of its own on the same layout.
 
-The stricter copy of the kit's antenna deck (diodes not counted, as in 'signoff help closing')
+The stricter copy of the kit's antenna deck (diodes not counted)
 ran on r36's GDS at 4 threads in 23 minutes: 64 Ant.b markers on 14 gate shapes, the largest
 per-layer ratio 194.5, under 200 (release 1.1, r24: 52 markers on 12 gate shapes, 168.9).
 
