@@ -306,6 +306,11 @@ runs `signoff --early` on the placed database. It ends with a line `N passed, N 
 | `make clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc` | clock power by part and insertion delay by stage from a sign-off folder (`scripts/clock_breakdown.py`) |
 | `make clock-picture` | picture of the final layout's clock nets by part of the tree, `build/clock_tree.png` (`scripts/clock_picture.py`) |
 
+`make signoff` prints each step's verdict and ends with `make signoff: PASS` only when every step
+passed. While the two own targets of `signoff/pending` are missed, the shift spacing and register
+spread steps fail and it ends with `make signoff: FAIL`; the release is judged by the release run's
+SIGNOFF line and the own checks' line above it (see Status).
+
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
 Every pin is fixed where release 1.1 has it, from `constraints/chimaera_ecc_pins.def`, which
 `scripts/write_pin_def.tcl` wrote from release 1.1's final database of run r25, and sign-off's frozen
