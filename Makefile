@@ -58,10 +58,13 @@ ci:
 
 # Full sign-off from a clean checkout: the flow to GDS, the placed-design checks and the timing ECO
 # (variant eco) make the layout, which then gets the sign-off command, its own checks and the release
-# run. Every verdict is printed before the target fails.
-signoff: release-1v1-synth flow-final flow-check
+# run. Every verdict is printed before the outcome (PASS, OPEN or FAIL) on the last line.
+signoff:
+	scripts/machine.sh "make signoff start"
+	$(MAKE) --no-print-directory release-1v1-synth flow-final flow-check
+	scripts/machine.sh "make signoff, flow-eco start"
 	$(MAKE) --no-print-directory flow-eco
-	THREADS=$(THREADS) scripts/signoff_release.sh
+	env -u SIGNOFF_STEPS THREADS=$(THREADS) scripts/signoff_release.sh
 
 # Sign-off figures of the final layout into runs/signoff.csv, in a run of its own: the release run of
 # make signoff compares with them
