@@ -94,6 +94,19 @@ clock-breakdown:
 	@test -n "$(BREAKDOWN_SIGNOFF)" || { echo "Set BREAKDOWN_SIGNOFF to a sign-off output folder"; exit 1; }
 	python3 scripts/clock_breakdown.py --signoff $(abspath $(BREAKDOWN_SIGNOFF)) --checkout $(CURDIR) --out $(abspath $(BREAKDOWN_OUT)) --threads 4
 
+# Standard-cell area by class at placement and on the final layout, from the flow's stage databases
+# (base and eco variants). AREA_SIGNOFF_JSON may name sign-off's report.json of the same layout,
+# whose cell_area_um2 the classes must then match.
+AREA_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc
+AREA_OUT ?= build/area_breakdown
+AREA_SIGNOFF_JSON ?=
+.PHONY: area-breakdown
+area-breakdown:
+	mkdir -p $(AREA_OUT)
+	set -o pipefail; AREA_RESULTS=$(abspath $(AREA_RESULTS)) AREA_CSV=$(abspath $(AREA_OUT))/area_breakdown.csv \
+	  AREA_SIGNOFF_JSON=$(if $(AREA_SIGNOFF_JSON),$(abspath $(AREA_SIGNOFF_JSON))) \
+	  openroad -exit -no_init -threads 4 scripts/area_breakdown.tcl | tee $(AREA_OUT)/area_breakdown.txt
+
 # Picture of the final layout's clock tree, by part
 CLOCK_PICTURE_DEF ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.def
 .PHONY: clock-picture
