@@ -1393,6 +1393,177 @@ ran beside release 1.0's sign-off. The run record
 "Functional ECO of release 1.1, run r24" gives the placements of the new gates that were tried
 before this one.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2's function and clock tree laid out anew with a pool of spare cells, so
+that a fix found after the masks are made can be done in the metal layers alone. A later metal-only
+change can rewire cells but cannot add a cell, a buffer or a diode, so the pool holds all three. Die,
+macros and pins stay as in ``constraints/chimaera_ecc_pins.def``, and the area that the pool takes
+is recovered elsewhere in the layout, so that the block does not grow. The RTL does not change.
+
+Pool
+^^^^
+
+The pool is sized by the kind of change it serves. Release 1.1's counter-clearing change, a
+function change of two 32-bit counters of the register file, took 310 gates of 25 masters from the
+kit (its cones as ``flow/eco_cone.py`` finds them in release 1.1's synthesized netlist, rebuilt
+from commit db66d0f). By function they are 63 inverters, 84 ``nor2``, 65 ``nor3``, 30 ``nand2``,
+15 ``nand4``, 10 ``a21oi``, 9 ``nor2b``, 6 ``and2``, 6 ``nor4``, 5 ``o21ai``, 4 ``nand3``,
+3 ``and4``, 3 ``xnor2``, 2 ``and3``, 2 ``a221oi``, and one each of ``a21o``, ``nand2b`` and
+``nand3b``. A module holds one gate of each of these 18 functions at its smallest size, since a
+weak drive is made up by the module's ``sg13g2_buf_8``, plus an ``sg13g2_antennanp`` diode and one
+or two scan flops (``sg13g2_sdfrbpq_1``).
+
+.. list-table:: A full module
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - Gates, one of each of the 18 functions
+     - 18
+     - 186.9
+   * - ``sg13g2_buf_8``
+     - 1
+     - 23.6
+   * - ``sg13g2_antennanp``
+     - 1
+     - 5.4
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 or 2
+     - 63.5 each
+   * - ``sg13g2_tielo`` (8 loads each) and ``sg13g2_tiehi``
+     - 8
+     - 58.1
+
+Modules stand so that every place a logic cell can take is within 185 um (``|dx| + |dy|``) of a
+module's centre. ``scripts/spare_modules.py`` finds the places on a 10 um grid of the core outside
+the macro halos, and picks centres greedily among the places that leave a 32 by 12 um module clear
+of the halos, the channel mouths and the core edge. Module 0 beside the counters (below) counts toward the cover,
+and 71 more modules complete it. They are written to ``flow/spare_modules.txt``. A chosen centre keeps the others 40 um away across and 20 um up and down, so that no two modules
+overlap. The strips between the macro pairs and along the west and east edges take about a third
+of the modules, because a module in the central region reaches only 185 um into a channel 700 um
+long.
+
+The module beside the register file serves the change that comes next: CODEWORDS and FAILURES
+saturating instead of wrapping. Each counter then needs an all-ones detect of its 32 bits (16
+``nand2``, 8 ``nor2``, 4 ``nand2``, 2 ``nor2`` and a ``nand2``) and an ``and2`` that holds the
+increment off, 32 two-input gates. Both counters take 42 ``nand2``, 20 ``nor2`` and 2 ``and2``. The
+counters stand at the west edge (their flops' centre was at (65.2, 1386.5) um on release 1.3's
+first placement), so module 0 stands beside them in the strip west of the egress SRAM's halo, with
+36 ``nand2``, 18 ``nor2``, 2 ``and2`` and four scan flops of the counters' scan group (group 3)
+beyond a full module's cells. The full modules within 300 um add the rest. The longest net of such a change runs from
+the farthest counter bit to module 0. On release 1.3's first placement the counters' flops spanned
+(9.6, 1209.6) to (205.0, 1512.0) um, so that net is at most about 250 um, against the 640 to 770 um
+of release 1.1's change, whose gates stood where its cones' inputs were.
+
+.. list-table:: The pool
+   :header-rows: 1
+
+   * - Part
+     - Modules
+     - Cells
+     - Area (um2)
+   * - Full modules
+     - 71
+     - 2,064
+     - 24,279
+   * - Module 0 at the counters
+     - 1
+     - 103
+     - 1,047
+   * - Pool
+     - 72
+     - 2,167
+     - 25,325
+
+The pool is 2.3% of release 1.2's cell area, tie cells included,, against the 1.0% of unused spares that release 1.3
+must hold.
+
+Connection
+^^^^^^^^^^
+
+``flow/spare_cells.tcl`` adds the modules after the first global placement, from
+``flow/spare_modules.txt``. Every spare instance's name begins with ``spare_m`` and the module's
+number (``spare_m07_nand2_1_0``), so that a later change and a ``[frozen]`` exception can name them.
+
+* Gates, the buffer and the diode have every input on a ``sg13g2_tielo`` net of at most 8 loads,
+  the kit's fanout limit, and their outputs open. They are placed FIRM in rows of at most 32 um and
+  set dont_touch, as are their tie nets, so that placement repair, the timing ECO's sizing and
+  buffer removal, antenna repair and fill leave them as they are.
+* A spare flop is a scan flop with D tied low and RESET_B tied high, and its clock pin on the
+  ungated root of its scan group's clock (the scan clock unit's OR gate of that group). It is not
+  dont_touch, because the tree builder stops on a dont_touch sink (ODB-0370). The tree gives it a
+  leaf, the clock net split and the hold repair treat it as any other register, and it is held in
+  its module only during the second global placement.
+* The scan stitch puts each group's spare flops into that group's four chains, the same number in
+  every chain and each at its place along the chain's curve. The 80 spare flops are five a chain, 20
+  a group, given to the modules in turn along the die so that each group's spares spread over it.
+  The 16 chains go from 466 and 467 flops to 471 and 472.
+
+In func, bist and capture mode a spare flop loads 0 at each clock and its output reaches only the
+next flop's scan input, which scan_en keeps unselected. In shift mode it is a chain stage like any
+other, and the scan chain check and the scan shift run count it. Its reset is tied off, so it holds
+an unknown value until the first clock; ``flow/scan_stitch.tcl`` already ends every chain on a flop
+with reset, so scan_out is known after reset. A later change that uses a spare flop connects its D,
+and if needed its RESET_B, in metal, and the flop stays scanned.
+
+Area
+^^^^
+
+``scripts/area_breakdown.tcl`` breaks release 1.2's cell area down by class from run r36's stage
+databases (run record "Area breakdown of release 1.2, run r36"). At placement, 54.7% of the
+1.840 mm2 free of macros and halos, the cells are logic 40.4%, scan flops 47.2%, tie cells 4.2% and
+placement repair buffers 8.2%. Each source below is assigned to the bar that it pays: utilization at
+placement (at most release 1.2's 54.7%) counts only what placement holds, and cell area at sign-off
+(at most release 1.2's 1,116,201 um2) counts everything.
+
+.. list-table:: Sources of area for the pool
+   :header-rows: 1
+   :widths: 22 38 24 16
+
+   * - Source
+     - Cause
+     - Change
+     - Expected
+   * - Tie cells
+     - The floorplan stage's ``repair_tie_fanout`` gives every tied pin a tie cell of its own: 4,882
+       ``sg13g2_tiehi`` and 962 ``sg13g2_tielo`` of 7.26 um2, each with one load. The kit has no
+       flop without reset, so 3,892 of them tie the RESET_B of registers without reset, and most of
+       the rest tie SRAM pins.
+     - ``flow/tie_share.tcl`` gathers the loads of each kind along a Hilbert curve into groups of
+       at most 8 within a 40 um box after the first global placement, and keeps one tie a group.
+     - about 4,800 fewer ties, -34,800 um2 at placement and at sign-off
+   * - Spare pool
+     - The pool above.
+     - 
+     - +25,300 um2 at placement and at sign-off
+   * - Spare flops' clock and hold
+     - 80 more sinks on the group trees, and their scan inputs in the hold repair.
+     - 
+     - about +1,000 um2 at sign-off
+   * - Data transition
+     - Placement repair works to the kit's default transition limit of 2.507 ns. On release 1.2's
+       placement 1,546 pins were over 1.0 ns at slow, and the worst setup path of r36 spent 1.93 ns
+       of 5.93 ns in two stages at 1.46 and 0.93 ns of slew (finding 2 of the review of release
+       1.2).
+     - ``flow/pre_resize.tcl`` sets 1.2 ns for placement repair alone. A trial at 1.0 ns (run
+       r38-p2) took 8,100 um2 more at placement, 256 resized cells and 353 more buffers, which
+       would leave the cell area within about 1,500 um2 of its bar.
+     - about +3,000 um2 at placement and at sign-off
+   * - SRAM output registers
+     - About 450 of the 896 registers at SRAM outputs stood over 100 um from their read pin in
+       release 1.2, and their nets took placement buffers (finding 3 of the review of release 1.2).
+     - ``flow/sram_registers.tcl`` places each beside its pin, just outside the pin edge's halo,
+       and holds it there through the second global placement.
+     - a few hundred um2 of buffers fewer; none counted
+
+Utilization at placement is then expected at about 54.3% and the cell area at sign-off at about
+1,110,000 um2. ``scripts/check_floorplan.tcl`` fails above 54.7% at placement beside its 52% within
+3 points, and the goal on ``cell_area_um2`` in ``signoff/chimaera_ecc.toml`` is release 1.2's
+1,116,201 um2.
+
 Run time
 ~~~~~~~~
 

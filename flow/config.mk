@@ -58,6 +58,7 @@ export PIN_DEF = $(PROJECT_DIR)/constraints/chimaera_ecc_pins.def
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fixed.tcl
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0

@@ -168,16 +168,22 @@ proc dout_moves {pins} {
 }
 
 # Put delay cells ahead of each scan input (SCD) whose shift mode hold is below the margin, enough
-# for the worse corner's shortfall. Other endpoints are reported. Return the names of the nets that
-# changed.
+# for the worse corner's shortfall. The D pin of a synchronizer's first stage takes them too: it is
+# an asynchronous crossing in the functional modes, and in shift mode the register port's two
+# synchronizers met hold by 0.009 and 0.015 ns at fast in run r36. Other endpoints are reported.
+# Return the names of the nets that changed.
 proc shift_hold_delays {endpoints} {
   set block [ord::get_db_block]
   set changed {}
   set count 0
   dict for {name slacks} $endpoints {
     set pin [get_pins $name]
-    if {[llength $pin] != 1 || [get_property $pin lib_pin_name] ne "SCD"} {
-      utl::warn FLW 946 "Shift mode hold at $name ([join $slacks { }] ns) is below $::shift_hold_margin ns and is not a scan input; not mended."
+    set lib_pin [expr {[llength $pin] == 1 ? [get_property $pin lib_pin_name] : ""}]
+    if {$lib_pin eq "D" && ![string match *.meta* [get_property [get_cells -of_objects $pin] full_name]]} {
+      set lib_pin ""
+    }
+    if {$lib_pin ni {SCD D}} {
+      utl::warn FLW 946 "Shift mode hold at $name ([join $slacks { }] ns) is below $::shift_hold_margin ns and is not a scan input or a synchronizer's input; not mended."
       continue
     }
     # The cell, or a chain of the longest, whose least delay covers the shortfall at both corners
@@ -212,7 +218,7 @@ proc shift_hold_delays {endpoints} {
       continue
     }
     set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$flop findITerm SCD]
+    set iterm [$flop findITerm $lib_pin]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set net [$iterm getNet]
       incr count

@@ -95,6 +95,7 @@ set enable_net [inner_net [$enable_port getNet] in]
 set width [expr {double([$die xMax] - [$die xMin])}]
 set height [expr {double([$die yMax] - [$die yMin])}]
 set chains {}
+set spare_counts {}
 dict for {group flops} [scan_flops_by_group $block] {
   set keyed {}
   foreach inst $flops {
@@ -107,8 +108,11 @@ dict for {group flops} [scan_flops_by_group $block] {
   set ordered {}
   set reg_flops {}
   set reg_position -1
+  set spares {}
   foreach entry [lsort -integer -index 1 [lsort -index 2 $keyed]] {
-    if {[lindex $entry 0] eq "reg"} {
+    if {[string match spare_* [lindex $entry 2]]} {
+      lappend spares $entry
+    } elseif {[lindex $entry 0] eq "reg"} {
       if {$reg_position < 0} {
         set reg_position [llength $ordered]
       }
@@ -121,13 +125,38 @@ dict for {group flops} [scan_flops_by_group $block] {
     set reg_position [expr {min(max($reg_position, 1), [llength $ordered] - 1)}]
     set ordered [linsert $ordered $reg_position {*}$reg_flops]
   }
+  set keys [dict create]
+  foreach entry $keyed {
+    dict set keys [lindex $entry 3] [lindex $entry 1]
+  }
+
+  # Spare flops go to the four chains in equal numbers, each at its place along the curve
+  if {[llength $spares] % 4} {
+    utl::error FLW 1008 "Scan group $group has [llength $spares] spare flops, not a multiple of 4."
+  }
+  set spares_per_chain [expr {[llength $spares] / 4}]
   set count [llength $ordered]
   set start 0
   for {set part 0} {$part < 4} {incr part} {
     set length [expr {$count / 4 + ($part < $count % 4)}]
-    lappend chains $group [end_on_reset_flop [lrange $ordered $start [expr {$start + $length - 1}]]]
+    set chain_flops [lrange $ordered $start [expr {$start + $length - 1}]]
+    foreach entry [lrange $spares [expr {$part * $spares_per_chain}] [expr {($part + 1) * $spares_per_chain - 1}]] {
+      set position [llength $chain_flops]
+      for {set index 0} {$index < [llength $chain_flops]} {incr index} {
+        if {[dict get $keys [lindex $chain_flops $index]] > [lindex $entry 1]} {
+          set position $index
+          break
+        }
+      }
+      set chain_flops [linsert $chain_flops $position [lindex $entry 3]]
+    }
+    lappend chains $group [end_on_reset_flop $chain_flops]
+    lappend spare_counts $spares_per_chain
     incr start $length
   }
+}
+if {[llength [lsort -unique $spare_counts]] > 1} {
+  utl::error FLW 1009 "Scan chains hold different numbers of spare flops: $spare_counts."
 }
 
 # Stitch every chain from its scan_in port to its scan_out port
@@ -200,7 +229,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts $report "chains $chain, lengths $shortest to $longest"
 close $report
-utl::info FLW 946 "Stitched $chain scan chains of $shortest to $longest flip-flops."
+utl::info FLW 946 "Stitched $chain scan chains of $shortest to $longest flip-flops, [lindex $spare_counts 0] of them spare flops."
 if {$longest - $shortest > 1} {
   utl::warn FLW 947 "Scan chains differ by [expr {$longest - $shortest}] flip-flops."
 }

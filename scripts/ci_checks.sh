@@ -38,7 +38,8 @@ signoff_verdict() {
 # Compare regenerated files with the committed ones
 generated_unchanged() {
   (cd model && python3 base_matrix.py && python3 gen_cases.py) || return 1
-  git diff --exit-code --stat -- rtl/ldpc_base_pkg.sv tests/cases
+  python3 scripts/spare_modules.py constraints/chimaera_ecc_pins.def flow/spare_modules.txt || return 1
+  git diff --exit-code --stat -- rtl/ldpc_base_pkg.sv tests/cases flow/spare_modules.txt
 }
 
 check model_selftest bash -c 'cd model && python3 selftest.py'
@@ -50,6 +51,10 @@ check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --o
 check unit_benches make --no-print-directory units
 check flow_to_placement make flow-place NUM_CORES="$threads"
 check placed_design make flow-check NUM_CORES="$threads"
+placed=build/flow/results/ihp-sg13g2/chimaera_ecc/base
+check spare_pool_placed env CHECK_ODB=$placed/3_place.odb CHECK_CHAINS=$placed/scan_chains.txt SPARE_JUDGE=1 \
+  openroad -no_init -exit -threads 4 scripts/check_spares.tcl
+check spare_pool_test tests/spares/run.sh $placed/3_place.odb $placed/scan_chains.txt
 check signoff_early signoff_verdict PARTIAL run signoff/chimaera_ecc.toml \
   --early build/flow/results/ihp-sg13g2/chimaera_ecc/base/3_place.odb -j "$threads" --out build/signoff/ci_early
 

@@ -652,7 +652,7 @@ if not pending_rows:
 
 # Report the own checks
 section("Own checks")
-for name in ("scan_chains", "scan_shift", "four_state", "hold_buffers", "tm2_spacing", "ir_drop"):
+for name in ("scan_chains", "scan_shift", "four_state", "hold_buffers", "tm2_spacing", "ir_drop", "spare_pool"):
     path = os.path.join(own, f"{name}.log")
     verdicts = [line for line in read_lines(path) if re.match(r"[A-Z_0-9 ]+ (PASS|FAIL)\b", line)]
     need(verdicts, f"no verdict in {path}")

@@ -37,7 +37,7 @@ for mode in func shift; do
     inputs+=("$signoff/timing/$mode/$corner/sta.tsv")
   done
 done
-for check in scan_chains scan_shift four_state hold_buffers tm2_spacing ir_drop; do
+for check in scan_chains scan_shift four_state hold_buffers tm2_spacing ir_drop spare_pool; do
   inputs+=("$build/own_checks/$check.log")
 done
 for file in "${inputs[@]}"; do

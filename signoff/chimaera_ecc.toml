@@ -168,7 +168,7 @@ max = 0.2
 figure = "setup_slack_ns"
 min = 0.1
 
-# release 1.1's cell area (run r25)
+# release 1.2's cell area (run r36): release 1.3's spare cells are paid for within it
 [[goal]]
 figure = "cell_area_um2"
-max = 1179135
+max = 1116201

@@ -9,12 +9,12 @@
 #
 #   tests/signoff_outcome/run.sh                       the repository's script
 #   SIGNOFF_SCRIPT=PATH tests/signoff_outcome/run.sh   another copy (e.g. a broken one, to see this fail)
-#   OUTCOME_SCRATCH=DIR                                scratch folder (default /var/cache/chimaera/outcome)
+#   OUTCOME_SCRATCH=DIR                                scratch folder (default build/signoff_outcome)
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 script=${SIGNOFF_SCRIPT:-scripts/signoff_release.sh}
-scratch=${OUTCOME_SCRATCH:-/var/cache/chimaera/outcome}
+scratch=${OUTCOME_SCRATCH:-build/signoff_outcome}
 cases=$PWD/tests/cases/signoff_outcome
 mkdir -p "$scratch" || exit 1
 
