@@ -94,6 +94,15 @@ clock-breakdown:
 	@test -n "$(BREAKDOWN_SIGNOFF)" || { echo "Set BREAKDOWN_SIGNOFF to a sign-off output folder"; exit 1; }
 	python3 scripts/clock_breakdown.py --signoff $(abspath $(BREAKDOWN_SIGNOFF)) --checkout $(CURDIR) --out $(abspath $(BREAKDOWN_OUT)) --threads 4
 
+# Clock nets' reach from their drivers and their crossings of the macro columns, on a final layout
+CLOCK_REACH_ODB ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.odb
+CLOCK_REACH_OUT ?= build/clock_reach
+.PHONY: clock-reach
+clock-reach:
+	mkdir -p $(CLOCK_REACH_OUT)
+	set -o pipefail; CHECK_ODB=$(abspath $(CLOCK_REACH_ODB)) REACH_OUT=$(abspath $(CLOCK_REACH_OUT))/clock_reach.csv \
+	  openroad -exit -no_init -threads 2 scripts/clock_reach.tcl | tee $(CLOCK_REACH_OUT)/clock_reach.txt
+
 # Standard-cell area by class at placement and on the final layout, from the flow's stage databases
 # (base and eco variants). AREA_SIGNOFF_JSON may name sign-off's report.json of the same layout,
 # whose cell_area_um2 the classes must then match.

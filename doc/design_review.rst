@@ -4,8 +4,8 @@ Chimaera-ECC design review
 The plan was reviewed against the requirements before design work began (DR-1 to DR-10). A second
 review of the decoding rules and the register crossing (R2-1 to R2-4) led to changes in the RTL. The
 architecture changes made after the first review were reviewed once the first routed layout, run r16,
-existed (DR-11 and DR-12), and the clock structure of release 1.2 before its first layout run
-(DR-13). Runs named in the last column are the testbench runs of the document "Chimaera-ECC
+existed (DR-11 and DR-12), the clock structure of release 1.2 before its first layout run
+(DR-13), and the spare cell plan of release 1.3 (DR-18 to DR-22, SP-1 to SP-3). Runs named in the last column are the testbench runs of the document "Chimaera-ECC
 interface", section "Bench runs". Unit benches are those that ``tb/unit/run_units.sh`` runs.
 
 .. list-table::
@@ -192,3 +192,80 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
        changes with scan_clk stopped at either level. It fails on a copy whose functional gates ignore
        test_mode (5 errors). The gate-level scan shift run through every chain and the sign-off bench
        and gate-level runs cover the modes on the netlists.
+   * - DR-18
+     - A spare flop with its clock tied stops the scan group step (FLW-942, a scan flop clocked
+       from outside the scan groups). One outside the chains fails the scan chain check. A plain
+       flop passes both, but a later change that uses it adds a register that no metal change can
+       stitch. Spares added unevenly push the chains more than one flop apart.
+     - high
+     - Spare flops are ``sg13g2_sdfrbpq_1`` scan flops on the ungated root of their scan group's
+       clock, stitched into that group's chains, five in every chain (physical design, section
+       "Spare cells").
+     - The scan chain check and the scan shift run on the final layout. The spare pool check
+       traces each spare flop's clock to its group's OR gate through no clock gate, finds it in a
+       chain of that group and fails on unequal counts. Its test moves a spare flop's clock to a
+       gated net and sees it fail.
+   * - DR-19
+     - A spare flop set dont_touch stops the tree builder (ODB-0370), and one skipped by the tree
+       stays on the root net. Hold repair must also reach the scan inputs of spare flops.
+     - medium
+     - Only gates, buffers, diodes and ties are dont_touch. Spare flops are free and placed FIRM
+       only through the second global placement, so the tree, the clock net split and the hold
+       repair treat them as any other chain flop.
+     - The spare pool check's leaf and chain lines for all 80 flops on the final layout, and
+       sign-off's hold check.
+   * - DR-20
+     - The sign-off goal on cell area stood at release 1.1's 1,179,135 um2, so about five pools
+       would pass it, and the floorplan check failed only outside 52% within 3 points. Cells added
+       after placement could not pay for placement's bar.
+     - high
+     - The goal moves to release 1.2's 1,116,201 um2. ``scripts/check_floorplan.tcl`` fails above
+       54.7% at placement. Each source of area is assigned to the bar that it pays, and the
+       transition limit's buffers count against both.
+     - Sign-off goals and the floorplan check in ``make flow-check``.
+   * - DR-21
+     - A pool check run on every later release would fail the metal-only change that it serves,
+       since used spares drive loads and their modules are no longer full, and it would miss an
+       open spare input left by such a change.
+     - medium
+     - A spare is used when its output drives a load (a flop when its D is driven by anything but a
+       spare tie or its output reaches more than scan inputs). The check fails on any open spare
+       input in every release, and judges the cover and the 1% share with ``SPARE_JUDGE=1`` in
+       release 1.3 only.
+     - The spare pool test opens one spare input and sees the check fail.
+   * - DR-22
+     - With one cell of each kind, the 200 um cover leaves one or two gates of a kind within reach
+       of any point, and a saturating 32-bit counter needs about 31 two-input gates. Taken from
+       about 15 modules, its nets would run 600 to 800 um, as release 1.1's change did (up to
+       0.466 pF and -3.702 ns after the edit), which a metal-only change cannot buffer.
+     - medium
+     - Module 0 beside the counters holds 36 ``nand2``, 18 ``nor2``, 2 ``and2`` and four group-3
+       scan flops beyond a full module, and every module holds an ``sg13g2_buf_8`` and a diode.
+     - The spare pool check counts the unused two-input gates and group-3 flops within 300 um of
+       the counters and fails under 32 and 4.
+   * - SP-1
+     - A spare flop must keep every mode and the chains correct. Its D is tied low and its RESET_B
+       high, so it holds an unknown value until its first clock.
+     - medium
+     - In func, bist and capture mode its output reaches only the next flop's scan input, which
+       scan_en keeps unselected. In shift mode it is a chain stage. Every chain still ends on a
+       flop with reset, so scan_out is known after reset.
+     - The four-state reset run on the final netlist, the scan shift run through every chain and
+       the sign-off bench and gate-level runs.
+   * - SP-2
+     - Tie cells and open outputs must pass layout and equivalence. A tie driving more than the
+       kit's fanout limit of 8 breaks the electrical check, and a spare gate with an open input
+       floats.
+     - medium
+     - Every spare input is on a tie net of at most 8 loads. Outputs stay open, which the
+       equivalence proof ignores because no spare reaches a port or a register of the function.
+     - Sign-off's electrical, LVS and equivalence checks on the final layout, and the spare pool
+       check's open input rule.
+   * - SP-3
+     - A later metal-only change must keep the base layers. A step that moved, resized or removed
+       a spare would change them.
+     - medium
+     - Spare gates, buffers, diodes and ties are FIRM and dont_touch, which placement repair, the
+       timing ECO, antenna repair and fill respect, and their names begin with ``spare_m`` so that
+       a ``[frozen]`` exception can name them.
+     - The spare pool check finds every module full and every spare unused on the final layout.

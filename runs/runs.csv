@@ -90,3 +90,5 @@ r32r,2026-12-27,4034032,sign-off,0.151,,0.009,0,0,1116154,70,"signoff run --rele
 r36,2026-12-27,3bce1a4,sign-off,0.168,,0.009,0,0,1116201,70,"release 1.2: make signoff NUM_CORES=8 THREADS=8 in a fresh clone with build/ empty, 3 h 15 min (flow 73 min with the same routed database as r29, timing ECO 82 min, release run 25 min with the own checks beside it, proof, spacing, breakdown and spread 12 min): signoff run --release SIGNOFF PASS, 31 passed; own checks 6 of 6; proof against release 1.1's RTL passed 6 of 6 but its step reported status 141 (SIGPIPE, fixed in fc0dc85, proof rerun alone PASS); shift spacing FAIL 0.084 ns at slow (0.049 fast); register spread FAIL 1.414 ns; clock power 30.57 mW, power 92.30 mW, core_clk 3.278/1.410 ns"
 r37,2026-12-27,3bce1a4+,eco,0.152,,0.040,0,0,,,"trial, not on main (runs/r37_trial.patch): timing ECO of r29's routed database at 6 threads with each shift measurement legalized first, the scan clock unit held in place and the estimate at sign-off's capacitance factor; shift means on the final extraction 4.456 4.510 4.411 4.424 ns at slow (0.100 ns apart), 1.871 1.889 1.911 1.913 ns at fast (0.042), within 0.012 ns of the balance's estimate for groups 0, 2 and 3 and 0.038 ns for group 1; not signed off; a later round with the shift trim stopped on DPL-0033"
 r36-area,2026-12-28,5dc92e3,breakdown,,,,,,1116201,54.7,"make area-breakdown (scripts/area_breakdown.tcl) on r36's 14 stage databases, 61 s at 4 threads: at placement logic 40.4%, scan flops 47.2%, tie cells 4.2% (5,844 cells, one load each), placement repair buffers 8.2%; final adds clock tree 4.7%, hold 3.4%, timing ECO 1.0%, diodes 0.4%; classes sum to sign-off's cell area exactly; run record r17"
+r38-p1,2026-12-28,c2079dc-,place,,,,,,995960,54.1,"trial placement of release 1.3 in the working tree (the flow's stages from 3_3_place_gp on r36's floorplan, 8 threads): tie cells shared (5,840 to 989), 73 spare modules (25,599 um2, 80 scan flops, chains 471 to 472), SRAM output registers at their pins, no transition limit; floorplan, constraints and scan chain checks pass; spare supply pins open (global_connect skips dont_touch cells), fixed before r38-p2"
+r38-p2,2026-12-28,c2079dc-,place,,,,,,1004105,54.6,"trial placement as r38-p1 with the spare supplies connected and placement repair held to 1.0 ns of transition: 256 cells resized and 353 more buffers than r38-p1, +8,145 um2; placed-design checks and the spare pool check pass (farthest logic cell 189.9 um from a full module, 65 two-input gates and 4 group-3 flops within 300 um of the counters); the limit was set to 1.2 ns for the release run"
