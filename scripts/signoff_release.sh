@@ -37,6 +37,7 @@ outcome equiv_1v1       '^SIGNOFF (PASS|PARTIAL)( |:|$)'   -                    
 outcome shift_spacing   '^SHIFT_SPACING PASS '             own:shift_spacing       '^SHIFT_SPACING FAIL group means more than '
 outcome clock_breakdown '^clock_breakdown: PASS '          -                       -
 outcome clock_spread    '^CLOCK_SPREAD PASS '              own:clock_spread        '^CLOCK_SPREAD FAIL registers spread over '
+outcome clock_reach     '^CLOCK REACH: '                   -                       -
 
 # The steps' commands
 
@@ -78,6 +79,11 @@ run_clock_spread() {
   python3 scripts/check_clock_spread.py build/clock_breakdown
 }
 
+# Report the clock nets that reach far or cross the macro columns, beside the spread
+run_clock_reach() {
+  make --no-print-directory clock-reach
+}
+
 # Stand-in commands of tests/signoff_outcome, read before anything is removed
 if [ -n "${SIGNOFF_STEPS:-}" ]; then
   echo "STAND-IN STEPS from $SIGNOFF_STEPS: this is no sign-off"
@@ -113,6 +119,7 @@ step equiv_1v1 run_equiv_1v1
 step shift_spacing run_shift_spacing
 step clock_breakdown run_clock_breakdown
 step clock_spread run_clock_spread
+step clock_reach run_clock_reach
 
 # The machine and its load as the release part ends
 scripts/machine.sh "signoff_release end" || machine_failed+=(end)
