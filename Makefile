@@ -94,6 +94,15 @@ clock-breakdown:
 	@test -n "$(BREAKDOWN_SIGNOFF)" || { echo "Set BREAKDOWN_SIGNOFF to a sign-off output folder"; exit 1; }
 	python3 scripts/clock_breakdown.py --signoff $(abspath $(BREAKDOWN_SIGNOFF)) --checkout $(CURDIR) --out $(abspath $(BREAKDOWN_OUT)) --threads 4
 
+# Kit antenna deck made stricter as in signoff help closing (a driver joined only by a higher metal
+# does not count), run on a final GDS. Markers are reported, not failed.
+ANTENNA_GDS ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.gds
+ANTENNA_OUT ?= build/antenna_strict
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_OUT) $(ANTENNA_THREADS)
+
 # Clock nets' reach from their drivers and their crossings of the macro columns, on a final layout
 CLOCK_REACH_ODB ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.odb
 CLOCK_REACH_OUT ?= build/clock_reach
@@ -102,6 +111,12 @@ clock-reach:
 	mkdir -p $(CLOCK_REACH_OUT)
 	set -o pipefail; CHECK_ODB=$(abspath $(CLOCK_REACH_ODB)) REACH_OUT=$(abspath $(CLOCK_REACH_OUT))/clock_reach.csv \
 	  openroad -exit -no_init -threads 2 scripts/clock_reach.tcl | tee $(CLOCK_REACH_OUT)/clock_reach.txt
+
+# SRAM output registers' distance from their read pins
+SRAM_REGISTERS_ODB ?= build/flow/results/ihp-sg13g2/chimaera_ecc/eco/6_final.odb
+.PHONY: sram-registers
+sram-registers:
+	CHECK_ODB=$(SRAM_REGISTERS_ODB) openroad -no_init -exit -threads 2 scripts/sram_register_reach.tcl
 
 # Standard-cell area by class at placement and on the final layout, from the flow's stage databases
 # (base and eco variants). AREA_SIGNOFF_JSON may name sign-off's report.json of the same layout,

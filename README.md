@@ -283,9 +283,11 @@ The test command, which CI runs, is:
 
 It runs the model's self-test, checks that the generated base matrix package and vectors match their
 generator, runs `signoff` on the lock, design, bench, mutants and coverage, runs the unit benches
-(`make units`), runs the flow through placement with the project's checks of the placed design
-(constraints in every mode, placement, supply connections, floorplan targets and scan chains), and
-runs `signoff --early` on the placed database. It ends with a line `N passed, N failed`.
+(`make units`), checks that make signoff's outcome logic gives PASS, OPEN and FAIL on stand-in steps, runs the flow
+through placement with the project's checks of the placed design (constraints in every mode,
+placement, supply connections, floorplan targets and scan chains), runs the spare pool check and its
+test on the placed database, and runs `signoff --early` on it. It ends with a line `N passed, N
+failed`.
 
 | target | what it does |
 |---|---|
@@ -305,11 +307,17 @@ runs `signoff --early` on the placed database. It ends with a line `N passed, N 
 | `make signoff-record` | `signoff run --record` on the final layout, which writes `runs/signoff.csv`; the release run of `make signoff` compares its figures with that committed file |
 | `make clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc` | clock power by part and insertion delay by stage from a sign-off folder (`scripts/clock_breakdown.py`) |
 | `make clock-picture` | picture of the final layout's clock nets by part of the tree, `build/clock_tree.png` (`scripts/clock_picture.py`) |
+| `make clock-reach` | clock nets with loads over 500 um from their driver and nets across the macro columns (`scripts/clock_reach.tcl`) |
+| `make area-breakdown` | standard-cell area by class at placement and on the final layout, from the stage databases (`scripts/area_breakdown.tcl`) |
+| `make antenna-strict` | the stricter copy of the kit's antenna deck on the final GDS (`scripts/antenna_strict.sh`) |
 
-`make signoff` prints each step's verdict and ends with `make signoff: PASS` only when every step
-passed. While the two own targets of `signoff/pending` are missed, the shift spacing and register
-spread steps fail and it ends with `make signoff: FAIL`; the release is judged by the release run's
-SIGNOFF line and the own checks' line above it (see Status).
+`make signoff` prints each step's verdict and ends with one of sign-off's three outcomes. It is
+`make signoff: PASS` when every step passed, and `make signoff: OPEN` when every failing step is an
+own check whose target has a row in `signoff/pending`, with each such row and its reason printed
+above. Both exit 0, as SIGNOFF OPEN does, so read the last line to tell them apart. Anything else is
+`make signoff: FAIL` (exit 1), a step that did not run, crashed or printed no verdict included. Only
+PASS signs a release off. The machine (cores, CPU model, memory) and its load are printed at each
+start (`scripts/machine.sh`).
 
 The flow runs with 8 threads (`NUM_CORES`), and its results repeat exactly only at the same count.
 Every pin is fixed where release 1.1 has it, from `constraints/chimaera_ecc_pins.def`, which
@@ -331,7 +339,8 @@ does not measure, and each has been seen to fail on a bad input:
 | static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps, with the tap currents checked against the power | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
 | hold-buffer area | `scripts/check_hold_buffers.tcl` | under 10% of cell area |
 | TopMetal2 spacing of wide lines (TM2.bR) | `scripts/check_tm2_spacing.py` | 5 um over runs of 50 um |
-| floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points |
+| spare pool: every spare input tied, every spare flop on an ungated leaf of its scan group and in one of its chains, the same number in every chain; in release 1.3 (`SPARE_JUDGE=1`) also unused spares of at least 1.0% of cell area, every logic cell within 200 um of a full module, and at least 32 two-input gates and 4 group-3 flops within 300 um of the counters | `scripts/check_spares.tcl` | structure, and those figures |
+| floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points, and at most 54.7% at placement |
 
 `make signoff` also runs `scripts/check_shift_spacing.py` on sign-off's report. It fails if the four
 shift groups' mean clock arrivals lie more than 50 ps apart at the slow or the fast corner. It runs
