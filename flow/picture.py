@@ -26,6 +26,7 @@ def load_def(path):
     options.lefdef_config.lef_files = LEFS
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.instance_property_name = 1
     layout = db.Layout()
     layout.read(path, options)
     return layout
@@ -77,12 +78,24 @@ def layout_picture(def_path, png):
     keepouts = layout.layer(3, 0)
     pins = layout.layer(4, 0)
     outline = layout.layer(5, 0)
+    spares = layout.layer(6, 0)
+    modules = {}
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("RM_IHPSG13"):
             picture.shapes(macros).insert(instance.dbbox())
         elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
             picture.shapes(cells).insert(instance.dbbox())
+            instance_name = str(instance.property(1) or "")
+            if instance_name.startswith("spare_m") and "sdfrbpq" not in instance_name:
+                module = instance_name.split("_")[1]
+                modules[module] = modules.get(module, db.DBox()) + instance.dbbox()
+
+    # Mark each spare module by a box 12 um wider than its cells
+    for box in modules.values():
+        picture.shapes(spares).insert(box.enlarged(12, 12))
+    if modules:
+        print(f"Marked {len(modules)} spare modules")
     for info in source.layer_infos():
         name = info.name or ""
         if name == "PLACEMENT_BLK":
@@ -103,6 +116,7 @@ def layout_picture(def_path, png):
     show(view, index, db.LayerInfo(2, 0), "#9a9a9a")
     show(view, index, db.LayerInfo(1, 0), "#1f4e79")
     show(view, index, db.LayerInfo(4, 0), "#d62728")
+    show(view, index, db.LayerInfo(6, 0), "#ff9900")
     show(view, index, db.LayerInfo(5, 0), "#000000", fill=False)
     save(view, layout, png)
 
