@@ -229,6 +229,9 @@ proc row_name {set name} {
 # Class of one cell: {class row}, or {} when no rule takes it
 proc classify {name master origin on_clock} {
   set type [lindex [dict get $::master_kind $master] 1]
+  if {[regexp {^spare_m\d+_} $name]} {
+    return [list spare [expr {[string match sg13g2_tie* $master] ? "ties" : $master}]]
+  }
   if {$type eq "CORE_ANTENNACELL"} {
     return [list antenna "$origin, repair_antennas"]
   }
@@ -277,12 +280,13 @@ proc classify {name master origin on_clock} {
   return {}
 }
 
-set class_order {logic flop_scan flop_other tie place clock cts_repair hold eco antenna}
+set class_order {logic flop_scan flop_other tie spare place clock cts_repair hold eco antenna}
 set class_names {
   logic "Logic by unit"
   flop_scan "Flip-flops, scan (sg13g2_sdf*)"
   flop_other "Flip-flops, other (sg13g2_df*)"
   tie "Tie cells"
+  spare "Spare cells"
   place "Placement repair buffers"
   clock "Clock tree (clock tree stage and its hooks)"
   cts_repair "Repair buffers after the tree (flow/post_cts.tcl)"

@@ -19,16 +19,18 @@ die, macros and pins and a new clock tree. `signoff run --release` gave SIGNOFF 
 passed (lock, goals and record included), and the six own checks passed. Setup is +0.168 ns
 (func and capture, slow), hold +0.009 ns at the thinnest (shift, fast), clock network power
 30.57 mW against release 1.1's 64.8 mW, power 92.30 mW against 127.0 mW, and `core_clk` reaches the
-registers 3.278 ns after the clock pin at slow against 5.009 ns (1.410 ns at fast).
+registers 3.278 ns after the clock pin at slow against 5.009 ns (1.410 ns at fast). Its run ended
+`make signoff: FAIL` for its two missed own targets and a proof step that reported status 141 on a
+proof that passed (fixed in fc0dc85); the same run would now end OPEN.
 
-The run's own last line was `make signoff: FAIL`, for three steps after the release run:
-- The proof against release 1.1's RTL passed (6 of 6 items in its log), but its step reported
-  status 141: a `grep -q` on a pipe made the `tee` before it die of SIGPIPE. Commit fc0dc85 fixes
-  the step, and the proof then ran again alone on r36's final netlist and passed.
-- Two of the release's own targets are missed and stand as rows in `signoff/pending`: the shift
-  groups' means lie 0.084 ns apart at slow (0.049 ns at fast) against 50 ps, and the `core_clk`
-  registers spread over 1.414 ns at slow against 1.0 ns. Four attempts at the first and four at the
-  second missed; what limits each is under "Open items" below.
+Main builds release 1.3, release 1.2's function with 72 modules of spare cells for later
+metal-only changes, whose area is recovered by sharing tie cells (document "Physical design",
+section "Spare cells"). Release 1.3 is not signed off. Its placement (run r38) holds the pool at
+54.4% utilization against release 1.2's 54.7%, and the spare pool check passes on it, but its
+clock tree stage ended at -0.577 ns of setup on the global route against release 1.2's -0.020 ns,
+and run r38, a clean `make signoff` of commit c2079dc, had not finished when this was written
+(record "Release 1.3: spare cells and recovered area, trial placements r38-p1 to r38-p3 and run
+r38").
 
 Releases 1.0 and 1.1 were made together by one `make signoff` at commit db66d0f in run r25 (6 h 2
 min at 8 threads), and stay signed off there.
@@ -44,13 +46,14 @@ tree of release 1.2, trials and first attempts".
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
 | 1.2 | 3bce1a4 | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r36 | `--release` SIGNOFF PASS (31 passed, lock, goals and record included); own checks 6 of 6; proof against release 1.1's RTL passed (its step's status fixed in fc0dc85); own targets missed: shift spacing 0.084 ns at slow, register spread 1.414 ns |
+| 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement | r38 (not finished) | not signed off |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
 no tag. To rebuild release 1.2, clone the repository, run `git checkout 3bce1a4`, and run `make
 signoff NUM_CORES=8 THREADS=8` with `build/` empty; at that commit the proof's step reports status
-141 although the proof passes (see Status), and the own targets' two checks fail as listed. Later
-commits build the same layout as long as the flow's scripts are unchanged, which `git log --
-flow/ rtl/ constraints/` shows. Releases 1.0 and 1.1 come from the same commit and the same run. To
+141 although the proof passes (see Status), and the own targets' two checks fail as listed. Main
+no longer builds release 1.2's layout: from commit c2079dc on, the flow adds the spare cells and
+shares the tie cells, so release 1.2 comes only from its own commit. Releases 1.0 and 1.1 come from the same commit and the same run. To
 rebuild them, clone the repository, run `git checkout db66d0f`, and run `make signoff NUM_CORES=8
 THREADS=8` with `build/` empty. That target rebuilds release 1.0 from RTL to GDS, makes release 1.1 from it by the
 functional ECO of that commit's patches in `eco/`, and signs off both. The results repeat exactly
@@ -171,19 +174,27 @@ These points are open, not covered by sign-off, or thin:
   placement estimate) missed it. The row `own:clock_spread` stands in `signoff/pending`, and `make
   signoff` fails on this check.
 - At commit 3bce1a4, release 1.2's, `make signoff`'s proof step reports status 141 on a proof that
-  passes (see Status); fixed from commit fc0dc85 on. So at release 1.2's commit, and at every commit
-  until the two targets above are met, `make signoff` ends with `make signoff: FAIL` although the
-  release sign-off passes; its per-step lines say which step failed.
-- Hold in release 1.2 is thin in shift mode: +0.009 ns at fast (r36 and r32), on
-  `u_reg_if.request_toggle` into `u_reg_file.u_request_sync.meta` in r32, a path between the
-  register port's shift branch and group 3. The register port's branch is balanced with group 3 on
-  the ECO's estimate (+0.014 ns at slow, +0.077 ns at fast in r32), and the scan hold delays mend
-  only scan inputs.
-- The timing ECO moves the SRAM output registers that shift mode puts near its 7.0 ns bound beside
-  their pins (six in r30 to r32, among them `u_hd_pair1.b_dout_q[0][10]`, 595 um from its pin through
-  seven buffers at -1.984 ns). The flow's placement puts about 450 of the 900 SRAM output registers
-  more than 100 um from their pin, against the architecture's plan of a register beside each pin,
-  and only those near the bound are moved.
+  passes (see Status); fixed from commit fc0dc85 on. From commit b1969d9 on, a run whose only
+  failing steps are the two targets above ends `make signoff: OPEN`.
+- Hold in release 1.2 is thin in shift mode: +0.009 ns at fast (r36), on `u_reg_file.ack_toggle`
+  into `u_reg_if.u_ack_sync.meta`. The run record "Review of release 1.2, shift-mode hold at the
+  register port and the stricter antenna deck on run r36" gives the cause (sign-off's derate on the
+  1.4 to 1.5 ns of clock path that each flop has to itself) and the margin of the branch balance
+  (+0.009 ns at fast before this path fails, 0.016 ns before the reverse one does). The timing
+  ECO's shift hold delays may now mend a synchronizer's first-stage D pin as well as scan inputs,
+  which no layout has tried yet.
+- Release 1.2's placement put 438 of the 893 SRAM output registers more than 100 um from their pin
+  (r36's final layout, `make sram-registers`), against the architecture's plan of a register beside
+  each pin. From c2079dc on, `flow/sram_registers.tcl` places all 896 beside their pins (none beyond
+  100 um in r38's placement). Whether this costs the setup that r38's clock tree stage lost is being
+  tried (record of r38).
+- Release 1.3's clock tree stage (r38) ended at -0.577 ns of setup on the global route (release
+  1.2: -0.020 ns), its hold repair took 68 minutes and put 150 delay cells on the 64 `ch_data`
+  input paths (93 in r36), and the scan groups' means rose by 0.1 to 0.3 ns. The cause is not
+  settled.
+- The record check of a release run compares with `runs/signoff.csv` within 2%. It holds release
+  1.2's figures, and release 1.3's layout moves at least its wire length, so release 1.3 needs `make
+  signoff-record` on its layout and then a clean `make signoff` that repeats that layout.
 - `make clock-breakdown` and the spread check ran in r30, r32 and r36 (parts add up to sign-off's
   clock power within 0.1 mW: 30.573 mW in r36).
 - The shift groups of releases 1.0 and 1.1 are clocked unevenly. In r25's sign-off figures their
@@ -234,8 +245,9 @@ These points are open, not covered by sign-off, or thin:
   markers on 12 gate shapes at six places, 168.9, in 17 minutes). On release 1.1's GDS of r24 it gave
   the same 52 markers on the same 12 gate shapes, largest ratio 168.9 (23 minutes at 4 threads), so the
   functional ECO added none. On release 1.2's GDS of r36 it gave 64 markers on 14 gate shapes,
-  largest per-layer ratio 194.5 (23 minutes at 4 threads). Every ratio is under 200, but the markers
-  are not traced further.
+  largest per-layer ratio 194.5 (23 minutes at 4 threads). The deck marks on the cumulative ratio,
+  which reaches 232.8 there (`make antenna-strict`, which now runs the deck and reports both); the
+  seven marked gates are traced to their nets in the run record of the review of release 1.2.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from a checkout beside the specification's folder, so in the
@@ -303,7 +315,7 @@ failed`.
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
 | `make release-1v1-synth` | release 1.1's RTL synthesized as at its release: commit db66d0f's tree with its patches, by that commit's own `clear-synth` (needs the repository's history) |
-| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --release` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report, `make clock-breakdown` and the register spread check on the breakdown (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --release` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report, `make clock-breakdown`, the register spread check on the breakdown and `make clock-reach` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
 | `make signoff-record` | `signoff run --record` on the final layout, which writes `runs/signoff.csv`; the release run of `make signoff` compares its figures with that committed file |
 | `make clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc` | clock power by part and insertion delay by stage from a sign-off folder (`scripts/clock_breakdown.py`) |
 | `make clock-picture` | picture of the final layout's clock nets by part of the tree, `build/clock_tree.png` (`scripts/clock_picture.py`) |
