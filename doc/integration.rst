@@ -584,6 +584,41 @@ shift mode, from 0.14 ns after to 0.12 ns before the group's mean of 4.021 ns. C
 leaves that branch once, at its flops 203 to 258 counted from ``scan_in[12]``.
 
 
+Spare cells
+-----------
+
+From release 1.3 on, the block carries 72 modules of spare cells for a later change in the metal
+layers alone. Release 1.3 is not yet signed off, and the figures here are those of its placement
+in run r38. Every place a logic cell can take lies within 200 um (``|dx| + |dy|``) of a module, so
+the modules stand across the central region, in the channels between the macro pairs and in the
+strips along the west, east and north edges. ``flow/spare_modules.txt`` lists their centres, and
+every spare instance's name begins with ``spare_m`` and the module's number.
+
+.. list-table:: Contents of a module
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - One gate of each function: ``a21o``, ``a21oi``, ``a221oi``, ``and2``, ``and3``, ``and4``,
+       ``inv``, ``nand2``, ``nand2b``, ``nand3``, ``nand3b``, ``nand4``, ``nor2``, ``nor2b``,
+       ``nor3``, ``nor4``, ``o21ai``, ``xnor2`` (size 1)
+     - 18
+   * - ``sg13g2_buf_8``
+     - 1
+   * - ``sg13g2_antennanp``
+     - 1
+   * - Scan flops ``sg13g2_sdfrbpq_1``
+     - 1 or 2
+   * - Tie cells (8 loads at most)
+     - 8
+
+Module 0 stands at (33.1, 1386.5) um beside the CODEWORDS and FAILURES counters and adds 36
+``nand2``, 18 ``nor2``, 2 ``and2`` and four scan flops. The pool holds 2,167 cells of 25,327 um2,
+ties included. Gate inputs are tied low and outputs are open. The 80 spare flops have D tied low
+and RESET_B tied high, are clocked from their scan group's ungated tree and are stitched into the
+chains, five in each, so each chain is five flops longer than in release 1.2 (471 or 472 flops).
+A later change must keep every spare's position, and it must leave no spare input open.
+
 Memory test
 -----------
 

@@ -1564,6 +1564,18 @@ Utilization at placement is then expected at about 54.3% and the cell area at si
 3 points, and the goal on ``cell_area_um2`` in ``signoff/chimaera_ecc.toml`` is release 1.2's
 1,116,201 um2.
 
+Progress against the plan
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run r38 placed the pool at 54.38% (1,000,531 um2, record "Release 1.3: spare cells and recovered
+area, trial placements r38-p1 to r38-p3 and run r38"). The ties went from 5,844 cells to 993,
+35,207 um2 less, the pool took 25,327 um2, and the transition limit's buffers took 4,213 um2. The
+spare pool check passed on the placed database, with the farthest logic cell 190.7 um from a full
+module. The clock tree stage then ended at -0.577 ns of setup on the global route, against
+-0.020 ns in release 1.2, with the hold repair putting half as many delay cells again on the
+``ch_data`` input paths and the scan groups' means 0.1 to 0.3 ns later. Which change costs that is
+not settled, so the sign-off figures of this plan are not yet measured.
+
 Run time
 ~~~~~~~~
 
