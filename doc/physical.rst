@@ -1454,9 +1454,11 @@ counters stand at the west edge (their flops' centre was at (65.2, 1386.5) um on
 first placement), so module 0 stands beside them in the strip west of the egress SRAM's halo, with
 36 ``nand2``, 18 ``nor2``, 2 ``and2`` and four scan flops of the counters' scan group (group 3)
 beyond a full module's cells. The full modules within 300 um add the rest. The longest net of such a change runs from
-the farthest counter bit to module 0. On release 1.3's first placement the counters' flops spanned
-(9.6, 1209.6) to (205.0, 1512.0) um, so that net is at most about 250 um, against the 640 to 770 um
-of release 1.1's change, whose gates stood where its cones' inputs were.
+the farthest counter bit to module 0. On release 1.3's placement (run r38) that is
+``u_reg_file.failures[30]``, 303.5 um (``|dx| + |dy|``) from module 0's gates, which the placement
+estimate (0.173 fF/um) puts at about 53 fF of wire and one gate input on the flop's output. Release
+1.1's change, whose gates stood where its cones' inputs were, had nets of 640 to 770 um and up to
+0.466 pF extracted.
 
 .. list-table:: The pool
    :header-rows: 1
