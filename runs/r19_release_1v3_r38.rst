@@ -4,7 +4,7 @@ Release 1.3: spare cells and recovered area, trial placements r38-p1 to r38-p3 a
 Release 1.3 is release 1.2's function and clock tree laid out anew with a pool of spare cells
 (document "Physical design", section "Spare cells"). This record covers the trial placements that
 chose its settings and run r38, a ``make signoff`` of commit c2079dc from a clean checkout, which
-had not finished when this record was written. Release 1.3 is therefore not signed off, and the
+was stopped in its route stage after 2 h 48 min. Release 1.3 is therefore not signed off, and the
 last signed-off release stays 1.2 (run r36, commit 3bce1a4).
 
 What ran
@@ -130,6 +130,9 @@ are the input ports ``ch_data`` into ``u_ingress.in_data`` (-0.708 ns at ``in_da
 repair put three ``sg13g2_dlygate4sd3_1`` (2.18 ns) on that path, and 150 delay cells on the 64
 ``ch_data`` input paths, against one on that path and 93 on all of them in r36. The route stage's
 global route grew from 7.64 m to 8.33 m, and its first antenna round added 527 diodes against 358.
+After that round the step printed nothing for 52 minutes, where r36's whole global route step
+took 7 minutes with five rounds, and r38 was stopped at 06:22. Its log was removed with the stopped
+step, so which part of the antenna loop did not converge is not known.
 
 Three changes of r38 can lengthen wires and clock paths: the SRAM output registers held at their
 pins (their output nets went from 133 to 219 mm of half-perimeter at placement, while the SRAM

@@ -93,4 +93,4 @@ r36-area,2026-12-28,5dc92e3,breakdown,,,,,,1116201,54.7,"make area-breakdown (sc
 r38-p1,2026-12-28,c2079dc-,place,,,,,,995960,54.1,"trial placement of release 1.3 in the working tree (the flow's stages from 3_3_place_gp on r36's floorplan, 8 threads): tie cells shared (5,840 to 989), 73 spare modules (25,599 um2, 80 scan flops, chains 471 to 472), SRAM output registers at their pins, no transition limit; floorplan, constraints and scan chain checks pass; spare supply pins open (global_connect skips dont_touch cells), fixed before r38-p2"
 r38-p2,2026-12-28,c2079dc-,place,,,,,,1004105,54.6,"trial placement as r38-p1 with the spare supplies connected and placement repair held to 1.0 ns of transition: 256 cells resized and 353 more buffers than r38-p1, +8,145 um2; placed-design checks and the spare pool check pass (farthest logic cell 189.9 um from a full module, 65 two-input gates and 4 group-3 flops within 300 um of the counters); the limit was set to 1.2 ns for the release run"
 r38-p3,2026-12-28,c2079dc,place,,,,,,1000531,54.4,"trial placement of the committed flow (6 threads): 72 spare modules, 2,167 spare cells of 25,327 um2, ties 5,844 to 993, placement repair to 1.2 ns (+4,213 um2 of placement buffers against r36); the same placement as r38's"
-r38,2026-12-28,c2079dc,cts,-0.577,-1.518,-0.276,0,,1000531,54.4,"release 1.3: make signoff NUM_CORES=8 THREADS=8 in a fresh clone, started 03:34; placement as r38-p3, spare pool check PASS on it; clock tree stage 68 min (r36 28): setup on the global route -6.683 ns before repair (r36 -2.942), -0.577 ns after (r36 -0.020), hold -0.276 ns, scan group means 3.508 3.684 3.496 3.481 ns; 150 delay cells on the ch_data input paths (r36 93); route stage global route 8.33 m (r36 7.64 m); not finished when recorded"
+r38,2026-12-28,c2079dc,cts,-0.577,-1.518,-0.276,0,,1000531,54.4,"release 1.3: make signoff NUM_CORES=8 THREADS=8 in a fresh clone, started 03:34; placement as r38-p3, spare pool check PASS on it; clock tree stage 68 min (r36 28): setup on the global route -6.683 ns before repair (r36 -2.942), -0.577 ns after (r36 -0.020), hold -0.276 ns, scan group means 3.508 3.684 3.496 3.481 ns; 150 delay cells on the ch_data input paths (r36 93); route stage global route 8.33 m (r36 7.64 m); its global route step printed nothing for 52 min after the first antenna round (527 diodes, r36 358) and the run was stopped at 06:22 after 2 h 48 min; no sign-off"

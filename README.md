@@ -28,9 +28,9 @@ metal-only changes, whose area is recovered by sharing tie cells (document "Phys
 section "Spare cells"). Release 1.3 is not signed off. Its placement (run r38) holds the pool at
 54.4% utilization against release 1.2's 54.7%, and the spare pool check passes on it, but its
 clock tree stage ended at -0.577 ns of setup on the global route against release 1.2's -0.020 ns,
-and run r38, a clean `make signoff` of commit c2079dc, had not finished when this was written
-(record "Release 1.3: spare cells and recovered area, trial placements r38-p1 to r38-p3 and run
-r38").
+and the route stage's global route did not finish its antenna rounds in 52 minutes, so run r38, a
+clean `make signoff` of commit c2079dc, was stopped there after 2 h 48 min (record "Release 1.3:
+spare cells and recovered area, trial placements r38-p1 to r38-p3 and run r38").
 
 Releases 1.0 and 1.1 were made together by one `make signoff` at commit db66d0f in run r25 (6 h 2
 min at 8 threads), and stay signed off there.
@@ -46,7 +46,7 @@ tree of release 1.2, trials and first attempts".
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
 | 1.2 | 3bce1a4 | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r36 | `--release` SIGNOFF PASS (31 passed, lock, goals and record included); own checks 6 of 6; proof against release 1.1's RTL passed (its step's status fixed in fc0dc85); own targets missed: shift spacing 0.084 ns at slow, register spread 1.414 ns |
-| 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement | r38 (not finished) | not signed off |
+| 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement | r38 (stopped in the route stage) | not signed off |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
 no tag. To rebuild release 1.2, clone the repository, run `git checkout 3bce1a4`, and run `make
