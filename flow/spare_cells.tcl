@@ -50,15 +50,82 @@ proc spare_rows {rows x y} {
 
 set module_file [file join [file dirname [info script]] spare_modules.txt]
 set modules [open $module_file]
+set module_lines {}
+while {[gets $modules line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lappend module_lines $line
+}
+close $modules
+
+# Give each flop of a full module the scan group with most registers within 150 um, within each
+# group's total from the module file. A spare flop far from its group's registers draws the
+# group's tree out to it: in run r38, with the groups dealt in turn, 26 of the 80 stood over 100 um
+# from any register of their group, and the groups' trees came out 0.25 to 0.3 ns deeper.
+source [file join [file dirname [info script]] scan_groups.tcl]
+set reach [expr {round(150.0 * $dbu)}]
+set flop_places [dict create 0 {} 1 {} 2 {} 3 {}]
+dict for {group flops} [scan_flops_by_group $block] {
+  dict set flop_places $group [lmap inst $flops {$inst getLocation}]
+}
+set nearby [dict create]
+set quota [dict create 0 0 1 0 2 0 3 0]
+foreach line $module_lines {
+  lassign $line number x_um y_um kind
+  foreach group [lrange $line 4 end] {
+    dict incr quota $group
+  }
+  if {$kind ne "full"} {
+    foreach group [lrange $line 4 end] {
+      dict incr quota $group -1
+    }
+    continue
+  }
+  set x [expr {round($x_um * $dbu)}]
+  set y [expr {round($y_um * $dbu)}]
+  set counts [dict create 0 0 1 0 2 0 3 0]
+  dict for {group places} $flop_places {
+    foreach place $places {
+      lassign $place flop_x flop_y
+      if {abs($flop_x - $x) + abs($flop_y - $y) <= $reach} {
+        dict incr counts $group
+      }
+    }
+  }
+  dict set nearby $number $counts
+}
+set assigned [dict create]
+set order [lsort -integer -index 1 [lmap line $module_lines {
+  if {[lindex $line 3] ne "full"} continue
+  set counts [dict get $nearby [lindex $line 0]]
+  list [lindex $line 0] [llength [lmap group {0 1 2 3} {expr {[dict get $counts $group] > 0 ? $group : [continue]}}]] [llength [lrange $line 4 end]]
+}]]
+foreach entry $order {
+  lassign $entry number choices slots
+  set counts [dict get $nearby $number]
+  set groups {}
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set best -1
+    foreach group {0 1 2 3} {
+      if {[dict get $quota $group] <= 0} continue
+      if {$best < 0 || [dict get $counts $group] > [dict get $counts $best]} {
+        set best $group
+      }
+    }
+    lappend groups $best
+    dict incr quota $best -1
+    dict set counts $best [expr {[dict get $counts $best] / 2}]
+  }
+  dict set assigned $number $groups
+}
+utl::info FLW 1011 "Spare flops given to the scan groups with most registers within 150 um of their module."
 set module_count 0
 set cell_count 0
 set kept {}
 set occupied [dict create]
 set spare_area 0
-while {[gets $modules line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+foreach line $module_lines {
   lassign $line number x_um y_um kind
-  set groups [lrange $line 4 end]
+  set groups [expr {$kind eq "full" ? [dict get $assigned $number] : [lrange $line 4 end]}]
   set prefix [format spare_m%02d $number]
   set masters [lmap gate $spare_gates {string cat sg13g2_ $gate}]
   if {$kind eq "counters"} {
@@ -154,7 +221,6 @@ while {[gets $modules line] >= 0} {
   }
   incr module_count
 }
-close $modules
 
 # Connect the supplies before dont_touch, which global_connect skips. A global_connect here, with
 # the timer loaded, took the placement step from 3 to 20 minutes.

@@ -1,5 +1,5 @@
 Release 1.3: spare cells and recovered area, trial placements r38-p1 to r38-p3 and run r38
-=========================================================================================
+==========================================================================================
 
 Release 1.3 is release 1.2's function and clock tree laid out anew with a pool of spare cells
 (document "Physical design", section "Spare cells"). This record covers the trial placements that
@@ -137,10 +137,51 @@ step, so which part of the antenna loop did not converge is not known.
 Three changes of r38 can lengthen wires and clock paths: the SRAM output registers held at their
 pins (their output nets went from 133 to 219 mm of half-perimeter at placement, while the SRAM
 output nets went from 107 to 29 mm), the shared tie cells (tie nets from 129 to 190 mm), and the
-spare modules. The registers at the pin edges, 22 um outside the halos and up to 700 um from the
-centre, also hang on the tree far from its root. Which of them costs the setup and the insertion
-delay was not settled in this run. A trial without the register move at placement (r38-t1)
-tests the first.
+spare modules.
+
+Trial r38-t1 placed the committed flow without the register move (``flow/sram_registers.tcl``
+left out, in a copy of the tree at 6 threads) and ran its clock tree stage until the hold repair,
+which was stopped. It placed at 54.08% (995,091 um2, 5,440 um2 less than r38) with 455 of the 896
+registers beyond 100 um, and its scan nets took 1,012 mm of half-perimeter against r38's 1,113 mm.
+Its trees came out deeper still, so the register move is not what deepens them:
+
+.. list-table:: The trees as built, at slow (flow's estimate)
+   :header-rows: 1
+
+   * - Figure
+     - r36
+     - r38
+     - r38-t1
+   * - Scan group means as built
+     - 2.978 3.073 3.033 2.980 ns
+     - 3.228 3.382 3.214 3.380 ns
+     - 3.322 3.494 3.385 3.446 ns
+   * - Registers' mean, macros' mean, root chain
+     - 3.111, 2.123 ns, 6 stages
+     - 3.395, 2.369 ns, 8 stages
+     - 3.569, 2.611 ns, 10 stages
+   * - Setup, hold before the repair on the global route
+     - -2.942, -0.857 ns
+     - -6.683, -0.671 ns
+     - -7.372, -2.737 ns
+
+The spare flops are. ``scripts/spare_modules.py`` dealt the groups to the modules in turn along
+the die, and on r38's placement 26 of the 80 spare flops stood more than 100 um from any register
+of their own group, up to 477 um (``spare_m43_sdfrbpq_1_0`` of group 2 at (612, 1004) um). The
+tree builder balances each group's tree to its farthest sink, so each such flop draws its group's
+tree out. The deeper trees also took two more stages of the macros' root chain, which moves hold
+at every SRAM input, and the hold repair took 68 minutes.
+
+The flow now gives each full module's flops the groups with most registers within 150 um of the
+module, within each group's total of 20 (``flow/spare_cells.tcl``). On release 1.2's rough
+placement before the second global placement, one of the 80 then stands over 100 um from its
+group. A placement and clock tree trial of this (r38-t2) was started at 06:43.
+
+The register move crowds the channels between the macro pairs, where the 128 output registers of
+each pair now stand: ``runs/congestion_r38.png`` is the global route of r38's placement
+(``flow/global_route.tcl``, no overflow, setup -0.718 ns before and +0.007 ns after repair with
+ideal clocks), and its cells at full capacity lie in the channels and the central region. This may
+be why the route stage's antenna rounds did not finish, which was not tested.
 
 Findings of the review of release 1.2
 -------------------------------------
