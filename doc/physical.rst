@@ -1502,10 +1502,9 @@ number (``spare_m07_nand2_1_0``), so that a later change and a ``[frozen]`` exce
 * The scan stitch puts each group's spare flops into that group's four chains, the same number in
   every chain and each at its place along the chain's curve. The 80 spare flops are five a chain, 20
   a group. ``flow/spare_modules.txt`` sets each group's total, and the flow gives each full
-  module's flops the groups with most registers within 150 um of the module, so that no spare flop
-  draws its group's tree out to a place where the group has no register. Dealt to the modules in
-  turn, as in run r38, 26 of the 80 stood over 100 um from any register of their group and the
-  groups' trees came out 0.25 to 0.3 ns deeper.
+  module's flops the groups with most registers within 150 um of the module, so that a spare flop
+  stands among registers of its own group. Dealt to the modules in turn, as in run r38, 26 of the
+  80 stood over 100 um from any register of their group; given by nearness (trial r38-t2), 5 did.
   The 16 chains go from 466 and 467 flops to 471 and 472.
 
 In func, bist and capture mode a spare flop loads 0 at each clock and its output reaches only the
@@ -1581,9 +1580,9 @@ module. The clock tree stage then ended at -0.577 ns of setup on the global rout
 -0.020 ns in release 1.2, with the hold repair putting half as many delay cells again on the
 ``ch_data`` input paths. The groups' trees came out 0.25 to 0.3 ns deeper as built (registers'
 mean 3.395 ns against 3.111 ns), and the macros' root chain took 8 delay stages against 6. A trial
-without the SRAM output register move (r38-t1) came out deeper still (3.569 ns), so the move is not
-its cause. The spare flops are: 26 of them stood over 100 um from any register of their group. The
-flow now gives them the nearby groups. The register move costs 5,440 um2 of placement buffers and
+without the SRAM output register move (r38-t1) came out deeper still (3.569 ns), and so did one
+whose spare flops stand among registers of their own group (r38-t2, 3.581 ns), so neither is the
+cause, which is not yet found. The register move costs 5,440 um2 of placement buffers and
 100 mm of scan wiring at placement (r38-t1 against r38), and crowds the channels, whose global
 route cells reach full capacity where the 128 output registers of each pair stand
 (``runs/congestion_r38.png``). The sign-off figures of this plan are not yet measured.

@@ -143,7 +143,8 @@ Trial r38-t1 placed the committed flow without the register move (``flow/sram_re
 left out, in a copy of the tree at 6 threads) and ran its clock tree stage until the hold repair,
 which was stopped. It placed at 54.08% (995,091 um2, 5,440 um2 less than r38) with 455 of the 896
 registers beyond 100 um, and its scan nets took 1,012 mm of half-perimeter against r38's 1,113 mm.
-Its trees came out deeper still, so the register move is not what deepens them:
+Its trees came out deeper still, so the register move is not what deepens them. Trial r38-t2 is
+described below:
 
 .. list-table:: The trees as built, at slow (flow's estimate)
    :header-rows: 1
@@ -152,30 +153,36 @@ Its trees came out deeper still, so the register move is not what deepens them:
      - r36
      - r38
      - r38-t1
+     - r38-t2
    * - Scan group means as built
      - 2.978 3.073 3.033 2.980 ns
      - 3.228 3.382 3.214 3.380 ns
      - 3.322 3.494 3.385 3.446 ns
+     - 3.318 3.559 3.498 3.578 ns
    * - Registers' mean, macros' mean, root chain
      - 3.111, 2.123 ns, 6 stages
      - 3.395, 2.369 ns, 8 stages
      - 3.569, 2.611 ns, 10 stages
+     - 3.581, 2.614 ns, 10 stages
    * - Setup, hold before the repair on the global route
      - -2.942, -0.857 ns
      - -6.683, -0.671 ns
      - -7.372, -2.737 ns
+     - not reached
 
-The spare flops are. ``scripts/spare_modules.py`` dealt the groups to the modules in turn along
-the die, and on r38's placement 26 of the 80 spare flops stood more than 100 um from any register
-of their own group, up to 477 um (``spare_m43_sdfrbpq_1_0`` of group 2 at (612, 1004) um). The
-tree builder balances each group's tree to its farthest sink, so each such flop draws its group's
-tree out. The deeper trees also took two more stages of the macros' root chain, which moves hold
-at every SRAM input, and the hold repair took 68 minutes.
-
-The flow now gives each full module's flops the groups with most registers within 150 um of the
-module, within each group's total of 20 (``flow/spare_cells.tcl``). On release 1.2's rough
-placement before the second global placement, one of the 80 then stands over 100 um from its
-group. A placement and clock tree trial of this (r38-t2) was started at 06:43.
+``scripts/spare_modules.py`` dealt the groups to the modules in turn along the die, and on r38's
+placement 26 of the 80 spare flops stood more than 100 um from any register of their own group, up
+to 477 um (``spare_m43_sdfrbpq_1_0`` of group 2 at (612, 1004) um). Since the tree builder
+balances each group's tree to its farthest sink, such a flop could draw its group's tree out. The
+flow now gives each full module's flops the groups with most registers within 150 um of the
+module, within each group's total of 20 (``flow/spare_cells.tcl``). Trial r38-t2 placed with it
+at 54.17% (996,661 um2), with 5 of the 80 over 100 um (farthest 112 um), and its trees came out
+3.318 3.559 3.498 3.578 ns as built (registers' mean 3.581 ns, 10 stages in the macros' root
+chain), deeper than r38's. So the spare flops' distance is not the cause either. Each group's root
+net already drives 711 to 1,265 ungated registers over the whole die in r36, and 20 spare flops
+more do not change its reach. The cause of the deeper trees is not found. What the three new
+layouts share besides the pool is the tie sharing, the FIRM spare modules and the transition limit
+at placement, and none of them was tried alone.
 
 The register move crowds the channels between the macro pairs, where the 128 output registers of
 each pair now stand: ``runs/congestion_r38.png`` is the global route of r38's placement

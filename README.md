@@ -190,11 +190,10 @@ These points are open, not covered by sign-off, or thin:
   tried (record of r38).
 - Release 1.3's clock tree stage (r38) ended at -0.577 ns of setup on the global route (release
   1.2: -0.020 ns), its hold repair took 68 minutes and put 150 delay cells on the 64 `ch_data`
-  input paths (93 in r36), and the groups' trees came out 0.25 to 0.3 ns deeper as built. Trial
-  r38-t1 showed that the SRAM register move is not the cause, and 26 of r38's 80 spare flops stood
-  over 100 um from any register of their group, which draws the group's tree out. The flow now
-  gives each spare flop a nearby group; its trial (r38-t2) had not reached the tree's figures when
-  this was written. The register move costs 5,440 um2 of placement buffers and crowds the channels,
+  input paths (93 in r36), and the groups' trees came out 0.25 to 0.3 ns deeper as built. Trials
+  r38-t1 (without the SRAM register move) and r38-t2 (spare flops among registers of their own
+  group, which the flow now does) came out deeper still, so neither is the cause, which is not
+  found. The register move costs 5,440 um2 of placement buffers and crowds the channels,
   which may be why r38's route stage did not finish its antenna rounds (not tested).
 - The record check of a release run compares with `runs/signoff.csv` within 2%. It holds release
   1.2's figures, and release 1.3's layout moves at least its wire length, so release 1.3 needs `make
