@@ -104,6 +104,16 @@ layout). Release 1.1's figures come from run r24, and release 1.0's from r23 and
 sign-off in r24, which gave the same figures. Run r25 at db66d0f recorded the same sign-off figures
 for both.
 
+Release 1.3's targets against what run r38 measured before it was stopped, and release 1.2:
+
+| release 1.3 target | required | release 1.3 (r38) | release 1.2 (r36) | source |
+|---|---|---|---|---|
+| Spare pool on the final layout: inputs tied, flops on their group's leaves and chains, unused spares, cover, counters' gates and flops | pass, 1.0%, 200 um, 32 and 4 | not reached; on the placed database PASS: 2.10%, 190.7 um, 65 and 4 | no spares | `scripts/check_spares.tcl` |
+| Utilization at placement, spares included | at most 54.7% | 54.38% | 54.68% | `scripts/check_floorplan.tcl` |
+| Cell area at sign-off, spares included | at most 1,116,201 um2 | not reached (1,000,531 um2 at placement against 1,006,023) | 1,116,201 um2 | sign-off goals |
+| Scan chains, spare flops included | 16 within one flop | 471 to 472 flops, five spare flops in each (placement) | 466 to 467 | `scripts/check_scan_chains.tcl` |
+| Release 1.2's other targets, sign-off, proof, own checks, `make signoff` within 5 hours | as release 1.2 | not reached | see below | |
+
 | release 1.2 target | required | release 1.2 (r36) | release 1.1 (r24/r25) | source |
 |---|---|---|---|---|
 | Clock network power at the sign-off workload | at most 45.0 mW | 30.57 mW | 64.77 mW | sign-off goals |
