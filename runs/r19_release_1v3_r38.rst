@@ -168,7 +168,12 @@ described below:
      - -2.942, -0.857 ns
      - -6.683, -0.671 ns
      - -7.372, -2.737 ns
-     - not reached
+     - -4.746, -3.203 ns
+   * - Global route wire length, extra iterations to remove overflow
+     - 7.46 m, 18
+     - 7.96 m, 19
+     - not recorded
+     - 8.03 m, 100
 
 ``scripts/spare_modules.py`` dealt the groups to the modules in turn along the die, and on r38's
 placement 26 of the 80 spare flops stood more than 100 um from any register of their own group, up
