@@ -51,6 +51,13 @@ export POST_PDN_TCL         = $(FLOW_DIR)/supply_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Release 1.3's placement additions, off by default: the SRAM output registers at their pins
+# (flow/sram_registers.tcl), shared tie cells (flow/tie_share.tcl), the spare modules
+# (flow/spare_cells.tcl) and placement repair to 1.2 ns of transition (flow/pre_resize.tcl). With
+# them, run r38's clock tree stage built deeper trees and lost setup, for a cause not yet found, so
+# main builds release 1.2's placement with RELEASE_1V3=0.
+export RELEASE_1V3 ?= 0
+
 # Placement
 # Every pin is fixed where release 1.1 has it, from the DEF that scripts/write_pin_def.tcl wrote
 # from that release's final database. flow/pins.tcl made that placement.
@@ -58,7 +65,9 @@ export PIN_DEF = $(PROJECT_DIR)/constraints/chimaera_ecc_pins.def
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fixed.tcl
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+ifeq ($(RELEASE_1V3),1)
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0

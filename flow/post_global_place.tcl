@@ -1,8 +1,11 @@
 # After global placement
 
-# Move the port flops to their pins and the SRAM output registers to theirs
+# Move the port flops to their pins, and with RELEASE_1V3=1 the SRAM output registers to theirs
 source [file join [file dirname [info script]] port_flops.tcl]
-source [file join [file dirname [info script]] sram_registers.tcl]
+set ::spare_flops {}
+if {$::env(RELEASE_1V3)} {
+  source [file join [file dirname [info script]] sram_registers.tcl]
+}
 
 # Move the scan clock unit to the registers' centre. Its OR gates are the roots of the group clock
 # trees, which the tree builder grows from wherever the root stands, and its gates and divider stay
@@ -28,13 +31,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 905 [format "Scan clock unit: %d cells moved to (%.1f, %.1f) um." [llength $clock_cells] \
   [expr {$sum_x / $count / [$block getDbUnitsPerMicron]}] [expr {$sum_y / $count / [$block getDbUnitsPerMicron]}]]
 
-# Share the tie cells and add the spare modules before the placement below
-source [file join [file dirname [info script]] tie_share.tcl]
-source [file join [file dirname [info script]] spare_cells.tcl]
-
-# Estimate again, because the timing-driven placement below stops on the removed tie nets
+# With RELEASE_1V3=1, share the tie cells and add the spare modules before the placement below,
+# then estimate again, because the timing-driven placement below stops on the removed tie nets
 # (EST-0104) with the estimate of the placement above
-estimate_parasitics -placement
+if {$::env(RELEASE_1V3)} {
+  source [file join [file dirname [info script]] tie_share.tcl]
+  source [file join [file dirname [info script]] spare_cells.tcl]
+  estimate_parasitics -placement
+}
 
 # Hold them there and place the rest again, so that the logic between a pin and its flop follows
 # the flop. The placer's incremental mode skips a design whose cells are all placed, so this is a

@@ -31,8 +31,10 @@ proc um {value} {
 # Targets
 set utilization_target 52.0
 set utilization_tolerance 3.0
-# Release 1.3 adds its spare cells within release 1.2's placement (54.7%, run r29)
+# Release 1.3 adds its spare cells within release 1.2's placement (54.7%, run r29); judged only when
+# the flow adds them (RELEASE_1V3=1)
 set utilization_limit 54.7
+set release_1v3 [expr {[info exists ::env(RELEASE_1V3)] && $::env(RELEASE_1V3) eq "1"}]
 set aspect_limit 1.6
 set pin_halo 20.0
 set edge_halo 10.0
@@ -206,7 +208,7 @@ puts [format "  cells %.0f um2 over %.0f um2 free of macros and halos: %.1f%%" \
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $utilization_tolerance $utilization_target]
 }
-if {$utilization > $utilization_limit} {
+if {$release_1v3 && $utilization > $utilization_limit} {
   fail [format "utilization %.2f%% is over release 1.2's %.1f%%" $utilization $utilization_limit]
 }
 
