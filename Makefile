@@ -15,7 +15,7 @@ include flow/handoff.mk
 
 help:
 	@echo "make ci          checks of every landing (model, bench, mutants, flow to placement, early sign-off)"
-	@echo "make signoff     build release 1.2 from RTL to GDS, run the release sign-off and its own checks"
+	@echo "make signoff     build release 1.2.1 from RTL to GDS, run the release sign-off and its own checks"
 	@echo "make signoff-record  sign-off figures of the final layout into runs/signoff.csv"
 	@echo "make own-checks  scan chains and shift, four-state reset, hold buffers, TopMetal2 spacing, IR drop"
 	@echo "make vectors     regenerate tests/cases from the reference model"
@@ -61,7 +61,7 @@ ci:
 # run. Every verdict is printed before the outcome (PASS, OPEN or FAIL) on the last line.
 signoff:
 	scripts/machine.sh "make signoff start"
-	$(MAKE) --no-print-directory release-1v1-synth flow-final flow-check
+	$(MAKE) --no-print-directory flow-final flow-check
 	scripts/machine.sh "make signoff, flow-eco start"
 	$(MAKE) --no-print-directory flow-eco
 	env -u SIGNOFF_STEPS THREADS=$(THREADS) scripts/signoff_release.sh
@@ -76,8 +76,9 @@ own-checks:
 	FLOW_RESULTS=$(FLOW_RESULTS) scripts/own_checks.sh
 
 # Release 1.1's RTL synthesized as at its release: the tree of commit db66d0f with its patches,
-# synthesized by that commit's own clear-synth target. The equivalence run of make signoff proves
-# the final netlist against it.
+# synthesized by that commit's own clear-synth target. Release 1.2's make signoff (3bce1a4) proved
+# its final netlist against it. From release 1.2.1 on, the register port differs from release 1.1's
+# by design, so make signoff no longer runs that proof; equiv-1v1 runs it on demand.
 RELEASE_1V1_COMMIT := db66d0f
 RELEASE_1V1_TREE := build/release_1v1/source
 .PHONY: release-1v1-synth
@@ -86,6 +87,10 @@ release-1v1-synth:
 	mkdir -p $(RELEASE_1V1_TREE)
 	git archive $(RELEASE_1V1_COMMIT) | tar -x -C $(RELEASE_1V1_TREE)
 	$(MAKE) --no-print-directory -C $(RELEASE_1V1_TREE) clear-synth NUM_CORES=$(NUM_CORES)
+
+.PHONY: equiv-1v1
+equiv-1v1:
+	signoff run signoff/chimaera_ecc_1v1_equiv.toml --only equiv -j $(THREADS) --out build/signoff/chimaera_ecc_1v1_equiv
 
 # Clock network power and insertion delay by part, from a sign-off output folder
 BREAKDOWN_OUT ?= build/clock_breakdown

@@ -24,13 +24,54 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 set libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib]
-set inputs [concat $odb_file $libs constraints/func.sdc constraints/shift.sdc $platform_dir/setRC.tcl]
+set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+if {[info exists ::env(CHECK_IR_TECH_LEF)] && $::env(CHECK_IR_TECH_LEF) ne ""} {
+  set tech_lef $::env(CHECK_IR_TECH_LEF)
+}
+set inputs [concat $odb_file $libs constraints/func.sdc constraints/shift.sdc $platform_dir/setRC.tcl $tech_lef]
 if {$spef_file ne ""} {
   lappend inputs $spef_file
 }
 foreach file $inputs {
   if {![file readable $file]} {
     stop "cannot read $file"
+  }
+}
+
+# Read the kit's resistance of every routing layer (ohm a square) and cut layer (ohm a cut) from its
+# technology LEF. The platform's setRC.tcl, which every flow stage sources, wrote values of its own
+# into the database (cuts at a tenth of the kit's, Metal1 to Metal3 up to ten times), and the grid
+# analysis takes its resistances from the database. Each layer ends at its END line, because the VIA
+# definitions further down carry resistances of their own.
+set kit_resistance {}
+set layer ""
+set channel [open $tech_lef r]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set type ""
+  } elseif {$layer eq ""} {
+    continue
+  } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> word]} {
+    set type $word
+    if {$type in {ROUTING CUT}} {
+      dict set kit_resistance $layer ""
+    }
+  } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set kit_resistance $layer $ohms
+  } elseif {$type eq "ROUTING" && [regexp {^\s*RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set kit_resistance $layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
+}
+close $channel
+if {[dict size $kit_resistance] == 0} {
+  stop "$tech_lef has no routing or cut layer"
+}
+dict for {name ohms} $kit_resistance {
+  if {![string is double -strict $ohms] || $ohms <= 0} {
+    stop "$tech_lef gives no resistance for layer $name"
   }
 }
 
@@ -161,8 +202,7 @@ if {$stage eq "power"} {
   }
 
   # Estimate the parasitics from the placement unless extracted ones are given. The platform's layer
-  # values feed only this estimate for power. The grid analysis takes its resistances from the
-  # technology LEF in the database.
+  # values feed only this estimate for power.
   if {$spef_file ne ""} {
     read_spef $spef_file
   } else {
@@ -403,6 +443,20 @@ if {$stage eq "sources"} {
   close $sources_channel
   puts "RESULT sources sources 1"
   exit 0
+}
+
+# Put the kit's resistances on every routing and cut layer of the database
+foreach tech_layer [[ord::get_db_tech] getLayers] {
+  if {[$tech_layer getType] ni {ROUTING CUT}} {
+    continue
+  }
+  set name [$tech_layer getName]
+  if {![dict exists $kit_resistance $name]} {
+    stop "the kit's technology LEF gives no resistance for layer $name"
+  }
+  puts [format "Layer %s: %.4g ohm in the database, %.4g ohm from the kit" $name [$tech_layer getResistance] \
+    [dict get $kit_resistance $name]]
+  $tech_layer setResistance [dict get $kit_resistance $name]
 }
 
 # Set the scaled power on every instance. The grid analysis has no scale factor of its own.

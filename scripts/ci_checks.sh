@@ -51,12 +51,17 @@ check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --o
 check unit_benches make --no-print-directory units
 check flow_to_placement make flow-place NUM_CORES="$threads"
 check placed_design make flow-check NUM_CORES="$threads"
-placed=build/flow/results/ihp-sg13g2/chimaera_ecc/base
-check spare_pool_placed env CHECK_ODB=$placed/3_place.odb CHECK_CHAINS=$placed/scan_chains.txt SPARE_JUDGE=1 \
-  openroad -no_init -exit -threads 4 scripts/check_spares.tcl
-check spare_pool_test tests/spares/run.sh $placed/3_place.odb $placed/scan_chains.txt
+check ir_layers tests/ir_layers/run.sh
 check signoff_early signoff_verdict PARTIAL run signoff/chimaera_ecc.toml \
   --early build/flow/results/ihp-sg13g2/chimaera_ecc/base/3_place.odb -j "$threads" --out build/signoff/ci_early
+
+
+# Release 1.3's spare cells, in a placement of their own (FLOW_VARIANT=spares, RELEASE_1V3=1)
+spares=build/flow/results/ihp-sg13g2/chimaera_ecc/spares
+check spares_placement make flow-place FLOW_VARIANT=spares RELEASE_1V3=1 NUM_CORES="$threads"
+check spare_pool_placed env CHECK_ODB=$spares/3_place.odb CHECK_CHAINS=$spares/scan_chains.txt SPARE_JUDGE=1 \
+  openroad -no_init -exit -threads 4 scripts/check_spares.tcl
+check spare_pool_test tests/spares/run.sh $spares/3_place.odb $spares/scan_chains.txt
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -41,8 +41,14 @@ check hold_buffers env CHECK_ODB="$results/6_final.odb" openroad -no_init -exit 
 check tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$results/6_final.gds"
 check ir_drop env CHECK_IR_DIR="${IR_DIR:-build/ir}" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
   openroad -no_init -exit scripts/check_ir.tcl
-check spare_pool env CHECK_ODB="$results/6_final.odb" CHECK_CHAINS="$results/scan_chains.txt" SPARE_JUDGE="${SPARE_JUDGE:-1}" \
-  openroad -no_init -exit -threads 4 scripts/check_spares.tcl
+
+# Check the spare cells only where the flow added them (RELEASE_1V3=1, as in flow/config.mk)
+if [ "${RELEASE_1V3:-0}" = 1 ]; then
+  check spare_pool env CHECK_ODB="$results/6_final.odb" CHECK_CHAINS="$results/scan_chains.txt" SPARE_JUDGE="${SPARE_JUDGE:-1}" \
+    openroad -no_init -exit -threads 4 scripts/check_spares.tcl
+else
+  echo "=== spare_pool: not run, because this layout has no spare cells (RELEASE_1V3=0)"
+fi
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

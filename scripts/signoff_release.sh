@@ -33,7 +33,6 @@ outcome() {
 #       step             pass: status 0, last line         row in signoff/pending  miss: status 1, last line
 outcome release         '^SIGNOFF PASS( |:|$)'             -                       -
 outcome own_checks      '^[0-9]+ passed, 0 failed$'        -                       -
-outcome equiv_1v1       '^SIGNOFF (PASS|PARTIAL)( |:|$)'   -                       -
 outcome shift_spacing   '^SHIFT_SPACING PASS '             own:shift_spacing       '^SHIFT_SPACING FAIL group means more than '
 outcome clock_breakdown '^clock_breakdown: PASS '          -                       -
 outcome clock_spread    '^CLOCK_SPREAD PASS '              own:clock_spread        '^CLOCK_SPREAD FAIL registers spread over '
@@ -51,18 +50,6 @@ run_release() {
 }
 run_own_checks() {
   env FLOW_RESULTS=$results scripts/own_checks.sh
-}
-
-# Prove the final netlist equivalent to release 1.1's RTL as synthesized at its release. The run's
-# output is kept whole and read afterwards: in run r36 a 'grep -q' on the pipe ended at the PASS line,
-# the tee before it then died of SIGPIPE, and the step reported status 141 on a proof that passed.
-run_equiv_1v1() {
-  local out=$logs/equiv_1v1.out
-  signoff run signoff/chimaera_ecc_1v1_equiv.toml --only equiv -j "$threads" \
-    --out build/signoff/chimaera_ecc_1v1_equiv > "$out" 2>&1
-  local status=$?
-  cat "$out"
-  [ $status -eq 0 ] && grep -q '^PASS  equiv' "$out"
 }
 
 # Compare the shift groups' mean clock arrivals from the sign-off's figures
@@ -115,7 +102,6 @@ step own_checks run_own_checks &
 own_checks_pid=$!
 step release run_release
 wait $own_checks_pid
-step equiv_1v1 run_equiv_1v1
 step shift_spacing run_shift_spacing
 step clock_breakdown run_clock_breakdown
 step clock_spread run_clock_spread

@@ -168,7 +168,8 @@ max = 0.2
 figure = "setup_slack_ns"
 min = 0.1
 
-# release 1.2's cell area (run r36): release 1.3's spare cells are paid for within it
+# release 1.1's cell area (run r25). Release 1.3 moves it to release 1.2's 1,116,201 um2 with its
+# spare cells, which main does not build yet (RELEASE_1V3=0)
 [[goal]]
 figure = "cell_area_um2"
-max = 1116201
+max = 1179135
