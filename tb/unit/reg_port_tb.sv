@@ -187,6 +187,11 @@ module reg_port_tb;
   logic [31:0] next_wdata;
   logic [31:0] ack_data;
 
+  // Directed drop: the host drops its request at the next reg_clk edge without an acknowledge.
+  // With host_quick it raises next_pending at the edge after, as soon as it samples reg_ack low.
+  bit          host_drop = 1'b0;
+  bit          host_quick = 1'b0;
+
   // A host reset with the port drops its request, unless it holds it through the reset
   always @(negedge reg_rst_n_pin) begin
     if (!host_holds) begin
@@ -203,7 +208,7 @@ module reg_port_tb;
     if (reg_rst_n_pin || host_holds) begin
       case (host_state)
         HOST_IDLE: begin
-          if ((host_enable || next_pending) && host_gap == 0) begin
+          if ((host_enable || next_pending) && host_gap == 0 && !(host_quick && reg_ack)) begin
             request_id = request_id + 1;
             if (next_pending) begin
               request_we_log[request_id] = next_we;
@@ -250,6 +255,7 @@ module reg_port_tb;
             end
             acked[request_id] = 1'b1;
             ack_data = reg_rdata;
+            host_drop = 1'b0;
             // Keep the request a few cycles after the acknowledge now and then
             hold_cycles = $urandom_range(0, 2) == 0 ? $urandom_range(1, 4) : 0;
             ack_fell = 1'b0;
@@ -259,6 +265,14 @@ module reg_port_tb;
             end else begin
               host_state <= HOST_HOLD;
             end
+          end else if (host_drop) begin
+            host_drop = 1'b0;
+            reg_req <= 1'b0;
+            reg_we <= 1'($urandom);
+            reg_addr <= 8'($urandom);
+            reg_wdata <= $urandom;
+            host_gap = 0;
+            host_state <= host_quick ? HOST_IDLE : HOST_RELEASE;
           end else if (host_wait > 400) begin
             error($sformatf("request %0d never acknowledged", request_id));
             host_wait = 0;
@@ -648,6 +662,257 @@ module reg_port_tb;
   int start_id;
   int resets = 0;
 
+  // Core reset while an acknowledge is on its way. reg_ack must stay low from the fall of core_rst_n
+  // until the release has been synchronized, and must never rise while reg_req is low. An access
+  // whose reg_req falls in the reset is performed once or not at all and never acknowledged, and a
+  // request held or raised in the reset is performed after it and acknowledged with its own data.
+  // The fall of core_rst_n is swept in small steps after the rise of reg_req, over the window in
+  // which the core performs the access and its acknowledge crosses back (reg_ack rises about 120 ns after
+  // reg_req), so that it meets every phase of reg_clk and, with the drift, of core_clk.
+  localparam int  ACK_RESET_STEPS = 55;
+  localparam real ACK_RESET_FIRST = 36.0;
+  localparam real ACK_RESET_STEP = 1.5;
+
+  bit    ack_watch = 1'b0;
+  real   core_fall_time = -1.0;
+  real   ack_rise_time = 0.0;
+  logic  req_at_edge = 1'b0;
+  bit    rose_in_reset;
+  bit    rose_req_low;
+  bit    high_in_reset;
+  string ack_step = "";
+  int    ack_pass_errors = 0;
+  int    ack_reset_errors = 0;
+  int    ack_reset_steps = 0;
+  int    ack_reset_performed = 0;
+
+  // Print the first errors of each pass, because the random phase may have used up the error lines
+  task automatic ack_reset_error(input string message);
+    errors++;
+    ack_pass_errors++;
+    ack_reset_errors++;
+    if (ack_pass_errors <= 5) begin
+      $display("ERROR %0t: %s: %s", $time, ack_step, message);
+    end
+  endtask
+
+  always @(negedge core_rst_n_pin) begin
+    core_fall_time = $realtime;
+  end
+
+  // At every reg_clk edge: reg_ack as the host samples it. A reset that falls on the edge itself is skipped.
+  always @(posedge reg_clk) begin
+    if (ack_watch && reg_ack && !core_rst_n_pin && core_fall_time < $realtime && !high_in_reset) begin
+      high_in_reset = 1'b1;
+      ack_reset_error($sformatf("reg_ack high at a reg_clk edge %0.3f ns into the core reset", $realtime - core_fall_time));
+    end
+    req_at_edge = reg_req;
+  end
+
+  // At every rise of reg_ack, once it has settled (a rise cleared in the same instant is no rise):
+  // core_rst_n must be high, and reg_req high both before and after the edge
+  always @(posedge reg_ack) begin
+    if (ack_watch) begin
+      ack_rise_time = $realtime;
+      #0.001;
+      if (reg_ack) begin
+        if (!core_rst_n_pin && core_fall_time < ack_rise_time && !rose_in_reset) begin
+          rose_in_reset = 1'b1;
+          ack_reset_error($sformatf("reg_ack rose %0.3f ns into the core reset", ack_rise_time - core_fall_time));
+        end
+        if ((!req_at_edge || !reg_req) && !rose_req_low) begin
+          rose_req_low = 1'b1;
+          ack_reset_error($sformatf("reg_ack rose with reg_req low (reg_req %b before the edge, %b after)", req_at_edge, reg_req));
+        end
+      end
+    end
+  end
+
+  // Where the acknowledge stood when core_rst_n fell
+  int ack_stage_count [5];
+
+  function automatic string ack_reset_pass(input int behaviour);
+    case (behaviour)
+      0: return "a (reg_req dropped)";
+      1: return "b (reg_req held)";
+      2: return "c (dropped, ITER_LIMIT read raised in the reset)";
+      default: return "c (dropped, ITER_LIMIT write raised in the reset)";
+    endcase
+  endfunction
+
+  // One step: the write FLIP_THRESHOLD = 5, with core_rst_n falling offset ns after its reg_req rose
+  task automatic ack_reset_step(input int behaviour, input real offset);
+    int          id;
+    int          guard;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       kind;
+
+    kind = "read";
+    if (behaviour == 3) begin
+      kind = "write";
+    end
+    ack_step = $sformatf("pass %s, core reset %0.1f ns after reg_req", ack_reset_pass(behaviour), offset);
+    rose_in_reset = 1'b0;
+    rose_req_low = 1'b0;
+    high_in_reset = 1'b0;
+
+    // Start from an idle host
+    guard = 0;
+    while ((host_state != HOST_IDLE || reg_ack || next_pending) && guard < 400) begin
+      @(posedge reg_clk);
+      guard++;
+    end
+    if (guard >= 400) begin
+      ack_reset_error("host not idle");
+      return;
+    end
+
+    // ITER_LIMIT away from its reset value, so that only a read performed after the reset returns 16
+    if (behaviour == 2) begin
+      write_register(8'h08, 32'd37);
+    end
+
+    // Raise the write and let core_rst_n fall offset ns later
+    id = request_id + 1;
+    next_we = 1'b1;
+    next_addr = 8'h04;
+    next_wdata = 32'd5;
+    next_pending = 1'b1;
+    while (request_id < id) begin
+      @(request_id);
+    end
+    #(offset);
+    if (acked[id]) begin
+      ack_stage_count[4]++;
+    end else if (u_if.done) begin
+      ack_stage_count[3]++;
+    end else if (u_if.pending && u_if.ack_sync == u_if.request_toggle) begin
+      ack_stage_count[2]++;
+    end else if (performed_count[id] > 0) begin
+      ack_stage_count[1]++;
+    end else begin
+      ack_stage_count[0]++;
+    end
+    if (performed_count[id] > 0) begin
+      ack_reset_performed++;
+    end
+    ack_reset_steps++;
+    if (behaviour != 1) begin
+      host_drop = 1'b1;
+    end
+    if (behaviour >= 2) begin
+      next_we = behaviour == 3;
+      next_addr = 8'h08;
+      next_wdata = behaviour == 3 ? 32'd42 : $urandom;
+      host_quick = 1'b1;
+      next_pending = 1'b1;
+    end
+    pulse_reset(0, reset_length);
+    resets++;
+
+    if (behaviour == 1) begin
+      // Held: acknowledged after the reset, performed after it, and in effect once
+      guard = 0;
+      while (!acked[id] && guard < 100) begin
+        @(posedge reg_clk);
+        guard++;
+      end
+      if (!acked[id]) begin
+        ack_reset_error("held write never acknowledged after the reset");
+      end else begin
+        if (performed_epoch[id] / 65536 != epoch) begin
+          ack_reset_error("held write acknowledged, not performed after the reset");
+        end
+        if (ack_data !== 32'd0) begin
+          ack_reset_error($sformatf("held write acknowledged with data %h, expected 0", ack_data));
+        end
+      end
+      host_access(1'b0, 8'h04, 32'd0, value);
+      if (value !== 32'd5) begin
+        ack_reset_error($sformatf("FLIP_THRESHOLD reads %0d after the held write, expected 5", value));
+      end
+    end else begin
+      if (behaviour >= 2) begin
+        // The next access, raised in the reset: performed after it and acknowledged with its own data
+        // A reset shorter than the minimum may end before the edge after the drop
+        if (request_id < id + 1 && reset_length >= 100.0) begin
+          ack_reset_error("host raised no access in the reset");
+        end
+        guard = 0;
+        while ((request_id < id + 1 || !acked[id + 1]) && guard < 100) begin
+          @(posedge reg_clk);
+          guard++;
+        end
+        host_quick = 1'b0;
+        if (request_id < id + 1 || !acked[id + 1]) begin
+          ack_reset_error("access raised in the reset never acknowledged");
+          next_pending = 1'b0;
+        end else begin
+          if (performed_epoch[id + 1] / 65536 != epoch) begin
+            ack_reset_error($sformatf("ITER_LIMIT %s acknowledged, not performed after the reset", kind));
+          end
+          if (ack_data !== (behaviour == 3 ? 32'd0 : 32'd16)) begin
+            ack_reset_error($sformatf("ITER_LIMIT %s raised in the reset acknowledged with data %h, expected %0d",
+                                      kind, ack_data, behaviour == 3 ? 0 : 16));
+          end
+        end
+        if (behaviour == 3) begin
+          host_access(1'b0, 8'h08, 32'd0, value);
+          if (value !== 32'd42) begin
+            ack_reset_error($sformatf("ITER_LIMIT reads %0d after the write raised in the reset, expected 42", value));
+          end
+        end
+      end else begin
+        // Read FLIP_THRESHOLD, which waits for the host and the reset's release
+        host_access(1'b0, 8'h04, 32'd0, value);
+        expected = performed_epoch[id] / 65536 == epoch ? 32'd5 : 32'd2;
+        if (value !== expected) begin
+          ack_reset_error($sformatf("FLIP_THRESHOLD reads %0d after the dropped write, expected %0d", value, expected));
+        end
+      end
+      // The dropped write: never acknowledged, performed once or not at all
+      if (acked[id]) begin
+        ack_reset_error("dropped write acknowledged");
+      end
+      if (performed_count[id] > 1) begin
+        ack_reset_error($sformatf("dropped write performed %0d times", performed_count[id]));
+      end
+    end
+    host_drop = 1'b0;
+    host_quick = 1'b0;
+  endtask
+
+  task automatic ack_reset_sweep();
+    int guard;
+    int pass_steps;
+
+    // The random host is off since the counter clears
+    host_enable = 1'b0;
+    guard = 0;
+    while ((host_state != HOST_IDLE || reg_ack) && guard < 400) begin
+      @(posedge reg_clk);
+      guard++;
+    end
+    ack_watch = 1'b1;
+    for (int behaviour = 0; behaviour < 4; behaviour++) begin
+      ack_pass_errors = 0;
+      pass_steps = ack_reset_steps;
+      for (int stage = 0; stage < 5; stage++) begin
+        ack_stage_count[stage] = 0;
+      end
+      for (int step = 0; step < ACK_RESET_STEPS; step++) begin
+        ack_reset_step(behaviour, ACK_RESET_FIRST + step * ACK_RESET_STEP);
+      end
+      $display("reg_port_tb: core reset before the acknowledge, pass %s: %0d steps, reg_ack due at the reset's first edge %0d, second edge %0d, access in flight %0d, not yet in the core %0d, already acknowledged %0d; %0d errors",
+               ack_reset_pass(behaviour), ack_reset_steps - pass_steps, ack_stage_count[3], ack_stage_count[2],
+               ack_stage_count[1], ack_stage_count[0], ack_stage_count[4], ack_pass_errors);
+    end
+    ack_watch = 1'b0;
+    $display("reg_port_tb: core reset before the acknowledge, %0d steps, %0d with the write performed before the reset, %0d errors",
+             ack_reset_steps, ack_reset_performed, ack_reset_errors);
+  endtask
+
   initial begin
     if ($value$plusargs("reset_ns=%d", reset_ns)) begin
       reset_length = reset_ns;
@@ -713,6 +978,7 @@ module reg_port_tb;
 
     wait_acks(100);
     counter_clears();
+    ack_reset_sweep();
     $display("reg_port_tb: %0d requests, %0d performed, %0d performed again after a reset, %0d acknowledged, %0d resets (%0d with the request held)",
              request_id, performed, reissued, acks, resets, held_resets);
     $display("reg_port_tb: %0d BIST request pulses, %0d expected", bist_pulses, bist_pulses_expected);
