@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began (DR-1 to
 review of the decoding rules and the register crossing (R2-1 to R2-4) led to changes in the RTL. The
 architecture changes made after the first review were reviewed once the first routed layout, run r16,
 existed (DR-11 and DR-12), the clock structure of release 1.2 before its first layout run
-(DR-13), and the spare cell plan of release 1.3 (DR-18 to DR-22, SP-1 to SP-3). Runs named in the last column are the testbench runs of the document "Chimaera-ECC
+(DR-13), and the spare cell plan of release 1.3 (DR-18 to DR-22, SP-1 to SP-3). RP-1 is a fault
+found in release 1.2's register port. Runs named in the last column are the testbench runs of the document "Chimaera-ECC
 interface", section "Bench runs". Unit benches are those that ``tb/unit/run_units.sh`` runs.
 
 .. list-table::
@@ -121,7 +122,8 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
      - The other domain's reset reaches the handshake as a level through a synchronizer and clears it
        synchronously. Each toggle passes one more flop after its synchronizer, so that level arrives
        before a toggle cleared by the same reset. The held request fields have no reset. reg_ack comes
-       from a reg_clk flop, falls soon after either reset asserts and stays low until both are released.
+       from a reg_clk flop, falls as either reset asserts and stays low until both are released
+       (RP-1).
      - resets run, with each reset at its minimum length in each cycle of a write crossing. The register
        port unit bench, with a synchronizer model that resolves late.
    * - R2-3
@@ -269,3 +271,21 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
        timing ECO, antenna repair and fill respect, and their names begin with ``spare_m`` so that
        a ``[frozen]`` exception can name them.
      - The spare pool check finds every module full and every spare unused on the final layout.
+   * - RP-1
+     - After release 1.2, an acknowledge on its way when core_rst_n falls rose inside the reset.
+       ``reg_if`` learned of a core reset two reg_clk edges late, through ``u_core_alive``, and an
+       acknowledge toggle that left the core just before the reset still set reg_ack. A host that had
+       dropped reg_req in the reset took it for its next access, which returned the abandoned
+       access's data and was never performed.
+     - high
+     - reg_ack also takes an asynchronous clear from a reset synchronizer of core_rst_n in reg_clk
+       (``u_core_reset_reg_sync``), so it falls as the core reset asserts and stays low until the
+       release has been synchronized. The rest of the handshake still clears through
+       ``u_core_alive``, so an acknowledge that arrives in the reset only clears ``pending``. A reg
+       reset already cleared reg_ack at once through ``u_reg_reset_sync``. The core side learns of a
+       reg reset two core_clk edges late in the same way and may then perform the interrupted
+       access, which the interface allows (performed once or not at all), but its acknowledge is
+       cleared there and never reaches reg_ack.
+     - Register port unit bench, case ``ack_reset_sweep``: core_rst_n falls at 55 points 1.5 ns
+       apart before the acknowledge, with reg_req dropped, held, or dropped with the next access
+       raised at the following edge. It fails on the RTL without the clear in every pass.

@@ -438,7 +438,8 @@ Resets
 
 Both resets are asserted low and asynchronously, and each is released through two flops of its own
 clock. Hold each one low for at least 100 ns. That covers a core reset that reaches the register
-handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution.
+handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution. After power-up, hold
+``reg_req`` low until both resets have been released.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -653,10 +654,13 @@ restarts the decoder with empty banks. The drain and the handshake are given in 
      -
      - done and fail as ports, in ``core_clk``
 
-The march takes 5,120 cycles and a run from an idle block about 5,140 cycles, 36 us at 7.0 ns. The
-drain adds the time that the accepted codewords need to leave the block. It waits as long as
-``pl_ready`` or ``st_ready`` is held low, and for the ``ch_last`` of an open frame. A core reset
-during the test aborts it.
+The march takes 5,120 cycles. ``mbist_done`` rises 5,125 to 5,140 ``core_clk`` cycles (36 us at
+7.0 ns) after the latest of three port events: the rise of ``reg_ack`` of the CONTROL write, the last
+beat that the channel port accepts before the drain ends, and the last payload or status transfer of
+the drain. The cycles count from the first ``core_clk`` edge after ``reg_ack`` rises, or from the
+``core_clk`` edge of the transfer, and the bound holds with one synchronizer resolving late. The drain
+waits as long as ``pl_ready`` or ``st_ready`` is held low, and for the ``ch_last`` of an open frame. A
+core reset during the test aborts it.
 
 Memory test on the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,15 +686,17 @@ states, started a seventh between codewords. For every run the bench checks that
 * no beat of a new frame is accepted from the start until the end, and a frame that was open is
   completed.
 
-A run on an idle block must take 5,080 to 5,280 cycles. The bench also checks that the registers
-keep their values across a run and that the traffic after each run decodes correctly.
+The bench counts a run's cycles from the end of the CONTROL write's handshake, the first ``reg_clk``
+falling edge at which its host sees ``reg_ack`` low again, so its count is a few cycles under the bound
+above, and it requires 5,080 to 5,280 cycles of a run on an idle block. It also checks that the
+registers keep their values across a run and that the traffic after each run decodes correctly.
 
 .. list-table:: Memory test runs on the final netlist, run r24
    :header-rows: 1
 
    * - Bench run
      - Memory test started
-     - Cycles from the CONTROL write, four simulations
+     - Cycles counted by the bench, four simulations
    * - ``mbist``
      - on an idle block
      - 5,116 to 5,125

@@ -162,6 +162,10 @@ The top module is ``chimaera_ecc`` with the parameter ``LANES`` (128 or 64).
      - core_clk
      - OR of the macro fail flags of the last run
 
+Every output comes from a flop clocked by the clock in its row, except st_word[11:8], which are
+constant 0, and scan_out, which is tied low in the RTL and comes from the last flop of its chain once
+the flow has stitched the chains.
+
 Hold test_mode and scan_en low in functional operation. With test_mode high and scan_en low (capture
 mode) every group runs on core_clk and reg_clk through its open gate, the reset ports act directly, and
 the decoder behaves exactly as in functional operation. Change test_mode only while both resets are
@@ -273,9 +277,15 @@ The register port is a four-phase handshake in reg_clk:
 #. The block performs the access in the core_clk domain and raises reg_ack. For a read, reg_rdata is
    valid from the cycle reg_ack rises until reg_req falls. For a write, reg_rdata reads 0.
 #. You drop reg_req.
-#. The block drops reg_ack. You may raise reg_req for the next access once reg_ack is low.
+#. The block drops reg_ack at the first rising reg_clk edge at which reg_req is low. You may raise
+   reg_req for the next access once reg_ack is low.
 
-With neither domain in reset, reg_ack rises within 10 reg_clk cycles of reg_req. A read samples the
+With neither domain in reset, reg_ack rises within 10 reg_clk cycles of reg_req. A domain is in reset
+from the fall of its reset port until the synchronized release has reached both sides. For a request
+raised during a reset or held through one, the cycles count from the release of the last reset port,
+and reg_ack rises within 11 reg_clk cycles of it, allowing one synchronizer to resolve late. In
+simulation, where every synchronizer resolves at once, it takes exactly 10 cycles when reg_rst_n is
+released last. A read samples the
 register in one core_clk cycle between the rise of reg_req and the rise of reg_ack. A write is performed
 in one such cycle: the same cycle in which a read would be sampled whose reg_req rose at the same point of
 the reg_clk and core_clk cycles, since reads and writes take the same path through the handshake.
@@ -286,7 +296,8 @@ Registers
 ~~~~~~~~~
 
 Registers live in the core_clk domain. Addresses not listed, including those that are not a multiple
-of 4, read 0 and ignore writes. Writes to read-only registers and bits are ignored.
+of 4, read 0 and ignore writes. Writes to read-only registers and bits are ignored. Bits outside the
+listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +378,10 @@ You start memory BIST by writing 1 to CONTROL bit 0. BIST_STATUS.busy rises, and
    low, and for the ch_last of an open frame as long as it does not come.
 #. The march runs on all 14 macros.
 #. The fail flags are captured in BIST_FAIL, BIST_STATUS.done and mbist_done rise, BIST_STATUS.fail and
-   mbist_fail show their OR, and busy falls.
-#. The decoder restarts with empty banks, and ch_ready rises again.
+   mbist_fail show their OR, and busy falls. mbist_done and mbist_fail change at the same core_clk edge
+   as BIST_STATUS.done and fail.
+#. The decoder restarts with empty banks, and ch_ready rises in the core_clk cycle after mbist_done
+   rises.
 
 done and fail stay until the next BIST start. A CONTROL write while busy is high is ignored. The
 registers and counters keep their values across a run. The first codeword after a run decodes exactly
@@ -379,8 +392,9 @@ Resets
 ------
 
 Each reset must be held low for at least 100 ns. Both resets assert asynchronously. core_rst_n releases
-through two core_clk stages and reg_rst_n through two reg_clk stages. In test mode the reset ports act
-directly.
+through two core_clk stages, and at reg_ack through two reg_clk stages. reg_rst_n releases through two
+reg_clk stages. In test mode the reset ports act directly. After power-up, hold reg_req low until both
+resets have been released.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +414,13 @@ directly.
      - st_valid low during the reset. Status words not yet sent are lost
      - not affected
    * - ``reg_ack``
-     - low during the reset and until the synchronized release reaches reg_clk
-     - low during the reset and until the synchronized release reaches core_clk
+     - low from the fall of core_rst_n, without waiting for a clock edge, until the synchronized
+       release reaches reg_clk
+     - low from the fall of reg_rst_n, without waiting for a clock edge, until the synchronized
+       release reaches core_clk
    * - ``reg_rdata``
-     - not affected
+     - not cleared. It may take the read word of an access that the core performed just before the
+       reset
      - 0 after the reset
    * - registers
      - every register and counter to its reset value, a BIST run aborted

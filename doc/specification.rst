@@ -494,8 +494,11 @@ each BIST_EN change, as the macro datasheet asks.
 The march is March C- on all 14 macros at once, one operation a cycle, first on a solid background and
 then on a checkerboard. On the solid background the writes go through port A and the reads through
 port B, on the checkerboard the other way round, and the final read element reads both ports. The march
-takes 10 x 256 cycles per background, 5,120 in all, and a run takes about 5,140 cycles (36 us) from the
-drained datapath to done. The central sequencer broadcasts a 4-bit pattern code and the march address,
+takes 10 x 256 cycles per background, 5,120 in all. mbist_done rises 5,125 to 5,140 core_clk cycles
+(36 us) after the latest of three port events: the rise of reg_ack of the CONTROL write, the last
+beat that the channel port accepts before the drain ends, and the last payload or status transfer of
+the drain. The cycles count from the first core_clk edge after reg_ack rises, or from the core_clk
+edge of the transfer. This holds with one synchronizer resolving late. The central sequencer broadcasts a 4-bit pattern code and the march address,
 and each pattern generator and compare returns one sticky fail flag per macro. After the run the
 decoder restarts with empty banks.
 
@@ -556,7 +559,10 @@ toggles are equal after a reset of either domain. Each toggle passes one more fl
 ``sync_2ff``, so the other domain's reset level always arrives before a toggle that the same reset has
 cleared, and such a toggle is never taken for an access. The held request fields of ``reg_if`` and the
 read data of ``reg_file`` have no reset, because the other side may be reading them while this domain
-resets.
+resets. core_rst_n also reaches reg_ack through a second ``reset_sync``, in reg_clk
+(``u_core_reset_reg_sync``), which clears it as the reset asserts. The level through ``sync_2ff`` arrives
+two reg_clk edges later, and an acknowledge toggle that left the core just before the reset could
+otherwise set reg_ack inside the reset.
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +584,10 @@ The longest path that a reset must cover is a core reset reaching the handshake 
 80 ns with one late synchronizer resolution. The minimum of 100 ns, five reg_clk periods, leaves one
 reg_clk period of margin.
 
-ch_ready, pl_valid and st_valid are low while core_rst_n is asserted. reg_ack falls with reg_rst_n, and
-within four reg_clk edges after core_rst_n falls (five when a synchronizer resolves late). It stays low
-until both resets have been released and synchronized. In test mode the reset synchronizers are
-bypassed and the reset ports act directly.
+ch_ready, pl_valid and st_valid are low while core_rst_n is asserted. reg_ack falls as either reset
+asserts, without waiting for a clock edge, and stays low until both resets have been released and
+synchronized. It never rises while reg_req is low. In test mode the reset synchronizers are bypassed
+and the reset ports act directly.
 
 A request that the host still holds when a reset of either domain ends is served again after it. The
 exception is a request whose reg_ack had already been high for a whole reg_clk cycle, which the host has
