@@ -439,7 +439,7 @@ Resets
 Both resets are asserted low and asynchronously, and each is released through two flops of its own
 clock. Hold each one low for at least 100 ns. That covers a core reset that reaches the register
 handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution. After power-up, hold
-``reg_req`` low until both resets have been released.
+``reg_req`` low, with ``reg_clk`` running, until both resets have been released.
 
 .. list-table:: Resets
    :header-rows: 1
