@@ -1587,18 +1587,26 @@ cause, which is not yet found. The register move costs 5,440 um2 of placement bu
 route cells reach full capacity where the 128 output registers of each pair stand
 (``runs/congestion_r38.png``). The sign-off figures of this plan are not yet measured.
 
+Until that cause is found, the flow leaves release 1.3's placement additions out: ``RELEASE_1V3``
+in ``flow/config.mk`` is 0 by default, which skips the SRAM output register move, the tie sharing,
+the spare modules and the placement repair limit, so main builds release 1.2's placement. With
+``RELEASE_1V3=1`` the flow adds them as above, and the spare pool check then runs among the own
+checks. CI places that form in a variant of its own (``FLOW_VARIANT=spares``) and runs the spare
+pool check and its test on it.
+
 Run time
 ~~~~~~~~
 
-``make signoff`` runs at 8 threads and builds one layout. It synthesizes release 1.1's RTL as at its
-release (``make release-1v1-synth``, about 3 minutes), runs the flow, the placed-design checks and
-the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with one
+``make signoff`` runs at 8 threads and builds one layout. It runs the flow, the placed-design checks
+and the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO's layout with one
 ``signoff run --release`` and runs the own checks beside it, since they read only the final layout.
-Sign-off's equivalence check then proves the final netlist against release 1.1's synthesized RTL
-(``signoff/chimaera_ecc_1v1_equiv.toml`` with ``--only equiv``), because release 1.2 changes the
-clock structure of release 1.1's RTL. The shift spacing check (``scripts/check_shift_spacing.py``)
-reads sign-off's report, and ``make clock-breakdown`` and the register spread check follow. Each
-step's log is kept in ``build/signoff_logs/``, and every verdict is printed before the target fails.
+The shift spacing check (``scripts/check_shift_spacing.py``) reads sign-off's report, and ``make
+clock-breakdown``, the register spread check and ``make clock-reach`` follow. Each step's log is kept
+in ``build/signoff_logs/``, and every verdict is printed before the outcome. Release 1.2's ``make
+signoff`` (3bce1a4) also proved the final netlist against release 1.1's synthesized RTL, because
+release 1.2 changed only the clock structure of release 1.1's RTL. Release 1.2.1's register port
+differs from release 1.1's by design, so that proof would fail and is left out. ``make equiv-1v1``
+still runs it after ``make release-1v1-synth``.
 
 One sign-off run cannot give both the record and the release verdict: the tool refuses
 ``--record`` with ``--release`` ("CI and releases compare figures with the record; write it in a
