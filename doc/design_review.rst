@@ -278,11 +278,12 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
        dropped reg_req in the reset took it for its next access, which returned the abandoned
        access's data and was never performed.
      - high
-     - reg_ack also takes an asynchronous clear from a reset synchronizer of core_rst_n in reg_clk
-       (``u_core_reset_reg_sync``), so it falls as the core reset asserts and stays low until the
-       release has been synchronized. The rest of the handshake still clears through
-       ``u_core_alive``, so an acknowledge that arrives in the reset only clears ``pending``. A reg
-       reset already cleared reg_ack at once through ``u_reg_reset_sync``. The core side learns of a
+     - The core reset port also clears ``u_core_alive`` as it asserts, and reg_ack takes
+       core_alive as an asynchronous clear, so it falls as the core reset asserts and stays low until
+       the release has been synchronized. The rest of the handshake clears on core_alive at the next
+       edge, so an acknowledge that arrives in the reset is never taken. core_alive still rises in
+       reg_clk, so reg_ack's release is timed. A reg reset already cleared reg_ack at once through
+       ``u_reg_reset_sync``. The core side learns of a
        reg reset two core_clk edges late in the same way and may then perform the interrupted
        access, which the interface allows (performed once or not at all), but its acknowledge is
        cleared there and never reaches reg_ack.

@@ -437,8 +437,8 @@ Resets
 ------
 
 Both resets are asserted low and asynchronously, and each is released through two flops of its own
-clock. Hold each one low for at least 100 ns. That covers a core reset that reaches the register
-handshake in ``reg_clk``, about 80 ns with one late synchronizer resolution. After power-up, hold
+clock. Hold each one low for at least 100 ns, which keeps a wide margin over what the register
+handshake needs between the two clocks. After power-up, hold
 ``reg_req`` low, with ``reg_clk`` running, until both resets have been released.
 
 .. list-table:: Resets

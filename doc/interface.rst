@@ -392,8 +392,8 @@ Resets
 ------
 
 Each reset must be held low for at least 100 ns. Both resets assert asynchronously. core_rst_n releases
-through two core_clk stages, and at reg_ack through two reg_clk stages. reg_rst_n releases through two
-reg_clk stages. In test mode the reset ports act directly. After power-up, hold reg_req low, with reg_clk
+through two core_clk stages, and reaches reg_ack through two reg_clk stages after that. reg_rst_n
+releases through two reg_clk stages. In test mode the reset ports act directly. After power-up, hold reg_req low, with reg_clk
 running, until both resets have been released.
 
 .. list-table::

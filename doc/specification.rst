@@ -559,10 +559,10 @@ toggles are equal after a reset of either domain. Each toggle passes one more fl
 ``sync_2ff``, so the other domain's reset level always arrives before a toggle that the same reset has
 cleared, and such a toggle is never taken for an access. The held request fields of ``reg_if`` and the
 read data of ``reg_file`` have no reset, because the other side may be reading them while this domain
-resets. core_rst_n also reaches reg_ack through a second ``reset_sync``, in reg_clk
-(``u_core_reset_reg_sync``), which clears it as the reset asserts. The level through ``sync_2ff`` arrives
-two reg_clk edges later, and an acknowledge toggle that left the core just before the reset could
-otherwise set reg_ack inside the reset.
+resets. The core reset port also clears the core reset level's ``sync_2ff`` in ``reg_if``
+(``u_core_alive``) as it asserts, and that level clears reg_ack at once, because an acknowledge toggle
+that left the core just before the reset would otherwise set reg_ack inside the reset. The level
+still rises two reg_clk edges after the core's synchronized release.
 
 .. list-table::
    :header-rows: 1
@@ -580,9 +580,9 @@ otherwise set reg_ack inside the reset.
      - Clears ``reg_if`` and the handshake. The decoder keeps running and the registers keep their
        values.
 
-The longest path that a reset must cover is a core reset reaching the handshake in reg_clk, about
-80 ns with one late synchronizer resolution. The minimum of 100 ns, five reg_clk periods, leaves one
-reg_clk period of margin.
+The minimum of 100 ns is five reg_clk periods. A core reset reaches the handshake in reg_clk at once,
+and a reg reset reaches the core side within two core_clk edges of its synchronized assertion. The
+register port unit bench passes with pulses of 20 ns and fails with pulses of 5 ns.
 
 ch_ready, pl_valid and st_valid are low while core_rst_n is asserted. reg_ack falls as either reset
 asserts, without waiting for a clock edge, and stays low until both resets have been released and

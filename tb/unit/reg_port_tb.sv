@@ -38,7 +38,6 @@ module reg_port_tb;
   // Reset synchronizers and the two halves of the port
   logic        core_rst_n;
   logic        reg_rst_n;
-  logic        core_reset_reg_n;
   logic        reg_req;
   logic        reg_we;
   logic [7:0]  reg_addr;
@@ -75,18 +74,11 @@ module reg_port_tb;
     .rst_n_out (reg_rst_n)
   );
 
-  reset_sync u_core_reset_reg (
-    .clk       (reg_clk),
-    .rst_n_in  (core_rst_n_pin),
-    .test_mode (1'b0),
-    .rst_n_out (core_reset_reg_n)
-  );
-
   reg_if u_if (
     .clk               (reg_clk),
     .rst_n             (reg_rst_n),
     .core_domain_rst_n (core_rst_n),
-    .core_reset_n      (core_reset_reg_n),
+    .core_reset_n      (core_rst_n_pin),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

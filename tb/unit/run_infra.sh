@@ -139,7 +139,9 @@ build reg_port_tb "$rtl/reg_if.sv" "$rtl/reg_file.sv" "$rtl/sync_2ff.sv" "$rtl/r
 for seed in 1 2 3 4 5 6 7 8; do
   run pass reg_port_tb "seed$seed" +verilator+seed+$seed +verilator+rand+reset+2
 done
-run fail:'performed twice' reg_port_tb short_reset +verilator+seed+1 +reset_ns=30
+# A reset pulse far under the 100 ns minimum must break the handshake. Since the core reset clears
+# reg_if at once, 20 ns pulses pass and 10 ns pulses fail on a reg reset alone
+run fail:'performed twice' reg_port_tb short_reset +verilator+seed+1 +reset_ns=5
 
 # Repeat with synchronizers that resolve a changing input one cycle late at random
 mkdir -p "$out/random_sync"
