@@ -310,9 +310,11 @@ It runs the model's self-test, checks that the generated base matrix package and
 generator, runs `signoff` on the lock, design, bench, mutants and coverage, runs the unit benches
 (`make units`), checks that make signoff's outcome logic gives PASS, OPEN and FAIL on stand-in steps, runs the flow
 through placement with the project's checks of the placed design (constraints in every mode,
-placement, supply connections, floorplan targets and scan chains), runs the spare pool check and its
-test on the placed database, and runs `signoff --early` on it. It ends with a line `N passed, N
-failed`.
+placement, supply connections, floorplan targets and scan chains), checks that the IR check stops on
+a technology LEF without a layer's resistance (`tests/ir_layers/run.sh`), and runs `signoff --early`
+on the placed database. It then places release 1.3's form of the flow (`FLOW_VARIANT=spares`,
+`RELEASE_1V3=1`) and runs the spare pool check and its test on that placement. It ends with a line
+`N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -328,7 +330,8 @@ failed`.
 | `make early` | `signoff --early` on the placed database |
 | `make own-checks` | the project's own checks of the final layout (below) |
 | `make release-1v1-synth` | release 1.1's RTL synthesized as at its release: commit db66d0f's tree with its patches, by that commit's own `clear-synth` (needs the repository's history) |
-| `make signoff` | from a clean checkout, release 1.1's synthesis, the flow with the placed-design checks and the timing ECO, then `signoff run --release` on that layout with the own checks beside it, the proof of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`), the shift spacing check on sign-off's report, `make clock-breakdown`, the register spread check on the breakdown and `make clock-reach` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make signoff` | from a clean checkout, the flow with the placed-design checks and the timing ECO, then `signoff run --release` on that layout with the own checks beside it, the shift spacing check on sign-off's report, `make clock-breakdown`, the register spread check on the breakdown and `make clock-reach` (`scripts/signoff_release.sh`, logs in `build/signoff_logs/`) |
+| `make equiv-1v1` | after `make release-1v1-synth`, sign-off's equivalence check of the final netlist against release 1.1's RTL (`signoff/chimaera_ecc_1v1_equiv.toml`, `--only equiv`); release 1.2's `make signoff` ran it, and from release 1.2.1 on it fails by design on the register port |
 | `make signoff-record` | `signoff run --record` on the final layout, which writes `runs/signoff.csv`; the release run of `make signoff` compares its figures with that committed file |
 | `make clock-breakdown BREAKDOWN_SIGNOFF=build/signoff/chimaera_ecc` | clock power by part and insertion delay by stage from a sign-off folder (`scripts/clock_breakdown.py`) |
 | `make clock-picture` | picture of the final layout's clock nets by part of the tree, `build/clock_tree.png` (`scripts/clock_picture.py`) |
@@ -361,11 +364,11 @@ does not measure, and each has been seen to fail on a bad input:
 | scan chains: 16 chains, each in its group, within one flop of each other, ending on a flop with reset; every scan flop's and data clock gate's scan enable driven from `scan_en` through buffers only (the proof of the shift-mode exception) | `scripts/check_scan_chains.tcl` | structure |
 | scan shift through every chain, with one shift clock edge a cycle at every chain flop and none at a `scan_en` change | `scripts/run_scan_shift.sh` (Icarus) | all chains flush |
 | four-state reset: no control output unknown after reset | `scripts/run_four_state.sh` (Icarus) | none unknown |
-| static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps, with the tap currents checked against the power | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
+| static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps, with the kit's resistance of every routing and cut layer read from its technology LEF, and the tap currents checked against the power | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
 | hold-buffer area | `scripts/check_hold_buffers.tcl` | under 10% of cell area |
 | TopMetal2 spacing of wide lines (TM2.bR) | `scripts/check_tm2_spacing.py` | 5 um over runs of 50 um |
-| spare pool: every spare input tied, every spare flop on an ungated leaf of its scan group and in one of its chains, the same number in every chain; in release 1.3 (`SPARE_JUDGE=1`) also unused spares of at least 1.0% of cell area, every logic cell within 200 um of a full module, and at least 32 two-input gates and 4 group-3 flops within 300 um of the counters | `scripts/check_spares.tcl` | structure, and those figures |
-| floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points, and at most 54.7% at placement |
+| spare pool, only where the flow adds spares (`RELEASE_1V3=1`): every spare input tied, every spare flop on an ungated leaf of its scan group and in one of its chains, the same number in every chain; in release 1.3 (`SPARE_JUDGE=1`) also unused spares of at least 1.0% of cell area, every logic cell within 200 um of a full module, and at least 32 two-input gates and 4 group-3 flops within 300 um of the counters | `scripts/check_spares.tcl` | structure, and those figures |
+| floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points, and with `RELEASE_1V3=1` at most 54.7% at placement |
 
 `make signoff` also runs `scripts/check_shift_spacing.py` on sign-off's report. It fails if the four
 shift groups' mean clock arrivals lie more than 50 ps apart at the slow or the fast corner. It runs
@@ -395,7 +398,7 @@ fails if a tool is not found.
 | `tb/` | self-checking testbench; `tb/unit/` unit benches; `tb/gate/` gate-level benches of the own checks |
 | `constraints/` | SDC for the modes func, shift, capture and bist, `flow.sdc` for the flow, and `chimaera_ecc_pins.def` with release 1.1's die, rows, macros and pins |
 | `flow/` | ORFS configuration and hooks (floorplan, pins, power grid, scan, clock tree, routing, timing and functional ECO) |
-| `signoff/` | sign-off configuration (`chimaera_ecc.toml`), the equivalence run against release 1.1's RTL (`chimaera_ecc_1v1_equiv.toml`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configuration (`chimaera_ecc.toml`), the equivalence run against release 1.1's RTL (`chimaera_ecc_1v1_equiv.toml`, run by `make equiv-1v1`) and the pending list; `chimaera_ecc.limits.toml` holds the specification's limits |
 | `doc/` | specification, interface, integration notes, physical design and design review |
 | `runs/` | run table, run records, layout picture, sign-off figures and the hand-over excerpts (`runs/handover/`) |
 | `scripts/` | CI checks, the placed-design checks, the own checks and the sign-off script |
