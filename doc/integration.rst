@@ -48,7 +48,11 @@ clears, on the final netlist of run r24 from four initial states, and all four p
    * - 1.2
      - run r36, one ``make signoff`` at commit 3bce1a4
      - clears the counter
-     - at 3bce1a4 or later, from the timing ECO's final database
+     - at 3bce1a4, from the timing ECO's final database
+   * - 1.2.1
+     - run r40, release 1.2's flow on the repaired register port
+     - clears the counter
+     - on main, from the timing ECO's final database
 
 Release 1.1 was made on the routed layout of release 1.0 (see the document "Physical design",
 section "Functional ECO"). The ECO adds 310 gates of the counters' new next-state logic and removes
@@ -58,6 +62,12 @@ notes are those of r24 and apply to release 1.1. Release 1.0's figures are those
 in these notes as they stood at commit cff2cf2, and they remain valid for release 1.0's views.
 Release 1.2 keeps release 1.1's die, macros and pins with a new layout and clock tree, signed off
 in run r36. The figures here are release 1.1's unless release 1.2 is named.
+
+Release 1.2.1 changes the register port at a core reset alone: ``reg_ack`` falls as ``core_rst_n``
+asserts, so an acknowledge that was on its way when the core reset began no longer rises inside the
+reset, where a host could take it for its next access. It is laid out anew by release 1.2's flow,
+with the same die, macros, pins and clock structure. The tables named release 1.2 here hold run
+r36's figures, and release 1.2.1's sign-off figures are in run r40's record.
 
 
 Outline and pins
@@ -588,9 +598,9 @@ leaves that branch once, at its flops 203 to 258 counted from ``scan_in[12]``.
 Spare cells
 -----------
 
-From release 1.3 on, the block carries 72 modules of spare cells for a later change in the metal
-layers alone. Release 1.3 is not yet signed off, and the figures here are those of its placement
-in run r38. Every place a logic cell can take lies within 200 um (``|dx| + |dy|``) of a module, so
+Release 1.3 is to carry 72 modules of spare cells for a later change in the metal layers alone.
+Releases up to 1.2.1 have none. Release 1.3 is not yet signed off, and main's flow adds the spares
+only with ``RELEASE_1V3=1``. The figures here are those of its placement in run r38. Every place a logic cell can take lies within 200 um (``|dx| + |dy|``) of a module, so
 the modules stand across the central region, in the channels between the macro pairs and in the
 strips along the west, east and north edges. ``flow/spare_modules.txt`` lists their centres, and
 every spare instance's name begins with ``spare_m`` and the module's number.
