@@ -283,7 +283,9 @@ interface", section "Bench runs". Unit benches are those that ``tb/unit/run_unit
        the release has been synchronized. The rest of the handshake clears on core_alive at the next
        edge, so an acknowledge that arrives in the reset is never taken. core_alive still rises in
        reg_clk, so reg_ack's release is timed. A reg reset already cleared reg_ack at once through
-       ``u_reg_reset_sync``. The core side learns of a
+       ``u_reg_reset_sync``. In test mode only ``rst_n`` clears reg_ack, because ``core_alive``
+       is then a scan flop, and a shifted 0 broke chain 12 in run r40's scan shift run. The core
+       side learns of a
        reg reset two core_clk edges late in the same way and may then perform the interrupted
        access, which the interface allows (performed once or not at all), but its acknowledge is
        cleared there and never reaches reg_ack.

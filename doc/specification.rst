@@ -562,7 +562,8 @@ read data of ``reg_file`` have no reset, because the other side may be reading t
 resets. The core reset port also clears the core reset level's ``sync_2ff`` in ``reg_if``
 (``u_core_alive``) as it asserts, and that level clears reg_ack at once, because an acknowledge toggle
 that left the core just before the reset would otherwise set reg_ack inside the reset. The level
-still rises two reg_clk edges after the core's synchronized release.
+still rises two reg_clk edges after the core's synchronized release. In test mode only the reg reset
+clears reg_ack, because ``u_core_alive`` is then part of a scan chain.
 
 .. list-table::
    :header-rows: 1

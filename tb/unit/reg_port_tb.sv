@@ -79,6 +79,7 @@ module reg_port_tb;
     .rst_n             (reg_rst_n),
     .core_domain_rst_n (core_rst_n),
     .core_reset_n      (core_rst_n_pin),
+    .test_mode         (1'b0),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
