@@ -96,3 +96,5 @@ r38-p3,2026-12-28,c2079dc,place,,,,,,1000531,54.4,"trial placement of the commit
 r38,2026-12-28,c2079dc,cts,-0.577,-1.518,-0.276,0,,1000531,54.4,"release 1.3: make signoff NUM_CORES=8 THREADS=8 in a fresh clone, started 03:34; placement as r38-p3, spare pool check PASS on it; clock tree stage 68 min (r36 28): setup on the global route -6.683 ns before repair (r36 -2.942), -0.577 ns after (r36 -0.020), hold -0.276 ns, scan group means 3.508 3.684 3.496 3.481 ns; 150 delay cells on the ch_data input paths (r36 93); route stage global route 8.33 m (r36 7.64 m); its global route step printed nothing for 52 min after the first antenna round (527 diodes, r36 358) and the run was stopped at 06:22 after 2 h 48 min; no sign-off"
 r38-t1,2026-12-28,c2079dc+,cts,,,,,,995091,54.1,"trial without the SRAM output register move (copy of the tree, 6 threads): 455 of 896 registers beyond 100 um, 5,440 um2 less placement buffers and 100 mm less scan wiring than r38; trees as built 3.322 3.494 3.385 3.446 ns (r38 3.228 3.382 3.214 3.380, r36 2.978 3.073 3.033 2.980), root chain 10 stages, setup -7.372 and hold -2.737 ns before repair; hold repair stopped at 06:42; so the register move is not what deepens the trees"
 r38-t2,2026-12-28,c2079dc+,place,,,,,,996661,54.2,"trial of the committed flow with spare flops given to the scan groups with most registers within 150 um of their module (8 threads): 5 of 80 spare flops over 100 um from a register of their group (farthest 112 um; r38 26, farthest 477 um); spare pool check PASS (farthest logic cell 190.7 um, 65 gates and 5 group-3 flops near the counters); trees as built 3.318 3.559 3.498 3.578 ns, registers' mean 3.581 ns, deeper than r38, so the spare flops' distance is not what deepens the trees; the clock tree stage's global route took all 100 extra iterations (r36 18, r38 19), 8.03 m, setup -4.746 and hold -3.203 ns before repair; stopped at 07:38"
+r39,2026-12-28,3346966,cts,0.002,,-0.144,0,,,54.5,"release 1.2.1's first register port repair (reg_ack cleared through a reset synchronizer of its own), make flow-final flow-check NUM_CORES=8 in a fresh clone: flow 62 min, registers' mean 2.997 ns as built; the scan chain check failed (group 3 at 1,869 flops, chains 466 to 468), stopped; its base final database served the IR check trial (kit's resistances func 13.91/15.04 mV, database's 10.70/13.90 mV)"
+r40,2026-12-28,753a539,signoff,-0.232,,-0.007,0,0,1116700,54.7,"release 1.2.1: layout of 62876e6 (make flow-final flow-check flow-eco, 8 threads on 8 cores pinned) and scripts/signoff_release.sh at 753a539; flow 90 min (clock tree stage 37, setup -0.041 and hold -0.686 ns left on the global route), ECO 74 min; SIGNOFF FAIL (shift setup -0.232 ns at slow on u_hd_pair3 SRAM outputs, shift hold -0.007 ns at fast, slew 2.58 ns at clock_split_255/A, setup goal, record); own checks 5 of 6 (scan shift: chain 12 does not flush, reg_ack cleared by the scan flop core_alive); IR with the kit's resistances func 14.10/15.00 mV, shift 4.01/4.09 mV; clock power 32.33 mW, power 93.98 mW, spread 2.119 ns, shift means 0.087/0.053 ns apart; not signed off"
