@@ -290,6 +290,12 @@ Wider straps alone do not reach the limit. With 20 um TopMetal1 and TopMetal2 st
 and three-strap taps the functional drop on r10 is still 40 mV on VDD, all of it in one cell row at the
 east core edge beyond the last VDD stack.
 
+Every figure in this section was measured with the layer resistances that the platform's
+``setRC.tcl`` leaves in the database, which put vias at a tenth of the kit's and Metal1 to Metal3 at
+up to ten times. The check now sets the kit's values from its technology LEF. With them the grid
+below gives 14.10 mV on VDD and 15.00 mV on VSS at 1.25 times the functional peak, and 4.01 and
+4.09 mV for shift, on the final layout of run r40, within the 24 mV limit.
+
 The r10 figures were measured with the first form of ``scripts/check_ir.tcl``. Its grid analysis
 added the power that it computed itself to the power set on each instance, and so carried 2.25
 times the peak where it stated 1.25 times. On run r16 that form gave 35.04 mV on VDD against 19.50

@@ -9,31 +9,38 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The layout picture and the clock tree picture (`runs/clock_tree_r36.png`, made by `make clock-picture`) are of run r36's final layout, release 1.2.
+The layout picture is of run r40's final layout (release 1.2.1, not signed off). The clock tree
+picture (`runs/clock_tree_r36.png`, made by `make clock-picture`) is of run r36's, release 1.2.
 
-**Status.** The last signed-off release is 1.2, commit 3bce1a4, run r36: one `make signoff
-NUM_CORES=8 THREADS=8` in a fresh clone with `build/` empty, 3 h 15 min at 8 threads (record
-"Release 1.2: one make signoff from a clean checkout (run r36), and a fourth shift balance attempt
-(run r37)"). Release 1.2 is release 1.1's function laid out anew from the RTL, with release 1.1's
-die, macros and pins and a new clock tree. `signoff run --release` gave SIGNOFF PASS with 31 checks
-passed (lock, goals and record included), and the six own checks passed. Setup is +0.168 ns
-(func and capture, slow), hold +0.009 ns at the thinnest (shift, fast), clock network power
-30.57 mW against release 1.1's 64.8 mW, power 92.30 mW against 127.0 mW, and `core_clk` reaches the
-registers 3.278 ns after the clock pin at slow against 5.009 ns (1.410 ns at fast). Its run ended
-`make signoff: FAIL` for its two missed own targets and a proof step that reported status 141 on a
-proof that passed (fixed in fc0dc85); the same run would now end OPEN.
+**Status.** The last signed-off release is 1.2, commit 3bce1a4, run r36. Release 1.2.1, the
+register port repair below, is not signed off: its run r40 (commit 753a539, release 1.2's flow)
+built the layout, and `signoff run --release` failed on shift-mode setup at slow (-0.232 ns, SRAM
+outputs of `u_hd_pair3` into their registers), shift-mode hold at fast (-0.007 ns, into
+`u_reg_file.u_request_sync.meta`), one clock net's slew (2.58 ns against 2.507 ns), the setup goal
+and the record; and the own scan shift run found chain 12 broken, because the repair's clear of
+`reg_ack` came from a scan flop. Main's RTL now holds that clear off in test mode, which no layout
+has yet. IR drop is met with the kit's resistances on r40 (func 14.10 / 15.00 mV, shift 4.01 / 4.09
+mV on VDD / VSS, limit 24 mV).
 
-Main builds release 1.3, release 1.2's function with 72 modules of spare cells for later
-metal-only changes, whose area is recovered by sharing tie cells (document "Physical design",
-section "Spare cells"). Release 1.3 is not signed off. Its placement (run r38) holds the pool at
-54.4% utilization against release 1.2's 54.7%, and the spare pool check passes on it, but its
-clock tree stage ended at -0.577 ns of setup on the global route against release 1.2's -0.020 ns,
-and the route stage's global route did not finish its antenna rounds in 52 minutes, so run r38, a
-clean `make signoff` of commit c2079dc, was stopped there after 2 h 48 min (record "Release 1.3:
-spare cells and recovered area, trial placements r38-p1 to r38-p3 and run r38").
+Release 1.2.1 is release 1.2's function with the register port repaired at a core reset: `reg_ack`
+falls as `core_rst_n` asserts, so an acknowledge that was on its way when the core reset began no
+longer rises inside the reset, where a host could take it for its next access (design review RP-1).
+It is laid out anew by release 1.2's flow, with release 1.1's die, macros and pins. The own IR check
+now sets the kit's resistance of every routing and cut layer before its grid analysis. Record:
+"Release 1.2.1: the register port repair and the IR check's layer resistances (runs r39 and r40)".
 
-Releases 1.0 and 1.1 were made together by one `make signoff` at commit db66d0f in run r25 (6 h 2
-min at 8 threads), and stay signed off there.
+Release 1.2 (commit 3bce1a4, run r36, 3 h 15 min) is release 1.1's function laid out anew from the
+RTL with a new clock tree: clock network power 30.57 mW against release 1.1's 64.8 mW, power 92.30
+mW against 127.0 mW, and `core_clk` at the registers 3.278 ns after the clock pin at slow against
+5.009 ns. Releases 1.0 and 1.1 were made together by one `make signoff` at commit db66d0f in run r25
+(6 h 2 min at 8 threads), and stay signed off there.
+
+Release 1.3 adds 72 modules of spare cells for later metal-only changes and recovers their area by
+sharing tie cells (document "Physical design", section "Spare cells"). It is not signed off: its run
+r38's clock tree stage ended at -0.577 ns of setup on the global route against release 1.2's
+-0.020 ns, for a cause not yet found, and its route stage did not finish. Main builds it only with
+`RELEASE_1V3=1` (record "Release 1.3: spare cells and recovered area, trial placements r38-p1 to
+r38-p3 and run r38").
 
 The plan, with the cause of each part of release 1.1's clock power and delay, is in the document
 "Physical design", section "Clock tree of release 1.2", and the earlier runs are in the record "Clock
@@ -46,14 +53,14 @@ tree of release 1.2, trials and first attempts".
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
 | 1.2 | 3bce1a4 | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r36 | `--release` SIGNOFF PASS (31 passed, lock, goals and record included); own checks 6 of 6; proof against release 1.1's RTL passed (its step's status fixed in fc0dc85); own targets missed: shift spacing 0.084 ns at slow, register spread 1.414 ns |
-| 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement | r38 (stopped in the route stage) | not signed off |
+| 1.2.1 | not yet | release 1.2's flow on the repaired register port (`RELEASE_1V3=0`), with release 1.1's die, macros and pins | r40 (layout 753a539) | `--release` SIGNOFF FAIL (slack, electrical, goals, record); own checks 5 of 6 (scan shift fails) |
+| 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement (`RELEASE_1V3=1`) | r38 (stopped in the route stage) | not signed off |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
-no tag. To rebuild release 1.2, clone the repository, run `git checkout 3bce1a4`, and run `make
-signoff NUM_CORES=8 THREADS=8` with `build/` empty; at that commit the proof's step reports status
-141 although the proof passes (see Status), and the own targets' two checks fail as listed. Main
-no longer builds release 1.2's layout: from commit c2079dc on, the flow adds the spare cells and
-shares the tie cells, so release 1.2 comes only from its own commit. Releases 1.0 and 1.1 come from the same commit and the same run. To
+no tag. To rebuild release 1.2, clone the repository, run `git checkout 3bce1a4`, and
+run `make signoff NUM_CORES=8 THREADS=8` with `build/` empty; at that commit the proof's step
+reports status 141 although the proof passes, and the own targets' two checks fail as listed.
+Release 1.2's RTL is not on main any more, since the register port repair changed it. Releases 1.0 and 1.1 come from the same commit and the same run. To
 rebuild them, clone the repository, run `git checkout db66d0f`, and run `make signoff NUM_CORES=8
 THREADS=8` with `build/` empty. That target rebuilds release 1.0 from RTL to GDS, makes release 1.1 from it by the
 functional ECO of that commit's patches in `eco/`, and signs off both. The results repeat exactly
@@ -151,8 +158,8 @@ Release 1.3's targets against what run r38 measured before it was stopped, and r
 | Utilization of the area free of macros and halos | 52% | as release 1.0 (placement frozen) | 54.4% after placement | `scripts/check_floorplan.tcl`, run r23 |
 | Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 | the same | sign-off goals |
 | Hold buffers | under 10% of cell area | 3.38% (2,466 buffers) | 3.39% | `scripts/check_hold_buffers.tcl` |
-| Static IR drop, 1.25 x functional peak | at most 2% a rail | VDD 18.74 mV, VSS 15.30 mV | VDD 18.74, VSS 15.02 mV | `scripts/check_ir.tcl` |
-| Static IR drop, 1.25 x shift power | at most 2% a rail | VDD 4.11 mV, VSS 5.22 mV | VDD 4.11, VSS 5.21 mV | `scripts/check_ir.tcl` |
+| Static IR drop, 1.25 x functional peak (database's layer resistances; release 1.2.1's layout r40 with the kit's: VDD 14.10, VSS 15.00 mV) | at most 2% a rail | VDD 18.74 mV, VSS 15.30 mV | VDD 18.74, VSS 15.02 mV | `scripts/check_ir.tcl` |
+| Static IR drop, 1.25 x shift power (database's; r40 with the kit's: VDD 4.01, VSS 4.09 mV) | at most 2% a rail | VDD 4.11 mV, VSS 5.22 mV | VDD 4.11, VSS 5.21 mV | `scripts/check_ir.tcl` |
 | Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 127.0 mW) | 0.34% at 126.9 mW | sign-off ir |
 | Scan chains | 16, within one flop | 16 chains, 7,470 flops, every chain flushes | the same | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh` |
 | Control outputs after reset | never unknown | none unknown | none unknown | `scripts/run_four_state.sh` |
@@ -162,6 +169,21 @@ Release 1.3's targets against what run r38 measured before it was stopped, and r
 ## Open items and weaknesses
 
 These points are open, not covered by sign-off, or thin:
+
+- Release 1.2.1 (run r40) misses sign-off: shift-mode setup at slow -0.232 ns on 10 SRAM output
+  paths of `u_hd_pair3`, shift-mode hold at fast -0.007 ns into `u_reg_file.u_request_sync.meta`,
+  slew 2.58 ns at `clock_split_255/A`, the setup goal and the record. Its clock tree stage ended at
+  -0.041 ns of setup and -0.686 ns of hold on the global route (r36: -0.020 and -0.166 ns) and its
+  registers spread over 2.119 ns at slow (r36: 1.414 ns), for a cause not looked into. The own scan
+  shift run found chain 12 broken by the repair's clear of `reg_ack` from the scan flop
+  `core_alive`. Main's RTL holds that clear off in test mode, and needs a new layout run and the
+  timing misses above mended before release 1.2.1 can be signed off. Record "Release 1.2.1: the
+  register port repair and the IR check's layer resistances (runs r39 and r40)".
+- The IR figures of releases 1.0 to 1.2 were measured with the layer resistances that the flow's
+  `setRC.tcl` leaves in the database (vias at a tenth of the kit's, Metal1 to Metal3 up to ten
+  times). The check now sets the kit's; on r39's database the old values read 23% low on VDD.
+- The locked testbench's port checker still carries a comment that allows `reg_ack` four `reg_clk`
+  edges after `core_rst_n` falls; the specification's rule is now that it falls at once.
 
 - The shift groups' means miss 50 ps at slow: 0.084 ns in release 1.2 (r36; 0.049 ns at fast),
   0.085 ns in r32, 0.078 ns in r30. Four attempts missed it: the first ECO's balance on its estimate
