@@ -1005,7 +1005,11 @@ rounds:
    (``sg13g2_slgcp_1`` is the kit's only clock gate with a test enable). On r29's layout this is
    ``u_bch_chien1.u_store_gate``, which drove 0.101 pF at 0.642 ns of slew, so that its port register
    ``u_bch_chien1.coefficient[0][7]`` came 0.528 ns after the ``core_clk`` mean, and no clock net
-   within 700 um could take it. In two passes
+   within 700 um could take it. Each clock net whose slew at slow on the extraction is within
+   ``ECO_SLEW_MARGIN`` (20%) of the kit's limit of 2.507 ns then gets an ``sg13g2_buf_16`` halfway
+   between its driver and its loads' centre (FLW-0910), because ``repair_design`` leaves clock nets
+   alone. In run r40 a leaf net of ``u_bf_array.lane_group[3]``'s data gate drove five split buffers
+   up to 1,076 um away, and sign-off measured 2.58 ns at ``clock_split_255/A``. In two passes
    ``flow/port_skew.tcl`` moves each register on a port path (the registers that a path from an
    input port reaches, and those that start a path to an output port, scan ports included) that is
    more than 0.3 ns from its clock's mean arrival onto another clock net of the same branch: a net
@@ -1055,9 +1059,13 @@ rounds:
    a process, and logs them. With ``ECO_SHIFT_TRIM=1`` it also trims the shift branches when they
    lie more than 0.025 ns apart at either corner or the register port more than 0.1 ns from group 3,
    and copies its input unchanged only when the shift groups are within that too (see the shift
-   trim below). The trim is off by default. Hold buffers follow in both modes to
+   trim below). The trim is off by default. Each round also lists the shift mode endpoints on its
+   input's extraction (see the shift mode endpoints below) and does not copy its input while a scan
+   or synchronizer input lies below 0.06 ns of hold or an SRAM output path below 0.1 ns
+   (``ECO_SIZE_MACRO_MARGIN``, FLW-0950). Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
-   on placement. The same legalization, route, antenna rounds and fill as in the first round
+   on placement. The round then mends the shift mode endpoints that it listed, as the first round
+   does. The same legalization, route, antenna rounds and fill as in the first round
    write the round's output. ``make flow-eco-size ECO_SIZE_IN=... ECO_SIZE_OUT=...`` runs one such
    round alone on a layout in the variant's results. The router lays the changed nets again, and
    their new wires need not match the old extraction: in run r22eco6 (one later round on run
@@ -1200,8 +1208,9 @@ pin; the placer puts some of them near their logic instead, since in func mode t
 clock leaves those paths slack. On r29's layout before the ECO six such paths were within the
 margin, ``u_hd_pair1.b_dout_q[0][10]`` 595 um from its pin through seven buffers at -1.984 ns.
 Each such register goes beside its pin, 22 um outside the pin edge (past the 20 um halo), for the
-legalizer to place. The buffers between the pin and the register, which drive that path alone, are
-removed, a tie cell of the register alone moves with it, and its clock pin joins the net of its
+legalizer to place. The buffers and delay cells between the pin and the register, which drive that
+path alone, are removed (the functional hold repair that follows adds delay back where func mode
+needs it), a tie cell of the register alone moves with it, and its clock pin joins the net of its
 clock branch (the same gate or OR gate through buffers, so the same scan group) whose nearest load
 is within 250 um, counting 100 um as 0.1 ns against the register's old arrival. The register's
 output then drives the wire to its logic, which has a whole cycle. The scan hold delays follow the
@@ -1210,7 +1219,14 @@ of them: ahead of it, a trial of the ECO's first steps on r29's layout (without 
 delay and the shift balance) put 81 scan inputs within 0.06 ns, and after it run r30's ECO mended 30. Each scan input (SCD) still
 below the margin gets the smallest of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1`` whose
 least delay in the kit's tables covers its shortfall at both corners, or a chain of ``sd3_1``.
-Other endpoints below the margin are reported (FLW-0946) and left. A scan input's path has the
+The D pin of a synchronizer's first stage takes them as well. Other endpoints below the margin are
+reported (FLW-0946) and left. The first round's estimate can be off by more than its margins: on
+run r40 it moved none of the ten registers of ``u_hd_pair3``'s SRAM output paths that sign-off
+failed by up to 0.232 ns, because an ``sg13g2_dlygate4sd3_1`` of the clock tree stage's hold
+repair (0.73 ns at slow, with 1.58 ns of functional hold to spare at fast once routed) stood on
+each path and the walk back to the pin stopped at it, and it left the input of
+``u_reg_file.u_request_sync.meta`` above the margin, which sign-off measured at -0.007 ns at fast.
+The later rounds therefore list and mend the same endpoints on their extraction. A scan input's path has the
 whole shift period, and in func and capture mode the scan paths between clocks are bounded as
 crossings or not used.
 

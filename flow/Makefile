@@ -78,10 +78,13 @@ ECO_SIZE_HOLD_MARGIN ?= 0.03
 # 0.044 ns earlier after its driver swap), and the spread at slow went from 0.085 to 0.148 and
 # 0.137 ns.
 ECO_SHIFT_TRIM ?= 0
+# The later rounds also time shift mode on their extraction and move the registers of SRAM output
+# paths below this slack beside their pins, as the first round does below 0.25 ns on its estimate
+ECO_SIZE_MACRO_MARGIN ?= 0.1
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) ECO_SHIFT_TRIM=$(ECO_SHIFT_TRIM) \
+ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) ECO_SHIFT_TRIM=$(ECO_SHIFT_TRIM) ECO_SIZE_MACRO_MARGIN=$(ECO_SIZE_MACRO_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -105,6 +108,9 @@ flow-eco:
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/
 	$(if $(ECO_SPEF_DIR),,ECO_LAYOUT=5_eco_in $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_extract_in)
+	# The shift mode sessions read the input's parasitics under the extraction's names
+	$(if $(ECO_SPEF_DIR),cp $(ECO_SPEF_DIR)/slow.spef $(ECO_RESULTS)/5_eco_in_slow.spef)
+	$(if $(ECO_SPEF_DIR),cp $(ECO_SPEF_DIR)/fast.spef $(ECO_RESULTS)/5_eco_in_fast.spef)
 	ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) $(ORFS_ECO) run \
 	  RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(MAKE) --no-print-directory flow-eco-finish

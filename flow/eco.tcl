@@ -103,6 +103,53 @@ if {[llength $gate_nets]} {
 report_slack "After the clock gate buffers"
 step_done "Clock gate buffers"
 
+# Give each clock net whose slew at slow on the extraction is within ECO_SLEW_MARGIN percent of the
+# kit's limit an sg13g2_buf_16 halfway between its driver and its loads' centre. repair_design
+# leaves clock nets alone. In run r40 the leaf net of u_bf_array.lane_group[3]'s data gate drove
+# five split buffers up to 1,076 um away, and sign-off found 2.58 ns at clock_split_255/A against 2.507 ns.
+# The kit's max_transition, as sign-off reports it
+set clock_slew_limit 2.5074
+set clock_slew_bound [expr {$clock_slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set repeated {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lappend loads $iterm
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || $worst <= $clock_slew_bound} continue
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round(($driver_x + $sum_x / [llength $loads]) / 2.0)}]
+  set y [expr {round(($driver_y + $sum_y / [llength $loads]) / 2.0)}]
+  set count [expr {[llength $repeated] / 2 + 1}]
+  utl::info FLW 910 [format "Clock net %s slews %.3f ns at slow on %d loads; an sg13g2_buf_16 repeats it at %.1f %.1f um." \
+    [$net getName] $worst [llength $loads] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  lappend repeated [$net getName] [eco_buffer_loads sg13g2_buf_16 $net $loads $x $y clock_repeater_$count]
+}
+if {[llength $repeated]} {
+  estimate_again $repeated
+}
+report_slack "After the clock net repeaters"
+step_done "Clock net repeaters"
+
 # Bring the registers on port paths near their clock's mean arrival, in two passes
 source [file join [file dirname [info script]] port_skew.tcl]
 set moved [port_skew_repair]

@@ -88,12 +88,17 @@ proc dout_moves {pins} {
         set source $driver
         break
       }
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [llength [dout_loads $net]] != 1} break
+      # A delay cell of an earlier hold repair goes too, and a later repair adds one back where the
+      # functional hold needs it. In run r40 an sg13g2_dlygate4sd3_1 of the clock tree stage's repair
+      # (0.73 ns at slow) held u_hd_pair3.b_dout_q[0][0] back, whose functional hold had 1.58 ns to
+      # spare at fast once routed, and its shift mode path missed by 0.232 ns.
+      set kind [[$inst getMaster] getName]
+      if {!([string match sg13g2_buf_* $kind] || [string match sg13g2_dlygate* $kind]) || [llength [dout_loads $net]] != 1} break
       lappend buffers $inst
       set net [[$inst findITerm A] getNet]
     }
     if {$source eq ""} {
-      utl::warn FLW 943 [format "The shift mode path to %s (%.3f ns) does not reach an SRAM through buffers alone; not moved." \
+      utl::warn FLW 943 [format "The shift mode path to %s (%.3f ns) does not reach an SRAM through buffers and delay cells alone; not moved." \
         $name $slack]
       continue
     }
@@ -221,7 +226,11 @@ proc shift_hold_delays {endpoints} {
     set iterm [$flop findITerm $lib_pin]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set net [$iterm getNet]
+      # Name it past the delay cells of earlier rounds
       incr count
+      while {[$block findInst shift_hold_delay_$count] ne "NULL"} {
+        incr count
+      }
       lappend changed [$net getName] [eco_buffer_loads $master $net [list $iterm] {*}[$flop getLocation] \
         shift_hold_delay_$count]
     }

@@ -56,10 +56,41 @@ shift_report "on this round's extraction" $shift_means
 set shift_trim [expr {$::env(ECO_SHIFT_TRIM) && [shift_trim_needed $shift_means]}]
 step_done "Shift means"
 
-# A layout that meets setup with the margin and hold in both modes, with the shift groups within the
-# trim's target or the trim off (ECO_SHIFT_TRIM), is written as it is
+# Shift mode endpoints on this round's extraction. The first round mends them on its own estimate,
+# which can be off by more than its margins: in run r40 the input of u_reg_file.u_request_sync.meta
+# stood above the 0.06 ns hold margin there and missed by 0.007 ns at fast at sign-off. A round that
+# finds a scan input or synchronizer input below the hold margin, or an SRAM output path below
+# ECO_SIZE_MACRO_MARGIN, is not written unchanged, and mends them after its hold repair.
+source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] eco_shift_endpoints.tcl]
+set shift_found [shift_endpoints size_$::env(ECO_SIZE_IN) {}]
+set shift_hold [dict create]
+dict for {name slacks} [dict get $shift_found hold] {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} continue
+  set lib_pin [get_property $pin lib_pin_name]
+  if {$lib_pin eq "SCD" || ($lib_pin eq "D" && [string match *.meta* [get_property [get_cells -of_objects $pin] full_name]])} {
+    dict set shift_hold $name $slacks
+  }
+}
+set shift_macro [dict create]
+dict for {name slack} [dict get $shift_found macro] {
+  if {$slack < $::env(ECO_SIZE_MACRO_MARGIN)} {
+    dict set shift_macro $name $slack
+  }
+}
+utl::info FLW 950 [format "Shift mode on this round's extraction: %d scan or synchronizer inputs below %.3f ns of hold, %d SRAM output paths below %.3f ns." \
+  [dict size $shift_hold] $::shift_hold_margin [dict size $shift_macro] $::env(ECO_SIZE_MACRO_MARGIN)]
+if {[dict size $shift_hold] || [dict size $shift_macro]} {
+  incr misses
+}
+step_done "Shift mode endpoints"
+
+# A layout that meets setup with the margin and hold in both modes, with no shift mode endpoint to
+# mend and the shift groups within the trim's target or the trim off (ECO_SHIFT_TRIM), is written
+# as it is
 if {!$misses && !$shift_trim} {
-  utl::info FLW 983 "Setup with its margin and hold are met in both modes; $::env(ECO_SIZE_IN) is written unchanged."
+  utl::info FLW 983 "Setup with its margin and hold are met in both modes, and no shift mode endpoint is to be mended; $::env(ECO_SIZE_IN) is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
   exit
@@ -127,5 +158,14 @@ foreach mode {func capture} {
 }
 set_mode func
 step_done "Hold repair"
+
+# Mend the shift mode endpoints found on the extraction
+if {[dict size $shift_macro]} {
+  dout_moves $shift_macro
+}
+if {[dict size $shift_hold]} {
+  shift_hold_delays $shift_hold
+}
+step_done "Shift mode endpoints mended"
 
 source [file join [file dirname [info script]] eco_route.tcl]
