@@ -1062,7 +1062,10 @@ rounds:
    trim below). The trim is off by default. Each round also lists the shift mode endpoints on its
    input's extraction (see the shift mode endpoints below) and does not copy its input while a scan
    or synchronizer input lies below 0.06 ns of hold or an SRAM output path below 0.1 ns
-   (``ECO_SIZE_MACRO_MARGIN``, FLW-0950). Hold buffers follow in both modes to
+   (``ECO_SIZE_MACRO_MARGIN``, FLW-0950), or while an SRAM pin is within 10% of its slew or load
+   limit (FLW-0954), which the round then buffers as the first round does, ahead of its hold
+   repair. In run r41 the route took the wire of ``u_hd_pair1.u_hd1_ram``'s B_DOUT[21] over the
+   pin's 0.06 pF after the first round had left it inside 25% on its estimate. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The round then mends the shift mode endpoints that it listed, as the first round
    does. The same legalization, route, antenna rounds and fill as in the first round

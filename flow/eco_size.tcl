@@ -86,11 +86,22 @@ if {[dict size $shift_hold] || [dict size $shift_macro]} {
 }
 step_done "Shift mode endpoints"
 
-# A layout that meets setup with the margin and hold in both modes, with no shift mode endpoint to
-# mend and the shift groups within the trim's target or the trim off (ECO_SHIFT_TRIM), is written
-# as it is
+# SRAM pins within 10% of their slew or load limit on this round's extraction. The first round
+# buffers them on its estimate, and the route can take one over: in run r41 the wire of
+# u_hd_pair1.u_hd1_ram's B_DOUT[21] came out over the pin's 0.06 pF, which no round mended.
+source [file join [file dirname [info script]] macro_pins.tcl]
+set_mode func
+set macro_pins [macro_pins_near_limit 0.1 0.1]
+utl::info FLW 954 "SRAM pins within 10% of their slew or load limit on this round's extraction: [dict size $macro_pins]."
+if {[dict size $macro_pins]} {
+  incr misses
+}
+
+# A layout that meets setup with the margin and hold in both modes, with no shift mode endpoint or
+# SRAM pin to mend and the shift groups within the trim's target or the trim off (ECO_SHIFT_TRIM),
+# is written as it is
 if {!$misses && !$shift_trim} {
-  utl::info FLW 983 "Setup with its margin and hold are met in both modes, and no shift mode endpoint is to be mended; $::env(ECO_SIZE_IN) is written unchanged."
+  utl::info FLW 983 "Setup with its margin and hold are met in both modes, and no shift mode endpoint or SRAM pin is to be mended; $::env(ECO_SIZE_IN) is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
   exit
@@ -148,6 +159,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 read_extracted
+
+# Buffer the SRAM pins found near their limit, ahead of the hold repair, which then sees the new nets
+if {[dict size $macro_pins]} {
+  utl::info FLW 958 "Buffered [macro_pin_buffers 0.1 0.1] SRAM pins on this round's extraction."
+  estimate_parasitics -placement
+  read_extracted
+}
 foreach mode {func capture} {
   set_mode $mode
   repair_timing -hold -hold_margin $::env(ECO_SIZE_HOLD_MARGIN) -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) \

@@ -22,18 +22,27 @@ proc macro_pin_violations {slew_margin load_margin} {
   return $found
 }
 
-proc macro_pin_buffers {} {
+# Return the SRAM pins among macro_pin_violations
+proc macro_pins_near_limit {slew_margin load_margin} {
+  set block [ord::get_db_block]
+  return [dict filter [macro_pin_violations $slew_margin $load_margin] script {name kind} {
+    expr {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]
+      && [set inst [$block findInst $inst_name]] ne "NULL" && [[$inst getMaster] isBlock]}
+  }]
+}
+
+# By default buffer the pins within 20% of their slew limit or 25% of their load limit, because pins
+# that the estimate puts just inside come out over once routed. The load margin is wider because
+# run r21 routed one DOUT pin to 74.8 fF against 64 fF, outside the 10% that its estimate put it in.
+# The slew margin was 10% until run r29 routed the A_MEN pins of u_pin_pair0's SRAMs, one
+# sg13g2_nor2b_1 driving both, to 0.6096 ns against 0.5952 ns.
+proc macro_pin_buffers {{slew_margin 0.2} {load_margin 0.25}} {
   set block [ord::get_db_block]
   set count 0
-  # Buffer the pins within 20% of their slew limit or 25% of their load limit, because pins that the
-  # estimate puts just inside come out over once routed. The load margin is wider because run r21
-  # routed one DOUT pin to 74.8 fF against 64 fF, outside the 10% that its estimate put it in. The
-  # slew margin was 10% until run r29 routed the A_MEN pins of u_pin_pair0's SRAMs, one sg13g2_nor2b_1
-  # driving both, to 0.6096 ns against 0.5952 ns.
-  dict for {name kind} [macro_pin_violations 0.2 0.25] {
-    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+  set serial 0
+  dict for {name kind} [macro_pins_near_limit $slew_margin $load_margin] {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
@@ -47,13 +56,18 @@ proc macro_pin_buffers {} {
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 4.0}]]
     set pin [get_pins $name]
     incr count
+    # Name it past the buffers of earlier rounds
+    incr serial
+    while {[$block findInst macro_pin_buffer_$serial] ne "NULL" || [$block findNet macro_pin_net_$serial] ne "NULL"} {
+      incr serial
+    }
     if {[$iterm isOutputSignal]} {
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
-        -buffer_name macro_pin_buffer_$count -net_name macro_pin_net_$count
+        -buffer_name macro_pin_buffer_$serial -net_name macro_pin_net_$serial
     } else {
       set master [expr {[$net getSigType] eq "CLOCK" || [string match *CLK $pin_name] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
       insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pin -location $location \
-        -buffer_name macro_pin_buffer_$count -net_name macro_pin_net_$count
+        -buffer_name macro_pin_buffer_$serial -net_name macro_pin_net_$serial
     }
     utl::info FLW 963 "Buffered $kind at macro pin $name (net [$net getName])."
   }
