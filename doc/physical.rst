@@ -1065,7 +1065,13 @@ rounds:
    (``ECO_SIZE_MACRO_MARGIN``, FLW-0950), or while an SRAM pin is within 10% of its slew or load
    limit (FLW-0954), which the round then buffers as the first round does, ahead of its hold
    repair. In run r41 the route took the wire of ``u_hd_pair1.u_hd1_ram``'s B_DOUT[21] over the
-   pin's 0.06 pF after the first round had left it inside 25% on its estimate. Hold buffers follow in both modes to
+   pin's 0.06 pF after the first round had left it inside 25% on its estimate. A port register
+   more than 0.45 ns from its clock's mean on the extraction (FLW-0989) also keeps the round from
+   copying its input, and the round moves it as the first round does, ahead of its hold repair. A
+   register that is still late past 0.45 ns with no net of its branch to take it gets an
+   ``sg13g2_buf_16`` beside it on the output net of its branch's gate (in the first round too): in
+   run r41 ``u_bf_array.lane_group[1].hd_q[9]`` came 0.772 ns after the ``core_clk`` mean at
+   sign-off, two buffer levels and a 480 um wire below its data gate. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The round then mends the shift mode endpoints that it listed, as the first round
    does. The same legalization, route, antenna rounds and fill as in the first round

@@ -97,11 +97,37 @@ if {[dict size $macro_pins]} {
   incr misses
 }
 
-# A layout that meets setup with the margin and hold in both modes, with no shift mode endpoint or
-# SRAM pin to mend and the shift groups within the trim's target or the trim off (ECO_SHIFT_TRIM),
+# Port registers past the far limit from their clock's mean on this round's extraction, near
+# sign-off's 0.5 ns. The first round moves them on its estimate.
+set ::port_skew_limit $::port_skew_far_limit
+set port_far 0
+set port_registers [port_skew_registers]
+foreach clock {core_clk reg_clk} {
+  set mine {}
+  foreach inst $port_registers {
+    if {[clock_arrival [$inst getName]/CLK $clock] ne ""} {
+      lappend mine $inst
+    }
+  }
+  set mean [port_skew_mean $mine $clock]
+  if {$mean eq ""} continue
+  foreach inst $mine {
+    if {abs([clock_arrival [$inst getName]/CLK $clock] - $mean) > $::port_skew_limit} {
+      incr port_far
+    }
+  }
+}
+utl::info FLW 989 [format "Port registers more than %.2f ns from their clock's mean on this round's extraction: %d." \
+  $::port_skew_limit $port_far]
+if {$port_far} {
+  incr misses
+}
+
+# A layout that meets setup with the margin and hold in both modes, with no shift mode endpoint,
+# SRAM pin or port register to mend and the shift groups within the trim's target or the trim off (ECO_SHIFT_TRIM),
 # is written as it is
 if {!$misses && !$shift_trim} {
-  utl::info FLW 983 "Setup with its margin and hold are met in both modes, and no shift mode endpoint or SRAM pin is to be mended; $::env(ECO_SIZE_IN) is written unchanged."
+  utl::info FLW 983 "Setup with its margin and hold are met in both modes, and no shift mode endpoint, SRAM pin or port register is to be mended; $::env(ECO_SIZE_IN) is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
   exit
@@ -160,9 +186,16 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 read_extracted
 
-# Buffer the SRAM pins found near their limit, ahead of the hold repair, which then sees the new nets
+# Buffer the SRAM pins found near their limit and move the port registers, ahead of the hold repair,
+# which then sees the new nets and arrivals
 if {[dict size $macro_pins]} {
   utl::info FLW 958 "Buffered [macro_pin_buffers 0.1 0.1] SRAM pins on this round's extraction."
+}
+if {$port_far} {
+  set_mode func
+  utl::info FLW 998 "Moved [port_skew_repair] port registers' clock pins on this round's extraction."
+}
+if {[dict size $macro_pins] || $port_far} {
   estimate_parasitics -placement
   read_extracted
 }

@@ -201,6 +201,22 @@ proc port_skew_repair {} {
         if {$best ne ""} break
       }
       set far [expr {$best ne "" && $strong}]
+      # A register still late past the far limit takes the net of its branch's gate or root through
+      # an sg13g2_buf_16 beside it. In run r41 u_bf_array.lane_group[1].hd_q[9] came 0.772 ns after
+      # the core_clk mean at sign-off, two buffer levels and a 480 um wire below its data gate's
+      # output (3.073 ns at slow), and every net of its branch within 700 um was as late or full.
+      if {$best eq "" && $time - $mean > $::port_skew_far_limit} {
+        set root [$iterm getNet]
+        for {set depth 0} {$depth < 50} {incr depth} {
+          set driver [port_skew_driver $root]
+          if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+          set root [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$root ne [$iterm getNet] && [llength [$root getITerms]] - 1 < $::port_skew_fanout} {
+          set best $root
+          set far 1
+        }
+      }
       if {$best eq ""} {
         utl::warn FLW 962 [format "Port register %s arrives %.3f ns from the %s mean, and no clock net of its branch within %.0f um can take it." \
           [$inst getName] [expr {$time - $mean}] $clock $::port_skew_far_reach]
@@ -212,7 +228,13 @@ proc port_skew_repair {} {
       if {$far} {
         set block [ord::get_db_block]
         incr ::port_skew_far_count
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
+        while {[$block findInst port_skew_buffer_$::port_skew_far_count] ne "NULL"
+               || [$block findNet port_skew_net_$::port_skew_far_count] ne "NULL"} {
+          incr ::port_skew_far_count
+        }
+        set master [expr {[port_skew_driver $best] ne "" && [string match sg13g2_buf_* [[[[port_skew_driver $best] getInst] getMaster] getName]]
+          ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
           "port_skew_buffer_$::port_skew_far_count"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
