@@ -202,9 +202,13 @@ proc port_skew_repair {} {
       }
       set far [expr {$best ne "" && $strong}]
       # A register still late past the far limit takes the net of its branch's gate or root through
-      # an sg13g2_buf_16 beside it. In run r41 u_bf_array.lane_group[1].hd_q[9] came 0.772 ns after
-      # the core_clk mean at sign-off, two buffer levels and a 480 um wire below its data gate's
-      # output (3.073 ns at slow), and every net of its branch within 700 um was as late or full.
+      # an sg13g2_buf_16 beside that gate, which drives the wire. In run r41
+      # u_bf_array.lane_group[1].hd_q[9] came 0.772 ns after the core_clk mean at sign-off, two
+      # buffer levels and a 480 um wire below its data gate's output (3.073 ns at slow), and every
+      # net of its branch within 700 um was as late or full. With the buffer beside the register
+      # instead, the gate's sg13g2_slgcp_1 drove the wire and the register came 1.644 ns late once
+      # routed.
+      set at_root 0
       if {$best eq "" && $time - $mean > $::port_skew_far_limit} {
         set root [$iterm getNet]
         for {set depth 0} {$depth < 50} {incr depth} {
@@ -215,6 +219,7 @@ proc port_skew_repair {} {
         if {$root ne [$iterm getNet] && [llength [$root getITerms]] - 1 < $::port_skew_fanout} {
           set best $root
           set far 1
+          set at_root 1
         }
       }
       if {$best eq ""} {
@@ -236,7 +241,11 @@ proc port_skew_repair {} {
           ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
           "port_skew_buffer_$::port_skew_far_count"]
-        $buffer setLocation $x $y
+        if {$at_root && [port_skew_driver $best] ne ""} {
+          $buffer setLocation {*}[[[port_skew_driver $best] getInst] getLocation]
+        } else {
+          $buffer setLocation $x $y
+        }
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $best
         set driven [odb::dbNet_create $block "port_skew_net_$::port_skew_far_count"]
