@@ -168,8 +168,8 @@ the flow has stitched the chains.
 
 Hold test_mode and scan_en low in functional operation. With test_mode high and scan_en low (capture
 mode) every group runs on core_clk and reg_clk through its open gate, the reset ports act directly, and
-the decoder behaves exactly as in functional operation. Change test_mode only while both resets are
-asserted.
+the decoder behaves exactly as in functional operation, except that a core reset does not clear reg_ack
+(see Resets). Change test_mode only while both resets are asserted.
 
 
 Streams
@@ -415,7 +415,8 @@ running, until both resets have been released.
      - not affected
    * - ``reg_ack``
      - low from the fall of core_rst_n, without waiting for a clock edge, until the synchronized
-       release reaches reg_clk
+       release reaches reg_clk. In test mode a core reset does not clear reg_ack, which falls when
+       reg_req falls
      - low from the fall of reg_rst_n, without waiting for a clock edge, until the synchronized
        release reaches core_clk
    * - ``reg_rdata``

@@ -182,8 +182,6 @@ These points are open, not covered by sign-off, or thin:
 - The IR figures of releases 1.0 to 1.2 were measured with the layer resistances that the flow's
   `setRC.tcl` leaves in the database (vias at a tenth of the kit's, Metal1 to Metal3 up to ten
   times). The check now sets the kit's; on r39's database the old values read 23% low on VDD.
-- The locked testbench's port checker still carries a comment that allows `reg_ack` four `reg_clk`
-  edges after `core_rst_n` falls; the specification's rule is now that it falls at once.
 
 - The shift groups' means miss 50 ps at slow: 0.084 ns in release 1.2 (r36; 0.049 ns at fast),
   0.085 ns in r32, 0.078 ns in r30. Four attempts missed it: the first ECO's balance on its estimate
