@@ -1068,10 +1068,20 @@ rounds:
    pin's 0.06 pF after the first round had left it inside 25% on its estimate. A port register
    more than 0.45 ns from its clock's mean on the extraction (FLW-0989) also keeps the round from
    copying its input, and the round moves it as the first round does, ahead of its hold repair. A
-   register that is still late past 0.45 ns with no net of its branch to take it gets an
-   ``sg13g2_buf_16`` beside it on the output net of its branch's gate (in the first round too): in
-   run r41 ``u_bf_array.lane_group[1].hd_q[9]`` came 0.772 ns after the ``core_clk`` mean at
-   sign-off, two buffer levels and a 480 um wire below its data gate. Hold buffers follow in both modes to
+   register that is still late past 0.45 ns with no net of its branch to take it is clocked by a new
+   ``sg13g2_buf_16`` beside its branch's gate, on the gate's output net, which drives the wire to
+   the register (in the first round too). With the buffer beside the register, the gate's
+   ``sg13g2_slgcp_1`` would drive that wire: in run r41 ``u_bf_array.lane_group[1].hd_q[9]`` came
+   1.644 ns late so. When a macro column lies across both L-shaped paths between the gate and the
+   register, the register first moves out of the column at its own height, just past the column's
+   placement blockage on the side of the shorter wire (FLW-1012): Metal1 to Metal4 are blocked over
+   the SRAM macros and Metal5 runs east to west between the memory grid's straps there, so a wire
+   from north to south goes round the column. In run r41 that register sat below two SRAM macros
+   from its gate, 421 um apart; its wire was routed over 1,008 um, and sign-off measured it 0.715
+   ns after the mean with 184 ps of slew at typical. A buffer left without a register is taken out
+   with its net (FLW-1013), and a register that already hangs on a buffer at its root and has no
+   such move to make gets no second one (FLW-1014), since each would only load the gate: in run r41
+   three ``sg13g2_buf_16`` inputs took the gate's output slew to 0.51 ns. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The round then mends the shift mode endpoints that it listed, as the first round
    does. The same legalization, route, antenna rounds and fill as in the first round

@@ -155,6 +155,137 @@ proc port_skew_nearest {loads x y clock} {
     [get_property [get_pins $best] slew_max]]
 }
 
+# Macro outlines in database units
+proc port_skew_macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether a horizontal or vertical segment runs through a box's inside
+proc port_skew_through {x0 y0 x1 y1 box} {
+  lassign $box bx0 by0 bx1 by1
+  if {$y0 == $y1} {
+    return [expr {$y0 > $by0 && $y0 < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1}]
+  }
+  return [expr {$x0 > $bx0 && $x0 < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1}]
+}
+
+# Whether both L-shaped paths between two points run through a macro, so that a wire between them
+# goes round it. Metal1 to Metal4 are blocked over the SRAM macros, and Metal5 runs east to west
+# there between the memory grid's straps, so a wire from north to south goes round a macro column.
+proc port_skew_blocked {ax ay bx by boxes} {
+  set blocked 0
+  foreach corner [list [list $bx $ay] [list $ax $by]] {
+    lassign $corner cx cy
+    foreach box $boxes {
+      if {[port_skew_through $ax $ay $cx $cy $box] || [port_skew_through $cx $cy $bx $by $box]} {
+        incr blocked
+        break
+      }
+    }
+  }
+  return [expr {$blocked == 2}]
+}
+
+# A place for a register out of the macro column that lies between it and its clock's source at
+# (gx, gy): at its own height, just outside the column's placement blockage on the side that makes
+# the shorter wire, with both L-shaped paths to the source clear, or nothing if the column is not in
+# the way or no such place is free. In run r41 u_bf_array.lane_group[1].hd_q[9] sat below two SRAM
+# macros from its data gate, whose wire went round the column (1,008 um routed for 421 um apart) and
+# brought it 0.715 ns after the core_clk mean at sign-off, with a slew of 184 ps at typical.
+proc port_skew_clear_place {inst gx gy} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [port_skew_macro_boxes]
+  lassign [$inst getLocation] x y
+  if {![port_skew_blocked $gx $gy $x $y $boxes]} {
+    return ""
+  }
+  # The column: the macros whose horizontal extent holds the register
+  set cx0 ""
+  set cx1 ""
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1} {
+      set cx0 [expr {$cx0 eq "" ? $bx0 : min($cx0, $bx0)}]
+      set cx1 [expr {$cx1 eq "" ? $bx1 : max($cx1, $bx1)}]
+    }
+  }
+  if {$cx0 eq ""} {
+    return ""
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set core [$block getCoreArea]
+  set gap [expr {round(2.0 * $dbu)}]
+  set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set best ""
+  set best_cost ""
+  foreach edge [list $cx0 $cx1] side {-1 1} {
+    # Step past the placement blockage round the column
+    set nx [expr {$side < 0 ? $edge - $width - $gap : $edge + $gap}]
+    for {set step 0} {$step < 20} {incr step} {
+      set inside 0
+      foreach box $blockages {
+        lassign $box bx0 by0 bx1 by1
+        if {$nx < $bx1 && $nx + $width > $bx0 && $y < $by1 && $y + $height > $by0} {
+          set nx [expr {$side < 0 ? $bx0 - $width - $gap : $bx1 + $gap}]
+          set inside 1
+        }
+      }
+      if {!$inside} break
+    }
+    if {$inside || $nx < [$core xMin] || $nx + $width > [$core xMax]} continue
+    if {[port_skew_blocked $gx $gy $nx $y $boxes]} continue
+    set cost [expr {abs($gx - $nx) + abs($gy - $y) + abs($x - $nx)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [list $nx $y]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Take out a port register buffer that drives no load but antenna diodes, with its net and diodes
+proc port_skew_drop_unloaded {net} {
+  if {![string match port_skew_net_* [$net getName]]} return
+  set driver ""
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      lappend diodes $inst
+    } else {
+      return
+    }
+  }
+  if {$driver eq "" || ![string match port_skew_buffer_* [$driver getName]]} return
+  set input [[$driver findITerm A] getNet]
+  utl::info FLW 1013 "Port register buffer [$driver getName] drives no register any more and is taken out."
+  if {$input ne "NULL"} {
+    lappend ::port_skew_changed [$input getName]
+  }
+  set ::port_skew_changed [lsearch -all -inline -not -exact $::port_skew_changed [$net getName]]
+  if {[info exists ::eco_touched]} {
+    set ::eco_touched [lsearch -all -inline -not -exact $::eco_touched [$net getName]]
+  }
+  foreach inst [concat [list $driver] $diodes] {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
 proc port_skew_repair {} {
   set registers [port_skew_registers]
   set moved 0
@@ -222,6 +353,25 @@ proc port_skew_repair {} {
           set at_root 1
         }
       }
+      # At the root, a register whose wire from there goes round a macro column moves out of the
+      # column first. A register that hangs on a buffer at its root already, with no such move,
+      # gains nothing from another buffer there, which would only load the gate further: in run r41
+      # each later round added one, and the three sg13g2_buf_16 inputs on the gate's sg13g2_slgcp_1
+      # took its output slew to 0.51 ns.
+      set place ""
+      if {$at_root} {
+        set gate [port_skew_driver $best]
+        if {$gate ne ""} {
+          lassign [[$gate getInst] getLocation] gx gy
+          set place [port_skew_clear_place $inst $gx $gy]
+        }
+        set current [port_skew_driver [$iterm getNet]]
+        if {$place eq "" && $current ne "" && [string match port_skew_buffer_* [[$current getInst] getName]]} {
+          utl::warn FLW 1014 [format "Port register %s arrives %.3f ns from the %s mean on a buffer at its branch's root already, and no move out of a macro column is to be made." \
+            [$inst getName] [expr {$time - $mean}] $clock]
+          continue
+        }
+      }
       if {$best eq ""} {
         utl::warn FLW 962 [format "Port register %s arrives %.3f ns from the %s mean, and no clock net of its branch within %.0f um can take it." \
           [$inst getName] [expr {$time - $mean}] $clock $::port_skew_far_reach]
@@ -230,6 +380,24 @@ proc port_skew_repair {} {
       set old [$iterm getNet]
       $iterm disconnect
       lappend ::port_skew_changed [$old getName] [$best getName]
+      port_skew_drop_unloaded $old
+      if {$place ne ""} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        utl::info FLW 1012 [format "Port register %s moves from %.1f %.1f um to %.1f %.1f um, out of the macro column between it and its branch's root." \
+          [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+          [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+        if {![info exists ::eco_moved]} {
+          set ::eco_moved [dict create]
+        }
+        dict set ::eco_moved [$inst getName] 1
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+            lappend ::port_skew_changed [[$other getNet] getName]
+          }
+        }
+      }
       if {$far} {
         set block [ord::get_db_block]
         incr ::port_skew_far_count
@@ -247,6 +415,12 @@ proc port_skew_repair {} {
           $buffer setLocation $x $y
         }
         $buffer setPlacementStatus PLACED
+        # A new buffer may take the name of one taken out in this round, so it is named as moved,
+        # which the legalization leaves free to move
+        if {![info exists ::eco_moved]} {
+          set ::eco_moved [dict create]
+        }
+        dict set ::eco_moved [$buffer getName] 1
         [$buffer findITerm A] connect $best
         set driven [odb::dbNet_create $block "port_skew_net_$::port_skew_far_count"]
         $driven setSigType CLOCK
