@@ -121,9 +121,22 @@ flow-eco-finish:
 	$(call eco_size_round,$(ECO_ROUND)_1,$(ECO_ROUND)_2)
 	$(call eco_size_round,$(ECO_ROUND)_2,$(ECO_ROUND)_3)
 	$(call eco_size_round,$(ECO_ROUND)_3,6_1_fill)
+	$(MAKE) --no-print-directory flow-eco-final
+
+# The final extraction, report and GDS of the later rounds' layout (6_1_fill)
+.PHONY: flow-eco-final flow-eco-more
+flow-eco-final:
 	ECO_LAYOUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_out
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+
+# One more later round on a finished ECO's layout, which is kept as 6_1_fill_before, then the final
+# steps. make signoff does not run it; a run record names the runs that did.
+flow-eco-more:
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_before.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill_before.sdc
+	$(call eco_size_round,6_1_fill_before,6_1_fill)
+	$(MAKE) --no-print-directory flow-eco-final
 
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply, a miss of the floorplan targets or a broken or unbalanced scan chain

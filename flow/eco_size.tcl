@@ -199,6 +199,23 @@ if {[dict size $macro_pins] || $port_far} {
   estimate_parasitics -placement
   read_extracted
 }
+# Setup left below the margin after sizing, on the extraction, is repaired with buffers as well,
+# whose new nets are estimated on placement. In run r42 the rounds' sizing found no larger size on
+# the path into u_bf_array.store_group[1].toggle_q[38], where an sg13g2_nand3_1 drove a 480 um wire
+# of 0.11 pF at 1.47 ns of slew at slow, and the third later round began 0.033 ns over.
+set setup_buffered 0
+foreach mode {func capture} {
+  set_mode $mode
+  if {[worst_slack -max -corner slow] < $::env(ECO_SIZE_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) -sequence "sizeup,buffer" -verbose
+    set setup_buffered 1
+  }
+}
+if {$setup_buffered} {
+  foreach mode {func capture} {
+    report_mode $mode "After setup buffering"
+  }
+}
 foreach mode {func capture} {
   set_mode $mode
   repair_timing -hold -hold_margin $::env(ECO_SIZE_HOLD_MARGIN) -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) \
