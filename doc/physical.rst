@@ -1049,7 +1049,7 @@ rounds:
    repairs on those extracted parasitics, which give
    sign-off's figures on this layout (run r22eco5: func -0.088 ns and capture -0.138 ns at slow,
    hold -0.001 ns at fast, in the ECO's timer and in sign-off alike). It sizes cells up for setup to a
-   margin of 0.05 ns (``ECO_SIZE_SETUP_MARGIN``) in the flow's constraints, then in capture mode (the
+   margin of 0.15 ns (``ECO_SIZE_SETUP_MARGIN``) in the flow's constraints, then in capture mode (the
    case values of ``constraints/capture.sdc``), then in the flow's constraints again. Sizing keeps
    every net and its wires, so no parasitics are estimated and the resized cells' nets keep their
    extracted ones. Each resized cell is logged (FLW-0982). Drivers within 10% of their load limit on
@@ -1081,7 +1081,11 @@ rounds:
    ns after the mean with 184 ps of slew at typical. A buffer left without a register is taken out
    with its net (FLW-1013), and a register that already hangs on a buffer at its root and has no
    such move to make gets no second one (FLW-1014), since each would only load the gate: in run r41
-   three ``sg13g2_buf_16`` inputs took the gate's output slew to 0.51 ns. Hold buffers follow in both modes to
+   three ``sg13g2_buf_16`` inputs took the gate's output slew to 0.51 ns. A mode still under the
+   setup margin after all this, on the extraction with the new nets estimated on placement, is
+   repaired with sizing and buffers (``repair_timing`` sequence ``sizeup,buffer``): in run r42 the
+   worst path held an ``sg13g2_nand3_1`` driving a 480 um wire of 0.11 pF at 1.47 ns of slew, the
+   library has no larger nand3, and the last later round began at 0.033 ns. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The round then mends the shift mode endpoints that it listed, as the first round
    does. The same legalization, route, antenna rounds and fill as in the first round
@@ -1093,7 +1097,9 @@ rounds:
    buffers up for that path (capture +0.076 ns), sign-off measured the same +0.076 ns after its
    route, and the third found both modes met and copied its input.
 #. ``flow/eco_extract.tcl`` extracts ``6_1_fill`` for the slack after the ECO, and the flow's final
-   report and GDS follow.
+   report and GDS follow (``make flow-eco-final``). ``make flow-eco-more`` runs one more later round
+   on a finished layout, whose input it keeps as ``6_1_fill_before``, and then these final steps;
+   ``make signoff`` does not run it.
 
 If you set ``ECO_SPEF_DIR`` to a folder with ``slow.spef`` and ``fast.spef``, the first extraction is
 skipped and those files are read instead.

@@ -199,21 +199,66 @@ if {[dict size $macro_pins] || $port_far} {
   estimate_parasitics -placement
   read_extracted
 }
-# Setup left below the margin after sizing, on the extraction, is repaired with buffers as well,
-# whose new nets are estimated on placement. In run r42 the rounds' sizing found no larger size on
-# the path into u_bf_array.store_group[1].toggle_q[38], where an sg13g2_nand3_1 drove a 480 um wire
-# of 0.11 pF at 1.47 ns of slew at slow, and the third later round began 0.033 ns over.
-set setup_buffered 0
-foreach mode {func capture} {
-  set_mode $mode
-  if {[worst_slack -max -corner slow] < $::env(ECO_SIZE_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) -sequence "sizeup,buffer" -verbose
-    set setup_buffered 1
-  }
-}
-if {$setup_buffered} {
+# Setup left below the margin after sizing, on the extraction: a driver on a path under the margin
+# whose kind has no larger size and whose output slews over 0.6 ns at slow gets an sg13g2_buf_8
+# beside it that drives its loads. Both nets are estimated on placement. In run r42 the worst path
+# held an sg13g2_nand3_1 driving a 480 um wire of 0.11 pF at 1.47 ns of slew; the library has no
+# larger nand3, sizing found nothing, and repair_timing's buffer move failed on every driver of
+# the path (RSZ-0075), so the last later round began and ended at 0.033 ns.
+proc setup_driver_buffers {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done [dict create]
+  set nets {}
+  set serial 0
   foreach mode {func capture} {
-    report_mode $mode "After setup buffering"
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [dict exists $done [$inst getName]]} continue
+        if {![regexp {^(.*_)(\d+)$} $master -> kind size]} continue
+        set larger 0
+        foreach factor {2 4 8 16} {
+          if {[[ord::get_db] findMaster $kind[expr {$size * $factor}]] ne "NULL"} {
+            set larger 1
+          }
+        }
+        if {$larger || [get_property $pin slew_max] <= 0.6} continue
+        dict set done [$inst getName] 1
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        incr serial
+        while {[$block findInst setup_buffer_$serial] ne "NULL" || [$block findNet setup_net_$serial] ne "NULL"} {
+          incr serial
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name setup_buffer_$serial -net_name setup_net_$serial
+        utl::info FLW 1015 [format "Setup: %s (%s) slews %.3f ns at slow on a path under the margin; setup_buffer_%d drives its loads." \
+          [$inst getName] $master [get_property $pin slew_max] $serial]
+        lappend nets [$net getName] setup_net_$serial
+      }
+    }
+  }
+  return $nets
+}
+set setup_nets {}
+set_mode func
+if {[worst_slack -max -corner slow] < $::env(ECO_SIZE_SETUP_MARGIN)} {
+  set setup_nets [setup_driver_buffers $::env(ECO_SIZE_SETUP_MARGIN)]
+}
+if {[llength $setup_nets]} {
+  estimate_parasitics -placement
+  read_extracted
+  foreach name [lsort -unique $setup_nets] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  foreach mode {func capture} {
+    report_mode $mode "After setup buffers"
   }
 }
 foreach mode {func capture} {
