@@ -230,17 +230,33 @@ proc setup_driver_buffers {margin} {
         if {$larger || [get_property $pin slew_max] <= 0.6} continue
         dict set done [$inst getName] 1
         set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-        incr serial
-        while {[$block findInst setup_buffer_$serial] ne "NULL" || [$block findNet setup_net_$serial] ne "NULL"} {
-          incr serial
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            set load $iterm
+            break
+          }
         }
+        if {$load eq "" || [llength [$net getBTerms]]} continue
+        incr serial
         lassign [$inst getLocation] x y
+        # insert_buffer makes the names unique itself; the load's net after it is the new one
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name setup_buffer_$serial -net_name setup_net_$serial
-        utl::info FLW 1015 [format "Setup: %s (%s) slews %.3f ns at slow on a path under the margin; setup_buffer_%d drives its loads." \
-          [$inst getName] $master [get_property $pin slew_max] $serial]
-        lappend nets [$net getName] setup_net_$serial
+        set driven [$load getNet]
+        if {$driven eq "NULL" || $driven eq $net} {
+          utl::error FLW 1016 "No new net after the setup buffer on [$net getName]."
+        }
+        set buffer ""
+        foreach iterm [$driven getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer [[$iterm getInst] getName]
+          }
+        }
+        utl::info FLW 1015 [format "Setup: %s (%s) slews %.3f ns at slow on a path under the margin; %s drives its loads." \
+          [$inst getName] $master [get_property $pin slew_max] $buffer]
+        lappend nets [$net getName] [$driven getName]
       }
     }
   }
@@ -255,7 +271,11 @@ if {[llength $setup_nets]} {
   estimate_parasitics -placement
   read_extracted
   foreach name [lsort -unique $setup_nets] {
-    est::estimate_parasitic_net [sta::find_net $name]
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 1017 "No timing net $name to estimate after the setup buffers."
+    }
+    est::estimate_parasitic_net $net
   }
   foreach mode {func capture} {
     report_mode $mode "After setup buffers"
