@@ -227,7 +227,8 @@ proc setup_driver_buffers {margin} {
             set larger 1
           }
         }
-        if {$larger || [get_property $pin slew_max] <= 0.6} continue
+        set slew [get_property $pin slew_max]
+        if {$larger || $slew <= 0.6} continue
         dict set done [$inst getName] 1
         set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
         set load ""
@@ -240,12 +241,15 @@ proc setup_driver_buffers {margin} {
         if {$load eq "" || [llength [$net getBTerms]]} continue
         incr serial
         lassign [$inst getLocation] x y
-        # insert_buffer makes the names unique itself; the load's net after it is the new one
+        # insert_buffer makes the names unique itself. The driver or the loads take the new net, so
+        # both nets are found from their pins: the driver's short one and the loads' long one.
+        set driver_iterm [$inst findITerm [get_property $pin lib_pin_name]]
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name setup_buffer_$serial -net_name setup_net_$serial
+        set short [$driver_iterm getNet]
         set driven [$load getNet]
-        if {$driven eq "NULL" || $driven eq $net} {
+        if {$short eq "NULL" || $driven eq "NULL" || $short eq $driven} {
           utl::error FLW 1016 "No new net after the setup buffer on [$net getName]."
         }
         set buffer ""
@@ -254,8 +258,9 @@ proc setup_driver_buffers {margin} {
             set buffer [[$iterm getInst] getName]
           }
         }
+        set net $short
         utl::info FLW 1015 [format "Setup: %s (%s) slews %.3f ns at slow on a path under the margin; %s drives its loads." \
-          [$inst getName] $master [get_property $pin slew_max] $buffer]
+          [$inst getName] $master $slew $buffer]
         lappend nets [$net getName] [$driven getName]
       }
     }
