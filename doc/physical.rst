@@ -1081,11 +1081,14 @@ rounds:
    ns after the mean with 184 ps of slew at typical. A buffer left without a register is taken out
    with its net (FLW-1013), and a register that already hangs on a buffer at its root and has no
    such move to make gets no second one (FLW-1014), since each would only load the gate: in run r41
-   three ``sg13g2_buf_16`` inputs took the gate's output slew to 0.51 ns. A mode still under the
-   setup margin after all this, on the extraction with the new nets estimated on placement, is
-   repaired with sizing and buffers (``repair_timing`` sequence ``sizeup,buffer``): in run r42 the
-   worst path held an ``sg13g2_nand3_1`` driving a 480 um wire of 0.11 pF at 1.47 ns of slew, the
-   library has no larger nand3, and the last later round began at 0.033 ns. Hold buffers follow in both modes to
+   three ``sg13g2_buf_16`` inputs took the gate's output slew to 0.51 ns. With setup still under the
+   margin after all this, on the extraction with the new nets estimated on placement, each driver
+   on a path under the margin, in func or capture mode, whose kind has no larger size and whose
+   output slews over 0.6 ns at slow gets an ``sg13g2_buf_8`` beside it that drives its loads
+   (FLW-1015); the driver's new short net is estimated and the loads' net keeps its extraction. In
+   run r42 the worst path held an ``sg13g2_nand3_1`` driving a 480 um wire of 0.11 pF at 1.47 ns of
+   slew, the library has no larger nand3, sizing found nothing, ``repair_timing``'s buffer move
+   failed on every driver of the path (RSZ-0075), and the last later round began at 0.033 ns. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The round then mends the shift mode endpoints that it listed, as the first round
    does. The same legalization, route, antenna rounds and fill as in the first round
