@@ -50,7 +50,8 @@ clears, on the final netlist of run r24 from four initial states, and all four p
      - clears the counter
      - at 3bce1a4, from the timing ECO's final database
    * - 1.2.1
-     - run r40, release 1.2's flow on the repaired register port, not signed off
+     - run r42, release 1.2's flow on the repaired register port (flow 0a01c7a, ECO fe298fc, one
+       more later round 51445c1), signed off by sign-off on that layout
      - clears the counter
      - on main, from the timing ECO's final database
 
@@ -67,8 +68,10 @@ Release 1.2.1 changes the register port at a core reset alone: ``reg_ack`` falls
 asserts, so an acknowledge that was on its way when the core reset began no longer rises inside the
 reset, where a host could take it for its next access. It is laid out anew by release 1.2's flow,
 with the same die, macros, pins and clock structure. The tables named release 1.2 here hold run
-r36's figures, and release 1.2.1's are in the record "Release 1.2.1: the register port repair and
-the IR check's layer resistances (runs r39 and r40)".
+r36's figures and were not measured again on release 1.2.1's layout (run r42). Run r42's sign-off
+gave setup +0.152 ns, hold +0.029 ns, port skew 0.452 ns, clock power 30.52 mW and power 92.01 mW;
+its runs are in the record "Release 1.2.1: run r41 and the timing ECO's repairs of run r40's
+misses".
 
 
 Outline and pins
@@ -859,8 +862,8 @@ Release 1.2 (run r36) takes less, with the same function and workload:
 Its own drop check at 1.25 times gave 13.50 mV on VDD and 11.94 mV on VSS for the functional peak
 and 3.97 and 3.51 mV for shift (limit 24.0 mV), and sign-off's drop at the workload 3.36 mV. That
 check took the flow's layer resistances from the database. With the kit's, which it now sets,
-release 1.2.1's layout of run r40 gives 14.10 and 15.00 mV for the functional peak and 4.01 and
-4.09 mV for shift.
+release 1.2.1's layout of run r42 gives 13.64 and 14.72 mV for the functional peak and 3.76 and
+5.05 mV for shift (own checks of its release run).
 
 
 Sign-off

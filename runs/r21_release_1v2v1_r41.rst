@@ -4,7 +4,8 @@ Release 1.2.1: run r41 and the timing ECO's repairs of run r40's misses
 Run r41 lays out release 1.2.1 anew from the RTL of commit 7b834f5 (the register port repair with
 its test mode hold-off), by release 1.2's flow, and signs it off. Run r40's layout had failed
 sign-off on three timing items, and the timing ECO now mends each at its cause. This record gives
-the causes, a trial of the mended ECO on r40's routed database (t41), the run and its verdicts.
+the causes, a trial of the mended ECO on r40's routed database (t41), runs r41 and r42 and their
+verdicts.
 
 Causes of r40's misses and the ECO's changes
 --------------------------------------------
@@ -126,3 +127,62 @@ The fix (flow/port_skew.tcl): a register whose wire from its branch's gate would
 column moves out of the column at its own height first, the buffer without a register is taken out
 with its net, and a register already on a buffer at its root gets no second one. Run r42 below is
 the first with it.
+
+Run r42
+-------
+
+Run r42 is ``make flow-final flow-check NUM_CORES=8 THREADS=8`` in a fresh clone of 0a01c7a beside
+an empty build folder under /var/cache, pinned to cores 0 to 7, then the timing ECO in the same
+folder after pulling main; no file that the flow reads before the ECO changed after 0a01c7a.
+
+- Flow, 15:25 to 17:16 (111 min; the CI run and timing sessions shared the machine's other cores):
+  FLOW CHECK PASS, 16 chains of 7,470 flops. Its ``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and
+  ``6_final.def`` are byte for byte r41's.
+- ``make flow-eco`` at fe298fc, 17:16 to 18:57 (101 min). The first round moved
+  ``u_bf_array.lane_group[1].hd_q[9]`` out of the column, from (1860.5, 223.0) to (1520.4, 223.0)
+  um, onto an ``sg13g2_buf_16`` beside its data gate (0.840 to 0.352 ns from the port registers'
+  mean on its estimate). Every later round found it 0.460 ns from the mean on its extraction, over
+  the rounds' 0.45 ns, and added no buffer (FLW-1014). The ECO's mean is 0.08 ns under sign-off's
+  (r41: 2.949 against 3.030 ns for the same register set's arrivals), so this is about 0.38 ns at
+  sign-off against 0.5 ns.
+- Setup: the second round began at -0.451 ns and sized to +0.151 ns, the third began at -0.002 ns,
+  and the last began at +0.033 ns and resized nothing. The worst path runs from
+  ``u_bf_array.lane_group[0].check_q[4]`` to ``u_bf_array.store_group[1].toggle_q[38]``: an
+  ``sg13g2_nand3_1`` (``_106787_``) drives a 480 um wire of 0.11 pF at 1.47 ns of slew at slow, and
+  the library has no larger nand3. The same path had +0.160 ns in r41, whose first round left a
+  different fanout tree behind ``max_cap45106`` (4 loads against 8).
+- One more later round (``make flow-eco-more``) at 504a0bc with ``repair_timing`` sizeup and buffer:
+  the buffer move failed on every driver of the path (RSZ-0075), and the round was stopped. A timing
+  session on the last extraction then tried the setup buffers of 51445c1 and found the driver's
+  and the loads' nets the other way round from the first form (FLW-1016).
+- ``make flow-eco-more`` at 51445c1, from 19:26: an ``sg13g2_buf_8`` beside ``_106787_`` (1.468 ns)
+  and ``_141760_`` (``sg13g2_nand2b_2``, 0.864 ns), setup 0.033 to 0.152 ns on the round's estimate.
+
+  The round ended at 19:53 (27 min, with its final extraction, report and GDS).
+
+``make signoff-record THREADS=8`` at 51445c1 on the final layout, 19:53 to 20:34:
+
+.. code-block:: text
+
+   PASS  electrical   37 of 37 items passed, 1059 s
+   PASS  slack        72 of 72 items passed, 1063 s
+   PASS  clocks       38 of 38 items passed, 1312 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: ... power_mw=92.006 period_ns=7 setup_slack_ns=0.15249 hold_slack_ns=0.029413 ...
+   SIGNOFF PASS chimaera_ecc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures include port skew 0.452 ns (limit 0.5 ns), clock power 30.52 mW and cell area
+1,109,970 um2; they are committed as ``runs/signoff.csv``. ``make handoff`` on the same layout gave
+HANDOFF PASS (22 views, 271 s), and ``make clock-picture`` and ``flow/picture.py`` made the pictures
+in ``runs/``. The release run (``scripts/signoff_release.sh`` at bd83734, 8 threads) started at
+20:43. ``signoff run --release`` gave SIGNOFF PASS chimaera_ecc, 31 passed (lock, goals and
+record included), in 23 min; the own checks beside it passed 6 of 6 (IR with the kit's layer
+resistances: func 13.64 / 14.72 mV, shift 3.76 / 5.05 mV on VDD / VSS, limit 24 mV). The own
+targets stay missed, as rows of ``signoff/pending``: the shift groups' means lie 0.066 ns apart at
+slow and 0.065 ns at fast (target 0.05 ns, smallest edge spacing 4.959 ns), and the core_clk
+registers spread over 1.573 ns at slow (target 1.0 ns). The outcome line of the script was
+``make signoff: OPEN (pending: own:shift_spacing own:clock_spread)``; the release part ended at 21:19.
+
+The layout is not one clean ``make signoff`` of one commit, for the reasons above: a clean run of
+main runs the setup buffer step in every later round and would give another layout. It was not
+run.

@@ -100,3 +100,4 @@ r39,2026-12-28,3346966,cts,0.002,,-0.144,0,,,54.5,"release 1.2.1's first registe
 r40,2026-12-28,753a539,signoff,-0.232,,-0.007,0,0,1116700,54.7,"release 1.2.1: layout of 62876e6 (make flow-final flow-check flow-eco, 8 threads on 8 cores pinned) and scripts/signoff_release.sh at 753a539; flow 90 min (clock tree stage 37, setup -0.041 and hold -0.686 ns left on the global route), ECO 74 min; SIGNOFF FAIL (shift setup -0.232 ns at slow on u_hd_pair3 SRAM outputs, shift hold -0.007 ns at fast, slew 2.58 ns at clock_split_255/A, setup goal, record); own checks 5 of 6 (scan shift: chain 12 does not flush, reg_ack cleared by the scan flop core_alive); IR with the kit's resistances func 14.10/15.00 mV, shift 4.01/4.09 mV; clock power 32.33 mW, power 93.98 mW, spread 2.119 ns, shift means 0.087/0.053 ns apart; not signed off"
 t41,2026-12-29,31d9e4a,signoff,0.159,,0.066,0,,,,"trial: make flow-eco of 31d9e4a on r40's 5_route with r40's input extraction (ECO_SPEF_DIR, 4 threads, 03:10 to 05:05; the first start stopped with FLW-0933, fixed in the same commit); a repeater on r40's 2.66 ns leaf net, 14 SRAM output registers of u_hd_pair3 moved beside their pins, u_request_sync.meta mended in the first later round; signoff run --only timing: electrical 37/37, slack 84/84, clocks 38/38 (SIGNOFF PARTIAL); r40's RTL, no release"
 r41,2026-12-29,e38e75a+0a01c7a,signoff,0.160,,0.0005,0,0,1109899,,"release 1.2.1: make flow-final flow-check in a fresh clone of e38e75a (8 threads on cores 0-7; flow 88 min, clock tree stage 10 min with setup +0.016 and hold +0.050 ns on the global route), first ECO round at 31d9e4a (83 min), later rounds again at 0a01c7a (69 min); make signoff-record at 0a01c7a: SIGNOFF FAIL on clocks alone (port skew of u_bf_array.lane_group[1].hd_q[9] 0.715 ns against 0.5 in func, capture and bist, 0.785 against 0.6 in shift; its clock pin slew 183.5 ps at typical against 150), 29 passed; cause: its clock wire from a buffer at its data gate went round an SRAM column (1,008 um for 421 um apart) and each later round left one more unloaded sg13g2_buf_16 on the gate; own checks 6 of 6, make handoff PASS; not signed off"
+r42,2026-12-29,0a01c7a+fe298fc+51445c1,signoff,0.152,,0.029,0,0,1109970,,"release 1.2.1: make flow-final flow-check in a fresh clone of 0a01c7a (8 threads on cores 0-7, 111 min; 5_route byte for byte r41's), make flow-eco at fe298fc (101 min; hd_q[9] moved out of the SRAM column onto a buffer at its data gate; setup ended at 0.033 ns on the last extraction), make flow-eco-more at 51445c1 (27 min; sg13g2_buf_8 beside _106787_ and _141760_); make signoff-record: SIGNOFF PASS, 30 passed (port skew 0.452 ns, clock power 30.52 mW, power 92.01 mW); make handoff PASS; scripts/signoff_release.sh at bd83734: signoff run --release SIGNOFF PASS 31 passed, own checks 6 of 6 (IR with the kit's resistances func 13.64/14.72 mV, shift 3.76/5.05 mV), shift spacing 0.066/0.065 ns (missed), register spread 1.573 ns; not one clean make signoff"

@@ -9,18 +9,20 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The layout picture is of run r40's final layout (release 1.2.1, not signed off). The clock tree
-picture (`runs/clock_tree_r36.png`, made by `make clock-picture`) is of run r36's, release 1.2.
+The layout picture is of run r42's final layout (release 1.2.1), and the clock tree picture
+(`runs/clock_tree_r42.png`, made by `make clock-picture`) is of the same layout.
 
-**Status.** The last signed-off release is 1.2, commit 3bce1a4, run r36. Release 1.2.1, the
-register port repair below, is not signed off: its run r40 (commit 753a539, release 1.2's flow)
-built the layout, and `signoff run --release` failed on shift-mode setup at slow (-0.232 ns, SRAM
-outputs of `u_hd_pair3` into their registers), shift-mode hold at fast (-0.007 ns, into
-`u_reg_file.u_request_sync.meta`), one clock net's slew (2.58 ns against 2.507 ns), the setup goal
-and the record; and the own scan shift run found chain 12 broken, because the repair's clear of
-`reg_ack` came from a scan flop. Main's RTL now holds that clear off in test mode, which no layout
-has yet. IR drop is met with the kit's resistances on r40 (func 14.10 / 15.00 mV, shift 4.01 / 4.09
-mV on VDD / VSS, limit 24 mV).
+**Status.** Release 1.2.1, the register port repair below, is signed off by sign-off on run r42's
+layout: `make signoff-record` gave SIGNOFF PASS (30 passed), and the release run (`signoff run
+--release` with the own checks, `scripts/signoff_release.sh`) gave SIGNOFF PASS (31 passed, lock, goals and record included), with the own checks 6 of 6 and the own targets as below. Run r42's layout is
+not one clean `make signoff` of one commit: its flow ran at 0a01c7a (byte for byte run r41's), its
+timing ECO (`make flow-eco`) at fe298fc, and one more later round (`make flow-eco-more`) at 51445c1,
+which added two setup buffers. No file that the flow reads before the ECO changed after 0a01c7a,
+but a clean `make signoff` of main runs the setup buffer step in every later round and so gives a
+different layout; it has not been run. The last release signed off by one clean `make signoff` is
+1.2 (commit 3bce1a4, run r36). On r42: setup +0.152 ns, hold +0.029 ns, port skew 0.452 ns against
+0.5 ns, clock power 30.52 mW, power 92.01 mW, cell area 1,109,970 um2. Record "Release 1.2.1: run r41
+and the timing ECO's repairs of run r40's misses" (runs r41 and r42).
 
 Release 1.2.1 is release 1.2's function with the register port repaired at a core reset: `reg_ack`
 falls as `core_rst_n` asserts, so an acknowledge that was on its way when the core reset began no
@@ -53,7 +55,7 @@ tree of release 1.2, trials and first attempts".
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
 | 1.2 | 3bce1a4 | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r36 | `--release` SIGNOFF PASS (31 passed, lock, goals and record included); own checks 6 of 6; proof against release 1.1's RTL passed (its step's status fixed in fc0dc85); own targets missed: shift spacing 0.084 ns at slow, register spread 1.414 ns |
-| 1.2.1 | not yet | release 1.2's flow on the repaired register port (`RELEASE_1V3=0`), with release 1.1's die, macros and pins | r40 (layout 753a539) | `--release` SIGNOFF FAIL (slack, electrical, goals, record); own checks 5 of 6 (scan shift fails) |
+| 1.2.1 | flow 0a01c7a, `make flow-eco` fe298fc, `make flow-eco-more` 51445c1 (not one clean `make signoff`) | release 1.2's flow on the repaired register port (`RELEASE_1V3=0`), with release 1.1's die, macros and pins | r42 | `make signoff-record` SIGNOFF PASS (30 passed); `--release` SIGNOFF PASS (31 passed); own checks 6 of 6; own targets missed: shift spacing 0.066 ns at slow, register spread 1.573 ns |
 | 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement (`RELEASE_1V3=1`) | r38 (stopped in the route stage) | not signed off |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
@@ -158,8 +160,8 @@ Release 1.3's targets against what run r38 measured before it was stopped, and r
 | Utilization of the area free of macros and halos | 52% | as release 1.0 (placement frozen) | 54.4% after placement | `scripts/check_floorplan.tcl`, run r23 |
 | Die area / core aspect ratio | 3,590,000 to 3,600,000 um2 / at most 1.6 | 3,597,520 um2 / 1.56 | the same | sign-off goals |
 | Hold buffers | under 10% of cell area | 3.38% (2,466 buffers) | 3.39% | `scripts/check_hold_buffers.tcl` |
-| Static IR drop, 1.25 x functional peak (database's layer resistances; release 1.2.1's layout r40 with the kit's: VDD 14.10, VSS 15.00 mV) | at most 2% a rail | VDD 18.74 mV, VSS 15.30 mV | VDD 18.74, VSS 15.02 mV | `scripts/check_ir.tcl` |
-| Static IR drop, 1.25 x shift power (database's; r40 with the kit's: VDD 4.01, VSS 4.09 mV) | at most 2% a rail | VDD 4.11 mV, VSS 5.22 mV | VDD 4.11, VSS 5.21 mV | `scripts/check_ir.tcl` |
+| Static IR drop, 1.25 x functional peak (database's layer resistances; release 1.2.1's layout r42 with the kit's: VDD 13.64, VSS 14.72 mV) | at most 2% a rail | VDD 18.74 mV, VSS 15.30 mV | VDD 18.74, VSS 15.02 mV | `scripts/check_ir.tcl` |
+| Static IR drop, 1.25 x shift power (database's; r42 with the kit's: VDD 3.76, VSS 5.05 mV) | at most 2% a rail | VDD 4.11 mV, VSS 5.22 mV | VDD 4.11, VSS 5.21 mV | `scripts/check_ir.tcl` |
 | Static IR drop at the workload's power | 1.6% | 0.34% (4.12 mV at 127.0 mW) | 0.34% at 126.9 mW | sign-off ir |
 | Scan chains | 16, within one flop | 16 chains, 7,470 flops, every chain flushes | the same | `scripts/check_scan_chains.tcl`, `scripts/run_scan_shift.sh` |
 | Control outputs after reset | never unknown | none unknown | none unknown | `scripts/run_four_state.sh` |
@@ -170,15 +172,19 @@ Release 1.3's targets against what run r38 measured before it was stopped, and r
 
 These points are open, not covered by sign-off, or thin:
 
-- Release 1.2.1 (run r40) misses sign-off: shift-mode setup at slow -0.232 ns on 10 SRAM output
-  paths of `u_hd_pair3`, shift-mode hold at fast -0.007 ns into `u_reg_file.u_request_sync.meta`,
-  slew 2.58 ns at `clock_split_255/A`, the setup goal and the record. Its clock tree stage ended at
-  -0.041 ns of setup and -0.686 ns of hold on the global route (r36: -0.020 and -0.166 ns) and its
-  registers spread over 2.119 ns at slow (r36: 1.414 ns), for a cause not looked into. The own scan
-  shift run found chain 12 broken by the repair's clear of `reg_ack` from the scan flop
-  `core_alive`. Main's RTL holds that clear off in test mode, and needs a new layout run and the
-  timing misses above mended before release 1.2.1 can be signed off. Record "Release 1.2.1: the
-  register port repair and the IR check's layer resistances (runs r39 and r40)".
+- Release 1.2.1's layout (run r42) comes from three commits, not one clean `make signoff`: flow at
+  0a01c7a, `make flow-eco` at fe298fc, and `make flow-eco-more` at 51445c1, the one later round
+  that put `sg13g2_buf_8` setup buffers beside `_106787_` (an `sg13g2_nand3_1` that drove a 480 um
+  wire at 1.47 ns of slew) and `_141760_`. A clean `make signoff` of main, which runs that step in
+  every later round, is not run (about 3 h 30 min at 8 threads).
+- Port skew on r42 is 0.452 ns against 0.5 ns, the thinnest clock item: the late register,
+  `u_bf_array.lane_group[1].hd_q[9]`, sits below two SRAM macros from its data gate. The ECO moves
+  it out of the macro column onto a buffer beside the gate (document "Physical design", "ECO on
+  the routed layout"); its gate's output already comes after the port registers' mean, so no
+  further gain is found there. Hold on r42 is +0.029 ns (fast).
+- The ECO's own timing reports within a later round were not consistent on r42: the third round
+  reported +0.152 ns after sizing and +0.070 ns after its hold repair with no cell changed, and its
+  routed result began the next round at +0.033 ns. The cause is not looked into.
 - The IR figures of releases 1.0 to 1.2 were measured with the layer resistances that the flow's
   `setRC.tcl` leaves in the database (vias at a tenth of the kit's, Metal1 to Metal3 up to ten
   times). The check now sets the kit's; on r39's database the old values read 23% low on VDD.
