@@ -189,7 +189,8 @@ These points are open, not covered by sign-off, or thin:
   `setRC.tcl` leaves in the database (vias at a tenth of the kit's, Metal1 to Metal3 up to ten
   times). The check now sets the kit's; on r39's database the old values read 23% low on VDD.
 
-- The shift groups' means miss 50 ps at slow: 0.084 ns in release 1.2 (r36; 0.049 ns at fast),
+- The shift groups' means miss 50 ps: 0.066 ns at slow and 0.065 ns at fast in release 1.2.1 (r42),
+  0.084 ns at slow in release 1.2 (r36; 0.049 ns at fast),
   0.085 ns in r32, 0.078 ns in r30. Four attempts missed it: the first ECO's balance on its estimate
   (r30), delay cells and a corrected register port model (r32), a trim of the later rounds on the
   extraction (r34, r35; off by default, `ECO_SHIFT_TRIM=0`), and a trial that legalizes before
@@ -202,7 +203,7 @@ These points are open, not covered by sign-off, or thin:
   50 ps only in a window of about 14 ps at slow, which steps of 0.04 to 0.12 ns cannot aim at. A
   knob whose delay scales otherwise (an RC-dominated wire on groups 0 and 1) would be needed. The
   row `own:shift_spacing` stands in `signoff/pending`, and `make signoff` fails on this check.
-- The `core_clk` registers spread over 1.414 ns at slow in release 1.2 (r36; 1.403 in r32, 1.411 in
+- The `core_clk` registers spread over 1.573 ns at slow in release 1.2.1 (r42) and 1.414 ns in release 1.2 (r36; 1.403 in r32, 1.411 in
   r29) against 1.0 ns, and `scripts/check_clock_spread.py` fails. The middle 98% of the registers
   lie within 0.93 ns (r32: 2.876 to 3.809 ns); the latest hang on split buffers 0.7 to 1.0 mm from
   the tree buffer that drives them, whose stage takes up to 1.03 ns at slow. The three attempts at
