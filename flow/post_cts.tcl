@@ -6,9 +6,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Split the sparse leaves, balance the scan groups and the register port branch, give the macros a
-# tree of their own ahead of the registers' new mean, then split the nets that the balance lengthened
+# Split the sparse leaves, take the tree builder's delay buffers off the clock gates that the split
+# made late, balance the scan groups and the register port branch, give the macros a tree of their
+# own ahead of the registers' new mean, then split the nets that the balance lengthened
 source [file join [file dirname [info script]] clock_leaves.tcl]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] gate_latency.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] group_balance.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]

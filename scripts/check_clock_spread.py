@@ -1,18 +1,29 @@
 #!/usr/bin/env python3
 # Register clock spread check
 
+# PASS within the target. Above it the check misses (FAIL, exit 1), which make signoff counts as OPEN
+# while the target's row stands in signoff/pending. Above the figure that release 1.2 listed for the
+# missed target (run r36) a layout is worse than the release before it, and the check prints WORSE
+# and exits 2, which make signoff counts as FAIL whatever the pending rows say.
+
 import csv
 import statistics
 import sys
 from pathlib import Path
 
 SPREAD_LIMIT_NS = 1.0
+LISTED_NS = 1.414
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
 def verdict(passed, reason):
     print(f"CLOCK_SPREAD {'PASS' if passed else 'FAIL'} {reason}")
     sys.exit(0 if passed else 1)
+
+
+def worse(reason):
+    print(f"CLOCK_SPREAD WORSE {reason}")
+    sys.exit(2)
 
 
 if len(sys.argv) > 2:
@@ -50,6 +61,8 @@ for role, times in arrivals.items():
           f"{min(times):.3f} to {max(times):.3f} ns, spread {max(times) - min(times):.3f} ns")
 slow = arrivals["slow"]
 spread = max(slow) - min(slow)
+if round(spread, 3) > LISTED_NS:
+    worse(f"registers spread over {spread:.3f} ns at slow, more than release 1.2's listed {LISTED_NS:.3f} ns")
 if spread > SPREAD_LIMIT_NS:
     verdict(False, f"registers spread over {spread:.3f} ns at slow, more than {SPREAD_LIMIT_NS:.3f} ns")
 verdict(True, f"registers spread over {spread:.3f} ns at slow")

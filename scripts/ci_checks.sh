@@ -44,6 +44,7 @@ generated_unchanged() {
 
 check model_selftest bash -c 'cd model && python3 selftest.py'
 check signoff_outcome tests/signoff_outcome/run.sh
+check clock_spread_check tests/clock_spread/run.sh
 check generated_files generated_unchanged
 
 check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --only lock,design,bench,mutants,coverage \
