@@ -678,6 +678,28 @@ builder's own trunks as well, and 655 ``sg13g2_buf_8`` that drove 1.55 loads on 
 macro clock tree is built. A clock net that still has more than 8 loads is
 reported as a warning.
 
+Clock gate latency after the split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder's latency balance puts delay buffers (``delaybuf_*``) ahead of the functional clock
+gates, so that each gate's subtree, as the builder built it, ends with the rest. The net split then
+buffers the far sinks of wide leaf nets, and so makes the subtree of a gate whose registers lie far
+apart deeper than the balance counted. Such a gate's registers then end later than every other
+``core_clk`` register by about the delay put ahead of it. ``u_bf_array.lane_group[1]``'s data gate
+is one: its 32 registers sit in two channels of the east macro column 800 um apart with the gate
+between them, and on run r42's final layout, five delay buffers (0.7 ns at slow) stood ahead of the
+gate, its tree buffers drove split buffers 400 to 640 um away, and its registers arrived 3.41 to
+4.19 ns at slow against the registers' mean of 3.03 ns, the latest of the design.
+
+``flow/gate_latency.tcl`` runs after the first split, on placement parasitics at the slow corner.
+For each functional clock gate whose registers' mean arrival lies more than 0.3 ns
+(``GATE_LATENCY_LIMIT``) above the mean of all ``core_clk`` registers, it removes the delay buffers
+that drive the path to that gate alone, nearest the gate first, measuring after each, until the gate
+is within the limit or no such buffer is left. A delay buffer with other loads stays, so the gates
+that share it keep their balance. The scan group balance that follows measures the groups with the
+buffers removed. On run r42's placement, the step found that gate's registers at 3.459 ns against a
+mean of 2.835 ns and removed its three own delay buffers (3.210 ns after).
+
 Scan group balance
 ~~~~~~~~~~~~~~~~~~
 
@@ -742,6 +764,7 @@ After the tree, ``flow/post_cts.tcl`` takes these steps:
 #. Read the constraints again with the tree built, so that the clocks are propagated and the port
    budgets count from the registers' mean arrival.
 #. Split the clock nets.
+#. Remove the delay buffers ahead of the clock gates that the split made late.
 #. Balance the scan groups and the register port branch.
 #. Build the macro clock tree. This comes after the balance, because the balance moves the registers'
    mean.
@@ -1652,7 +1675,10 @@ and the timing ECO, then ``scripts/signoff_release.sh``, which signs off the ECO
 ``signoff run --release`` and runs the own checks beside it, since they read only the final layout.
 The shift spacing check (``scripts/check_shift_spacing.py``) reads sign-off's report, and ``make
 clock-breakdown``, the register spread check and ``make clock-reach`` follow. Each step's log is kept
-in ``build/signoff_logs/``, and every verdict is printed before the outcome. Release 1.2's ``make
+in ``build/signoff_logs/``, and every verdict is printed before the outcome. The register spread
+check misses above its target of 1.0 ns, which counts as OPEN while its row stands in
+``signoff/pending``, and above 1.414 ns, the figure that release 1.2 listed for that missed target,
+it prints ``CLOCK_SPREAD WORSE`` and exits with status 2, which makes the outcome FAIL. Release 1.2's ``make
 signoff`` (3bce1a4) also proved the final netlist against release 1.1's synthesized RTL, because
 release 1.2 changed only the clock structure of release 1.1's RTL. Release 1.2.1's register port
 differs from release 1.1's by design, so that proof would fail and is left out. ``make equiv-1v1``
