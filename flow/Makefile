@@ -71,6 +71,8 @@ ECO_CAP_MARGIN ?= 20
 # release 1.1, run time and weak drivers on run r25"), and sign-off's setup slack reaches the 0.1 ns
 # that release 1.2 targets. Hold covers the placement estimate of the nets of its new buffers.
 ECO_SIZE_SETUP_MARGIN ?= 0.15
+# Slew at slow above which a driver at its largest size on a path under that margin gets a buffer
+ECO_SETUP_BUFFER_SLEW ?= 0.4
 ECO_SIZE_HOLD_MARGIN ?= 0.03
 # The later rounds measure the shift groups' means on their extraction and, with ECO_SHIFT_TRIM = 1,
 # trim the shift branches. The trim is off by default: in runs r34 and r35 its changes, measured in
@@ -84,7 +86,7 @@ ECO_SIZE_MACRO_MARGIN ?= 0.1
 # Sign-off scales the extracted capacitance by these factors at its slow and fast corners
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
-ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) ECO_SHIFT_TRIM=$(ECO_SHIFT_TRIM) ECO_SIZE_MACRO_MARGIN=$(ECO_SIZE_MACRO_MARGIN) \
+ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SETUP_BUFFER_SLEW=$(ECO_SETUP_BUFFER_SLEW) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) ECO_SHIFT_TRIM=$(ECO_SHIFT_TRIM) ECO_SIZE_MACRO_MARGIN=$(ECO_SIZE_MACRO_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -200,11 +200,13 @@ if {[dict size $macro_pins] || $port_far} {
   read_extracted
 }
 # Setup left below the margin after sizing, on the extraction: a driver on a path under the margin
-# whose kind has no larger size and whose output slews over 0.6 ns at slow gets an sg13g2_buf_8
-# beside it that drives its loads. Both nets are estimated on placement. In run r42 the worst path
-# held an sg13g2_nand3_1 driving a 480 um wire of 0.11 pF at 1.47 ns of slew; the library has no
-# larger nand3, sizing found nothing, and repair_timing's buffer move failed on every driver of
-# the path (RSZ-0075), so the last later round began and ended at 0.033 ns.
+# whose kind has no larger size and whose output slews over ECO_SETUP_BUFFER_SLEW (0.4 ns) at slow
+# gets an sg13g2_buf_8 beside it that drives its loads. Both nets are estimated on placement. Such a
+# driver is at its largest size with a long wire behind it, so sizing cannot help it, and
+# repair_timing's buffer move fails on these layouts (RSZ-0075). An sg13g2_nand3_1 that drove a
+# 480 um wire of 0.11 pF at 1.47 ns of slew was one; an sg13g2_nor2_2 that drove 0.076 pF at
+# 0.498 ns of slew into u_ingress.ch_ready (a stage of 0.44 ns on the ch_valid input path) was
+# another, below the first form's 0.6 ns, and held setup at 0.068 ns over three later rounds.
 proc setup_driver_buffers {margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -228,7 +230,7 @@ proc setup_driver_buffers {margin} {
           }
         }
         set slew [get_property $pin slew_max]
-        if {$larger || $slew <= 0.6} continue
+        if {$larger || $slew <= $::env(ECO_SETUP_BUFFER_SLEW)} continue
         dict set done [$inst getName] 1
         set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
         set load ""
