@@ -54,6 +54,28 @@ set ::shift_spef_stem $::env(ECO_SIZE_IN)
 set shift_means [shift_measure trim0 {}]
 shift_report "on this round's extraction" $shift_means
 set shift_trim [expr {$::env(ECO_SHIFT_TRIM) && [shift_trim_needed $shift_means]}]
+
+# The register port's flops against the rest of group 3 in shift mode at fast, on this round's
+# extraction. The first round sets the register port branch ECO_REG_SHIFT_OFFSET later than group 3
+# on its estimate, and the balance models it later still at fast, but once routed the register port
+# has come out 0.12 to 0.18 ns earlier than group 3 at fast. reg_ack and reg_rdata are timed in shift
+# mode against group 3's mean, so their output hold at fast loses that much: -0.018 ns at sign-off
+# with the register port 0.177 ns early. More than ECO_REG_SHIFT_EARLY early, the round adds
+# sg13g2_buf_16 stages to the branch below its OR gate, counted at the 0.039 ns that one stage adds at
+# fast (the first round's measure), at most four. The stages delay reg_clk in func mode too, where the
+# register port's budgets count from reg_clk's own mean arrival. They make the paths from group 3
+# into the register port (u_reg_file.ack_toggle into u_reg_if.u_ack_sync.meta) shorter in shift
+# mode, so only a round that another round follows adds them; that round mends a synchronizer input
+# below the hold margin.
+source [file join [file dirname [info script]] reg_shift_offset.tcl]
+set reg_early [expr {[dict get $shift_means core_fast] - [dict get $shift_means reg_fast]}]
+set reg_stages 0
+if {$reg_early > $::env(ECO_REG_SHIFT_EARLY) && $::env(ECO_OUTPUT) ne "6_1_fill"} {
+  set reg_stages [expr {min(4, int(ceil(($reg_early - $::env(ECO_REG_SHIFT_EARLY)) / 0.039)))}]
+  incr misses
+}
+utl::info FLW 1023 [format "Register port in shift mode at fast: %.3f ns earlier than the rest of group 3 (limit %.3f ns); %d stages to add." \
+  $reg_early $::env(ECO_REG_SHIFT_EARLY) $reg_stages]
 step_done "Shift means"
 
 # Shift mode endpoints on this round's extraction. The first round mends them on its own estimate,
@@ -140,6 +162,23 @@ set masters [cell_masters]
 if {$shift_trim} {
   shift_trim $shift_means
   step_done "Shift trim"
+}
+
+# Delay the register port branch as found above, and estimate its new nets on placement over the
+# extraction, as the setup buffers below do
+if {$reg_stages} {
+  set reg_nets [reg_shift_add $reg_stages]
+  estimate_parasitics -placement
+  read_extracted
+  foreach name [lsort -unique $reg_nets] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 1024 "No timing net $name to estimate after the register port stages."
+    }
+    est::estimate_parasitic_net $net
+  }
+  utl::info FLW 1025 "Register port branch: $reg_stages sg13g2_buf_16 stages added below its OR gate."
+  step_done "Register port stages"
 }
 
 # Sizing alone keeps every net and its wires, so the extracted parasitics stay valid. No
