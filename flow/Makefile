@@ -67,6 +67,9 @@ ECO_REG_SHIFT_OFFSET ?= 0.18
 # How much earlier than the rest of group 3 at fast the later rounds let the register port's flops be in
 # shift mode, on their extraction (flow/eco_size.tcl)
 ECO_REG_SHIFT_EARLY ?= 0.1
+# The later rounds repeat the longest clock stage of each core_clk register that arrives more than this
+# after the earliest one at slow, on their extraction (flow/eco_size.tcl)
+ECO_CLOCK_TAIL ?= 1.3
 ECO_CAP_MARGIN ?= 20
 # Margins of the later rounds (flow/eco_size.tcl), which repair on extracted parasitics. A round
 # sizes up whenever setup is under its margin, so that the worst paths lose the sg13g2_buf_1
@@ -90,7 +93,7 @@ ECO_SIZE_MACRO_MARGIN ?= 0.1
 ECO_CAP_SCALE ?= slow 1.12 fast 0.88
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/chimaera_ecc/$(ECO_VARIANT)
 ORFS_ECO = ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN) ECO_SETUP_BUFFER_SLEW=$(ECO_SETUP_BUFFER_SLEW) ECO_SIZE_HOLD_MARGIN=$(ECO_SIZE_HOLD_MARGIN) ECO_SHIFT_TRIM=$(ECO_SHIFT_TRIM) ECO_SIZE_MACRO_MARGIN=$(ECO_SIZE_MACRO_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_REG_SHIFT_EARLY=$(ECO_REG_SHIFT_EARLY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) ECO_MACRO=$(ECO_MACRO) ECO_SETUP_UNCERTAINTY=$(ECO_SETUP_UNCERTAINTY) ECO_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) ECO_REG_SHIFT_OFFSET=$(ECO_REG_SHIFT_OFFSET) ECO_REG_SHIFT_EARLY=$(ECO_REG_SHIFT_EARLY) ECO_CLOCK_TAIL=$(ECO_CLOCK_TAIL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)

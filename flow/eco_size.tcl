@@ -78,6 +78,83 @@ utl::info FLW 1023 [format "Register port in shift mode at fast: %.3f ns earlier
   $reg_early $::env(ECO_REG_SHIFT_EARLY) $reg_stages]
 step_done "Shift means"
 
+# The late tail of the core_clk registers on this round's extraction. Registers whose arrival at
+# slow lies more than ECO_CLOCK_TAIL (1.3 ns) after the earliest one hang on trees whose last stages
+# drive long wires: a tree buffer beside its gate drives split buffers 400 to 640 um away across a
+# macro column, a stage of 0.6 ns at slow. For each such register, the stage of its clock path with
+# the largest delay, from its driver's input to the net's load on the path, is taken if it exceeds
+# 0.45 ns; each such net gets an sg13g2_buf_16 halfway between its driver and its loads' centre that
+# drives its loads, as the first round does for the clock nets near the slew limit. As for the
+# register port stages, only a round that another round follows does this.
+proc clock_tail_nets {tail limit} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} continue
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    set time [clock_arrival [$inst getName]/CLK]
+    if {$time ne ""} {
+      lappend arrivals [list $clk $time]
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 1026 "No core_clk register arrival on this round's extraction."
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap pair $arrivals {lindex $pair 1}]]
+  set nets [dict create]
+  set late 0
+  foreach pair $arrivals {
+    lassign $pair load time
+    if {$time - $earliest <= $tail} continue
+    incr late
+    set best ""
+    set best_delay 0.0
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set net [$load getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match u_scan_clock.* [$inst getName]]} break
+      set input ""
+      if {[string match sg13g2_buf_* $master]} {
+        set input [$inst findITerm A]
+      } elseif {[string match sg13g2_slgcp_* $master]} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq ""} break
+      set at_load [clock_arrival "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set at_input [clock_arrival "[$inst getName]/[[$input getMTerm] getName]"]
+      if {$at_load ne "" && $at_input ne "" && $at_load - $at_input > $best_delay} {
+        set best_delay [expr {$at_load - $at_input}]
+        set best $net
+      }
+      set load $input
+    }
+    if {$best ne "" && $best_delay > $limit} {
+      dict set nets [$best getName] $best_delay
+    }
+  }
+  utl::info FLW 1027 [format "Clock tail: earliest register at %.3f ns at slow, %d registers more than %.3f ns later, %d nets with a stage over %.3f ns." \
+    $earliest $late $tail [dict size $nets] $limit]
+  return $nets
+}
+set_mode func
+set tail_nets [dict create]
+if {$::env(ECO_OUTPUT) ne "6_1_fill"} {
+  set tail_nets [clock_tail_nets $::env(ECO_CLOCK_TAIL) 0.45]
+  if {[dict size $tail_nets]} {
+    incr misses
+  }
+}
+
 # Shift mode endpoints on this round's extraction. The first round mends them on its own estimate,
 # which can be off by more than its margins: in run r40 the input of u_reg_file.u_request_sync.meta
 # stood above the 0.06 ns hold margin there and missed by 0.007 ns at fast at sign-off. A round that
@@ -179,6 +256,52 @@ if {$reg_stages} {
   }
   utl::info FLW 1025 "Register port branch: $reg_stages sg13g2_buf_16 stages added below its OR gate."
   step_done "Register port stages"
+}
+
+# Repeat the clock nets of the late tail found above
+if {[dict size $tail_nets]} {
+  set block [ord::get_db_block]
+  set tail_new {}
+  set count 0
+  dict for {name delay} $tail_nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round(($driver_x + $sum_x / [llength $loads]) / 2.0)}]
+    set y [expr {round(($driver_y + $sum_y / [llength $loads]) / 2.0)}]
+    incr count
+    while {[$block findInst clock_tail_repeater_$count] ne "NULL"} {
+      incr count
+    }
+    utl::info FLW 1028 [format "Clock tail: %s takes %.3f ns at slow to %d loads; an sg13g2_buf_16 repeats it at %.1f %.1f um." \
+      $name $delay [llength $loads] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    lappend tail_new $name [eco_buffer_loads sg13g2_buf_16 $net $loads $x $y clock_tail_repeater_$count]
+  }
+  estimate_parasitics -placement
+  read_extracted
+  foreach name [lsort -unique $tail_new] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 1029 "No timing net $name to estimate after the clock tail repeaters."
+    }
+    est::estimate_parasitic_net $net
+  }
+  step_done "Clock tail repeaters"
 }
 
 # Sizing alone keeps every net and its wires, so the extracted parasitics stay valid. No
