@@ -53,7 +53,8 @@ clears, on the final netlist of run r24 from four initial states, and all four p
      - run r42, release 1.2's flow on the repaired register port (flow 0a01c7a, ECO fe298fc, one
        more later round 51445c1), signed off by sign-off on that layout
      - clears the counter
-     - on main, from the timing ECO's final database
+     - from run r42's final database (``make handoff`` at 51445c1 or later with that layout in
+       ``build/``); a clean ``make signoff`` of main builds another layout, not yet signed off
 
 Release 1.1 was made on the routed layout of release 1.0 (see the document "Physical design",
 section "Functional ECO"). The ECO adds 310 gates of the counters' new next-state logic and removes
@@ -67,11 +68,13 @@ in run r36. The figures here are release 1.1's unless release 1.2 is named.
 Release 1.2.1 changes the register port at a core reset alone: ``reg_ack`` falls as ``core_rst_n``
 asserts, so an acknowledge that was on its way when the core reset began no longer rises inside the
 reset, where a host could take it for its next access. It is laid out anew by release 1.2's flow,
-with the same die, macros, pins and clock structure. The tables named release 1.2 here hold run
-r36's figures and were not measured again on release 1.2.1's layout (run r42). Run r42's sign-off
-gave setup +0.152 ns, hold +0.029 ns, port skew 0.452 ns, clock power 30.52 mW and power 92.01 mW;
-its runs are in the record "Release 1.2.1: run r41 and the timing ECO's repairs of run r40's
-misses".
+with the same die, macros, pins and clock structure. The tables named release 1.2.1 here hold run
+r42's figures, collected by ``scripts/integration_figures.sh`` from that layout's release run and
+own checks; those named release 1.2 hold run r36's. Run r42's sign-off gave setup +0.152 ns, hold
++0.029 ns, port skew 0.452 ns against 0.6 ns in shift mode (0.380 ns against 0.5 ns in func), clock
+power 30.52 mW and power 92.01 mW; its runs are in the record "Release 1.2.1: run r41 and the timing
+ECO's repairs of run r40's misses". Balance the chip's clock tree to release 1.2.1's means below
+when you take release 1.2.1's views.
 
 
 Outline and pins
@@ -334,6 +337,33 @@ for release 1.2 at both corners. Release 1.2's sign-off (run r36) gives these me
      - 0.574 ns
      - 0.229 ns
      - 0.405 / 0.163 ns
+
+Release 1.2.1's layout (run r42) reaches its registers 0.25 ns sooner at slow than release 1.2's:
+
+.. list-table:: Clock insertion delay of release 1.2.1, func mode, run r42
+   :header-rows: 1
+
+   * - Clock
+     - Mean, slow
+     - Mean, fast
+     - Range, slow
+   * - ``core_clk``
+     - 3.032 ns
+     - 1.301 ns
+     - 2.619 to 4.192 ns
+   * - ``reg_clk``
+     - 4.003 ns
+     - 1.529 ns
+     - 3.964 to 4.245 ns
+   * - ``scan_clk``
+     - 0.559 ns
+     - 0.225 ns
+     - 0.550 to 0.568 ns
+
+In capture mode release 1.2.1's ``core_clk`` takes the same path as in func mode. Its shift clocks'
+means are 4.066, 4.110, 4.071 and 4.044 ns at slow and 1.703, 1.766, 1.768 and 1.744 ns at fast, and
+its macro clock pins come 0.59 to 0.96 ns ahead of the registers' mean at slow (0.21 to 0.47 ns at
+fast).
 
 In capture mode release 1.2's ``core_clk`` takes the same path as in func mode (3.278 ns at slow).
 Its shift clocks' means are 4.398, 4.339, 4.314 and 4.369 ns at slow and 1.839, 1.837, 1.872 and
@@ -859,7 +889,11 @@ Release 1.2 (run r36) takes less, with the same function and workload:
      - 126.6 mW, 158.2 mW at 1.25 times
      - ``scripts/check_ir.tcl``
 
-Its own drop check at 1.25 times gave 13.50 mV on VDD and 11.94 mV on VSS for the functional peak
+Release 1.2.1 (run r42) takes 92.0 mW at the workload (clock 30.5, registers 37.0, logic 13.1, macros
+11.4 mW), 555.9 mW at the functional peak (694.9 mW at 1.25 times) and 125.8 mW in shift (157.2 mW at
+1.25 times); sign-off's drop at the workload is 2.96 mV on VDD and 3.40 mV on VSS.
+
+Release 1.2's own drop check at 1.25 times gave 13.50 mV on VDD and 11.94 mV on VSS for the functional peak
 and 3.97 and 3.51 mV for shift (limit 24.0 mV), and sign-off's drop at the workload 3.36 mV. That
 check took the flow's layer resistances from the database. With the kit's, which it now sets,
 release 1.2.1's layout of run r42 gives 13.64 and 14.72 mV for the functional peak and 3.76 and
@@ -887,6 +921,30 @@ figures, so db66d0f is the commit of both releases. The current layout is signed
 Release 1.2 is signed off by run r36, one ``make signoff`` in a clean clone of commit 3bce1a4:
 ``signoff run --release`` gave SIGNOFF PASS with 31 checks passed (lock, goals and record
 included) and the six own checks passed. Its worst slack is below, beside release 1.1's table.
+
+Release 1.2.1 is signed off by sign-off on run r42's layout: ``make signoff-record`` gave SIGNOFF
+PASS with 30 checks passed, and ``signoff run --release`` SIGNOFF PASS with 31 passed (lock, goals and
+record included), with the six own checks passed. That layout came from three commits (flow
+0a01c7a, timing ECO fe298fc, one more later round 51445c1), not from one ``make signoff``.
+
+.. list-table:: Worst slack in sign-off of release 1.2.1, run r42
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Hold, typical
+     - Hold, fast
+   * - func, capture and bist
+     - 0.152 ns
+     - 0.223 ns
+     - 0.135 ns
+     - 0.076 ns
+   * - shift
+     - 0.324 ns
+     - 0.223 ns
+     - 0.094 ns
+     - 0.029 ns
 
 .. list-table:: Worst slack in sign-off of release 1.2, run r36
    :header-rows: 1

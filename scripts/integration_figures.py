@@ -652,8 +652,16 @@ if not pending_rows:
 
 # Report the own checks
 section("Own checks")
+# The spare pool check runs only on a layout with spare cells; without them the own checks' log
+# of make signoff says that it did not run, and nothing else stands in for its verdict
+NO_SPARES = "=== spare_pool: not run, because this layout has no spare cells (RELEASE_1V3=0)"
 for name in ("scan_chains", "scan_shift", "four_state", "hold_buffers", "tm2_spacing", "ir_drop", "spare_pool"):
     path = os.path.join(own, f"{name}.log")
+    if name == "spare_pool" and not os.path.isfile(path):
+        own_log = os.path.join(build, "signoff_logs", "own_checks.log")
+        need(NO_SPARES in read_lines(own_log), f"missing: {path}, and {own_log} does not say that it did not run")
+        show(name, "not run: the layout has no spare cells (RELEASE_1V3=0)")
+        continue
     verdicts = [line for line in read_lines(path) if re.match(r"[A-Z_0-9 ]+ (PASS|FAIL)\b", line)]
     need(verdicts, f"no verdict in {path}")
     show(name, verdicts[-1])

@@ -37,9 +37,13 @@ for mode in func shift; do
     inputs+=("$signoff/timing/$mode/$corner/sta.tsv")
   done
 done
-for check in scan_chains scan_shift four_state hold_buffers tm2_spacing ir_drop spare_pool; do
+for check in scan_chains scan_shift four_state hold_buffers tm2_spacing ir_drop; do
   inputs+=("$build/own_checks/$check.log")
 done
+# The spare pool check runs only on a layout with spare cells (integration_figures.py reads why not)
+if [ ! -s "$build/own_checks/spare_pool.log" ]; then
+  inputs+=("$build/signoff_logs/own_checks.log")
+fi
 for file in "${inputs[@]}"; do
   [ -s "$file" ] || fail "missing or empty: $file"
 done

@@ -21,8 +21,16 @@ which added two setup buffers. No file that the flow reads before the ECO change
 but a clean `make signoff` of main runs the setup buffer step in every later round and so gives a
 different layout; it has not been run. The last release signed off by one clean `make signoff` is
 1.2 (commit 3bce1a4, run r36). On r42: setup +0.152 ns, hold +0.029 ns, port skew 0.452 ns against
-0.5 ns, clock power 30.52 mW, power 92.01 mW, cell area 1,109,970 um2. Record "Release 1.2.1: run r41
-and the timing ECO's repairs of run r40's misses" (runs r41 and r42).
+0.6 ns in shift mode (0.380 ns against 0.5 ns in func), clock power 30.52 mW, power 92.01 mW, cell
+area 1,109,970 um2. Record "Release 1.2.1: run r41 and the timing ECO's repairs of run r40's misses"
+(runs r41 and r42).
+
+A clean `make signoff` of main has been run once since (run r43, commit 9c6ca58, 3 h 27 min at 8
+threads). It ended `make signoff: FAIL`: sign-off failed on output hold in shift mode at fast
+(`reg_rdata[23]`, -0.018 ns) and the register spread came out at 1.590 ns, worse than release 1.2's
+listed 1.414 ns, which the spread check now fails outright. So release 1.2.1 still has no layout
+from one clean `make signoff`. The timing ECO's later rounds have been changed for both misses after
+r43 (record "Release 1.2.1: the register spread of run r42 and one clean make signoff (run r43)").
 
 Release 1.2.1 is release 1.2's function with the register port repaired at a core reset: `reg_ack`
 falls as `core_rst_n` asserts, so an acknowledge that was on its way when the core reset began no
@@ -106,12 +114,32 @@ input 9 minutes, and the final report and GDS 7 minutes. The run record "Functio
 
 ## Targets and signed-off results
 
-These are the figures of the three signed-off releases. Figures name the run that made them (records
-in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Release 1.2's figures
-come from run r36, and `runs/signoff.csv` holds them (written by `make signoff-record` on r36's
-layout). Release 1.1's figures come from run r24, and release 1.0's from r23 and from its second
+These are the figures of the four releases 1.0, 1.1, 1.2 and 1.2.1. Figures name the run that made
+them (records in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Release
+1.2.1's figures come from run r42, and `runs/signoff.csv` holds them (written by `make
+signoff-record` on r42's layout). Release 1.2's figures come from run r36. Release 1.1's figures come from run r24, and release 1.0's from r23 and from its second
 sign-off in r24, which gave the same figures. Run r25 at db66d0f recorded the same sign-off figures
 for both.
+
+Release 1.2.1's targets are release 1.2's, with the register spread held to release 1.2's listed
+figure. Its signed-off layout is run r42's; run r43, the one clean `make signoff` of main so far
+(9c6ca58), is beside it:
+
+| release 1.2.1 target | required | release 1.2.1 (r42) | clean make signoff (r43, FAIL) | source |
+|---|---|---|---|---|
+| Sign-off | `--release` SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF FAIL, 30 passed: output hold in shift mode at fast -0.018 ns | sign-off |
+| Own checks on the final layout | pass | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
+| One `make signoff` of one commit, clean checkout, 8 threads | within 5 hours | no: three commits (0a01c7a, fe298fc, 51445c1) | 3 h 27 min, ended FAIL | run table |
+| `setup_slack_ns`, every mode and corner | at least +0.100 ns | +0.152 ns | +0.152 ns | sign-off goals |
+| Hold, both corners | met | met, +0.029 ns (shift output hold, fast) | missed in shift at fast, -0.018 ns; func +0.021 ns | sign-off slack |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.380 ns func, 0.452 ns shift | 0.399 ns at the worst | sign-off clocks |
+| `core_clk` registers' spread, slow | at most 1.0 ns; never above 1.414 ns | 1.573 ns (above 1.414: fails the check now) | 1.590 ns (WORSE) | `scripts/check_clock_spread.py` |
+| Shift groups' means at slow / fast | within 50 ps; never above 0.084 ns | 0.066 / 0.065 ns | 0.017 / 0.067 ns | `scripts/check_shift_spacing.py` |
+| Smallest shift edge spacing | at least 4.941 ns | 4.959 ns | 4.941 ns | `scripts/check_shift_spacing.py` |
+| Static IR drop with the kit's layer resistances, 1.25 x func peak / shift, worst rail | at most 24 mV | 14.72 / 5.05 mV | 14.81 / 5.07 mV | `scripts/check_ir.tcl` |
+| Clock network power / power at the workload | at most 45 / 110 mW | 30.52 / 92.01 mW | 30.52 / 91.96 mW | sign-off goals |
+| `core_clk` registers' mean, slow (fast) | at most 3.5 ns | 3.032 ns (1.301 ns) | 3.010 ns (1.300 ns) | sign-off goals |
+| Cell area | not above release 1.1's | 1,109,970 um2 | 1,109,997 um2 | sign-off goals |
 
 Release 1.3's targets against what run r38 measured before it was stopped, and release 1.2:
 
@@ -175,9 +203,12 @@ These points are open, not covered by sign-off, or thin:
 - Release 1.2.1's layout (run r42) comes from three commits, not one clean `make signoff`: flow at
   0a01c7a, `make flow-eco` at fe298fc, and `make flow-eco-more` at 51445c1, the one later round
   that put `sg13g2_buf_8` setup buffers beside `_106787_` (an `sg13g2_nand3_1` that drove a 480 um
-  wire at 1.47 ns of slew) and `_141760_`. A clean `make signoff` of main, which runs that step in
-  every later round, is not run (about 3 h 30 min at 8 threads).
-- Port skew on r42 is 0.452 ns against 0.5 ns, the thinnest clock item: the late register,
+  wire at 1.47 ns of slew) and `_141760_`. `make flow-eco-more` stays outside `make signoff` and CI;
+  it runs as at 51445c1. The clean `make signoff` of 9c6ca58 (run r43) failed (see Status). The
+  later rounds' changes made after it (bbc8eb3, 8871c4a, 1c5eed8) have not been through a clean
+  `make signoff`.
+- Port skew on r42 is 0.452 ns against 0.6 ns in shift mode and 0.380 ns against 0.5 ns in func, the
+  thinnest clock item: the late register,
   `u_bf_array.lane_group[1].hd_q[9]`, sits below two SRAM macros from its data gate. The ECO moves
   it out of the macro column onto a buffer beside the gate (document "Physical design", "ECO on
   the routed layout"); its gate's output already comes after the port registers' mean, so no
@@ -203,13 +234,16 @@ These points are open, not covered by sign-off, or thin:
   50 ps only in a window of about 14 ps at slow, which steps of 0.04 to 0.12 ns cannot aim at. A
   knob whose delay scales otherwise (an RC-dominated wire on groups 0 and 1) would be needed. The
   row `own:shift_spacing` stands in `signoff/pending`, and `make signoff` fails on this check.
-- The `core_clk` registers spread over 1.573 ns at slow in release 1.2.1 (r42) and 1.414 ns in release 1.2 (r36; 1.403 in r32, 1.411 in
-  r29) against 1.0 ns, and `scripts/check_clock_spread.py` fails. The middle 98% of the registers
-  lie within 0.93 ns (r32: 2.876 to 3.809 ns); the latest hang on split buffers 0.7 to 1.0 mm from
-  the tree buffer that drives them, whose stage takes up to 1.03 ns at slow. The three attempts at
-  the tree (runs r26 to r29) and a trial of repeaters on far clock nets (r29-cts1, judged on the
-  placement estimate) missed it. The row `own:clock_spread` stands in `signoff/pending`, and `make
-  signoff` fails on this check.
+- The `core_clk` registers spread over 1.573 ns at slow in release 1.2.1 (r42), 1.590 ns in run r43
+  and 1.414 ns in release 1.2 (r36; 1.403 in r32, 1.411 in r29) against 1.0 ns. Above 1.414 ns
+  `scripts/check_clock_spread.py` prints WORSE and `make signoff` fails whatever the pending rows
+  say; up to it the miss counts as OPEN while the row `own:clock_spread` stands. The latest
+  registers (r42, r43) are those of `u_bf_array.lane_group[1]`'s data gate and
+  `u_hd_pair0.u_mbist_pair`'s gate, whose registers lie on both sides of a macro: a tree buffer
+  beside the gate drives split buffers 400 to 640 um away in 0.6 ns at slow. The clock tree stage's
+  removal of that gate's own delay buffers (9c6ca58) gained 0.07 ns in r43, because the wire they had
+  repeated then took 0.35 ns. The later rounds now repeat the longest stage of the late registers
+  (1c5eed8), which no clean run has tried.
 - At commit 3bce1a4, release 1.2's, `make signoff`'s proof step reports status 141 on a proof that
   passes (see Status); fixed from commit fc0dc85 on. From commit b1969d9 on, a run whose only
   failing steps are the two targets above ends `make signoff: OPEN`.
@@ -233,7 +267,7 @@ These points are open, not covered by sign-off, or thin:
   found. The register move costs 5,440 um2 of placement buffers and crowds the channels,
   which may be why r38's route stage did not finish its antenna rounds (not tested).
 - The record check of a release run compares with `runs/signoff.csv` within 2%. It holds release
-  1.2's figures, and release 1.3's layout moves at least its wire length, so release 1.3 needs `make
+  1.2.1's figures (r42; r43's release run passed it, 20 of 20), and release 1.3's layout moves at least its wire length, so release 1.3 needs `make
   signoff-record` on its layout and then a clean `make signoff` that repeats that layout.
 - `make clock-breakdown` and the spread check ran in r30, r32 and r36 (parts add up to sign-off's
   clock power within 0.1 mW: 30.573 mW in r36).
@@ -304,8 +338,10 @@ with the ten TopMetal2 taps as supply pins, Liberty models of func mode and SPEF
 and fast corners, the netlist with and without supply pins, and each mode's SDC at each corner,
 listed with their sources and checksums in `MANIFEST.txt`. Each corner's model is written by an
 OpenROAD process of its own. The kit gives one extraction rule set, so the slow and fast SPEF are
-the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off scales it. On main
-the views are of release 1.2.
+the nominal extraction with the capacitance scaled by 1.12 and 0.88, as sign-off scales it. The
+views are of whatever layout `build/` holds: on run r42's layout `make handoff` built release
+1.2.1's 22 views (HANDOFF PASS, 271 s). A clean `make signoff` of main builds a new layout, which is
+signed off only if its own run says so (run r43's was not).
 
 At the time of release 1.1 the target took release 1.1's final database by default and release 1.0's
 with `HANDOFF_RELEASE=1.0`. On run r24, `make handoff` built release 1.1's 22 views in 295 s
@@ -316,9 +352,9 @@ release 1.2's (run r36, in r36's clone, 3 jobs beside a sign-off run at 8 thread
 "Chimaera-ECC integration notes", with run r24's figures, which were collected then by
 `SIGNOFF_NAME=chimaera_ecc_clear scripts/integration_figures.sh build clear`. For the layout on main,
 `scripts/integration_figures.sh build` reads the variant `eco` and the sign-off `chimaera_ecc`. The
-hand-over excerpts of the timing and IR reports in `runs/handover/` are of run r36 (release 1.2),
-made by `scripts/handover_excerpts.sh` from that run's sign-off and own
-checks; those of release 1.1 (run r24) are in the history at db66d0f.
+hand-over excerpts of the timing and IR reports in `runs/handover/` are of run r42 (release 1.2.1),
+made by `scripts/handover_excerpts.sh` from that layout's release run and own checks; those of
+release 1.2 (run r36) are in the history at 532654a, and those of release 1.1 (run r24) at db66d0f.
 
 ## RTL freeze
 
