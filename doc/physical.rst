@@ -1107,11 +1107,29 @@ rounds:
    three ``sg13g2_buf_16`` inputs took the gate's output slew to 0.51 ns. With setup still under the
    margin after all this, on the extraction with the new nets estimated on placement, each driver
    on a path under the margin, in func or capture mode, whose kind has no larger size and whose
-   output slews over 0.6 ns at slow gets an ``sg13g2_buf_8`` beside it that drives its loads
-   (FLW-1015); the driver's new short net is estimated and the loads' net keeps its extraction. In
-   run r42 the worst path held an ``sg13g2_nand3_1`` driving a 480 um wire of 0.11 pF at 1.47 ns of
-   slew, the library has no larger nand3, sizing found nothing, ``repair_timing``'s buffer move
-   failed on every driver of the path (RSZ-0075), and the last later round began at 0.033 ns. Hold buffers follow in both modes to
+   output slews over 0.4 ns at slow (``ECO_SETUP_BUFFER_SLEW``) gets an ``sg13g2_buf_8`` beside it
+   that drives its loads (FLW-1015); the driver's new short net is estimated and the loads' net
+   keeps its extraction. In run r42 the worst path held an ``sg13g2_nand3_1`` driving a 480 um wire
+   of 0.11 pF at 1.47 ns of slew, the library has no larger nand3, sizing found nothing,
+   ``repair_timing``'s buffer move failed on every driver of the path (RSZ-0075), and the last later
+   round began at 0.033 ns. In run r43 an ``sg13g2_nor2_2`` at 0.498 ns of slew on the ``ch_valid``
+   input path held the rounds at 0.068 ns under the first form's 0.6 ns bound.
+
+   A round that another round follows (not the one that writes ``6_1_fill``) makes two clock
+   changes ahead of its sizing, each estimated on placement over the extraction. When the register
+   port's flops come out more than 0.1 ns ahead of the rest of group 3 at fast in shift mode
+   (``ECO_REG_SHIFT_EARLY``, FLW-1023), it adds ``sg13g2_buf_16`` stages to the register port
+   branch below its OR gate, counted at 0.039 ns each at fast, at most four (FLW-1025). ``reg_ack``
+   and ``reg_rdata`` are timed in shift mode against group 3's mean, and in run r43 the register
+   port came 0.177 ns ahead once routed (the first round's balance had modelled it 0.068 ns behind),
+   which cost their output hold at fast -0.018 ns at sign-off. And for each ``core_clk`` register
+   more than 1.3 ns after the earliest one at slow (``ECO_CLOCK_TAIL``, FLW-1027), it takes the
+   stage of the register's clock path with the largest delay, from a buffer's or gate's input to
+   the load on the path, and if that stage takes over 0.45 ns, repeats its net with an
+   ``sg13g2_buf_16`` halfway between the driver and its loads' centre (FLW-1028). In run r43 the
+   latest registers hung on stages of 0.6 ns from a tree buffer beside their gate to split buffers
+   across a macro column. The round after it measures both again and mends a synchronizer input
+   that the register port stages brought below the hold margin. Hold buffers follow in both modes to
    0.03 ns (``ECO_SIZE_HOLD_MARGIN``), keeping the setup margin. Only their new nets are estimated,
    on placement. The round then mends the shift mode endpoints that it listed, as the first round
    does. The same legalization, route, antenna rounds and fill as in the first round
