@@ -157,3 +157,94 @@ Changes after r43, each in the later rounds of the timing ECO (``flow/eco_size.t
 - 1c5eed8: a round that another follows repeats the longest clock stage (over 0.45 ns) of each
   register more than 1.3 ns after the earliest one at slow (``ECO_CLOCK_TAIL``), with an
   ``sg13g2_buf_16`` halfway between the driver and its loads' centre.
+
+Trial t44: main's later rounds on r43's layout
+----------------------------------------------
+
+``make flow-eco`` of bbc8eb3 ran in a clone (``/work/t44``) on a copy of r43's base results, at 8
+threads on cores 7 to 14, from 04:40. Its first round repeated r43's line for line (the first round's
+scripts are the same at bbc8eb3, 8871c4a and 1c5eed8). It was stopped in its second later round
+twice, to take 8871c4a and then 1c5eed8, and ``make flow-eco-finish`` of 1c5eed8 ran the later rounds
+from its ``5_eco_1`` (05:38 to 06:15). ``scripts/signoff_release.sh`` of e25ba13 (the same flow files as
+1c5eed8) then signed the layout off (06:16 to 06:52). The layout is therefore what a ``make signoff``
+of 1c5eed8 would build if the flow and the first round repeat r43's as r41's and r42's repeated
+each other; that clean run has not been made.
+
+- Second later round: the register port came 0.176 ns ahead of group 3 at fast, two stages added
+  (FLW-1023, FLW-1025); 14 registers more than 1.3 ns after the earliest, two nets repeated
+  (``clknet_3_6__leaf_u_bf_array.lane_group[1].data_clk``, 0.513 ns, and
+  ``clknet_leaf_4_u_bch_chien0.clk``, 0.712 ns, FLW-1028); setup buffers beside ``_177363_`` (the
+  ``sg13g2_nor2_2`` at 0.498 ns), ``_138691_`` and ``_141718_``; setup 0.151 ns on its estimate,
+  56 nets changed.
+- Third: the register port 0.092 ns ahead at fast, 10 registers past 1.3 ns but no stage over
+  0.45 ns, setup 0.145 ns before and 0.154 ns after sizing, 2 nets changed. Fourth: met, its input
+  written unchanged.
+
+.. list-table:: Trial t44's sign-off and own targets, against run r42 (release 1.2.1) and run r43
+   :header-rows: 1
+
+   * - Figure
+     - t44
+     - r42
+     - r43
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF FAIL (slack)
+   * - Setup, every mode and corner
+     - +0.154 ns
+     - +0.152 ns
+     - +0.152 ns
+   * - Hold, worst
+     - +0.021 ns (func, fast)
+     - +0.029 ns (shift output, fast)
+     - -0.018 ns (shift output, fast)
+   * - Output hold in shift mode at fast
+     - +0.063 ns
+     - +0.029 ns
+     - -0.018 ns
+   * - Port skew, worst
+     - 0.401 ns
+     - 0.452 ns
+     - 0.399 ns
+   * - Register spread at slow
+     - 1.371 ns (2.606 to 3.977 ns)
+     - 1.573 ns
+     - 1.590 ns
+   * - Shift means apart, slow / fast
+     - 0.035 / 0.070 ns
+     - 0.066 / 0.065 ns
+     - 0.017 / 0.067 ns
+   * - Smallest shift edge spacing
+     - 4.935 ns (3 to 0, fast)
+     - 4.959 ns
+     - 4.941 ns
+   * - IR with the kit's resistances, func / shift, worst rail
+     - 14.81 / 5.07 mV
+     - 14.72 / 5.05 mV
+     - 14.81 / 5.07 mV
+   * - Clock power / power
+     - 30.53 / 91.96 mW
+     - 30.52 / 92.01 mW
+     - 30.52 / 91.96 mW
+   * - Cell area
+     - 1,110,202 um2
+     - 1,109,970 um2
+     - 1,109,997 um2
+
+The outcome line was ``make signoff: OPEN (pending: own:shift_spacing own:clock_spread)``; own
+checks 6 of 6. The spread is under release 1.2's listed 1.414 ns: ``u_bf_array.lane_group[1]``'s
+registers now end at 3.977 ns (r43: 4.196 ns). The smallest shift edge spacing, 4.935 ns, is 6 ps
+under the 4.941 ns listed for release 1.2, so t44 does not meet every figure that the release asks
+to keep; the register port stages do not enter that spacing (it is between groups 3 and 0), which
+moved with the later rounds' other changes. Not looked into further.
+
+``scripts/integration_figures.sh`` failed on r42's build folder because a layout without spare cells
+has no ``spare_pool.log``; it now reads the own checks' log for the line that says the check did not
+run. With that line taken out of a copy of the log, ``scripts/integration_figures.py`` failed
+(``FIGURES FAIL missing: .../spare_pool.log, and .../own_checks.log does not say that it did not
+run``); with it, the figures of r42 passed (66 s).
+
+Not done in this record: a clean ``make signoff`` of 1c5eed8 or later, which would take about
+3 h 30 min at 8 threads; ``make signoff-record`` and ``make handoff`` on t44's layout; and the
+shift edge spacing of 4.935 ns.

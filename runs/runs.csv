@@ -103,3 +103,4 @@ r41,2026-12-29,e38e75a+0a01c7a,signoff,0.160,,0.0005,0,0,1109899,,"release 1.2.1
 r42,2026-12-29,0a01c7a+fe298fc+51445c1,signoff,0.152,,0.029,0,0,1109970,,"release 1.2.1: make flow-final flow-check in a fresh clone of 0a01c7a (8 threads on cores 0-7, 111 min; 5_route byte for byte r41's), make flow-eco at fe298fc (101 min; hd_q[9] moved out of the SRAM column onto a buffer at its data gate; setup ended at 0.033 ns on the last extraction), make flow-eco-more at 51445c1 (27 min; sg13g2_buf_8 beside _106787_ and _141760_); make signoff-record: SIGNOFF PASS, 30 passed (port skew 0.452 ns, clock power 30.52 mW, power 92.01 mW); make handoff PASS; scripts/signoff_release.sh at bd83734: signoff run --release SIGNOFF PASS 31 passed, own checks 6 of 6 (IR with the kit's resistances func 13.64/14.72 mV, shift 3.76/5.05 mV), shift spacing 0.066/0.065 ns (missed), register spread 1.573 ns; not one clean make signoff"
 t43,2026-12-30,9c6ca58-,cts,0.005,,0.050,0,,,,"trial: the clock tree stage of r42's placement again with flow/gate_latency.tcl (4 threads, /var/cache copy of r42's results): u_bf_array.lane_group[1]'s data gate at 3.459 ns against a mean of 2.835 ns after the split, its three own delay buffers removed (3.210 ns after); on the stage's database with the placement estimate the registers spread over 0.877 ns (r42's: 1.027 ns)"
 r43,2026-12-30,9c6ca58,signoff,0.152,,-0.018,0,0,1109997,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 9c6ca58 with build/ empty, cores 0-7, 3 h 27 min (flow 75, ECO 93, release part 39 min): make signoff: FAIL; signoff run --release SIGNOFF FAIL, 30 passed, failed: slack (output hold in shift mode at fast, reg_rdata[23] -0.018 ns, 10 of 147 endpoints); goals and record passed; own checks 6 of 6 (IR func 13.60/14.81 mV, shift 3.79/5.07 mV); shift means 0.017/0.067 ns apart (missed), smallest spacing 4.941 ns; register spread WORSE 1.590 ns (2.606 to 4.196 ns); port skew 0.399 ns, clock power 30.52 mW, power 91.96 mW"
+t44,2026-12-30,bbc8eb3+1c5eed8,signoff,0.154,,0.021,0,0,1110202,,"trial: make flow-eco on a copy of r43's base results (first round as r43's, at bbc8eb3), later rounds by make flow-eco-finish of 1c5eed8 (register port 2 stages, 2 clock tail repeaters, 3 setup buffers), scripts/signoff_release.sh of e25ba13, 8 threads on cores 7-14: signoff run --release SIGNOFF PASS, 31 passed; own checks 6 of 6; make signoff: OPEN (shift spacing 0.035/0.070 ns, smallest spacing 4.935 ns; register spread 1.371 ns); shift output hold +0.063 ns at fast, port skew 0.401 ns, clock power 30.53 mW, power 91.96 mW; not one clean make signoff, no record or handoff"
