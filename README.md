@@ -30,7 +30,11 @@ threads). It ended `make signoff: FAIL`: sign-off failed on output hold in shift
 (`reg_rdata[23]`, -0.018 ns) and the register spread came out at 1.590 ns, worse than release 1.2's
 listed 1.414 ns, which the spread check now fails outright. So release 1.2.1 still has no layout
 from one clean `make signoff`. The timing ECO's later rounds have been changed for both misses after
-r43 (record "Release 1.2.1: the register spread of run r42 and one clean make signoff (run r43)").
+r43 (bbc8eb3, 8871c4a, 1c5eed8), and those later rounds, run on r43's layout (trial t44), gave a
+layout that `signoff run --release` passes (31 passed) with the register spread at 1.371 ns, output
+hold in shift mode at +0.063 ns, and the smallest shift edge spacing at 4.935 ns, 6 ps under release
+1.2's 4.941 ns. A clean `make signoff` of 1c5eed8 or later has not been run (record "Release 1.2.1:
+the register spread of run r42 and one clean make signoff (run r43)").
 
 Release 1.2.1 is release 1.2's function with the register port repaired at a core reset: `reg_ack`
 falls as `core_rst_n` asserts, so an acknowledge that was on its way when the core reset began no
@@ -125,21 +129,21 @@ Release 1.2.1's targets are release 1.2's, with the register spread held to rele
 figure. Its signed-off layout is run r42's; run r43, the one clean `make signoff` of main so far
 (9c6ca58), is beside it:
 
-| release 1.2.1 target | required | release 1.2.1 (r42) | clean make signoff (r43, FAIL) | source |
-|---|---|---|---|---|
-| Sign-off | `--release` SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF FAIL, 30 passed: output hold in shift mode at fast -0.018 ns | sign-off |
-| Own checks on the final layout | pass | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
-| One `make signoff` of one commit, clean checkout, 8 threads | within 5 hours | no: three commits (0a01c7a, fe298fc, 51445c1) | 3 h 27 min, ended FAIL | run table |
-| `setup_slack_ns`, every mode and corner | at least +0.100 ns | +0.152 ns | +0.152 ns | sign-off goals |
-| Hold, both corners | met | met, +0.029 ns (shift output hold, fast) | missed in shift at fast, -0.018 ns; func +0.021 ns | sign-off slack |
-| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.380 ns func, 0.452 ns shift | 0.399 ns at the worst | sign-off clocks |
-| `core_clk` registers' spread, slow | at most 1.0 ns; never above 1.414 ns | 1.573 ns (above 1.414: fails the check now) | 1.590 ns (WORSE) | `scripts/check_clock_spread.py` |
-| Shift groups' means at slow / fast | within 50 ps; never above 0.084 ns | 0.066 / 0.065 ns | 0.017 / 0.067 ns | `scripts/check_shift_spacing.py` |
-| Smallest shift edge spacing | at least 4.941 ns | 4.959 ns | 4.941 ns | `scripts/check_shift_spacing.py` |
-| Static IR drop with the kit's layer resistances, 1.25 x func peak / shift, worst rail | at most 24 mV | 14.72 / 5.05 mV | 14.81 / 5.07 mV | `scripts/check_ir.tcl` |
-| Clock network power / power at the workload | at most 45 / 110 mW | 30.52 / 92.01 mW | 30.52 / 91.96 mW | sign-off goals |
-| `core_clk` registers' mean, slow (fast) | at most 3.5 ns | 3.032 ns (1.301 ns) | 3.010 ns (1.300 ns) | sign-off goals |
-| Cell area | not above release 1.1's | 1,109,970 um2 | 1,109,997 um2 | sign-off goals |
+| release 1.2.1 target | required | release 1.2.1 (r42) | clean make signoff (r43, FAIL) | main's later rounds on r43's layout (t44) | source |
+|---|---|---|---|---|---|
+| Sign-off | `--release` SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF FAIL, 30 passed: output hold in shift mode at fast -0.018 ns | SIGNOFF PASS, 31 passed | sign-off |
+| Own checks on the final layout | pass | 6 of 6 | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
+| One `make signoff` of one commit, clean checkout, 8 threads | within 5 hours | no: three commits (0a01c7a, fe298fc, 51445c1) | 3 h 27 min, ended FAIL | no: r43 to the first ECO round, later rounds at 1c5eed8 | run table |
+| `setup_slack_ns`, every mode and corner | at least +0.100 ns | +0.152 ns | +0.152 ns | +0.154 ns | sign-off goals |
+| Hold, both corners | met | met, +0.029 ns (shift output hold, fast) | missed in shift at fast, -0.018 ns; func +0.021 ns | met, +0.021 ns (func, fast); shift output +0.063 ns | sign-off slack |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.380 ns func, 0.452 ns shift | 0.399 ns at the worst | 0.401 ns at the worst | sign-off clocks |
+| `core_clk` registers' spread, slow | at most 1.0 ns; never above 1.414 ns | 1.573 ns (above 1.414: fails the check now) | 1.590 ns (WORSE) | 1.371 ns | `scripts/check_clock_spread.py` |
+| Shift groups' means at slow / fast | within 50 ps; never above 0.084 ns | 0.066 / 0.065 ns | 0.017 / 0.067 ns | 0.035 / 0.070 ns | `scripts/check_shift_spacing.py` |
+| Smallest shift edge spacing | at least 4.941 ns | 4.959 ns | 4.941 ns | 4.935 ns, missed | `scripts/check_shift_spacing.py` |
+| Static IR drop with the kit's layer resistances, 1.25 x func peak / shift, worst rail | at most 24 mV | 14.72 / 5.05 mV | 14.81 / 5.07 mV | 14.81 / 5.07 mV | `scripts/check_ir.tcl` |
+| Clock network power / power at the workload | at most 45 / 110 mW | 30.52 / 92.01 mW | 30.52 / 91.96 mW | 30.53 / 91.96 mW | sign-off goals |
+| `core_clk` registers' mean, slow (fast) | at most 3.5 ns | 3.032 ns (1.301 ns) | 3.010 ns (1.300 ns) | 3.007 ns (1.298 ns) | sign-off goals |
+| Cell area | not above release 1.1's | 1,109,970 um2 | 1,109,997 um2 | 1,110,202 um2 | sign-off goals |
 
 Release 1.3's targets against what run r38 measured before it was stopped, and release 1.2:
 
@@ -205,8 +209,9 @@ These points are open, not covered by sign-off, or thin:
   that put `sg13g2_buf_8` setup buffers beside `_106787_` (an `sg13g2_nand3_1` that drove a 480 um
   wire at 1.47 ns of slew) and `_141760_`. `make flow-eco-more` stays outside `make signoff` and CI;
   it runs as at 51445c1. The clean `make signoff` of 9c6ca58 (run r43) failed (see Status). The
-  later rounds' changes made after it (bbc8eb3, 8871c4a, 1c5eed8) have not been through a clean
-  `make signoff`.
+  later rounds' changes made after it (bbc8eb3, 8871c4a, 1c5eed8) have been run only on r43's
+  layout (trial t44, SIGNOFF PASS), not through a clean `make signoff`; `make signoff-record` and
+  `make handoff` have not been run on t44's layout.
 - Port skew on r42 is 0.452 ns against 0.6 ns in shift mode and 0.380 ns against 0.5 ns in func, the
   thinnest clock item: the late register,
   `u_bf_array.lane_group[1].hd_q[9]`, sits below two SRAM macros from its data gate. The ECO moves
@@ -243,7 +248,8 @@ These points are open, not covered by sign-off, or thin:
   beside the gate drives split buffers 400 to 640 um away in 0.6 ns at slow. The clock tree stage's
   removal of that gate's own delay buffers (9c6ca58) gained 0.07 ns in r43, because the wire they had
   repeated then took 0.35 ns. The later rounds now repeat the longest stage of the late registers
-  (1c5eed8), which no clean run has tried.
+  (1c5eed8); on r43's layout (t44) that took the spread to 1.371 ns, under 1.414 ns and still over
+  the 1.0 ns target. No clean run has tried it.
 - At commit 3bce1a4, release 1.2's, `make signoff`'s proof step reports status 141 on a proof that
   passes (see Status); fixed from commit fc0dc85 on. From commit b1969d9 on, a run whose only
   failing steps are the two targets above ends `make signoff: OPEN`.
