@@ -255,7 +255,7 @@ TM2.d). Both layers are drawn at two thirds of their pitch, which gives 64% of t
 and 61% on TopMetal2. TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (TM2.bR), so the TopMetal2 straps are 20 um wide with 10 um gaps. TopMetal1
 has no such rule, and its 4 um gaps keep well above the 1.64 um minimum (TM1.b). Every strap stays
-under 30 um wide, so none needs slits.
+under 30 um wide, so none needs slits. The taps are wider and carry slits (see Taps_).
 
 .. list-table:: Worst static drop on the r10 placement (``r10_3_place.odb``, placement parasitics)
    :header-rows: 1
@@ -341,6 +341,24 @@ the nearest strap of their net.
 The outermost TopMetal2 straps lie at least 40 um from the north and south core edges, so each tap
 keeps at least 10 um from the nearest strap. ``flow/supply_pins.tcl`` stops with an error if a tap
 comes closer than 5 um to any TopMetal2 shape it runs beside for more than 50 um.
+
+A tap is 104 x 41.34 um, and the kit asks for slits in TopMetal2 wider than 30 um (Slt.c). The
+database holds no slit layer, so ``flow/tap_slits.py`` draws them on TopMetal2 slit (134/24) into the
+top cell of each GDS that the flow writes, after streaming. Each tap gets four columns of two slits,
+3 um wide and 17.67 um long, one column over each TopMetal1 strap of the other net, where the tap
+has no via. A column lies 6.5 um from the straps of the tap's net, and the two slits of a column
+leave a 3 um bridge between them and 1.5 um of metal to the tap's edges. The metal between two columns is then
+at most 21 um wide, and the slits take 9.9% of the tap (Slt.i asks for 6%). The slits run along the
+current's path from the die edge to the via arrays, and the grid analysis of
+``scripts/check_ir.tcl`` reads the database, which has no slits.
+
+The main deck at sign-off does not hold Slt.c, and sign-off leaves the kit's extra rules out of a
+release of this size. ``scripts/drc_windows.py`` (own check ``drc_windows``) therefore cuts every
+TopMetal2 plate wider than 30 um, the die's centre and south-west corner and the middle of the
+first macro's pin edge out of the final GDS, each with a 10 um margin, and runs the kit's main deck
+and ``sg13g2_maximal.drc`` on each. It fails on any marker inside a window outside the macro, and
+on a run that does not finish. The kit's density deck is not run: sign-off runs it only when its
+configuration asks ([decks] density), this one does not, and a window is too small to judge it.
 
 Clock plan
 ----------
@@ -1005,8 +1023,22 @@ routed at 2.42 times their Steiner length because of detours around the macro co
 layer figure corrects (run record "ECO on the routed layout and parasitic correlation (r16)",
 section "Estimates against extraction").
 
+Before the route stage's global route, ``flow/macro_diodes.tcl`` puts an ``sg13g2_antennanp``
+beside every macro input and beside every gate input that a macro output drives, and legalizes them
+with every other cell locked. The router's antenna check counts no metal inside a macro, while the
+SRAM's own wire behind an input takes up to 41% of the limit, and a macro's driver joins its net
+only on the pin's metal. The kit's antenna deck made stricter (``make antenna-strict``, own check
+``antenna_strict``) measures both in the GDS and fails on a gate whose cumulative ratio exceeds 220
+against the limit of 200. An input's diode stands in the first two whole rows of the pin halo,
+within 12 um of the macro's edge and as near the pin as the row allows, and that strip is cut out of
+the halo's placement blockage for them. A driven gate's diode is legalized beside the gate. A diode
+on the pin's net within 25 um of it counts as serving it. Every ECO round calls the
+same step before its legalization, so a moved or new load gets its own diode and a diode that
+serves no pin any longer is removed.
+
 Detailed route repairs antennas up to five times, then fill cells without decap are placed, and the
-flow writes the GDS, the final netlist and its parasitics.
+flow writes the GDS, the final netlist and its parasitics. ``flow/tap_slits.py`` then draws the
+slits of the supply taps into the GDS (see Taps_).
 
 ECO on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 # Chimaera-ECC flow targets
 
 FLOW_VARIANT ?= base
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 NUM_CORES ?= 8
 FLOW_WORK := build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/chimaera_ecc/$(FLOW_VARIANT)
@@ -34,9 +35,11 @@ flow-cts: flow-place
 flow-route: flow-cts
 	$(ORFS) route
 
-# Fill, GDS, final netlist, parasitics and the flow's own report
+# Fill, GDS, final netlist, parasitics and the flow's own report, then the slits of the supply taps,
+# which the database cannot hold
 flow-final: flow-route
 	$(ORFS) finish
+	$(PYTHON) flow/tap_slits.py $(FLOW_RESULTS)/6_final.gds
 
 # Timing ECO on the routed layout, in a variant of its own. It starts from the route stage's
 # database (ECO_START) of the run in ECO_SOURCE, on parasitics extracted from it for each corner
@@ -131,12 +134,13 @@ flow-eco-finish:
 	$(call eco_size_round,$(ECO_ROUND)_3,6_1_fill)
 	$(MAKE) --no-print-directory flow-eco-final
 
-# The final extraction, report and GDS of the later rounds' layout (6_1_fill)
+# The final extraction, report and GDS of the later rounds' layout (6_1_fill), with the tap slits
 .PHONY: flow-eco-final flow-eco-more
 flow-eco-final:
 	ECO_LAYOUT=6_1_fill $(ORFS_ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_out
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	$(PYTHON) flow/tap_slits.py $(ECO_RESULTS)/6_final.gds
 
 # One more later round on a finished ECO's layout, which is kept as 6_1_fill_before, then the final
 # steps. make signoff does not run it; a run record names the runs that did.

@@ -1,5 +1,9 @@
 # ECO legalization, route and fill
 
+# Give new and moved cells their macro pin diodes
+source [file join [file dirname [info script]] macro_diodes.tcl]
+add_macro_diodes
+
 # Legalize with the untouched cells locked, so that only new, resized and moved cells move. The
 # calling round sets masters and before, and ::eco_moved holds the moved cells' names.
 set locked {}
@@ -17,6 +21,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_macro_diodes
 
 # Take up the wires of every new or changed net, so that the router lays them again
 set changed 0

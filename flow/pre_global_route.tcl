@@ -34,3 +34,20 @@ while {1} {
   }
 }
 utl::info FLW 979 "Removed $removed clock buffers without a load."
+
+# Add the macro pin diodes and legalize them with every other cell locked
+source [file join [file dirname [info script]] macro_diodes.tcl]
+add_macro_diodes
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![macro_diode_is_own $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_macro_diodes

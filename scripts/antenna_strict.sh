@@ -69,19 +69,25 @@ done
 cmp -s "$previous" "$deck" || fail "stepwise substitutions differ from the one-pass copy $deck"
 rm -f "$out"/step_*.drc
 
-# Run the deck
-echo "Running KLayout on $gds (top cell $topcell, $threads thread(s))"
-echo "  deck $deck"
-echo "  log $log"
-start=$(date +%s)
-klayout -b -r "$deck" -rd input="$gds" -rd topcell="$topcell" -rd report="$report" -rd threads="$threads" 2>&1 |
-  tee "$log"
-status=${PIPESTATUS[0]}
-minutes=$(( ($(date +%s) - start + 30) / 60 ))
-[ "$status" -eq 0 ] || fail "KLayout exited with status $status after $minutes min, see $log"
-grep -q "KLayout will use $threads thread(s)" "$log" || fail "the deck did not take $threads threads, see $log"
-[ -s "$report" ] || fail "report missing or empty: $report"
-echo "KLayout finished in $minutes min"
+# Run the deck. ANTENNA_REPORT gives a report to summarize instead, for testing the verdict.
+if [ -n "${ANTENNA_REPORT:-}" ]; then
+  [ -s "$ANTENNA_REPORT" ] || fail "report missing or empty: $ANTENNA_REPORT"
+  echo "Summarizing $ANTENNA_REPORT without running the deck"
+  cp "$ANTENNA_REPORT" "$report" || fail "cannot copy $ANTENNA_REPORT"
+else
+  echo "Running KLayout on $gds (top cell $topcell, $threads thread(s))"
+  echo "  deck $deck"
+  echo "  log $log"
+  start=$(date +%s)
+  klayout -b -r "$deck" -rd input="$gds" -rd topcell="$topcell" -rd report="$report" -rd threads="$threads" 2>&1 |
+    tee "$log"
+  status=${PIPESTATUS[0]}
+  minutes=$(( ($(date +%s) - start + 30) / 60 ))
+  [ "$status" -eq 0 ] || fail "KLayout exited with status $status after $minutes min, see $log"
+  grep -q "KLayout will use $threads thread(s)" "$log" || fail "the deck did not take $threads threads, see $log"
+  [ -s "$report" ] || fail "report missing or empty: $report"
+  echo "KLayout finished in $minutes min"
+fi
 
 # Summarize the report
 python3 - "$report" << 'EOF' | tee "$out/summary.txt"
@@ -243,6 +249,9 @@ if largest_sum:
     summary = f"{value:.1f} cumulative ({summary})" if largest_layer else f"{value:.1f} cumulative"
 if not markers:
     summary = "none"
-print(f"ANTENNA STRICT: {len(markers)} markers on {len(shapes)} gate shapes, largest ratio {summary}")
+over = sum(row[0] > 220 for row in rows)
+verdict = "FAIL" if over else "PASS"
+print(f"ANTENNA STRICT {verdict}: {len(markers)} markers on {len(shapes)} gate shapes, {over} over 220, largest ratio {summary}")
+sys.exit(1 if over else 0)
 EOF
 [ "${PIPESTATUS[0]}" -eq 0 ] || exit 1

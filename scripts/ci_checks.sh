@@ -45,6 +45,8 @@ generated_unchanged() {
 check model_selftest bash -c 'cd model && python3 selftest.py'
 check signoff_outcome tests/signoff_outcome/run.sh
 check clock_spread_check tests/clock_spread/run.sh
+check drc_windows_test tests/drc_windows/run.sh
+check antenna_strict_test tests/antenna_strict/run.sh
 check generated_files generated_unchanged
 
 check signoff_function signoff_verdict PARTIAL run signoff/chimaera_ecc.toml --only lock,design,bench,mutants,coverage \
@@ -53,6 +55,7 @@ check unit_benches make --no-print-directory units
 check flow_to_placement make flow-place NUM_CORES="$threads"
 check placed_design make flow-check NUM_CORES="$threads"
 check ir_layers tests/ir_layers/run.sh
+check macro_diodes_test tests/macro_diodes/run.sh build/flow/results/ihp-sg13g2/chimaera_ecc/base/3_place.odb
 check signoff_early signoff_verdict PARTIAL run signoff/chimaera_ecc.toml \
   --early build/flow/results/ihp-sg13g2/chimaera_ecc/base/3_place.odb -j "$threads" --out build/signoff/ci_early
 

@@ -39,6 +39,8 @@ check scan_shift env GATE_DIR="${GATE_ROOT:-build/gate}/scan_shift" scripts/run_
 check four_state env GATE_DIR="${GATE_ROOT:-build/gate}/four_state" scripts/run_four_state.sh "$results/6_final.v"
 check hold_buffers env CHECK_ODB="$results/6_final.odb" openroad -no_init -exit scripts/check_hold_buffers.tcl
 check tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$results/6_final.gds"
+check drc_windows "${PYTHON_EXE:-python3}" scripts/drc_windows.py "$results/6_final.gds" "${DRC_WINDOWS_DIR:-build/drc_windows}" --threads 4
+check antenna_strict scripts/antenna_strict.sh "$results/6_final.gds" "${ANTENNA_DIR:-build/antenna_strict}" 4
 check ir_drop env CHECK_IR_DIR="${IR_DIR:-build/ir}" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
   openroad -no_init -exit scripts/check_ir.tcl
 
