@@ -1032,7 +1032,8 @@ only on the pin's metal. The kit's antenna deck made stricter (``make antenna-st
 against the limit of 200. An input's diode stands in the first two whole rows of the pin halo,
 within 12 um of the macro's edge and as near the pin as the row allows, and that strip is cut out of
 the halo's placement blockage for them. A driven gate's diode is legalized beside the gate. A diode
-on the pin's net within 25 um of it counts as serving it. Every ECO round calls the
+on the pin's net within 25 um of a macro input, or 40 um of a driven gate, counts as serving it.
+Every ECO round calls the
 same step before its legalization, so a moved or new load gets its own diode and a diode that
 serves no pin any longer is removed.
 

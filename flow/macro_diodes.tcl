@@ -13,7 +13,9 @@ set ::macro_diode_prefix macro_diode_
 # the halo's blockage for them. A diode within reach of a pin on its net counts as serving it.
 set ::macro_diode_strip_depth 12.0
 set ::macro_diode_input_reach 25.0
-set ::macro_diode_load_reach 25.0
+# A driven gate's diode goes beside it, and legalization among the locked cells around an SRAM's
+# output registers took one 27.7 um away on the first trial's clock tree database.
+set ::macro_diode_load_reach 40.0
 # Search up to this many sites along the strip for room
 set ::macro_diode_search 400
 
