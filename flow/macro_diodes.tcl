@@ -273,6 +273,7 @@ proc report_macro_diodes {} {
   set worst(INPUT) 0
   set worst(LOAD) 0
   set missing 0
+  set unserved {}
   foreach target [macro_diode_targets $block] {
     lassign $target iterm x y reach
     set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "INPUT" : "LOAD"}]
@@ -288,6 +289,8 @@ proc report_macro_diodes {} {
     }
     if {$best < 0 || $best > $reach} {
       incr missing
+      lappend unserved [format "%s/%s (%s)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {$best < 0 ? "none on the net" : [format "%.1f um" [expr {$best / double($dbu)}]]}]]
     } elseif {$best > $worst($kind)} {
       set worst($kind) $best
     }
@@ -295,6 +298,6 @@ proc report_macro_diodes {} {
   utl::info FLW 1032 [format "Macro pin diodes: farthest %.1f um from a macro input, %.1f um from a driven gate, %d pins without one within reach." \
     [expr {$worst(INPUT) / double($dbu)}] [expr {$worst(LOAD) / double($dbu)}] $missing]
   if {$missing} {
-    utl::error FLW 1033 "$missing macro pins or driven gates have no diode within reach."
+    utl::error FLW 1033 "$missing macro pins or driven gates have no diode within reach, such as [join [lrange $unserved 0 4] {, }]."
   }
 }
