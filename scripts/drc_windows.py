@@ -81,14 +81,17 @@ if metal is not None:
 plates = len(windows)
 print(f"  {plates} TopMetal2 plates wider than {WIDEST:.0f} um")
 
+# The kit's macros are black boxes at sign-off, so markers inside them are counted apart
+macros = [instance for instance in top.each_inst()
+          if layout.cell(instance.cell_index).name.startswith("RM_IHPSG13")]
+macro_boxes = [instance.dbbox() for instance in macros]
+
 # Add the die's centre, its south-west corner and the middle of the first macro's pin edge
 if not arguments.taps_only:
     centre = die.center()
     windows.append(("centre", db.DBox(centre.x - SAMPLE / 2, centre.y - SAMPLE / 2,
                                       centre.x + SAMPLE / 2, centre.y + SAMPLE / 2), None))
     windows.append(("corner", db.DBox(die.left, die.bottom, die.left + SAMPLE, die.bottom + SAMPLE), None))
-    macros = [instance for instance in top.each_inst()
-              if layout.cell(instance.cell_index).name.startswith("RM_IHPSG13")]
     if not macros:
         fail("no macro in the layout")
     instance = min(macros, key=lambda instance: (instance.dbbox().left, instance.dbbox().bottom))
@@ -137,7 +140,7 @@ def run(job):
         if os.path.exists(stale):
             os.remove(stale)
     command = ["klayout", "-b", "-r", os.path.join(deck_dir, DECKS[deck]), "-rd", f"input={path}",
-               "-rd", f"topcell={cell}", "-rd", f"report={report}", "-rd", "threads=1"]
+               "-rd", f"topcell={cell}", "-rd", f"report={report}", "-rd", "threads=1", "-rd", "run_mode=flat"]
     with open(log, "w") as handle:
         try:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=3600).returncode
@@ -164,6 +167,7 @@ value_pattern = re.compile(r"^(polygon|box|edge|edge-pair|path|text|float|int|st
 failures = []
 markers = {}
 outside = 0
+inside_macros = 0
 for (name, inner, macro, deck, path, cell), report, log, error in results:
     if error:
         failures.append(f"{name} {deck}: {error}, see {log}")
@@ -178,6 +182,10 @@ for (name, inner, macro, deck, path, cell), report, log, error in results:
         continue
     for item in root.find("items").findall("item"):
         rule = (item.findtext("category") or "").strip("'")
+        # A flat run reports every marker in the window's own cell and coordinates
+        if (item.findtext("cell") or "") != cell:
+            failures.append(f"{name} {deck}: marker of {rule} in cell '{item.findtext('cell')}', not in {cell}")
+            continue
         points = []
         for value in item.iter("value"):
             text = (value.text or "").strip()
@@ -194,13 +202,13 @@ for (name, inner, macro, deck, path, cell), report, log, error in results:
         if not box.overlaps(inner) and not inner.contains(box.center()):
             outside += 1
             continue
-        if macro is not None and macro.contains(box.p1) and macro.contains(box.p2):
-            outside += 1
+        if any(macro_box.contains(box.p1) and macro_box.contains(box.p2) for macro_box in macro_boxes):
+            inside_macros += 1
             continue
         markers.setdefault((deck, rule), []).append((name, box.center()))
 
 # Report
-print(f"Markers outside the judged parts (window margins, inside the kit's macros): {outside}")
+print(f"Markers in the window margins: {outside}; inside the kit's macros, not judged: {inside_macros}")
 for (deck, rule), places in sorted(markers.items()):
     shown = ", ".join(f"{name} ({point.x:.2f}, {point.y:.2f})" for name, point in places[:3])
     print(f"  {deck} {rule}: {len(places)} at {shown}")
