@@ -436,6 +436,8 @@ does not measure, and each has been seen to fail on a bad input:
 | static IR drop at 1.25 x functional peak and 1.25 x shift power, fed at the ten taps, with the kit's resistance of every routing and cut layer read from its technology LEF, and the tap currents checked against the power | `scripts/check_ir.tcl` | 2% (24 mV) a rail |
 | hold-buffer area | `scripts/check_hold_buffers.tcl` | under 10% of cell area |
 | TopMetal2 spacing of wide lines (TM2.bR) | `scripts/check_tm2_spacing.py` | 5 um over runs of 50 um |
+| the kit's main deck and its extra rules (`sg13g2_maximal.drc`, which sign-off leaves out of a release of this size) on windows cut from the final GDS: every TopMetal2 plate wider than 30 um (the ten taps with their slits, rule Slt.c), the die's centre and south-west corner, and the middle of the first macro's pin edge, each with a 10 um margin that is not judged; markers inside the kit's macros are counted and not judged | `scripts/drc_windows.py` | no marker |
+| the kit's antenna deck made stricter (a driver or diode counts only from the metal that joins it), on the final GDS with the macros' own metal and gates | `scripts/antenna_strict.sh` | no gate over a cumulative ratio of 220 (limit 200; up to 220 may stand) |
 | spare pool, only where the flow adds spares (`RELEASE_1V3=1`): every spare input tied, every spare flop on an ungated leaf of its scan group and in one of its chains, the same number in every chain; in release 1.3 (`SPARE_JUDGE=1`) also unused spares of at least 1.0% of cell area, every logic cell within 200 um of a full module, and at least 32 two-input gates and 4 group-3 flops within 300 um of the counters | `scripts/check_spares.tcl` | structure, and those figures |
 | floorplan targets (utilization, keep-outs, pin sides, macro orientation, layers) | `scripts/check_floorplan.tcl` | 52% within 3 points, and with `RELEASE_1V3=1` at most 54.7% at placement |
 
