@@ -92,6 +92,32 @@ proc macro_diode_clear_strip {block macro rows} {
   }
 }
 
+# Fence the strip, so that legalization keeps every other cell out of it, and return its group
+proc macro_diode_fence {block macro rows} {
+  set name "${::macro_diode_prefix}strip_[string map {. _} [$macro getName]]"
+  set box [$macro getBBox]
+  set x0 [$box xMin]
+  set y0 [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+  set x1 [$box xMax]
+  set y1 [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+  }
+
+  # Take in the own diodes that stand in the strip outside any group
+  foreach inst [$block getInsts] {
+    if {![macro_diode_is_own $inst] || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $group addInst $inst
+    }
+  }
+  return $group
+}
+
 # Return the pins that need a diode, each as {iterm x y reach}
 proc macro_diode_targets {block} {
   set dbu [$block getDbUnitsPerMicron]
@@ -188,18 +214,6 @@ proc add_macro_diodes {} {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set width [expr {[$master getWidth] / $site_width}]
 
-  # Clear each macro's strip and find the sites taken in it
-  set strips [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set rows [macro_diode_strip_rows $block $inst]
-    macro_diode_clear_strip $block $inst $rows
-    dict set strips [$inst getName] $rows
-    foreach row $rows {
-      set occupancy([$row getName]) [macro_diode_occupancy $block $row]
-    }
-  }
-
   # Find the diodes on each net
   set diodes [dict create]
   foreach inst [$block getInsts] {
@@ -210,10 +224,9 @@ proc add_macro_diodes {} {
     dict lappend diodes [$net getName] [list $inst $x $y]
   }
 
-  # Add a diode to each pin that has none within reach
+  # Find the pins that no diode serves within reach
   set serving [dict create]
-  set added 0
-  set index 0
+  set unserved {}
   foreach target [macro_diode_targets $block] {
     lassign $target iterm x y reach
     set net [$iterm getNet]
@@ -223,6 +236,53 @@ proc add_macro_diodes {} {
         lassign $entry diode diode_x diode_y
         if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
           dict set serving [$diode getName] 1
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      lappend unserved $target
+    }
+  }
+
+  # Remove own diodes that serve no pin now, before their sites are counted
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![macro_diode_is_own $inst] || [dict exists $serving [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && [dict exists $diodes [$net getName]]} {
+      dict set diodes [$net getName] [lsearch -all -inline -not -exact -index 0 [dict get $diodes [$net getName]] $inst]
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+
+  # Clear and fence each macro's strip, and find the sites taken in it
+  set strips [dict create]
+  set fences [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set rows [macro_diode_strip_rows $block $inst]
+    macro_diode_clear_strip $block $inst $rows
+    dict set strips [$inst getName] $rows
+    dict set fences [$inst getName] [macro_diode_fence $block $inst $rows]
+    foreach row $rows {
+      set occupancy([$row getName]) [macro_diode_occupancy $block $row]
+    }
+  }
+
+  # Add a diode to each pin without one, a new diode serving the later pins of its net in reach
+  set added 0
+  set index 0
+  foreach target $unserved {
+    lassign $target iterm x y reach
+    set net [$iterm getNet]
+    set found 0
+    if {[dict exists $diodes [$net getName]]} {
+      foreach entry [dict get $diodes [$net getName]] {
+        lassign $entry diode diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
           set found 1
           break
         }
@@ -249,17 +309,12 @@ proc add_macro_diodes {} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    if {[[$inst getMaster] isBlock]} {
+      [dict get $fences [$inst getName]] addInst $diode
+    }
     dict lappend diodes [$net getName] [list $diode $x $y]
     dict set serving [$diode getName] 1
     incr added
-  }
-
-  # Remove own diodes that serve no pin now
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![macro_diode_is_own $inst] || [dict exists $serving [$inst getName]]} continue
-    odb::dbInst_destroy $inst
-    incr removed
   }
   global_connect
   utl::info FLW 1031 "Macro pin diodes: $added added, $removed removed, [dict size $serving] serving."
