@@ -28,6 +28,26 @@ if {$again != 0} {
   exit 1
 }
 
+# Move a logic cell into a strip: legalization must take it out
+set block [ord::get_db_block]
+set group [lindex [$block getGroups] 0]
+set box [lindex [[$group getRegion] getBoundaries] 0]
+set intruder {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_buf_1" && [$inst getPlacementStatus] eq "PLACED"} {
+    set intruder $inst
+    break
+  }
+}
+$intruder setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+detailed_placement
+lassign [$intruder getLocation] x y
+if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+  puts "MACRO DIODES TEST FAIL: [$intruder getName] stayed in the strip [$group getName]"
+  exit 1
+}
+puts "case fence: [$intruder getName] moved out of [$group getName]"
+
 # Take one diode away: the report must fail
 set victim [[ord::get_db_block] findInst ${::macro_diode_prefix}0]
 odb::dbInst_destroy $victim

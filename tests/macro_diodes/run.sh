@@ -9,5 +9,5 @@ log=${TEST_DIR:-$repo/build/tests/macro_diodes}/check.log
 mkdir -p "$(dirname "$log")"
 TEST_ODB=$odb openroad -no_init -exit -threads 4 "$repo/tests/macro_diodes/check.tcl" > "$log" 2>&1
 status=$?
-grep -E "^case |FLW-103|MACRO DIODES TEST" "$log"
+grep -E "^case |FLW-103|MACRO DIODES TEST|^Error" "$log"
 [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "MACRO DIODES TEST PASS" ]
