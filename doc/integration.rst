@@ -1050,11 +1050,15 @@ Nothing is pending in sign-off, but a few points rest on other evidence or were 
   and the data clock gates' GATE pins. Sign-off does not prove that exception. It rests on the
   project's scan chain check (``scripts/check_scan_chains.tcl``), which walks every such scan enable
   back to ``scan_en`` and fails otherwise.
-* The macros' LEF carries antenna data on its pins, so the router's antenna repair and sign-off's
-  antenna check cover them. A stricter copy of the kit's antenna deck, with protection diodes not
-  counted, gave 52 markers on 12 gate shapes of r23's GDS, with the largest ratio on one layer 168.9
-  against the limit of 200. These markers are not traced further, and that deck was not run on the
-  GDS of r24.
+* Sign-off's antenna check counts no metal or gate inside a macro. The kit's antenna deck made
+  stricter, which does, gave a cumulative ratio of 260 on Metal4 at
+  ``u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]`` in the GDS of commit b6875bd, against the limit of 200.
+  It was not run on the GDS of the releases described here. From the next layout on, every macro
+  input and every gate that a macro drives has a diode beside it, and the project's own check
+  ``antenna_strict`` fails above 220.
+* The supply taps of these releases are TopMetal2 plates of 104 x 41.34 um without slits, which the
+  kit's extra rules mark (Slt.c.TM2). Sign-off does not run those rules on a block of this size. The
+  next layout carries eight slits in each tap (see "Supply").
 * The testbench cannot see pin flags or squashed steps inside the design. The rows DR-5 and DR-6 of
   the document "Chimaera-ECC design review" therefore rest on the bench's results at the ports and
   on the unit bench of the array.

@@ -1029,13 +1029,17 @@ with every other cell locked. The router's antenna check counts no metal inside 
 SRAM's own wire behind an input takes up to 41% of the limit, and a macro's driver joins its net
 only on the pin's metal. The kit's antenna deck made stricter (``make antenna-strict``, own check
 ``antenna_strict``) measures both in the GDS and fails on a gate whose cumulative ratio exceeds 220
-against the limit of 200. An input's diode stands in the first two whole rows of the pin halo,
-within 12 um of the macro's edge and as near the pin as the row allows, and that strip is cut out of
-the halo's placement blockage for them. A driven gate's diode is legalized beside the gate. A diode
-on the pin's net within 25 um of a macro input, or 40 um of a driven gate, counts as serving it.
-Every ECO round calls the
-same step before its legalization, so a moved or new load gets its own diode and a diode that
-serves no pin any longer is removed.
+against the limit of 200.
+
+An input's diode stands in the first two whole rows of the pin halo, within 12 um of the macro's
+edge and as near the pin as the rows allow. That strip is cut out of the halo's placement blockage
+and made a fence region whose group holds the diodes, so that later legalizations keep every other
+cell out of it. A driven gate's diode is legalized beside the gate. A diode on the pin's net within
+25 um of a macro input, or 40 um of a driven gate, counts as serving it. Every ECO round calls the
+same step before its legalization. A moved or new load then gets its own diode, and a diode that
+serves no pin any longer is removed before the new ones take their sites. On run r45's route stage
+the step placed 4,729 diodes (25,741 um2), the farthest 25.0 um from a macro input and 27.7 um
+from a driven gate.
 
 Detailed route repairs antennas up to five times, then fill cells without decap are placed, and the
 flow writes the GDS, the final netlist and its parasitics. ``flow/tap_slits.py`` then draws the

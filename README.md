@@ -12,6 +12,20 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The layout picture is of run r42's final layout (release 1.2.1), and the clock tree picture
 (`runs/clock_tree_r42.png`, made by `make clock-picture`) is of the same layout.
 
+**Layout faults that sign-off does not show.** The GDS of b6875bd, and so release 1.2.1's of run
+r42, breaks two of the kit's rules that sign-off does not check: the ten supply taps are TopMetal2
+plates of 104 x 41.34 um without slits (rule Slt.c.TM2 of the kit's extra rules), and
+`u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]` reaches a cumulative antenna ratio of 260 on Metal4
+against 200 (the kit's antenna deck made stricter, with the SRAM's own metal). Main now slits the
+taps in every GDS (`flow/tap_slits.py`), puts a diode beside every macro input and every gate a
+macro drives (`flow/macro_diodes.tcl`), and judges both by own checks (`drc_windows`,
+`antenna_strict`). On the base GDS of trial t45, before the timing ECO, both passed (no marker; the
+largest cumulative ratio 202.5 on two gates of the north strip), and sign-off's drc and lvs passed
+with the slits. No layout with these changes has been through the timing ECO and a release run yet:
+run r45, a clean `make signoff` of 901b1c2, stopped in the timing ECO (FLW-1035, cause and fix in
+the record "Tap slits and macro pin diodes"), and release 1.2.1 keeps r42's layout with both
+faults.
+
 **Status.** Release 1.2.1, the register port repair below, is signed off by sign-off on run r42's
 layout: `make signoff-record` gave SIGNOFF PASS (30 passed), and the release run (`signoff run
 --release` with the own checks, `scripts/signoff_release.sh`) gave SIGNOFF PASS (31 passed, lock, goals and record included), with the own checks 6 of 6 and the own targets as below. Run r42's layout is
@@ -144,6 +158,8 @@ figure. Its signed-off layout is run r42's; run r43, the one clean `make signoff
 | Clock network power / power at the workload | at most 45 / 110 mW | 30.52 / 92.01 mW | 30.52 / 91.96 mW | 30.53 / 91.96 mW | sign-off goals |
 | `core_clk` registers' mean, slow (fast) | at most 3.5 ns | 3.032 ns (1.301 ns) | 3.010 ns (1.300 ns) | 3.007 ns (1.298 ns) | sign-off goals |
 | Cell area | not above release 1.1's | 1,109,970 um2 | 1,109,997 um2 | 1,110,202 um2 | sign-off goals |
+| The kit's extra rules on the taps (Slt.c.TM2) | no marker | broken: the taps of all three layouts are unslit plates of 104 x 41.34 um (markers read on b6875bd's GDS) | broken | broken | `scripts/drc_windows.py` |
+| The kit's antenna deck made stricter, cumulative ratio | at most 220 (limit 200) | not run (b6875bd's GDS: 260) | not run | not run | `scripts/antenna_strict.sh` |
 
 Release 1.3's targets against what run r38 measured before it was stopped, and release 1.2:
 
@@ -318,16 +334,17 @@ These points are open, not covered by sign-off, or thin:
 - The shift-mode setup checks into the scan flops' D pins and the data clock gates' GATE pins are
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
-- The macros' LEF carries antenna data on every pin, so the router's antenna repair and sign-off's
-  antenna check cover the macro pins. The stricter copy of the kit's antenna deck (diodes not
-  counted) ran on r17eco's GDS (64 Ant.b markers at 7 gates, the largest per-layer ratio 196.5), on
-  r21's (46 markers at 10 gates, 168.9), on r22's (44 markers at 10 gates, 168.9) and on r23's (52
-  markers on 12 gate shapes at six places, 168.9, in 17 minutes). On release 1.1's GDS of r24 it gave
-  the same 52 markers on the same 12 gate shapes, largest ratio 168.9 (23 minutes at 4 threads), so the
-  functional ECO added none. On release 1.2's GDS of r36 it gave 64 markers on 14 gate shapes,
-  largest per-layer ratio 194.5 (23 minutes at 4 threads). The deck marks on the cumulative ratio,
-  which reaches 232.8 there (`make antenna-strict`, which now runs the deck and reports both); the
-  seven marked gates are traced to their nets in the run record of the review of release 1.2.
+- Sign-off's antenna check takes the macros from their abstracts and counts no metal or gate inside
+  them, so it passed the GDS of b6875bd with `u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]` at a
+  cumulative ratio of 260 on Metal4 (the kit's antenna deck made stricter, with the SRAM's own
+  metal). The own check `antenna_strict` runs that deck on the final GDS and fails over 220. On
+  trial t45's base GDS, with the macro pin diodes, it gave 10 markers on two gate shapes of the
+  north strip at a cumulative ratio of 202.5, which the bar of 220 lets stand; those two gates were
+  not traced. The deck was not run on r42's GDS, which is release 1.2.1's, and no layout with the
+  diodes has finished the timing ECO.
+- Sign-off leaves the kit's extra rules out of a release of this size. The own check `drc_windows`
+  runs them on windows only: the ten taps, the die's centre and south-west corner and one macro pin
+  edge, not the whole die, and the kit's density deck is not run at all.
 - The testbench cannot see pin flags or squashed steps inside the design, so the design review's
   DR-5 and DR-6 rows rest on the bench's port results and the array unit bench.
 - `signoff` compares the lock only from a checkout beside the specification's folder, so in the
