@@ -151,9 +151,10 @@ Supply
 The block is fed at ten TopMetal2 taps and nowhere else. Each tap is 104 um wide along the edge and
 runs 41.34 um from the die edge into the block, where it joins the ends of five TopMetal1 straps of
 its net. Land the chip's straps on the taps. The taps are wider than 5 um, so a chip TopMetal2 line
-must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR). Each tap
-carries eight slits (TopMetal2 slit, 134/24) in the GDS, which the LEF does not show. A chip strap
-that joins a tap and is wider than 30 um needs slits of its own (rule Slt.c).
+must keep 5 um from a tap where the two run side by side for more than 50 um (rule TM2.bR). In
+layouts from main's current flow each tap carries eight slits (TopMetal2 slit, 134/24) in the GDS,
+which the LEF does not show; the taps of release 1.2.1's GDS (run r42) have none. A chip strap that
+joins a tap and is wider than 30 um needs slits of its own (rule Slt.c).
 
 The tap currents come from the grid analysis of ``scripts/check_ir.tcl`` on the final database of
 run r24. Its functional scenario has every lane flipping, both Chien units running, the next
