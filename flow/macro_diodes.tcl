@@ -214,6 +214,15 @@ proc add_macro_diodes {} {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set width [expr {[$master getWidth] / $site_width}]
 
+  # Number new diodes above every own diode of the call's start. An ECO round locks the cells that
+  # kept their name and master, so a new diode under a removed one's name would not be legalized.
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[macro_diode_is_own $inst] && [regexp "^$::macro_diode_prefix\\d+$" [$inst getName]]} {
+      set index [expr {max($index, [string range [$inst getName] [string length $::macro_diode_prefix] end] + 1)}]
+    }
+  }
+
   # Find the diodes on each net
   set diodes [dict create]
   foreach inst [$block getInsts] {
@@ -274,7 +283,6 @@ proc add_macro_diodes {} {
 
   # Add a diode to each pin without one, a new diode serving the later pins of its net in reach
   set added 0
-  set index 0
   foreach target $unserved {
     lassign $target iterm x y reach
     set net [$iterm getNet]
