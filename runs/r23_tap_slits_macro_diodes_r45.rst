@@ -85,6 +85,28 @@ removed first (b3e8c53).
 Trial t46: the timing ECO on r45's route database
 -------------------------------------------------
 
-Trial t46 runs ``make flow-eco NUM_CORES=8`` of b3e8c53 on a copy of r45's base results, whose
+Trial t46 ran ``make flow-eco NUM_CORES=8`` of b3e8c53 on a copy of r45's base results, whose
 route database got the fences and their groups from a script of the fence step alone (3,838
-diodes in 14 groups, no cell added or moved, check_placement passed).
+diodes in 14 groups, no cell added or moved, check_placement passed; with the fences, removing and
+placing the fill again gave the same 223,500 fill cells and check_placement passed). Its first
+round reached the legalization 41 minutes in, where the diode step added 652 diodes and removed
+472 (4,909 serving), and stopped::
+
+    [WARNING DPL-0006] Site aligned check failed (87).
+     macro_diode_1027
+    ...
+    Error: eco.tcl, 245 DPL-0033
+
+The new diodes took the names of diodes removed in the same call, and the round locks every cell
+whose name and master are unchanged, so those 87 were never legalized. New diodes are now numbered
+above every own diode of the call's start (bd4f603).
+
+Trial t47 runs the same ECO of bd4f603 from 18:43. What it reached is in the run table.
+
+Not run
+-------
+
+No layout with the diodes and slits has finished the timing ECO, so neither ``signoff run
+--release``, the own checks, ``make signoff-record`` nor ``make handoff`` has run on one. The
+diodes add about 25,700 um2 of cell area (2.3% of r42's), beyond the record's 2%, so the first
+release run of such a layout must follow ``make signoff-record``.

@@ -104,3 +104,6 @@ r42,2026-12-29,0a01c7a+fe298fc+51445c1,signoff,0.152,,0.029,0,0,1109970,,"releas
 t43,2026-12-30,9c6ca58-,cts,0.005,,0.050,0,,,,"trial: the clock tree stage of r42's placement again with flow/gate_latency.tcl (4 threads, /var/cache copy of r42's results): u_bf_array.lane_group[1]'s data gate at 3.459 ns against a mean of 2.835 ns after the split, its three own delay buffers removed (3.210 ns after); on the stage's database with the placement estimate the registers spread over 0.877 ns (r42's: 1.027 ns)"
 r43,2026-12-30,9c6ca58,signoff,0.152,,-0.018,0,0,1109997,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 9c6ca58 with build/ empty, cores 0-7, 3 h 27 min (flow 75, ECO 93, release part 39 min): make signoff: FAIL; signoff run --release SIGNOFF FAIL, 30 passed, failed: slack (output hold in shift mode at fast, reg_rdata[23] -0.018 ns, 10 of 147 endpoints); goals and record passed; own checks 6 of 6 (IR func 13.60/14.81 mV, shift 3.79/5.07 mV); shift means 0.017/0.067 ns apart (missed), smallest spacing 4.941 ns; register spread WORSE 1.590 ns (2.606 to 4.196 ns); port skew 0.399 ns, clock power 30.52 mW, power 91.96 mW"
 t44,2026-12-30,bbc8eb3+1c5eed8,signoff,0.154,,0.021,0,0,1110202,,"trial: make flow-eco on a copy of r43's base results (first round as r43's, at bbc8eb3), later rounds by make flow-eco-finish of 1c5eed8 (register port 2 stages, 2 clock tail repeaters, 3 setup buffers), scripts/signoff_release.sh of e25ba13, 8 threads on cores 7-14: signoff run --release SIGNOFF PASS, 31 passed; own checks 6 of 6; make signoff: OPEN (shift spacing 0.035/0.070 ns, smallest spacing 4.935 ns; register spread 1.371 ns); shift output hold +0.063 ns at fast, port skew 0.401 ns, clock power 30.53 mW, power 91.96 mW; not one clean make signoff, no record or handoff"
+t45,2026-12-30,b6875bd+8c2c193,route,,,,0,0,,,"trial: flow of b6875bd to the clock tree (4 threads, cores 8-11), route stage and finish of 8c2c193 on that database: 4729 macro pin diodes (farthest 25.0 um from an input, 27.7 um from a driven gate), global route 0 overflow after 14 extra iterations, detailed route 0 violations, tap slits 10 plates 80 slits; on the base GDS: drc_windows PASS (13 windows), antenna_strict PASS (10 markers on 2 gate shapes, cumulative 202.5), signoff --only drc,lvs passed (3 of 3, 10 of 10)"
+r45,2026-12-30,901b1c2,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 901b1c2 with build/ empty, cores 0-7, from 15:13: flow and placed-design checks passed at 17:05 (route stage as t45's); timing ECO's first round stopped at 17:41 on FLW-1035 (no room for a diode in the strip of u_hd_pair1.u_hd0_ram: the ECO's legalizations had moved cells into the strip); no sign-off"
+t46,2026-12-30,b3e8c53,eco,,,,,,,,"trial: make flow-eco of b3e8c53 on a copy of r45's base results with fences added to 5_route by a script of the fence step (3838 diodes in 14 groups), cores 0-7: first round stopped at its legalization (41 min) on DPL-0033, 87 new diodes off the site grid (they took removed diodes' names and were locked)"
