@@ -101,7 +101,11 @@ The new diodes took the names of diodes removed in the same call, and the round 
 whose name and master are unchanged, so those 87 were never legalized. New diodes are now numbered
 above every own diode of the call's start (bd4f603).
 
-Trial t47 runs the same ECO of bd4f603 from 18:43. What it reached is in the run table.
+Trial t47 ran the same ECO of bd4f603 from 18:43. Its first round passed the legalization (652
+diodes added, 472 removed, the farthest 25.0 um from a macro input and 28.1 um from a driven gate,
+none missing, check_placement passed), and its detailed route ended with no violation. It was
+stopped at 20:04 in the route after its antenna repair, because the session's time was up, so no
+GDS of it exists.
 
 Not run
 -------

@@ -107,3 +107,4 @@ t44,2026-12-30,bbc8eb3+1c5eed8,signoff,0.154,,0.021,0,0,1110202,,"trial: make fl
 t45,2026-12-30,b6875bd+8c2c193,route,,,,0,0,,,"trial: flow of b6875bd to the clock tree (4 threads, cores 8-11), route stage and finish of 8c2c193 on that database: 4729 macro pin diodes (farthest 25.0 um from an input, 27.7 um from a driven gate), global route 0 overflow after 14 extra iterations, detailed route 0 violations, tap slits 10 plates 80 slits; on the base GDS: drc_windows PASS (13 windows), antenna_strict PASS (10 markers on 2 gate shapes, cumulative 202.5), signoff --only drc,lvs passed (3 of 3, 10 of 10)"
 r45,2026-12-30,901b1c2,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 901b1c2 with build/ empty, cores 0-7, from 15:13: flow and placed-design checks passed at 17:05 (route stage as t45's); timing ECO's first round stopped at 17:41 on FLW-1035 (no room for a diode in the strip of u_hd_pair1.u_hd0_ram: the ECO's legalizations had moved cells into the strip); no sign-off"
 t46,2026-12-30,b3e8c53,eco,,,,,,,,"trial: make flow-eco of b3e8c53 on a copy of r45's base results with fences added to 5_route by a script of the fence step (3838 diodes in 14 groups), cores 0-7: first round stopped at its legalization (41 min) on DPL-0033, 87 new diodes off the site grid (they took removed diodes' names and were locked)"
+t47,2026-12-30,bd4f603,eco,,,,,,,,"trial: make flow-eco of bd4f603 as t46, cores 0-7, from 18:43: first round's legalization passed (652 diodes added, 472 removed, farthest 25.0 um from an input, 28.1 um from a driven gate, none missing), detailed route 0 violations; stopped at 20:04 in the route after the antenna repair (session time), no GDS"

@@ -22,9 +22,12 @@ macro drives (`flow/macro_diodes.tcl`), and judges both by own checks (`drc_wind
 `antenna_strict`). On the base GDS of trial t45, before the timing ECO, both passed (no marker; the
 largest cumulative ratio 202.5 on two gates of the north strip), and sign-off's drc and lvs passed
 with the slits. No layout with these changes has been through the timing ECO and a release run yet:
-run r45, a clean `make signoff` of 901b1c2, stopped in the timing ECO (FLW-1035, cause and fix in
-the record "Tap slits and macro pin diodes"), and release 1.2.1 keeps r42's layout with both
-faults.
+run r45, a clean `make signoff` of 901b1c2, stopped in the timing ECO (FLW-1035), trial t46 on r45's
+route database stopped at its first legalization (DPL-0033), and trial t47 of bd4f603 passed that
+legalization and its detailed route and was stopped unfinished (causes and fixes in the record "Tap
+slits and macro pin diodes (trial t45, run r45, trial t46)"). Release 1.2.1 keeps r42's layout with
+both faults, and the diodes add about 25,700 um2 of cell area, so the next release run must follow
+`make signoff-record`.
 
 **Status.** Release 1.2.1, the register port repair below, is signed off by sign-off on run r42's
 layout: `make signoff-record` gave SIGNOFF PASS (30 passed), and the release run (`signoff run
