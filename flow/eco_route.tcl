@@ -6,22 +6,15 @@ add_macro_diodes
 
 # Legalize with the untouched cells locked, so that only new, resized and moved cells move. The
 # calling round sets masters and before, and ::eco_moved holds the moved cells' names.
-set locked {}
+set keep [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
       && !([info exists ::eco_moved] && [dict exists $::eco_moved $name])} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set keep $name 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-report_macro_diodes
+legalize_with_macro_diodes $keep
 
 # Take up the wires of every new or changed net, so that the router lays them again
 set changed 0

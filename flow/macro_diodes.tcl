@@ -329,6 +329,38 @@ proc add_macro_diodes {} {
   return $added
 }
 
+# Legalize with the placed cells named in the dict keep locked, so that only the others move
+proc macro_diode_legalize {keep} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $keep [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize an ECO's cells with the diodes that add_macro_diodes gave them, the cells named in keep
+# locked. A resized or new cell that finds no room where it stands is moved, away from its diode, so
+# the pins then out of reach get a diode again, and those diodes are legalized alone.
+proc legalize_with_macro_diodes {keep} {
+  set block [ord::get_db_block]
+  macro_diode_legalize $keep
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
+  if {[add_macro_diodes]} {
+    macro_diode_legalize $present
+  }
+  check_placement -verbose
+  report_macro_diodes
+}
+
 # Report the farthest diode from the pin it serves, after legalization
 proc report_macro_diodes {} {
   set block [ord::get_db_block]

@@ -48,6 +48,49 @@ if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMa
 }
 puts "case fence: [$intruder getName] moved out of [$group getName]"
 
+# A register that a macro drives stands where it cannot (on another macro, as a resized cell that
+# finds no room among locked ones in an ECO round): the legalization moves it away from its diode,
+# which must then get a new one within reach
+set dbu [$block getDbUnitsPerMicron]
+set register {}
+foreach target [macro_diode_targets $block] {
+  set iterm [lindex $target 0]
+  if {![[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] isSequential]} {
+    set register [$iterm getInst]
+    break
+  }
+}
+if {$register eq ""} {
+  puts "MACRO DIODES TEST FAIL: no register driven by a macro"
+  exit 1
+}
+lassign [$register getLocation] x y
+set far -1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($cx - $x) + abs($cy - $y) > $far} {
+    set far [expr {abs($cx - $x) + abs($cy - $y)}]
+    set spot [list $cx $cy]
+  }
+}
+$register setLocation {*}$spot
+set keep [dict create]
+foreach inst [$block getInsts] {
+  if {$inst ne $register} {
+    dict set keep [$inst getName] 1
+  }
+}
+if {[catch {legalize_with_macro_diodes $keep} message]} {
+  puts "MACRO DIODES TEST FAIL: a register moved by legalization kept no diode within reach ($message)"
+  exit 1
+}
+lassign [$register getLocation] new_x new_y
+puts [format "case moved: %s legalized %.1f um from where it stood, with a diode within reach" \
+  [$register getName] [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]]
+
 # Take one diode away: the report must fail
 set victim [[ord::get_db_block] findInst ${::macro_diode_prefix}0]
 odb::dbInst_destroy $victim
