@@ -8,7 +8,9 @@ north edge. This document tells you what the chip needs to know to place it, fee
 test it and start its memory test. The ports, registers and handshakes themselves are specified in
 the document "Chimaera-ECC interface".
 
-The block is signed off in two releases, 1.0 and 1.1 (see `Releases`_ and `Sign-off`_). Every
+Sign-off passed releases 1.0, 1.1 and 1.2, each built by one clean ``make signoff``. Release 1.2.1
+is not signed off, and the GDS of every release breaks rules of the kit that sign-off does not
+check (see `Releases`_, `Sign-off`_ and `What sign-off does not cover`_). Every
 figure here names the run that made it. The figures come from run r24, the layout of release 1.1,
 from release 1.1's sign-off run of it and from the project's own checks on it. Where a figure comes
 from a measurement of its own rather than from a report of the flow or of sign-off, the text says how
@@ -51,7 +53,7 @@ clears, on the final netlist of run r24 from four initial states, and all four p
      - at 3bce1a4, from the timing ECO's final database
    * - 1.2.1
      - run r42, release 1.2's flow on the repaired register port (flow 0a01c7a, ECO fe298fc, one
-       more later round 51445c1), signed off by sign-off on that layout
+       more later round 51445c1); not signed off (see `Sign-off`_)
      - clears the counter
      - from run r42's final database (``make handoff`` at 51445c1 or later with that layout in
        ``build/``); a clean ``make signoff`` of main builds another layout, not yet signed off
@@ -925,10 +927,16 @@ Release 1.2 is signed off by run r36, one ``make signoff`` in a clean clone of c
 ``signoff run --release`` gave SIGNOFF PASS with 31 checks passed (lock, goals and record
 included) and the six own checks passed. Its worst slack is below, beside release 1.1's table.
 
-Release 1.2.1 is signed off by sign-off on run r42's layout: ``make signoff-record`` gave SIGNOFF
-PASS with 30 checks passed, and ``signoff run --release`` SIGNOFF PASS with 31 passed (lock, goals and
-record included), with the six own checks passed. That layout came from three commits (flow
-0a01c7a, timing ECO fe298fc, one more later round 51445c1), not from one ``make signoff``.
+Release 1.2.1 is not signed off. Sign-off passed run r42's layout (``make signoff-record`` SIGNOFF
+PASS with 30 checks passed, ``signoff run --release`` SIGNOFF PASS with 31 passed, lock, goals and
+record included) and the six own checks of that time passed on it, but the layout came from three
+commits (flow 0a01c7a, timing ECO fe298fc, one more later round 51445c1), not from one clean ``make
+signoff``, its GDS breaks two of the kit's rules that sign-off does not check (see `What sign-off
+does not cover`_), and its ``core_clk`` registers spread over 1.573 ns at slow, above release 1.2's
+listed 1.414 ns. The last layout that one clean ``make signoff`` finished is run r43's (commit
+9c6ca58), which failed on output hold in shift mode at fast (-0.018 ns at ``reg_rdata[23]``) and a
+register spread of 1.590 ns. Release 1.2.1's figures below are run r42's, and hold only for that
+layout. Take its views knowing these faults, or wait for a signed-off release.
 
 .. list-table:: Worst slack in sign-off of release 1.2.1, run r42
    :header-rows: 1
@@ -1045,7 +1053,8 @@ block at chip level or set up the tester.
 What sign-off does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing is pending in sign-off, but a few points rest on other evidence or were not checked.
+A few points rest on other evidence or were not checked, and two of them are faults of every
+release's GDS.
 
 * A false path from the shift clocks removes the shift-mode setup checks into the scan flops' D pins
   and the data clock gates' GATE pins. Sign-off does not prove that exception. It rests on the
@@ -1053,13 +1062,16 @@ Nothing is pending in sign-off, but a few points rest on other evidence or were 
   back to ``scan_en`` and fails otherwise.
 * Sign-off's antenna check counts no metal or gate inside a macro. The kit's antenna deck made
   stricter, which does, gave a cumulative ratio of 260 on Metal4 at
-  ``u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]`` in the GDS of commit b6875bd, against the limit of 200.
-  It was not run on the GDS of the releases described here. From the next layout on, every macro
-  input and every gate that a macro drives has a diode beside it, and the project's own check
-  ``antenna_strict`` fails above 220.
-* The supply taps of these releases are TopMetal2 plates of 104 x 41.34 um without slits, which the
-  kit's extra rules mark (Slt.c.TM2). Sign-off does not run those rules on a block of this size. The
-  next layout carries eight slits in each tap (see "Supply").
+  ``u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]`` in release 1.2.1's GDS (the GDS of commit b6875bd),
+  against the limit of 200, where a ratio up to 220 may stand; on release 1.2's GDS (run r36) it
+  gave 232.8 at ``u_egress.u_payload_ram1``'s B_ADDR[7], and on release 1.1's 237.4. Main's flow
+  puts a diode beside every macro input and every gate that a macro drives, and the project's own
+  check ``antenna_strict`` fails above 220. On the one ECO'd layout with the diodes, trial t48 (not
+  a release), the largest cumulative ratio is 202.5.
+* The supply taps of every release are TopMetal2 plates of 104 x 41.34 um without slits, which the
+  kit's extra rules mark (Slt.c.TM2). Sign-off does not run those rules on a block of this size.
+  Main's flow draws eight slits into each tap (see "Supply"), and the own check ``drc_windows`` found
+  no marker around them on trial t48's GDS.
 * The testbench cannot see pin flags or squashed steps inside the design. The rows DR-5 and DR-6 of
   the document "Chimaera-ECC design review" therefore rest on the bench's results at the ports and
   on the unit bench of the array.

@@ -1037,7 +1037,10 @@ and made a fence region whose group holds the diodes, so that later legalization
 cell out of it. A driven gate's diode is legalized beside the gate. A diode on the pin's net within
 25 um of a macro input, or 40 um of a driven gate, counts as serving it. Every ECO round calls the
 same step before its legalization. A moved or new load then gets its own diode, and a diode that
-serves no pin any longer is removed before the new ones take their sites. On run r45's route stage
+serves no pin any longer is removed before the new ones take their sites. The legalization can
+still move a resized or new cell that finds no room where it stands away from its diode, so after
+it the step runs once more and the diodes that it adds are legalized alone, with every other cell
+locked (``legalize_with_macro_diodes``). On run r45's route stage
 the step placed 4,729 diodes (25,741 um2), the farthest 25.0 um from a macro input and 27.7 um
 from a driven gate.
 

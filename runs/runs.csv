@@ -108,3 +108,6 @@ t45,2026-12-30,b6875bd+8c2c193,route,,,,0,0,,,"trial: flow of b6875bd to the clo
 r45,2026-12-30,901b1c2,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 901b1c2 with build/ empty, cores 0-7, from 15:13: flow and placed-design checks passed at 17:05 (route stage as t45's); timing ECO's first round stopped at 17:41 on FLW-1035 (no room for a diode in the strip of u_hd_pair1.u_hd0_ram: the ECO's legalizations had moved cells into the strip); no sign-off"
 t46,2026-12-30,b3e8c53,eco,,,,,,,,"trial: make flow-eco of b3e8c53 on a copy of r45's base results with fences added to 5_route by a script of the fence step (3838 diodes in 14 groups), cores 0-7: first round stopped at its legalization (41 min) on DPL-0033, 87 new diodes off the site grid (they took removed diodes' names and were locked)"
 t47,2026-12-30,bd4f603,eco,,,,,,,,"trial: make flow-eco of bd4f603 as t46, cores 0-7, from 18:43: first round's legalization passed (652 diodes added, 472 removed, farthest 25.0 um from an input, 28.1 um from a driven gate, none missing), detailed route 0 violations; stopped at 20:04 in the route after the antenna repair (session time), no GDS"
+t48,2026-12-30,408545e,eco,0.173,,0.073,,0,1146570,,"trial: make flow-eco NUM_CORES=7 of 408545e on a copy of r45's base results with the diode fences (as t46), cores 8-14, 21:34 to 00:48: first round 652 diodes added, 472 removed (28.1 um farthest from a driven gate), later rounds to setup and hold met, 80 slits in 10 plates; on its GDS: drc_windows PASS (0 markers in 13 windows), antenna_strict PASS (10 markers on 2 gate shapes, cumulative 202.5), signoff plain run SIGNOFF FAIL 30 passed, failed only record (cell area 1146570 against 1109970 recorded); shift means 0.070/0.072 ns, smallest edge spacing 4.939 ns (missed); register spread 1.296 ns at slow"
+r48,2026-12-30,408545e,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 408545e with build/ empty, cores 0-7, from 21:32: flow and placed-design checks passed at 23:36 (4729 diodes, 0 overflow, 0 violations, 80 slits); ECO first round 23:38 to 01:10 (738 diodes added, 562 removed, three antenna rounds); second round stopped at 01:27 on FLW-1033 (u_pin_pair0.a_dout_q1[14] sized up and legalized 49.8 um from its diode); no sign-off"
+t49,2026-12-31,47071a5,eco,,,,,,,,"trial: make flow-eco-finish NUM_CORES=8 of 47071a5 (second diode pass after the ECO legalization) on a copy of r48's results from its first round, cores 0-7, from 01:59: second round's legalization passed (22 added and 19 removed before it, 1 added and 1 removed after it, none missing, 29.9 um farthest from a driven gate), detailed route and one antenna round ended; third round passed its legalization; stopped at 03:09 (session time), no GDS"

@@ -12,46 +12,64 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The layout picture is of run r42's final layout (release 1.2.1), and the clock tree picture
 (`runs/clock_tree_r42.png`, made by `make clock-picture`) is of the same layout.
 
-**Layout faults that sign-off does not show.** The GDS of b6875bd, and so release 1.2.1's of run
-r42, breaks two of the kit's rules that sign-off does not check: the ten supply taps are TopMetal2
-plates of 104 x 41.34 um without slits (rule Slt.c.TM2 of the kit's extra rules), and
-`u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]` reaches a cumulative antenna ratio of 260 on Metal4
-against 200 (the kit's antenna deck made stricter, with the SRAM's own metal). Main now slits the
-taps in every GDS (`flow/tap_slits.py`), puts a diode beside every macro input and every gate a
-macro drives (`flow/macro_diodes.tcl`), and judges both by own checks (`drc_windows`,
-`antenna_strict`). On the base GDS of trial t45, before the timing ECO, both passed (no marker; the
-largest cumulative ratio 202.5 on two gates of the north strip), and sign-off's drc and lvs passed
-with the slits. No layout with these changes has been through the timing ECO and a release run yet:
-run r45, a clean `make signoff` of 901b1c2, stopped in the timing ECO (FLW-1035), trial t46 on r45's
-route database stopped at its first legalization (DPL-0033), and trial t47 of bd4f603 passed that
-legalization and its detailed route and was stopped unfinished (causes and fixes in the record "Tap
-slits and macro pin diodes (trial t45, run r45, trial t46)"). Release 1.2.1 keeps r42's layout with
-both faults, and the diodes add about 25,700 um2 of cell area, so the next release run must follow
-`make signoff-record`.
+**Status: release 1.2.1 is not signed off, and no layout on main is.** Release 1.2.1's layout (run
+r42) passed sign-off (`make signoff-record` SIGNOFF PASS, 30 passed; `signoff run --release`
+SIGNOFF PASS, 31 passed; the own checks as they then stood, 6 of 6), but it misses three of the
+requirements:
 
-**Status.** Release 1.2.1, the register port repair below, is signed off by sign-off on run r42's
-layout: `make signoff-record` gave SIGNOFF PASS (30 passed), and the release run (`signoff run
---release` with the own checks, `scripts/signoff_release.sh`) gave SIGNOFF PASS (31 passed, lock, goals and record included), with the own checks 6 of 6 and the own targets as below. Run r42's layout is
-not one clean `make signoff` of one commit: its flow ran at 0a01c7a (byte for byte run r41's), its
-timing ECO (`make flow-eco`) at fe298fc, and one more later round (`make flow-eco-more`) at 51445c1,
-which added two setup buffers. No file that the flow reads before the ECO changed after 0a01c7a,
-but a clean `make signoff` of main runs the setup buffer step in every later round and so gives a
-different layout; it has not been run. The last release signed off by one clean `make signoff` is
-1.2 (commit 3bce1a4, run r36). On r42: setup +0.152 ns, hold +0.029 ns, port skew 0.452 ns against
-0.6 ns in shift mode (0.380 ns against 0.5 ns in func), clock power 30.52 mW, power 92.01 mW, cell
-area 1,109,970 um2. Record "Release 1.2.1: run r41 and the timing ECO's repairs of run r40's misses"
-(runs r41 and r42).
+- It is not the layout of one clean `make signoff` of one commit: its flow ran at 0a01c7a, its
+  timing ECO (`make flow-eco`) at fe298fc and one more later round (`make flow-eco-more`) at
+  51445c1.
+- Its GDS, which is also the GDS of b6875bd, breaks two of the kit's rules that sign-off does not
+  check: the ten supply taps are TopMetal2 plates of 104 x 41.34 um without slits (Slt.c.TM2 of the
+  kit's extra rules, at (229.4, 1502.67), (709.4, 20.67) and (1633.4, 1502.67) um among others), and
+  `u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]` reaches a cumulative antenna ratio of 260 on Metal4
+  against the limit of 200, where a ratio up to 220 may stand (the kit's antenna deck made
+  stricter, with the SRAM's own metal). Sign-off leaves the extra rules out of a design of this
+  size and counts no metal or gate inside a macro.
+- Its `core_clk` registers spread over 1.573 ns at slow, worse than release 1.2's listed 1.414 ns
+  (target 1.0 ns); `make signoff` now fails above 1.414 ns.
 
-A clean `make signoff` of main has been run once since (run r43, commit 9c6ca58, 3 h 27 min at 8
-threads). It ended `make signoff: FAIL`: sign-off failed on output hold in shift mode at fast
-(`reg_rdata[23]`, -0.018 ns) and the register spread came out at 1.590 ns, worse than release 1.2's
-listed 1.414 ns, which the spread check now fails outright. So release 1.2.1 still has no layout
-from one clean `make signoff`. The timing ECO's later rounds have been changed for both misses after
-r43 (bbc8eb3, 8871c4a, 1c5eed8), and those later rounds, run on r43's layout (trial t44), gave a
-layout that `signoff run --release` passes (31 passed) with the register spread at 1.371 ns, output
-hold in shift mode at +0.063 ns, and the smallest shift edge spacing at 4.935 ns, 6 ps under release
-1.2's 4.941 ns. A clean `make signoff` of 1c5eed8 or later has not been run (record "Release 1.2.1:
-the register spread of run r42 and one clean make signoff (run r43)").
+The last layout that one clean `make signoff` finished is run r43's, of commit 9c6ca58: it ended
+`make signoff: FAIL` on output hold in shift mode at fast (`reg_rdata[23]`, -0.018 ns) and a
+register spread of 1.590 ns, and its taps are the same unslit plates. The last release that sign-off
+passed in one clean `make signoff` is 1.2 (commit 3bce1a4, run r36). Its GDS has the same unslit taps, and
+the stricter antenna deck gave it a cumulative ratio of 232.8 at `u_egress.u_payload_ram1`'s
+B_ADDR[7] (release 1.1's: 237.4), over the bar of 220 (record "Review of release 1.2, shift-mode
+hold at the register port and the stricter antenna deck on run r36"). So every release so far
+breaks Slt.c.TM2, and releases 1.1 and 1.2 break the antenna bar; sign-off's verdicts below stand
+as sign-off gave them.
+
+**The mend on main.** Main's flow draws four columns of two slits into every TopMetal2 plate over
+30 um of every GDS that it writes (`flow/tap_slits.py`), and puts a diode beside every macro input
+and every gate that a macro drives before the route stage's global route and at each legalization
+of the timing ECO, giving a cell that the legalization moves away from its diode a new one
+(`flow/macro_diodes.tcl`). The own checks `drc_windows` and `antenna_strict` judge the final GDS in
+`make signoff`. The one ECO'd layout with the mend, trial t48 (main's timing ECO of 408545e on run
+r45's route database, not a clean run), passes both: no marker in the 13 windows, and the largest
+cumulative antenna ratio 202.5 on two gates of the north strip, over the limit of 200 and under the
+bar of 220 (not traced). Sign-off's plain run of t48 passed all but the record check: its cell area
+of 1,146,570 um2 is 3.3% above release 1.2.1's recorded 1,109,970 um2 (2% allowed), with setup at
++0.173 ns and hold at +0.073 ns. Its shift groups' means lie 0.070 ns apart at slow and 0.072 ns at
+fast, within release 1.2's listed 0.084 ns, but its smallest shift edge spacing is 4.939 ns, under
+the listed 4.941 ns, and its `core_clk` registers spread over 1.296 ns at slow (listed 1.414 ns,
+target 1.0 ns). The clean `make signoff` of 408545e (run r48) stopped in the
+timing ECO's second round, on a register that the round had sized up and its legalization had moved
+49.8 um from its diode (FLW-1033), which 47071a5 mends: run on r48's first round (trial t49),
+the fix passed the second and third rounds' legalizations, and the trial was stopped unfinished. No
+clean `make signoff` with that fix has
+run, so no layout with the mend is signed off, and no clean run has measured its register spread
+and shift spacing. With the diodes the cell area is beyond the record check's 2%, so the release run of such a
+layout needs `make signoff-record` on it first. Records: "Tap slits and macro
+pin diodes (trial t45, run r45, trial t46)" and "Macro pin diodes through the timing ECO (trial
+t48, run r48, trial t49)".
+
+**Register spread.** The timing ECO's later rounds have been changed since r43 (bbc8eb3, 8871c4a,
+1c5eed8). Run on r43's layout (trial t44, not a clean run) they gave a layout that `signoff run
+--release` passes (31 passed), with the register spread at 1.371 ns and output hold in shift mode at
++0.063 ns, but the smallest shift edge spacing at 4.935 ns, 6 ps under release 1.2's 4.941 ns. No
+clean `make signoff` has run these rounds to the spread check (record "Release 1.2.1: the register
+spread of run r42 and one clean make signoff (run r43)").
 
 Release 1.2.1 is release 1.2's function with the register port repaired at a core reset: `reg_ack`
 falls as `core_rst_n` asserts, so an acknowledge that was on its way when the core reset began no
@@ -83,8 +101,8 @@ tree of release 1.2, trials and first attempts".
 |---|---|---|---|---|
 | 1.0 | db66d0f | flow from RTL to GDS and the timing ECO (variant `eco`), equal to run r23's layout but for the GDS dates | r25 | SIGNOFF PASS (29 passed, lock included), own checks 6 of 6, `--release` SIGNOFF PASS (30 passed) |
 | 1.1 | db66d0f | functional ECO on release 1.0's final database, equal to run r24's layout but for the GDS dates | r25 | SIGNOFF PASS (30 passed, frozen and goals included), own checks 6 of 6, `--release` SIGNOFF PASS (31 passed, record included) |
-| 1.2 | 3bce1a4 | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r36 | `--release` SIGNOFF PASS (31 passed, lock, goals and record included); own checks 6 of 6; proof against release 1.1's RTL passed (its step's status fixed in fc0dc85); own targets missed: shift spacing 0.084 ns at slow, register spread 1.414 ns |
-| 1.2.1 | flow 0a01c7a, `make flow-eco` fe298fc, `make flow-eco-more` 51445c1 (not one clean `make signoff`) | release 1.2's flow on the repaired register port (`RELEASE_1V3=0`), with release 1.1's die, macros and pins | r42 | `make signoff-record` SIGNOFF PASS (30 passed); `--release` SIGNOFF PASS (31 passed); own checks 6 of 6; own targets missed: shift spacing 0.066 ns at slow, register spread 1.573 ns |
+| 1.2 | 3bce1a4 | release 1.1's function laid out anew from the RTL, with a new clock tree and release 1.1's die, macros and pins | r36 | `--release` SIGNOFF PASS (31 passed, lock, goals and record included); own checks 6 of 6; proof against release 1.1's RTL passed (its step's status fixed in fc0dc85); own targets missed: shift spacing 0.084 ns at slow, register spread 1.414 ns ; its GDS breaks Slt.c.TM2 (unslit taps) and the antenna bar (cumulative 232.8 against 220), which sign-off does not check |
+| 1.2.1 | flow 0a01c7a, `make flow-eco` fe298fc, `make flow-eco-more` 51445c1 (not one clean `make signoff`) | release 1.2's flow on the repaired register port (`RELEASE_1V3=0`), with release 1.1's die, macros and pins | r42 | not signed off: not one clean `make signoff`; its GDS breaks Slt.c.TM2 (unslit taps) and the antenna limit (cumulative 260 against 200); register spread 1.573 ns, above the listed 1.414 ns. Sign-off itself: `make signoff-record` SIGNOFF PASS (30 passed), `--release` SIGNOFF PASS (31 passed); own checks 6 of 6 as they then stood; shift spacing 0.066 ns at slow |
 | 1.3 | not yet | release 1.2's function with 72 spare modules, shared tie cells, SRAM output registers at their pins and a 1.2 ns transition limit at placement (`RELEASE_1V3=1`) | r38 (stopped in the route stage) | not signed off |
 
 A release is named by the commit whose clean `make signoff` gave its verdict. The repository carries
@@ -135,7 +153,8 @@ input 9 minutes, and the final report and GDS 7 minutes. The run record "Functio
 
 ## Targets and signed-off results
 
-These are the figures of the four releases 1.0, 1.1, 1.2 and 1.2.1. Figures name the run that made
+These are the figures of releases 1.0, 1.1 and 1.2, and of release 1.2.1's layout, which is not
+signed off. Figures name the run that made
 them (records in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Release
 1.2.1's figures come from run r42, and `runs/signoff.csv` holds them (written by `make
 signoff-record` on r42's layout). Release 1.2's figures come from run r36. Release 1.1's figures come from run r24, and release 1.0's from r23 and from its second
@@ -143,26 +162,27 @@ sign-off in r24, which gave the same figures. Run r25 at db66d0f recorded the sa
 for both.
 
 Release 1.2.1's targets are release 1.2's, with the register spread held to release 1.2's listed
-figure. Its signed-off layout is run r42's; run r43, the one clean `make signoff` of main so far
-(9c6ca58), is beside it:
+figure. Its layout, run r42's, is not signed off (see Status); run r43, the last clean `make signoff`
+that finished (9c6ca58), trial t44 and trial t48, the one ECO'd layout with the macro pin diodes and
+tap slits, are beside it:
 
-| release 1.2.1 target | required | release 1.2.1 (r42) | clean make signoff (r43, FAIL) | main's later rounds on r43's layout (t44) | source |
-|---|---|---|---|---|---|
-| Sign-off | `--release` SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF FAIL, 30 passed: output hold in shift mode at fast -0.018 ns | SIGNOFF PASS, 31 passed | sign-off |
-| Own checks on the final layout | pass | 6 of 6 | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` |
-| One `make signoff` of one commit, clean checkout, 8 threads | within 5 hours | no: three commits (0a01c7a, fe298fc, 51445c1) | 3 h 27 min, ended FAIL | no: r43 to the first ECO round, later rounds at 1c5eed8 | run table |
-| `setup_slack_ns`, every mode and corner | at least +0.100 ns | +0.152 ns | +0.152 ns | +0.154 ns | sign-off goals |
-| Hold, both corners | met | met, +0.029 ns (shift output hold, fast) | missed in shift at fast, -0.018 ns; func +0.021 ns | met, +0.021 ns (func, fast); shift output +0.063 ns | sign-off slack |
-| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.380 ns func, 0.452 ns shift | 0.399 ns at the worst | 0.401 ns at the worst | sign-off clocks |
-| `core_clk` registers' spread, slow | at most 1.0 ns; never above 1.414 ns | 1.573 ns (above 1.414: fails the check now) | 1.590 ns (WORSE) | 1.371 ns | `scripts/check_clock_spread.py` |
-| Shift groups' means at slow / fast | within 50 ps; never above 0.084 ns | 0.066 / 0.065 ns | 0.017 / 0.067 ns | 0.035 / 0.070 ns | `scripts/check_shift_spacing.py` |
-| Smallest shift edge spacing | at least 4.941 ns | 4.959 ns | 4.941 ns | 4.935 ns, missed | `scripts/check_shift_spacing.py` |
-| Static IR drop with the kit's layer resistances, 1.25 x func peak / shift, worst rail | at most 24 mV | 14.72 / 5.05 mV | 14.81 / 5.07 mV | 14.81 / 5.07 mV | `scripts/check_ir.tcl` |
-| Clock network power / power at the workload | at most 45 / 110 mW | 30.52 / 92.01 mW | 30.52 / 91.96 mW | 30.53 / 91.96 mW | sign-off goals |
-| `core_clk` registers' mean, slow (fast) | at most 3.5 ns | 3.032 ns (1.301 ns) | 3.010 ns (1.300 ns) | 3.007 ns (1.298 ns) | sign-off goals |
-| Cell area | not above release 1.1's | 1,109,970 um2 | 1,109,997 um2 | 1,110,202 um2 | sign-off goals |
-| The kit's extra rules on the taps (Slt.c.TM2) | no marker | broken: the taps of all three layouts are unslit plates of 104 x 41.34 um (markers read on b6875bd's GDS) | broken | broken | `scripts/drc_windows.py` |
-| The kit's antenna deck made stricter, cumulative ratio | at most 220 (limit 200) | not run (b6875bd's GDS: 260) | not run | not run | `scripts/antenna_strict.sh` |
+| release 1.2.1 target | required | release 1.2.1 (r42) | clean make signoff (r43, FAIL) | main's later rounds on r43's layout (t44) | source | trial t48: diodes and slits, r45's flow with 408545e's ECO (not clean, not a release) |
+|---|---|---|---|---|---|---|
+| Sign-off | `--release` SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF FAIL, 30 passed: output hold in shift mode at fast -0.018 ns | SIGNOFF PASS, 31 passed | sign-off | plain run SIGNOFF FAIL, 30 passed: record only (cell area 1,146,570 um2 against 1,109,970 recorded, 2% allowed) |
+| Own checks on the final layout | pass | 6 of 6 | 6 of 6 | 6 of 6 | `scripts/own_checks.sh` | `drc_windows` and `antenna_strict` pass; the other own checks not run |
+| One `make signoff` of one commit, clean checkout, 8 threads | within 5 hours | no: three commits (0a01c7a, fe298fc, 51445c1) | 3 h 27 min, ended FAIL | no: r43 to the first ECO round, later rounds at 1c5eed8 | run table | no: r48 of 408545e stopped in the ECO's second round (FLW-1033) |
+| `setup_slack_ns`, every mode and corner | at least +0.100 ns | +0.152 ns | +0.152 ns | +0.154 ns | sign-off goals | +0.173 ns |
+| Hold, both corners | met | met, +0.029 ns (shift output hold, fast) | missed in shift at fast, -0.018 ns; func +0.021 ns | met, +0.021 ns (func, fast); shift output +0.063 ns | sign-off slack | met, +0.073 ns |
+| Port skew | 0.5 ns func and capture, 0.6 ns shift | 0.380 ns func, 0.452 ns shift | 0.399 ns at the worst | 0.401 ns at the worst | sign-off clocks | 0.284 ns at the worst |
+| `core_clk` registers' spread, slow | at most 1.0 ns; never above 1.414 ns | 1.573 ns (above 1.414: fails the check now) | 1.590 ns (WORSE) | 1.371 ns | `scripts/check_clock_spread.py` | 1.296 ns |
+| Shift groups' means at slow / fast | within 50 ps; never above 0.084 ns | 0.066 / 0.065 ns | 0.017 / 0.067 ns | 0.035 / 0.070 ns | `scripts/check_shift_spacing.py` | 0.070 / 0.072 ns |
+| Smallest shift edge spacing | at least 4.941 ns | 4.959 ns | 4.941 ns | 4.935 ns, missed | `scripts/check_shift_spacing.py` | 4.939 ns, missed |
+| Static IR drop with the kit's layer resistances, 1.25 x func peak / shift, worst rail | at most 24 mV | 14.72 / 5.05 mV | 14.81 / 5.07 mV | 14.81 / 5.07 mV | `scripts/check_ir.tcl` | not run |
+| Clock network power / power at the workload | at most 45 / 110 mW | 30.52 / 92.01 mW | 30.52 / 91.96 mW | 30.53 / 91.96 mW | sign-off goals | 30.73 / 92.24 mW |
+| `core_clk` registers' mean, slow (fast) | at most 3.5 ns | 3.032 ns (1.301 ns) | 3.010 ns (1.300 ns) | 3.007 ns (1.298 ns) | sign-off goals | 3.010 ns (1.295 ns) |
+| Cell area | not above release 1.1's | 1,109,970 um2 | 1,109,997 um2 | 1,110,202 um2 | sign-off goals | 1,146,570 um2 |
+| The kit's extra rules on the taps (Slt.c.TM2) | no marker | broken: the taps of all three layouts are unslit plates of 104 x 41.34 um (markers read on b6875bd's GDS) | broken | broken | `scripts/drc_windows.py` | no marker in 13 windows |
+| The kit's antenna deck made stricter, cumulative ratio | at most 220 (limit 200) | 260 on Metal4 (read on b6875bd's GDS, which is r42's) | not run | not run | `scripts/antenna_strict.sh` | 202.5 on two gates (not traced) |
 
 Release 1.3's targets against what run r38 measured before it was stopped, and release 1.2:
 
@@ -226,11 +246,12 @@ These points are open, not covered by sign-off, or thin:
 - Release 1.2.1's layout (run r42) comes from three commits, not one clean `make signoff`: flow at
   0a01c7a, `make flow-eco` at fe298fc, and `make flow-eco-more` at 51445c1, the one later round
   that put `sg13g2_buf_8` setup buffers beside `_106787_` (an `sg13g2_nand3_1` that drove a 480 um
-  wire at 1.47 ns of slew) and `_141760_`. `make flow-eco-more` stays outside `make signoff` and CI;
-  it runs as at 51445c1. The clean `make signoff` of 9c6ca58 (run r43) failed (see Status). The
-  later rounds' changes made after it (bbc8eb3, 8871c4a, 1c5eed8) have been run only on r43's
-  layout (trial t44, SIGNOFF PASS), not through a clean `make signoff`; `make signoff-record` and
-  `make handoff` have not been run on t44's layout.
+  wire at 1.47 ns of slew) and `_141760_`. `make flow-eco-more` stays in the tree, outside `make
+  signoff` and CI; it runs as at 51445c1. The clean `make signoff` of 9c6ca58 (run r43) failed and
+  that of 408545e (run r48) stopped in the timing ECO (see Status). The later rounds' changes made
+  after r43 (bbc8eb3, 8871c4a, 1c5eed8) have been run only on r43's layout (trial t44, SIGNOFF
+  PASS) and in trial t48, not through a clean `make signoff`; `make signoff-record` and `make
+  handoff` have not been run on t44's or t48's layout.
 - Port skew on r42 is 0.452 ns against 0.6 ns in shift mode and 0.380 ns against 0.5 ns in func, the
   thinnest clock item: the late register,
   `u_bf_array.lane_group[1].hd_q[9]`, sits below two SRAM macros from its data gate. The ECO moves
@@ -338,13 +359,12 @@ These points are open, not covered by sign-off, or thin:
   removed by a false path from the shift clocks. The proof is structural: `scripts/check_scan_chains.tcl`
   walks every such scan enable back to `scan_en` and fails otherwise. Sign-off does not prove it.
 - Sign-off's antenna check takes the macros from their abstracts and counts no metal or gate inside
-  them, so it passed the GDS of b6875bd with `u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]` at a
-  cumulative ratio of 260 on Metal4 (the kit's antenna deck made stricter, with the SRAM's own
-  metal). The own check `antenna_strict` runs that deck on the final GDS and fails over 220. On
-  trial t45's base GDS, with the macro pin diodes, it gave 10 markers on two gate shapes of the
-  north strip at a cumulative ratio of 202.5, which the bar of 220 lets stand; those two gates were
-  not traced. The deck was not run on r42's GDS, which is release 1.2.1's, and no layout with the
-  diodes has finished the timing ECO.
+  them, so it passed the GDS of b6875bd (release 1.2.1's) with
+  `u_hd_pair3.u_hd0_ram.u_macro/A_ADDR[5]` at a cumulative ratio of 260 on Metal4 (the kit's
+  antenna deck made stricter, with the SRAM's own metal), and release 1.2's at 232.8. The own check
+  `antenna_strict` runs that deck on the final GDS and fails over 220. On trial t48's GDS, with the
+  macro pin diodes through the timing ECO, it gave 10 markers on two gate shapes of the north strip
+  at a cumulative ratio of 202.5, which the bar of 220 lets stand; those two gates were not traced.
 - Sign-off leaves the kit's extra rules out of a release of this size. The own check `drc_windows`
   runs them on windows only: the ten taps, the die's centre and south-west corner and one macro pin
   edge, not the whole die, and the kit's density deck is not run at all.
