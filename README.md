@@ -40,36 +40,20 @@ hold at the register port and the stricter antenna deck on run r36"). So every r
 breaks Slt.c.TM2, and releases 1.1 and 1.2 break the antenna bar; sign-off's verdicts below stand
 as sign-off gave them.
 
-**The mend on main.** Main's flow draws four columns of two slits into every TopMetal2 plate over
-30 um of every GDS that it writes (`flow/tap_slits.py`), and puts a diode beside every macro input
-and every gate that a macro drives before the route stage's global route and at each legalization
-of the timing ECO, giving a cell that the legalization moves away from its diode a new one
-(`flow/macro_diodes.tcl`). The own checks `drc_windows` and `antenna_strict` judge the final GDS in
-`make signoff`. The one ECO'd layout with the mend, trial t48 (main's timing ECO of 408545e on run
-r45's route database, not a clean run), passes both: no marker in the 13 windows, and the largest
-cumulative antenna ratio 202.5 on two gates of the north strip, over the limit of 200 and under the
-bar of 220 (not traced). Sign-off's plain run of t48 passed all but the record check: its cell area
-of 1,146,570 um2 is 3.3% above release 1.2.1's recorded 1,109,970 um2 (2% allowed), with setup at
-+0.173 ns and hold at +0.073 ns. Its shift groups' means lie 0.070 ns apart at slow and 0.072 ns at
-fast, within release 1.2's listed 0.084 ns, but its smallest shift edge spacing is 4.939 ns, under
-the listed 4.941 ns, and its `core_clk` registers spread over 1.296 ns at slow (listed 1.414 ns,
-target 1.0 ns). The clean `make signoff` of 408545e (run r48) stopped in the
-timing ECO's second round, on a register that the round had sized up and its legalization had moved
-49.8 um from its diode (FLW-1033), which 47071a5 mends: run on r48's first round (trial t49),
-the fix passed the second and third rounds' legalizations, and the trial was stopped unfinished. No
-clean `make signoff` with that fix has
-run, so no layout with the mend is signed off, and no clean run has measured its register spread
-and shift spacing. With the diodes the cell area is beyond the record check's 2%, so the release run of such a
-layout needs `make signoff-record` on it first. Records: "Tap slits and macro
-pin diodes (trial t45, run r45, trial t46)" and "Macro pin diodes through the timing ECO (trial
-t48, run r48, trial t49)".
-
-**Register spread.** The timing ECO's later rounds have been changed since r43 (bbc8eb3, 8871c4a,
-1c5eed8). Run on r43's layout (trial t44, not a clean run) they gave a layout that `signoff run
---release` passes (31 passed), with the register spread at 1.371 ns and output hold in shift mode at
-+0.063 ns, but the smallest shift edge spacing at 4.935 ns, 6 ps under release 1.2's 4.941 ns. No
-clean `make signoff` has run these rounds to the spread check (record "Release 1.2.1: the register
-spread of run r42 and one clean make signoff (run r43)").
+**The mend on main.** Main's flow draws slits into every TopMetal2 plate over 30 um of every GDS
+that it writes (`flow/tap_slits.py`), and puts a diode beside every macro input and every gate that
+a macro drives at the route stage and at each legalization of the timing ECO (`flow/macro_diodes.tcl`).
+The own checks `drc_windows` and `antenna_strict` judge the final GDS in `make signoff`, and the
+later ECO rounds repeat the longest clock stage of the latest registers. Its best layout so far,
+trial t48 (not a clean run), has no marker in the 13 windows and a largest cumulative antenna ratio
+of 202.5, with the registers spread over 1.296 ns at slow, but its smallest shift edge spacing is
+4.939 ns, under the listed 4.941 ns. In the clean `make signoff` of 2869e05 (run r49) the later
+rounds' clock tail repeaters were seen to speed up 80 late registers of shift group 0 as well,
+lowering that group's mean by 20.7 ps at slow and shrinking the spacing from group 3 to group 0,
+and nothing holds the group's mean where it was; no mend of that has run (record "Clean make
+signoff with the tap slits and macro pin diodes (run r49)"). The runs are told in the records "Tap slits and macro pin
+diodes (trial t45, run r45, trial t46)" and "Macro pin diodes through the timing ECO (trial t48, run
+r48, trial t49)".
 
 Release 1.2.1 is release 1.2's function with the register port repaired at a core reset: `reg_ack`
 falls as `core_rst_n` asserts, so an acknowledge that was on its way when the core reset began no
