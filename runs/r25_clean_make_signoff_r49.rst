@@ -86,9 +86,29 @@ groups (``ECO_SHIFT_TRIM`` is 0). A mend must keep group 0's mean where it was w
 repeated, for example by delaying group 0's shift branch by the fall that the repeaters cause; it
 needs a flow change and a new clean run, and none has been made.
 
-Not yet in this record
-----------------------
+End of the ECO and sign-off
+---------------------------
 
-The fourth round's detailed route, the final extraction and GDS, and the sign-off steps (the
-release run, the own checks and ``make signoff-record``) had not ended when this version of the
-record was written.
+The fourth round's detailed route took 8.9 min, and the final GDS, with 80 slits in the 10 plates,
+was written at 12:17 (flow and ECO 5 h 48 min). The ECO ended with setup at -0.004 ns on one
+endpoint at slow on its own extraction, which none of the later rounds' sizing changed.
+``scripts/signoff_release.sh`` then ran the release run and the own checks on cores 0 to 7, and
+``make signoff-record THREADS=7`` ran beside them on cores 8 to 14 in a second clone of the same
+commit on the same ``build/``.
+
+- ``signoff run --release``: SIGNOFF FAIL, 28 passed; failed slack, goals and record. Setup at slow
+  misses by 0.004 ns on one endpoint in func, capture and bist, ``u_pin_pair1.u_pin_ram0.u_macro/
+  B_DOUT[1]`` to ``u_pin_pair1.b_dout_q0[1]`` (goal +0.100 ns); hold +0.030 ns; cell area
+  1,151,000 um2, power 92.30 mW.
+- ``make signoff-record``: SIGNOFF FAIL on the same slack and goals, so its ``runs/signoff.csv`` was
+  not committed.
+- Own checks: 8 passed, 0 failed, among them ``drc_windows`` (0 markers in 13 windows),
+  ``antenna_strict`` (0 markers, no gate over 220) and the IR check (func 13.70 / 14.80 mV, shift
+  3.81 / 5.02 mV).
+- ``scripts/check_shift_spacing.py``: SHIFT_SPACING FAIL, means 0.071 ns apart at slow and 0.080 ns
+  at fast, smallest spacing 4.931 ns, under release 1.2's listed 4.941 ns.
+- The clock breakdown, the register spread check and the clock reach were stopped unfinished at
+  13:38 for the session's time, so this layout's register spread is not known.
+
+So r49 is not signed off. Its GDS is the first of a clean run with no marker in the windows and no
+gate over the strict antenna bar.

@@ -111,4 +111,4 @@ t47,2026-12-30,bd4f603,eco,,,,,,,,"trial: make flow-eco of bd4f603 as t46, cores
 t48,2026-12-30,408545e,eco,0.173,,0.073,,0,1146570,,"trial: make flow-eco NUM_CORES=7 of 408545e on a copy of r45's base results with the diode fences (as t46), cores 8-14, 21:34 to 00:48: first round 652 diodes added, 472 removed (28.1 um farthest from a driven gate), later rounds to setup and hold met, 80 slits in 10 plates; on its GDS: drc_windows PASS (0 markers in 13 windows), antenna_strict PASS (10 markers on 2 gate shapes, cumulative 202.5), signoff plain run SIGNOFF FAIL 30 passed, failed only record (cell area 1146570 against 1109970 recorded); shift means 0.070/0.072 ns, smallest edge spacing 4.939 ns (missed); register spread 1.296 ns at slow"
 r48,2026-12-30,408545e,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 408545e with build/ empty, cores 0-7, from 21:32: flow and placed-design checks passed at 23:36 (4729 diodes, 0 overflow, 0 violations, 80 slits); ECO first round 23:38 to 01:10 (738 diodes added, 562 removed, three antenna rounds); second round stopped at 01:27 on FLW-1033 (u_pin_pair0.a_dout_q1[14] sized up and legalized 49.8 um from its diode); no sign-off"
 t49,2026-12-31,47071a5,eco,,,,,,,,"trial: make flow-eco-finish NUM_CORES=8 of 47071a5 (second diode pass after the ECO legalization) on a copy of r48's results from its first round, cores 0-7, from 01:59: second round's legalization passed (22 added and 19 removed before it, 1 added and 1 removed after it, none missing, 29.9 um farthest from a driven gate), detailed route and one antenna round ended; third round passed its legalization; stopped at 03:09 (session time), no GDS"
-r49,2026-12-31,2869e05,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 2869e05 (flow of 47071a5) with build/ empty, cores 0-7, from 06:29: flow and placed-design checks passed at 08:28 (4729 diodes, 0 overflow, 0 violations, 80 slits); ECO first round 08:28 to 10:30 (738 diodes added, 562 removed, four antenna rounds), second round 4 clock tail repeaters, legalizations of rounds 2 to 4 passed with no pin out of reach; shift means on round 3 extraction 3.480/3.551/3.522/3.523 ns slow, 1.457/1.525/1.537/1.526 ns fast; group 0 fell 20.7 ps at slow in round 2, 16.4 ps of it from 80 registers below the tail repeaters"
+r49,2026-12-31,2869e05,eco,,,,0,0,,,"make signoff NUM_CORES=8 THREADS=8 in a fresh clone of 2869e05 (flow of 47071a5) with build/ empty, cores 0-7, from 06:29: flow and placed-design checks passed at 08:28 (4729 diodes, 0 overflow, 0 violations, 80 slits); ECO first round 08:28 to 10:30 (738 diodes added, 562 removed, four antenna rounds), second round 4 clock tail repeaters, legalizations of rounds 2 to 4 passed with no pin out of reach; shift means on round 3 extraction 3.480/3.551/3.522/3.523 ns slow, 1.457/1.525/1.537/1.526 ns fast; group 0 fell 20.7 ps at slow in round 2, 16.4 ps of it from 80 registers below the tail repeaters; ECO ended 12:17 (flow and ECO 5 h 48 min), setup -0.004 ns at one endpoint; release run SIGNOFF FAIL 28 passed (slack, goals, record); make signoff-record SIGNOFF FAIL (not committed); own checks 8 of 8 (drc_windows 0 markers, antenna_strict 0 markers); shift spacing 4.931 ns, means 0.071/0.080 ns; spread not measured (stopped 13:38)"

@@ -50,7 +50,7 @@ of 202.5, with the registers spread over 1.296 ns at slow, but its smallest shif
 4.939 ns, under the listed 4.941 ns. In the clean `make signoff` of 2869e05 (run r49) the later
 rounds' clock tail repeaters were seen to speed up 80 late registers of shift group 0 as well,
 lowering that group's mean by 20.7 ps at slow and shrinking the spacing from group 3 to group 0,
-and nothing holds the group's mean where it was; no mend of that has run (record "Clean make
+and nothing holds the group's mean where it was; no mend of that has run. r49's GDS has no marker in the 13 windows and no gate over the strict antenna bar, but sign-off failed it on setup (-0.004 ns at one SRAM output register) and its shift spacing is 4.931 ns (record "Clean make
 signoff with the tap slits and macro pin diodes (run r49)"). The runs are told in the records "Tap slits and macro pin
 diodes (trial t45, run r45, trial t46)" and "Macro pin diodes through the timing ECO (trial t48, run
 r48, trial t49)".
